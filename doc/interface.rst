@@ -1,0 +1,619 @@
+Bowfell-ACQ interface
+=====================
+
+Bowfell-ACQ (block ``acq``) captures a 4 ms snapshot of front-end samples, searches it
+for up to 12 satellites and hands each tracking channel a seed advanced to the live
+sample epoch. This page gives what you see at the ports and in the engine's memories,
+with every format, code and ordering rule that you need to drive or verify the block.
+The arithmetic of the search and of the propagation is given in
+:doc:`specification` under *Arithmetic*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs.
+   * - ``rst_n``
+     - in
+     - Core reset, asserted low, asynchronous assertion, released through a two-stage
+       synchronizer on ``clk``.
+   * - ``smp_clk``
+     - in
+     - Sample clock from the RF front end, 4.092 MHz (244.379 ns), asynchronous to ``clk``.
+   * - ``smp_rst_n``
+     - in
+     - Sample reset, asserted low, asynchronous assertion, released through a two-stage
+       synchronizer on ``smp_clk``.
+
+In ``test_mode`` both synchronizers are bypassed and the resets act straight from the
+ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Description
+   * - ``smp_i``
+     - 2
+     - in
+     - ``smp_clk``
+     - In-phase sample, bit 1 is the sign (1 is negative), bit 0 the magnitude (1 is 3, 0 is 1)
+   * - ``smp_q``
+     - 2
+     - in
+     - ``smp_clk``
+     - Quadrature sample, coded as ``smp_i``
+   * - ``hyp_data``
+     - 32
+     - in
+     - ``clk``
+     - Hypothesis and configuration link word
+   * - ``hyp_last``
+     - 1
+     - in
+     - ``clk``
+     - Marks the last word of a packet
+   * - ``hyp_valid``
+     - 1
+     - in
+     - ``clk``
+     - Word is offered
+   * - ``hyp_ready``
+     - 1
+     - out
+     - ``clk``
+     - Word is accepted when ``hyp_valid`` and ``hyp_ready`` are both high at a rising edge
+   * - ``tk_epoch``
+     - 1
+     - in
+     - ``clk``
+     - Epoch strobe from the timekeeper
+   * - ``tk_wake_req``
+     - 1
+     - in
+     - ``clk``
+     - Wake request from the timekeeper (level)
+   * - ``tk_wake_ack``
+     - 1
+     - out
+     - ``clk``
+     - Snapshot complete (level)
+   * - ``rsd_data``
+     - 64
+     - out
+     - ``clk``
+     - Reseed link beat
+   * - ``rsd_last``
+     - 1
+     - out
+     - ``clk``
+     - Marks the last beat of a record
+   * - ``rsd_valid``
+     - 1
+     - out
+     - ``clk``
+     - Beat is offered
+   * - ``rsd_ready``
+     - 1
+     - in
+     - ``clk``
+     - Beat is transferred when ``rsd_valid`` and ``rsd_ready`` are both high at a rising edge
+   * - ``scan_en``
+     - 1
+     - in
+     - both
+     - Scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - 1
+     - in
+     - both
+     - Test mode: reset synchronizers bypassed, SRAM chip selects held inactive
+   * - ``scan_in``
+     - 9
+     - in
+     - both
+     - Scan chain inputs (chain 8 is the ``smp_clk`` chain)
+   * - ``scan_out``
+     - 9
+     - out
+     - both
+     - Scan chain outputs
+
+Every input is registered at the block edge and every output comes from a register.
+Both links follow the usual valid and ready rules: a sender keeps its word and
+``valid`` until the transfer, and ``ready`` may change at any edge. The link valid and
+ready flops change only at rising edges of ``clk``, in reset too.
+
+Sample counting
+---------------
+
+The sample domain keeps a free-running 32-bit sample count. The sample registered at the
+n-th rising edge of ``smp_clk`` after ``smp_rst_n`` rises has count n − 3, because the
+reset synchronizer releases the domain at the second edge. The count wraps at 2^32.
+Counts are reported in capture and reseed records, and a snapshot's first sample defines
+its start count S.
+
+Wake and capture
+----------------
+
+The wake handshake with the timekeeper is level-based.
+
+#. A high ``tk_wake_req`` while ``tk_wake_ack`` is low is a wake. If no search is running,
+   the engine drops the current snapshot and starts a capture. A wake that arrives during
+   a search waits until the search ends, because capture and replay share the snapshot
+   banks.
+#. The capture takes the next 16,368 samples (2,046 words) from the sample bus. When the
+   last word is written, the engine sends a capture record (status ``CAPTURE_DONE`` with
+   the start count) and raises ``tk_wake_ack``.
+#. ``tk_wake_ack`` stays high until ``tk_wake_req`` falls, and falls at most four cycles
+   later. A new wake needs ``tk_wake_req`` to rise again after that.
+#. If ``tk_wake_req`` falls before ``tk_wake_ack`` has risen, the capture is aborted, the
+   snapshot is invalid and a ``CAPTURE_ERROR`` record is sent with cause 1.
+
+A capture runs as a four-phase handshake with the sample domain. After a core reset or an
+aborted capture the engine ignores sample words, and starts no capture, until the sample
+domain reports that its packer is idle. The core's synchronizer of that report resets to
+busy. A capture can therefore start some microseconds after the request, and the capture
+record gives its exact start count.
+
+The sample domain packs eight samples into a word. Sample k (0 to 7) of word w is held in
+bits 4k+3 to 4k, with I in bits 4k+3 and 4k+2 and Q in bits 4k+1 and 4k. Word w is
+stored in bank w[10:9] (``u_snap0`` to ``u_snap3``) at row w[8:0]. Sample 8w+k of the
+snapshot has count S + 8w + k.
+
+The snapshot is invalidated, its start count dropped, any capture ended with a
+``CAPTURE_ERROR`` record and any running search aborted with a ``SEARCH_ABORTED`` record,
+when either of these happens:
+
+* a sample reset (cause 2), seen by the core as a synchronized flag;
+* a stopped sample clock (cause 3): the synchronized sample count has not moved for 32
+  core cycles (about 18.3 are expected for each sample). No capture starts while the sample
+  clock is flagged as stopped.
+
+Both events also invalidate all published peaks. A new capture leaves the published peaks
+valid, because they carry their own start count (see Epoch strobe and propagation).
+
+Hypothesis link
+---------------
+
+The north link carries typed packets. A packet is a header word followed by ``length``
+payload words, and ``hyp_last`` is high on its last word (the header for a packet without
+payload).
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - Packet type
+   * - 27:16
+     - Argument
+   * - 15:0
+     - Length, the number of payload words
+
+.. list-table:: Packet types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Argument
+     - Length
+     - Action
+   * - 0
+     - ``NULL``
+     - 0
+     - 0
+     - None. Must be the first packet after every core reset.
+   * - 1
+     - ``SLOT_CONFIG``
+     - slot (0 to 11)
+     - 2
+     - Writes the slot's configuration (see State table)
+   * - 2
+     - ``TABLE_WRITE``
+     - first table address A (0 to 255)
+     - N (1 to 256)
+     - Writes the payload to hypothesis table words A to A+N−1
+   * - 3
+     - ``SEARCH_START``
+     - hypothesis count H (1 to 128)
+     - 0
+     - Searches hypotheses 0 to H−1 of the table
+   * - 4
+     - ``RESULTS_DUMP``
+     - 0
+     - 0
+     - Streams the results of the last completed search as diagnostic records
+   * - 5
+     - ``ABORT``
+     - 0
+     - 0
+     - Ends a running search, which publishes no peaks, and a running dump
+
+Commands are carried out in the order of their packets. The decoder never waits for a
+command that it cannot carry out. Such a command is consumed and answered with a status
+record, as follows.
+
+.. list-table:: Commands that meet a busy engine or a bad packet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``SLOT_CONFIG``, ``TABLE_WRITE`` or ``SEARCH_START`` during a search
+     - Consumed and ignored, rejection with code ``REJECT_BUSY``
+   * - ``RESULTS_DUMP`` during a search
+     - Carried out. The dump reads the half of the last completed search, which the running
+       search does not write.
+   * - ``RESULTS_DUMP`` during a dump
+     - Consumed and ignored, rejection with code ``REJECT_BUSY``
+   * - ``RESULTS_DUMP`` with no completed search since the last core reset
+     - Status ``NO_RESULTS``
+   * - ``ABORT`` with no search and no dump running
+     - None
+   * - ``SEARCH_START`` with no valid snapshot, or while a capture runs
+     - Consumed and ignored, rejection with code ``REJECT_BUSY``
+   * - ``SEARCH_START`` whose new results half is being dumped
+     - Waits until the dump ends, then starts. The decoder goes on with later packets.
+   * - Unknown type, a slot above 11, H of 0 or above 128, A+N above 256, or N of 0
+     - Packet consumed and ignored, rejection with code ``REJECT_FORMAT``
+   * - ``hyp_last`` on another word than the one that ``length`` gives
+     - Words discarded up to and including the next ``hyp_last``, rejection with code
+       ``REJECT_FORMAT``. Words of a ``TABLE_WRITE`` that arrived before the error stay
+       written.
+
+After a core reset the decoder discards every word up to and including the first word with
+``hyp_last``. The sender must therefore begin with a ``NULL`` packet after each reset, so
+that no command is lost. ``hyp_ready`` is low while the core is in reset and while the
+decoder's input buffer is full, and at no other time. It rises at most four cycles after
+the core reset is released.
+
+Reseed link
+-----------
+
+The south link carries records of one or two 64-bit beats. Bits 63:60 of the first beat
+give the record type, which fixes the record's length, and ``rsd_last`` is high on the last
+beat. A receiver that sees ``rsd_last`` on another beat than the type gives discards the
+record.
+
+.. list-table:: Record types
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Beats
+     - Sent
+   * - 0
+     - ``FLUSH``
+     - 1
+     - First record after every core reset, before any other. All other bits are 0.
+   * - 1
+     - ``RESEED``
+     - 2
+     - One for each slot with a valid peak, after an epoch strobe
+   * - 2
+     - ``STATUS``
+     - 2
+     - Command rejections and engine events
+   * - 3
+     - ``DIAG``
+     - 2
+     - One for each results entry, during a results dump
+
+.. list-table:: ``RESEED`` record
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - 1
+   * - 0
+     - 59:56
+     - Slot (0 to 11), or 15 for a record that concerns no slot
+   * - 0
+     - 55:52
+     - Reseed status
+   * - 0
+     - 51:47
+     - PRN index (PRN − 1)
+   * - 0
+     - 46:44
+     - 0
+   * - 0
+     - 43:22
+     - Code phase at the epoch, in chips with 12 fractional bits (0 to 1,023 × 4,096 − 1)
+   * - 0
+     - 21:16
+     - 0
+   * - 0
+     - 15:0
+     - Carrier phase at the epoch, in cycles × 2^16
+   * - 1
+     - 63:32
+     - Carrier frequency, in cycles per sample × 2^32 (two's complement)
+   * - 1
+     - 31:0
+     - Epoch sample count
+
+.. list-table:: Reseed status
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Record
+   * - 0
+     - ``OK``
+     - One record for each slot with a valid peak, in ascending slot order
+   * - 1
+     - ``NO_PEAK``
+     - A single record with slot 15 and all other fields 0 but the epoch, when no slot has a
+       valid peak
+   * - 2
+     - ``RANGE``
+     - A single record with slot 15 and all other fields 0 but the epoch, when the epoch lies
+       2^24 samples or more after the peaks' start count
+
+.. list-table:: ``STATUS`` record
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - 2
+   * - 0
+     - 59:56
+     - Status code
+   * - 0
+     - 55:52
+     - Packet type that caused the first rejection (rejections only, else 0)
+   * - 0
+     - 51:44
+     - Number of merged rejections, saturating at 255 (rejections only, else 0)
+   * - 0
+     - 43:32
+     - 0
+   * - 0
+     - 31:0
+     - Value, as the code gives
+   * - 1
+     - 63:0
+     - 0
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Value
+   * - 1
+     - ``REJECT_BUSY``
+     - 0
+   * - 2
+     - ``REJECT_FORMAT``
+     - 0
+   * - 3
+     - ``CAPTURE_DONE``
+     - Start count S of the new snapshot
+   * - 4
+     - ``CAPTURE_ERROR``
+     - Cause: 1 wake aborted, 2 sample reset, 3 sample clock stopped
+   * - 5
+     - ``SEARCH_DONE``
+     - Hypothesis count H. The peaks of this search are published.
+   * - 6
+     - ``SEARCH_ABORTED``
+     - Cause: 1 ``ABORT`` packet, 2 sample reset, 3 sample clock stopped
+   * - 7
+     - ``NO_RESULTS``
+     - 0
+
+Rejections never make the decoder wait. The engine keeps one pending rejection record.
+The first rejection sets its code and packet type and a count of 1. Later rejections only
+add to the count, whatever their code, until the record has been sent. Each other status
+code has one pending record of its own. A newer event of the same code replaces the
+pending one.
+
+.. list-table:: ``DIAG`` record
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 63:60
+     - 3
+   * - 0
+     - 59:40
+     - 0
+   * - 0
+     - 39:32
+     - Hypothesis index i
+   * - 0
+     - 31:8
+     - 0
+   * - 0
+     - 7:0
+     - Hypothesis count H of that search
+   * - 1
+     - 63:0
+     - Results entry i: word 0 in bits 63:32, word 1 in bits 31:0
+
+A dump sends one ``DIAG`` record for each hypothesis 0 to H−1, in order.
+
+Record order
+~~~~~~~~~~~~
+
+Records never interleave. At each record boundary the output stage picks, in this order:
+
+#. ``FLUSH``, once after each core reset;
+#. ``RESEED`` records of the latest epoch strobe;
+#. pending ``STATUS`` records, rejection first, then by ascending code;
+#. the next ``DIAG`` record of a running dump.
+
+A strobe therefore pre-empts a dump at the next record boundary, and the dump resumes after
+the reseed records. A strobe during reseed output replaces the records that the earlier
+strobe has not yet started. A record already started is always completed.
+
+Epoch strobe and propagation
+----------------------------
+
+``tk_epoch`` is a strobe: the engine acts on each rising edge of its registered copy. At
+the edge that samples ``tk_epoch`` high, the engine takes the current synchronized sample
+count as the epoch E. The peaks of the last completed search carry their snapshot's start
+count S, and Δt = E − S modulo 2^32. Each slot with a valid peak gives one ``RESEED``
+record, computed as *Propagation* in :doc:`specification` describes, and is also written to
+the state table.
+
+With ``rsd_ready`` high, the last beat of the first record is transferred at most 8 cycles
+after the edge that samples ``tk_epoch`` high, and later records follow every 4 cycles.
+This holds when the strobe arrives during a dump and during reseed output too.
+
+A slot's peak is valid from the ``SEARCH_DONE`` of the search that found it until a core
+reset, a sample reset, a stopped sample clock or the ``SEARCH_DONE`` of a later search,
+whose peaks replace all earlier ones. A slot that no hypothesis of the search names has no
+valid peak.
+
+Search and results
+------------------
+
+``SEARCH_START`` with H hypotheses runs ceil(H / LANES) passes over the snapshot, with
+``LANES`` = 10. In pass p, lane j holds hypothesis i = p × LANES + j, if i < H. A pass
+takes 2,046 cycles and passes run back to back.
+
+A hypothesis is two table words at addresses 2i and 2i+1.
+
+.. list-table:: Hypothesis
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:28
+     - Slot (0 to 11)
+   * - 0
+     - 27:23
+     - PRN index (PRN − 1, 0 to 31)
+   * - 0
+     - 22
+     - 0
+   * - 0
+     - 21:0
+     - Code phase at the snapshot's first sample, in chips with 12 fractional bits (integer
+       part 0 to 1,022)
+   * - 1
+     - 31:0
+     - Carrier frequency offset from the slot's Doppler centre, in cycles per sample × 2^32
+       (two's complement)
+
+A hypothesis whose slot is above 11 is searched and stored, and takes part in no peak.
+
+The results bank (``u_res``) has two halves of 256 words. Searches alternate between
+them: the first completed search after a core reset uses half 0. An aborted search does not
+count, so the next search uses the same half again. Entry i of a search is stored at
+address 256 × half + 2i (word 0) and 256 × half + 2i + 1 (word 1).
+
+.. list-table:: Results entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:0
+     - Energy: the pass energy shifted right by 2, saturated to 2^32 − 1
+   * - 1
+     - 31:16
+     - Coherent I of the last millisecond, saturated to 16 bits signed
+   * - 1
+     - 15:0
+     - Coherent Q of the last millisecond, saturated to 16 bits signed
+
+Each slot's peak is the hypothesis with the largest energy word among those that name the
+slot. Of equal energies the lowest index wins. When the last pass has been collected, the
+peaks are copied into propagation's registers with the snapshot's start count, their
+carrier phase offset θ is formed from the peak's I and Q, and then ``SEARCH_DONE`` is sent.
+A strobe that arrives before ``SEARCH_DONE`` uses the earlier peaks, if any.
+
+State table
+-----------
+
+``u_state`` (256 × 32) holds the slot configuration and the last reseed record of each
+slot.
+
+.. list-table:: State table map
+   :header-rows: 1
+
+   * - Address
+     - Contents
+   * - 4s to 4s+3 (s = 0 to 11)
+     - Last ``RESEED`` record of slot s: beat 0 bits 63:32, beat 0 bits 31:0, beat 1 bits
+       63:32, beat 1 bits 31:0
+   * - 64 + 2s
+     - Slot s configuration word 0: bits 28:24 PRN index, bits 23:0 code rate
+   * - 64 + 2s + 1
+     - Slot s configuration word 1: Doppler centre, cycles per sample × 2^32
+   * - others
+     - Unused
+
+The code rate is in chips per sample × 2^24 and must lie from 0.125 to 0.375 chips per
+sample (0x200000 to 0x5FFFFF), so that a word of eight samples spans one to three chips.
+The PRN index of the configuration is reported in reseed records. The lanes take the PRN
+of the hypothesis. A hypothesis's carrier frequency is the slot's Doppler centre plus its
+offset, modulo 2^32.
+
+The state table and the hypothesis table keep their contents through a sample reset. A
+core reset does not clear them either, but the application must not rely on their
+contents after a core reset, because a write can be cut short.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - Core reset (``rst_n`` low)
+     - Every core unit returns to idle. ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are
+       low from the first edge of reset. The snapshot, start count, peaks, pending records,
+       running dump and results halves are dropped. After release the engine sends
+       ``FLUSH`` first, discards link words up to the first ``hyp_last``, and treats a high
+       ``tk_wake_req`` as a new wake.
+   * - Sample reset alone (``smp_rst_n`` low)
+     - The sample count restarts. The core invalidates the snapshot, its start count and
+       all peaks, ends a capture and aborts a search as given under Wake and capture. The
+       hypothesis table, slot configuration and link state are kept.
+   * - Core reset alone, sample domain running
+     - The packer is told through the four-phase handshake to drop the capture, and the core
+       starts no capture until the packer reports idle.
+
+No port accepts a transfer while the logic behind it is in reset. The first cycle after a
+reset ends is a normal cycle: ``hyp_ready`` may rise and a word offered then is handled as
+described.
+
+Scan
+----
+
+Full scan uses nine chains. Chain 8 holds the ``smp_clk`` flops alone, chains 0 to 7 the
+``clk`` flops, balanced within 2%. With ``scan_en`` high, each chain shifts one bit per
+rising edge of its clock from ``scan_in[c]`` to ``scan_out[c]``. In ``test_mode`` the SRAM
+chip selects are inactive, so shifting never writes a memory. In the RTL the scan outputs
+are 0; the chains are stitched in the layout flow.

@@ -1,0 +1,169 @@
+Bowfell-ACQ specification
+=========================
+
+Bowfell-ACQ is the reacquisition engine of a wearable GNSS receiver. Each time the receiver
+wakes from sleep, the engine captures a 4 ms snapshot of 2-bit I and Q samples at
+4.092 Msps, searches narrow code and Doppler windows for up to 12 satellites at 75 MHz,
+picks each satellite's peak and hands the tracking channels a seed advanced to the live
+sample epoch. The block is ``acq``, one flat level in sky130hd with seven SRAMs.
+
+The ports, packets, records and ordering rules are in :doc:`interface`. This page gives
+the arithmetic that the reference model and the RTL share bit for bit, the units and
+their pipelines, and the floorplan and clocking.
+
+Arithmetic
+----------
+
+All arithmetic below is exact. Shifts of signed values are arithmetic, and "mod 2^n" keeps
+the low n bits.
+
+Samples
+~~~~~~~
+
+A 2-bit sample code b (bit 1 sign, bit 0 magnitude) has the value
+(1 − 2 × b[1]) × (1 + 2 × b[0]), so one of −3, −1, +1 and +3.
+
+Word timing
+~~~~~~~~~~~
+
+A pass replays words w = 0 to 2,045. Word w holds snapshot samples n = 8w + k for
+k = 0 to 7. Millisecond m (0 to 3) holds samples 4,092m to 4,092m + 4,091. Every word
+carries one sideband code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Words
+     - Meaning
+   * - ``first``
+     - 0
+     - Starts the pass and millisecond 0. Lanes load their next hypothesis.
+   * - ``split``
+     - 511, 1,534
+     - Samples 0 to 3 end a millisecond, samples 4 to 7 start the next
+   * - ``boundary``
+     - 1,022
+     - Sample 7 ends millisecond 1
+   * - ``last``
+     - 2,045
+     - Sample 7 ends millisecond 3 and the pass
+   * - none
+     - all others
+     - Inside a millisecond
+
+Carrier NCO
+~~~~~~~~~~~
+
+A lane's carrier frequency f is a 32-bit word, in cycles per sample × 2^32. Its phase
+accumulator P is 32 bits. It is 0 for word 0 and advances by 8f mod 2^32 for each word,
+so P_w = 8wf mod 2^32, and the accumulator and its load stay one operation
+(P ← load ? 0 : P + 8f).
+
+The 3-bit phase index of sample k of word w is formed from the top 12 bits:
+
+   idx_k = ((P_w >> 20) + k × (f >> 20)) mod 2^12 >> 9
+
+where f >> 20 takes the top 12 bits of f as an unsigned number. The levels are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - idx
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - −1
+     - −2
+     - −2
+     - −1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - −1
+     - −2
+     - −2
+     - −1
+
+Wipe-off multiplies the sample by the conjugate replica:
+
+   I' = I × cos + Q × sin,   Q' = Q × cos − I × sin
+
+so I' and Q' lie from −12 to +12.
+
+Code NCO and Gold code
+~~~~~~~~~~~~~~~~~~~~~~
+
+The code generator holds G1 and G2, 10 bits each, with stage s (1 to 10) in bit s − 1.
+Both step as in the GPS interface specification: G1 feeds back stages 3 and 10, G2 stages
+2, 3, 6, 8, 9 and 10, each shifts towards stage 10 and takes the feedback into stage 1.
+The chip is G1[10] xor G2[a] xor G2[b], where a and b are the PRN's phase-selector taps
+(PRN 1: 2 and 6, through PRN 32: 4 and 9, as the GPS interface specification lists them).
+Chip 0 of the code is the one given by the all-ones state of both registers. The chip value
+is +1 for a 0 bit and −1 for a 1 bit.
+
+The code rate r is in chips per sample × 2^24, from 0x200000 to 0x5FFFFF. The code NCO
+holds a 24-bit chip fraction F. For sample k of a word, the chip offset is
+
+   o_k = ((F >> 12) + k × (r >> 12)) >> 12
+
+which is 0 to 3, and the sample takes the chip o_k steps after the generator's state.
+After the word, T = F + 8r, the generator steps T >> 24 chips (1 to 3) and F becomes
+T mod 2^24.
+
+At word 0 a hypothesis with code phase c (10 integer and 12 fractional bits) sets
+F = (c mod 2^12) << 12 and both registers to their all-ones state stepped c >> 12 times.
+The sequencer forms those states with a GF(2) jump, one bit of the step count a cycle.
+
+Coherent and non-coherent sums
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample gives I'' = chip × I' and Q'' = chip × Q'. A word gives the sums of samples
+0 to 3 and of samples 4 to 7, for I and for Q. Coherent sums I_m and Q_m add the I'' and
+Q'' of every sample of millisecond m. They fit 18 bits signed, because 4,092 × 12 is below
+2^17.
+
+The energy of millisecond m is I_m² + Q_m², and the pass energy E is their sum over m = 0
+to 3 (at most 35 bits). Results entry word 0 is min(E >> 2, 2^32 − 1). Word 1 holds I_3
+and Q_3, each saturated to the range −32,768 to 32,767.
+
+Phase of a peak
+~~~~~~~~~~~~~~~
+
+θ is formed from the peak's 16-bit I and Q by a 14-step CORDIC in vectoring mode, on
+20-bit signed x and y and a 16-bit angle z in cycles × 2^16:
+
+#. x = I, y = Q, z = 0. If x < 0, then x = −x, y = −y, z = 0x8000.
+#. For i = 0 to 13: if y ≥ 0, then x, y, z = x + (y >> i), y − (x >> i), z + A_i; otherwise
+   x, y, z = x − (y >> i), y + (x >> i), z − A_i. z is kept mod 2^16.
+#. θ = z.
+
+A_0 to A_13 are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1, which
+are atan(2^−i) / 2π × 2^16 rounded. θ is within 0.001 cycle of atan2(Q, I) / 2π for inputs
+of 64 or more in magnitude.
+
+Propagation
+~~~~~~~~~~~
+
+A peak holds its code phase c, code rate r, carrier frequency f, θ and its snapshot's start
+count S. For the epoch E, Δt = (E − S) mod 2^32, which is out of range at 2^24 or more.
+Then
+
+   code phase = (c + ((Δt × r) >> 12)) mod (1,023 × 2^12)
+
+   carrier phase = ((θ << 16) + Δt × f) mod 2^32 >> 16
+
+The product Δt × r has 48 bits. The RTL reduces its integer part modulo 1,023 by folding
+10-bit digits, because 1,024 is 1 modulo 1,023.
