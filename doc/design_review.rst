@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete
+cases through it. Each row below is a fault that a case showed, with the fix that the
+specification now carries and the bench run or layout run that covers it. Bench runs are
+named by their ``+test=`` argument (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Twelve valid peaks with ``rsd_ready`` high. Slots issued one per cycle overflow the
+       two-entry skid buffer, because a record is two beats and four state-table writes.
+     - serious
+     - A slot is issued only when the link and the state-table writer have room for the
+       whole record, one record every four cycles.
+     - ``full_table`` (12 peaks, ``rsd_ready`` high and toggling)
+   * - DR-2
+     - Millisecond 2 ended on word 1,023, so milliseconds 2 and 3 integrated 4,100 and
+       4,084 samples.
+     - serious
+     - Boundary words 511 (split), 1,022 (end), 1,534 (split) and 2,045 (end), derived from
+       sample counts.
+     - ``flip`` (phase flip at a millisecond boundary, energies against the model)
+   * - DR-3
+     - A strobe during a results dump waited behind up to 128 dump records.
+     - serious
+     - A strobe pre-empts the dump at a record boundary, and the dump resumes.
+     - ``strobes`` (strobe in mid-dump, latency at most 8, whole dump checked)
+   * - DR-4
+     - A table split into halves either limited a search to 64 hypotheses or let a write
+       corrupt the running search. A refused write held ``hyp_ready`` low, so an abort
+       behind it waited a whole search.
+     - serious
+     - One search of up to 128 hypotheses. Commands during a search are consumed and
+       rejected, abort is decoded at any time, and ``hyp_ready`` falls only in reset or with
+       a full input buffer.
+     - ``full_table`` (128 hypotheses), ``link`` (write and abort during a search)
+   * - DR-5
+     - The record's carrier phase was Δt × f alone, so a signal at 0.25 cycle was reported
+       at 0.
+     - serious
+     - A CORDIC forms θ from the peak's last I and Q before any strobe can use it, and the
+       record carries θ + Δt × f.
+     - ``phases`` (eight carrier phases, against the model and the true phase)
+   * - DR-6
+     - A core reset in mid-transfer misframed both links.
+     - serious
+     - ``hyp_last`` and ``rsd_last`` frame packets and records, the decoder discards words
+       up to the next ``hyp_last`` after reset, and the link flops change only at edges.
+     - ``core_reset`` (reset in mid-packet and mid-record, access in the first cycle after)
+   * - DR-7
+     - The wake handshake hung after a core reset, and a wake during a search wrote the
+       banks that replay was reading.
+     - serious
+     - Level-based handshake that treats a high request as a wake after any reset. The
+       acknowledge falls only after the request, an early fall of the request aborts the
+       capture, and a wake during a search waits.
+     - ``core_reset``, ``wake``
+   * - DR-8
+     - A sample reset or a stopped sample clock left the start count and peaks valid, so Δt
+       was wrong by up to 380,000 samples with a good status.
+     - serious
+     - A synchronized sample-reset flag and a 32-cycle count watchdog invalidate the
+       snapshot, start count and peaks. The start count crosses with the first word.
+     - ``sample_reset``, ``sample_stop``
+   * - DR-9
+     - met4 straps across the SRAMs would short to their met4 and block their pin rows.
+     - serious
+     - met4 straps stop at a halo around each macro and keep off its pin rows. Over a macro,
+       met5 drops through via4 onto its met4 ring.
+     - Floorplan check in CI, and the sign-off grid, routing, DRC and LVS checks on the
+       routed layout
+   * - DR-10
+     - A 34-bit energy and two 18-bit sums do not fit a two-word results entry.
+     - minor
+     - Energy word min(E >> 2, 2^32 − 1), and I and Q saturated to 16 bits.
+     - ``saturate`` (strong and weak hypothesis through a dump)
+   * - DR-11
+     - A second wake finds the old snapshot still valid, so it either acknowledges at once
+       with samples taken before the sleep or never acknowledges.
+     - serious
+     - A high request with the acknowledge low is a new wake. Once any search has ended,
+       the old snapshot is dropped and a capture starts.
+     - ``wake`` (second wake captures afresh)
+   * - DR-12
+     - A capture that starts while peaks of the last search are valid changes the start
+       count under them, so a later strobe computes Δt from the new snapshot. The error
+       was 908.5 chips with a good status.
+     - serious
+     - The snapshot's start count is copied into propagation with the peaks, and Δt uses
+       that copy.
+     - ``wake`` (strobe after a new capture, records against the old peaks)
+   * - DR-13
+     - A core reset of 10 cycles, or a brief fall of the wake request, fits between two
+       sample edges, so the packer continues the old capture and the new snapshot's words
+       are 8,008 samples off its start count.
+     - serious
+     - Four-phase start handshake. After a core reset or abort the core starts no capture
+       until the packer reports idle, and its synchronizer of that report resets to busy.
+     - ``core_reset`` (short reset in mid-capture, then a fresh capture checked)
+   * - DR-14
+     - A sample clock stop or a sample reset during a search leaves the running search to
+       publish peaks against a count that lost samples, about 102 chips off.
+     - serious
+     - Both events also abort a running search, which then publishes no peaks.
+     - ``sample_stop``, ``sample_reset`` (event during a search)
+   * - DR-15
+     - After a core reset with idle links, the decoder discards the first good packet, and
+       a receiver holding one beat of a cut record discards the next good record.
+     - serious
+     - The sender starts with a one-word ``NULL`` packet after each reset, and the engine
+       sends a one-beat ``FLUSH`` record first.
+     - ``core_reset``, ``link``
+   * - DR-16
+     - With ``rsd_ready`` low, 20 rejected packets need 20 status records. Storing them
+       stops the decoder and blocks a later abort, dropping them hides which writes failed.
+     - serious
+     - One pending rejection record with the first rejected type and a saturating count.
+       Later rejections merge into it, so the decoder never waits for the reseed link.
+     - ``link`` (20 rejections with ``rsd_ready`` low, abort decoded behind them)
+
+Two points of the review were budget notes rather than faults. The cell estimate of about
+3,700 cells a lane is settled by the first synthesis, which sets ``LANES``. The estimate of
+5 to 6 ns of clock insertion from a north-edge clock pin to the far corner of the L is met
+by balancing the port registers on every edge within the sign-off window.
