@@ -167,3 +167,121 @@ Then
 
 The product Δt × r has 48 bits. The RTL reduces its integer part modulo 1,023 by folding
 10-bit digits, because 1,024 is 1 modulo 1,023.
+
+Units and pipelines
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Memories
+     - Work
+   * - Capture
+     - ``u_capture``
+     - snapshot banks ``u_snap0`` to ``u_snap3`` (512 × 32 each)
+     - Registers and packs samples on ``smp_clk``, crosses words into ``clk``, counts samples
+   * - Replay
+     - ``u_replay``
+     - reads the snapshot banks on port 0
+     - One word a cycle, bank registers, bank mux and broadcast register
+   * - Correlator lanes
+     - ``u_lane[0]`` to ``u_lane[LANES−1]``
+     - none
+     - One hypothesis a pass each
+   * - Hypothesis link
+     - ``u_link``
+     - none
+     - North skid buffer and packet decoder
+   * - Sequencer
+     - ``u_seq``
+     - hypothesis table ``u_hyp`` (256 × 32), results bank ``u_res`` (512 × 32)
+     - Wake handshake, search control, lane loads, result collection, peaks, dumps
+   * - Propagation
+     - ``u_prop``
+     - state table ``u_state`` (256 × 32)
+     - Reseed records, status records, record arbitration, south skid buffer
+
+The SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
+``sky130_sram_1kbyte_1rw1r_32x256_8``, each behind a wrapper (``acq_sram_512x32``,
+``acq_sram_256x32``). Their read data arrive after the falling edge of the cycle that takes
+the address, so every read is registered at the next rising edge by a register placed next
+to the macro. Clock gates (``acq_clock_gate``) and synchronizers (``acq_sync``) also sit
+behind wrappers.
+
+``LANES`` is set in ``rtl/acq_pkg.sv``. It is planned at 10 and may lie from 8 to 12. One
+pass serves one hypothesis a lane, so a search of H hypotheses takes ceil(H / LANES) passes
+of 2,046 cycles, plus the load of the first pass and the collection after the last.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 13.333 ns (75 MHz)
+     - 20 ns
+     - All core logic and the seven SRAMs
+   * - ``smp_clk``
+     - ``smp_clk``
+     - 244.379 ns (4.092 MHz)
+     - 20 ns
+     - Sample input, packing and counting
+
+The clocks are asynchronous. Two modes are timed. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0. In ``shift``, both are held at 1 and every port has a 5 ns
+budget against the 20 ns clock. Sign-off times both modes at ss_100C_1v60 with maximum RC
+and at ff_n40C_1v95 with minimum RC, with 5% on-chip variation, 0.4 ns of setup and 50 ps
+of hold uncertainty.
+
+Every signal that crosses between the clocks goes through ``acq_sync``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - Sample count
+     - ``smp_clk`` to ``clk``
+     - Gray code from a register, two-stage synchronizer
+   * - Word toggle
+     - ``smp_clk`` to ``clk``
+     - Toggle through a two-stage synchronizer. The word and, with the first word, the start
+       count are held data, stable for eight sample periods.
+   * - Packer idle report
+     - ``smp_clk`` to ``clk``
+     - Level through a two-stage synchronizer that resets to busy
+   * - Sample-domain reset flag
+     - ``smp_clk`` to ``clk``
+     - Level through a two-stage synchronizer that resets to asserted
+   * - Capture request
+     - ``clk`` to ``smp_clk``
+     - Level of a four-phase handshake through a two-stage synchronizer
+   * - ``rst_n``, ``smp_rst_n``
+     - port to domain
+     - Asynchronous assertion, release through a two-stage reset synchronizer
+
+Each crossing is bounded in the constraints by a maximum delay of one core period
+(13.333 ns) with the clock latencies ignored, and has no hold check.
+
+The design is one flat level, so the sign-off command times it whole and no separate flat
+timing across a hierarchy is needed.
+
+Test
+----
+
+Full scan uses nine chains. Chain 8 holds the ``smp_clk`` flops alone, and chains 0 to 7
+hold the ``clk`` flops, balanced within 2%. ``scan_en`` is the test enable of every clock
+gate. In ``test_mode`` the reset synchronizers are bypassed and the SRAM chip selects are
+held inactive, so shifting never writes a memory. No chain ends on a synchronizer's first
+stage. The flops are swapped for their scan twins after the floorplan and stitched by
+location after the first global placement.
