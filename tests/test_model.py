@@ -1,0 +1,219 @@
+# Reference model tests
+
+import filecmp
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import acq_model as model
+import gen_cases
+
+# First ten chips of PRN 1 to 32 in octal, from the GPS interface specification
+# (IS-GPS-200, table 3-Ia), first chip leftmost.
+FIRST_CHIPS_OCTAL = (
+    0o1440, 0o1620, 0o1710, 0o1744, 0o1133, 0o1455, 0o1131, 0o1454,
+    0o1626, 0o1504, 0o1642, 0o1750, 0o1764, 0o1772, 0o1775, 0o1776,
+    0o1156, 0o1467, 0o1633, 0o1715, 0o1746, 0o1763, 0o1063, 0o1706,
+    0o1743, 0o1761, 0o1770, 0o1774, 0o1127, 0o1453, 0o1625, 0o1712,
+)
+
+
+def angle_error(theta, in_phase, quadrature):
+    exact = math.atan2(quadrature, in_phase) / (2 * math.pi)
+    return abs((theta / 65536.0 - exact + 0.5) % 1.0 - 0.5)
+
+
+def cordic_inputs(smallest, count=20000, seed=7):
+    generator = random.Random(seed)
+    inputs = []
+    while len(inputs) < count:
+        radius = smallest * 2 ** generator.uniform(0, 1) if len(inputs) % 2 else generator.uniform(smallest, 46000)
+        angle = generator.uniform(0, 2 * math.pi)
+        in_phase = int(round(radius * math.cos(angle)))
+        quadrature = int(round(radius * math.sin(angle)))
+        if math.hypot(in_phase, quadrature) >= smallest and max(abs(in_phase), abs(quadrature)) <= 32767:
+            inputs.append((in_phase, quadrature))
+    return inputs
+
+
+# Samples and packing
+
+def test_sample_values():
+    assert [model.sample_value(code) for code in range(4)] == [1, 3, -1, -3]
+
+
+def test_packing_places_sample_k_in_bits_4k():
+    codes = [(k * 5 + 3) & 0xF for k in range(8)]
+    word = model.pack_words(codes)[0]
+    for k, code in enumerate(codes):
+        assert (word >> (4 * k)) & 0xF == code
+    assert model.sample_code(2, 1) == 0b1001
+    assert model.split_sample(0b1001) == (-1, 3)
+    assert model.unpack_words(model.pack_words(codes)) == codes
+
+
+def test_word_codes_end_each_millisecond():
+    ends = []
+    for word in range(model.SNAP_WORDS):
+        code = model.word_code(word)
+        if code == model.WORD_SPLIT:
+            ends.append(8 * word + 4)
+        elif code in (model.WORD_BOUNDARY, model.WORD_LAST):
+            ends.append(8 * word + 8)
+    assert ends == [model.MS_SAMPLES * (m + 1) for m in range(4)]
+    assert model.word_code(0) == model.WORD_FIRST
+
+
+# Gold code
+
+def test_first_ten_chips_of_every_prn():
+    for prn_index, expected in enumerate(FIRST_CHIPS_OCTAL):
+        bits = model.gold_code(prn_index)[:10]
+        value = int("".join(str(int(bit)) for bit in bits), 2)
+        assert value == expected, "PRN %d gives %o" % (prn_index + 1, value)
+
+
+def test_code_repeats_after_1023_chips():
+    g1, g2 = model.code_start_state(model.CODE_LENGTH)
+    assert (g1, g2) == (0x3FF, 0x3FF)
+    g1, g2 = model.code_start_state(700)
+    assert model.chip_bit(g1, g2, 4) == model.gold_code(4)[700]
+
+
+# CORDIC
+
+def test_cordic_within_a_thousandth_from_magnitude_64():
+    worst = max(cordic_inputs(64), key=lambda point: angle_error(model.cordic_theta(*point), *point))
+    error = angle_error(model.cordic_theta(*worst), *worst)
+    assert error <= 0.001, "theta is %.4f cycle off at I=%d Q=%d" % (error, worst[0], worst[1])
+
+
+def test_cordic_within_a_thousandth_from_magnitude_1024():
+    for point in cordic_inputs(1024):
+        assert angle_error(model.cordic_theta(*point), *point) <= 0.001, point
+
+
+def test_cordic_axes_and_extremes():
+    assert model.cordic_theta(20000, 0) in (0, 1, 65535)
+    assert abs(model.cordic_theta(0, 20000) - 16384) <= 2
+    assert abs(model.cordic_theta(-20000, 0) - 32768) <= 2
+    assert abs(model.cordic_theta(0, -20000) - 49152) <= 2
+    for point in ((-32768, -32768), (32767, -32768), (-32768, 32767)):
+        assert angle_error(model.cordic_theta(*point), *point) < 0.0002
+
+
+# Modulo reduction and propagation
+
+def test_fold_matches_python_modulo():
+    generator = random.Random(11)
+    values = [0, 1, 1022, 1023, 1024, 2046, 1023 * 1024, (1 << 36) - 1, (1 << 47) - 1]
+    values += [generator.getrandbits(generator.randint(1, 48)) for _ in range(20000)]
+    for value in values:
+        assert model.fold_mod_1023(value) == value % 1023, value
+
+
+def test_propagation_matches_python_integers():
+    generator = random.Random(12)
+    for _ in range(20000):
+        code_phase = generator.randrange(model.CODE_PHASE_MODULUS)
+        code_rate = generator.randrange(0x200000, 0x600000)
+        frequency = generator.getrandbits(32)
+        theta = generator.getrandbits(16)
+        delta = generator.randrange(model.PROPAGATION_LIMIT)
+        expected_code = (code_phase + ((delta * code_rate) >> 12)) % model.CODE_PHASE_MODULUS
+        expected_carrier = (((theta << 16) + delta * frequency) % (1 << 32)) >> 16
+        assert model.propagate_code_phase(code_phase, code_rate, delta) == expected_code
+        assert model.propagate_carrier_phase(theta, frequency, delta) == expected_carrier
+
+
+def test_propagation_range_and_wrap():
+    peak = {"prn_index": 4, "code_phase": 1000, "code_rate": 0x400000, "frequency": 0x3E8F0000, "theta": 0x1234}
+    peaks = [None] * model.SLOTS
+    peaks[3] = peak
+    start = 0xFFFFFF00
+    records = model.propagate(peaks, start, (start + (1 << 24) - 1) & model.MASK32)
+    assert records[0]["status"] == model.RSD_OK and records[0]["slot"] == 3
+    records = model.propagate(peaks, start, (start + (1 << 24)) & model.MASK32)
+    assert records == [{"slot": 15, "status": model.RSD_RANGE, "epoch": (start + (1 << 24)) & model.MASK32}]
+    assert model.propagate([None] * model.SLOTS, 5, 9)[0]["status"] == model.RSD_NO_PEAK
+    beat0, beat1 = model.reseed_beats(model.propagate(peaks, 10, 10)[0])
+    assert beat0 == (1 << 60) | (3 << 56) | (4 << 47) | (1000 << 22) | 0x1234
+    assert beat1 == (0x3E8F0000 << 32) | 10
+
+
+# Results entry and peaks
+
+def test_energy_word_and_last_sums_saturate():
+    assert model.energy_word([65536] * 4, [65536] * 4) == model.MASK32
+    assert model.energy_word([3, 0, 0, 0], [0, 0, 0, 1]) == 2
+    energy, last = model.results_entry([0, 0, 0, 40000], [0, 0, 0, -40000])
+    assert last == 0x7FFF8000
+    energy, last = model.results_entry([0, 0, 0, -5], [0, 0, 0, 7])
+    assert last == 0xFFFB0007
+
+
+def test_peaks_take_lowest_index_of_a_tie_and_skip_high_slots():
+    hypotheses = [{"slot": slot} for slot in (2, 2, 12, 2, 0)]
+    peaks = model.pick_peaks(hypotheses, [5, 9, 100, 9, 0])
+    assert peaks[2] == 1
+    assert peaks[0] == 4
+    assert peaks[1] is None
+    assert len(peaks) == model.SLOTS
+
+
+# Lane
+
+def test_vectorized_lane_matches_word_by_word_lane():
+    signal = gen_cases.Signal(7, 1300.0, gen_cases.amplitude_of(48.0), 211.5, carrier_phase=0.4)
+    stream = gen_cases.synthesize([signal], 3 + model.SNAP_SAMPLES, 0, 1.0, 1.0, 5)
+    generator = random.Random(3)
+    hypotheses = [(signal.frequency_word, signal.rate_word, 6, gen_cases.chips(211.5))]
+    for _ in range(3):
+        hypotheses.append((generator.getrandbits(32), generator.randrange(0x200000, 0x600000),
+                           generator.randrange(32), generator.getrandbits(22)))
+    replicas = [model.lane_replica(*hypothesis) for hypothesis in hypotheses]
+    sums_i, sums_q = model.millisecond_sums(stream, 0, 3, replicas)
+    for variant in (0, 2):
+        snapshot = list(stream[variant:variant + model.SNAP_SAMPLES])
+        for index, hypothesis in enumerate(hypotheses):
+            lane_i, lane_q = model.correlate_lane(snapshot, *hypothesis)
+            assert lane_i == list(sums_i[variant, index])
+            assert lane_q == list(sums_q[variant, index])
+            assert max(abs(value) for value in lane_i + lane_q) < 1 << 17
+
+
+def test_noise_free_signal_peaks_at_its_hypothesis():
+    signal = gen_cases.Signal(19, -2200.0, 1.0, 640.25, carrier_phase=0.25)
+    stream = gen_cases.synthesize([signal], model.SNAP_SAMPLES + 16, 0, 0.0, 0.5, 1)
+    table = [0] * model.TABLE_WORDS
+    slot_table = [0] * (2 * model.SLOTS)
+    slot_table[10], slot_table[11] = model.slot_words(18, signal.rate_word, signal.frequency_word)
+    code_phases = [640.25 + 0.5 * step for step in (-4, -3, -2, -1, 1, 2, 3, 4)]
+    code_phases.insert(3, 640.25)
+    for index, code_phase in enumerate(code_phases):
+        offset = gen_cases.hertz(500.0 * (index % 3 - 1)) if code_phase != 640.25 else 0
+        table[2 * index], table[2 * index + 1] = model.hypothesis_words(5, 18, gen_cases.chips(code_phase), offset)
+    outcome = model.search(stream, 0, 1, table, slot_table, len(code_phases))[0]
+    peak = outcome["peaks"][5]
+    assert peak["code_phase"] == gen_cases.chips(640.25)
+    assert peak["frequency"] == signal.frequency_word
+    assert abs(((peak["theta"] - 16384 + 32768) % 65536) - 32768) < 0.01 * 65536
+    assert [p is None for p in outcome["peaks"]] == [slot != 5 for slot in range(model.SLOTS)]
+
+
+# Committed cases
+
+def test_committed_cases_are_current(tmp_path):
+    committed = os.path.join(ROOT, "tests", "cases")
+    gen_cases.main(["--out", str(tmp_path)])
+    for case in os.listdir(tmp_path):
+        names = sorted(os.listdir(tmp_path / case))
+        assert names == sorted(os.listdir(os.path.join(committed, case))), case
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / case, os.path.join(committed, case), names, shallow=False)
+        assert not mismatch and not errors, (case, mismatch, errors)
