@@ -117,7 +117,10 @@ class Case:
 
 
 def workload_case(start):
-    case = Case("workload", "Four satellites at 50, 46, 42 and 39 dB-Hz in unit noise, each searched over 5 code phases and 2 Doppler bins.", 101)
+    case = Case("workload",
+                "Four satellites at 50, 46, 42 and 39 dB-Hz in unit noise, each searched "
+                "over 5 code phases and 2 Doppler bins.",
+                101)
     strengths = (50.0, 46.0, 42.0, 39.0)
     prns = (3, 11, 19, 27)
     dopplers = (-2410.0, 870.0, 3125.0, -660.0)
@@ -134,7 +137,11 @@ def workload_case(start):
 
 
 def full_table_case(start):
-    case = Case("full_table", "Twelve satellites from 52 to 41 dB-Hz in unit noise, about 11 hypotheses each at 1 chip spacing, slot order interleaved, with a duplicate hypothesis in slot 0 and one other PRN searched in slot 11.", 202)
+    case = Case("full_table",
+                "Twelve satellites from 52 to 41 dB-Hz in unit noise, about 11 hypotheses "
+                "each at 1 chip spacing, slot order interleaved, with a duplicate "
+                "hypothesis in slot 0 and one other PRN searched in slot 11.",
+                202)
     prns = (1, 4, 7, 9, 12, 14, 17, 20, 22, 25, 28, 31)
     signals = []
     for slot in range(model.SLOTS):
@@ -163,7 +170,10 @@ def full_table_case(start):
 
 
 def phases_case(start):
-    case = Case("phases", "Eight strong signals at carrier phases 0 to 7/8 cycle in weak noise, one exact hypothesis each.", 303)
+    case = Case("phases",
+                "Eight strong signals at carrier phases 0 to 7/8 cycle in weak noise, one "
+                "exact hypothesis each.",
+                303)
     case.noise = 0.1
     case.threshold = 1.0
     prns = (2, 5, 8, 13, 16, 21, 24, 30)
@@ -179,7 +189,11 @@ def phases_case(start):
 
 def flip_case(start):
     flip = start + 2 * model.MS_SAMPLES
-    case = Case("flip", "One 55 dB-Hz signal whose carrier turns by half a cycle at count S_lo + 8184 with four hypotheses, and one 50 dB-Hz signal without a flip with one hypothesis.", 404)
+    case = Case("flip",
+                "One 55 dB-Hz signal whose carrier turns by half a cycle at count S_lo + "
+                "8184 with four hypotheses, and one 50 dB-Hz signal without a flip with "
+                "one hypothesis.",
+                404)
     flipped = Signal(6, 1750.0, amplitude_of(55.0), 402.5, carrier_phase=0.3, flip=flip)
     steady = Signal(15, -2900.0, amplitude_of(50.0), 688.0, carrier_phase=0.8)
     case.signals = [flipped, steady]
@@ -195,7 +209,10 @@ def flip_case(start):
 
 
 def saturate_case(start):
-    case = Case("saturate", "One very strong signal in weak noise whose last I and Q saturate, and one 45 dB-Hz signal.", 505)
+    case = Case("saturate",
+                "One very strong signal in weak noise whose last I and Q saturate, and "
+                "one 45 dB-Hz signal.",
+                505)
     case.noise = 0.02
     case.threshold = 0.2
     strong = Signal(10, 1200.0, 1.0, 300.0, carrier_phase=0.0)
