@@ -81,7 +81,8 @@ named by their ``+test=`` argument (see ``tb/README.rst``).
    * - DR-10
      - A 34-bit energy and two 18-bit sums do not fit a two-word results entry.
      - minor
-     - Energy word min(E >> 2, 2^32 − 1), and I and Q saturated to 16 bits.
+     - Energy word min(E, 2^32 − 1), which a strong signal can reach, and I and Q saturated to
+       16 bits.
      - ``saturate`` (strong and weak hypothesis through a dump)
    * - DR-11
      - A second wake finds the old snapshot still valid, so it either acknowledges at once

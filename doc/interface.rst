@@ -538,7 +538,7 @@ address 256 × half + 2i (word 0) and 256 × half + 2i + 1 (word 1).
      - Field
    * - 0
      - 31:0
-     - Energy: the pass energy shifted right by 2, saturated to 2^32 − 1
+     - Energy: the pass energy, saturated to 2^32 − 1
    * - 1
      - 31:16
      - Coherent I of the last millisecond, saturated to 16 bits signed

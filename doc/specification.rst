@@ -136,7 +136,9 @@ Q'' of every sample of millisecond m. They fit 18 bits signed, because 4,092 × 
 2^17.
 
 The energy of millisecond m is I_m² + Q_m², and the pass energy E is their sum over m = 0
-to 3 (at most 35 bits). Results entry word 0 is min(E >> 2, 2^32 − 1). Word 1 holds I_3
+to 3 (at most 33 bits, because a wiped-off sample is at most √90 in magnitude). Results
+entry word 0 is min(E, 2^32 − 1), which a strong signal without noise can reach. Word 1
+holds I_3
 and Q_3, each saturated to the range −32,768 to 32,767.
 
 Phase of a peak
@@ -151,8 +153,9 @@ Phase of a peak
 #. θ = z.
 
 A_0 to A_13 are 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1, which
-are atan(2^−i) / 2π × 2^16 rounded. θ is within 0.001 cycle of atan2(Q, I) / 2π for inputs
-of 64 or more in magnitude.
+are atan(2^−i) / 2π × 2^16 rounded. θ is within 0.008 cycle of atan2(Q, I) / 2π for inputs
+of 64 or more in magnitude, and within 0.001 cycle from 1,024, because the shifts of small
+x and y lose their low bits.
 
 Propagation
 ~~~~~~~~~~~

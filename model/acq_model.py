@@ -308,7 +308,7 @@ def _windows(values, start, variants):
 
 def energy_word(sums_i, sums_q):
     energy = sum(int(i) * int(i) + int(q) * int(q) for i, q in zip(sums_i, sums_q))
-    return min(energy >> 2, MASK32)
+    return min(energy, MASK32)
 
 
 def results_entry(sums_i, sums_q):

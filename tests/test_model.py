@@ -88,10 +88,10 @@ def test_code_repeats_after_1023_chips():
 
 # CORDIC
 
-def test_cordic_within_a_thousandth_from_magnitude_64():
+def test_cordic_within_eight_thousandths_from_magnitude_64():
     worst = max(cordic_inputs(64), key=lambda point: angle_error(model.cordic_theta(*point), *point))
     error = angle_error(model.cordic_theta(*worst), *worst)
-    assert error <= 0.001, "theta is %.4f cycle off at I=%d Q=%d" % (error, worst[0], worst[1])
+    assert error <= 0.008, "theta is %.4f cycle off at I=%d Q=%d" % (error, worst[0], worst[1])
 
 
 def test_cordic_within_a_thousandth_from_magnitude_1024():
@@ -151,7 +151,9 @@ def test_propagation_range_and_wrap():
 
 def test_energy_word_and_last_sums_saturate():
     assert model.energy_word([65536] * 4, [65536] * 4) == model.MASK32
-    assert model.energy_word([3, 0, 0, 0], [0, 0, 0, 1]) == 2
+    assert model.energy_word([3, 0, 0, 0], [0, 0, 0, 1]) == 10
+    assert model.energy_word([32768] * 4, [0] * 4) == model.MASK32
+    assert model.energy_word([32767] * 4, [0] * 4) == 4 * 32767 * 32767
     energy, last = model.results_entry([0, 0, 0, 40000], [0, 0, 0, -40000])
     assert last == 0x7FFF8000
     energy, last = model.results_entry([0, 0, 0, -5], [0, 0, 0, 7])
