@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+# Equivalence job writer
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+
+def drop_output(text, port):
+    # Turn the output into a plain wire, so that the chain ends stay connected but are not compared
+    header = re.search(r"module\s+acq\s*\((.*?)\);", text, re.S)
+    if header is None:
+        sys.exit("eqcheck_job: no module acq header in the netlist")
+    ports = [p.strip() for p in header.group(1).split(",")]
+    if port not in ports:
+        sys.exit(f"eqcheck_job: port {port} not in the netlist's port list")
+    kept = ", ".join(p for p in ports if p != port)
+    text = text[:header.start(1)] + kept + text[header.end(1):]
+    text, count = re.subn(r"\boutput(\s+(?:wire\s+)?\[\d+:\d+\])?\s+" + port + r"\s*;",
+                          lambda m: "wire" + (m.group(1) or "") + " " + port + ";", text)
+    if count != 1:
+        sys.exit(f"eqcheck_job: found {count} declarations of output {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--hints", default="")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--budget", type=int, default=3600)
+    args = parser.parse_args()
+
+    # Copy the inputs one folder below the real working folder
+    folder = os.path.realpath(args.folder)
+    inputs = os.path.join(folder, "in")
+    os.makedirs(inputs, exist_ok=True)
+    print(f"eqcheck_job: writing the netlist copy without scan_out into {inputs}")
+    with open(args.netlist) as source:
+        netlist = drop_output(source.read(), "scan_out")
+    with open(os.path.join(inputs, "acq.v"), "w") as target:
+        target.write(netlist)
+    for suffix in ("", ".boxes"):
+        shutil.copyfile(args.reference + suffix, os.path.join(inputs, "ref.v" + suffix))
+    hints = []
+    if args.hints:
+        shutil.rmtree(os.path.join(inputs, "stages"), ignore_errors=True)
+        shutil.copytree(args.hints, os.path.join(inputs, "stages"))
+        hints = ["in/stages"]
+
+    # Job
+    libs = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/acq.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: 'acq'",
+        "verilog_design2_top: 'acq'",
+        f"liberty_files: [{libs}]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: ['clk', 'smp_clk']",
+        "control_rule: off",
+        "constants: {scan_en: 0}",
+        f"hints: [{', '.join(repr(h) for h in hints)}]",
+        f"budget_wall_s: {args.budget}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(folder, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+    print(f"eqcheck_job: wrote {os.path.join(folder, 'job.yaml')}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,26 @@
+# Tool command lines, included by the Makefile
+
+THREADS ?= 8
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Synthesis: output folder, constraints, SRAM Liberty folder, RTL files
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Reference for the equivalence check: output file, RTL files
+define REFERENCE
+gatesyn ref --top acq --threads $(THREADS) \
+  --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  --lib $(SRAM_LIB_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lib \
+  --lib $(SRAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lib \
+  --remove-port scan_out -o
+endef
+
+# Equivalence check of a job file, run in its own folder
+EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
+
+# Layout stage: log file, then the stage's script
+LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
+
+# Simulation of the bench: file list, then plusargs
+SIMULATE = poppy sim --top acq_tb -DFUNCTIONAL -DUNIT_DELAY= --threads 4 -f
