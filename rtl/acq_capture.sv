@@ -164,7 +164,7 @@ module acq_capture
         cap_busy <= 1'b0;
         request <= 1'b0;
         cap_error <= 1'b1;
-      end else if (cap_start) begin
+      end else if (cap_start && !cap_busy) begin
         cap_busy <= 1'b1;
         word_count <= '0;
       end else if (cap_busy) begin

@@ -254,6 +254,7 @@ module acq_lane
     .clk        (datapath_clk),
     .rst_n      (rst_n),
     .valid      (stage3_valid),
+    .cancel     (flush),
     .code       (stage3_code),
     .sum_i_low  (sum_i_low),
     .sum_i_high (sum_i_high),

@@ -6,6 +6,7 @@ module acq_lane_accum
   input  logic               clk,
   input  logic               rst_n,
   input  logic               valid,
+  input  logic               cancel,
   input  word_code_t         code,
   input  logic signed [6:0]  sum_i_low,
   input  logic signed [6:0]  sum_i_high,
@@ -73,7 +74,7 @@ module acq_lane_accum
       dump_q <= '0;
       first_pending <= 1'b0;
     end else begin
-      dump_valid <= dump;
+      dump_valid <= dump && !cancel;
       if (valid && is_first) begin
         first_pending <= 1'b1;
       end else if (dump) begin

@@ -82,7 +82,7 @@ module acq_replay
       if (word == 11'(LAST_WORD)) begin
         word <= '0;
         passes_left <= passes_left - 4'd1;
-        reading <= (passes_left != 4'd1);
+        reading <= (passes_left > 4'd1);
       end else begin
         word <= word + 11'd1;
       end
