@@ -63,6 +63,7 @@ module acq_lane
   logic [31:0]  energy_word;
   logic         result_load;
   logic         datapath_enable;
+  logic         entry_clk;
   logic         shadow_clk;
   logic         work_clk;
   logic         datapath_clk;
@@ -79,15 +80,28 @@ module acq_lane
     end
   endfunction
 
-  // Entry register
+  // Entry register, whose word is taken only while the lane has or awaits a hypothesis
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
       entry_code <= WORD_NONE;
-      entry_word <= '0;
     end else begin
       entry_valid <= bc_valid;
       entry_code <= bc_code;
+    end
+  end
+
+  acq_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (work_active || shadow_ready || shadow_write),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_word <= '0;
+    end else begin
       entry_word <= bc_word;
     end
   end
@@ -268,14 +282,14 @@ module acq_lane
   );
 
   acq_squarer u_squarer (
-    .clk     (datapath_clk),
-    .rst_n   (rst_n),
-    .start   (dump_valid),
-    .clear   (dump_first),
-    .value_i (dump_i),
-    .value_q (dump_q),
-    .busy    (square_busy),
-    .done    (square_done),
+    .clk         (datapath_clk),
+    .rst_n       (rst_n),
+    .start       (dump_valid),
+    .clear       (dump_first),
+    .value_i     (dump_i),
+    .value_q     (dump_q),
+    .busy        (square_busy),
+    .done        (square_done),
     .energy_word (energy_word)
   );
 
