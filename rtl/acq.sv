@@ -135,6 +135,8 @@ module acq
   logic               commit;
   logic [11:0]        commit_valid;
   logic [31:0]        commit_start;
+  logic               publish;
+  logic               publish_pending;
   logic               reseed_valid;
   logic [63:0]        reseed_beat0;
   logic [63:0]        reseed_beat1;
@@ -391,6 +393,7 @@ module acq
     .commit(commit),
     .commit_valid(commit_valid),
     .commit_start(commit_start),
+    .publish_pending(publish_pending),
     .capture_done_event(capture_done_event),
     .capture_start(capture_start),
     .capture_error_event(capture_error_event),
@@ -453,6 +456,8 @@ module acq
     .commit(commit),
     .commit_valid(commit_valid),
     .commit_start(commit_start),
+    .publish(publish),
+    .publish_pending(publish_pending),
     .record_valid(reseed_valid),
     .record_beat0(reseed_beat0),
     .record_beat1(reseed_beat1),
@@ -477,6 +482,7 @@ module acq
     .reseed_slot(reseed_slot),
     .reseed_take(reseed_take),
     .reseed_busy(reseed_busy),
+    .publish(publish),
     .diag_valid(diag_valid),
     .diag_beat0(diag_beat0),
     .diag_beat1(diag_beat1),

@@ -23,6 +23,8 @@ module acq_prop
   input  logic        commit,
   input  logic [11:0] commit_valid,
   input  logic [31:0] commit_start,
+  input  logic        publish,
+  output logic        publish_pending,
 
   // reseed records
   output logic        record_valid,
@@ -58,6 +60,9 @@ module acq_prop
   // peak banks
   peak_t            staging [SLOTS];
   peak_t            live    [SLOTS];
+  logic [SLOTS-1:0] staged_valid;
+  logic [31:0]      staged_start;
+  logic             publish_now;
   logic [SLOTS-1:0] live_valid;
   logic [31:0]      live_start;
   logic             live_clock;
@@ -131,6 +136,9 @@ module acq_prop
   logic             read_pointer;
   logic [1:0]       count;
   logic             push;
+  logic             store;
+  logic             take_stored;
+  record_t          head;
 
   // Stage the resolved peaks slot by slot
   for (genvar s = 0; s < SLOTS; s++) begin : g_staging
@@ -151,10 +159,32 @@ module acq_prop
     assign staging[s] = peak;
   end
 
+  // Hold a finished search's peaks until its SEARCH_DONE record starts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      publish_pending <= 1'b0;
+      staged_valid <= '0;
+      staged_start <= 32'd0;
+    end else begin
+      if (commit) begin
+        publish_pending <= 1'b1;
+        staged_valid <= commit_valid;
+        staged_start <= commit_start;
+      end else if (publish) begin
+        publish_pending <= 1'b0;
+      end
+      if (smp_fault) begin
+        staged_valid <= '0;
+      end
+    end
+  end
+
   // Publish all peaks at once
+  assign publish_now = publish && publish_pending;
+
   acq_clock_gate u_live_gate (
     .clk(clk),
-    .enable(commit),
+    .enable(publish_now),
     .test_enable(scan_en),
     .gclk(live_clock)
   );
@@ -169,9 +199,9 @@ module acq_prop
       live_start <= 32'd0;
     end else if (smp_fault) begin
       live_valid <= '0;
-    end else if (commit) begin
-      live_valid <= commit_valid;
-      live_start <= commit_start;
+    end else if (publish_now) begin
+      live_valid <= staged_valid;
+      live_start <= staged_start;
     end
   end
 
@@ -208,7 +238,7 @@ module acq_prop
 
   assign occupancy = {2'd0, valid0} + {2'd0, valid1} + {2'd0, valid2} + {2'd0, valid3} + {1'b0, count};
   assign issue = strobe || (remaining != '0 && !out_of_range && occupancy < 3'd2);
-  assign busy = remaining != '0 || valid0 || valid1 || valid2 || valid3 || count != 2'd0;
+  assign busy = strobe || remaining != '0 || valid0 || valid1 || valid2 || valid3 || count != 2'd0;
 
   // Start a job on each strobe, which drops the records of the last one
   always_ff @(posedge clk or negedge rst_n) begin
@@ -323,11 +353,13 @@ module acq_prop
     end
   end
 
-  // Hold finished records for the output stage
+  // Hold finished records for the output stage, passing one straight through when none waits
   assign push = valid3 && !strobe;
+  assign store = push && !(count == 2'd0 && record_take);
+  assign take_stored = record_take && count != 2'd0;
 
   always_ff @(posedge pipe_clock) begin
-    if (push) begin
+    if (store) begin
       entry[write_pointer] <= finished;
     end
   end
@@ -342,20 +374,21 @@ module acq_prop
       read_pointer <= 1'b0;
       count <= 2'd0;
     end else begin
-      if (push) begin
+      if (store) begin
         write_pointer <= !write_pointer;
       end
-      if (record_take) begin
+      if (take_stored) begin
         read_pointer <= !read_pointer;
       end
-      count <= count + {1'b0, push} - {1'b0, record_take};
+      count <= count + {1'b0, store} - {1'b0, take_stored};
     end
   end
 
-  assign record_valid = count != 2'd0;
-  assign record_beat0 = {REC_RESEED, entry[read_pointer].slot, entry[read_pointer].status, entry[read_pointer].prn, 3'd0, entry[read_pointer].code, 6'd0, entry[read_pointer].carrier};
-  assign record_beat1 = {entry[read_pointer].freq, entry[read_pointer].epoch};
-  assign record_state = entry[read_pointer].status == RSD_OK;
-  assign record_slot = entry[read_pointer].slot;
+  assign record_valid = count != 2'd0 || push;
+  assign head = count != 2'd0 ? entry[read_pointer] : finished;
+  assign record_beat0 = {REC_RESEED, head.slot, head.status, head.prn, 3'd0, head.code, 6'd0, head.carrier};
+  assign record_beat1 = {head.freq, head.epoch};
+  assign record_state = head.status == RSD_OK;
+  assign record_slot = head.slot;
 
 endmodule

@@ -20,6 +20,7 @@ module acq_rsd_out
   input  logic [3:0]  reseed_slot,
   output logic        reseed_take,
   input  logic        reseed_busy,
+  output logic        publish,
 
   // diagnostic records
   input  logic        diag_valid,
@@ -137,6 +138,7 @@ module acq_rsd_out
   assign send_status = room && !second_beat && !flush_pending && !reseed_busy && status_pending;
   assign send_diag = room && !second_beat && !flush_pending && !reseed_busy && !status_pending && diag_valid;
   assign reseed_take = send_reseed;
+  assign publish = send_status && !reject_pending && status_code == ST_SEARCH_DONE;
   assign diag_take = send_diag;
 
   always_comb begin

@@ -79,6 +79,7 @@ module acq_seq
   output logic               commit,
   output logic [11:0]        commit_valid,
   output logic [31:0]        commit_start,
+  input  logic               publish_pending,
 
   // status events
   output logic               capture_done_event,
@@ -354,7 +355,7 @@ module acq_seq
         end
 
         S_RUN: begin
-          if (collected == count && !cordic_busy) begin
+          if (collected == count && !cordic_busy && !publish_pending) begin
             state <= S_RESOLVE;
           end
         end
