@@ -37,6 +37,7 @@ module acq_capture
   logic [31:0] packer_start_count;
   logic [31:0] gray_sync;
   logic [31:0] count_decoded;
+  logic        count_moved;
   logic        alive_sync;
   logic        busy_sync;
   logic        toggle_sync;
@@ -102,6 +103,9 @@ module acq_capture
     assign count_decoded[b] = ^gray_sync[31:b];
   end
 
+  // Compare in Gray code, which keeps the watchdog off the end of the decoder's chain
+  assign count_moved = gray_sync != (smp_count ^ (smp_count >> 1));
+
   // Watch for a stopped sample clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -109,7 +113,7 @@ module acq_capture
       idle_cycles <= '0;
     end else begin
       smp_count <= count_decoded;
-      if (count_decoded != smp_count) begin
+      if (count_moved) begin
         idle_cycles <= '0;
       end else if (!idle_cycles[5]) begin
         idle_cycles <= idle_cycles + 6'd1;
