@@ -112,8 +112,7 @@ module acq_seq
   typedef enum logic [1:0] {
     F_IDLE,
     F_LOOKUP,
-    F_LOAD,
-    F_DONE
+    F_LOAD
   } fetch_state_t;
 
   typedef enum logic [1:0] {
