@@ -20,7 +20,7 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
 
 # Layout stage: log file, then the stage's script
-LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
+RUN_LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
 
 # Simulation of the bench: file list, then plusargs
 SIMULATE = poppy sim --top acq_tb -DFUNCTIONAL -DUNIT_DELAY= --threads 4 -f
