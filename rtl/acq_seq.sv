@@ -121,13 +121,6 @@ module acq_seq
     C_WRITE1
   } collect_state_t;
 
-  typedef enum logic [2:0] {
-    R_CHECK,
-    R_READ,
-    R_WORD0,
-    R_WORD1,
-    R_WRITE
-  } resolve_state_t;
 
   // Phase selector taps of PRN 1 to 32, stage s in bit s - 1
   function automatic logic [9:0] prn_taps(input logic [4:0] prn_index);
@@ -241,11 +234,17 @@ module acq_seq
   logic [3:0]       cordic_slot;
 
   // resolution
-  resolve_state_t   resolve_state;
+  logic [4:0]       resolve_step;
   logic [3:0]       resolve_slot;
+  logic             resolve_read;
   logic             resolve_valid;
   logic [6:0]       resolve_index;
-  logic [15:0]      resolve_theta;
+  logic [1:0]       read_tag_valid;
+  logic [3:0]       read_tag_slot [2];
+  logic [1:0]       read_tag_word;
+  logic [1:0]       read_tag_peak;
+  logic             resolve_word0;
+  logic             resolve_word1;
 
   // Wake handshake and snapshot
   acq_wake u_wake (
@@ -360,7 +359,7 @@ module acq_seq
         end
 
         S_RESOLVE: begin
-          if (resolve_slot == 4'(SLOTS - 1) && (resolve_state == R_WRITE || (resolve_state == R_CHECK && !resolve_valid))) begin
+          if (resolve_step == 5'(2 * SLOTS + 2)) begin
             state <= S_COMMIT;
           end
         end
@@ -404,10 +403,10 @@ module acq_seq
   // Address the tables for the lookup, or for the resolution of a peak
   always_comb begin
     if (state == S_RESOLVE) begin
-      hyp_csb1 = !(resolve_state == R_CHECK && resolve_valid) && resolve_state != R_READ;
-      hyp_addr1 = {resolve_index, resolve_state == R_READ};
+      hyp_csb1 = !(resolve_read && resolve_valid);
+      hyp_addr1 = {resolve_index, resolve_step[0]};
       state_csb1 = hyp_csb1;
-      state_addr1 = 8'd64 + {3'd0, resolve_slot, resolve_state == R_READ};
+      state_addr1 = 8'd64 + {3'd0, resolve_slot, resolve_step[0]};
     end else begin
       hyp_csb1 = !(lookup_busy && lookup_step < 3'd2);
       hyp_addr1 = {lookup_index, lookup_step[0]};
@@ -434,7 +433,7 @@ module acq_seq
       rate <= 24'd0;
       prn_config <= 5'd0;
     end else begin
-      if ((lookup_busy && lookup_step == 3'd2) || resolve_state == R_WORD0) begin
+      if ((lookup_busy && lookup_step == 3'd2) || resolve_word0) begin
         hyp_slot <= hyp_read[31:28];
         hyp_prn <= hyp_read[27:23];
         hyp_phase <= hyp_read[21:0];
@@ -442,7 +441,7 @@ module acq_seq
       if (lookup_busy && lookup_step == 3'd3) begin
         word1 <= hyp_read;
       end
-      if ((lookup_busy && lookup_step == 3'd4) || resolve_state == R_WORD0) begin
+      if ((lookup_busy && lookup_step == 3'd4) || resolve_word0) begin
         config0 <= state_read[28:0];
       end
       if (lookup_busy && lookup_step == 3'd5) begin
@@ -450,7 +449,7 @@ module acq_seq
         prn_config <= config0[28:24];
         freq <= (slot_configured ? state_read : 32'd0) + word1;
       end
-      if (resolve_state == R_WORD1) begin
+      if (resolve_word1) begin
         rate <= config0[23:0];
         prn_config <= config0[28:24];
         freq <= state_read + hyp_read;
@@ -573,7 +572,7 @@ module acq_seq
     slot_energy = 32'd0;
     resolve_valid = 1'b0;
     resolve_index = 7'd0;
-    resolve_theta = 16'd0;
+    stage_theta = 16'd0;
     for (int s = 0; s < SLOTS; s++) begin
       if (result.slot == 4'(s)) begin
         slot_valid = peak_valid[s];
@@ -583,7 +582,9 @@ module acq_seq
       if (resolve_slot == 4'(s)) begin
         resolve_valid = peak_valid[s];
         resolve_index = peak_index[s];
-        resolve_theta = peak_theta[s];
+      end
+      if (stage_slot == 4'(s)) begin
+        stage_theta = peak_theta[s];
       end
     end
   end
@@ -722,59 +723,46 @@ module acq_seq
   end
 
   // Read each peak's hypothesis and slot configuration for propagation
+  // Every slot takes two read cycles, valid or not, so that the end of a search
+  // takes the same time whatever the number of peaks.
+  assign resolve_slot = resolve_step[4:1];
+  assign resolve_read = state == S_RESOLVE && resolve_step < 5'(2 * SLOTS);
+  assign resolve_word0 = read_tag_valid[1] && !read_tag_word[1];
+  assign resolve_word1 = read_tag_valid[1] && read_tag_word[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      resolve_state <= R_CHECK;
-      resolve_slot <= 4'd0;
+      resolve_step <= 5'd0;
+      read_tag_valid <= 2'd0;
+      read_tag_slot[0] <= 4'd0;
+      read_tag_slot[1] <= 4'd0;
+      read_tag_word <= 2'd0;
+      read_tag_peak <= 2'd0;
       stage_write <= 1'b0;
+      stage_slot <= 4'd0;
     end else begin
-      stage_write <= 1'b0;
-      case (resolve_state)
-        R_CHECK: begin
-          if (state == S_RESOLVE) begin
-            if (resolve_valid) begin
-              resolve_state <= R_READ;
-            end else begin
-              resolve_slot <= resolve_slot + 4'd1;
-            end
-          end
-        end
+      if (state == S_RESOLVE && !stop) begin
+        resolve_step <= resolve_step + 5'd1;
+      end else begin
+        resolve_step <= 5'd0;
+      end
 
-        R_READ: begin
-          resolve_state <= R_WORD0;
-        end
+      read_tag_valid <= {read_tag_valid[0], resolve_read && !stop};
+      read_tag_slot[0] <= resolve_slot;
+      read_tag_slot[1] <= read_tag_slot[0];
+      read_tag_word <= {read_tag_word[0], resolve_step[0]};
+      read_tag_peak <= {read_tag_peak[0], resolve_valid};
 
-        R_WORD0: begin
-          resolve_state <= R_WORD1;
-        end
-
-        R_WORD1: begin
-          stage_write <= 1'b1;
-          resolve_state <= R_WRITE;
-        end
-
-        R_WRITE: begin
-          resolve_slot <= resolve_slot + 4'd1;
-          resolve_state <= R_CHECK;
-        end
-
-        default: begin
-          resolve_state <= R_CHECK;
-        end
-      endcase
-
-      if (state != S_RESOLVE || stop) begin
-        resolve_state <= R_CHECK;
-        resolve_slot <= 4'd0;
+      stage_write <= resolve_word1 && read_tag_peak[1];
+      if (resolve_word1) begin
+        stage_slot <= read_tag_slot[1];
       end
     end
   end
 
-  assign stage_slot = resolve_slot;
   assign stage_code = hyp_phase;
   assign stage_rate = rate;
   assign stage_freq = freq;
-  assign stage_theta = resolve_theta;
   assign stage_prn = prn_config;
 
 endmodule
