@@ -16,6 +16,7 @@ module acq_cordic (
 
   logic               gclk;
   logic [3:0]         step;
+  logic               add_phase;
   logic signed [19:0] x;
   logic signed [19:0] y;
   logic [15:0]        z;
@@ -55,23 +56,35 @@ module acq_cordic (
 
   assign start_x = {{4{in_i[15]}}, in_i};
   assign start_y = {{4{in_q[15]}}, in_q};
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
       step <= 4'd0;
+      add_phase <= 1'b0;
     end else begin
-      done <= busy && step == 4'(STEPS - 1);
+      done <= busy && add_phase && step == 4'(STEPS - 1);
       if (start) begin
         busy <= 1'b1;
         step <= 4'd0;
+        add_phase <= 1'b0;
       end else if (busy) begin
-        step <= step + 4'd1;
-        busy <= step != 4'(STEPS - 1);
+        add_phase <= !add_phase;
+        if (add_phase) begin
+          step <= step + 4'd1;
+          busy <= step != 4'(STEPS - 1);
+        end
       end
+    end
+  end
+
+  // Each step takes a shift cycle and an add cycle, because the shifter and the
+  // 20-bit adder together miss the clock at the slow corner.
+  always_ff @(posedge gclk) begin
+    if (busy && !add_phase) begin
+      x_shifted <= x >>> step;
+      y_shifted <= y >>> step;
     end
   end
 
@@ -87,7 +100,7 @@ module acq_cordic (
         y <= start_y;
         z <= 16'h0000;
       end
-    end else if (busy) begin
+    end else if (busy && add_phase) begin
       if (y >= 0) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
