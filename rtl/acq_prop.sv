@@ -270,7 +270,7 @@ module acq_prop
   // Stop the pipeline clock between jobs
   acq_clock_gate u_pipe_gate (
     .clk(clk),
-    .enable(strobe || busy),
+    .enable(busy),
     .test_enable(scan_en),
     .gclk(pipe_clock)
   );
@@ -384,7 +384,7 @@ module acq_prop
     end
   end
 
-  assign record_valid = count != 2'd0 || push;
+  assign record_valid = (count != 2'd0 || push) && !strobe;
   assign head = count != 2'd0 ? entry[read_pointer] : finished;
   assign record_beat0 = {REC_RESEED, head.slot, head.status, head.prn, 3'd0, head.code, 6'd0, head.carrier};
   assign record_beat1 = {head.freq, head.epoch};
