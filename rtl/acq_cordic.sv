@@ -25,6 +25,7 @@ module acq_cordic (
   logic signed [19:0] start_x;
   logic signed [19:0] start_y;
   logic [15:0]        angle;
+  logic [15:0]        step_angle;
 
   // Rotation angles in cycles times 2^16
   always_comb begin
@@ -85,6 +86,7 @@ module acq_cordic (
     if (busy && !add_phase) begin
       x_shifted <= x >>> step;
       y_shifted <= y >>> step;
+      step_angle <= angle;
     end
   end
 
@@ -104,11 +106,11 @@ module acq_cordic (
       if (y >= 0) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
-        z <= z + angle;
+        z <= z + step_angle;
       end else begin
         x <= x - y_shifted;
         y <= y + x_shifted;
-        z <= z - angle;
+        z <= z - step_angle;
       end
     end
   end

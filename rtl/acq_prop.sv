@@ -97,12 +97,14 @@ module acq_prop
   logic [21:0]      code1;
   logic [31:0]      freq1;
   logic [15:0]      theta1;
-  logic [31:0]      rate_part0;
-  logic [31:0]      rate_part1;
-  logic [31:0]      rate_part2;
+  logic [29:0]      rate_part0;
+  logic [29:0]      rate_part1;
+  logic [29:0]      rate_part2;
+  logic [29:0]      rate_part3;
   logic [31:0]      freq_part0;
-  logic [23:0]      freq_part1;
-  logic [15:0]      freq_part2;
+  logic [25:0]      freq_part1;
+  logic [19:0]      freq_part2;
+  logic [13:0]      freq_part3;
 
   logic             valid2;
   logic [3:0]       status2;
@@ -298,17 +300,19 @@ module acq_prop
     code1 <= peak0.code;
     freq1 <= peak0.freq;
     theta1 <= peak0.theta;
-    rate_part0 <= delta[7:0] * peak0.rate;
-    rate_part1 <= delta[15:8] * peak0.rate;
-    rate_part2 <= delta[23:16] * peak0.rate;
-    freq_part0 <= 32'(delta[7:0] * peak0.freq);
-    freq_part1 <= 24'(delta[15:8] * peak0.freq[23:0]);
-    freq_part2 <= 16'(delta[23:16] * peak0.freq[15:0]);
+    rate_part0 <= delta[5:0] * peak0.rate;
+    rate_part1 <= delta[11:6] * peak0.rate;
+    rate_part2 <= delta[17:12] * peak0.rate;
+    rate_part3 <= delta[23:18] * peak0.rate;
+    freq_part0 <= 32'(delta[5:0] * peak0.freq);
+    freq_part1 <= 26'(delta[11:6] * peak0.freq[25:0]);
+    freq_part2 <= 20'(delta[17:12] * peak0.freq[19:0]);
+    freq_part3 <= 14'(delta[23:18] * peak0.freq[13:0]);
   end
 
   // Add the parts
-  assign advance = 36'(({16'd0, rate_part0} + {8'd0, rate_part1, 8'd0} + {rate_part2, 16'd0}) >> 12);
-  assign turns = 16'((freq_part0 + {freq_part1, 8'd0} + {freq_part2, 16'd0}) >> 16);
+  assign advance = 36'(({18'd0, rate_part0} + {12'd0, rate_part1, 6'd0} + {6'd0, rate_part2, 12'd0} + {rate_part3, 18'd0}) >> 12);
+  assign turns = 16'((freq_part0 + {freq_part1, 6'd0} + {freq_part2, 12'd0} + {freq_part3, 18'd0}) >> 16);
 
   always_ff @(posedge pipe_clock) begin
     status2 <= status1;

@@ -168,7 +168,6 @@ module acq_seq
   search_state_t  state;
   logic [7:0]     count;
   logic [3:0]     passes;
-  logic [7:0]     fetch_total;
   logic           half;
   logic           next_half;
   logic           stop;
@@ -196,6 +195,7 @@ module acq_seq
   // fetch and load
   fetch_state_t   fetch_state;
   logic [7:0]     fetch_index;
+  logic           fetch_more;
   logic [3:0]     fetch_lane;
   logic           jump_start;
   logic           jump_busy;
@@ -300,8 +300,6 @@ module acq_seq
     if (!rst_n) begin
       state <= S_IDLE;
       count <= 8'd0;
-      passes <= 4'd0;
-      fetch_total <= 8'd0;
       half <= 1'b0;
       next_half <= 1'b0;
       results_valid <= 1'b0;
@@ -325,8 +323,6 @@ module acq_seq
         S_IDLE: begin
           if (search_start) begin
             count <= search_count;
-            passes <= 4'((search_count + 8'(LANES - 1)) / 8'(LANES));
-            fetch_total <= 8'((search_count + 8'(LANES - 1)) / 8'(LANES) * 8'(LANES));
             half <= next_half;
             if (smp_fault) begin
               search_aborted_event <= 1'b1;
@@ -391,6 +387,15 @@ module acq_seq
   end
 
   assign replay_passes = passes;
+
+  // Count the passes well ahead of the replay start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes <= 4'd0;
+    end else begin
+      passes <= 4'((count + 8'(LANES - 1)) / 8'(LANES));
+    end
+  end
   assign commit_valid = peak_valid;
   assign commit_start = capture_start;
 
@@ -503,8 +508,8 @@ module acq_seq
   end
 
   // Fetch each lane's next hypothesis and load its shadow
-  assign lookup_start = (state == S_LOAD || state == S_RUN) && fetch_state == F_IDLE && fetch_index < fetch_total
-                     && fetch_index < count && !stop;
+  assign fetch_more = fetch_index < count || fetch_lane != 4'd0;
+  assign lookup_start = (state == S_LOAD || state == S_RUN) && fetch_state == F_IDLE && fetch_index < count && !stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -521,7 +526,7 @@ module acq_seq
           if (state == S_LOAD || state == S_RUN) begin
             if (lookup_start) begin
               fetch_state <= F_LOOKUP;
-            end else if (fetch_index < fetch_total) begin
+            end else if (fetch_more) begin
               fetch_state <= F_LOAD;
             end
           end
