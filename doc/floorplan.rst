@@ -1,0 +1,270 @@
+Floorplan
+=========
+
+The block ``acq`` is an L around the always-on timekeeper, which sits in the notch at
+the northeast corner. The layout scripts in ``flow/`` build it in six stages and find
+every macro, port and flop by query, so you can rerun them on any netlist of the design.
+
+Outline
+-------
+
+The die is a true L-shaped polygon. The router's floorplan command takes a polygon die
+and core, cuts the rows to the L and writes the polygon as the DEF's ``DIEAREA``, and the
+timing and viewing tools read that DEF back unchanged. No rows or cells lie in the notch.
+Because placement repairs and the router still work in the die's bounding box, the notch
+also carries a hard placement blockage and obstructions on met1 to met4, which stop one
+micron short of the notch edges to leave room for the timekeeper pins.
+
+The outline is sized by ``flow/size_outline.tcl`` from the measured netlist and written to
+``flow/outline.tcl``. Utilization counts standard cells, taps and macros over the area of
+the L's core, and the script solves for 42%. It counts each flop at the size of its scan
+twin, and it counts taps as one tap cell for each 28 µm of row, because alternate rows are
+offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned aspect of
+2,400 to 2,600, and it rounds the core to whole sites and rows. The core lies 10.12 µm
+(22 sites) inside the die on the sides and 10.88 µm (4 rows) at top and bottom.
+
+.. list-table:: Outline derivation
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Cells in the netlist
+     - 47,975
+   * - Cell area
+     - 568,599 µm²
+   * - Growth from the scan flops
+     - 82,887 µm²
+   * - Macro area
+     - 1,804,117 µm²
+   * - Taps, as a share of row area
+     - 1.64%
+   * - Die bounding box
+     - 2,747.12 µm × 2,535.04 µm
+   * - Inner corner of the L
+     - (1,747.12, 1,685.04)
+   * - Core of the L
+     - 6,003,413 µm², 42.0% used
+   * - Strip of the revised outline
+     - 244.80 µm, 47.1% used
+
+The placed design of the base outline measures 42.4%, because the scan stitch and the
+placement repairs add buffers. The floorplan check accepts 1.5 points either side.
+
+Note that the sign-off command reports utilization over the core's bounding box, which
+includes the notch, so its figure is lower than the one above.
+
+Revised outline
+---------------
+
+Set ``ACQ_OUTLINE=strip`` to build the revised outline. It removes a strip of the height
+above along the south edge and keeps the base's coordinates, so its die starts at the
+strip's height. The core rows and the routing tracks stay on the base's grid, because the
+strip is a whole number of five-row steps (13.6 µm) and the tracks are offset from the
+base's origin. The pins on the west, north and notch edges keep their coordinates, and the
+south pins keep their order and x positions and move up with the edge. No macro lies within
+300 µm of the base's south edge and no west pin lies below 300 µm, so every macro and kept
+pin stays in place.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Reason
+   * - ``u_snap0``, ``u_snap1``
+     - bottom row of the cluster, 300 µm above the south edge
+     - MX
+     - Port 0 pins face the channel between the rows
+   * - ``u_snap2``, ``u_snap3``
+     - top row of the cluster
+     - R0
+     - Port 0 pins face the same channel
+   * - ``u_res``
+     - north edge of the west arm
+     - R0
+     - Pins face south toward the sequencer
+   * - ``u_hyp``
+     - north edge of the west arm, 60 µm from the notch
+     - R0
+     - Pins face south, with the link pins between it and ``u_res``
+   * - ``u_state``
+     - southeast corner, 300 µm above the south edge
+     - R0
+     - Pins face the reseed pins
+
+The four snapshot banks form a 2×2 cluster 100 µm from the west edge, with columns 80 µm
+apart and a channel of at least 120 µm between the rows. Capture logic gathers at the
+channel's west mouth beside the sample pins, and the bank mux and broadcast register at
+its east mouth. Every macro sits 40 µm or more from the core edge, because the SRAMs have
+pins on all four sides. Each macro's top edge lies 1.2 µm above a multiple of 6.9 µm,
+which routes cleanly. Rows within 10 µm of a macro are removed, and soft placement
+blockages keep the channel and the column gap of the cluster free of logic.
+
+Pins
+----
+
+Signal pins are on met3 along the west and notch-west edges and on met2 along the north,
+south and notch-south edges, on the routing tracks, 6.44 µm apart. The floorplan stage
+writes every pin's edge, layer and position to ``pin_order.csv``, which is the pin order of
+the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+   * - West
+     - ``smp_clk``, ``smp_rst_n``, ``smp_i``, ``smp_q``, ``scan_en``, ``test_mode``,
+       ``scan_in[8]``, ``scan_out[8]``
+     - Centred on the snapshot channel
+   * - West
+     - ``scan_in[0:7]``, ``scan_out[0:7]``
+     - One pair for each chain, spread from 313 µm upward in chain order
+   * - North
+     - ``rst_n``, ``clk``, ``hyp_valid``, ``hyp_ready``, ``hyp_last``, ``hyp_data``
+     - Centred between ``u_res`` and ``u_hyp``, clock beside the link
+   * - Notch
+     - ``tk_wake_req``, ``tk_wake_ack`` on the west edge, ``tk_epoch`` on the south edge
+     - 40 µm from the inner corner
+   * - South
+     - ``rsd_data``, ``rsd_last``, ``rsd_valid``, ``rsd_ready``
+     - Centred under ``u_state``
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch
+   * - met1
+     - Rails along the rows
+     - 0.48 µm
+     - 2.72 µm
+   * - met4
+     - Vertical straps over the rows
+     - 1.6 µm
+     - 27.14 µm for each supply
+   * - met5
+     - Horizontal straps over the whole block, macros included
+     - 1.6 µm
+     - 27.2 µm for each supply
+
+The met5 straps stand for the chip's grid and are the block's supply pins ``VPWR`` and
+``VGND``. They stay at the same heights in both outlines. The SRAMs block met4 over almost
+all of their area, so the met4 straps stop 5 µm from each macro and keep off its pin rows.
+Over a macro the met5 straps drop through via4 onto the met4 sides of its power ring, and
+the rings' ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``. Taps
+(``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed before the grid is drawn, 28 µm apart in
+each row and offset by 14 µm in alternate rows, so every cell lies within 14 µm of a tap
+along both of its wells. The power grid stage checks both supplies for unconnected
+shapes.
+
+Stages
+------
+
+Each stage reads the previous stage's database from ``ACQ_IN`` and writes a database and
+a DEF named after itself into ``ACQ_OUT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Work
+     - Extra output
+   * - ``floorplan.tcl``
+     - Outline, tracks, macros, blockages, pins
+     - ``pin_order.csv``
+   * - ``scan_swap.tcl``
+     - Every flop replaced by its scan twin under the same name
+     -
+   * - ``pdn.tcl``
+     - Taps, supplies and power grid
+     -
+   * - ``place.tcl``
+     - Timing-driven global placement at a target density of 0.3
+     -
+   * - ``scan_stitch.tcl``
+     - Nine scan chains and the scan enable tree
+     - ``scan_chains.txt``
+   * - ``detail_place.tcl``
+     - Repair of slew, load and fanout, then legalization
+     - ``detail_place.v``
+
+The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` (a folder with a Liberty
+view of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
+(default 8). ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names.
+
+The placement density of 0.3 spreads the cells over the whole L. At higher densities the
+placer packs all logic into a heap above the cluster, which crowds the inner corner. The
+placer puts the lanes north of the snapshot cluster, between the broadcast register and
+the sequencer, and propagation east of them beside ``u_state``. A fence that held the lane
+registers east of the cluster cost 1.1 ns of slack, because the lanes' gates, which carry
+no module name after flat synthesis, stayed outside it.
+
+Scan chains
+-----------
+
+The scan stitch traces each flop's clock pin back through buffers and clock gates to its
+port. The ``smp_clk`` flops form chain 8. The ``clk`` flops are sorted by height and cut
+into eight bands of equal count, so the chains differ by one flop at most. Each band is
+ordered as a snake over an even number of strips about 40 µm high, so its chain starts and
+ends at the west edge beside its scan pins. A chain whose last flop is a synchronizer flop
+(a name that matches ``sync.stage``, or a flop fed directly from the other clock) takes the
+nearest other flop as its end instead.
+
+Each scan input enters through a buffer, and each scan output takes over the buffer that
+held it at 0 in the netlist. ``scan_en`` feeds a tree of ``sky130_fd_sc_hd__buf_4`` cells,
+each driving at most 24 pins, built by cutting the pins into groups by location. The
+clock gates' test enables join the same tree.
+
+``scan_chains.txt`` lists every flop as chain, position from ``scan_in``, clock and
+instance name, one line each, for the shift simulation.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.py`` holds the placed DEF and the flow's settings to the plan
+above. Run it as follows.
+
+.. code-block:: sh
+
+   python3 scripts/check_floorplan.py --def detail_place.def --chains scan_chains.txt
+   python3 scripts/check_floorplan.py --def STRIP.def --chains scan_chains.txt --base-def BASE.def
+   python3 scripts/check_floorplan.py --selftest
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+   * - Die
+     - The planned L of ``flow/outline.tcl``
+   * - Utilization over the L's core
+     - 42% (47% for the strip), within 1.5 points
+   * - Notch
+     - No cell, row or wire
+   * - Pins
+     - Each on its planned edge, none on the west edge below 300 µm, signals on met2 to
+       met4, supplies on met5
+   * - Macros
+     - Inside the core, 300 µm or more above the base's south edge, no overlap, bottom
+       snapshot row MX and the rest R0, channel and column gap as planned
+   * - Scan chains
+     - Nine, chain 8 only ``smp_clk`` flops, chains 0 to 7 only ``clk`` flops and within
+       2% of each other, every scan flop in one chain, none ending on a synchronizer
+   * - Routing layers
+     - met4 the highest signal layer, no signal wire on met5
+   * - Revised outline
+     - Kept edges' pins identical to the base, south pins in the same order
+
+The self-test runs the check on ``tests/cases/floorplan_bad``, which breaks each rule
+once, and passes only if the check fails with every expected message.

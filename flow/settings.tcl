@@ -1,0 +1,139 @@
+# Layout settings
+
+set flow_dir [file normalize [file dirname [info script]]]
+set project_dir [file dirname $flow_dir]
+
+# Environment of a run
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set outline_name [setting ACQ_OUTLINE base]
+set netlist_file [setting ACQ_NETLIST $project_dir/build/synth/acq.v]
+set sdc_file [setting ACQ_SDC $project_dir/constraints/acq_func.sdc]
+set stage_in [setting ACQ_IN ""]
+set stage_dir [file normalize [setting ACQ_OUT $project_dir/build/layout]]
+file mkdir $stage_dir
+set_thread_count [setting ACQ_THREADS 8]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set macro_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
+set sram_lib_dir [setting ACQ_SRAM_LIB $sram_dir/lib]
+set lib_files [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
+foreach master $sram_masters {
+  set copies [glob -nocomplain $sram_lib_dir/$master.lib $sram_lib_dir/${master}_TT_1p8V_25C.lib]
+  if {[llength $copies] == 0} {
+    error "no Liberty view of $master in $sram_lib_dir"
+  }
+  lappend lib_files [lindex $copies 0]
+}
+
+# Rows and tracks
+set site unithd
+set site_width 0.46
+set row_height 2.72
+set track_grid {
+  li1  0.23 0.46 0.17 0.34
+  met1 0.17 0.34 0.17 0.34
+  met2 0.23 0.46 0.23 0.46
+  met3 0.34 0.68 0.34 0.68
+  met4 0.46 0.92 0.46 0.92
+  met5 1.70 3.40 1.70 3.40
+}
+
+# Outline, from the measured netlist
+source $flow_dir/outline.tcl
+set utilization_base 42.0
+set utilization_strip 47.0
+set utilization_tolerance 1.5
+set core_margin_x 10.12
+set core_margin_y 10.88
+switch -- $outline_name {
+  base { set die_bottom 0.0 }
+  strip { set die_bottom $strip_height }
+  default { error "ACQ_OUTLINE must be base or strip, not $outline_name" }
+}
+set inner_x [expr {$die_width - $notch_width}]
+set inner_y [expr {$die_height - $notch_height}]
+
+# Layers
+set signal_layers met1-met4
+set max_signal_layer met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set supply_pin_layer met5
+
+# Macro plan
+set macro_halo 10.0
+set macro_edge_gap 40.0
+set macro_south_clearance 300.0
+set snapshot_column_gap 80.0
+set snapshot_channel 120.0
+set snapshot_west_gap 100.0
+set link_east_gap 60.0
+set sram_top_grid 6.9
+set sram_top_offset 1.2
+
+# Pin plan
+set pin_pitch 6.44
+set west_pin_floor 300.0
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set grid_macro_halo 5.0
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Placement
+set place_density 0.30
+set dont_use_cells {*__probe* *__lpflow* *__dlclkp* *__sdlclkp*}
+set scan_chains 8
+set scan_buffer sky130_fd_sc_hd__buf_4
+set scan_fanout 24
+set scan_row_height 40.0
+set port_buffer sky130_fd_sc_hd__buf_2
+set sync_flop_pattern {sync[./]stage}
+
+# Read views and a stage's database
+proc read_views {} {
+  foreach lib $::lib_files {
+    read_liberty $lib
+  }
+}
+
+proc load_stage {} {
+  if {$::stage_in eq ""} {
+    error "ACQ_IN must name the previous stage's database"
+  }
+  read_views
+  read_db $::stage_in
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
+  add_global_connection -net VPWR -pin_pattern {^VPB$}
+  add_global_connection -net VPWR -pin_pattern {^vccd1$}
+  add_global_connection -net VGND -pin_pattern {^VGND$} -ground
+  add_global_connection -net VGND -pin_pattern {^VNB$}
+  add_global_connection -net VGND -pin_pattern {^vssd1$}
+  global_connect
+}
+
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb
+  write_def $::stage_dir/$name.def
+  puts "Wrote $::stage_dir/$name.odb and $name.def"
+}
