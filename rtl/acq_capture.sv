@@ -36,7 +36,10 @@ module acq_capture
   logic [31:0] packer_word;
   logic [31:0] packer_start_count;
   logic [31:0] gray_sync;
-  logic [31:0] count_decoded;
+  logic [15:0] high_decoded;
+  logic [15:0] high_half;
+  logic [15:0] low_gray;
+  logic [15:0] low_decoded;
   logic        count_moved;
   logic        alive_sync;
   logic        busy_sync;
@@ -98,13 +101,24 @@ module acq_capture
     .q     (toggle_sync)
   );
 
-  // Decode the sample count
-  for (genvar b = 0; b < 32; b++) begin : g_decode
-    assign count_decoded[b] = ^gray_sync[31:b];
+  // Decode the sample count a half per cycle, because synthesis builds each half as a chain of gates
+  for (genvar b = 0; b < 16; b++) begin : g_decode
+    assign high_decoded[b] = ^gray_sync[31:16+b];
+    assign low_decoded[b] = high_half[0] ^ (^low_gray[15:b]);
   end
 
-  // Compare in Gray code, which keeps the watchdog off the end of the decoder's chain
-  assign count_moved = gray_sync != (smp_count ^ (smp_count >> 1));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_half <= '0;
+      low_gray <= '0;
+    end else begin
+      high_half <= high_decoded;
+      low_gray <= gray_sync[15:0];
+    end
+  end
+
+  // Compare the count with its last value in Gray code
+  assign count_moved = gray_sync != {high_half ^ (high_half >> 1), low_gray};
 
   // Watch for a stopped sample clock
   always_ff @(posedge clk or negedge rst_n) begin
@@ -112,7 +126,7 @@ module acq_capture
       smp_count <= '0;
       idle_cycles <= '0;
     end else begin
-      smp_count <= count_decoded;
+      smp_count <= {high_half, low_decoded};
       if (count_moved) begin
         idle_cycles <= '0;
       end else if (!idle_cycles[5]) begin
