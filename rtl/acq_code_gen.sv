@@ -7,6 +7,7 @@ module acq_code_gen (
   input  logic [11:0] load_frac,
   input  logic [9:0]  load_g1,
   input  logic [9:0]  load_g2,
+  input  logic [23:0] load_rate,
   input  logic [23:0] rate,
   input  logic [9:0]  taps,
   output logic [7:0]  chips
@@ -18,7 +19,11 @@ module acq_code_gen (
   logic [3:0][9:0] g1_ahead;
   logic [3:0][9:0] g2_ahead;
   logic [3:0]  chip_ahead;
-  logic [25:0] frac_next;
+  logic [23:0] frac_next;
+  logic [26:0] frac_ahead;
+  logic [14:0] first_total;
+  logic [2:0]  ahead;
+  logic [1:0]  stepped;
   logic [1:0]  steps;
   logic [7:0][13:0] offset;
 
@@ -45,22 +50,33 @@ module acq_code_gen (
   end
 
   // Advance the chip fraction by eight samples, which a legal rate keeps below four chips
-  assign frac_next = {2'b00, frac} + {rate[22:0], 3'b000};
-  assign steps = frac_next[25:24];
+  assign frac_next = frac + {rate[20:0], 3'b000};
+
+  // Count the chips of each word a word ahead, so that the generator steps from registers.
+  // The whole chips of two words from now, less those of this word, are those of the next.
+  assign frac_ahead = {3'b000, frac} + {rate[22:0], 4'b0000};
+  assign first_total = {3'b000, load_frac} + {1'b0, load_rate[22:9]};
+  assign steps = 2'(ahead - {1'b0, stepped});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frac <= '0;
       g1 <= '0;
       g2 <= '0;
+      ahead <= '0;
+      stepped <= '0;
     end else if (load) begin
       frac <= {load_frac, 12'd0};
       g1 <= load_g1;
       g2 <= load_g2;
+      ahead <= first_total[14:12];
+      stepped <= '0;
     end else begin
-      frac <= frac_next[23:0];
+      frac <= frac_next;
       g1 <= g1_ahead[steps];
       g2 <= g2_ahead[steps];
+      ahead <= frac_ahead[26:24];
+      stepped <= steps;
     end
   end
 

@@ -246,6 +246,7 @@ module acq_lane
     .load_frac (shadow.chip_frac),
     .load_g1   (shadow.g1),
     .load_g2   (shadow.g2),
+    .load_rate (shadow.rate),
     .rate      (work_rate),
     .taps      (work_taps),
     .chips     (chips)
