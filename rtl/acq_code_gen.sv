@@ -5,9 +5,9 @@ module acq_code_gen (
   input  logic        rst_n,
   input  logic        load,
   input  logic [11:0] load_frac,
+  input  logic [13:0] load_word_rate,
   input  logic [9:0]  load_g1,
   input  logic [9:0]  load_g2,
-  input  logic [23:0] load_rate,
   input  logic [23:0] rate,
   input  logic [9:0]  taps,
   output logic [7:0]  chips
@@ -20,10 +20,10 @@ module acq_code_gen (
   logic [3:0][9:0] g2_ahead;
   logic [3:0]  chip_ahead;
   logic [23:0] frac_next;
-  logic [26:0] frac_ahead;
-  logic [14:0] first_total;
-  logic [2:0]  ahead;
-  logic [1:0]  stepped;
+  logic [2:0]  pair_chips_next;
+  logic [2:0]  first_steps;
+  logic [2:0]  pair_chips;
+  logic [1:0]  last_steps;
   logic [1:0]  steps;
   logic [7:0][13:0] offset;
 
@@ -52,31 +52,31 @@ module acq_code_gen (
   // Advance the chip fraction by eight samples, which a legal rate keeps below four chips
   assign frac_next = frac + {rate[20:0], 3'b000};
 
-  // Count the chips of each word a word ahead, so that the generator steps from registers.
-  // The whole chips of two words from now, less those of this word, are those of the next.
-  assign frac_ahead = {3'b000, frac} + {rate[22:0], 4'b0000};
-  assign first_total = {3'b000, load_frac} + {1'b0, load_rate[22:9]};
-  assign steps = 2'(ahead - {1'b0, stepped});
+  // Count each word's chips a word early, so that the generator steps from registers.
+  // The chips of this word and the next, less those of this word, are those of the next.
+  assign pair_chips_next = 3'(({3'b000, frac} + {rate[22:0], 4'b0000}) >> 24);
+  assign first_steps = 3'(({3'b000, load_frac} + {1'b0, load_word_rate}) >> 12);
+  assign steps = 2'(pair_chips - {1'b0, last_steps});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frac <= '0;
       g1 <= '0;
       g2 <= '0;
-      ahead <= '0;
-      stepped <= '0;
+      pair_chips <= '0;
+      last_steps <= '0;
     end else if (load) begin
       frac <= {load_frac, 12'd0};
       g1 <= load_g1;
       g2 <= load_g2;
-      ahead <= first_total[14:12];
-      stepped <= '0;
+      pair_chips <= first_steps;
+      last_steps <= '0;
     end else begin
       frac <= frac_next;
       g1 <= g1_ahead[steps];
       g2 <= g2_ahead[steps];
-      ahead <= frac_ahead[26:24];
-      stepped <= steps;
+      pair_chips <= pair_chips_next;
+      last_steps <= steps;
     end
   end
 

@@ -240,16 +240,16 @@ module acq_lane
   );
 
   acq_code_gen u_code (
-    .clk       (datapath_clk),
-    .rst_n     (rst_n),
-    .load      (load),
-    .load_frac (shadow.chip_frac),
-    .load_g1   (shadow.g1),
-    .load_g2   (shadow.g2),
-    .load_rate (shadow.rate),
-    .rate      (work_rate),
-    .taps      (work_taps),
-    .chips     (chips)
+    .clk            (datapath_clk),
+    .rst_n          (rst_n),
+    .load           (load),
+    .load_frac      (shadow.chip_frac),
+    .load_word_rate (shadow.rate[22:9]),
+    .load_g1        (shadow.g1),
+    .load_g2        (shadow.g2),
+    .rate           (work_rate),
+    .taps           (work_taps),
+    .chips          (chips)
   );
 
   // Correlation
