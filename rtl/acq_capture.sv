@@ -47,6 +47,7 @@ module acq_capture
   logic        toggle_seen;
   logic [5:0]  idle_cycles;
   logic        fault_now;
+  logic        fault_stop;
   logic [10:0] word_count;
   logic        word_arrived;
   logic        word_take;
@@ -142,13 +143,15 @@ module acq_capture
     if (!rst_n) begin
       smp_stopped <= 1'b1;
       smp_fault <= 1'b0;
-      smp_fault_cause <= CAUSE_SAMPLE_RST;
+      fault_stop <= 1'b0;
     end else begin
       smp_stopped <= fault_now;
       smp_fault <= fault_now && !smp_stopped;
-      smp_fault_cause <= alive_sync ? CAUSE_SAMPLE_STOP : CAUSE_SAMPLE_RST;
+      fault_stop <= alive_sync;
     end
   end
+
+  assign smp_fault_cause = fault_stop ? CAUSE_SAMPLE_STOP : CAUSE_SAMPLE_RST;
 
   // Detect each word that the packer completes
   always_ff @(posedge clk or negedge rst_n) begin

@@ -18,6 +18,7 @@ module acq_capture_packer (
   logic [3:0]  sample;
   logic [31:0] count;
   logic [31:0] count_next;
+  logic [30:0] gray_low;
   logic        request_sync;
   logic [2:0]  slot;
   logic        lead;
@@ -41,14 +42,17 @@ module acq_capture_packer (
   always_ff @(posedge smp_clk or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
       count <= '1;
-      count_gray <= 32'h8000_0000;
+      gray_low <= '0;
       alive <= 1'b0;
     end else begin
       count <= count_next;
-      count_gray <= count_next ^ (count_next >> 1);
+      gray_low <= count_next[30:0] ^ count_next[31:1];
       alive <= 1'b1;
     end
   end
+
+  // Gray code of the count, whose top bit is the count's own
+  assign count_gray = {count[31], gray_low};
 
   // Start request from the core
   acq_sync u_request_sync (

@@ -8,16 +8,16 @@ module acq_carrier_nco (
   output logic [7:0][2:0] phase_index
 );
 
-  logic [31:0] phase;
+  logic [28:0] phase;
   logic [11:0] freq_top;
   logic [7:0][11:0] sample_phase;
 
-  // Advance eight samples a word
+  // Advance eight samples a word, holding the phase without its three low bits, which stay 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
     end else begin
-      phase <= load ? 32'd0 : phase + {freq[28:0], 3'b000};
+      phase <= load ? 29'd0 : phase + freq[28:0];
     end
   end
 
@@ -26,7 +26,7 @@ module acq_carrier_nco (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      sample_phase[k] = phase[31:20] + 12'(k) * freq_top;
+      sample_phase[k] = phase[28:17] + 12'(k) * freq_top;
     end
   end
 

@@ -13,16 +13,16 @@ module acq_code_gen (
   output logic [7:0]  chips
 );
 
-  logic [23:0] frac;
+  logic [20:0] frac;
   logic [9:0]  g1;
   logic [9:0]  g2;
   logic [3:0][9:0] g1_ahead;
   logic [3:0][9:0] g2_ahead;
   logic [3:0]  chip_ahead;
-  logic [23:0] frac_next;
-  logic [2:0]  pair_chips_next;
-  logic [2:0]  first_steps;
-  logic [2:0]  pair_chips;
+  logic [20:0] frac_next;
+  logic [1:0]  pair_chips_next;
+  logic [1:0]  first_steps;
+  logic [1:0]  pair_chips;
   logic [1:0]  last_steps;
   logic [1:0]  steps;
   logic [7:0][13:0] offset;
@@ -49,14 +49,15 @@ module acq_code_gen (
     assign chip_ahead[j] = g1_ahead[j][9] ^ (^(g2_ahead[j] & taps));
   end
 
-  // Advance the chip fraction by eight samples, which a legal rate keeps below four chips
-  assign frac_next = frac + {rate[20:0], 3'b000};
+  // Advance the chip fraction by eight samples, which a legal rate keeps below four chips.
+  // The fraction is held without its three low bits, which stay 0.
+  assign frac_next = frac + rate[20:0];
 
   // Count each word's chips a word early, so that the generator steps from registers.
   // The chips of this word and the next, less those of this word, are those of the next.
-  assign pair_chips_next = 3'(({3'b000, frac} + {rate[22:0], 4'b0000}) >> 24);
-  assign first_steps = 3'(({3'b000, load_frac} + {1'b0, load_word_rate}) >> 12);
-  assign steps = 2'(pair_chips - {1'b0, last_steps});
+  assign pair_chips_next = 2'(({2'b00, frac} + {rate[22:0], 1'b0}) >> 21);
+  assign first_steps = 2'(({2'b00, load_frac} + load_word_rate) >> 12);
+  assign steps = pair_chips - last_steps;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,7 +67,7 @@ module acq_code_gen (
       pair_chips <= '0;
       last_steps <= '0;
     end else if (load) begin
-      frac <= {load_frac, 12'd0};
+      frac <= {load_frac, 9'd0};
       g1 <= load_g1;
       g2 <= load_g2;
       pair_chips <= first_steps;
@@ -83,7 +84,7 @@ module acq_code_gen (
   // Pick each sample's chip by its offset
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      offset[k] = {2'b00, frac[23:12]} + 14'(k) * {2'b00, rate[23:12]};
+      offset[k] = {2'b00, frac[20:9]} + 14'(k) * {2'b00, rate[23:12]};
     end
   end
 

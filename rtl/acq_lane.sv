@@ -48,19 +48,29 @@ module acq_lane
   logic [7:0][2:0] phase_index;
   logic [7:0]   chips;
   logic         stage3_valid;
-  word_code_t   stage3_code;
-  logic signed [6:0] sum_i_low;
-  logic signed [6:0] sum_i_high;
-  logic signed [6:0] sum_q_low;
-  logic signed [6:0] sum_q_high;
+  logic         stage3_first;
+  logic         stage3_split;
+  logic         stage3_end;
+  logic         stage3_last;
+  logic signed [5:0] half_i_low;
+  logic signed [5:0] half_i_high;
+  logic signed [5:0] half_q_low;
+  logic signed [5:0] half_q_high;
   logic         dump_valid;
   logic         dump_first;
   logic         dump_last;
-  logic signed [17:0] dump_i;
-  logic signed [17:0] dump_q;
+  logic signed [16:0] dump_i;
+  logic signed [16:0] dump_q;
   logic         square_busy;
   logic         square_done;
-  logic [31:0]  energy_word;
+  logic [29:0]  energy_top;
+  logic         saturated;
+  logic [6:0]   result_index;
+  logic [3:0]   result_slot;
+  logic [29:0]  result_energy;
+  logic         result_saturated;
+  logic [15:0]  result_i;
+  logic [15:0]  result_q;
   logic         result_load;
   logic         datapath_enable;
   logic         entry_clk;
@@ -69,14 +79,14 @@ module acq_lane
   logic         datapath_clk;
   logic         result_clk;
 
-  // Saturate a millisecond sum to 16 bits
-  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
+  // Double a halved millisecond sum and saturate it to 16 bits
+  function automatic logic [15:0] saturate16(input logic signed [16:0] half);
+    if (half > 17'sd16383) begin
       return 16'h7fff;
-    end else if (value < -18'sd32768) begin
+    end else if (half < -17'sd16384) begin
       return 16'h8000;
     end else begin
-      return value[15:0];
+      return {half[14:0], 1'b0};
     end
   endfunction
 
@@ -213,20 +223,26 @@ module acq_lane
     .gclk        (datapath_clk)
   );
 
-  // Word pipeline
+  // Word pipeline, with the code decoded ahead of the accumulator
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_code <= WORD_NONE;
       stage1_word <= '0;
       stage2_code <= WORD_NONE;
       stage2_word <= '0;
-      stage3_code <= WORD_NONE;
+      stage3_first <= 1'b0;
+      stage3_split <= 1'b0;
+      stage3_end <= 1'b0;
+      stage3_last <= 1'b0;
     end else begin
       stage1_code <= entry_code;
       stage1_word <= entry_word;
       stage2_code <= stage1_code;
       stage2_word <= stage1_word;
-      stage3_code <= stage2_code;
+      stage3_first <= (stage2_code == WORD_FIRST);
+      stage3_split <= (stage2_code == WORD_SPLIT);
+      stage3_end <= (stage2_code == WORD_BOUNDARY) || (stage2_code == WORD_LAST);
+      stage3_last <= (stage2_code == WORD_LAST);
     end
   end
 
@@ -259,27 +275,30 @@ module acq_lane
     .word        (stage2_word),
     .phase_index (phase_index),
     .chips       (chips),
-    .sum_i_low   (sum_i_low),
-    .sum_i_high  (sum_i_high),
-    .sum_q_low   (sum_q_low),
-    .sum_q_high  (sum_q_high)
+    .half_i_low  (half_i_low),
+    .half_i_high (half_i_high),
+    .half_q_low  (half_q_low),
+    .half_q_high (half_q_high)
   );
 
   acq_lane_accum u_accum (
-    .clk        (datapath_clk),
-    .rst_n      (rst_n),
-    .valid      (stage3_valid),
-    .cancel     (flush),
-    .code       (stage3_code),
-    .sum_i_low  (sum_i_low),
-    .sum_i_high (sum_i_high),
-    .sum_q_low  (sum_q_low),
-    .sum_q_high (sum_q_high),
-    .dump_valid (dump_valid),
-    .dump_first (dump_first),
-    .dump_last  (dump_last),
-    .dump_i     (dump_i),
-    .dump_q     (dump_q)
+    .clk         (datapath_clk),
+    .rst_n       (rst_n),
+    .valid       (stage3_valid),
+    .cancel      (flush),
+    .is_first    (stage3_first),
+    .is_split    (stage3_split),
+    .is_end      (stage3_end),
+    .is_last     (stage3_last),
+    .half_i_low  (half_i_low),
+    .half_i_high (half_i_high),
+    .half_q_low  (half_q_low),
+    .half_q_high (half_q_high),
+    .dump_valid  (dump_valid),
+    .dump_first  (dump_first),
+    .dump_last   (dump_last),
+    .dump_i      (dump_i),
+    .dump_q      (dump_q)
   );
 
   acq_squarer u_squarer (
@@ -287,11 +306,12 @@ module acq_lane
     .rst_n       (rst_n),
     .start       (dump_valid),
     .clear       (dump_first),
-    .value_i     (dump_i),
-    .value_q     (dump_q),
+    .half_i      (dump_i),
+    .half_q      (dump_q),
     .busy        (square_busy),
     .done        (square_done),
-    .energy_word (energy_word)
+    .energy_top  (energy_top),
+    .saturated   (saturated)
   );
 
   // Track the last millisecond through the squarer
@@ -317,15 +337,28 @@ module acq_lane
 
   always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
-      res <= '0;
+      result_index <= '0;
+      result_slot <= '0;
+      result_energy <= '0;
+      result_saturated <= 1'b0;
+      result_i <= '0;
+      result_q <= '0;
     end else begin
-      res.index <= finish_index;
-      res.slot <= finish_slot;
-      res.energy <= energy_word;
-      res.last_i <= saturate16(dump_i);
-      res.last_q <= saturate16(dump_q);
+      result_index <= finish_index;
+      result_slot <= finish_slot;
+      result_energy <= energy_top;
+      result_saturated <= saturated;
+      result_i <= saturate16(dump_i);
+      result_q <= saturate16(dump_q);
     end
   end
+
+  // Fill the energy's two low bits from the saturation flag, since the energy is otherwise a multiple of 4
+  assign res.index = result_index;
+  assign res.slot = result_slot;
+  assign res.energy = {result_energy, {2{result_saturated}}};
+  assign res.last_i = result_i;
+  assign res.last_q = result_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

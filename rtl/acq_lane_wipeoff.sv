@@ -6,10 +6,10 @@ module acq_lane_wipeoff (
   input  logic [31:0]            word,
   input  logic [7:0][2:0]        phase_index,
   input  logic [7:0]             chips,
-  output logic signed [6:0]      sum_i_low,
-  output logic signed [6:0]      sum_i_high,
-  output logic signed [6:0]      sum_q_low,
-  output logic signed [6:0]      sum_q_high
+  output logic signed [5:0]      half_i_low,
+  output logic signed [5:0]      half_i_high,
+  output logic signed [5:0]      half_q_low,
+  output logic signed [5:0]      half_q_high
 );
 
   logic signed [4:0] mixed_i [8];
@@ -71,18 +71,18 @@ module acq_lane_wipeoff (
     end
   end
 
-  // Sum samples 0 to 3 and 4 to 7
+  // Sum samples 0 to 3 and 4 to 7, halved, because every wiped-off sample is odd and the sums even
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_i_low <= '0;
-      sum_i_high <= '0;
-      sum_q_low <= '0;
-      sum_q_high <= '0;
+      half_i_low <= '0;
+      half_i_high <= '0;
+      half_q_low <= '0;
+      half_q_high <= '0;
     end else begin
-      sum_i_low <= 7'(mixed_i[0]) + 7'(mixed_i[1]) + 7'(mixed_i[2]) + 7'(mixed_i[3]);
-      sum_i_high <= 7'(mixed_i[4]) + 7'(mixed_i[5]) + 7'(mixed_i[6]) + 7'(mixed_i[7]);
-      sum_q_low <= 7'(mixed_q[0]) + 7'(mixed_q[1]) + 7'(mixed_q[2]) + 7'(mixed_q[3]);
-      sum_q_high <= 7'(mixed_q[4]) + 7'(mixed_q[5]) + 7'(mixed_q[6]) + 7'(mixed_q[7]);
+      half_i_low <= 6'((7'(mixed_i[0]) + 7'(mixed_i[1]) + 7'(mixed_i[2]) + 7'(mixed_i[3])) >>> 1);
+      half_i_high <= 6'((7'(mixed_i[4]) + 7'(mixed_i[5]) + 7'(mixed_i[6]) + 7'(mixed_i[7])) >>> 1);
+      half_q_low <= 6'((7'(mixed_q[0]) + 7'(mixed_q[1]) + 7'(mixed_q[2]) + 7'(mixed_q[3])) >>> 1);
+      half_q_high <= 6'((7'(mixed_q[4]) + 7'(mixed_q[5]) + 7'(mixed_q[6]) + 7'(mixed_q[7])) >>> 1);
     end
   end
 

@@ -5,33 +5,35 @@ module acq_squarer (
   input  logic               rst_n,
   input  logic               start,
   input  logic               clear,
-  input  logic signed [17:0] value_i,
-  input  logic signed [17:0] value_q,
+  input  logic signed [16:0] half_i,
+  input  logic signed [16:0] half_q,
   output logic               busy,
   output logic               done,
-  output logic [31:0]        energy_word
+  output logic [29:0]        energy_top,
+  output logic               saturated
 );
 
-  logic [17:0] energy_low;
-  logic [16:0] energy_high;
+  logic [15:0] quarter_low;
+  logic [15:0] quarter_high;
   logic        carry;
-  logic [34:0] multiplicand;
-  logic [17:0] multiplier;
-  logic [34:0] addend;
+  logic [31:0] multiplicand;
+  logic [16:0] multiplier;
+  logic [31:0] addend;
   logic [4:0]  step;
   logic        second;
   logic        settle;
-  logic [17:0] magnitude_i;
-  logic [17:0] magnitude_q;
+  logic [16:0] magnitude_i;
+  logic [16:0] magnitude_q;
   logic        operand_end;
 
-  assign magnitude_i = value_i[17] ? 18'(-value_i) : 18'(value_i);
-  assign magnitude_q = value_q[17] ? 18'(-value_q) : 18'(value_q);
-  assign operand_end = (step == 5'd17);
-  assign addend = (busy && !settle && multiplier[0]) ? multiplicand : 35'd0;
+  assign magnitude_i = half_i[16] ? 17'(-half_i) : 17'(half_i);
+  assign magnitude_q = half_q[16] ? 17'(-half_q) : 17'(half_q);
+  assign operand_end = (step == 5'd16);
+  assign addend = multiplier[0] ? multiplicand : 32'd0;
 
-  // Saturate the energy to 32 bits
-  assign energy_word = (energy_high[16:14] != 3'd0) ? 32'hffff_ffff : {energy_high[13:0], energy_low};
+  // Saturate the energy, four times the sum of the halves' squares, to 32 bits
+  assign saturated = (quarter_high[15:14] != 2'd0);
+  assign energy_top = saturated ? 30'h3fff_ffff : {quarter_high[13:0], quarter_low};
 
   // Control, with one cycle at the end for the last carry
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,16 +63,16 @@ module acq_squarer (
     end
   end
 
-  // Shift out one multiplier bit a cycle, I first and then Q
+  // Shift out one multiplier bit a cycle, I first and then Q, until the multiplier is empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiplicand <= '0;
       multiplier <= '0;
     end else if (start) begin
-      multiplicand <= 35'(magnitude_i);
+      multiplicand <= 32'(magnitude_i);
       multiplier <= magnitude_i;
     end else if (operand_end && !second) begin
-      multiplicand <= 35'(magnitude_q);
+      multiplicand <= 32'(magnitude_q);
       multiplier <= magnitude_q;
     end else begin
       multiplicand <= multiplicand << 1;
@@ -78,21 +80,21 @@ module acq_squarer (
     end
   end
 
-  // Accumulate in two halves, so the low half's carry enters the high half a cycle later
+  // Accumulate in two halves, so that the low half's carry enters the high half a cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_low <= '0;
-      energy_high <= '0;
+      quarter_low <= '0;
+      quarter_high <= '0;
       carry <= 1'b0;
     end else if (start) begin
       if (clear) begin
-        energy_low <= '0;
-        energy_high <= '0;
+        quarter_low <= '0;
+        quarter_high <= '0;
         carry <= 1'b0;
       end
     end else begin
-      {carry, energy_low} <= {1'b0, energy_low} + {1'b0, addend[17:0]};
-      energy_high <= energy_high + addend[34:18] + 17'(carry);
+      {carry, quarter_low} <= {1'b0, quarter_low} + {1'b0, addend[15:0]};
+      quarter_high <= quarter_high + addend[31:16] + 16'(carry);
     end
   end
 
