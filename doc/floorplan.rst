@@ -8,12 +8,13 @@ every macro, port and flop by query, so you can rerun them on any netlist of the
 Outline
 -------
 
-The die is a true L-shaped polygon. The router's floorplan command takes a polygon die
-and core, cuts the rows to the L and writes the polygon as the DEF's ``DIEAREA``, and the
-timing and viewing tools read that DEF back unchanged. No rows or cells lie in the notch.
-Because placement repairs and the router still work in the die's bounding box, the notch
-also carries a hard placement blockage and obstructions on met1 to met4, which stop one
-micron short of the notch edges to leave room for the timekeeper pins.
+The die is the L's bounding box, and the notch is closed by a hard placement blockage
+and by obstructions on met1 to met5. The rows are cut short of the notch, so no cell,
+rail or strap lies in it. A polygon die was tried first. The floorplan command accepts
+one and cuts the rows to the L, but the router treats the polygon's inner edges as
+obstructions, so each pin on a notch edge touched one and was reported as a short (three
+markers in a trial route). With the bounding box, the obstructions stop 0.5 µm short of
+the notch edges only in front of the three timekeeper pins, and the trial route was clean.
 
 The outline is sized by ``flow/size_outline.tcl`` from the measured netlist and written to
 ``flow/outline.tcl``. Utilization counts standard cells, taps and macros over the area of
@@ -247,7 +248,10 @@ above. Run it as follows.
    * - Check
      - Limit
    * - Die
-     - The planned L of ``flow/outline.tcl``
+     - The bounding box of the L in ``flow/outline.tcl``
+   * - Notch blockages
+     - A hard placement blockage over the notch, and obstructions on met1 to met4 to
+       within 1 µm of its edges
    * - Utilization over the L's core
      - 42% (47% for the strip), within 1.5 points
    * - Notch

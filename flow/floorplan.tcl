@@ -12,20 +12,34 @@ read_views
 read_verilog $netlist_file
 link_design acq
 
-# Draw the L with its notch in the northeast
+# Draw the die and core as the L's bounding boxes, and cut the rows short of the notch
 set core_x0 $core_margin_x
 set core_y0 [expr {$die_bottom + $core_margin_y}]
 set core_x1 [expr {$die_width - $core_margin_x}]
 set core_y1 [expr {$die_height - $core_margin_y}]
 set core_inner_x [expr {$inner_x - $core_margin_x}]
 set core_inner_y [expr {$inner_y - $core_margin_y}]
-set die_polygon [list \
-  0 $die_bottom $die_width $die_bottom $die_width $inner_y \
-  $inner_x $inner_y $inner_x $die_height 0 $die_height]
-set core_polygon [list \
-  $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $core_inner_y \
-  $core_inner_x $core_inner_y $core_inner_x $core_y1 $core_x0 $core_y1]
-initialize_floorplan -site $site -die_area $die_polygon -core_area $core_polygon
+initialize_floorplan -site $site -die_area [list 0 $die_bottom $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= round($core_inner_y * $units) || [$box xMax] <= round($core_inner_x * $units)} {
+    continue
+  }
+  set site_object [$row getSite]
+  set sites [expr {int((round($core_inner_x * $units) - [$box xMin]) / [$site_object getWidth])}]
+  lassign [$row getOrigin] x y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site_object $x $y $orient HORIZONTAL $sites $spacing
+  incr cut_rows
+}
+puts "Cut $cut_rows rows at the notch"
 
 # Keep tracks on the base outline's grid, since the strip outline starts higher
 foreach {layer x_offset x_pitch y_offset y_pitch} $track_grid {
@@ -117,18 +131,6 @@ lassign [macro_size $state] state_width state_height
 set state_x [site_x [expr {$core_x1 - $macro_edge_gap - $state_width}]]
 place_sram $state $state_x [aligned_bottom $macro_south_clearance $state_height] R0
 
-# Block the notch for cells and wires too, since placement repairs and the router work in the die's bounding box
-create_blockage -region [list $inner_x $inner_y $die_width $die_height]
-
-# Leave a micron free along the notch edges for the timekeeper pins
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-set notch_obstruction [lmap value [list [expr {$inner_x + 1.0}] [expr {$inner_y + 1.0}] $die_width $die_height] {
-  expr {round($value * $units)}
-}]
-foreach layer {met1 met2 met3 met4} {
-  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] {*}$notch_obstruction
-}
-
 # Keep logic out of the channels between the snapshot banks
 set channel_box [list $cluster_west [expr {$bottom_row + $bank_height}] $cluster_right $top_row]
 set column_box [list [expr {$cluster_west + $bank_width}] $bottom_row $cluster_east $cluster_top]
@@ -192,6 +194,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 
 # North edge: link between the results bank and the hypothesis table, clock beside it
 set link_pins [concat rst_n clk hyp_valid hyp_ready hyp_last [bus hyp_data 32]]
+set link_span [expr {[llength $link_pins] * $pin_pitch}]
+if {$link_span > $link_east - $link_west} {
+  error "the link pins need $link_span um between u_res and u_hyp, which are [expr {$link_east - $link_west}] um apart"
+}
 set link_start [expr {($link_west + $link_east) / 2.0 - ([llength $link_pins] - 1) * $pin_pitch / 2.0}]
 plan_row $link_pins north $pin_layer_vertical $link_start $pin_pitch $die_height
 
@@ -223,6 +229,41 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   if {[lsearch -exact $planned [$bterm getName]] < 0} {
     error "port [$bterm getName] has no place in the pin plan"
+  }
+}
+
+# Block the notch for cells and for wires on every layer
+create_blockage -region [list $inner_x $inner_y $die_width $die_height]
+proc obstruct {x0 y0 x1 y1} {
+  if {$x1 - $x0 <= 0 || $y1 - $y0 <= 0} {
+    return
+  }
+  foreach layer {met1 met2 met3 met4 met5} {
+    odb::dbObstruction_create $::block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $::units)}] [expr {round($y0 * $::units)}] \
+      [expr {round($x1 * $::units)}] [expr {round($y1 * $::units)}]
+  }
+}
+
+# Keep a gap in front of each timekeeper pin, since a pin that touches an obstruction is a short to the router
+set notch_gap 0.5
+set window 1.0
+obstruct [expr {$inner_x + $notch_gap}] [expr {$inner_y + $notch_gap}] $die_width $die_height
+foreach {edge along_low along_high} [list notch_west $inner_y $die_height notch_south $inner_x $die_width] {
+  set start $along_low
+  foreach row [lsort -real -index [expr {$edge eq "notch_west" ? 4 : 3}] [lsearch -all -inline -index 1 $pin_rows $edge]] {
+    set centre [lindex $row [expr {$edge eq "notch_west" ? 4 : 3}]]
+    if {$edge eq "notch_west"} {
+      obstruct $inner_x $start [expr {$inner_x + $notch_gap}] [expr {$centre - $window}]
+    } else {
+      obstruct $start $inner_y [expr {$centre - $window}] [expr {$inner_y + $notch_gap}]
+    }
+    set start [expr {$centre + $window}]
+  }
+  if {$edge eq "notch_west"} {
+    obstruct $inner_x $start [expr {$inner_x + $notch_gap}] $along_high
+  } else {
+    obstruct $start $inner_y $along_high [expr {$inner_y + $notch_gap}]
   }
 }
 

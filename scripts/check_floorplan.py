@@ -24,6 +24,7 @@ SIDES = {
     "south": ["rsd_data[*]", "rsd_last", "rsd_valid", "rsd_ready"],
 }
 SIGNAL_PIN_LAYERS = {"met2", "met3", "met4"}
+ROUTING_LAYERS = ["met1", "met2", "met3", "met4"]
 KEPT_EDGES = {"west", "north", "notch"}
 
 
@@ -98,7 +99,7 @@ class Def:
         self.components = {}
         self.pins = {}
         self.wires = []
-        self.blockages = []
+        self.blocked = []
         text = Path(path).read_text()
         section = None
         for statement in text.split(";"):
@@ -124,7 +125,7 @@ class Def:
             elif section in ("SPECIALNETS", "NETS"):
                 self.net(words, section == "SPECIALNETS")
             elif section == "BLOCKAGES":
-                self.blockages.append(words)
+                self.blockage(words)
 
     def um(self, value):
         return int(value) / self.units
@@ -143,6 +144,15 @@ class Def:
             count_x, count_y = int(words[7]), int(words[9])
             step_x = self.um(words[11])
             self.rows.append((words[1], x, y, count_x, count_y, step_x))
+
+    # Keep hard placement blockages and routing obstructions as boxes
+    def blockage(self, words):
+        if words[0] != "-" or "SOFT" in words or "PARTIAL" in words:
+            return
+        kind = "PLACEMENT" if words[1] == "PLACEMENT" else words[2] if words[1] == "LAYER" else None
+        text = " ".join(words)
+        for x0, y0, x1, y1 in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
+            self.blocked.append((kind, (self.um(x0), self.um(y0), self.um(x1), self.um(y1))))
 
     def component(self, words):
         if words[0] != "-":
@@ -260,10 +270,6 @@ class Outline:
         self.core_south = (self.margin_x, self.bottom + self.margin_y, self.width - self.margin_x, self.inner_y - self.margin_y)
         self.core_west = (self.margin_x, self.bottom + self.margin_y, self.inner_x - self.margin_x, self.height - self.margin_y)
 
-    def polygon(self):
-        return [(0, self.bottom), (self.width, self.bottom), (self.width, self.inner_y), (self.inner_x, self.inner_y),
-                (self.inner_x, self.height), (0, self.height)]
-
     def core_area(self):
         return area(self.core_south) + area(self.core_west) - area((self.core_west[0], self.core_south[1], self.core_west[2], self.core_south[3]))
 
@@ -296,8 +302,17 @@ def same_polygon(a, b):
 
 
 def check_outline(report, design, outline):
-    report.expect(same_polygon(design.die, outline.polygon()), "die is the planned L",
-                  f"DIEAREA {design.die}, planned {outline.polygon()}")
+    box = [(0, outline.bottom), (outline.width, outline.bottom), (outline.width, outline.height), (0, outline.height)]
+    report.expect(same_polygon(design.die, box), "die is the L's bounding box", f"DIEAREA {design.die}, planned {box}")
+    hard = [rect for kind, rect in design.blocked if kind == "PLACEMENT"]
+    report.expect(any(inside(outline.notch, rect) for rect in hard), "notch under a hard placement blockage",
+                  f"{len(hard)} hard placement blockages, none over the notch")
+    gap = 1.0
+    core = (outline.notch[0] + gap, outline.notch[1] + gap, outline.notch[2], outline.notch[3])
+    open_layers = [layer for layer in ROUTING_LAYERS
+                   if not any(kind == layer and inside(core, rect) for kind, rect in design.blocked)]
+    report.expect(not open_layers, "notch obstructed on met1 to met4",
+                  f"no obstruction within {gap:g} um of the notch edges on {', '.join(open_layers)}")
 
 
 def check_utilization(report, design, outline, sizes, classes, target, tolerance):
