@@ -99,10 +99,7 @@ module acq_replay
       issue_code <= WORD_NONE;
     end else begin
       issue_valid <= reading && !abort;
-      issue_select <= '0;
-      if (reading && !abort) begin
-        issue_select[word[10:9]] <= 1'b1;
-      end
+      issue_select <= (reading && !abort) ? 4'b0001 << word[10:9] : 4'b0000;
       issue_bank <= word[10:9];
       issue_row <= word[8:0];
       issue_code <= word_code;
