@@ -25,6 +25,7 @@ module acq_lane_wipeoff (
     endcase
   endfunction
 
+  // Carrier levels by phase index
   function automatic logic signed [4:0] cos_level(input logic [2:0] index);
     case (index)
       3'd0: return 5'sd2;
