@@ -65,7 +65,7 @@ module acq
 
   // replay and broadcast
   logic               replay_start;
-  logic [3:0]         replay_passes;
+  logic [4:0]         replay_passes;
   logic               replay_abort;
   logic               bc_valid;
   word_code_t         bc_code;

@@ -2,8 +2,8 @@
 
 package acq_pkg;
 
-  // lanes, planned at 10 and allowed from 8 to 12
-  localparam int LANES = 10;
+  // lanes, allowed from 8 to 12, set from the first cell count
+  localparam int LANES = 8;
 
   // snapshot geometry
   localparam int SNAP_WORDS = 2046;

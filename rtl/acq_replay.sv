@@ -8,7 +8,7 @@ module acq_replay
   input  logic             test_mode,
   input  logic             scan_en,
   input  logic             start,
-  input  logic [3:0]       passes,
+  input  logic [4:0]       passes,
   input  logic             abort,
   output logic             busy,
   input  logic             wr_en,
@@ -33,7 +33,7 @@ module acq_replay
 
   logic        reading;
   logic [10:0] word;
-  logic [3:0]  passes_left;
+  logic [4:0]  passes_left;
   word_code_t  word_code;
   logic        issue_valid;
   logic [3:0]  issue_select;
@@ -81,8 +81,8 @@ module acq_replay
     end else if (reading) begin
       if (word == 11'(LAST_WORD)) begin
         word <= '0;
-        passes_left <= passes_left - 4'd1;
-        reading <= (passes_left > 4'd1);
+        passes_left <= passes_left - 5'd1;
+        reading <= (passes_left > 5'd1);
       end else begin
         word <= word + 11'd1;
       end

@@ -34,7 +34,7 @@ module acq_seq
 
   // replay unit
   output logic               replay_start,
-  output logic [3:0]         replay_passes,
+  output logic [4:0]         replay_passes,
   output logic               replay_abort,
 
   // lane load bus
@@ -167,7 +167,7 @@ module acq_seq
   // search control
   search_state_t  state;
   logic [7:0]     count;
-  logic [3:0]     passes;
+  logic [4:0]     passes;
   logic           half;
   logic           next_half;
   logic           stop;
@@ -391,9 +391,9 @@ module acq_seq
   // Count the passes well ahead of the replay start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      passes <= 4'd0;
+      passes <= 5'd0;
     end else begin
-      passes <= 4'((count + 8'(LANES - 1)) / 8'(LANES));
+      passes <= 5'((count + 8'(LANES - 1)) / 8'(LANES));
     end
   end
   assign commit_valid = peak_valid;
