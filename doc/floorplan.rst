@@ -204,12 +204,42 @@ The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` (a folder with a 
 view of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
 (default 8). ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names.
 
-The placement density of 0.3 spreads the cells over the whole L. At higher densities the
-placer packs all logic into a heap above the cluster, which crowds the inner corner. The
-placer puts the lanes north of the snapshot cluster, between the broadcast register and
-the sequencer, and propagation east of them beside ``u_state``. A fence that held the lane
-registers east of the cluster cost 1.1 ns of slack, because the lanes' gates, which carry
-no module name after flat synthesis, stayed outside it.
+The placement density of 0.3 spreads the cells over the whole L. At 0.55 the placer
+packs all logic into one heap around the inner corner. The placer puts the lanes north of
+the snapshot cluster, between the broadcast register and the sequencer, and propagation
+east of them toward ``u_state``, so the broadcast runs north from the cluster's east mouth
+and does not pass the inner corner. Fences that hold the units where the plan draws them
+were tried on the 48,000-cell netlist. Flat synthesis names only the registers, so each
+gate was given the unit of most of its neighbours before it joined a fence.
+
+.. list-table:: Placement with and without fences, after detailed placement
+   :header-rows: 1
+
+   * - Fences
+     - Worst setup slack
+     - Wire length (HPWL)
+     - Global route edges over capacity
+   * - None
+     - +0.11 ns
+     - 3.07 m
+     - 5
+   * - Lanes east of the cluster
+     - +0.22 ns
+     - 3.16 m
+     - 124
+   * - Lanes, and propagation beside ``u_state``
+     - −2.54 ns
+     -
+     -
+   * - Lanes, and propagation and reseed output beside ``u_state``
+     - −4.50 ns
+     -
+     -
+
+With the lanes fenced, propagation and the reseed output moved into the west arm, 2 mm
+from the state table and the reseed pins. With propagation fenced too, the paths into
+propagation and the reseed output missed by up to 4.5 ns. The flow therefore places
+without fences.
 
 Scan chains
 -----------
