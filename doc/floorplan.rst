@@ -258,7 +258,9 @@ each driving at most 24 pins, built by cutting the pins into groups by location.
 clock gates' test enables join the same tree.
 
 ``scan_chains.txt`` lists every flop as chain, position from ``scan_in``, clock and
-instance name, one line each, for the shift simulation.
+instance name, one line each, for the shift simulation. The detailed placement stage traces
+every chain from its scan input to its scan output, through any buffers that repair has
+added, and stops with an error where a chain differs from the file.
 
 Checking the floorplan
 ----------------------
