@@ -160,9 +160,9 @@ proc add_cell {name master location} {
   return $inst
 }
 
-proc add_buffer {name master location input} {
+proc add_buffer {name master location input output_name} {
   set inst [add_cell $name $master $location]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block $output_name]
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
   return $output
@@ -238,7 +238,7 @@ for {set c 0} {$c < [llength $chains]} {incr c} {
   if {[llength [$input_net getITerms]] > 0} {
     error "scan_in\[$c\] already drives logic"
   }
-  set previous [add_buffer scan_in_buffer_$c $port_buffer [pin_location "scan_in\[$c\]"] $input_net]
+  set previous [add_buffer scan_in_buffer_$c $port_buffer [pin_location "scan_in\[$c\]"] $input_net scan_in_${c}_buffered]
   set position 0
   foreach flop $chain {
     set inst [lindex $flop 0]
@@ -319,7 +319,7 @@ while {[llength $loads] > $scan_fanout} {
   set loads $next
   incr level
 }
-set root_net [add_buffer scan_en_buffer_port $scan_buffer [pin_location scan_en] $enable_net]
+set root_net [add_buffer scan_en_buffer_port $scan_buffer [pin_location scan_en] $enable_net scan_en_buffered]
 foreach pin $loads {
   [lindex $pin 0] connect $root_net
 }
