@@ -17,7 +17,7 @@ endef
 
 # Equivalence check of a job file, run in its own folder
 EQUIVALENCE = eqcheck --config
-EQUIVALENCE_JOB = python3 tools/eqcheck_job.py
+EQUIVALENCE_JOB = python3 tools/eqcheck_job.py --budget 900
 
 # Layout stage: log file, then the stage's script
 RUN_LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
