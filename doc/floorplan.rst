@@ -30,26 +30,26 @@ offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned asp
    * - Quantity
      - Value
    * - Cells in the netlist
-     - 47,975
+     - 41,871
    * - Cell area
-     - 568,599 µm²
+     - 495,782 µm²
    * - Growth from the scan flops
-     - 82,887 µm²
+     - 73,837 µm²
    * - Macro area
      - 1,804,117 µm²
    * - Taps, as a share of row area
      - 1.64%
    * - Die bounding box
-     - 2,747.12 µm × 2,535.04 µm
+     - 2,706.64 µm × 2,499.68 µm
    * - Inner corner of the L
-     - (1,747.12, 1,685.04)
+     - (1,706.64, 1,649.68)
    * - Core of the L
-     - 6,003,413 µm², 42.0% used
+     - 5,806,684 µm², 42.0% used
    * - Strip of the revised outline
      - 244.80 µm, 47.1% used
 
-The placed design of the base outline measures 42.4%, because the scan stitch and the
-placement repairs add buffers. The floorplan check accepts 1.5 points either side.
+The placed design measures 42.5% in the base outline and 47.7% in the revised one,
+because the scan stitch and the placement repairs add buffers. The floorplan check accepts 1.5 points either side.
 
 Note that the sign-off command reports utilization over the core's bounding box, which
 includes the notch, so its figure is lower than the one above.
@@ -209,7 +209,7 @@ packs all logic into one heap around the inner corner. The placer puts the lanes
 the snapshot cluster, between the broadcast register and the sequencer, and propagation
 east of them toward ``u_state``, so the broadcast runs north from the cluster's east mouth
 and does not pass the inner corner. Fences that hold the units where the plan draws them
-were tried on the 48,000-cell netlist. Flat synthesis names only the registers, so each
+were tried on an earlier netlist with ten lanes. Flat synthesis names only the registers, so each
 gate was given the unit of most of its neighbours before it joined a fence.
 
 .. list-table:: Placement with and without fences, after detailed placement
