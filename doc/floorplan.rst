@@ -49,7 +49,8 @@ offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned asp
      - 244.80 µm, 47.1% used
 
 The placed design measures 42.5% in the base outline and 47.7% in the revised one,
-because the scan stitch and the placement repairs add buffers. The floorplan check accepts 1.5 points either side.
+because the scan stitch and the placement repairs add buffers. The floorplan check accepts
+1.5 points either side.
 
 Note that the sign-off command reports utilization over the core's bounding box, which
 includes the notch, so its figure is lower than the one above.
@@ -57,9 +58,9 @@ includes the notch, so its figure is lower than the one above.
 Revised outline
 ---------------
 
-Set ``ACQ_OUTLINE=strip`` to build the revised outline. It removes a strip of the height
-above along the south edge and keeps the base's coordinates, so its die starts at the
-strip's height. The core rows and the routing tracks stay on the base's grid, because the
+Set ``ACQ_OUTLINE=strip`` to build the revised outline. It removes the strip of the table
+above (244.80 µm) along the south edge and keeps the base's coordinates, so its die starts
+at the strip's height. The core rows and the routing tracks stay on the base's grid, because the
 strip is a whole number of five-row steps (13.6 µm) and the tracks are offset from the
 base's origin. The pins on the west, north and notch edges keep their coordinates, and the
 south pins keep their order and x positions and move up with the edge. No macro lies within
@@ -102,7 +103,8 @@ apart and a channel of at least 120 µm between the rows. Capture logic gathers 
 channel's west mouth beside the sample pins, and the bank mux and broadcast register at
 its east mouth. Every macro sits 40 µm or more from the core edge, because the SRAMs have
 pins on all four sides. Each macro's top edge lies 1.2 µm above a multiple of 6.9 µm,
-which routes cleanly. Rows within 10 µm of a macro are removed, and soft placement
+between the offsets of 0.8 µm and 1.5 µm at which SRAM tops have routed cleanly in
+sky130 blocks of this size. Rows within 10 µm of a macro are removed, and soft placement
 blockages keep the channel and the column gap of the cluster free of logic.
 
 Pins
@@ -165,8 +167,8 @@ all of their area, so the met4 straps stop 5 µm from each macro and keep off it
 Over a macro the met5 straps drop through via4 onto the met4 sides of its power ring, and
 the rings' ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``. Taps
 (``sky130_fd_sc_hd__tapvpwrvgnd_1``) are placed before the grid is drawn, 28 µm apart in
-each row and offset by 14 µm in alternate rows, so every cell lies within 14 µm of a tap
-along both of its wells. The power grid stage checks both supplies for unconnected
+each row and offset by 14 µm in alternate rows, so each well has a tap every 14 µm,
+within the kit's limit of 15 µm. The power grid stage checks both supplies for unconnected
 shapes.
 
 Stages
