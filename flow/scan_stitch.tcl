@@ -99,7 +99,21 @@ proc snake {band} {
     set direction [expr {$s % 2 == 0 ? "-increasing" : "-decreasing"}]
     lappend order {*}[lsort -real $direction -index 1 [lindex $rows $s]]
   }
-  return $order
+
+  # Close the snake into a loop and open it where both ends lie furthest west
+  set count [llength $order]
+  set best 0
+  set best_cost Inf
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $order $i] - ax ay
+    lassign [lindex $order [expr {($i + 1) % $count}]] - bx by
+    set cost [expr {$ax + $bx - abs($ax - $bx) - abs($ay - $by)}]
+    if {$cost < $best_cost} {
+      set best $i
+      set best_cost $cost
+    }
+  }
+  return [concat [lrange $order $best+1 end] [lrange $order 0 $best]]
 }
 
 # Split the clk flops into bands of equal count from south to north
