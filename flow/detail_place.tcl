@@ -80,5 +80,6 @@ for {set c 0} {$c <= $scan_chains} {incr c} {
   puts [format "Traced chain %d: %5d flops to %s" $c [llength $traced] $next]
 }
 
+# Write the netlist without the taps, which carry no logic
 save_stage detail_place
-write_verilog $stage_dir/detail_place.v
+write_verilog -remove_cells [list $tap_master] $stage_dir/detail_place.v
