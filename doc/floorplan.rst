@@ -193,7 +193,7 @@ a DEF named after itself into ``ACQ_OUT``.
      - Taps, supplies and power grid
      -
    * - ``place.tcl``
-     - Timing-driven global placement at a target density of 0.3
+     - Timing-driven global placement at a target density of 0.4
      -
    * - ``scan_stitch.tcl``
      - Nine scan chains and the scan enable tree
@@ -206,13 +206,37 @@ The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` (a folder with a 
 view of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
 (default 8). ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names.
 
-The placement density of 0.3 spreads the cells over the whole L. At 0.55 the placer
-packs all logic into one heap around the inner corner. The placer puts the lanes north of
-the snapshot cluster, between the broadcast register and the sequencer, and propagation
-east of them toward ``u_state``, so the broadcast runs north from the cluster's east mouth
-and does not pass the inner corner. Fences that hold the units where the plan draws them
-were tried on an earlier netlist with ten lanes. Flat synthesis names only the registers, so each
-gate was given the unit of most of its neighbours before it joined a fence.
+The target density of global placement is 0.4. The table gives the trials on the
+41,871-cell netlist. Denser placement shortens the wires, but at 0.55 the reseed output
+registers sat 1.3 mm from their pins and propagation 1 mm from ``u_state``. At 0.3 the
+reset net's long wires were buffered into chains that missed recovery.
+
+.. list-table:: Target density, after detailed placement
+   :header-rows: 1
+
+   * - Density
+     - Worst setup slack
+     - Wire length (HPWL)
+     - Global route edges over capacity
+   * - 0.30
+     - −0.14 ns
+     - 2.71 m
+     - 9
+   * - 0.40
+     - +0.43 ns
+     - 2.46 m
+     - 7
+   * - 0.55
+     - +0.39 ns
+     - 2.25 m
+     - 4
+
+The placer puts the lanes north of the snapshot cluster, between the broadcast register
+and the sequencer, and propagation east of them toward ``u_state``, so the broadcast runs
+north from the cluster's east mouth and does not pass the inner corner. Fences that hold
+the units where the plan draws them were tried at a density of 0.3 on an earlier netlist
+with ten lanes. Flat synthesis names only the registers, so each gate was given the unit
+of most of its neighbours before it joined a fence.
 
 .. list-table:: Placement with and without fences, after detailed placement
    :header-rows: 1

@@ -98,7 +98,7 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # Placement
-set place_density 0.30
+set place_density 0.40
 set dont_use_cells {*__probe* *__lpflow* *__dlclkp* *__sdlclkp*}
 set scan_chains 8
 set scan_buffer sky130_fd_sc_hd__buf_4
