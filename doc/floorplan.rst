@@ -273,7 +273,7 @@ Scan chains
 The scan stitch traces each flop's clock pin back through buffers and clock gates to its
 port. The ``smp_clk`` flops form chain 8. The ``clk`` flops are sorted by height and cut
 into eight bands of equal count, so the chains differ by one flop at most. Each band is
-ordered as a snake over an even number of strips about 40 µm high. The snake is closed
+ordered as a snake over an even number of strips about 30 µm high. The snake is closed
 into a loop and opened at the link whose removal, less the wire to the scan pins on the
 west edge, saves the most wire. A chain whose last flop is a synchronizer flop
 (a name that matches ``sync.stage``, or a flop fed directly from the other clock) takes the

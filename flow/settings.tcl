@@ -103,7 +103,7 @@ set dont_use_cells {*__probe* *__lpflow* *__dlclkp* *__sdlclkp*}
 set scan_chains 8
 set scan_buffer sky130_fd_sc_hd__buf_4
 set scan_fanout 24
-set scan_row_height 40.0
+set scan_row_height 30.0
 set port_buffer sky130_fd_sc_hd__buf_2
 set sync_flop_pattern {sync[./]stage}
 
