@@ -65,7 +65,8 @@ read_rtl -top acq {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
-synthesize -stages $out_dir/stages
+# High effort also builds at medium and keeps the better netlist, which gave about 5% fewer cells for 20 s more.
+synthesize -effort high -stages $out_dir/stages
 write_netlist $out_dir/acq.v
 
 # Reports
