@@ -98,6 +98,11 @@ Macros
      - R0
      - Pins face the reseed pins
 
+The SRAMs' views give their inputs no gate area, so the antenna check would not see
+the nets into them. The floorplan stage therefore reads a copy of each view with a gate
+area of 0.06 µm² on every input pin, written beside its database. Sign-off must read the
+same copies.
+
 The four snapshot banks form a 2×2 cluster 100 µm from the west edge, with columns 80 µm
 apart and a channel of at least 120 µm between the rows. Capture logic gathers at the
 channel's west mouth beside the sample pins, and the bank mux and broadcast register at
