@@ -26,7 +26,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 
-# Trace each chain from its scan input to its scan output, through any buffers that repair added
+# Find the scan data pins that a net reaches, through any buffers that repair added
 set block [ord::get_db_block]
 proc scan_successors {net} {
   set found {}
@@ -50,6 +50,8 @@ proc scan_successors {net} {
   }
   return $found
 }
+
+# Read the chains that the scan stitch wrote
 set chain_file [file join [file dirname $stage_in] scan_chains.txt]
 array set planned {}
 foreach line [split [read [set handle [open $chain_file]]] "\n"] {
@@ -59,6 +61,8 @@ foreach line [split [read [set handle [open $chain_file]]] "\n"] {
   }
 }
 close $handle
+
+# Follow each chain and compare it with the file
 for {set c 0} {$c <= $scan_chains} {incr c} {
   set traced {}
   set net [[$block findBTerm "scan_in\[$c\]"] getNet]

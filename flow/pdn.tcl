@@ -12,7 +12,6 @@ connect_supplies
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
 # Keep the met5 straps at the same heights in both outlines
-set core_y0 [expr {$die_bottom + $core_margin_y}]
 set met5_shift [expr {fmod($met5_offset - $core_margin_y - $die_bottom, $met5_pitch)}]
 if {$met5_shift < 0} {
   set met5_shift [expr {$met5_shift + $met5_pitch}]
