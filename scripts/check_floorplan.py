@@ -498,7 +498,8 @@ def selftest():
     case = BAD_CASE
     expected = [line for line in (case / "expected.txt").read_text().splitlines() if line and not line.startswith("#")]
     command = [sys.executable, __file__, "--def", str(case / "placed.def"), "--chains", str(case / "scan_chains.txt"),
-               "--settings", str(case / "settings.tcl"), "--outline", str(case / "outline.tcl")]
+               "--settings", str(case / "settings.tcl"), "--outline", str(case / "outline.tcl"),
+               "--base-def", str(case / "base.def")]
     print("Running the check on", case)
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, end="")

@@ -20,7 +20,7 @@ COMPONENTS 12 ;
     - u_lane[0].energy_reg[2] sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2000000 2000000 ) N ;
     - TAP_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + FIXED ( 23920 10880 ) N ;
 END COMPONENTS
-PINS 6 ;
+PINS 7 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met2 ( -70 -245 ) ( 70 245 )
@@ -37,6 +37,10 @@ PINS 6 ;
       + PORT
         + LAYER met5 ( -800 -800 ) ( 800 800 )
         + FIXED ( 2300000 800 ) N ;
+    - rsd_last + NET rsd_last + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER met2 ( -70 -245 ) ( 70 245 )
+        + FIXED ( 2290000 245 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER met3 ( -400 -150 ) ( 400 150 )
