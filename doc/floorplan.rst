@@ -239,37 +239,40 @@ reset net's long wires were buffered into chains that missed recovery.
 The placer puts the lanes north of the snapshot cluster, between the broadcast register
 and the sequencer, and propagation east of them toward ``u_state``, so the broadcast runs
 north from the cluster's east mouth and does not pass the inner corner. Fences that hold
-the units where the plan draws them were tried at a density of 0.3 on an earlier netlist
-with ten lanes. Flat synthesis names only the registers, so each gate was given the unit
-of most of its neighbours before it joined a fence.
+the units where the plan draws them were tried at a density of 0.4. Flat synthesis names
+only the registers, so each gate was given the unit of most of its neighbours before it
+joined a fence. The lane fence covered the south arm east of the cluster, less the
+southeast corner, which held the propagation fence. The table also gives the slack after
+a trial timing repair at placement and the result of a trial global route.
 
-.. list-table:: Placement with and without fences, after detailed placement
+.. list-table:: Placement with and without fences
    :header-rows: 1
 
    * - Fences
-     - Worst setup slack
+     - Slack after detailed placement
+     - Slack after timing repair
      - Wire length (HPWL)
-     - Global route edges over capacity
+     - Global route
    * - None
-     - +0.11 ns
-     - 3.07 m
-     - 5
-   * - Lanes east of the cluster
-     - +0.22 ns
-     - 3.16 m
-     - 124
-   * - Lanes, and propagation beside ``u_state``
-     - −2.54 ns
-     -
-     -
-   * - Lanes, and propagation and reseed output beside ``u_state``
-     - −4.50 ns
-     -
-     -
+     - +0.28 ns
+     - +0.77 ns
+     - 2.44 m
+     - 1 edge over its adjusted capacity
+   * - Lanes
+     - +0.35 ns
+     - +0.59 ns
+     - 2.86 m
+     - 126 edges over
+   * - Lanes and propagation
+     - −1.92 ns
+     - +0.79 ns
+     - 3.87 m
+     - Fails, with 1,377 nets to cross into the cluster's bottom row on 1,376 tracks
 
-With the lanes fenced, propagation and the reseed output moved into the west arm, 2 mm
-from the state table and the reseed pins. With propagation fenced too, the paths into
-propagation and the reseed output missed by up to 4.5 ns. The flow therefore places
+With both fences the reseed output and the capture logic were squeezed between the
+fences and the snapshot cluster, where routing could not finish. With the lanes fenced
+alone, propagation and the reseed output moved into the west arm, away from the state
+table and the reseed pins, and the wires grew by a sixth. The flow therefore places
 without fences.
 
 Scan chains
