@@ -67,6 +67,11 @@ south pins keep their order and x positions and move up with the edge. No macro 
 300 µm of the base's south edge and no west pin lies below 300 µm, so every macro and kept
 pin stays in place.
 
+The revised outline takes the base's scan-stitched netlist (``scan_stitch.v`` of the
+base) as ``ACQ_NETLIST``. Its flops are scan flops already, so the scan swap changes
+nothing, and the scan stitch traces the chains from the scan pins and keeps them in the
+base's order.
+
 Macros
 ------
 
@@ -201,8 +206,8 @@ a DEF named after itself into ``ACQ_OUT``.
      - Timing-driven global placement at a target density of 0.4
      -
    * - ``scan_stitch.tcl``
-     - Nine scan chains and the scan enable tree
-     - ``scan_chains.txt``
+     - Nine scan chains and the scan enable tree, or the chains of a stitched netlist
+     - ``scan_chains.txt``, ``scan_stitch.v``
    * - ``detail_place.tcl``
      - Repair of slew, load and fanout, then legalization
      - ``detail_place.v``

@@ -26,30 +26,7 @@ report_design_area
 report_worst_slack -max
 report_tns
 
-# Find the scan data pins that a net reaches, through any buffers that repair added
 set block [ord::get_db_block]
-proc scan_successors {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        lappend found [$bterm getName]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SCD"} {
-        lappend found $inst
-      } elseif {$pin eq "A" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $found
-}
 
 # Read the chains that the scan stitch wrote
 set chain_file [file join [file dirname $stage_in] scan_chains.txt]
@@ -64,24 +41,11 @@ close $handle
 
 # Follow each chain and compare it with the file
 for {set c 0} {$c <= $scan_chains} {incr c} {
-  set traced {}
-  set net [[$block findBTerm "scan_in\[$c\]"] getNet]
-  while 1 {
-    set next [scan_successors $net]
-    if {[llength $next] != 1} {
-      error "chain $c breaks after [llength $traced] flops: [llength $next] successors"
-    }
-    set next [lindex $next 0]
-    if {[string match scan_out* $next]} {
-      break
-    }
-    lappend traced [string map {\\ {}} [$next getName]]
-    set net [[$next findITerm Q] getNet]
-  }
-  if {$next ne "scan_out\[$c\]" || $traced ne $planned($c)} {
+  set traced [lmap inst [trace_chain $c] { string map {\\ {}} [$inst getName] }]
+  if {$traced ne $planned($c)} {
     error "chain $c does not follow $chain_file"
   }
-  puts [format "Traced chain %d: %5d flops to %s" $c [llength $traced] $next]
+  puts [format "Traced chain %d: %5d flops" $c [llength $traced]]
 }
 
 # Write the netlist without the taps, which carry no logic

@@ -82,6 +82,22 @@ foreach inst [$block getInsts] {
 }
 puts "Found [llength $core_flops] clk flops and [llength $sample_flops] smp_clk flops"
 
+# Write the chain file, one line for each flop in shift order
+proc write_chains {chains} {
+  set handle [open $::stage_dir/scan_chains.txt w]
+  puts $handle "# Scan chains of acq, in shift order from scan_in to scan_out"
+  puts $handle "# chain\tposition\tclock\tinstance"
+  for {set c 0} {$c < [llength $chains]} {incr c} {
+    set position 0
+    foreach inst [lindex $chains $c] {
+      puts $handle "$c\t$position\t$::domain($inst)\t[string map {\\ {}} [$inst getName]]"
+      incr position
+    }
+    puts [format "Chain %d: %5d flops on %s" $c [llength [lindex $chains $c]] $::domain([lindex $chains $c 0])]
+  }
+  close $handle
+}
+
 # Order a band of flops as a snake of an even number of strips, so it starts and ends in the west
 proc snake {band} {
   set ys [lmap flop $band { lindex $flop 2 }]
@@ -116,19 +132,7 @@ proc snake {band} {
   return [concat [lrange $order $best+1 end] [lrange $order 0 $best]]
 }
 
-# Split the clk flops into bands of equal count from south to north
-set chains {}
-set by_height [lsort -real -index 2 $core_flops]
-set total [llength $by_height]
-set first 0
-for {set c 0} {$c < $scan_chains} {incr c} {
-  set size [expr {$total / $scan_chains + ($c < $total % $scan_chains ? 1 : 0)}]
-  lappend chains [snake [lrange $by_height $first [expr {$first + $size - 1}]]]
-  incr first $size
-}
-lappend chains [snake $sample_flops]
-
-# End no chain on a synchronizer flop, whose first stage sees the other clock
+# Tell synchronizer flops, whose first stage sees the other clock
 proc synchronizer {inst} {
   if {[regexp $::sync_flop_pattern [$inst getName]]} {
     return 1
@@ -144,27 +148,6 @@ proc synchronizer {inst} {
   set source [$driver getInst]
   return [expr {[info exists ::domain($source)] && $::domain($source) ne $::domain($inst)}]
 }
-set synchronizers 0
-foreach flop $flops {
-  incr synchronizers [synchronizer [lindex $flop 0]]
-}
-if {$synchronizers == 0} {
-  error "no synchronizer flop matches $sync_flop_pattern"
-}
-puts "Found $synchronizers synchronizer flops"
-for {set c 0} {$c < [llength $chains]} {incr c} {
-  set chain [lindex $chains $c]
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![synchronizer [lindex $chain $i 0]]} {
-      break
-    }
-  }
-  if {$i < 0} {
-    error "chain $c holds only synchronizer flops"
-  }
-  lset chains $c [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
-}
-
 # Add a placed cell, and a buffer from one net to a new one
 proc add_cell {name master location} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -241,59 +224,6 @@ proc output_buffer {name} {
   return $buffer
 }
 
-# Stitch each chain from its scan input through the flops' scan data pins to its scan output
-set chain_file [open $stage_dir/scan_chains.txt w]
-puts $chain_file "# Scan chains of acq, in shift order from scan_in to scan_out"
-puts $chain_file "# chain\tposition\tclock\tinstance"
-set spare_outputs 0
-for {set c 0} {$c < [llength $chains]} {incr c} {
-  set chain [lindex $chains $c]
-  set input_net [port_net "scan_in\[$c\]"]
-  if {[llength [$input_net getITerms]] > 0} {
-    error "scan_in\[$c\] already drives logic"
-  }
-  set previous [add_buffer scan_in_buffer_$c $port_buffer [pin_location "scan_in\[$c\]"] $input_net scan_in_${c}_buffered]
-  set position 0
-  foreach flop $chain {
-    set inst [lindex $flop 0]
-    [$inst findITerm SCD] connect $previous
-    set q [$inst findITerm Q]
-    if {[$q getNet] eq "NULL"} {
-      $q connect [odb::dbNet_create $block scan_q_[incr spare_outputs]]
-    }
-    set previous [$q getNet]
-    puts $chain_file "$c\t$position\t$domain($inst)\t[string map {\\ {}} [$inst getName]]"
-    incr position
-  }
-  set buffer [output_buffer "scan_out\[$c\]"]
-  [$buffer findITerm A] connect $previous
-  puts [format "Chain %d: %5d flops on %s" $c [llength $chain] $domain([lindex $chain 0 0])]
-}
-close $chain_file
-
-# Balance the clk chains within 2 percent
-set lengths [lmap chain [lrange $chains 0 end-1] { llength $chain }]
-set longest [tcl::mathfunc::max {*}$lengths]
-set shortest [tcl::mathfunc::min {*}$lengths]
-if {$longest > 1.02 * $shortest} {
-  error "clk chains range from $shortest to $longest flops"
-}
-
-# Gather every scan enable pin, the clock gates' test enables included
-set enable_net [port_net scan_en]
-set loads {}
-foreach iterm [$enable_net getITerms] {
-  lappend loads [concat $iterm [centre [$iterm getInst]]]
-  $iterm disconnect
-}
-foreach flop $flops {
-  set iterm [[lindex $flop 0] findITerm SCE]
-  if {[$iterm getNet] ne "NULL"} {
-    error "[[lindex $flop 0] getName] already has a scan enable"
-  }
-  lappend loads [concat $iterm [lrange $flop 1 2]]
-}
-
 # Cluster pins by cutting along the longer side, in shares that fill each buffer
 proc clusters {pins {groups 0}} {
   if {$groups == 0} {
@@ -312,31 +242,132 @@ proc clusters {pins {groups 0}} {
   return [concat [clusters [lrange $sorted 0 $cut-1] $left] [clusters [lrange $sorted $cut end] [expr {$groups - $left}]]]
 }
 
-# Build the scan enable tree level by level from the leaves
-set level 0
-while {[llength $loads] > $scan_fanout} {
-  set next {}
-  set index 0
-  foreach group [clusters $loads] {
-    set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group]}]
-    set inst [add_cell scan_en_buffer_${level}_$index $scan_buffer [list $x $y]]
-    set net [odb::dbNet_create $block scan_en_${level}_$index]
-    foreach pin $group {
-      [lindex $pin 0] connect $net
-    }
-    [$inst findITerm X] connect $net
-    lappend next [list [$inst findITerm A] $x $y]
-    incr index
+# Order the clk flops in bands of equal count from south to north, and the smp_clk flops in the last chain
+proc order_chains {} {
+  set chains {}
+  set by_height [lsort -real -index 2 $::core_flops]
+  set total [llength $by_height]
+  set first 0
+  for {set c 0} {$c < $::scan_chains} {incr c} {
+    set size [expr {$total / $::scan_chains + ($c < $total % $::scan_chains ? 1 : 0)}]
+    lappend chains [snake [lrange $by_height $first [expr {$first + $size - 1}]]]
+    incr first $size
   }
-  puts "Scan enable level $level: $index buffers"
-  set loads $next
-  incr level
+  lappend chains [snake $::sample_flops]
+
+  # End no chain on a synchronizer flop
+  set synchronizers 0
+  foreach flop $::flops {
+    incr synchronizers [synchronizer [lindex $flop 0]]
+  }
+  if {$synchronizers == 0} {
+    error "no synchronizer flop matches $::sync_flop_pattern"
+  }
+  puts "Found $synchronizers synchronizer flops"
+  for {set c 0} {$c < [llength $chains]} {incr c} {
+    set chain [lindex $chains $c]
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+      if {![synchronizer [lindex $chain $i 0]]} {
+        break
+      }
+    }
+    if {$i < 0} {
+      error "chain $c holds only synchronizer flops"
+    }
+    lset chains $c [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+  }
+
+  # Balance the clk chains within 2 percent
+  set lengths [lmap chain [lrange $chains 0 end-1] { llength $chain }]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$longest > 1.02 * $shortest} {
+    error "clk chains range from $shortest to $longest flops"
+  }
+  return [lmap chain $chains { lmap flop $chain { lindex $flop 0 } }]
 }
-set root_net [add_buffer scan_en_buffer_port $scan_buffer [pin_location scan_en] $enable_net scan_en_buffered]
-foreach pin $loads {
-  [lindex $pin 0] connect $root_net
+
+# Stitch each chain from its scan input through the flops' scan data pins to its scan output
+proc connect_chains {chains} {
+  set spare_outputs 0
+  for {set c 0} {$c < [llength $chains]} {incr c} {
+    set input_net [port_net "scan_in\[$c\]"]
+    if {[llength [$input_net getITerms]] > 0} {
+      error "scan_in\[$c\] already drives logic"
+    }
+    set previous [add_buffer scan_in_buffer_$c $::port_buffer [pin_location "scan_in\[$c\]"] $input_net scan_in_${c}_buffered]
+    foreach inst [lindex $chains $c] {
+      [$inst findITerm SCD] connect $previous
+      set q [$inst findITerm Q]
+      if {[$q getNet] eq "NULL"} {
+        $q connect [odb::dbNet_create $::block scan_q_[incr spare_outputs]]
+      }
+      set previous [$q getNet]
+    }
+    set buffer [output_buffer "scan_out\[$c\]"]
+    [$buffer findITerm A] connect $previous
+  }
 }
+
+# Drive every scan enable pin, the clock gates' test enables included, from a tree built level by level from the leaves
+proc build_enable_tree {} {
+  set enable_net [port_net scan_en]
+  set loads {}
+  foreach iterm [$enable_net getITerms] {
+    lappend loads [concat $iterm [centre [$iterm getInst]]]
+    $iterm disconnect
+  }
+  foreach flop $::flops {
+    lappend loads [concat [[lindex $flop 0] findITerm SCE] [lrange $flop 1 2]]
+  }
+  set level 0
+  while {[llength $loads] > $::scan_fanout} {
+    set next {}
+    set index 0
+    foreach group [clusters $loads] {
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group]}]
+      set inst [add_cell scan_en_buffer_${level}_$index $::scan_buffer [list $x $y]]
+      set net [odb::dbNet_create $::block scan_en_${level}_$index]
+      foreach pin $group {
+        [lindex $pin 0] connect $net
+      }
+      [$inst findITerm X] connect $net
+      lappend next [list [$inst findITerm A] $x $y]
+      incr index
+    }
+    puts "Scan enable level $level: $index buffers"
+    set loads $next
+    incr level
+  }
+  set root_net [add_buffer scan_en_buffer_port $::scan_buffer [pin_location scan_en] $enable_net scan_en_buffered]
+  foreach pin $loads {
+    [lindex $pin 0] connect $root_net
+  }
+}
+
+# Stitch new chains, or keep those of a netlist that is stitched already, as the revised outline takes the base's
+set stitched 0
+foreach flop $flops {
+  if {[[[lindex $flop 0] findITerm SCE] getNet] ne "NULL"} {
+    incr stitched
+  }
+}
+if {$stitched == [llength $flops]} {
+  puts "The netlist is stitched already, so its chains are kept"
+  set chains {}
+  for {set c 0} {$c <= $scan_chains} {incr c} {
+    lappend chains [trace_chain $c]
+  }
+} elseif {$stitched > 0} {
+  error "$stitched of [llength $flops] flops have a scan enable already"
+} else {
+  set chains [order_chains]
+  connect_chains $chains
+  build_enable_tree
+}
+write_chains $chains
 
 connect_supplies
 save_stage scan_stitch
+write_verilog -remove_cells [list $tap_master] $stage_dir/scan_stitch.v

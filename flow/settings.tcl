@@ -133,6 +133,59 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Find the scan data pins that a net reaches, through buffers and pairs of inverters that repairs added
+proc scan_successors {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net inverted]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list [$bterm getName] $inverted]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list $inst $inverted]
+      } elseif {$pin eq "A" && [regexp {__(clk)?buf_} $master]} {
+        lappend nets [[$inst findITerm X] getNet] $inverted
+      } elseif {$pin eq "A" && [regexp {__(clk)?inv_} $master]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      }
+    }
+  }
+  return $found
+}
+
+# Follow a scan chain from its scan input to its scan output
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set traced {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    set next [scan_successors $net]
+    if {[llength $next] != 1} {
+      error "chain $chain breaks after [llength $traced] flops: [llength $next] successors"
+    }
+    lassign [lindex $next 0] next inverted
+    if {$inverted} {
+      error "chain $chain inverts after [llength $traced] flops"
+    }
+    if {[string match scan_out* $next]} {
+      break
+    }
+    lappend traced $next
+    set net [[$next findITerm Q] getNet]
+  }
+  if {$next ne "scan_out\[$chain\]"} {
+    error "chain $chain ends at $next"
+  }
+  return $traced
+}
+
 proc save_stage {name} {
   write_db $::stage_dir/$name.odb
   write_def $::stage_dir/$name.def
