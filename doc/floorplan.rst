@@ -104,9 +104,9 @@ Macros
      - Pins face the reseed pins
 
 The SRAMs' views give their inputs no gate area, so the antenna check would not see
-the nets into them. The floorplan stage therefore reads a copy of each view with a gate
-area of 0.06 µm² on every input pin, written beside its database. Sign-off must read the
-same copies.
+the nets into them. The build therefore makes a copy of each view with a gate area of
+0.06 µm² on every input pin, and the floorplan stage reads the copies from the folder
+that ``ACQ_SRAM_LEF`` names, as sign-off does.
 
 The four snapshot banks form a 2×2 cluster 100 µm from the west edge, with columns 80 µm
 apart and a channel of at least 120 µm between the rows. Capture logic gathers at the
@@ -212,8 +212,8 @@ a DEF named after itself into ``ACQ_OUT``.
      - Repair of slew, load and fanout, then legalization
      - ``detail_place.v``
 
-The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` (a folder with a Liberty
-view of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
+The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` and ``ACQ_SRAM_LEF``
+(folders with a Liberty view and an abstract of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
 (default 8). ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names.
 
 The target density of global placement is 0.4. The table gives the trials on the

@@ -5,19 +5,8 @@ source [file join [file dirname [info script]] settings.tcl]
 # Read the netlist
 read_lef $tech_lef
 read_lef $cell_lef
-
-# Give the SRAM inputs a gate area in a copy of their views, which have none, so antenna repair sees the nets into them
-foreach master $sram_masters lef $macro_lefs {
-  set handle [open $lef]
-  set text [read $handle]
-  close $handle
-  set count [regsub -all {DIRECTION INPUT ;} $text "DIRECTION INPUT ;\n      ANTENNAGATEAREA $sram_gate_area ;" text]
-  set copy $stage_dir/$master.lef
-  set handle [open $copy w]
-  puts -nonewline $handle $text
-  close $handle
-  puts "Wrote $copy with a gate area on $count inputs"
-  read_lef $copy
+foreach lef $macro_lefs {
+  read_lef $lef
 }
 read_views
 read_verilog $netlist_file

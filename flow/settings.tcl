@@ -25,8 +25,8 @@ set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set macro_lefs [lmap master $sram_masters { string cat $sram_dir/lef/$master.lef }]
-set sram_gate_area 0.06
+set sram_lef_dir [setting ACQ_SRAM_LEF $sram_dir/lef]
+set macro_lefs [lmap master $sram_masters { string cat $sram_lef_dir/$master.lef }]
 set sram_lib_dir [setting ACQ_SRAM_LIB $sram_dir/lib]
 set lib_files [list $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
 foreach master $sram_masters {
