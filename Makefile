@@ -39,7 +39,18 @@ $(SRAM_LIB_DIR)/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%_TT_
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	@if grep -q 'max_transition *: *0\.04' $@; then echo "make: $@ still holds the pin slew limit"; exit 1; fi
 
-views: $(SRAM_LIBS)
+# Run-time SRAM abstracts
+# The kit's abstracts carry no antenna values, so the router could leave a long wire on an SRAM input that
+# breaks the antenna rule in the GDS; each input pin gets a gate area so that the router repairs it.
+SRAM_LEF_DIR := $(B)/sram_lef
+SRAM_LEFS := $(SRAMS:%=$(SRAM_LEF_DIR)/%.lef)
+
+$(SRAM_LEF_DIR)/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	@test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $@) || { echo "make: $@ lacks antenna values"; exit 1; }
+
+views: $(SRAM_LIBS) $(SRAM_LEFS)
 
 # Synthesis
 $(B)/synth/key: $(SRAM_LIBS) FORCE
@@ -64,20 +75,20 @@ PLACED_V := $(LAYOUT)/detail_place/detail_place.v
 SCAN_CHAINS := $(LAYOUT)/scan_stitch/scan_chains.txt
 
 # Outline from the measured netlist, run by hand when the netlist settles; it rewrites flow/outline.tcl
-outline: $(B)/synth/acq.v $(SRAM_LIBS)
+outline: $(B)/synth/acq.v $(SRAM_LIBS) $(SRAM_LEFS)
 	@mkdir -p $(LAYOUT)/outline
-	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_OUT=$(LAYOUT)/outline ACQ_THREADS=$(THREADS) \
+	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUT=$(LAYOUT)/outline ACQ_THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) $(LAYOUT)/outline/outline.log flow/size_outline.tcl
 
 # $(1): stage, $(2): stage before it
 define stage_rules
-$(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(B)/synth/acq.v) $(SRAM_LIBS) FORCE
-	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(SDC_ALL) $(SRAM_LIBS) $(B)/synth/acq.v $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
+$(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(B)/synth/acq.v) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
+	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(B)/synth/acq.v $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
 
 $(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
 	@echo "layout: stage $(1)"
 	@rm -f $(LAYOUT)/$(1)/$(1).def
-	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SDC=$(SDC_FUNC) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_OUTLINE=$(OUTLINE) \
+	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SDC=$(SDC_FUNC) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
 	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }

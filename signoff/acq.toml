@@ -21,16 +21,16 @@ sdc = ["constraints/acq_func.sdc"]
 name = "shift"
 sdc = ["constraints/acq_shift.sdc"]
 
-# the bench's SRAM models, which print nothing on each access, and the floorplan's abstracts with antenna values
+# the bench's SRAM models, which print nothing on each access, and the abstracts with antenna values that make builds
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "$build/layout/floorplan/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "$build/layout/floorplan/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # the SRAM views ask 0.04 ns of slew at these pins, which no cell meets; the constraints hold them to 1.5 ns
 [[timing.macro_pin]]
