@@ -98,6 +98,7 @@ module acq_tb;
   bit smp_running = 1'b0;
   int unsigned random_state = 32'h1234_5678;
   int errors = 0;
+  bit verbose = 1'b0;
   bit finished = 1'b0;
 
   // case vectors
@@ -115,13 +116,10 @@ module acq_tb;
   int slots_used = 0;
 
   // engine state as the bench expects it
-  bit snap_valid = 1'b0;
   int unsigned snap_start = 0;
   bit peaks_valid = 1'b0;
   int unsigned peaks_start = 0;
   int peaks_hyps = 0;
-  bit results_valid = 1'b0;
-  int results_hyps = 0;
   int unsigned results_start = 0;
 
   // observation state
@@ -171,6 +169,18 @@ module acq_tb;
 
   record_t status_queue [$];
   record_t diag_queue [$];
+
+  // step programs
+  int step_op [$];
+  longint step_a [$];
+  longint step_b [$];
+  longint step_c [$];
+  bit program_ready = 1'b0;
+  string step_texts [$];
+  longint registers [8];
+  record_t last_record;
+  longint last_diag_edge = 0;
+  logic [3:0] rejection_kinds [$];
 
   // strobes and their expected records
   int strobe_total = 0;
@@ -329,6 +339,8 @@ module acq_tb;
       return;
     end
     if (hyp_valid && hyp_ready === 1'b1) begin
+      if (verbose)
+        note($sformatf("word %08h last %b accepted at edge %0d", hyp_data, hyp_last, edge_count));
       word_accepted = 1'b1;
       accepted_words++;
       last_accept_edge = edge_count;
@@ -398,6 +410,9 @@ module acq_tb;
     record.last_edge = edge_count;
     record.sequence_number = record_count;
     record_count++;
+    if (verbose)
+      note($sformatf("record %0d at edge %0d: %s %s", record.sequence_number, edge_count, hex64(first),
+                     kind == REC_FLUSH ? "" : hex64(second)));
     if (expect_flush) begin
       expect_flush = 1'b0;
       if (kind != REC_FLUSH)
@@ -511,15 +526,12 @@ module acq_tb;
 
   // Attribute a record to the strobe whose epoch it carries
   function automatic int find_strobe(input int unsigned epoch);
-    for (int k = strobe_total - 1; k >= 0; k--)
-      if (strobe_epoch_set[k] && strobe_epoch[k] == epoch)
-        return k;
     for (int k = strobe_total - 1; k >= 0; k--) begin
       int unsigned behind;
       int unsigned ahead;
       behind = strobe_count[k] - epoch;
       ahead = epoch - strobe_count[k];
-      if (!strobe_epoch_set[k] && (behind <= 4 || ahead <= 2))
+      if (strobe_epoch_set[k] ? strobe_epoch[k] == epoch : behind <= 4 || ahead <= 2)
         return k;
     end
     return -1;
@@ -682,7 +694,7 @@ module acq_tb;
     end
   end
 
-  // Test steps, which act 1 ns after a rising edge
+  // Timed steps, which act 1 ns after a rising edge
 
   task automatic tick(input int cycles = 1);
     repeat (cycles) begin
@@ -691,19 +703,15 @@ module acq_tb;
     end
   endtask
 
-  task automatic push_word(input logic [31:0] word, input bit last);
+  function automatic void push_word(input logic [31:0] word, input bit last);
     send_queue.push_back({last, word});
-  endtask
+  endfunction
 
   function automatic logic [31:0] header(input logic [3:0] kind, input int argument, input int length);
     return {kind, 12'(argument), 16'(length)};
   endfunction
 
-  task automatic push_command(input logic [3:0] kind, input int argument = 0);
-    push_word(header(kind, argument, 0), 1'b1);
-  endtask
-
-  task automatic send_wait(input int limit = 4000);
+  task automatic send_wait(input int limit);
     int waited;
     waited = 0;
     while ((send_queue.size() > 0 || send_busy) && waited < limit) begin
@@ -714,35 +722,10 @@ module acq_tb;
       fail($sformatf("hypothesis link: %0d words still unsent after %0d cycles", send_queue.size(), limit));
   endtask
 
-  task automatic send_command(input logic [3:0] kind, input int argument = 0);
-    push_command(kind, argument);
-    send_wait();
-  endtask
-
-  task automatic write_slots();
-    for (int s = 0; s < 12; s++) begin
-      push_word(header(PKT_SLOT_CONFIG, s, 2), 1'b0);
-      push_word(vector_word(slot_words[2*s], "slots.hex"), 1'b0);
-      push_word(vector_word(slot_words[2*s+1], "slots.hex"), 1'b1);
-    end
-    send_wait();
-    note("slot configuration written");
-  endtask
-
-  task automatic push_table(input int first, input int count);
-    push_word(header(PKT_TABLE_WRITE, first, count), 1'b0);
-    for (int a = first; a < first + count; a++)
-      push_word(vector_word(table_words[a], "table.hex"), a == first + count - 1);
-  endtask
-
-  task automatic write_table();
-    push_table(0, 96);
-    push_table(96, 160);
-    send_wait();
-    note("hypothesis table written");
-  endtask
-
-  // Records
+  function automatic string status_text(input record_t record);
+    return $sformatf("code %0d type %0d count %0d value %0d", record.beat0[59:56], record.beat0[55:52],
+                     record.beat0[51:44], record.beat0[31:0]);
+  endfunction
 
   task automatic wait_status(input int limit, output bit found);
     int waited;
@@ -754,41 +737,68 @@ module acq_tb;
     found = status_queue.size() > 0;
   endtask
 
-  function automatic string status_text(input record_t record);
-    return $sformatf("code %0d type %0d count %0d value %0d", record.beat0[59:56], record.beat0[55:52],
-                     record.beat0[51:44], record.beat0[31:0]);
+  // Take the next status record and compare it, a value of -1 taking any
+  function automatic void take_status(input int code, input longint value);
+    last_record = status_queue.pop_front();
+    if (last_record.beat0[59:56] != code || (value >= 0 && last_record.beat0[31:0] != value[31:0]))
+      fail($sformatf("status record %s, expected code %0d value %0d", status_text(last_record), code, value));
+    else
+      note($sformatf("status %s", status_text(last_record)));
   endfunction
 
-  // Take the next status record and compare it, a value of -1 taking any
-  task automatic expect_status(input int code, input longint value, input int limit, output record_t record);
+  task automatic expect_status(input int code, input longint value, input int limit);
     bit found;
     wait_status(limit, found);
-    if (!found) begin
-      fail($sformatf("no status record within %0d cycles, expected code %0d value %0d", limit, code, value));
-      record = '0;
-      return;
+    if (found)
+      take_status(code, value);
+    else begin
+      fail($sformatf("no status record within %0d cycles, expected code %0d value %0d, so the run ends here",
+                     limit, code, value));
+      finish_run();
     end
-    record = status_queue.pop_front();
-    if (record.beat0[59:56] != code || (value >= 0 && record.beat0[31:0] != value[31:0]))
-      fail($sformatf("status record %s, expected code %0d value %0d", status_text(record), code, value));
-    else
-      note($sformatf("status %s", status_text(record)));
   endtask
 
-  task automatic expect_code(input int code, input longint value, input int limit = 400);
-    record_t record;
-    expect_status(code, value, limit, record);
+  // Add up rejection records until their counts reach the number of rejected packets
+  function automatic bit add_rejection(input int code, input int total, inout int merged, inout int records);
+    if (last_record.beat0[59:56] != code)
+      return 1'b0;
+    if (last_record.beat0[55:52] != rejection_kinds[merged])
+      fail($sformatf("rejection record %0d names type %0d, expected type %0d of rejected packet %0d",
+                     records, last_record.beat0[55:52], rejection_kinds[merged], merged));
+    if (last_record.beat0[51:44] == 0) begin
+      fail("rejection record with a count of 0");
+      return 1'b0;
+    end
+    merged += last_record.beat0[51:44];
+    records++;
+    return merged < total;
+  endfunction
+
+  function automatic void judge_rejections(input int total, input int merged, input int records,
+                                           input int max_records);
+    if (merged != total)
+      fail($sformatf("rejection records count %0d packets, expected %0d", merged, total));
+    if (records > max_records)
+      fail($sformatf("%0d packets gave %0d rejection records, expected at most %0d after merging",
+                     total, records, max_records));
+    note($sformatf("%0d rejected packets reported in %0d record%s", merged, records, records > 1 ? "s" : ""));
+  endfunction
+
+  task automatic expect_rejections(input int code, input int total, input int max_records);
+    int merged;
+    int records;
+    bit more;
+    merged = 0;
+    records = 0;
+    more = 1'b1;
+    while (more && records < total) begin
+      expect_status(code, 0, 2000);
+      more = add_rejection(code, total, merged, records);
+    end
+    judge_rejections(total, merged, records, max_records);
   endtask
 
-  task automatic expect_reject(input int code, input int kind, input int count, input int limit = 400);
-    record_t record;
-    expect_status(code, 0, limit, record);
-    if (record.beat0[55:52] != kind || record.beat0[51:44] != count)
-      fail($sformatf("rejection %s, expected type %0d count %0d", status_text(record), kind, count));
-  endtask
-
-  task automatic expect_quiet(input int cycles, input string what);
-    tick(cycles);
+  function automatic void complain_unexpected(input string what);
     while (status_queue.size() > 0) begin
       record_t record;
       record = status_queue.pop_front();
@@ -798,70 +808,68 @@ module acq_tb;
       fail($sformatf("%s: %0d unexpected DIAG records", what, diag_queue.size()));
       diag_queue.delete();
     end
-  endtask
+  endfunction
 
-  // Results dump
-
-  task automatic expect_dump(input int hyps, input int limit_per_record = 300);
-    bit known;
+  // Compare one DIAG record with the results of the last completed search
+  function automatic void check_diag(input int i, input int hyps, inout int mismatches);
+    record_t record;
+    logic [63:0] expect1;
     int variant;
+    record = diag_queue.pop_front();
+    if (record.beat0[39:32] != i || record.beat0[7:0] != 8'(hyps)) begin
+      mismatches++;
+      if (mismatches <= 8)
+        fail($sformatf("DIAG record %0d: index %0d count %0d, expected index %0d count %0d", i,
+                       record.beat0[39:32], record.beat0[7:0], i, hyps));
+    end
+    else if (in_window(results_start) && i < case_hyps) begin
+      variant = int'(results_start) - window_low;
+      expect1 = {result_word(variant, i, 0), result_word(variant, i, 1)};
+      if (record.beat1 !== expect1) begin
+        mismatches++;
+        if (mismatches <= 8)
+          fail($sformatf("DIAG entry %0d: seen energy %08h IQ %08h, expected energy %08h IQ %08h (variant %0d)",
+                         i, record.beat1[63:32], record.beat1[31:0], expect1[63:32], expect1[31:0], variant));
+      end
+    end
+    last_diag_edge = record.last_edge;
+  endfunction
+
+  task automatic expect_dump(input int hyps);
     int mismatches;
-    known = in_window(results_start);
-    variant = int'(results_start) - window_low;
+    int waited;
     mismatches = 0;
-    for (int i = 0; i < hyps; i++) begin
-      record_t record;
-      logic [63:0] expect1;
-      int waited;
+    for (int i = 0; i < hyps && !finished; i++) begin
       waited = 0;
-      while (diag_queue.size() == 0 && waited < limit_per_record) begin
+      while (diag_queue.size() == 0 && waited < 300) begin
         tick();
         waited++;
       end
       if (diag_queue.size() == 0) begin
         fail($sformatf("dump stopped after %0d of %0d DIAG records", i, hyps));
-        return;
+        break;
       end
-      record = diag_queue.pop_front();
-      if (record.beat0[39:32] != i || record.beat0[7:0] != 8'(hyps))
-        fail($sformatf("DIAG record %0d: index %0d count %0d, expected index %0d count %0d", i,
-                       record.beat0[39:32], record.beat0[7:0], i, hyps));
-      if (known && i < case_hyps) begin
-        expect1 = {result_word(variant, i, 0), result_word(variant, i, 1)};
-        if (record.beat1 !== expect1) begin
-          mismatches++;
-          if (mismatches <= 8)
-            fail($sformatf("DIAG entry %0d: seen energy %08h IQ %08h, expected energy %08h IQ %08h (variant %0d)",
-                           i, record.beat1[63:32], record.beat1[31:0], expect1[63:32], expect1[31:0], variant));
-        end
-      end
+      check_diag(i, hyps, mismatches);
     end
     if (mismatches > 8)
-      fail($sformatf("%0d DIAG entries differ from the model in all", mismatches));
-    note($sformatf("dump of %0d entries checked%s", hyps, known ? " against the model" : " for format only"));
+      fail($sformatf("%0d DIAG records differ from the expected ones in all", mismatches));
+    if (mismatches == 0)
+      note($sformatf("dump of %0d entries checked%s", hyps,
+                     in_window(results_start) ? " against the model" : " for format only"));
   endtask
 
-  task automatic dump_and_check(input int hyps);
-    send_command(PKT_RESULTS_DUMP);
-    expect_dump(hyps);
-  endtask
-
-  // Strobes
-
-  task automatic strobe(output int k);
-    tk_epoch = 1'b1;
-    tick();
-    tk_epoch = 1'b0;
-    k = strobe_total - 1;
-  endtask
-
-  task automatic wait_strobe(input int k, input int limit = 600);
+  task automatic wait_diag(input int count, input int limit);
     int waited;
     waited = 0;
-    while (strobe_received[k] < strobe_expected[k] && waited < limit) begin
+    while (diag_queue.size() < count && waited < limit) begin
       tick();
       waited++;
     end
+    if (diag_queue.size() < count)
+      fail($sformatf("%0d DIAG records after %0d cycles, expected %0d", diag_queue.size(), limit, count));
+  endtask
+
+  function automatic void report_strobe(input int k, input int limit);
     if (strobe_received[k] < strobe_expected[k])
       fail($sformatf("strobe %0d: %0d of %0d RESEED records after %0d cycles", k, strobe_received[k],
                      strobe_expected[k], limit));
@@ -869,220 +877,20 @@ module acq_tb;
       note($sformatf("strobe %0d: %0d %s record%s checked, first after %0d cycles%s", k, strobe_received[k],
                      strobe_no_peak[k] ? "NO_PEAK" : "RESEED", strobe_received[k] > 1 ? "s" : "",
                      strobe_latency[k], strobe_known[k] ? "" : " (format only)"));
-  endtask
-
-  task automatic strobe_and_check(input int limit = 600);
-    int k;
-    strobe(k);
-    wait_strobe(k, limit);
-  endtask
-
-  // Resets
-
-  task automatic core_reset(input int cycles);
-    rst_n = 1'b0;
-    snap_valid = 1'b0;
-    peaks_valid = 1'b0;
-    results_valid = 1'b0;
-    tick(cycles);
-    rst_n = 1'b1;
-  endtask
-
-  task automatic sample_reset(input int cycles = 4);
-    @(negedge smp_clk);
-    smp_rst_n = 1'b0;
-    smp_edges = 0;
-    snap_valid = 1'b0;
-    peaks_valid = 1'b0;
-    repeat (cycles) @(negedge smp_clk);
-    smp_rst_n = 1'b1;
-    tick();
-  endtask
-
-  task automatic wait_count(input int count);
-    while (sample_count_now() < count)
-      tick();
-  endtask
-
-  task automatic stop_sample_clock();
-    @(negedge smp_clk);
-    smp_running = 1'b0;
-    tick();
-  endtask
-
-  task automatic start_sample_clock();
-    smp_running = 1'b1;
-    tick();
-  endtask
-
-  // Capture and search
-
-  function automatic int capture_limit();
-    return int'((SNAP_SAMPLES + 400) * smp_period / clk_period) + 2000;
   endfunction
 
-  task automatic finish_wake(input int hold = 8);
+  task automatic wait_strobe(input int k, input int count, input int limit);
     int waited;
     waited = 0;
-    while (tk_wake_ack !== 1'b1 && waited < 200) begin
+    while (strobe_received[k] < (count > 0 ? count : strobe_expected[k]) && waited < limit) begin
       tick();
       waited++;
     end
-    if (tk_wake_ack !== 1'b1)
-      fail("tk_wake_ack did not rise after CAPTURE_DONE");
-    tick(hold);
-    tk_wake_req = 1'b0;
-    tick(6);
+    if (count == 0)
+      report_strobe(k, limit);
+    else if (strobe_received[k] < count)
+      fail($sformatf("strobe %0d: %0d of %0d RESEED records after %0d cycles", k, strobe_received[k], count, limit));
   endtask
-
-  task automatic capture_done(output int unsigned start);
-    record_t record;
-    expect_status(CAPTURE_DONE, -1, capture_limit(), record);
-    start = record.beat0[31:0];
-    snap_valid = 1'b1;
-    snap_start = start;
-  endtask
-
-  // Wake at a sample count so that the snapshot starts inside the model's window
-  task automatic capture(input int wake_count, input bit need_window = 1'b1);
-    int unsigned start;
-    if (wake_count >= 0)
-      wait_count(wake_count);
-    note($sformatf("wake at sample count %0d", sample_count_now()));
-    tk_wake_req = 1'b1;
-    capture_done(start);
-    finish_wake();
-    if (need_window && !in_window(start))
-      fail($sformatf("snapshot start count %0d lies outside the model's window %0d to %0d",
-                     start, window_low, window_low + window_size - 1));
-  endtask
-
-  function automatic int search_limit(input int hyps);
-    return ((hyps + LANES - 1) / LANES) * PASS_CYCLES + 3000;
-  endfunction
-
-  task automatic publish(input int hyps);
-    peaks_valid = 1'b1;
-    peaks_start = snap_start;
-    peaks_hyps = hyps;
-    results_valid = 1'b1;
-    results_hyps = hyps;
-    results_start = snap_start;
-  endtask
-
-  task automatic search(input int hyps, output longint cycles);
-    record_t record;
-    longint accepted;
-    send_command(PKT_SEARCH_START, hyps);
-    accepted = last_accept_edge;
-    expect_status(SEARCH_DONE, hyps, search_limit(hyps), record);
-    cycles = longint'(record.last_edge) - accepted;
-    publish(hyps);
-  endtask
-
-  task automatic search_and_check(input int hyps);
-    longint cycles;
-    search(hyps, cycles);
-    note($sformatf("search of %0d hypotheses took %0d cycles", hyps, cycles));
-  endtask
-
-  // Vectors
-
-  task automatic load_case(input string name);
-    string folder;
-    case_name = name;
-    folder = {"tests/cases/", name, "/"};
-    for (int i = 0; i < SAMPLE_LINES; i++)
-      samples[i] = 8'hff;
-    for (int i = 0; i < 256; i++)
-      table_words[i] = MISSING;
-    for (int i = 0; i < 24; i++)
-      slot_words[i] = MISSING;
-    for (int i = 0; i < 16; i++)
-      meta_words[i] = MISSING;
-    for (int i = 0; i < MAX_VARIANTS*256; i++)
-      result_words[i] = MISSING;
-    for (int i = 0; i < MAX_VARIANTS*72; i++)
-      peak_words[i] = MISSING;
-    for (int i = 0; i < MAX_VARIANTS*24; i++)
-      truth_words[i] = MISSING;
-    $readmemh({folder, "samples.hex"}, samples);
-    $readmemh({folder, "table.hex"}, table_words);
-    $readmemh({folder, "slots.hex"}, slot_words);
-    $readmemh({folder, "meta.hex"}, meta_words);
-    $readmemh({folder, "results.hex"}, result_words);
-    $readmemh({folder, "peaks.hex"}, peak_words);
-    if (name == "phases")
-      $readmemh({folder, "truth.hex"}, truth_words);
-    case_hyps = vector_word(meta_words[0], "meta.hex H");
-    window_low = vector_word(meta_words[1], "meta.hex S_lo");
-    window_size = vector_word(meta_words[2], "meta.hex V");
-    slots_used = vector_word(meta_words[4], "meta.hex slots used");
-    if (case_hyps < 1 || case_hyps > 128 || window_size < 1 || window_size > MAX_VARIANTS) begin
-      fail($sformatf("case %s: meta.hex gives H %0d and V %0d, out of range", name, case_hyps, window_size));
-      finish_run();
-    end
-    void'(vector_word(table_words[255], "table.hex line 255"));
-    void'(vector_word(slot_words[23], "slots.hex line 23"));
-    void'(vector_word(result_words[window_size*2*case_hyps - 1], "results.hex last line"));
-    void'(vector_word(peak_words[window_size*72 - 1], "peaks.hex last line"));
-    if (samples[window_low + window_size - 1 + SNAP_SAMPLES - 1] > 8'h0f)
-      fail($sformatf("samples.hex of case %s ends before count %0d", name, window_low + window_size + SNAP_SAMPLES - 2));
-    if (name == "phases")
-      void'(vector_word(truth_words[window_size*24 - 1], "truth.hex last line"));
-    note($sformatf("case %s: H %0d, window %0d to %0d, %0d slots", name, case_hyps, window_low,
-                   window_low + window_size - 1, slots_used));
-  endtask
-
-  // Run start and end
-
-  task automatic start_run(input string name, input real sample_period);
-    smp_period = sample_period;
-    load_case(name);
-    rst_n = 1'b0;
-    smp_rst_n = 1'b0;
-    smp_running = 1'b1;
-    tick(20);
-    @(negedge smp_clk);
-    smp_rst_n = 1'b1;
-    tick(4);
-    rst_n = 1'b1;
-    push_command(PKT_NULL);
-    send_wait();
-    tick(8);
-    if (flush_count != 1)
-      fail($sformatf("%0d FLUSH records after the first core reset, expected 1", flush_count));
-  endtask
-
-  task automatic finish_run();
-    if (finished)
-      return;
-    finished = 1'b1;
-    for (int k = 0; k < strobe_total; k++)
-      if (strobe_latency[k] < 0)
-        fail($sformatf("strobe %0d at edge %0d never gave a record", k, strobe_edge[k]));
-    while (status_queue.size() > 0) begin
-      record_t record;
-      record = status_queue.pop_front();
-      fail($sformatf("status record left unchecked: %s", status_text(record)));
-    end
-    if (diag_queue.size() > 0)
-      fail($sformatf("%0d DIAG records left unchecked", diag_queue.size()));
-    if (max_latency >= 0)
-      $display("FIGURE epoch_latency %0d", max_latency);
-    else if (strobe_total > 0)
-      fail("no strobe was measured with rsd_ready high");
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
-  endtask
-
-  // Runs
-
-
-  // Shared sequences
 
   task automatic wait_accepted(input longint count);
     int waited;
@@ -1095,595 +903,323 @@ module acq_tb;
       fail($sformatf("hypothesis link accepted %0d words, expected %0d", accepted_words, count));
   endtask
 
-  task automatic wait_diag(input int count, input int limit = 2000);
+  task automatic wait_signal(input int which, input int limit);
     int waited;
     waited = 0;
-    while (diag_queue.size() < count && waited < limit) begin
+    while (!(which == 0 ? rsd_valid === 1'b1 : tk_wake_ack === 1'b1) && waited < limit) begin
       tick();
       waited++;
     end
-    if (diag_queue.size() < count)
-      fail($sformatf("%0d DIAG records after %0d cycles, expected %0d", diag_queue.size(), limit, count));
+    if (waited >= limit)
+      fail($sformatf("%s did not rise within %0d cycles", which == 0 ? "rsd_valid" : "tk_wake_ack", limit));
   endtask
 
-  // Collect rejection records until their counts reach the number of rejected packets
-  task automatic expect_rejections(input int code, input int total, input logic [3:0] kinds [$],
-                                   input int max_records);
-    int merged;
-    int records;
-    merged = 0;
-    records = 0;
-    while (merged < total && records < total) begin
-      record_t record;
-      expect_status(code, 0, 2000, record);
-      if (record.beat0[59:56] != code)
-        return;
-      if (record.beat0[55:52] != kinds[merged])
-        fail($sformatf("rejection record %0d names type %0d, expected type %0d of rejected packet %0d",
-                       records, record.beat0[55:52], kinds[merged], merged));
-      if (record.beat0[51:44] == 0) begin
-        fail("rejection record with a count of 0");
-        return;
-      end
-      merged += record.beat0[51:44];
-      records++;
-    end
-    if (merged != total)
-      fail($sformatf("rejection records count %0d packets, expected %0d", merged, total));
-    if (records > max_records)
-      fail($sformatf("%0d packets gave %0d rejection records, expected at most %0d after merging",
-                     total, records, max_records));
-    note($sformatf("%0d rejected packets reported in %0d record%s", merged, records, records > 1 ? "s" : ""));
+  task automatic finish_wake(input int hold);
+    wait_signal(1, 200);
+    tick(hold);
+    tk_wake_req = 1'b0;
+    tick(6);
   endtask
 
-  // Sample clock of the short runs, three core periods
-  function automatic real fast_period();
-    return 3.0 * clk_period;
+  // Assert the core reset between edges, as an asynchronous reset arrives
+  task automatic core_reset(input int cycles);
+    rst_n = 1'b0;
+    peaks_valid = 1'b0;
+    tick(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // Change the sample reset at falling edges of smp_clk, so the count of each sample is unambiguous
+  task automatic sample_reset(input int cycles);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b0;
+    smp_edges = 0;
+    peaks_valid = 1'b0;
+    repeat (cycles) @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    tick();
+  endtask
+
+  task automatic wait_count(input int count);
+    while (sample_count_now() < count && !finished)
+      tick();
+  endtask
+
+  task automatic stop_sample_clock();
+    @(negedge smp_clk);
+    smp_running = 1'b0;
+    peaks_valid = 1'b0;
+    tick();
+  endtask
+
+  // Start with both resets low, release the sample reset, then the core reset with a NULL packet waiting
+  task automatic start_run();
+    rst_n = 1'b0;
+    smp_rst_n = 1'b0;
+    smp_running = 1'b1;
+    tick(20);
+    @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    tick(4);
+    rst_n = 1'b1;
+    push_word(header(PKT_NULL, 0, 0), 1'b1);
+    send_wait(100);
+    tick(8);
+    if (flush_count != 1)
+      fail($sformatf("%0d FLUSH records after the first core reset, expected 1", flush_count));
+  endtask
+
+  // Step programs
+
+  // Each run is built as a list of steps that one interpreter carries out. Written as plain
+  // task calls, every call site of a timed task is inlined into one coroutine, which took the
+  // simulator's C++ compiler many minutes.
+  localparam int OP_NOTE = 0;
+  localparam int OP_TICK = 1;
+  localparam int OP_WORD = 2;
+  localparam int OP_SEND_WAIT = 3;
+  localparam int OP_STATUS = 4;
+  localparam int OP_REJECTIONS = 5;
+  localparam int OP_QUIET = 6;
+  localparam int OP_DUMP = 7;
+  localparam int OP_WAIT_DIAG = 8;
+  localparam int OP_STROBE = 9;
+  localparam int OP_WAIT_STROBE = 10;
+  localparam int OP_CORE_RESET = 11;
+  localparam int OP_SAMPLE_RESET = 12;
+  localparam int OP_WAIT_COUNT = 13;
+  localparam int OP_STOP_CLOCK = 14;
+  localparam int OP_START_CLOCK = 15;
+  localparam int OP_WAIT_SIGNAL = 16;
+  localparam int OP_FINISH_WAKE = 17;
+  localparam int OP_WAIT_ACCEPTED = 18;
+  localparam int OP_START = 19;
+  localparam int OP_SET = 20;
+  localparam int OP_MARK = 21;
+  localparam int OP_CHECK = 22;
+  localparam int OP_PUBLISH = 23;
+  localparam int OP_KIND = 24;
+  localparam int OP_WAKE = 25;
+  localparam int OP_PACKETS = 26;
+
+  // packet groups of OP_PACKETS
+  localparam int PACKETS_SLOTS = 0;
+  localparam int PACKETS_TABLE = 1;
+  localparam int PACKETS_REPEAT = 2;
+  localparam int PACKETS_GARBAGE_TABLE = 3;
+  localparam int PACKETS_GARBAGE_SLOT = 4;
+  localparam int PACKETS_BUSY_START = 5;
+  localparam int PACKETS_BUSY_MIX = 6;
+  localparam int PACKETS_LONG_WRITE = 7;
+
+  // variables of OP_SET
+  localparam int SET_WAKE = 0;
+  localparam int SET_READY_MODE = 1;
+  localparam int SET_READY_PERCENT = 2;
+  localparam int SET_GAP = 3;
+  localparam int SET_OFFER = 4;
+
+  // values of OP_MARK
+  localparam int MARK_COUNT = 0;
+  localparam int MARK_ACCEPT_EDGE = 1;
+  localparam int MARK_ACCEPTED = 2;
+  localparam int MARK_ACK_RISES = 3;
+  localparam int MARK_SNAP_START = 4;
+  localparam int MARK_DIAG_SEQUENCE = 5;
+
+  // checks of OP_CHECK
+  localparam int CHECK_CAPTURE = 0;
+  localparam int CHECK_REJECT = 1;
+  localparam int CHECK_SEARCH_TIME = 2;
+  localparam int CHECK_PASS = 3;
+  localparam int CHECK_PREEMPT = 4;
+  localparam int CHECK_REPLACED = 5;
+  localparam int CHECK_ALIAS = 6;
+  localparam int CHECK_ABORT_LATENCY = 7;
+  localparam int CHECK_AFTER_DUMP = 8;
+  localparam int CHECK_MID_RECORD = 9;
+  localparam int CHECK_START_AFTER = 10;
+  localparam int CHECK_NEW_START = 11;
+  localparam int CHECK_ACK_RISES = 12;
+  localparam int CHECK_TRUTH = 13;
+
+
+  function automatic void add(input int op, input longint a = 0, input longint b = 0, input longint c = 0);
+    step_op.push_back(op);
+    step_a.push_back(a);
+    step_b.push_back(b);
+    step_c.push_back(c);
   endfunction
 
-  task automatic configure();
+  function automatic int text(input string message);
+    step_texts.push_back(message);
+    return step_texts.size() - 1;
+  endfunction
+
+  function automatic void say(input string message);
+    add(OP_NOTE, text(message));
+  endfunction
+
+  function automatic void word(input logic [31:0] value, input bit last);
+    add(OP_WORD, value, last);
+  endfunction
+
+  function automatic void command(input logic [3:0] kind, input int argument = 0);
+    word(header(kind, argument, 0), 1'b1);
+  endfunction
+
+  function automatic void send_all(input int limit = 4000);
+    add(OP_SEND_WAIT, limit);
+  endfunction
+
+  function automatic void send(input logic [3:0] kind, input int argument = 0);
+    command(kind, argument);
+    send_all();
+  endfunction
+
+  function automatic void status(input int code, input longint value, input int limit = 400);
+    add(OP_STATUS, code, value, limit);
+  endfunction
+
+  function automatic void reject(input int code, input logic [3:0] kind, input int count = 1);
+    status(code, 0);
+    add(OP_CHECK, CHECK_REJECT, kind, count);
+  endfunction
+
+  function automatic void quiet(input int cycles, input string what);
+    add(OP_QUIET, cycles, text(what));
+  endfunction
+
+  function automatic void set(input int variable, input longint value);
+    add(OP_SET, variable, value);
+  endfunction
+
+  function automatic void mark(input int register, input int source);
+    add(OP_MARK, register, source);
+  endfunction
+
+  function automatic void check(input int kind, input longint a = 0, input longint b = 0);
+    add(OP_CHECK, kind, a, b);
+  endfunction
+
+  function automatic void write_slots();
+    add(OP_PACKETS, PACKETS_SLOTS);
+    send_all();
+    say("slot configuration written");
+  endfunction
+
+  function automatic void write_words(input int first, input int count);
+    add(OP_PACKETS, PACKETS_TABLE, first, count);
+  endfunction
+
+  function automatic void write_table();
+    write_words(0, 96);
+    write_words(96, 160);
+    send_all();
+    say("hypothesis table written");
+  endfunction
+
+  function automatic void configure();
     write_slots();
     write_table();
-  endtask
+  endfunction
 
-  task automatic run_case(input string name, input int wake_count);
-    start_run(name, fast_period());
-    configure();
+  function automatic void dump(input int hyps);
+    send(PKT_RESULTS_DUMP);
+    add(OP_DUMP, hyps);
+  endfunction
+
+  function automatic void strobe_check(input int limit = 600);
+    add(OP_STROBE);
+    add(OP_WAIT_STROBE, 0, 0, limit);
+  endfunction
+
+  function automatic int capture_limit();
+    return int'((SNAP_SAMPLES + 400) * smp_period / clk_period) + 2000;
+  endfunction
+
+  function automatic void capture_done(input bit need_window);
+    status(CAPTURE_DONE, -1, capture_limit());
+    check(CHECK_CAPTURE, need_window);
+  endfunction
+
+  // Wake at a sample count chosen so that the snapshot starts inside the model's window
+  function automatic void capture(input int wake_count, input bit need_window = 1'b1);
+    if (wake_count >= 0)
+      add(OP_WAIT_COUNT, wake_count);
+    add(OP_WAKE);
+    capture_done(need_window);
+    add(OP_FINISH_WAKE, 8);
+  endfunction
+
+  // Restart the sample count first, so that the count of the wake is reached afresh
+  function automatic void arranged_capture(input int wake_count);
+    reset_samples();
     capture(wake_count);
-    search_and_check(case_hyps);
-    dump_and_check(case_hyps);
-    strobe_and_check();
-  endtask
+  endfunction
 
-  // Workload at the real sample rate, with the pass period figure
+  function automatic int search_limit(input int hyps);
+    return ((hyps + LANES - 1) / LANES) * PASS_CYCLES + 3000;
+  endfunction
 
-  task automatic run_workload();
-    longint short_cycles;
-    longint long_cycles;
-    real pass;
-    start_run("workload", 244.379);
-    configure();
-    capture(60);
+  function automatic void search(input int hyps, input int register = 7);
+    send(PKT_SEARCH_START, hyps);
+    mark(register, MARK_ACCEPT_EDGE);
+    status(SEARCH_DONE, hyps, search_limit(hyps));
+    check(CHECK_SEARCH_TIME, register, hyps);
+    add(OP_PUBLISH, hyps);
+  endfunction
 
-    // Repeat hypotheses 0 to 9 up to 49, so that both timed searches end with the same pass
-    push_word(header(PKT_TABLE_WRITE, 2 * LANES, 8 * LANES), 1'b0);
-    for (int a = 2 * LANES; a < 10 * LANES; a++)
-      push_word(vector_word(table_words[a % (2 * LANES)], "table.hex"), a == 10 * LANES - 1);
-    send_wait();
-    search(LANES, short_cycles);
-    note($sformatf("search of %0d hypotheses (1 pass) took %0d cycles", LANES, short_cycles));
-    search(5 * LANES, long_cycles);
-    note($sformatf("search of %0d hypotheses (5 passes) took %0d cycles", 5 * LANES, long_cycles));
-    pass = (long_cycles - short_cycles) / 4.0;
-    note($sformatf("pass period %0.2f cycles", pass));
-    $display("FIGURE pass_cycles %0d", $rtoi(pass + 0.5));
-    if (pass > PASS_CYCLES)
-      fail($sformatf("pass period %0.2f cycles, limit %0d", pass, PASS_CYCLES));
-    write_table();
-    search_and_check(case_hyps);
-    dump_and_check(case_hyps);
-    strobe_and_check();
-    tick(1000);
-    strobe_and_check();
-    expect_quiet(100, "end of workload");
-  endtask
+  function automatic void reset_samples();
+    add(OP_SAMPLE_RESET, 4);
+  endfunction
 
-  // Full table of 128 hypotheses and twelve peaks
+  function automatic void reset_core(input int cycles);
+    set(SET_OFFER, 1);
+    add(OP_CORE_RESET, cycles);
+    set(SET_OFFER, 0);
+  endfunction
 
-  task automatic run_full_table();
-    start_run("full_table", fast_period());
-    configure();
-    capture(70);
-    search_and_check(case_hyps);
-    note("strobe with rsd_ready high");
-    strobe_and_check();
-    note("strobe with rsd_ready toggling");
-    ready_mode = 1;
-    ready_percent = 50;
-    strobe_and_check(2000);
-    dump_and_check(case_hyps);
-    ready_mode = 0;
-    strobe_and_check();
-    expect_quiet(100, "end of full_table");
-  endtask
+  // Run-specific checks
 
-  // Strobes before a search, during a dump and during reseed output
+  function automatic void publish(input int hyps);
+    peaks_valid = 1'b1;
+    peaks_start = snap_start;
+    peaks_hyps = hyps;
+    results_start = snap_start;
+  endfunction
 
-  task automatic run_strobes();
-    int first;
-    int second;
-    int dump_first;
-    start_run("full_table", fast_period());
-    note("strobe before any search");
-    strobe_and_check();
-    configure();
-    capture(64);
-    search_and_check(case_hyps);
+  function automatic void set_variable(input int variable, input longint value);
+    case (variable)
+      SET_WAKE: tk_wake_req = value[0];
+      SET_READY_MODE: ready_mode = int'(value);
+      SET_READY_PERCENT: ready_percent = int'(value);
+      SET_GAP: gap_percent = int'(value);
+      default: offer_in_reset = value[0];
+    endcase
+  endfunction
 
-    note("strobe during a results dump");
-    send_command(PKT_RESULTS_DUMP);
-    wait_diag(20);
-    dump_first = diag_queue[0].sequence_number;
-    strobe(first);
-    wait_strobe(first);
-    wait_diag(21, 400);
-    if (diag_queue.size() > 0 && strobe_first_sequence[first] > diag_queue[diag_queue.size()-1].sequence_number)
-      fail("the strobe did not pre-empt the dump: no DIAG record followed the reseed records");
-    if (strobe_first_sequence[first] < dump_first)
-      fail("reseed records came before the dump started");
-    expect_dump(case_hyps);
+  function automatic longint mark_value(input int source);
+    case (source)
+      MARK_COUNT: return sample_count_now();
+      MARK_ACCEPT_EDGE: return last_accept_edge;
+      MARK_ACCEPTED: return accepted_words;
+      MARK_ACK_RISES: return ack_rises;
+      MARK_SNAP_START: return snap_start;
+      default: return diag_queue.size() > 0 ? longint'(diag_queue[0].sequence_number) : -1;
+    endcase
+  endfunction
 
-    note("strobe during reseed output");
-    strobe(first);
-    while (strobe_received[first] < 4)
-      tick();
-    strobe(second);
-    wait_strobe(second);
-    if (strobe_received[first] >= strobe_expected[first])
-      fail($sformatf("all %0d records of the earlier strobe were sent, the later strobe must replace those not started",
-                     strobe_expected[first]));
-    else
-      note($sformatf("earlier strobe sent %0d of %0d records before it was replaced", strobe_received[first],
-                     strobe_expected[first]));
-
-    note("strobe during a dump with rsd_ready toggling");
-    ready_mode = 1;
-    ready_percent = 70;
-    send_command(PKT_RESULTS_DUMP);
-    wait_diag(5);
-    strobe_and_check(2000);
-    expect_dump(case_hyps);
-    ready_mode = 0;
-    strobe_and_check();
-    expect_quiet(100, "end of strobes");
-  endtask
-
-  // Link rules: backpressure, rejections, format errors and aborts
-
-  task automatic push_garbage_table();
-    push_word(header(PKT_TABLE_WRITE, 0, 2), 1'b0);
-    push_word(32'hdead_beef, 1'b0);
-    push_word(32'h0bad_cafe, 1'b1);
-  endtask
-
-  task automatic push_garbage_slot();
-    push_word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
-    push_word(32'h1fff_ffff, 1'b0);
-    push_word(32'h7654_3210, 1'b1);
-  endtask
-
-  task automatic expect_format(input logic [3:0] kind);
-    send_wait();
-    expect_reject(REJECT_FORMAT, kind, 1);
-  endtask
-
-  task automatic run_link();
-    logic [3:0] kinds [$];
-    longint abort_edge;
-    record_t record;
-    record_t last_diag;
-    start_run("workload", fast_period());
-    gap_percent = 30;
-    ready_mode = 1;
-    ready_percent = 60;
-    send_command(PKT_RESULTS_DUMP);
-    expect_code(NO_RESULTS, 0);
-    send_command(PKT_ABORT);
-    expect_quiet(50, "ABORT with nothing running");
-    configure();
-
-    note("format errors");
-    push_word(header(4'd7, 0, 0), 1'b1);
-    expect_format(4'd7);
-    push_word(header(4'd15, 5, 2), 1'b0);
-    push_word(32'h1111_1111, 1'b0);
-    push_word(32'h2222_2222, 1'b1);
-    expect_format(4'd15);
-    push_word(header(PKT_SLOT_CONFIG, 12, 2), 1'b0);
-    push_word(32'h1fff_ffff, 1'b0);
-    push_word(32'h7654_3210, 1'b1);
-    expect_format(PKT_SLOT_CONFIG);
-    push_command(PKT_SEARCH_START, 0);
-    expect_format(PKT_SEARCH_START);
-    push_command(PKT_SEARCH_START, 129);
-    expect_format(PKT_SEARCH_START);
-    push_word(header(PKT_TABLE_WRITE, 60, 200), 1'b0);
-    for (int i = 0; i < 200; i++)
-      push_word(32'hdead_0000 + i, i == 199);
-    expect_format(PKT_TABLE_WRITE);
-    push_command(PKT_TABLE_WRITE, 0);
-    expect_format(PKT_TABLE_WRITE);
-    push_word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
-    push_word(vector_word(slot_words[0], "slots.hex"), 1'b0);
-    push_word(vector_word(slot_words[1], "slots.hex"), 1'b0);
-    push_word(vector_word(slot_words[1], "slots.hex"), 1'b1);
-    expect_format(PKT_SLOT_CONFIG);
-    push_word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
-    push_word(vector_word(slot_words[0], "slots.hex"), 1'b1);
-    expect_format(PKT_SLOT_CONFIG);
-    push_command(PKT_NULL);
-
-    // Copy hypothesis 1 over hypothesis 0 with a table write cut short, whose first words stay written
-    push_word(header(PKT_TABLE_WRITE, 0, 4), 1'b0);
-    push_word(vector_word(table_words[2], "table.hex"), 1'b0);
-    push_word(vector_word(table_words[3], "table.hex"), 1'b0);
-    push_word(vector_word(table_words[2], "table.hex"), 1'b1);
-    expect_format(PKT_TABLE_WRITE);
-    push_command(PKT_NULL);
-    send_wait();
-
-    capture(62);
-    search_and_check(LANES);
-    send_command(PKT_RESULTS_DUMP);
-    wait_diag(1);
-    if (diag_queue.size() > 0 && in_window(results_start)) begin
-      int variant;
-      logic [63:0] expect1;
-      variant = int'(results_start) - window_low;
-      expect1 = {result_word(variant, 1, 0), result_word(variant, 1, 1)};
-      record = diag_queue.pop_front();
-      if (record.beat1 !== expect1)
-        fail($sformatf("entry 0 after the cut-short table write: seen %s, expected entry 1 of the model %s",
-                       hex64(record.beat1), hex64(expect1)));
-      else
-        note("words before a framing error stay written");
-    end
-    for (int i = 1; i < LANES; i++) begin
-      wait_diag(1);
-      if (diag_queue.size() > 0)
-        void'(diag_queue.pop_front());
-    end
-    push_table(0, 4);
-    send_wait();
-
-    note("commands during a search, then ABORT");
-    send_command(PKT_SEARCH_START, case_hyps);
-    tick(200);
-    push_garbage_table();
-    push_garbage_slot();
-    push_command(PKT_SEARCH_START, case_hyps);
-    push_command(PKT_ABORT);
-    send_wait(200);
-    abort_edge = last_accept_edge;
-    kinds = '{PKT_TABLE_WRITE, PKT_SLOT_CONFIG, PKT_SEARCH_START};
-    expect_rejections(REJECT_BUSY, 3, kinds, 3);
-    expect_status(SEARCH_ABORTED, 1, 400, record);
-    note($sformatf("SEARCH_ABORTED %0d cycles after the ABORT word", longint'(record.last_edge) - abort_edge));
-    if (longint'(record.last_edge) - abort_edge > 100)
-      fail($sformatf("SEARCH_ABORTED %0d cycles after ABORT, expected within 100",
-                     longint'(record.last_edge) - abort_edge));
-
-    note("20 rejected packets with rsd_ready low, then ABORT");
-    send_command(PKT_SEARCH_START, case_hyps);
-    tick(100);
-    ready_mode = 2;
-    tick(2);
-    kinds.delete();
-    for (int i = 0; i < 20; i++) begin
-      case (i % 3)
-        0: begin
-          push_garbage_table();
-          kinds.push_back(PKT_TABLE_WRITE);
-        end
-        1: begin
-          push_garbage_slot();
-          kinds.push_back(PKT_SLOT_CONFIG);
-        end
-        default: begin
-          push_command(PKT_SEARCH_START, case_hyps);
-          kinds.push_back(PKT_SEARCH_START);
-        end
-      endcase
-    end
-    push_command(PKT_ABORT);
-    send_wait(400);
-    tick(50);
-    ready_mode = 1;
-    expect_rejections(REJECT_BUSY, 20, kinds, 2);
-    expect_code(SEARCH_ABORTED, 1);
-
-    note("dump during a search, and a second dump during the first");
-    search_and_check(case_hyps);
-    push_command(PKT_SEARCH_START, 30);
-    push_command(PKT_RESULTS_DUMP);
-    push_command(PKT_RESULTS_DUMP);
-    send_wait();
-    expect_dump(case_hyps);
-    expect_reject(REJECT_BUSY, PKT_RESULTS_DUMP, 1);
-    expect_status(SEARCH_DONE, 30, search_limit(30), record);
-    publish(30);
-
-    note("search that waits for the dump of its results half");
-    ready_mode = 2;
-    push_command(PKT_RESULTS_DUMP);
-    push_command(PKT_SEARCH_START, LANES);
-    send_wait();
-    tick(search_limit(LANES));
-    push_command(PKT_SEARCH_START, LANES);
-    send_wait();
-    tick(200);
-    ready_mode = 1;
-    expect_dump(30);
-    last_diag.last_edge = edge_count;
-    last_diag.sequence_number = record_count;
-    expect_status(SEARCH_DONE, LANES, 1000, record);
-    expect_status(SEARCH_DONE, LANES, search_limit(LANES), record);
-    if (longint'(record.last_edge) - longint'(last_diag.last_edge) < PASS_CYCLES - 50)
-      fail($sformatf("the waiting search ended %0d cycles after the dump, too soon to have waited",
-                     longint'(record.last_edge) - longint'(last_diag.last_edge)));
-    publish(LANES);
-    dump_and_check(LANES);
-    strobe_and_check(2000);
-    gap_percent = 0;
-    ready_mode = 0;
-    expect_quiet(100, "end of link");
-  endtask
-
-  // Core reset in mid-packet, mid-record and mid-capture
-
-  task automatic run_core_reset();
-    longint words;
-    int unsigned start;
-    int count_at_reset;
-    start_run("workload", fast_period());
-    write_slots();
-
-    note("core reset in mid-packet");
-    words = accepted_words;
-    push_table(0, 256);
-    wait_accepted(words + 60);
-    offer_in_reset = 1'b1;
-    core_reset(10);
-    offer_in_reset = 1'b0;
-    expect_quiet(100, "first packet after reset");
-    send_command(PKT_RESULTS_DUMP);
-    expect_code(NO_RESULTS, 0);
-
-    note("core reset in mid-record");
-    ready_mode = 2;
-    send_command(PKT_RESULTS_DUMP);
-    while (rsd_valid !== 1'b1)
-      tick();
-    ready_mode = 0;
-    tick();
-    ready_mode = 2;
-    tick();
-    if (beat_index != 1)
-      fail($sformatf("expected to stop in mid-record, at beat %0d", beat_index));
-    ready_mode = 0;
-    offer_in_reset = 1'b1;
-    core_reset(10);
-    offer_in_reset = 1'b0;
-    expect_quiet(100, "after reset in mid-record");
-
-    note("core reset during a capture, tk_wake_req held high");
-    configure();
-    sample_reset();
-    tk_wake_req = 1'b1;
-    wait_count(50);
-    count_at_reset = sample_count_now();
-    offer_in_reset = 1'b1;
-    core_reset(100);
-    offer_in_reset = 1'b0;
-    capture_done(start);
-    if (int'(start) < count_at_reset)
-      fail($sformatf("snapshot after the reset starts at count %0d, before the reset at %0d", start, count_at_reset));
-    finish_wake();
-
-    note("short core reset in mid-capture");
-    configure();
-    sample_reset();
-    tk_wake_req = 1'b1;
-    wait_count(66);
-    count_at_reset = sample_count_now();
-    offer_in_reset = 1'b1;
-    core_reset(10);
-    offer_in_reset = 1'b0;
-    capture_done(start);
-    if (int'(start) < count_at_reset)
-      fail($sformatf("snapshot after the reset starts at count %0d, before the reset at %0d", start, count_at_reset));
+  function automatic void check_window(input int unsigned start);
     if (!in_window(start))
       fail($sformatf("snapshot start count %0d lies outside the model's window %0d to %0d",
                      start, window_low, window_low + window_size - 1));
-    finish_wake();
-    configure();
-    search_and_check(case_hyps);
-    dump_and_check(case_hyps);
-    strobe_and_check();
+  endfunction
 
-    note("core reset drops peaks and results");
-    offer_in_reset = 1'b1;
-    core_reset(10);
-    offer_in_reset = 1'b0;
-    tick(10);
-    strobe_and_check();
-    send_command(PKT_RESULTS_DUMP);
-    expect_code(NO_RESULTS, 0);
-    expect_quiet(100, "end of core_reset");
-  endtask
-
-  // Sample reset alone
-
-  task automatic run_sample_reset();
-    int unsigned start;
-    start_run("workload", fast_period());
-    configure();
-    capture(60);
-    search_and_check(case_hyps);
-    strobe_and_check();
-
-    note("sample reset after a search");
-    sample_reset();
-    tick(40);
-    strobe_and_check();
-    expect_quiet(50, "sample reset with nothing running");
-
-    note("sample reset in mid-capture");
-    tk_wake_req = 1'b1;
-    wait_count(2000);
-    sample_reset();
-    expect_code(CAPTURE_ERROR, 2);
-    tick(40);
-    strobe_and_check();
-    capture_done(start);
-    finish_wake();
-
-    note("sample reset during a search");
-    send_command(PKT_SEARCH_START, case_hyps);
-    tick(3000);
-    sample_reset();
-    expect_code(SEARCH_ABORTED, 2);
-    tick(40);
-    strobe_and_check();
-    send_command(PKT_SEARCH_START, case_hyps);
-    expect_reject(REJECT_BUSY, PKT_SEARCH_START, 1);
-
-    note("table and slot configuration kept through sample resets");
-    sample_reset();
-    capture(60);
-    search_and_check(case_hyps);
-    dump_and_check(case_hyps);
-    strobe_and_check();
-    expect_quiet(100, "end of sample_reset");
-  endtask
-
-  // Stopped sample clock
-
-  task automatic run_sample_stop();
-    int unsigned start;
-    int count_at_stop;
-    start_run("workload", fast_period());
-    configure();
-    capture(60);
-    search_and_check(case_hyps);
-    strobe_and_check();
-
-    note("sample clock stopped in mid-capture");
-    tk_wake_req = 1'b1;
-    tick(4000);
-    stop_sample_clock();
-    count_at_stop = sample_count_now();
-    snap_valid = 1'b0;
-    peaks_valid = 1'b0;
-    expect_code(CAPTURE_ERROR, 3, 200);
-    strobe_and_check();
-    tick(100);
-    start_sample_clock();
-    capture_done(start);
-    if (int'(start) < count_at_stop)
-      fail($sformatf("snapshot after the stop starts at count %0d, before the stop at %0d", start, count_at_stop));
-    finish_wake();
-
-    note("sample clock stopped during a search");
-    search_and_check(case_hyps);
-    strobe_and_check();
-    send_command(PKT_SEARCH_START, case_hyps);
-    tick(3000);
-    stop_sample_clock();
-    snap_valid = 1'b0;
-    peaks_valid = 1'b0;
-    expect_code(SEARCH_ABORTED, 3, 200);
-    strobe_and_check();
-    tick(100);
-    start_sample_clock();
-    tick(100);
-    send_command(PKT_SEARCH_START, case_hyps);
-    expect_reject(REJECT_BUSY, PKT_SEARCH_START, 1);
-    expect_quiet(100, "end of sample_stop");
-  endtask
-
-  // Wake handshake
-
-  task automatic run_wake();
-    int unsigned first_start;
-    int unsigned start;
-    int rises;
-    int count_at_search;
-    int passes;
-    longint cycles;
-    start_run("workload", fast_period());
-    configure();
-
-    note("wake held high after the capture");
-    wait_count(60);
-    tk_wake_req = 1'b1;
-    capture_done(first_start);
-    if (!in_window(first_start))
-      fail($sformatf("snapshot start count %0d lies outside the model's window", first_start));
-    while (tk_wake_ack !== 1'b1)
-      tick();
-    expect_quiet(300, "wake held high after CAPTURE_DONE");
-    tk_wake_req = 1'b0;
-    tick(6);
-    search_and_check(case_hyps);
-    strobe_and_check();
-
-    note("second wake after a sample reset: new snapshot with fresh data");
-    sample_reset();
-    capture(100);
-    if (snap_start == first_start)
-      note("the new snapshot has the same start count as the first");
-
-    note("wake during a search");
-    passes = (case_hyps + LANES - 1) / LANES;
-    send_command(PKT_SEARCH_START, case_hyps);
-    count_at_search = sample_count_now();
-    tick(300);
-    tk_wake_req = 1'b1;
-    expect_code(SEARCH_DONE, case_hyps, search_limit(case_hyps));
-    publish(case_hyps);
-    capture_done(start);
-    if (int'(start) < count_at_search + int'(passes * PASS_CYCLES * clk_period / smp_period) - 8)
-      fail($sformatf("capture during the search: snapshot starts at count %0d, search began at %0d",
-                     start, count_at_search));
-    finish_wake();
-    dump_and_check(case_hyps);
-    note("strobe after a new capture: the peaks keep their own start count");
-    strobe_and_check();
-
-    note("wake dropped before tk_wake_ack");
-    rises = ack_rises;
-    tk_wake_req = 1'b1;
-    tick(2000);
-    tk_wake_req = 1'b0;
-    snap_valid = 1'b0;
-    expect_code(CAPTURE_ERROR, 1);
-    tick(20);
-    if (ack_rises != rises)
-      fail("tk_wake_ack rose for an aborted capture");
-    send_command(PKT_SEARCH_START, case_hyps);
-    expect_reject(REJECT_BUSY, PKT_SEARCH_START, 1);
-    strobe_and_check();
-    expect_quiet(100, "end of wake");
-  endtask
-
-  // Carrier and code phases against the signal's true phases
-
-  task automatic run_phases();
+  function automatic void check_truth();
     int k;
     int variant;
     int unsigned delta;
-    run_case("phases", 68);
     k = strobe_total - 1;
     variant = int'(peaks_start) - window_low;
     delta = strobe_epoch[k] - peaks_start;
@@ -1719,31 +1255,765 @@ module acq_tb;
         fail($sformatf("slot %0d: code phase %0d off the true phase by %0d/4096 chip, limit 1/8",
                        slot, strobe_records[k][j][43:22], code_error));
     end
-    expect_quiet(100, "end of phases");
+  endfunction
+
+  // Check entry 0 after a table write cut short, which copied hypothesis 1 over hypothesis 0
+  function automatic void check_alias();
+    record_t record;
+    logic [63:0] expect1;
+    int variant;
+    if (diag_queue.size() == 0)
+      return;
+    record = diag_queue.pop_front();
+    variant = int'(results_start) - window_low;
+    if (in_window(results_start)) begin
+      expect1 = {result_word(variant, 1, 0), result_word(variant, 1, 1)};
+      if (record.beat1 !== expect1)
+        fail($sformatf("entry 0 after the cut-short table write: seen %s, expected entry 1 of the model %s",
+                       hex64(record.beat1), hex64(expect1)));
+      else
+        note("words before a framing error stay written");
+    end
+    diag_queue.delete();
+  endfunction
+
+  function automatic void check_step(input int kind, input longint a, input longint b);
+    longint cycles;
+    real pass;
+    int k;
+    case (kind)
+      CHECK_CAPTURE: begin
+        snap_start = last_record.beat0[31:0];
+        if (a != 0)
+          check_window(snap_start);
+      end
+      CHECK_REJECT:
+        if (last_record.beat0[55:52] != a || last_record.beat0[51:44] != b)
+          fail($sformatf("rejection %s, expected type %0d count %0d", status_text(last_record), a, b));
+      CHECK_SEARCH_TIME: begin
+        registers[a] = longint'(last_record.last_edge) - registers[a];
+        note($sformatf("search of %0d hypotheses took %0d cycles", b, registers[a]));
+      end
+      CHECK_PASS: begin
+        pass = (registers[b] - registers[a]) / 4.0;
+        note($sformatf("pass period %0.2f cycles", pass));
+        $display("FIGURE pass_cycles %0d", $rtoi(pass + 0.5));
+        if (pass > PASS_CYCLES)
+          fail($sformatf("pass period %0.2f cycles, limit %0d", pass, PASS_CYCLES));
+      end
+      CHECK_PREEMPT: begin
+        k = strobe_total - 1;
+        if (strobe_first_sequence[k] < registers[a])
+          fail("reseed records came before the dump started");
+        if (diag_queue.size() == 0 || strobe_first_sequence[k] > diag_queue[diag_queue.size()-1].sequence_number)
+          fail("the strobe did not pre-empt the dump: no DIAG record followed the reseed records");
+        else
+          note("the dump resumed after the reseed records");
+      end
+      CHECK_REPLACED: begin
+        k = strobe_total - 2;
+        if (strobe_received[k] >= strobe_expected[k])
+          fail($sformatf("all %0d records of the earlier strobe were sent, the later strobe must replace those not started",
+                         strobe_expected[k]));
+        else
+          note($sformatf("earlier strobe sent %0d of %0d records before it was replaced", strobe_received[k],
+                         strobe_expected[k]));
+      end
+      CHECK_ALIAS:
+        check_alias();
+      CHECK_ABORT_LATENCY: begin
+        cycles = longint'(last_record.last_edge) - registers[a];
+        note($sformatf("SEARCH_ABORTED %0d cycles after the ABORT word", cycles));
+        if (cycles > 100)
+          fail($sformatf("SEARCH_ABORTED %0d cycles after ABORT, expected within 100", cycles));
+      end
+      CHECK_AFTER_DUMP: begin
+        cycles = longint'(last_record.last_edge) - last_diag_edge;
+        if (cycles < PASS_CYCLES)
+          fail($sformatf("the waiting search ended %0d cycles after the dump's last record, too soon to have waited",
+                         cycles));
+        else
+          note($sformatf("the waiting search ended %0d cycles after the dump", cycles));
+      end
+      CHECK_MID_RECORD:
+        if (beat_index != 1)
+          fail($sformatf("expected to stop in mid-record, at beat %0d", beat_index));
+      CHECK_START_AFTER:
+        if (longint'(snap_start) < registers[a] + b)
+          fail($sformatf("snapshot starts at count %0d, expected no earlier than %0d", snap_start, registers[a] + b));
+      CHECK_NEW_START:
+        if (snap_start == registers[a])
+          note("the new snapshot has the same start count as the first");
+      CHECK_ACK_RISES:
+        if (ack_rises != registers[a])
+          fail("tk_wake_ack rose for an aborted capture");
+      default:
+        check_truth();
+    endcase
+  endfunction
+
+  // Queue a packet that a running search rejects, and note its type
+  function automatic void push_busy(input int which);
+    case (which)
+      0: begin
+        push_word(header(PKT_TABLE_WRITE, 0, 2), 1'b0);
+        push_word(32'hdead_beef, 1'b0);
+        push_word(32'h0bad_cafe, 1'b1);
+        rejection_kinds.push_back(PKT_TABLE_WRITE);
+      end
+      1: begin
+        push_word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
+        push_word(32'h1fff_ffff, 1'b0);
+        push_word(32'h7654_3210, 1'b1);
+        rejection_kinds.push_back(PKT_SLOT_CONFIG);
+      end
+      default: begin
+        push_word(header(PKT_SEARCH_START, case_hyps, 0), 1'b1);
+        rejection_kinds.push_back(PKT_SEARCH_START);
+      end
+    endcase
+  endfunction
+
+  // Queue a group of packets on the hypothesis link
+  function automatic void push_packets(input int group, input int first, input int count);
+    case (group)
+      PACKETS_SLOTS:
+        for (int s = 0; s < 12; s++) begin
+          push_word(header(PKT_SLOT_CONFIG, s, 2), 1'b0);
+          push_word(slot_words[2*s][31:0], 1'b0);
+          push_word(slot_words[2*s+1][31:0], 1'b1);
+        end
+      PACKETS_TABLE: begin
+        push_word(header(PKT_TABLE_WRITE, first, count), 1'b0);
+        for (int a = first; a < first + count; a++)
+          push_word(table_words[a][31:0], a == first + count - 1);
+      end
+      PACKETS_REPEAT: begin
+        push_word(header(PKT_TABLE_WRITE, 0, count), 1'b0);
+        for (int a = 0; a < count; a++) begin
+          logic [31:0] value;
+          value = table_words[a % first][31:0];
+          if (a < count - first && a % 2 == 0)
+            value[31:28] = 4'hf;
+          push_word(value, a == count - 1);
+        end
+      end
+      PACKETS_GARBAGE_TABLE, PACKETS_GARBAGE_SLOT, PACKETS_BUSY_START:
+        push_busy(group - PACKETS_GARBAGE_TABLE);
+      PACKETS_BUSY_MIX:
+        for (int i = 0; i < count; i++)
+          push_busy(i % 3);
+      default: begin
+        push_word(header(PKT_TABLE_WRITE, first, count), 1'b0);
+        for (int i = 0; i < count; i++)
+          push_word(32'hdead_0000 + i, i == count - 1);
+      end
+    endcase
+  endfunction
+
+  // Interpreter
+
+  task automatic execute();
+    longint a;
+    longint b;
+    longint c;
+    for (int n = 0; n < step_op.size() && !finished; n++) begin
+      a = step_a[n];
+      b = step_b[n];
+      c = step_c[n];
+      case (step_op[n])
+        OP_NOTE: note(step_texts[a]);
+        OP_TICK: tick(int'(a));
+        OP_WORD: push_word(a[31:0], b[0]);
+        OP_SEND_WAIT: send_wait(int'(a));
+        OP_STATUS: expect_status(int'(a), b, int'(c));
+        OP_REJECTIONS: expect_rejections(int'(a), int'(b), int'(c));
+        OP_QUIET: begin
+          tick(int'(a));
+          complain_unexpected(step_texts[b]);
+        end
+        OP_DUMP: expect_dump(int'(a));
+        OP_WAIT_DIAG: wait_diag(int'(a), int'(b));
+        OP_STROBE: begin
+          tk_epoch = 1'b1;
+          tick();
+          tk_epoch = 1'b0;
+        end
+        OP_WAIT_STROBE: wait_strobe(strobe_total - 1 - int'(a), int'(b), int'(c));
+        OP_CORE_RESET: core_reset(int'(a));
+        OP_SAMPLE_RESET: sample_reset(int'(a));
+        OP_WAIT_COUNT: wait_count(int'(a));
+        OP_STOP_CLOCK: stop_sample_clock();
+        OP_START_CLOCK: begin
+          smp_running = 1'b1;
+          tick();
+        end
+        OP_WAIT_SIGNAL: wait_signal(int'(a), int'(b));
+        OP_FINISH_WAKE: finish_wake(int'(a));
+        OP_WAIT_ACCEPTED: wait_accepted(registers[a] + b);
+        OP_START: start_run();
+        OP_SET: set_variable(int'(a), b);
+        OP_MARK: registers[a] = mark_value(int'(b));
+        OP_CHECK: check_step(int'(a), b, c);
+        OP_PUBLISH: publish(int'(a));
+        OP_PACKETS: push_packets(int'(a), int'(b), int'(c));
+        OP_KIND:
+          if (a < 0)
+            rejection_kinds.delete();
+          else
+            rejection_kinds.push_back(a[3:0]);
+        default: begin
+          note($sformatf("wake at sample count %0d", sample_count_now()));
+          tk_wake_req = 1'b1;
+        end
+      endcase
+    end
   endtask
 
-  task automatic run_selected();
+  // Vectors
+
+  function automatic void load_case(input string name);
+    string folder;
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < SAMPLE_LINES; i++)
+      samples[i] = 8'hff;
+    for (int i = 0; i < 256; i++)
+      table_words[i] = MISSING;
+    for (int i = 0; i < 24; i++)
+      slot_words[i] = MISSING;
+    for (int i = 0; i < 16; i++)
+      meta_words[i] = MISSING;
+    for (int i = 0; i < MAX_VARIANTS*256; i++)
+      result_words[i] = MISSING;
+    for (int i = 0; i < MAX_VARIANTS*72; i++)
+      peak_words[i] = MISSING;
+    for (int i = 0; i < MAX_VARIANTS*24; i++)
+      truth_words[i] = MISSING;
+    $readmemh({folder, "samples.hex"}, samples);
+    $readmemh({folder, "table.hex"}, table_words);
+    $readmemh({folder, "slots.hex"}, slot_words);
+    $readmemh({folder, "meta.hex"}, meta_words);
+    $readmemh({folder, "results.hex"}, result_words);
+    $readmemh({folder, "peaks.hex"}, peak_words);
+    if (name == "phases")
+      $readmemh({folder, "truth.hex"}, truth_words);
+    case_hyps = vector_word(meta_words[0], "meta.hex H");
+    window_low = vector_word(meta_words[1], "meta.hex S_lo");
+    window_size = vector_word(meta_words[2], "meta.hex V");
+    slots_used = vector_word(meta_words[4], "meta.hex slots used");
+    if (case_hyps < 1 || case_hyps > 128 || window_size < 1 || window_size > MAX_VARIANTS) begin
+      fail($sformatf("case %s: meta.hex gives H %0d and V %0d, out of range", name, case_hyps, window_size));
+      case_hyps = 1;
+      window_size = 1;
+    end
+    for (int i = 0; i < 256; i++)
+      if (table_words[i][32])
+        fail($sformatf("table.hex of case %s has no line %0d", name, i));
+    for (int i = 0; i < 24; i++)
+      if (slot_words[i][32])
+        fail($sformatf("slots.hex of case %s has no line %0d", name, i));
+    void'(vector_word(result_words[window_size*2*case_hyps - 1], "results.hex last line"));
+    void'(vector_word(peak_words[window_size*72 - 1], "peaks.hex last line"));
+    if (samples[window_low + window_size - 1 + SNAP_SAMPLES - 1] > 8'h0f)
+      fail($sformatf("samples.hex of case %s ends before count %0d", name, window_low + window_size + SNAP_SAMPLES - 2));
+    if (name == "phases")
+      void'(vector_word(truth_words[window_size*24 - 1], "truth.hex last line"));
+    note($sformatf("case %s: H %0d, window %0d to %0d, %0d slots", name, case_hyps, window_low,
+                   window_low + window_size - 1, slots_used));
+  endfunction
+
+  function automatic void begin_run(input string name, input real sample_period);
+    if (name != case_name)
+      fail($sformatf("run %s needs case %s, but case %s is loaded", test_name, name, case_name));
+    smp_period = sample_period;
+    add(OP_START);
+  endfunction
+
+  function automatic string case_of_run();
     case (test_name)
-      "workload": run_workload();
-      "full_table": run_full_table();
-      "strobes": run_strobes();
-      "link": run_link();
-      "core_reset": run_core_reset();
-      "sample_reset": run_sample_reset();
-      "sample_stop": run_sample_stop();
-      "wake": run_wake();
-      "phases": run_phases();
+      "full_table", "strobes": return "full_table";
+      "phases", "flip", "saturate": return test_name;
+      default: return "workload";
+    endcase
+  endfunction
+
+  task automatic finish_run();
+    if (finished)
+      return;
+    for (int k = 0; k < strobe_total; k++)
+      if (strobe_latency[k] < 0)
+        fail($sformatf("strobe %0d at edge %0d never gave a record", k, strobe_edge[k]));
+    complain_unexpected("end of run");
+    if (max_latency >= 0)
+      $display("FIGURE epoch_latency %0d", max_latency);
+    else if (strobe_total > 0)
+      fail("no strobe was measured with rsd_ready high");
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Runs
+
+  // Sample clock of the short runs, three core periods
+  function automatic real fast_period();
+    return 3.0 * clk_period;
+  endfunction
+
+  function automatic void run_case(input string name, input int wake_count);
+    begin_run(name, fast_period());
+    configure();
+    arranged_capture(wake_count);
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+  endfunction
+
+  // Workload at the real sample rate, with the pass period figure
+  function automatic void build_workload();
+    begin_run("workload", 244.379);
+    configure();
+    arranged_capture(61);
+    say("timed searches of 1 and 5 passes");
+    search(LANES, 0);
+
+    // Give the first four passes slot 15, which takes part in no peak, and repeat the first
+    // pass as the last, so that both timed searches end with the same pass and the same peaks
+    add(OP_PACKETS, PACKETS_REPEAT, 2 * LANES, 10 * LANES);
+    send_all();
+    search(5 * LANES, 1);
+    check(CHECK_PASS, 0, 1);
+
+    write_table();
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+    add(OP_TICK, 1000);
+    strobe_check();
+    quiet(100, "end of workload");
+  endfunction
+
+  // Full table of 128 hypotheses with twelve peaks
+  function automatic void build_full_table();
+    begin_run("full_table", fast_period());
+    configure();
+    arranged_capture(60);
+    search(case_hyps);
+    say("strobe with rsd_ready high");
+    strobe_check();
+    say("strobe and dump with rsd_ready toggling");
+    set(SET_READY_PERCENT, 50);
+    set(SET_READY_MODE, 1);
+    strobe_check(2000);
+    dump(case_hyps);
+    set(SET_READY_MODE, 0);
+    strobe_check();
+    quiet(100, "end of full_table");
+  endfunction
+
+  // Strobes before a search, during a dump and during reseed output
+  function automatic void build_strobes();
+    begin_run("full_table", fast_period());
+    say("strobe before any search");
+    strobe_check();
+    configure();
+    arranged_capture(64);
+    search(case_hyps);
+
+    say("strobe during a results dump");
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_DIAG, 20, 2000);
+    mark(0, MARK_DIAG_SEQUENCE);
+    strobe_check();
+    add(OP_WAIT_DIAG, 21, 400);
+    check(CHECK_PREEMPT, 0);
+    add(OP_DUMP, case_hyps);
+
+    say("strobe during reseed output");
+    add(OP_STROBE);
+    add(OP_WAIT_STROBE, 0, 5, 600);
+    strobe_check();
+    check(CHECK_REPLACED);
+
+    say("strobe during a dump with rsd_ready toggling");
+    set(SET_READY_PERCENT, 70);
+    set(SET_READY_MODE, 1);
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_DIAG, 5, 2000);
+    strobe_check(2000);
+    add(OP_DUMP, case_hyps);
+    set(SET_READY_MODE, 0);
+    strobe_check();
+    quiet(100, "end of strobes");
+  endfunction
+
+  // Link rules: backpressure, rejections, format errors and aborts
+
+  function automatic void format_error(input logic [3:0] kind);
+    send_all();
+    reject(REJECT_FORMAT, kind);
+  endfunction
+
+
+  function automatic void build_link();
+    begin_run("workload", fast_period());
+    set(SET_GAP, 30);
+    set(SET_READY_PERCENT, 60);
+    set(SET_READY_MODE, 1);
+    send(PKT_RESULTS_DUMP);
+    status(NO_RESULTS, 0);
+    send(PKT_ABORT);
+    quiet(50, "ABORT with nothing running");
+    configure();
+
+    say("format errors");
+    word(header(4'd7, 0, 0), 1'b1);
+    format_error(4'd7);
+    word(header(4'd15, 5, 2), 1'b0);
+    word(32'h1111_1111, 1'b0);
+    word(32'h2222_2222, 1'b1);
+    format_error(4'd15);
+    word(header(PKT_SLOT_CONFIG, 12, 2), 1'b0);
+    word(32'h1fff_ffff, 1'b0);
+    word(32'h7654_3210, 1'b1);
+    format_error(PKT_SLOT_CONFIG);
+    command(PKT_SEARCH_START, 0);
+    format_error(PKT_SEARCH_START);
+    command(PKT_SEARCH_START, 129);
+    format_error(PKT_SEARCH_START);
+    add(OP_PACKETS, PACKETS_LONG_WRITE, 60, 200);
+    format_error(PKT_TABLE_WRITE);
+    command(PKT_TABLE_WRITE, 0);
+    format_error(PKT_TABLE_WRITE);
+    word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
+    word(slot_words[0][31:0], 1'b0);
+    word(slot_words[1][31:0], 1'b0);
+    word(slot_words[1][31:0], 1'b1);
+    format_error(PKT_SLOT_CONFIG);
+    word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
+    word(slot_words[0][31:0], 1'b1);
+    format_error(PKT_SLOT_CONFIG);
+    command(PKT_NULL);
+
+    // Copy hypothesis 1 over hypothesis 0 with a table write cut short, whose first words stay written
+    word(header(PKT_TABLE_WRITE, 0, 4), 1'b0);
+    word(table_words[2][31:0], 1'b0);
+    word(table_words[3][31:0], 1'b0);
+    word(table_words[2][31:0], 1'b1);
+    format_error(PKT_TABLE_WRITE);
+    command(PKT_NULL);
+    send_all();
+    arranged_capture(62);
+    search(LANES);
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_DIAG, LANES, 2000);
+    check(CHECK_ALIAS);
+    write_words(0, 4);
+    send_all();
+
+    say("commands during a search, then ABORT");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 200);
+    add(OP_KIND, -1);
+    add(OP_PACKETS, PACKETS_GARBAGE_TABLE);
+    add(OP_PACKETS, PACKETS_GARBAGE_SLOT);
+    add(OP_PACKETS, PACKETS_BUSY_START);
+    command(PKT_ABORT);
+    send_all(400);
+    mark(2, MARK_ACCEPT_EDGE);
+    add(OP_REJECTIONS, REJECT_BUSY, 3, 3);
+    status(SEARCH_ABORTED, 1);
+    check(CHECK_ABORT_LATENCY, 2);
+
+    say("20 rejected packets with rsd_ready low, then ABORT");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 100);
+    set(SET_READY_MODE, 2);
+    add(OP_TICK, 2);
+    add(OP_KIND, -1);
+    add(OP_PACKETS, PACKETS_BUSY_MIX, 0, 20);
+    command(PKT_ABORT);
+    send_all(400);
+    add(OP_TICK, 50);
+    set(SET_READY_MODE, 1);
+    add(OP_REJECTIONS, REJECT_BUSY, 20, 2);
+    status(SEARCH_ABORTED, 1);
+
+    say("dump during a search, and a second dump during the first");
+    search(case_hyps);
+    command(PKT_SEARCH_START, 30);
+    command(PKT_RESULTS_DUMP);
+    command(PKT_RESULTS_DUMP);
+    send_all();
+    add(OP_DUMP, case_hyps);
+    reject(REJECT_BUSY, PKT_RESULTS_DUMP);
+    status(SEARCH_DONE, 30, search_limit(30));
+    add(OP_PUBLISH, 30);
+
+    say("search that waits for the dump of its results half");
+    set(SET_READY_MODE, 2);
+    command(PKT_RESULTS_DUMP);
+    command(PKT_SEARCH_START, LANES);
+    send_all();
+    add(OP_TICK, search_limit(LANES));
+    send(PKT_SEARCH_START, LANES);
+    add(OP_TICK, 200);
+    set(SET_READY_MODE, 1);
+    add(OP_DUMP, 30);
+    status(SEARCH_DONE, LANES, 1000);
+    status(SEARCH_DONE, LANES, search_limit(LANES));
+    check(CHECK_AFTER_DUMP);
+    add(OP_PUBLISH, LANES);
+    dump(LANES);
+    set(SET_READY_MODE, 0);
+    strobe_check();
+    set(SET_READY_MODE, 1);
+
+    say("ABORT during a search, then a new search aborted with rsd_ready low");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 200);
+    send(PKT_ABORT);
+    status(SEARCH_ABORTED, 1);
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 100);
+    set(SET_READY_MODE, 2);
+    add(OP_TICK, 2);
+    send(PKT_ABORT);
+    add(OP_TICK, 50);
+    set(SET_READY_MODE, 1);
+    status(SEARCH_ABORTED, 1);
+    say("search after the aborts");
+    search(case_hyps);
+    dump(case_hyps);
+    set(SET_GAP, 0);
+    set(SET_READY_MODE, 0);
+    quiet(100, "end of link");
+  endfunction
+
+  // Core reset in mid-packet, mid-record and mid-capture
+  function automatic void build_core_reset();
+    begin_run("workload", fast_period());
+    write_slots();
+
+    say("core reset in mid-packet");
+    mark(0, MARK_ACCEPTED);
+    write_words(0, 256);
+    add(OP_WAIT_ACCEPTED, 0, 60);
+    reset_core(10);
+    quiet(100, "first packet after reset");
+    send(PKT_RESULTS_DUMP);
+    status(NO_RESULTS, 0);
+
+    say("core reset in mid-record");
+    set(SET_READY_MODE, 2);
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_SIGNAL, 0, 200);
+    set(SET_READY_MODE, 0);
+    add(OP_TICK, 1);
+    set(SET_READY_MODE, 2);
+    add(OP_TICK, 1);
+    check(CHECK_MID_RECORD);
+    set(SET_READY_MODE, 0);
+    reset_core(10);
+    quiet(100, "after reset in mid-record");
+
+    say("core reset during a capture, tk_wake_req held high");
+    configure();
+    reset_samples();
+    set(SET_WAKE, 1);
+    add(OP_WAIT_COUNT, 50);
+    mark(0, MARK_COUNT);
+    reset_core(100);
+    capture_done(1'b0);
+    check(CHECK_START_AFTER, 0, 0);
+    add(OP_FINISH_WAKE, 8);
+
+    say("short core reset in mid-capture");
+    configure();
+    reset_samples();
+    set(SET_WAKE, 1);
+    add(OP_WAIT_COUNT, 66);
+    mark(0, MARK_COUNT);
+    reset_core(10);
+    capture_done(1'b1);
+    check(CHECK_START_AFTER, 0, 0);
+    add(OP_FINISH_WAKE, 8);
+    configure();
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+
+    say("core reset drops peaks and results");
+    reset_core(10);
+    add(OP_TICK, 10);
+    strobe_check();
+    send(PKT_RESULTS_DUMP);
+    status(NO_RESULTS, 0);
+    quiet(100, "end of core_reset");
+  endfunction
+
+  // Sample reset alone, during a search, in mid-capture and after a search
+  function automatic void build_sample_reset();
+    begin_run("workload", fast_period());
+    configure();
+    arranged_capture(60);
+    search(case_hyps);
+    strobe_check();
+
+    say("sample reset during a search");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 3000);
+    reset_samples();
+    status(SEARCH_ABORTED, 2);
+    add(OP_TICK, 40);
+    strobe_check();
+    send(PKT_SEARCH_START, case_hyps);
+    reject(REJECT_BUSY, PKT_SEARCH_START);
+
+    say("sample reset in mid-capture");
+    set(SET_WAKE, 1);
+    add(OP_WAIT_COUNT, 2000);
+    reset_samples();
+    status(CAPTURE_ERROR, 2);
+    add(OP_TICK, 40);
+    strobe_check();
+    capture_done(1'b0);
+    add(OP_FINISH_WAKE, 8);
+
+    say("sample reset after a search");
+    search(case_hyps);
+    strobe_check();
+    reset_samples();
+    add(OP_TICK, 40);
+    strobe_check();
+    quiet(50, "sample reset with nothing running");
+
+    say("table and slot configuration kept through sample resets");
+    arranged_capture(60);
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+    quiet(100, "end of sample_reset");
+  endfunction
+
+  // Sample clock stopped in mid-capture and during a search
+  function automatic void build_sample_stop();
+    begin_run("workload", fast_period());
+    configure();
+    arranged_capture(60);
+    search(case_hyps);
+    strobe_check();
+
+    say("sample clock stopped in mid-capture");
+    set(SET_WAKE, 1);
+    add(OP_TICK, 4000);
+    add(OP_STOP_CLOCK);
+    mark(0, MARK_COUNT);
+    status(CAPTURE_ERROR, 3, 200);
+    strobe_check();
+    add(OP_TICK, 100);
+    add(OP_START_CLOCK);
+    capture_done(1'b0);
+    check(CHECK_START_AFTER, 0, 0);
+    add(OP_FINISH_WAKE, 8);
+
+    say("sample clock stopped during a search");
+    search(case_hyps);
+    strobe_check();
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 3000);
+    add(OP_STOP_CLOCK);
+    status(SEARCH_ABORTED, 3, 200);
+    strobe_check();
+    add(OP_TICK, 100);
+    add(OP_START_CLOCK);
+    add(OP_TICK, 100);
+    send(PKT_SEARCH_START, case_hyps);
+    reject(REJECT_BUSY, PKT_SEARCH_START);
+    quiet(100, "end of sample_stop");
+  endfunction
+
+  // Wake handshake
+  function automatic void build_wake();
+    int passes;
+    begin_run("workload", fast_period());
+    configure();
+
+    say("wake held high after the capture");
+    add(OP_WAIT_COUNT, 60);
+    add(OP_WAKE);
+    capture_done(1'b1);
+    mark(1, MARK_SNAP_START);
+    add(OP_WAIT_SIGNAL, 1, 200);
+    quiet(300, "wake held high after CAPTURE_DONE");
+    set(SET_WAKE, 0);
+    add(OP_TICK, 6);
+    search(case_hyps);
+    strobe_check();
+
+    say("second wake after a sample reset: new snapshot with fresh data");
+    arranged_capture(100);
+    check(CHECK_NEW_START, 1);
+
+    say("wake during a search");
+    passes = (case_hyps + LANES - 1) / LANES;
+    send(PKT_SEARCH_START, case_hyps);
+    mark(0, MARK_COUNT);
+    add(OP_TICK, 300);
+    set(SET_WAKE, 1);
+    status(SEARCH_DONE, case_hyps, search_limit(case_hyps));
+    add(OP_PUBLISH, case_hyps);
+    capture_done(1'b0);
+    check(CHECK_START_AFTER, 0, longint'(passes * PASS_CYCLES * clk_period / smp_period) - 8);
+    add(OP_FINISH_WAKE, 8);
+    dump(case_hyps);
+    say("strobe after a new capture: the peaks keep their own start count");
+    strobe_check();
+
+    say("wake dropped before tk_wake_ack");
+    mark(2, MARK_ACK_RISES);
+    set(SET_WAKE, 1);
+    add(OP_TICK, 2000);
+    set(SET_WAKE, 0);
+    status(CAPTURE_ERROR, 1);
+    add(OP_TICK, 20);
+    check(CHECK_ACK_RISES, 2);
+    send(PKT_SEARCH_START, case_hyps);
+    reject(REJECT_BUSY, PKT_SEARCH_START);
+    strobe_check();
+    quiet(100, "end of wake");
+  endfunction
+
+  function automatic void build_run();
+    case (test_name)
+      "workload": build_workload();
+      "full_table": build_full_table();
+      "strobes": build_strobes();
+      "link": build_link();
+      "core_reset": build_core_reset();
+      "sample_reset": build_sample_reset();
+      "sample_stop": build_sample_stop();
+      "wake": build_wake();
+      "phases": begin
+        run_case("phases", 60);
+        check(CHECK_TRUTH);
+        quiet(100, "end of phases");
+      end
       "flip": begin
-        run_case("flip", 72);
-        expect_quiet(100, "end of flip");
+        run_case("flip", 60);
+        quiet(100, "end of flip");
       end
       "saturate": begin
-        run_case("saturate", 76);
-        expect_quiet(100, "end of saturate");
+        run_case("saturate", 60);
+        quiet(100, "end of saturate");
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-  endtask
+  endfunction
 
   // Settings and run selection
 
@@ -1764,11 +2034,18 @@ module acq_tb;
       ;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    verbose = $test$plusargs("verbose");
     if ($value$plusargs("seed=%d", seed))
       random_state = seed == 0 ? 32'h1234_5678 : seed;
     note($sformatf("clk period %0.3f ns", clk_period));
+    load_case(case_of_run());
+    build_run();
+    program_ready = 1'b1;
+  end
 
-    // Stop a run that hangs
+  // Carry out the run, with a watchdog for a run that hangs
+  initial begin
+    wait (program_ready);
     fork
       begin
         #(test_name == "workload" ? 12.0e6 : 10.0e6);
@@ -1776,8 +2053,7 @@ module acq_tb;
         finish_run();
       end
     join_none
-
-    run_selected();
+    execute();
     finish_run();
   end
 
