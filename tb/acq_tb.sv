@@ -196,6 +196,8 @@ module acq_tb;
   bit strobe_epoch_set [MAX_STROBES];
   int unsigned strobe_epoch [MAX_STROBES];
   bit strobe_ready_high [MAX_STROBES];
+  bit strobe_ready_all [MAX_STROBES];
+  longint strobe_last_edge [MAX_STROBES];
   int strobe_latency [MAX_STROBES];
   int strobe_first_sequence [MAX_STROBES];
   logic [63:0] strobe_records [MAX_STROBES][12];
@@ -230,6 +232,13 @@ module acq_tb;
 
   function automatic string hex64(input logic [63:0] value);
     return $sformatf("%016h", value);
+  endfunction
+
+  // Pick one of two texts, as a string so that neither is padded to the other's length
+  function automatic string pick(input bit condition, input string yes, input string no);
+    if (condition)
+      return yes;
+    return no;
   endfunction
 
   // Clocks
@@ -367,9 +376,12 @@ module acq_tb;
     hold_pending = rsd_valid === 1'b1 && !rsd_ready;
     held_data = rsd_data;
     held_last = rsd_last;
-    for (int k = 0; k < strobe_total; k++)
+    for (int k = 0; k < strobe_total; k++) begin
       if (!rsd_ready && strobe_received[k] == 0)
         strobe_ready_high[k] = 1'b0;
+      if (!rsd_ready && strobe_received[k] < strobe_expected[k])
+        strobe_ready_all[k] = 1'b0;
+    end
     if (rsd_valid === 1'b1 && rsd_ready)
       take_beat();
   endfunction
@@ -412,7 +424,7 @@ module acq_tb;
     record_count++;
     if (verbose)
       note($sformatf("record %0d at edge %0d: %s %s", record.sequence_number, edge_count, hex64(first),
-                     kind == REC_FLUSH ? "" : hex64(second)));
+                     pick(kind == REC_FLUSH, "", hex64(second))));
     if (expect_flush) begin
       expect_flush = 1'b0;
       if (kind != REC_FLUSH)
@@ -502,6 +514,7 @@ module acq_tb;
       strobe_received[k] = 0;
       strobe_epoch_set[k] = 1'b0;
       strobe_ready_high[k] = 1'b1;
+      strobe_ready_all[k] = 1'b1;
       strobe_latency[k] = -1;
       strobe_first_sequence[k] = -1;
       strobe_total++;
@@ -559,6 +572,10 @@ module acq_tb;
     strobe_epoch_set[k] = 1'b1;
     strobe_epoch[k] = epoch;
     index = strobe_received[k];
+    if (index > 0 && strobe_ready_all[k] && record.last_edge - strobe_last_edge[k] > 4)
+      fail($sformatf("strobe %0d: record %0d followed the one before after %0d cycles, expected every 4 with rsd_ready high",
+                     k, index, record.last_edge - strobe_last_edge[k]));
+    strobe_last_edge[k] = record.last_edge;
     if (index == 0) begin
       strobe_latency[k] = int'(record.last_edge - strobe_edge[k]);
       strobe_first_sequence[k] = record.sequence_number;
@@ -781,7 +798,7 @@ module acq_tb;
     if (records > max_records)
       fail($sformatf("%0d packets gave %0d rejection records, expected at most %0d after merging",
                      total, records, max_records));
-    note($sformatf("%0d rejected packets reported in %0d record%s", merged, records, records > 1 ? "s" : ""));
+    note($sformatf("%0d rejected packets reported in %0d record%s", merged, records, pick(records > 1, "s", "")));
   endfunction
 
   task automatic expect_rejections(input int code, input int total, input int max_records);
@@ -855,7 +872,7 @@ module acq_tb;
       fail($sformatf("%0d DIAG records differ from the expected ones in all", mismatches));
     if (mismatches == 0)
       note($sformatf("dump of %0d entries checked%s", hyps,
-                     in_window(results_start) ? " against the model" : " for format only"));
+                     pick(in_window(results_start), " against the model", " for format only")));
   endtask
 
   task automatic wait_diag(input int count, input int limit);
@@ -875,8 +892,8 @@ module acq_tb;
                      strobe_expected[k], limit));
     else
       note($sformatf("strobe %0d: %0d %s record%s checked, first after %0d cycles%s", k, strobe_received[k],
-                     strobe_no_peak[k] ? "NO_PEAK" : "RESEED", strobe_received[k] > 1 ? "s" : "",
-                     strobe_latency[k], strobe_known[k] ? "" : " (format only)"));
+                     pick(strobe_no_peak[k], "NO_PEAK", "RESEED"), pick(strobe_received[k] > 1, "s", ""),
+                     strobe_latency[k], pick(strobe_known[k] || strobe_no_peak[k], "", " (format only)")));
   endfunction
 
   task automatic wait_strobe(input int k, input int count, input int limit);
@@ -911,7 +928,7 @@ module acq_tb;
       waited++;
     end
     if (waited >= limit)
-      fail($sformatf("%s did not rise within %0d cycles", which == 0 ? "rsd_valid" : "tk_wake_ack", limit));
+      fail($sformatf("%s did not rise within %0d cycles", pick(which == 0, "rsd_valid", "tk_wake_ack"), limit));
   endtask
 
   task automatic finish_wake(input int hold);
