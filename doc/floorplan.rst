@@ -15,6 +15,8 @@ one and cuts the rows to the L, but the router treats the polygon's inner edges 
 obstructions, so each pin on a notch edge touched one and was reported as a short (three
 markers in a trial route). With the bounding box, the obstructions stop 0.5 µm short of
 the notch edges only in front of the three timekeeper pins, and the trial route was clean.
+A trial route of the placed base design, without a clock tree, passed the sign-off
+command's grid, placement, macros and routing checks.
 
 The outline is sized by ``flow/size_outline.tcl`` from the measured netlist and written to
 ``flow/outline.tcl``. Utilization counts standard cells, taps and macros over the area of
