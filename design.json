@@ -66,6 +66,7 @@
       "+test=full_table",
       "+test=strobes",
       "+test=link",
+      "+test=link_abort",
       "+test=core_reset",
       "+test=sample_reset",
       "+test=sample_stop",

@@ -1028,6 +1028,7 @@ module acq_tb;
   localparam int PACKETS_BUSY_START = 5;
   localparam int PACKETS_BUSY_MIX = 6;
   localparam int PACKETS_LONG_WRITE = 7;
+  localparam int PACKETS_GARBAGE_ALL = 8;
 
   // variables of OP_SET
   localparam int SET_WAKE = 0;
@@ -1035,6 +1036,7 @@ module acq_tb;
   localparam int SET_READY_PERCENT = 2;
   localparam int SET_GAP = 3;
   localparam int SET_OFFER = 4;
+  localparam int SET_TEST_MODE = 5;
 
   // values of OP_MARK
   localparam int MARK_COUNT = 0;
@@ -1059,6 +1061,7 @@ module acq_tb;
   localparam int CHECK_NEW_START = 11;
   localparam int CHECK_ACK_RISES = 12;
   localparam int CHECK_TRUTH = 13;
+  localparam int CHECK_DUMP_ENDED = 14;
 
 
   function automatic void add(input int op, input longint a = 0, input longint b = 0, input longint c = 0);
@@ -1130,8 +1133,7 @@ module acq_tb;
   endfunction
 
   function automatic void write_table();
-    write_words(0, 96);
-    write_words(96, 160);
+    write_words(0, 256);
     send_all();
     say("hypothesis table written");
   endfunction
@@ -1212,6 +1214,7 @@ module acq_tb;
       SET_READY_MODE: ready_mode = int'(value);
       SET_READY_PERCENT: ready_percent = int'(value);
       SET_GAP: gap_percent = int'(value);
+      SET_TEST_MODE: test_mode = value[0];
       default: offer_in_reset = value[0];
     endcase
   endfunction
@@ -1294,6 +1297,20 @@ module acq_tb;
     diag_queue.delete();
   endfunction
 
+  // Check the records of a dump that ABORT ended early
+  function automatic void check_dump_ended(input int hyps);
+    int received;
+    int mismatches;
+    received = diag_queue.size();
+    mismatches = 0;
+    if (received == 0 || received >= hyps)
+      fail($sformatf("dump with ABORT behind it sent %0d of %0d records, expected it to end early", received, hyps));
+    for (int i = 0; i < received; i++)
+      check_diag(i, hyps, mismatches);
+    if (received > 0 && received < hyps && mismatches == 0)
+      note($sformatf("ABORT ended the dump after %0d of %0d records", received, hyps));
+  endfunction
+
   function automatic void check_step(input int kind, input longint a, input longint b);
     longint cycles;
     real pass;
@@ -1361,6 +1378,8 @@ module acq_tb;
       CHECK_NEW_START:
         if (snap_start == registers[a])
           note("the new snapshot has the same start count as the first");
+      CHECK_DUMP_ENDED:
+        check_dump_ended(int'(a));
       CHECK_ACK_RISES:
         if (ack_rises != registers[a])
           fail("tk_wake_ack rose for an aborted capture");
@@ -1420,10 +1439,20 @@ module acq_tb;
       PACKETS_BUSY_MIX:
         for (int i = 0; i < count; i++)
           push_busy(i % 3);
-      default: begin
+      PACKETS_LONG_WRITE: begin
         push_word(header(PKT_TABLE_WRITE, first, count), 1'b0);
         for (int i = 0; i < count; i++)
           push_word(32'hdead_0000 + i, i == count - 1);
+      end
+      default: begin
+        push_word(header(PKT_TABLE_WRITE, 0, 256), 1'b0);
+        for (int i = 0; i < 256; i++)
+          push_word(~table_words[i][31:0], i == 255);
+        for (int s = 0; s < 12; s++) begin
+          push_word(header(PKT_SLOT_CONFIG, s, 2), 1'b0);
+          push_word(~slot_words[2*s][31:0], 1'b0);
+          push_word(~slot_words[2*s+1][31:0], 1'b1);
+        end
       end
     endcase
   endfunction
@@ -1629,6 +1658,15 @@ module acq_tb;
     dump(case_hyps);
     set(SET_READY_MODE, 0);
     strobe_check();
+
+    say("ABORT during a dump");
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_DIAG, 10, 400);
+    send(PKT_ABORT);
+    add(OP_TICK, 100);
+    check(CHECK_DUMP_ENDED, case_hyps);
+    quiet(200, "after ABORT during a dump");
+    dump(case_hyps);
     quiet(100, "end of full_table");
   endfunction
 
@@ -1676,7 +1714,8 @@ module acq_tb;
   endfunction
 
 
-  function automatic void build_link();
+  // Link run part: NULL, format errors and a table write cut short
+  function automatic void link_setup();
     begin_run("workload", fast_period());
     set(SET_GAP, 30);
     set(SET_READY_PERCENT, 60);
@@ -1685,7 +1724,10 @@ module acq_tb;
     status(NO_RESULTS, 0);
     send(PKT_ABORT);
     quiet(50, "ABORT with nothing running");
-    configure();
+    write_slots();
+    write_words(0, 96);
+    write_words(96, 160);
+    send_all();
 
     say("format errors");
     word(header(4'd7, 0, 0), 1'b1);
@@ -1731,7 +1773,10 @@ module acq_tb;
     check(CHECK_ALIAS);
     write_words(0, 4);
     send_all();
+  endfunction
 
+  // Link run part: commands during a search and aborts behind them
+  function automatic void link_aborts();
     say("commands during a search, then ABORT");
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 200);
@@ -1759,7 +1804,10 @@ module acq_tb;
     set(SET_READY_MODE, 1);
     add(OP_REJECTIONS, REJECT_BUSY, 20, 2);
     status(SEARCH_ABORTED, 1);
+  endfunction
 
+  // Link run part: dumps during searches and dumps
+  function automatic void link_dumps();
     say("dump during a search, and a second dump during the first");
     search(case_hyps);
     command(PKT_SEARCH_START, 30);
@@ -1789,7 +1837,10 @@ module acq_tb;
     set(SET_READY_MODE, 0);
     strobe_check();
     set(SET_READY_MODE, 1);
+  endfunction
 
+  // Link run part: aborts with the reseed link stalled, then a search
+  function automatic void link_end();
     say("ABORT during a search, then a new search aborted with rsd_ready low");
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 200);
@@ -1809,6 +1860,24 @@ module acq_tb;
     set(SET_GAP, 0);
     set(SET_READY_MODE, 0);
     quiet(100, "end of link");
+  endfunction
+
+  function automatic void build_link();
+    link_setup();
+    link_dumps();
+    link_aborts();
+    say("search after the aborts");
+    search(case_hyps);
+    dump(case_hyps);
+    link_end();
+  endfunction
+
+  // The link run's parts with the aborts first, an order in which a search after them has hung
+  function automatic void build_link_abort();
+    link_setup();
+    link_aborts();
+    link_dumps();
+    link_end();
   endfunction
 
   // Core reset in mid-packet, mid-record and mid-capture
@@ -1860,6 +1929,16 @@ module acq_tb;
     check(CHECK_START_AFTER, 0, 0);
     add(OP_FINISH_WAKE, 8);
     configure();
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+
+    say("table and slot writes in test_mode do not reach the memories");
+    set(SET_TEST_MODE, 1);
+    add(OP_PACKETS, PACKETS_GARBAGE_ALL);
+    send_all();
+    set(SET_TEST_MODE, 0);
+    quiet(20, "writes in test_mode");
     search(case_hyps);
     dump(case_hyps);
     strobe_check();
@@ -2011,6 +2090,7 @@ module acq_tb;
       "full_table": build_full_table();
       "strobes": build_strobes();
       "link": build_link();
+      "link_abort": build_link_abort();
       "core_reset": build_core_reset();
       "sample_reset": build_sample_reset();
       "sample_stop": build_sample_stop();
