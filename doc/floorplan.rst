@@ -18,8 +18,9 @@ the notch edges only in front of the three timekeeper pins, and the trial route 
 A trial route of the placed base design, without a clock tree, passed the sign-off
 command's grid, placement, macros and routing checks.
 
-The outline is sized by ``flow/size_outline.tcl`` from the measured netlist and written to
-``flow/outline.tcl``. Utilization counts standard cells, taps and macros over the area of
+The outline is sized by ``flow/size_outline.tcl`` (``make outline``) from the measured
+netlist and written to ``flow/outline.tcl``, which is committed and changes only when you
+run it again, at RTL freeze. Utilization counts standard cells, taps and macros over the area of
 the L's core, and the script solves for 42%. It counts each flop at the size of its scan
 twin, and it counts taps as one tap cell for each 28 µm of row, because alternate rows are
 offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned aspect of
