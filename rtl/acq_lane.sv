@@ -140,9 +140,11 @@ module acq_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shadow_free <= 1'b1;
+    end else if (flush) begin
+      shadow_free <= 1'b1;
     end else if (shadow_write) begin
       shadow_free <= 1'b0;
-    end else if (load || flush) begin
+    end else if (load) begin
       shadow_free <= 1'b1;
     end
   end
