@@ -65,48 +65,7 @@ $(B)/synth/acq.v: $(B)/synth/key $(SRAM_LIBS)
 
 synth: $(B)/synth/acq.v
 
-# Layout stages through detailed placement, each reading the database of the one before
-STAGES := floorplan scan_swap pdn place scan_stitch detail_place
-LAYOUT := $(B)/layout
-OUTLINE ?= base
-FLOW_COMMON := flow/settings.tcl flow/outline.tcl
-PLACED_DEF := $(LAYOUT)/detail_place/detail_place.def
-PLACED_V := $(LAYOUT)/detail_place/detail_place.v
-SCAN_CHAINS := $(LAYOUT)/scan_stitch/scan_chains.txt
-
-# Outline from the measured netlist, run by hand when the netlist settles; it rewrites flow/outline.tcl
-outline: $(B)/synth/acq.v $(SRAM_LIBS) $(SRAM_LEFS)
-	@mkdir -p $(LAYOUT)/outline
-	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUT=$(LAYOUT)/outline ACQ_THREADS=$(THREADS) \
-	  $(RUN_LAYOUT) $(LAYOUT)/outline/outline.log flow/size_outline.tcl
-
-# $(1): stage, $(2): stage before it
-define stage_rules
-$(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(B)/synth/acq.v) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(B)/synth/acq.v $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
-
-$(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
-	@echo "layout: stage $(1)"
-	@rm -f $(LAYOUT)/$(1)/$(1).def
-	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SDC=$(SDC_FUNC) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
-	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
-	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
-	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
-	@test -s $(LAYOUT)/$(1)/$(1).def || { echo "layout: stage $(1) wrote no DEF"; exit 1; }
-	@echo "layout: stage $(1) done"
-
-$(LAYOUT)/$(1)/$(1).def $(LAYOUT)/$(1)/$(1).v: $(LAYOUT)/$(1)/$(1).odb
-	@test -f $$@ || { echo "layout: stage $(1) did not write $$@"; exit 1; }
-endef
-
-$(eval $(call stage_rules,floorplan,))
-$(eval $(call stage_rules,scan_swap,floorplan))
-$(eval $(call stage_rules,pdn,scan_swap))
-$(eval $(call stage_rules,place,pdn))
-$(eval $(call stage_rules,scan_stitch,place))
-$(eval $(call stage_rules,detail_place,scan_stitch))
-
-$(SCAN_CHAINS): $(LAYOUT)/scan_stitch/scan_stitch.odb
+include flow/stages.mk
 
 # Constraint and supply check of the placed layout in each mode
 $(LAYOUT)/check/key: $(LAYOUT)/detail_place/detail_place.odb $(SRAM_LIBS) FORCE

@@ -1,0 +1,60 @@
+# Layout stages, included by the Makefile
+
+# Outline and the netlist it starts from
+# The revised outline takes the base's scan-stitched netlist unchanged, so build the base first.
+OUTLINE ?= base
+ifeq ($(OUTLINE),base)
+LAYOUT := $(B)/layout
+LAYOUT_NETLIST := $(B)/synth/acq.v
+else ifeq ($(OUTLINE),strip)
+LAYOUT := $(B)/layout_strip
+LAYOUT_NETLIST := $(B)/layout/scan_stitch/scan_stitch.v
+else
+$(error OUTLINE must be base or strip, not $(OUTLINE))
+endif
+
+STAGES := floorplan scan_swap pdn place scan_stitch detail_place
+FLOW_COMMON := flow/settings.tcl flow/outline.tcl
+PLACED_DEF := $(LAYOUT)/detail_place/detail_place.def
+PLACED_V := $(LAYOUT)/detail_place/detail_place.v
+SCAN_CHAINS := $(LAYOUT)/scan_stitch/scan_chains.txt
+
+# Outline from the measured netlist, run by hand when the netlist settles; it rewrites flow/outline.tcl
+outline: $(B)/synth/acq.v $(SRAM_LIBS) $(SRAM_LEFS)
+	@mkdir -p $(B)/layout/outline
+	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUT=$(B)/layout/outline ACQ_THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) $(B)/layout/outline/outline.log flow/size_outline.tcl
+
+ifeq ($(OUTLINE),strip)
+$(LAYOUT_NETLIST):
+	@echo "layout: the revised outline needs the base's $@; run make place first"
+	@exit 1
+endif
+
+# $(1): stage, $(2): stage before it
+define stage_rules
+$(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(LAYOUT_NETLIST)) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
+	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_NETLIST) $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
+
+$(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
+	@echo "layout: stage $(1)"
+	@rm -f $(LAYOUT)/$(1)/$(1).def
+	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
+	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
+	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
+	@test -s $(LAYOUT)/$(1)/$(1).def || { echo "layout: stage $(1) wrote no DEF"; exit 1; }
+	@echo "layout: stage $(1) done"
+
+$(LAYOUT)/$(1)/$(1).def $(LAYOUT)/$(1)/$(1).v: $(LAYOUT)/$(1)/$(1).odb
+	@test -f $$@ || { echo "layout: stage $(1) did not write $$@"; exit 1; }
+endef
+
+$(eval $(call stage_rules,floorplan,))
+$(eval $(call stage_rules,scan_swap,floorplan))
+$(eval $(call stage_rules,pdn,scan_swap))
+$(eval $(call stage_rules,place,pdn))
+$(eval $(call stage_rules,scan_stitch,place))
+$(eval $(call stage_rules,detail_place,scan_stitch))
+
+$(SCAN_CHAINS): $(LAYOUT)/scan_stitch/scan_stitch.odb
