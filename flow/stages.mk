@@ -13,11 +13,16 @@ else
 $(error OUTLINE must be base or strip, not $(OUTLINE))
 endif
 
-STAGES := floorplan scan_swap pdn place scan_stitch detail_place
+STAGES := floorplan scan_swap pdn place scan_stitch detail_place cts route eco final
 FLOW_COMMON := flow/settings.tcl flow/outline.tcl
 PLACED_DEF := $(LAYOUT)/detail_place/detail_place.def
 PLACED_V := $(LAYOUT)/detail_place/detail_place.v
 SCAN_CHAINS := $(LAYOUT)/scan_stitch/scan_chains.txt
+FINAL_DEF := $(LAYOUT)/final/final.def
+FINAL_V := $(LAYOUT)/final/final.v
+FINAL_IMAGE := $(LAYOUT)/final/final.png
+GDS := $(LAYOUT)/gds/acq.gds
+SDC_SHIFT := constraints/acq_shift.sdc
 
 # Outline from the measured netlist, run by hand when the netlist settles; it rewrites flow/outline.tcl
 outline: $(B)/synth/acq.v $(SRAM_LIBS) $(SRAM_LEFS)
@@ -31,15 +36,15 @@ $(LAYOUT_NETLIST):
 	@exit 1
 endif
 
-# $(1): stage, $(2): stage before it
+# $(1): stage, $(2): stage before it, $(3): further scripts it reads
 define stage_rules
 $(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(LAYOUT_NETLIST)) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_NETLIST) $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
+	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(3) $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_NETLIST) $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
 
 $(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
 	@echo "layout: stage $(1)"
 	@rm -f $(LAYOUT)/$(1)/$(1).def
-	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
+	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SDC_SHIFT=$(SDC_SHIFT) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
 	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
@@ -57,4 +62,36 @@ $(eval $(call stage_rules,place,pdn))
 $(eval $(call stage_rules,scan_stitch,place))
 $(eval $(call stage_rules,detail_place,scan_stitch))
 
+$(eval $(call stage_rules,cts,detail_place,flow/timing.tcl))
+$(eval $(call stage_rules,route,cts,flow/timing.tcl))
+$(eval $(call stage_rules,eco,route,flow/timing.tcl))
+$(eval $(call stage_rules,final,eco,flow/timing.tcl))
+
 $(SCAN_CHAINS): $(LAYOUT)/scan_stitch/scan_stitch.odb
+
+# Picture of the final layout, drawn by OpenROAD's viewer from the DEF
+$(FINAL_IMAGE): $(FINAL_DEF) flow/picture.tcl
+	@echo "layout: drawing $@"
+	QT_QPA_PLATFORM=offscreen ACQ_DEF=$(FINAL_DEF) ACQ_IMAGE=$@ ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) \
+	  ACQ_OUT=$(LAYOUT)/final openroad -exit -no_splash -no_init flow/picture.tcl > $(LAYOUT)/final/picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/final/picture.log; exit 1; }
+
+# GDS: the final DEF streamed by KLayout with the kit's cell layouts and the SRAMs' own
+KIT_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAMS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LAYER_FILE := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+$(LAYOUT)/gds/key: $(FINAL_DEF) $(SRAM_LEFS) FORCE
+	$(call content_key,$(FINAL_DEF) scripts/gds_merge.py $(SRAM_LEFS) $(LAYOUT_LEFS) $(KIT_GDS) $(SRAM_GDS) $(LAYER_FILE),gds)
+
+$(GDS): $(LAYOUT)/gds/key
+	@echo "layout: streaming $@"
+	@rm -f $@
+	klayout -zz -r scripts/gds_merge.py -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd layer_file=$(LAYER_FILE) \
+	  -rd lef_files="$(LAYOUT_LEFS) $(SRAM_LEFS)" -rd gds_files="$(KIT_GDS) $(SRAM_GDS)" > $(LAYOUT)/gds/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/gds/gds.log; exit 1; }
+	@grep '^gds:' $(LAYOUT)/gds/gds.log
+
+.PHONY: layout
+layout: $(GDS) $(FINAL_V) $(FINAL_IMAGE)

@@ -1,0 +1,70 @@
+# Routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+set ::clock_tree_built 1
+load_timed_stage
+set block [ord::get_db_block]
+
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set diode_master sky130_fd_sc_hd__diode_2
+set setup_margin 0.05
+set hold_margin 0.08
+set setup_floor -0.1
+
+# Cut the routing capacity of the lower layers, which the pins and rails crowd
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Route on the global grid and stop on any overflow
+proc route_globally {name} {
+  global_route -congestion_report_file $::stage_dir/$name.congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_scenes $name
+}
+
+route_globally global
+
+# Repair timing on the global routes, then route again around the moved cells
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+connect_supplies
+check_placement -verbose
+route_globally repaired
+
+# Protect long nets against antennas with diodes
+repair_antennas $diode_master -iterations 5 -ratio_margin 30
+detailed_placement
+connect_supplies
+check_placement -verbose
+route_globally antennas
+
+# Refuse detailed routing of a design that misses setup or hold by far
+foreach scene [sta::scenes] {
+  set name [$scene name]
+  if {[sta::worst_slack -max -scene $name] < $setup_floor || [sta::worst_slack -min -scene $name] < $setup_floor} {
+    error "$name misses timing on the global routes; repair before detailed routing"
+  }
+}
+
+# Route in detail
+detailed_route -output_drc $stage_dir/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer $max_signal_layer \
+  -verbose 1
+
+# Fill the gaps in the rows
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose
+check_antennas
+
+save_stage route
+
+# Time the extracted layout, after it is saved, for the repair stage that follows
+extract_corners route
+report_scenes route
+report_check_types -max_slew -max_capacitance -max_fanout -violators

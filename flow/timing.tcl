@@ -1,0 +1,96 @@
+# Timing modes and corners
+
+set shift_sdc_file [setting ACQ_SDC_SHIFT $project_dir/constraints/acq_shift.sdc]
+set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set modes {func shift}
+set corners {ss_100C_1v60 ff_n40C_1v95}
+set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min}
+set sram_libs [lrange $lib_files 1 end]
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Read both corners' cells and the SRAMs' typical view, the only one the kit has
+proc read_corner_views {} {
+  foreach corner $::corners {
+    read_liberty $::kit_lib_dir/sky130_fd_sc_hd__$corner.lib
+  }
+  foreach lib $::sram_libs {
+    read_liberty $lib
+  }
+}
+
+# Read both modes' constraints and time each mode at each corner
+proc read_modes {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  foreach mode $::modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [concat sky130_fd_sc_hd__$corner $::sram_libs]
+    }
+  }
+}
+
+proc load_timed_stage {} {
+  if {$::stage_in eq ""} {
+    error "ACQ_IN must name the previous stage's database"
+  }
+  read_corner_views
+  read_db $::stage_in
+  read_modes
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers
+}
+
+# Print setup and hold slack of every scene
+proc report_scenes {title} {
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      puts [format "%s %-20s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns" $title $scene \
+        [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+        [sta::worst_slack -min -scene $scene]]
+    }
+  }
+}
+
+# Time every scene with the parasitics of its corner, from files named FOLDER/NAME.CORNER.spef
+proc read_corner_spefs {folder name} {
+  foreach corner $::corners {
+    foreach mode $::modes {
+      read_spef -corner ${mode}_$corner $folder/$name.$corner.spef
+    }
+  }
+}
+
+# Extract the routed wires by the kit's rules at each corner, and time every scene with them
+# Save the layout first: extraction drops the router's patches.
+proc extract_corners {name} {
+  foreach corner $::corners {
+    set rules $::rcx_dir/rules.openrcx.sky130A.[dict get $::corner_rc $corner].calibre
+    extract_parasitics -ext_model_file $rules
+    write_spef $::stage_dir/$name.$corner.spef
+  }
+  read_corner_spefs $::stage_dir $name
+}
+
+# Count what sign-off would refuse: setup and hold misses in any scene, and slew, load and fanout over their limits
+proc count_violations {} {
+  set count 0
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {[sta::worst_slack -max -scene $name] < 0} {
+      incr count
+    }
+    if {[sta::worst_slack -min -scene $name] < 0} {
+      incr count
+    }
+  }
+  set limits [with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+  foreach line [split $report "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  return $count
+}
