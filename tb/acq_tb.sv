@@ -1667,6 +1667,13 @@ module acq_tb;
     check(CHECK_DUMP_ENDED, case_hyps);
     quiet(200, "after ABORT during a dump");
     dump(case_hyps);
+
+    say("strobe during a later search, which must use the earlier peaks");
+    send(PKT_SEARCH_START, 5 * LANES);
+    add(OP_TICK, 1000);
+    strobe_check();
+    status(SEARCH_DONE, 5 * LANES, search_limit(5 * LANES));
+    add(OP_PUBLISH, 5 * LANES);
     quiet(100, "end of full_table");
   endfunction
 
@@ -1855,8 +1862,8 @@ module acq_tb;
     set(SET_READY_MODE, 1);
     status(SEARCH_ABORTED, 1);
     say("search after the aborts");
-    search(case_hyps);
-    dump(case_hyps);
+    search(LANES);
+    dump(LANES);
     set(SET_GAP, 0);
     set(SET_READY_MODE, 0);
     quiet(100, "end of link");
@@ -1867,17 +1874,20 @@ module acq_tb;
     link_dumps();
     link_aborts();
     say("search after the aborts");
-    search(case_hyps);
-    dump(case_hyps);
+    search(LANES);
+    dump(LANES);
     link_end();
   endfunction
 
-  // The link run's parts with the aborts first, an order in which a search after them has hung
+  // The link run's first parts with the aborts before the dumps, an order in which a search
+  // after the aborts once hung
   function automatic void build_link_abort();
     link_setup();
     link_aborts();
-    link_dumps();
-    link_end();
+    say("search after the aborts");
+    search(case_hyps);
+    dump(case_hyps);
+    quiet(100, "end of link_abort");
   endfunction
 
   // Core reset in mid-packet, mid-record and mid-capture
@@ -1960,6 +1970,18 @@ module acq_tb;
     search(case_hyps);
     strobe_check();
 
+    say("sample reset after a search");
+    reset_samples();
+    add(OP_TICK, 40);
+    strobe_check();
+    quiet(50, "sample reset with nothing running");
+
+    say("table and slot configuration kept through the sample reset");
+    arranged_capture(60);
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+
     say("sample reset during a search");
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 3000);
@@ -1970,29 +1992,16 @@ module acq_tb;
     send(PKT_SEARCH_START, case_hyps);
     reject(REJECT_BUSY, PKT_SEARCH_START);
 
-    say("sample reset in mid-capture");
+    say("sample reset in mid-capture, then the request dropped during the new capture");
     set(SET_WAKE, 1);
     add(OP_WAIT_COUNT, 2000);
     reset_samples();
     status(CAPTURE_ERROR, 2);
     add(OP_TICK, 40);
     strobe_check();
-    capture_done(1'b0);
-    add(OP_FINISH_WAKE, 8);
-
-    say("sample reset after a search");
-    search(case_hyps);
-    strobe_check();
-    reset_samples();
-    add(OP_TICK, 40);
-    strobe_check();
-    quiet(50, "sample reset with nothing running");
-
-    say("table and slot configuration kept through sample resets");
-    arranged_capture(60);
-    search(case_hyps);
-    dump(case_hyps);
-    strobe_check();
+    add(OP_WAIT_COUNT, 200);
+    set(SET_WAKE, 0);
+    status(CAPTURE_ERROR, 1);
     quiet(100, "end of sample_reset");
   endfunction
 
@@ -2004,22 +2013,7 @@ module acq_tb;
     search(case_hyps);
     strobe_check();
 
-    say("sample clock stopped in mid-capture");
-    set(SET_WAKE, 1);
-    add(OP_TICK, 4000);
-    add(OP_STOP_CLOCK);
-    mark(0, MARK_COUNT);
-    status(CAPTURE_ERROR, 3, 200);
-    strobe_check();
-    add(OP_TICK, 100);
-    add(OP_START_CLOCK);
-    capture_done(1'b0);
-    check(CHECK_START_AFTER, 0, 0);
-    add(OP_FINISH_WAKE, 8);
-
     say("sample clock stopped during a search");
-    search(case_hyps);
-    strobe_check();
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 3000);
     add(OP_STOP_CLOCK);
@@ -2030,6 +2024,18 @@ module acq_tb;
     add(OP_TICK, 100);
     send(PKT_SEARCH_START, case_hyps);
     reject(REJECT_BUSY, PKT_SEARCH_START);
+
+    say("sample clock stopped in mid-capture, then the request dropped during the new capture");
+    set(SET_WAKE, 1);
+    add(OP_TICK, 4000);
+    add(OP_STOP_CLOCK);
+    status(CAPTURE_ERROR, 3, 200);
+    strobe_check();
+    add(OP_TICK, 100);
+    add(OP_START_CLOCK);
+    add(OP_TICK, 600);
+    set(SET_WAKE, 0);
+    status(CAPTURE_ERROR, 1);
     quiet(100, "end of sample_stop");
   endfunction
 
@@ -2070,10 +2076,12 @@ module acq_tb;
     say("strobe after a new capture: the peaks keep their own start count");
     strobe_check();
 
-    say("wake dropped before tk_wake_ack");
+    say("SEARCH_START during a capture, then the wake dropped before tk_wake_ack");
     mark(2, MARK_ACK_RISES);
     set(SET_WAKE, 1);
     add(OP_TICK, 2000);
+    send(PKT_SEARCH_START, case_hyps);
+    reject(REJECT_BUSY, PKT_SEARCH_START);
     set(SET_WAKE, 0);
     status(CAPTURE_ERROR, 1);
     add(OP_TICK, 20);
