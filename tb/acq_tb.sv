@@ -1970,11 +1970,14 @@ module acq_tb;
     search(case_hyps);
     strobe_check();
 
-    say("sample reset after a search");
+    say("sample reset after a search, with a table write passing on the link");
+    write_words(0, 256);
+    add(OP_TICK, 20);
     reset_samples();
+    send_all();
     add(OP_TICK, 40);
     strobe_check();
-    quiet(50, "sample reset with nothing running");
+    quiet(50, "sample reset with only a table write running");
 
     say("table and slot configuration kept through the sample reset");
     arranged_capture(60);
