@@ -1985,7 +1985,11 @@ module acq_tb;
     dump(case_hyps);
     strobe_check();
 
-    say("sample reset during a search");
+    say("ABORT of a search, then sample reset during a search");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 500);
+    send(PKT_ABORT);
+    status(SEARCH_ABORTED, 1);
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 3000);
     reset_samples();
@@ -2016,7 +2020,11 @@ module acq_tb;
     search(case_hyps);
     strobe_check();
 
-    say("sample clock stopped during a search");
+    say("ABORT of a search, then sample clock stopped during a search");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 500);
+    send(PKT_ABORT);
+    status(SEARCH_ABORTED, 1);
     send(PKT_SEARCH_START, case_hyps);
     add(OP_TICK, 3000);
     add(OP_STOP_CLOCK);
