@@ -25,6 +25,32 @@ def drop_output(text, port):
     return text
 
 
+def write_netlist_job(args):
+    # Both netlists carry the chains, so scan ports stay and registers pair by name
+    folder = os.path.realpath(args.folder)
+    inputs = os.path.join(folder, "in")
+    os.makedirs(inputs, exist_ok=True)
+    print(f"eqcheck_job: copying {args.reference} and {args.netlist} into {inputs}")
+    shutil.copyfile(args.reference, os.path.join(inputs, "ref.v"))
+    shutil.copyfile(args.netlist, os.path.join(inputs, "acq.v"))
+    libs = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
+    lines = [
+        "input_paths: ['in/ref.v', 'in/acq.v']",
+        "verilog_design1_top: 'acq'",
+        "verilog_design2_top: 'acq'",
+        f"liberty_files: [{libs}]",
+        "registers: paired",
+        "clock: ['clk', 'smp_clk']",
+        "control_rule: off",
+        f"budget_wall_s: {args.budget}",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    with open(os.path.join(folder, "job.yaml"), "w") as job:
+        job.write("\n".join(lines) + "\n")
+    print(f"eqcheck_job: wrote {os.path.join(folder, 'job.yaml')}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -33,7 +59,11 @@ def main():
     parser.add_argument("--hints", default="")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--budget", type=int, default=3600)
+    parser.add_argument("--netlist-reference", action="store_true",
+                        help="the reference is a netlist with the same scan chains: compare every port and register")
     args = parser.parse_args()
+    if args.netlist_reference:
+        return write_netlist_job(args)
 
     # Copy the inputs one folder below the real working folder
     folder = os.path.realpath(args.folder)

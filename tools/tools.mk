@@ -24,3 +24,6 @@ RUN_LAYOUT = laypnr -exit -no_init -no_splash -threads $(THREADS) -log
 
 # Simulation of the bench: file list, then plusargs
 SIMULATE = poppy sim --top acq_tb -DFUNCTIONAL -DUNIT_DELAY= --threads 4 -f
+
+# Four-state simulation of a small bench; the scripts add the top and a file list
+SIMULATE_FOUR_STATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads 4
