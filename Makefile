@@ -5,7 +5,9 @@ SHELL := /bin/bash
 COMMA := ,
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all views sim synth outline place eqcheck early check-floorplan ci FORCE
+.PHONY: all views sim synth outline place eqcheck early check-floorplan ci FORCE \
+  eqcheck-final eqcheck-strip eqcheck-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
+  clock-report clock-report-selftest clock-report-delayed selftest handoff handoff-views signoff
 
 include tools/tools.mk
 
@@ -83,11 +85,12 @@ place: $(PLACED_DEF) $(LAYOUT)/check/func.pass $(LAYOUT)/check/shift.pass
 
 # Equivalence of the last netlist with the RTL
 EQ_NETLIST ?= $(if $(wildcard flow/detail_place.tcl),$(PLACED_V),$(B)/synth/acq.v)
+EQ_DIR ?= $(B)/eqcheck
 
-$(B)/eqcheck/key: $(EQ_NETLIST) $(SRAM_LIBS) FORCE
+$(EQ_DIR)/key: $(EQ_NETLIST) $(SRAM_LIBS) FORCE
 	$(call content_key,$(RTL) $(EQ_NETLIST) $(SRAM_LIBS) tools/eqcheck_job.py tools/tools.mk,$(EQ_NETLIST))
 
-$(B)/eqcheck/pass: $(B)/eqcheck/key $(EQ_NETLIST) $(B)/synth/acq.v
+$(EQ_DIR)/pass: $(EQ_DIR)/key $(EQ_NETLIST) $(B)/synth/acq.v
 	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
 	@rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $@
 	@mkdir -p $(@D)
@@ -98,7 +101,35 @@ $(B)/eqcheck/pass: $(B)/eqcheck/key $(EQ_NETLIST) $(B)/synth/acq.v
 	  echo "eqcheck: exit $$status"; test $$status -eq 0
 	@touch $@
 
-eqcheck: $(B)/eqcheck/pass
+eqcheck: $(EQ_DIR)/pass
+
+# Equivalence of the final netlist with the RTL
+eqcheck-final: $(FINAL_V)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_V) EQ_DIR=$(LAYOUT)/checks/eqcheck
+
+# Equivalence of the revised outline's final netlist with the base's scan-stitched netlist, scan included
+# The selftest changes one gate of a copy and must be refused.
+STRIP_LAYOUT := $(B)/layout_strip
+STRIP_REFERENCE := $(B)/layout/scan_stitch/scan_stitch.v
+STRIP_EQ := $(STRIP_LAYOUT)/checks/eqcheck_netlist
+
+eqcheck-strip: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
+	@echo "eqcheck: proving $< against $(STRIP_REFERENCE)"
+	@rm -rf $(STRIP_EQ) && mkdir -p $(STRIP_EQ)
+	$(EQUIVALENCE_JOB) --netlist-reference --folder $(STRIP_EQ) --netlist $< --reference $(STRIP_REFERENCE) \
+	  --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
+	cd $$(realpath $(STRIP_EQ)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "eqcheck: exit $$status"; test $$status -eq 0
+
+eqcheck-strip-selftest: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
+	@echo "eqcheck: selftest, one and2 of the revised outline's netlist turned into an or2"
+	@rm -rf $(STRIP_EQ)_bad && mkdir -p $(STRIP_EQ)_bad
+	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $< > $(STRIP_EQ)_bad/changed.v
+	@! cmp -s $< $(STRIP_EQ)_bad/changed.v || { echo "eqcheck: selftest found no gate to change"; exit 1; }
+	$(EQUIVALENCE_JOB) --netlist-reference --folder $(STRIP_EQ)_bad --netlist $(STRIP_EQ)_bad/changed.v \
+	  --reference $(STRIP_REFERENCE) --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
+	cd $$(realpath $(STRIP_EQ)_bad) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "eqcheck: exit $$status, 1 expected"; test $$status -eq 1
 
 # Early sign-off on the placed layout, or on the netlist before the layout exists
 EARLY_INPUT ?= $(if $(wildcard flow/detail_place.tcl),$(PLACED_DEF),$(B)/synth/acq.v)
@@ -108,6 +139,86 @@ early: $(EARLY_INPUT)
 
 check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
+
+# Project checks of a final layout: make OUTLINE=strip ... checks the revised outline
+CHECKS := $(LAYOUT)/checks
+BASE_FINAL_DEF := $(B)/layout/final/final.def
+KIT_MODELS = $(KIT_CELLS)/primitives.v $(KIT_CELLS)/sky130_fd_sc_hd.v
+SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
+MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
+
+# Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(if $(filter strip,$(OUTLINE)),$(BASE_FINAL_DEF))
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+	  $(if $(filter strip,$(OUTLINE)),--base-def $(BASE_FINAL_DEF))
+
+# Shift through every scan chain of the final netlist
+scan-sim: $(FINAL_V) $(SCAN_CHAINS)
+	python3 scripts/scan_shift_sim.py --netlist $(FINAL_V) --chains $(SCAN_CHAINS) $(MODEL_ARGS) \
+	  --out $(CHECKS)/scan --simulator "$(SIMULATE_FOUR_STATE)"
+
+# No unknown control output after reset, on the RTL and on the final netlist
+xcheck:
+	python3 scripts/xcheck_sim.py --design $(DESIGN_JSON) $(MODEL_ARGS) --out $(B)/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
+
+xcheck-final: $(FINAL_V)
+	python3 scripts/xcheck_sim.py --netlist $(FINAL_V) $(MODEL_ARGS) --out $(CHECKS)/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
+
+# Clock insertion delay, skew and port register arrivals of the final layout
+# $(1): report folder, $(2): extra environment
+define clock_report
+	@mkdir -p $(1)
+	$(2) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_SPEF_DIR=$(LAYOUT)/final ACQ_SPEF_NAME=final ACQ_OUT=$(1) \
+	  ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_THREADS=$(THREADS) \
+	  $(RUN_LAYOUT) $(1)/clock_report.log scripts/clock_report.tcl > $(1)/stdout.log 2>&1; status=$$$$?; \
+	  grep -h '^clock_report:.*\(sinks\|port registers\|outside\|selftest\)' $(1)/clock_report.txt; \
+	  grep -h '^Error' $(1)/stdout.log; exit $$$$status
+endef
+
+clock-report: $(LAYOUT)/final/final.odb
+	$(call clock_report,$(CHECKS)/clocks,)
+
+clock-report-selftest: $(LAYOUT)/final/final.odb
+	@echo "clock_report: selftest, one port register's clock delayed by 1 ns"
+	@if $(MAKE) --no-print-directory -o $(LAYOUT)/final/final.odb clock-report-delayed; then \
+	  echo "clock_report: selftest FAILED, the delayed register passed"; exit 1; \
+	else echo "clock_report: selftest passed, the delayed register failed"; fi
+
+clock-report-delayed:
+	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
+
+# Bad inputs of the project's own scripts, each of which must fail
+selftest:
+	python3 scripts/scan_shift_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/scan --simulator "$(SIMULATE_FOUR_STATE)"
+	python3 scripts/xcheck_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
+
+# Hand-off views of the final layout, for each outline: make handoff builds both
+HANDOFF := $(B)/handoff/$(OUTLINE)
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff:
+	$(MAKE) --no-print-directory handoff-views OUTLINE=base
+	$(MAKE) --no-print-directory handoff-views OUTLINE=strip
+
+# $(1): view, abstract or a corner
+define handoff_view
+	ACQ_VIEW=$(1) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) \
+	  ACQ_THREADS=$(THREADS) $(RUN_LAYOUT) $(HANDOFF)/$(1).log scripts/handoff.tcl > $(HANDOFF)/$(1).stdout 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
+
+endef
+
+handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb
+	@echo "handoff: writing the $(OUTLINE) views into $(HANDOFF)"
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(GDS) $(HANDOFF)/acq.gds
+	cp $(FINAL_V) $(HANDOFF)/acq.v
+	cp $(LAYOUT)/floorplan/pin_order.csv $(HANDOFF)/pin_order.csv
+	$(foreach view,abstract $(HANDOFF_CORNERS),$(call handoff_view,$(view)))
+	@for view in acq.gds acq.v pin_order.csv acq.lef acq_func.sdc acq_shift.sdc \
+	  $(HANDOFF_CORNERS:%=acq_%.lib) $(HANDOFF_CORNERS:%=acq_%.spef); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: $(HANDOFF)/$$view is missing"; exit 1; }; done
+	@ls -l $(HANDOFF) | grep -v '\.log$$\|\.stdout$$'
 
 # Bench in the simulator, one run for each plusargs entry
 BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGN_JSON))
@@ -126,7 +237,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function model synth place eqcheck early floorplan
+CI_STEPS := function model checks synth place eqcheck early floorplan
 CI := $(B)/ci
 
 ci:
@@ -155,6 +266,9 @@ ci-function:
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
 
+ci-checks:
+	$(call ci_step,checks,$(MAKE) --no-print-directory selftest xcheck)
+
 ci-synth:
 	$(call ci_step,synth,$(MAKE) --no-print-directory synth)
 
@@ -172,3 +286,85 @@ ci-early: ci-place
 
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-floorplan)
+
+# Sign-off of both outlines from the sources, then the project's own checks
+# Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when both
+# sign-off runs end in SIGNOFF PASS and every check passes.
+SIGNOFF_STEPS := layout-base layout-strip signoff-base signoff-strip eqcheck-base eqcheck-strip eqcheck-strip-selftest \
+  floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base clocks-strip \
+  clocks-selftest selftest
+SO := $(B)/signoff-steps
+
+signoff:
+	@rm -rf $(SO); mkdir -p $(SO)
+	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory so-$$step; done
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SO)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED ($(SO)/$$step.log)"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Run one sign-off step, keep its log, and record the outcome
+# $(1): step, $(2): command
+define so_step
+	@echo "signoff: $(1) started at $$(date +%H:%M:%S)"
+	@if $(2) > $(SO)/$(1).log 2>&1; then touch $(SO)/$(1).pass; echo "signoff: $(1) passed"; \
+	  else echo "signoff: $(1) FAILED, last lines of $(SO)/$(1).log:"; tail -15 $(SO)/$(1).log; fi
+endef
+
+so_needs = { test -f $(SO)/$(1).pass || { echo "signoff: needs $(1), which failed"; false; }; }
+
+so-layout-base:
+	$(call so_step,layout-base,$(MAKE) --no-print-directory layout)
+
+so-layout-strip:
+	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
+
+so-signoff-base:
+	$(call so_step,signoff-base,$(call so_needs,layout-base) && signoff run signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq/report.json)
+
+so-signoff-strip:
+	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && signoff run signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_strip/report.json)
+
+so-eqcheck-base:
+	$(call so_step,eqcheck-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory eqcheck-final)
+
+so-eqcheck-strip:
+	$(call so_step,eqcheck-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eqcheck-strip)
+
+so-eqcheck-strip-selftest:
+	$(call so_step,eqcheck-strip-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eqcheck-strip-selftest)
+
+so-floorplan-base:
+	$(call so_step,floorplan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-floorplan-final)
+
+so-floorplan-strip:
+	$(call so_step,floorplan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=strip)
+
+so-scan-base:
+	$(call so_step,scan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory scan-sim)
+
+so-scan-strip:
+	$(call so_step,scan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory scan-sim OUTLINE=strip)
+
+so-xcheck-rtl:
+	$(call so_step,xcheck-rtl,$(MAKE) --no-print-directory xcheck)
+
+so-xcheck-base:
+	$(call so_step,xcheck-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory xcheck-final)
+
+so-xcheck-strip:
+	$(call so_step,xcheck-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory xcheck-final OUTLINE=strip)
+
+so-clocks-base:
+	$(call so_step,clocks-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report)
+
+so-clocks-strip:
+	$(call so_step,clocks-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory clock-report OUTLINE=strip)
+
+so-clocks-selftest:
+	$(call so_step,clocks-selftest,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report-selftest)
+
+so-selftest:
+	$(call so_step,selftest,$(MAKE) --no-print-directory selftest)

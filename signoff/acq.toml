@@ -1,5 +1,5 @@
 # Bowfell-ACQ, level acq: the implementation
-include = "signoff/acq.limits.toml"
+include = ["signoff/acq.limits.toml", "signoff/acq_common.toml", "signoff/acq_power.toml"]
 design = "design.json"
 
 # make writes below build/ by default; give -D build=FOLDER for another build folder
@@ -8,79 +8,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/acq.v"
-def = "$build/route/acq.def"
-gds = "$build/gds/acq.gds"
-
-# functional mode, scan and test off
-[[mode]]
-name = "func"
-sdc = ["constraints/acq_func.sdc"]
-
-# scan shift, both clocks at 20 ns
-[[mode]]
-name = "shift"
-sdc = ["constraints/acq_shift.sdc"]
-
-# the bench's SRAM models, which print nothing on each access, and the abstracts with antenna values that make builds
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "$build/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-lef = "$build/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-# the SRAM views ask 0.04 ns of slew at these pins, which no cell meets; the constraints hold them to 1.5 ns
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "the SRAM views set a 0.04 ns slew limit that no standard cell can drive; the SDC's 1.5 ns limit applies instead"
-
-# sample domain to core
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.u_packer.count_gray"]
-reason = "Gray sample count, one bit changes a sample"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.u_packer.word_toggle"]
-reason = "word toggle, one change for each packed word"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.u_packer.busy"]
-reason = "packer idle report of the four-phase handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.u_packer.alive"]
-reason = "sample-domain reset flag"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture.u_packer.word", "u_capture.u_packer.start_count"]
-reason = "held data, stable for eight sample periods; the core's clock gate opens only after the synchronized word toggle"
-
-# core to sample domain
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.request"]
-reason = "capture request of the four-phase handshake"
-
-# reset ports
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "smp_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release through a two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "smp_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers so that the ports hold every flop in reset or release it"
+def = "$build/layout/final/final.def"
+gds = "$build/layout/gds/acq.gds"
 
 # scan flops and chains come from the layout flow
 [[inserted]]
