@@ -20,8 +20,8 @@ command's grid, placement, macros and routing checks.
 
 The outline is sized by ``flow/size_outline.tcl`` (``make outline``) from the measured
 netlist and written to ``flow/outline.tcl``, which is committed and changes only when you
-run it again, at RTL freeze. Utilization counts standard cells, taps and macros over the area of
-the L's core, and the script solves for 42%. It counts each flop at the size of its scan
+run it again, at RTL freeze. Utilization counts standard cells, taps and macros over the
+area of the L's core, and the script solves for 42%. It counts each flop at the size of its scan
 twin, and it counts taps as one tap cell for each 28 µm of row, because alternate rows are
 offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned aspect of
 2,400 to 2,600, and it rounds the core to whole sites and rows. The core lies 10.12 µm
@@ -51,7 +51,7 @@ offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned asp
    * - Strip of the revised outline
      - 244.80 µm, 47.1% used
 
-The placed design measures 42.5% in the base outline and 47.7% in the revised one,
+The placed design measures about 42.4% in the base outline and 47.6% in the revised one,
 because the scan stitch and the placement repairs add buffers. The floorplan check accepts
 1.5 points either side.
 
