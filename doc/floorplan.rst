@@ -2,8 +2,9 @@ Floorplan
 =========
 
 The block ``acq`` is an L around the always-on timekeeper, which sits in the notch at
-the northeast corner. The layout scripts in ``flow/`` build it in six stages and find
-every macro, port and flop by query, so you can rerun them on any netlist of the design.
+the northeast corner. The first six layout stages in ``flow/`` build its floorplan, power
+grid, placement and scan chains. They find every macro, port and flop by query, so you can
+rerun them on any netlist of the design.
 
 Outline
 -------
@@ -188,7 +189,8 @@ Stages
 ------
 
 Each stage reads the previous stage's database from ``ACQ_IN`` and writes a database and
-a DEF named after itself into ``ACQ_OUT``.
+a DEF named after itself into ``ACQ_OUT``. The clock tree and routing stages follow
+``detail_place.tcl``.
 
 .. list-table::
    :header-rows: 1
