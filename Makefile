@@ -7,7 +7,7 @@ COMMA := ,
 .SUFFIXES:
 .PHONY: all views sim synth outline place eqcheck early check-floorplan ci FORCE \
   eqcheck-final eqcheck-strip eqcheck-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
-  clock-report clock-report-selftest clock-report-delayed selftest handoff handoff-views signoff
+  clock-report clock-report-selftest clock-report-delayed selftest handoff handoff-views signoff power-sources check-power-sources
 
 include tools/tools.mk
 
@@ -187,6 +187,20 @@ clock-report-selftest: $(LAYOUT)/final/final.odb
 clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
+# Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
+POWER_SOURCES := signoff/$(if $(filter strip,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)
+
+# Fail when the committed feed points no longer match the final DEF
+check-power-sources: $(FINAL_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(CHECKS)/power_sources.toml
+	@cmp -s $(CHECKS)/power_sources.toml $(POWER_SOURCES) \
+	  || { echo "power_sources: $(POWER_SOURCES) differs from the final DEF's straps; run make power-sources"; exit 1; }
+	@echo "power_sources: $(POWER_SOURCES) matches the final DEF"
+
 # Bad inputs of the project's own scripts, each of which must fail
 selftest:
 	python3 scripts/scan_shift_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/scan --simulator "$(SIMULATE_FOUR_STATE)"
@@ -290,7 +304,7 @@ ci-floorplan: ci-place
 # Sign-off of both outlines from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when both
 # sign-off runs end in SIGNOFF PASS and every check passes.
-SIGNOFF_STEPS := layout-base layout-strip signoff-base signoff-strip eqcheck-base eqcheck-strip eqcheck-strip-selftest \
+SIGNOFF_STEPS := layout-base layout-strip sources-base sources-strip signoff-base signoff-strip eqcheck-base eqcheck-strip eqcheck-strip-selftest \
   floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base clocks-strip \
   clocks-selftest selftest
 SO := $(B)/signoff-steps
@@ -318,6 +332,12 @@ so-layout-base:
 
 so-layout-strip:
 	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
+
+so-sources-base:
+	$(call so_step,sources-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-power-sources)
+
+so-sources-strip:
+	$(call so_step,sources-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-power-sources OUTLINE=strip)
 
 so-signoff-base:
 	$(call so_step,signoff-base,$(call so_needs,layout-base) && signoff run signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \

@@ -288,3 +288,24 @@ gate. In ``test_mode`` the reset synchronizers are bypassed and the SRAM chip se
 held inactive, so shifting never writes a memory. No chain ends on a synchronizer's first
 stage. The flops are swapped for their scan twins after the floorplan and stitched by
 location after the first global placement.
+
+Power
+-----
+
+The supplies are ``VPWR`` and ``VGND``, at 1.80 V at the typical corner. The static drop on
+each rail must stay within 3% of that supply, which is 54 mV, at the power of the sustained
+workload run of the testbench. Each SRAM counts 4 mW, because its view is typical only and
+gives no power of its own, so SRAM power and every drop figure are estimates.
+
+The block's met5 straps stand for the chip's grid, which runs across the block and on past its
+edges. Current therefore enters the block where each strap crosses the block's outline, and
+sign-off feeds each rail at both ends of every one of its met5 straps: on the west edge, on the
+east edge of the south arm and on the west edge of the notch. The straps of one rail lie
+54.4 µm apart, so a rail has a feed point every 54.4 µm along each of these edges. No point
+is fed inside the block, which makes the middle of each arm the worst place. The drop in the
+chip's grid up to the feed points belongs to the chip's own budget and is not counted here.
+
+``scripts/power_sources.py`` writes the feed points from the final DEF into
+``signoff/acq_power.toml`` and, for the revised outline, ``signoff/acq_strip_power.toml``.
+Run ``make power-sources`` and ``make power-sources OUTLINE=strip`` again whenever the met5
+straps move.
