@@ -1659,13 +1659,16 @@ module acq_tb;
     set(SET_READY_MODE, 0);
     strobe_check();
 
-    say("ABORT during a dump");
-    send(PKT_RESULTS_DUMP);
-    add(OP_WAIT_DIAG, 10, 400);
-    send(PKT_ABORT);
-    add(OP_TICK, 100);
-    check(CHECK_DUMP_ENDED, case_hyps);
-    quiet(200, "after ABORT during a dump");
+    say("ABORT during a dump, at four points of a record");
+    for (int k = 0; k < 4; k++) begin
+      send(PKT_RESULTS_DUMP);
+      add(OP_WAIT_DIAG, 10, 400);
+      add(OP_TICK, k);
+      send(PKT_ABORT);
+      add(OP_TICK, 100);
+      check(CHECK_DUMP_ENDED, case_hyps);
+      quiet(100, "after ABORT during a dump");
+    end
     dump(case_hyps);
 
     say("strobe during a later search, which must use the earlier peaks");
