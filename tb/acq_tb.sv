@@ -1713,6 +1713,20 @@ module acq_tb;
     add(OP_DUMP, case_hyps);
     set(SET_READY_MODE, 0);
     strobe_check();
+
+    say("a newer status of the same code replaces the pending one behind a stalled dump");
+    set(SET_READY_MODE, 2);
+    send(PKT_RESULTS_DUMP);
+    add(OP_TICK, 20);
+    set(SET_WAKE, 1);
+    add(OP_TICK, 300);
+    reset_samples();
+    add(OP_TICK, 300);
+    set(SET_WAKE, 0);
+    add(OP_TICK, 20);
+    set(SET_READY_MODE, 0);
+    status(CAPTURE_ERROR, 1);
+    add(OP_DUMP, case_hyps);
     quiet(100, "end of strobes");
   endfunction
 
