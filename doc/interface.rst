@@ -494,7 +494,7 @@ Search and results
 ------------------
 
 ``SEARCH_START`` with H hypotheses runs ceil(H / LANES) passes over the snapshot, with
-``LANES`` = 10. In pass p, lane j holds hypothesis i = p × LANES + j, if i < H. A pass
+``LANES`` = 8. In pass p, lane j holds hypothesis i = p × LANES + j, if i < H. A pass
 takes 2,046 cycles and passes run back to back.
 
 A hypothesis is two table words at addresses 2i and 2i+1.

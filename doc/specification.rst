@@ -213,9 +213,12 @@ the address, so every read is registered at the next rising edge by a register p
 to the macro. Clock gates (``acq_clock_gate``) and synchronizers (``acq_sync``) also sit
 behind wrappers.
 
-``LANES`` is set in ``rtl/acq_pkg.sv``. It is planned at 10 and may lie from 8 to 12. One
-pass serves one hypothesis a lane, so a search of H hypotheses takes ceil(H / LANES) passes
-of 2,046 cycles, plus the load of the first pass and the collection after the last.
+``LANES`` is set in ``rtl/acq_pkg.sv``. The plan allowed 8 to 12 lanes after trial
+synthesis. At ten lanes the block came to 47,556 cells with 2,934 cells a lane, so ``LANES``
+is 8, which gives 41,878 cells nearest the planned 39,000 (see ``runs/synth_lanes.rst``).
+One pass serves one hypothesis a lane, so a search of H hypotheses takes ceil(H / LANES)
+passes of 2,046 cycles, plus the load of the first pass and the collection after the last.
+A full table of 128 hypotheses takes 16 passes, about 0.44 ms.
 
 Clocks and modes
 ----------------
