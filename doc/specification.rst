@@ -312,3 +312,63 @@ chip's grid up to the feed points belongs to the chip's own budget and is not co
 ``signoff/acq_power.toml`` and, for the revised outline, ``signoff/acq_strip_power.toml``.
 Run ``make power-sources`` and ``make power-sources OUTLINE=strip`` again whenever the met5
 straps move.
+
+Pipelines and latency
+---------------------
+
+Replay reads one word a cycle. The bank register next to each SRAM takes the word at the
+rising edge after the read, the bank mux feeds the central broadcast register, and each lane
+registers the word at its entry. Broadcast therefore costs three cycles of latency and no
+cycle of throughput, and passes follow each other without a gap, so one pass is exactly
+2,046 cycles. A lane's result is ready about 40 cycles after the last word, when the
+sequential squarer has finished the last millisecond, and the sequencer collects it during
+the next pass.
+
+The epoch budget counts from the edge that registers ``tk_epoch`` high at the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - 0
+     - Port register takes the strobe, and the synchronized sample count is registered
+   * - 1
+     - Strobe detected, Δt = E − S, the first valid slot enters the pipeline
+   * - 2
+     - Δt × code rate and Δt × frequency in 6-bit partial products, range check
+   * - 3
+     - Partial products summed, (Δt × r) >> 12 and θ + (Δt × f)[31:16]
+   * - 4
+     - Fraction added, first fold of the 10-bit digits
+   * - 5
+     - Last fold and subtraction of 1,023, beat 0 loaded into the south buffer
+   * - 6
+     - Beat 0 transferred, beat 1 loaded
+   * - 7
+     - Beat 1 transferred with ``rsd_last``
+
+The first record's last beat is thus transferred 7 cycles after the strobe, one cycle
+inside the bound of 8. Later slots follow every 4 cycles, which is the rate at which the
+state-table writer takes four words.
+
+Floorplan
+---------
+
+The outline, macro places, pins, power grid and the revised outline are derived in
+:doc:`floorplan`. In short, the die is the L's bounding box with the notch obstructed, and
+the outline is sized from the measured netlist for 42% utilization over the L's core. The
+revised outline removes a strip along the south edge, sized for 47% with the same netlist,
+and keeps every other pin and every macro in place.
+
+Port budgets against distance
+-----------------------------
+
+Every port is registered next to its pin, so a port path is one register, a short wire and
+the port buffer. At the slow corner a register's clock-to-output and a buffer take about
+1 ns, and a wire of 200 µm on met2 or met3 about 0.2 ns. The tightest budget, 4.7 ns at the
+notch edges, leaves 13.333 − 4.7 − 0.4 = 8.2 ns inside the block, which such a path meets
+many times over. The 110 ns budget of the sample bus against its own clock pin leaves
+134 ns of its 244 ns period. What the port paths need from the layout is that the clock
+reaches the port registers near its mean arrival, within the sign-off window, because the
+budgets count from that arrival.
