@@ -13,6 +13,7 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
 set setup_margin 0.1
 set hold_margin 0.1
+set slew_margin 10
 
 proc is_clock_gate {inst} {
   return [regexp {dlclkp} [[$inst getMaster] getName]]
@@ -45,6 +46,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Took [llength $sram_clock_pins] SRAM clock pins off the clock"
+
+# Buffer every input port that meets logic directly, so each port sees one buffer, inverter or flop
+# Mark the new buffers dont_touch, since timing repair takes out buffers that it did not insert.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$net isSpecial] || [lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {__(buf|inv|sdf|df)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} $name _ label
+  regsub -all {([][])} [$net getName] {\\\1} pattern
+  set buffer [insert_buffer -net $pattern -buffer_cell $port_buffer -buffer_name ${label}_port_buffer \
+    -net_name ${label}_buffered]
+  set_dont_touch $buffer
+  incr port_buffers
+}
+puts "Buffered $port_buffers input ports"
 
 # Build one tree for each clock, with the skew bounded
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
@@ -155,7 +184,8 @@ foreach entry $sram_clock_pins {
   }
   set leaf [$best getInst]
   set feed [[$leaf findITerm A] getNet]
-  set name [string map {\\ {} . _ / _ [ _ ] _} [$inst getName]]_${pin}
+  regsub -all {[^A-Za-z0-9_]} [string map {\\ {}} [$inst getName]] _ name
+  append name _$pin
   set master [$leaf getMaster]
   if {$best_distance > 300 * $units} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -178,6 +208,12 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 
+# Repair the scan and test enable trees too
+estimate_parasitics -placement
+without_case_analysis {
+  repair_design -slew_margin $slew_margin
+}
+
 # Time the ports from the tree's mean arrival, as sign-off does
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
@@ -198,6 +234,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 report_scenes setup
 repair_timing -hold -hold_margin $hold_margin
+without_case_analysis {
+  repair_design -slew_margin $slew_margin
+}
 report_scenes hold
 
 # Legalize

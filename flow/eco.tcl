@@ -28,9 +28,11 @@ proc repair_routed {} {
   # Repair timing and limits
   remove_fillers
   global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin $::setup_margin
   repair_timing -hold -hold_margin $::hold_margin
+  without_case_analysis {
+    repair_design
+  }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   detailed_placement
   connect_supplies

@@ -10,6 +10,7 @@ set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_master sky130_fd_sc_hd__diode_2
 set setup_margin 0.05
 set hold_margin 0.08
+set slew_margin 10
 set setup_floor -0.1
 
 # Cut the routing capacity of the lower layers, which the pins and rails crowd
@@ -31,6 +32,9 @@ route_globally global
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+without_case_analysis {
+  repair_design -slew_margin $slew_margin
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 connect_supplies

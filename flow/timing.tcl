@@ -42,6 +42,33 @@ proc load_timed_stage {} {
   set_routing_layers -signal $::signal_layers
 }
 
+# Run a script with the case analysis of both modes lifted, then set it again as the constraints give it
+# Repair skips nets that case analysis holds constant, such as the scan and test enable trees, but sign-off holds
+# their slew and load to the limits all the same.
+proc without_case_analysis {script} {
+  set cases {}
+  foreach mode $::modes file [list $::sdc_file $::shift_sdc_file] {
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^\s*set_case_analysis\s+\S+\s+(.*)$} $line -> objects]} {
+        lappend cases $mode $line $objects
+      }
+    }
+    close $handle
+  }
+  foreach {mode line objects} $cases {
+    set_mode $mode
+    uplevel #0 [list unset_case_analysis {*}[uplevel #0 [list subst $objects]]]
+  }
+  set result [uplevel 1 $script]
+  foreach {mode line objects} $cases {
+    set_mode $mode
+    uplevel #0 $line
+  }
+  set_mode [lindex $::modes 0]
+  return $result
+}
+
 # Print setup and hold slack of every scene
 proc report_scenes {title} {
   foreach mode $::modes {
@@ -86,7 +113,9 @@ proc count_violations {} {
       incr count
     }
   }
-  set limits [with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+  without_case_analysis {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
   foreach line [split $report "\n"] {
     if {[string match *VIOLATED* $line]} {
       incr count
