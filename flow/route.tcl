@@ -9,8 +9,9 @@ set block [ord::get_db_block]
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_master sky130_fd_sc_hd__diode_2
 set setup_margin 0.05
-set hold_margin 0.08
+set hold_margin 0.05
 set slew_margin 10
+set congestion_iterations 100
 set setup_floor -0.1
 
 # Cut the routing capacity of the lower layers, which the pins and rails crowd
@@ -19,11 +20,17 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Route on the global grid and stop on any overflow
+# Route on the global grid, and count the gcell edges over their adjusted capacity
 proc route_globally {name} {
-  global_route -congestion_report_file $::stage_dir/$name.congestion.rpt -verbose
+  set report $::stage_dir/$name.congestion.rpt
+  global_route -congestion_iterations $::congestion_iterations -congestion_report_file $report -verbose
   estimate_parasitics -global_routing
   report_scenes $name
+  set handle [open $report]
+  set edges [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  puts "Global routing $name: $edges gcell edges over their adjusted capacity"
+  return $edges
 }
 
 route_globally global
@@ -31,7 +38,10 @@ route_globally global
 # Repair timing on the global routes, then route again around the moved cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Repair hold only where an end misses the margin, since each call also pads the ends that just meet it
+if {[worst_slack_of min] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 without_case_analysis {
   repair_design -slew_margin $slew_margin
 }
@@ -49,11 +59,8 @@ check_placement -verbose
 route_globally antennas
 
 # Refuse detailed routing of a design that misses setup or hold by far
-foreach scene [sta::scenes] {
-  set name [$scene name]
-  if {[sta::worst_slack -max -scene $name] < $setup_floor || [sta::worst_slack -min -scene $name] < $setup_floor} {
-    error "$name misses timing on the global routes; repair before detailed routing"
-  }
+if {[worst_slack_of max] < $setup_floor || [worst_slack_of min] < $setup_floor} {
+  error "timing is missed on the global routes; repair before detailed routing"
 }
 
 # Route in detail

@@ -69,6 +69,15 @@ proc without_case_analysis {script} {
   return $result
 }
 
+# Worst slack over all scenes, setup (max) or hold (min)
+proc worst_slack_of {side} {
+  set worst 1e30
+  foreach scene [sta::scenes] {
+    set worst [expr {min($worst, [sta::worst_slack -$side -scene [$scene name]])}]
+  }
+  return $worst
+}
+
 # Print setup and hold slack of every scene
 proc report_scenes {title} {
   foreach mode $::modes {
