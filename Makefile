@@ -170,9 +170,9 @@ define clock_report
 	@mkdir -p $(1)
 	$(2) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_SPEF_DIR=$(LAYOUT)/final ACQ_SPEF_NAME=final ACQ_OUT=$(1) \
 	  ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_THREADS=$(THREADS) \
-	  $(RUN_LAYOUT) $(1)/clock_report.log scripts/clock_report.tcl > $(1)/stdout.log 2>&1; status=$$$$?; \
+	  $(RUN_LAYOUT) $(1)/clock_report.log scripts/clock_report.tcl > $(1)/stdout.log 2>&1; status=$$?; \
 	  grep -h '^clock_report:.*\(sinks\|port registers\|outside\|selftest\)' $(1)/clock_report.txt; \
-	  grep -h '^Error' $(1)/stdout.log; exit $$$$status
+	  grep -h '^Error' $(1)/stdout.log; exit $$status
 endef
 
 clock-report: $(LAYOUT)/final/final.odb
@@ -275,7 +275,7 @@ endef
 ci_needs = { test -f $(CI)/$(1).pass || { echo "ci: needs $(1), which failed"; false; }; }
 
 ci-function:
-	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-function -D build=$(B))
+	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants --out $(B)/signoff/ci-function -D build=$(B))
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
