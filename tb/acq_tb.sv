@@ -282,10 +282,14 @@ module acq_tb;
     return smp_edges - 3;
   endfunction
 
-  // Count the edges since the sample reset and drive the next sample after each edge
-  always @(posedge smp_clk) begin
+  // Count the edges since the sample reset
+  always @(posedge smp_clk)
     if (smp_rst_n)
       smp_edges = smp_edges + 1;
+
+  // Drive the next sample after each edge. With a sample clock of 1 ns or faster this block
+  // skips edges, which matters only while no capture runs.
+  always @(posedge smp_clk) begin
     #1;
     {smp_i, smp_q} = sample_code(smp_edges - 2);
   end
@@ -957,6 +961,36 @@ module acq_tb;
     tick();
   endtask
 
+  // Raise the sample reset 1 ns after an edge, and have SEARCH_START accepted at the third edge
+  // after it, so that the decoder starts the search in the cycle in which the sequencer sees the
+  // reset through its synchronizer. The search must end with SEARCH_ABORTED of cause 2, or be
+  // rejected if the reset is seen first.
+  task automatic search_at_sample_reset(input int hyps);
+    bit found;
+    tick();
+    smp_rst_n = 1'b0;
+    smp_edges = 0;
+    peaks_valid = 1'b0;
+    tick(2);
+    push_word(header(PKT_SEARCH_START, hyps, 0), 1'b1);
+    repeat (4) @(negedge smp_clk);
+    smp_rst_n = 1'b1;
+    tick();
+    wait_status(400, found);
+    if (!found) begin
+      fail("no status record for SEARCH_START at the sample reset, so the run ends here");
+      finish_run();
+    end
+    last_record = status_queue.pop_front();
+    if (last_record.beat0[59:56] == SEARCH_ABORTED && last_record.beat0[31:0] == 32'd2)
+      note("SEARCH_START in the cycle of the sample reset: the search was aborted with cause 2");
+    else if (last_record.beat0[59:56] == REJECT_BUSY && last_record.beat0[55:52] == PKT_SEARCH_START)
+      note("SEARCH_START after the sample reset was rejected");
+    else
+      fail($sformatf("status record %s for SEARCH_START at the sample reset, expected SEARCH_ABORTED of cause 2 or REJECT_BUSY",
+                     status_text(last_record)));
+  endtask
+
   task automatic wait_count(input int count);
     while (sample_count_now() < count && !finished)
       tick();
@@ -967,6 +1001,21 @@ module acq_tb;
     smp_running = 1'b0;
     peaks_valid = 1'b0;
     tick();
+  endtask
+
+  // Advance the sample count quickly with a 2 ns sample clock, then return to the run's period.
+  // No capture may run meanwhile, because the sample bus does not follow such a clock.
+  task automatic advance_samples(input int samples);
+    real period;
+    int target;
+    period = smp_period;
+    target = sample_count_now() + samples;
+    note($sformatf("sample clock at 2 ns until count %0d", target));
+    smp_period = 2.0;
+    while (sample_count_now() < target && !finished)
+      tick();
+    smp_period = period;
+    tick(20);
   endtask
 
   // Start with both resets low, release the sample reset, then the core reset with a NULL packet waiting
@@ -1018,6 +1067,9 @@ module acq_tb;
   localparam int OP_KIND = 24;
   localparam int OP_WAKE = 25;
   localparam int OP_PACKETS = 26;
+  localparam int OP_ADVANCE = 27;
+  localparam int OP_DUMP_AGAIN = 28;
+  localparam int OP_RESET_RACE = 29;
 
   // packet groups of OP_PACKETS
   localparam int PACKETS_SLOTS = 0;
@@ -1029,6 +1081,8 @@ module acq_tb;
   localparam int PACKETS_BUSY_MIX = 6;
   localparam int PACKETS_LONG_WRITE = 7;
   localparam int PACKETS_GARBAGE_ALL = 8;
+  localparam int PACKETS_MOVED = 9;
+  localparam int PACKETS_TIES = 10;
 
   // variables of OP_SET
   localparam int SET_WAKE = 0;
@@ -1061,7 +1115,8 @@ module acq_tb;
   localparam int CHECK_NEW_START = 11;
   localparam int CHECK_ACK_RISES = 12;
   localparam int CHECK_TRUTH = 13;
-  localparam int CHECK_DUMP_ENDED = 14;
+  localparam int CHECK_END_TIME = 14;
+  localparam int CHECK_TIES = 15;
 
 
   function automatic void add(input int op, input longint a = 0, input longint b = 0, input longint c = 0);
@@ -1199,6 +1254,14 @@ module acq_tb;
     set(SET_OFFER, 0);
   endfunction
 
+  // Cycles besides its pass that a search of one pass takes in the current design with 8 lanes,
+  // which a change must not exceed
+  function automatic int end_limit(input int hyps);
+    if (LANES != 8)
+      fail($sformatf("the limits of the time after a search's pass are set for 8 lanes, not %0d", LANES));
+    return hyps == LANES ? 298 : 149;
+  endfunction
+
   // Run-specific checks
 
   function automatic void publish(input int hyps);
@@ -1297,18 +1360,55 @@ module acq_tb;
     diag_queue.delete();
   endfunction
 
-  // Check the records of a dump that ABORT ended early
-  function automatic void check_dump_ended(input int hyps);
-    int received;
+  // Check a dump that ABORT ended early and the new dump that follows the ABORT at once
+  task automatic expect_dump_again(input int hyps);
+    int ended;
+    int waited;
     int mismatches;
-    received = diag_queue.size();
+    ended = -1;
+    waited = 0;
+    while (ended < 0 && waited < 2000 && !finished) begin
+      for (int n = 1; n < diag_queue.size() && ended < 0; n++)
+        if (diag_queue[n].beat0[39:32] == 8'd0)
+          ended = n;
+      if (ended < 0) begin
+        tick();
+        waited++;
+      end
+    end
+    if (ended < 0) begin
+      fail($sformatf("no new dump started after ABORT ended a dump, %0d DIAG records waiting", diag_queue.size()));
+      diag_queue.delete();
+      return;
+    end
+    if (ended >= hyps)
+      fail($sformatf("dump with ABORT behind it sent all %0d records, expected it to end early", hyps));
     mismatches = 0;
-    if (received == 0 || received >= hyps)
-      fail($sformatf("dump with ABORT behind it sent %0d of %0d records, expected it to end early", received, hyps));
-    for (int i = 0; i < received; i++)
+    for (int i = 0; i < ended; i++)
       check_diag(i, hyps, mismatches);
-    if (received > 0 && received < hyps && mismatches == 0)
-      note($sformatf("ABORT ended the dump after %0d of %0d records", received, hyps));
+    if (mismatches == 0)
+      note($sformatf("ABORT ended the dump after %0d of %0d records", ended, hyps));
+    expect_dump(hyps);
+  endtask
+
+  // Check the dump of the tie search: the case's own hypotheses as the model gives them, and the
+  // copies of hypothesis 0 saturated, so that their energies tie with it
+  function automatic void check_ties();
+    record_t record;
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < case_hyps; i++)
+      check_diag(i, LANES, mismatches);
+    for (int i = case_hyps; i < LANES; i++) begin
+      record = diag_queue.pop_front();
+      if (record.beat0[39:32] != i || record.beat1[63:32] != 32'hffff_ffff) begin
+        mismatches++;
+        fail($sformatf("DIAG record %0d of the tie search: index %0d energy %08h, expected a saturated energy",
+                       i, record.beat0[39:32], record.beat1[63:32]));
+      end
+    end
+    if (mismatches == 0)
+      note($sformatf("%0d copies of hypothesis 0 tie with it at the saturated energy", LANES - case_hyps));
   endfunction
 
   function automatic void check_step(input int kind, input longint a, input longint b);
@@ -1327,6 +1427,16 @@ module acq_tb;
       CHECK_SEARCH_TIME: begin
         registers[a] = longint'(last_record.last_edge) - registers[a];
         note($sformatf("search of %0d hypotheses took %0d cycles", b, registers[a]));
+      end
+      CHECK_END_TIME: begin
+        cycles = registers[a] - longint'((b + LANES - 1) / LANES) * PASS_CYCLES;
+        note($sformatf("search of %0d hypotheses: %0d cycles besides its passes, limit %0d", b, cycles,
+                       end_limit(int'(b))));
+        if (b == LANES)
+          $display("FIGURE search_end_cycles %0d", cycles);
+        if (cycles > end_limit(int'(b)))
+          fail($sformatf("search of %0d hypotheses took %0d cycles besides its passes, limit %0d", b, cycles,
+                         end_limit(int'(b))));
       end
       CHECK_PASS: begin
         pass = (registers[b] - registers[a]) / 4.0;
@@ -1378,8 +1488,8 @@ module acq_tb;
       CHECK_NEW_START:
         if (snap_start == registers[a])
           note("the new snapshot has the same start count as the first");
-      CHECK_DUMP_ENDED:
-        check_dump_ended(int'(a));
+      CHECK_TIES:
+        check_ties();
       CHECK_ACK_RISES:
         if (ack_rises != registers[a])
           fail("tk_wake_ack rose for an aborted capture");
@@ -1444,6 +1554,18 @@ module acq_tb;
         for (int i = 0; i < count; i++)
           push_word(32'hdead_0000 + i, i == count - 1);
       end
+      PACKETS_MOVED: begin
+        push_word(header(PKT_TABLE_WRITE, 0, count), 1'b0);
+        for (int a = 0; a < count; a++)
+          push_word(table_words[first + a][31:0], a == count - 1);
+      end
+      PACKETS_TIES: begin
+        push_word(header(PKT_TABLE_WRITE, 0, 2 * LANES), 1'b0);
+        for (int i = 0; i < LANES; i++) begin
+          push_word(i < case_hyps ? table_words[2*i][31:0] : table_words[0][31:0] + i - case_hyps + 1, 1'b0);
+          push_word(table_words[i < case_hyps ? 2*i+1 : 1][31:0], i == LANES - 1);
+        end
+      end
       default: begin
         push_word(header(PKT_TABLE_WRITE, 0, 256), 1'b0);
         for (int i = 0; i < 256; i++)
@@ -1503,6 +1625,9 @@ module acq_tb;
         OP_CHECK: check_step(int'(a), b, c);
         OP_PUBLISH: publish(int'(a));
         OP_PACKETS: push_packets(int'(a), int'(b), int'(c));
+        OP_ADVANCE: advance_samples(int'(a));
+        OP_DUMP_AGAIN: expect_dump_again(int'(a));
+        OP_RESET_RACE: search_at_sample_reset(int'(a));
         OP_KIND:
           if (a < 0)
             rejection_kinds.delete();
@@ -1633,7 +1758,10 @@ module acq_tb;
     send_all();
     search(5 * LANES, 1);
     check(CHECK_PASS, 0, 1);
+    check(CHECK_END_TIME, 0, LANES);
 
+    search(3, 2);
+    check(CHECK_END_TIME, 2, 3);
     write_table();
     search(case_hyps);
     dump(case_hyps);
@@ -1659,17 +1787,20 @@ module acq_tb;
     set(SET_READY_MODE, 0);
     strobe_check();
 
-    say("ABORT during a dump, at four points of a record");
+    say("ABORT during a dump at four points of a record, and a new dump right behind it");
     for (int k = 0; k < 4; k++) begin
       send(PKT_RESULTS_DUMP);
       add(OP_WAIT_DIAG, 10, 400);
       add(OP_TICK, k);
-      send(PKT_ABORT);
-      add(OP_TICK, 100);
-      check(CHECK_DUMP_ENDED, case_hyps);
-      quiet(100, "after ABORT during a dump");
+      command(PKT_ABORT);
+      send(PKT_RESULTS_DUMP);
+      add(OP_DUMP_AGAIN, case_hyps);
+      quiet(100, "after the dump behind the ABORT");
     end
-    dump(case_hyps);
+
+    say("strobe 2^18 samples after the snapshot's start");
+    add(OP_ADVANCE, 1 << 18);
+    strobe_check();
 
     say("strobe during a later search, which must use the earlier peaks");
     send(PKT_SEARCH_START, 5 * LANES);
@@ -1843,12 +1974,16 @@ module acq_tb;
     status(SEARCH_DONE, 30, search_limit(30));
     add(OP_PUBLISH, 30);
 
+    // The first search runs on hypotheses LANES to 2 * LANES - 1 moved to the table's start, so that
+    // its results differ from those of the dump that the second search waits for
     say("search that waits for the dump of its results half");
     set(SET_READY_MODE, 2);
     command(PKT_RESULTS_DUMP);
+    add(OP_PACKETS, PACKETS_MOVED, 2 * LANES, 2 * LANES);
     command(PKT_SEARCH_START, LANES);
     send_all();
     add(OP_TICK, search_limit(LANES));
+    write_words(0, 2 * LANES);
     send(PKT_SEARCH_START, LANES);
     add(OP_TICK, 200);
     set(SET_READY_MODE, 1);
@@ -1883,6 +2018,10 @@ module acq_tb;
     dump(LANES);
     set(SET_GAP, 0);
     set(SET_READY_MODE, 0);
+
+    say("SEARCH_START as a sample reset reaches the sequencer");
+    add(OP_RESET_RACE, LANES);
+    strobe_check();
     quiet(100, "end of link");
   endfunction
 
@@ -2120,6 +2259,22 @@ module acq_tb;
     quiet(100, "end of wake");
   endfunction
 
+  // Copies of the saturated hypothesis 0, with code phases 1 to 6 LSBs later, fill lanes 2 to 7,
+  // so that lanes collected before lane 0 tie with it. Hypothesis 0 must win each tie by its
+  // lower index, and the peaks are then those of the case's own search.
+  function automatic void build_ties();
+    say("ties of saturated energies, won by the lowest index");
+    add(OP_PACKETS, PACKETS_TIES);
+    send_all();
+    send(PKT_SEARCH_START, LANES);
+    status(SEARCH_DONE, LANES, search_limit(LANES));
+    add(OP_PUBLISH, case_hyps);
+    send(PKT_RESULTS_DUMP);
+    add(OP_WAIT_DIAG, LANES, 2000);
+    check(CHECK_TIES);
+    strobe_check();
+  endfunction
+
   function automatic void build_run();
     case (test_name)
       "workload": build_workload();
@@ -2142,6 +2297,7 @@ module acq_tb;
       end
       "saturate": begin
         run_case("saturate", 60);
+        build_ties();
         quiet(100, "end of saturate");
       end
       default: fail($sformatf("unknown test %s", test_name));
