@@ -76,6 +76,11 @@ base) as ``ACQ_NETLIST``. Its flops are scan flops already, so the scan swap cha
 nothing, and the scan stitch traces the chains from the scan pins and keeps them in the
 base's order.
 
+Build the base first, then run ``make layout OUTLINE=strip``. The revised outline goes
+through the same stages to its GDS in ``layout_strip`` beside the base's ``layout``
+folder. Its timing repair sizes cells and adds buffers but swaps no pins and rebuilds no
+logic, so the routed netlist keeps the base's logic gate for gate.
+
 Macros
 ------
 
@@ -119,7 +124,10 @@ its east mouth. Every macro sits 40 µm or more from the core edge, because the 
 pins on all four sides. Each macro's top edge lies 1.2 µm above a multiple of 6.9 µm,
 between the offsets of 0.8 µm and 1.5 µm at which SRAM tops have routed cleanly in
 sky130 blocks of this size. Rows within 10 µm of a macro are removed, and soft placement
-blockages keep the channel and the column gap of the cluster free of logic.
+blockages keep the channel and the column gap of the cluster free of logic. A third soft
+blockage, 40 µm deep, runs along the top row's upper edge, over its port 1 pins, from the
+cluster's west side to 80 µm past its east side, because global routing overflowed there
+(see Routing).
 
 Pins
 ----
@@ -216,10 +224,24 @@ a DEF named after itself into ``ACQ_OUT``. The clock tree and routing stages fol
    * - ``detail_place.tcl``
      - Repair of slew, load and fanout, then legalization
      - ``detail_place.v``
+   * - ``cts.tcl``
+     - Port buffers, clock trees, SRAM clock pins, timing repair
+     -
+   * - ``route.tcl``
+     - Global routing, repair, antenna diodes, detailed routing, fill
+     - ``route.CORNER.spef``, congestion reports
+   * - ``eco.tcl``
+     - Repair of what the routed layout still misses, if anything
+     -
+   * - ``final.tcl``
+     - Final database, DEF and netlist, extracted timing
+     - ``final.v``, ``final.CORNER.spef``
 
 The stages read ``ACQ_NETLIST``, ``ACQ_SDC``, ``ACQ_SRAM_LIB`` and ``ACQ_SRAM_LEF``
 (folders with a Liberty view and an abstract of each SRAM), ``ACQ_OUTLINE`` (``base`` or ``strip``) and ``ACQ_THREADS``
-(default 8). ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names.
+(default 8). From the clock tree on they also read ``ACQ_SDC_SHIFT``, the constraints of
+scan shift. ``flow/picture.tcl`` draws the DEF that ``ACQ_DEF`` names. ``make layout``
+runs every stage, draws ``final.png`` and streams the GDS.
 
 The target density of global placement is 0.4. The table gives the trials on the
 41,871-cell netlist. Denser placement shortens the wires, but at 0.55 the reseed output
@@ -306,6 +328,133 @@ clock gates' test enables join the same tree.
 instance name, one line each, for the shift simulation. The detailed placement stage traces
 every chain from its scan input to its scan output, through any buffers that repair has
 added, and stops with an error where a chain differs from the file.
+
+Clock tree
+----------
+
+The clock tree stage builds one tree for ``clk`` over both arms of the L and one for
+``smp_clk``, with clock buffers ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` and a skew
+bound of 150 ps. The tree builder would give the SRAMs a branch of their own, so the
+stage takes the 14 SRAM clock pins off the clock first. Once the tree stands, each pin
+gets a new buffer beside the nearest ungated leaf buffer of its own clock, fed from that
+leaf's input. A leaf that clocks the registers taking the macro's read data wins within
+200 µm. The long wire to a far macro then lies after the new buffer, and the registers
+on the feeding net keep their arrival. A buffer that drives more than 300 µm is a
+``clkbuf_16``.
+
+The stage also buffers each input port that meets logic directly (``hyp_valid`` and
+``smp_rst_n`` in the current netlist) and marks those buffers ``dont_touch``, because
+timing repair removes buffers that it did not insert.
+
+After the tree the stage sets ``::clock_tree_built`` and reads both constraint files
+again, so the port budgets count from the tree's mean arrival. It then repairs slew and
+load, setup with a margin of 0.1 ns, and hold with a margin of 0.1 ns in both modes at
+both corners, and legalizes. Case analysis holds ``scan_en`` and ``test_mode`` constant
+in every mode, and repair skips constant nets, yet sign-off holds their slew to the
+limit. The stage therefore repairs slew and load once more with the case analysis
+lifted (``without_case_analysis`` in ``flow/timing.tcl``).
+
+.. list-table:: Clock trees of the base
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Buffers
+     - Latency at ss_100C_1v60
+     - Skew
+   * - ``clk``
+     - 11,619
+     - 1,655
+     - 4.91 to 4.99 ns
+     - 81 ps
+   * - ``smp_clk``
+     - 170
+     - 64
+     - 3.07 to 3.12 ns
+     - 44 ps
+
+Timing
+------
+
+The stages from the clock tree on time two modes at two corners in one session. Each
+mode reads its own constraints (``ACQ_SDC`` and ``ACQ_SDC_SHIFT``), and each corner
+reads the kit's Liberty for that corner and the SRAMs' typical view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Extraction rules
+   * - ss_100C_1v60
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - ff_n40C_1v95
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+Before routing, wires are estimated from the platform's layer values. After routing,
+the routing and final stages save the layout first and then extract it at both corners,
+since extraction drops the router's patches.
+
+Routing
+-------
+
+The routing stage routes signals and clocks on met1 to met4. Global routing takes
+capacity off the lower layers, as measured on this block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacity taken off
+   * - met1
+     - 45%
+   * - met2
+     - 35%
+   * - met3
+     - 10%
+   * - met4
+     - 10%
+
+The stage routes globally, repairs setup with a margin of 0.05 ns, repairs hold only if
+an end misses 0.05 ns, and routes again. Each hold repair also pads ends that just meet
+the margin, which cost 3,500 buffers on the base for no gain in extracted slack. It then
+repairs antennas with diodes at a ratio margin of 30%, routes globally a third time and
+refuses to route in detail if setup or hold misses by more than 0.1 ns. Detailed routing
+runs on 8 threads, and fill cells (``fill_8`` to ``fill_1``) close the rows. Each global
+route writes a congestion report, and the log gives the count of gcell edges over their
+adjusted capacity. With the soft blockage above the snapshot cluster's top row, one edge
+of the base remains over by one track before detailed routing, where 10 to 14 did without
+it.
+
+Repair of the routed layout
+---------------------------
+
+The repair stage times the routed layout with the routing stage's extracted parasitics.
+If no scene misses setup or hold, and no pin breaks a slew, load or fanout limit (with
+the case analysis lifted) or an antenna rule, it saves the layout unchanged. Otherwise
+it removes the fill, opens an incremental global route, repairs, legalizes, takes the
+wires off every net whose cells changed or moved, closes the global route and routes in
+detail again. It repeats the antenna repair and detailed routing up to three times, then
+fills the rows again.
+
+Final layout and GDS
+--------------------
+
+The final stage writes ``final.odb``, ``final.def`` and ``final.v`` (without supplies,
+taps and fill), then extracts and reports timing at both corners in both modes.
+``make layout`` also draws ``final.png`` and streams the GDS with
+``scripts/gds_merge.py`` in KLayout. The script reads the kit's layer map, gives every LEF
+by its full path, and takes the cells' and SRAMs' layouts from their GDS files. It copies
+the block's pin shapes from datatype 16 to 20, keeps only the cells that the block uses,
+and fails if a placed cell has no layout or the wires or vias are missing.
+
+.. code-block:: sh
+
+   make layout B=FOLDER
+   make layout OUTLINE=strip B=FOLDER
+   make doc-picture B=FOLDER
 
 Checking the floorplan
 ----------------------

@@ -231,9 +231,9 @@ report_clock_latency -scene func_ff_n40C_1v95
 
 # Repair setup, then hold at both corners and in both modes
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 report_scenes setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 without_case_analysis {
   repair_design -slew_margin $slew_margin
 }

@@ -28,8 +28,8 @@ proc repair_routed {} {
   # Repair timing and limits
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -setup -setup_margin $::setup_margin {*}$::repair_options
+  repair_timing -hold -hold_margin $::hold_margin {*}$::repair_options
   without_case_analysis {
     repair_design
   }

@@ -138,6 +138,11 @@ foreach box [list $channel_box $column_box] {
   create_blockage -region $box -soft
 }
 
+# Keep logic back from the top row's port 1 pins and the east mouth, where global routing overflowed
+set pin_edge_box [list $cluster_west $cluster_top [expr {$cluster_right + $east_mouth_reach}] \
+  [expr {$cluster_top + $top_row_clearance}]]
+create_blockage -region $pin_edge_box -soft
+
 # Pin positions on the edges' tracks
 proc on_track {value offset pitch} {
   return [format %.3f [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]]

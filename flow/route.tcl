@@ -37,10 +37,10 @@ route_globally global
 
 # Repair timing on the global routes, then route again around the moved cells
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 # Repair hold only where an end misses the margin, since each call also pads the ends that just meet it
 if {[worst_slack_of min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 }
 without_case_analysis {
   repair_design -slew_margin $slew_margin

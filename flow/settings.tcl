@@ -80,6 +80,8 @@ set snapshot_column_gap 80.0
 set snapshot_channel 120.0
 set snapshot_west_gap 100.0
 set link_east_gap 60.0
+set top_row_clearance 40.0
+set east_mouth_reach 80.0
 set sram_top_grid 6.9
 set sram_top_offset 1.2
 
