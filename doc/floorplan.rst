@@ -456,6 +456,11 @@ and fails if a placed cell has no layout or the wires or vias are missing.
    make layout OUTLINE=strip B=FOLDER
    make doc-picture B=FOLDER
 
+.. figure:: layout.png
+   :width: 100%
+
+   The routed base. ``make doc-picture`` draws it again from the final DEF.
+
 Checking the floorplan
 ----------------------
 
