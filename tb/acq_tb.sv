@@ -961,6 +961,109 @@ module acq_tb;
     tick();
   endtask
 
+  // Strobe when a slot's code phase lies in the middle of chip 0, where the reduction modulo 1,023
+  // chips subtracts. The engine's epoch lags the bench's count by as much as at the last strobe.
+  task automatic strobe_at_chip_zero();
+    int k;
+    int lag;
+    int variant;
+    int chosen;
+    int unsigned first;
+    int unsigned target;
+    longint unsigned phase;
+    k = strobe_total - 1;
+    if (k < 0 || !strobe_epoch_set[k] || !peaks_valid || !peaks_known()) begin
+      fail("a strobe at chip 0 needs an earlier strobe and the model's peaks");
+      return;
+    end
+    lag = int'(strobe_count[k] - strobe_epoch[k]);
+    variant = int'(peaks_start) - window_low;
+    first = sample_count_now() - lag + 50 - peaks_start;
+    chosen = -1;
+    for (int unsigned delta = first; delta < first + 8192 && chosen < 0; delta++)
+      for (int slot = 0; slot < 12 && chosen < 0; slot++)
+        if (slot_named(slot, peaks_hyps)) begin
+          phase = (longint'(peak_word(variant, slot, 2)) + ((longint'(delta) * peak_word(variant, slot, 3)) >> 12))
+                  % CODE_MODULUS;
+          if (phase >= 1536 && phase < 2560) begin
+            chosen = slot;
+            target = delta;
+          end
+        end
+    if (chosen < 0) begin
+      fail("no slot's code phase reaches chip 0 within 8,192 samples");
+      return;
+    end
+    note($sformatf("strobe when slot %0d is in chip 0, %0d samples after the snapshot's start", chosen, target));
+    wait_count(int'(peaks_start + target) + lag);
+    tk_epoch = 1'b1;
+    tick();
+    tk_epoch = 1'b0;
+    wait_strobe(strobe_total - 1, 0, 600);
+    k = strobe_total - 1;
+    for (int j = 0; j < strobe_received[k]; j++)
+      if (strobe_slots[k][j] == chosen && strobe_records[k][j][43:34] != 10'd0)
+        fail($sformatf("slot %0d's code phase %0d at the strobe is not in chip 0", chosen, strobe_records[k][j][43:22]));
+  endtask
+
+  // Offer a word so that the decoder takes it at the given edge
+  task automatic send_at(input logic [31:0] value, input longint target);
+    while (edge_count < target - 1 && !finished)
+      tick();
+    push_word(value, 1'b1);
+    send_wait(100);
+    if (last_accept_edge != target)
+      fail($sformatf("word %08h accepted at edge %0d, expected at edge %0d", value, last_accept_edge, target));
+  endtask
+
+  // Send ABORT at each of the edges from a lead of first to last cycles before the end of a
+  // one-pass search, timed from a first search of the same hypotheses. An ABORT must abort the
+  // search or find it done, and once one finds it done, every later one must too.
+  task automatic abort_at_search_end(input int hyps, input int first, input int last);
+    longint start;
+    longint length;
+    int aborted;
+    bit done_seen;
+    bit found;
+    push_word(header(PKT_SEARCH_START, hyps, 0), 1'b1);
+    send_wait(100);
+    start = last_accept_edge;
+    expect_status(SEARCH_DONE, hyps, search_limit(hyps));
+    length = longint'(last_record.last_edge) - start;
+    publish(hyps);
+    aborted = 0;
+    done_seen = 1'b0;
+    for (int lead = first; lead >= last && !finished; lead--) begin
+      push_word(header(PKT_SEARCH_START, hyps, 0), 1'b1);
+      send_wait(100);
+      start = last_accept_edge;
+      send_at(header(PKT_ABORT, 0, 0), start + length - lead);
+      wait_status(search_limit(hyps), found);
+      if (!found) begin
+        fail("no status record after ABORT at the end of a search, so the run ends here");
+        finish_run();
+      end
+      last_record = status_queue.pop_front();
+      if (last_record.beat0[59:56] == SEARCH_ABORTED && last_record.beat0[31:0] == 32'd1) begin
+        aborted++;
+        note($sformatf("ABORT %0d cycles before the search's end aborted it", lead));
+        if (done_seen)
+          fail("the search was aborted by a later ABORT than one that found it done");
+      end
+      else if (last_record.beat0[59:56] == SEARCH_DONE && last_record.beat0[31:0] == hyps) begin
+        done_seen = 1'b1;
+        publish(hyps);
+        note($sformatf("ABORT %0d cycles before the search's end found it done", lead));
+      end
+      else
+        fail($sformatf("status record %s after ABORT at the end of a search", status_text(last_record)));
+      tick(50);
+      complain_unexpected("after ABORT at the end of a search");
+    end
+    if (aborted == 0 || !done_seen)
+      fail("the ABORTs at the end of a search did not span its end");
+  endtask
+
   // Raise the sample reset 1 ns after an edge, and have SEARCH_START accepted at the third edge
   // after it, so that the decoder starts the search in the cycle in which the sequencer sees the
   // reset through its synchronizer. The search must end with SEARCH_ABORTED of cause 2, or be
@@ -1070,6 +1173,8 @@ module acq_tb;
   localparam int OP_ADVANCE = 27;
   localparam int OP_DUMP_AGAIN = 28;
   localparam int OP_RESET_RACE = 29;
+  localparam int OP_ABORT_AT_END = 30;
+  localparam int OP_CHIP_ZERO = 31;
 
   // packet groups of OP_PACKETS
   localparam int PACKETS_SLOTS = 0;
@@ -1628,6 +1733,8 @@ module acq_tb;
         OP_ADVANCE: advance_samples(int'(a));
         OP_DUMP_AGAIN: expect_dump_again(int'(a));
         OP_RESET_RACE: search_at_sample_reset(int'(a));
+        OP_ABORT_AT_END: abort_at_search_end(int'(a), int'(b), int'(c));
+        OP_CHIP_ZERO: strobe_at_chip_zero();
         OP_KIND:
           if (a < 0)
             rejection_kinds.delete();
@@ -1845,6 +1952,9 @@ module acq_tb;
     set(SET_READY_MODE, 0);
     strobe_check();
 
+    say("strobe with a code phase in chip 0");
+    add(OP_CHIP_ZERO);
+
     say("a newer status of the same code replaces the pending one behind a stalled dump");
     set(SET_READY_MODE, 2);
     send(PKT_RESULTS_DUMP);
@@ -1911,6 +2021,13 @@ module acq_tb;
     word(header(PKT_SLOT_CONFIG, 0, 2), 1'b0);
     word(slot_words[0][31:0], 1'b1);
     format_error(PKT_SLOT_CONFIG);
+    word(header(PKT_SLOT_CONFIG, 0, 2), 1'b1);
+    format_error(PKT_SLOT_CONFIG);
+    word(header(PKT_NULL, 0, 0), 1'b0);
+    word(32'h3333_3333, 1'b0);
+    word(32'h4444_4444, 1'b0);
+    word(32'h5555_5555, 1'b1);
+    format_error(PKT_NULL);
     command(PKT_NULL);
 
     // Copy hypothesis 1 over hypothesis 0 with a table write cut short, whose first words stay written
@@ -2019,6 +2136,10 @@ module acq_tb;
     set(SET_GAP, 0);
     set(SET_READY_MODE, 0);
 
+    say("ABORT at the edges around the end of a search");
+    add(OP_ABORT_AT_END, LANES, 6, 4);
+    strobe_check();
+
     say("SEARCH_START as a sample reset reaches the sequencer");
     add(OP_RESET_RACE, LANES);
     strobe_check();
@@ -2124,7 +2245,14 @@ module acq_tb;
     configure();
     arranged_capture(60);
     search(case_hyps);
-    strobe_check();
+
+    // The slot words wait while the state table takes the reseed records, and the searches
+    // after the sample reset use them
+    say("strobe with the slot configuration written again behind it");
+    add(OP_STROBE);
+    add(OP_PACKETS, PACKETS_SLOTS);
+    add(OP_WAIT_STROBE, 0, 0, 600);
+    send_all();
 
     say("sample reset after a search, with a table write passing on the link");
     write_words(0, 256);
@@ -2186,6 +2314,13 @@ module acq_tb;
     add(OP_STOP_CLOCK);
     status(SEARCH_ABORTED, 3, 200);
     strobe_check();
+    say("wake while the sample clock is stopped, dropped before the capture can start");
+    mark(2, MARK_ACK_RISES);
+    set(SET_WAKE, 1);
+    add(OP_TICK, 40);
+    set(SET_WAKE, 0);
+    status(CAPTURE_ERROR, 1);
+    check(CHECK_ACK_RISES, 2);
     add(OP_TICK, 100);
     add(OP_START_CLOCK);
     add(OP_TICK, 100);
