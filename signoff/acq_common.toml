@@ -29,8 +29,8 @@ reason = "the SRAM views set a 0.04 ns slew limit, the end of their own tables, 
 # sample domain to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.u_packer.count_gray"]
-reason = "Gray sample count, one bit changes a sample"
+from = ["u_capture.u_packer.count[31]", "u_capture.u_packer.gray_low"]
+reason = "Gray sample count, one bit changes a sample; its top bit is the binary count's own top bit, so that register crosses as it is"
 
 [[crossing]]
 scheme = "synchroniser"
