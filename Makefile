@@ -275,7 +275,7 @@ endef
 ci_needs = { test -f $(CI)/$(1).pass || { echo "ci: needs $(1), which failed"; false; }; }
 
 ci-function:
-	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-function -D build=$(B))
+	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants --out $(B)/signoff/ci-function -D build=$(B))
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
@@ -308,6 +308,8 @@ SIGNOFF_STEPS := layout-base layout-strip sources-base sources-strip signoff-bas
   floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base clocks-strip \
   clocks-selftest selftest
 SO := $(B)/signoff-steps
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff:
 	@rm -rf $(SO); mkdir -p $(SO)
@@ -340,11 +342,11 @@ so-sources-strip:
 	$(call so_step,sources-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-power-sources OUTLINE=strip)
 
 so-signoff-base:
-	$(call so_step,signoff-base,$(call so_needs,layout-base) && signoff run signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
+	$(call so_step,signoff-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq/report.json)
 
 so-signoff-strip:
-	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && signoff run signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
+	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip/report.json)
 
 so-eqcheck-base:
