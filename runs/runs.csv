@@ -1,3 +1,7 @@
 run,commit,stage,lanes,cells,registers,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 synth-lanes-10,e7366c8,synthesis,10,47556,13153,-2.26,,,,,,first whole-block synthesis; slack by ideal clocks before repair
 synth-lanes-8,3757d31,synthesis,8,41878,11789,-1.85,,,,,2299899,LANES set to 8; area includes the seven SRAMs
+layout-base-1,7da5b5f,gds,8,50971,11789,0.683,0,0.107,10,0,2511779,first routed base; sign-off electrical failed on the scan enable tree's slew and two unbuffered ports
+layout-base-2,49ddc2c,gds,8,51718,11789,0.652,0,0.103,12,0,2517890,ports buffered and enable trees repaired with case analysis lifted; slack electrical and clocks pass
+layout-base-3,b23c8bf,gds,8,48141,11789,0.560,0,0.052,14,0,2503182,hold repaired on global routes only where missed; figures from the flow's own extraction
+layout-base-4,ee644ee,gds,8,47197,11789,0.607,0,0.064,1,0,2496461,soft blockage above the top snapshot row; slack electrical clocks routing antenna and placement pass
