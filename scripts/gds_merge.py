@@ -43,11 +43,16 @@ top = layout.cell(top_name)
 if top is None:
     fail(f"the DEF has no cell {top_name}")
 
-# Check that every placed cell has a layout
-empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
-                if layout.cell(inst.cell_index).is_empty() or layout.cell(inst.cell_index).is_ghost_cell()})
-if empty:
-    fail(f"{len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
+# Check that every placed cell comes from a GDS file, not from its abstract
+drawn = set()
+for path in gds:
+    library = pya.Layout()
+    library.read(path)
+    drawn.update(cell.name for cell in library.each_cell())
+placed = {layout.cell(inst.cell_index).name for inst in top.each_inst()}
+missing = sorted(name for name in placed if not name.startswith("VIA_") and name not in drawn)
+if missing:
+    fail(f"{len(missing)} placed cells have no layout in the GDS files, such as {', '.join(missing[:5])}")
 
 # Copy the block's pin shapes from datatype 16 to 20, so the metal reaches the pins
 copied = 0
