@@ -1496,8 +1496,8 @@ module acq_tb;
     expect_dump(hyps);
   endtask
 
-  // Check the dump of the tie search: the case's own hypotheses as the model gives them, and the
-  // copies of hypothesis 0 saturated, so that their energies tie with it
+  // Check the dump of the tie search. The case's own hypotheses must match the model, and the
+  // copies of hypothesis 0 must be saturated, so that their energies tie with it.
   function automatic void check_ties();
     record_t record;
     int mismatches;
