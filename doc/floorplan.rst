@@ -334,8 +334,10 @@ Clock tree
 
 The clock tree stage builds one tree for ``clk`` over both arms of the L and one for
 ``smp_clk``, with clock buffers ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16`` and a skew
-bound of 150 ps. The tree builder would give the SRAMs a branch of their own, so the
-stage takes the 14 SRAM clock pins off the clock first. Once the tree stands, each pin
+bound of 150 ps. With the SRAM clock pins left on the clock, a first trial clocked the
+macros at up to 4.25 ns, 0.3 ns after the registers' mean of 3.93 ns at the slow corner,
+and apart from the registers that take their data. The stage therefore takes the 14 SRAM
+clock pins off the clock first. Once the tree stands, each pin
 gets a new buffer beside the nearest ungated leaf buffer of its own clock, fed from that
 leaf's input. A leaf that clocks the registers taking the macro's read data wins within
 200 µm. The long wire to a far macro then lies after the new buffer, and the registers
@@ -448,7 +450,9 @@ taps and fill), then extracts and reports timing at both corners in both modes.
 ``scripts/gds_merge.py`` in KLayout. The script reads the kit's layer map, gives every LEF
 by its full path, and takes the cells' and SRAMs' layouts from their GDS files. It copies
 the block's pin shapes from datatype 16 to 20, keeps only the cells that the block uses,
-and fails if a placed cell has no layout or the wires or vias are missing.
+and fails if a placed cell has no layout in the GDS files or the wires or vias are
+missing. ``tests/test_gds_merge.py`` shows both failures on the small layouts in
+``tests/cases/gds_merge_bad``.
 
 .. code-block:: sh
 
