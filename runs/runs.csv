@@ -5,3 +5,5 @@ layout-base-1,7da5b5f,gds,8,50971,11789,0.683,0,0.107,10,0,2511779,first routed 
 layout-base-2,49ddc2c,gds,8,51718,11789,0.652,0,0.103,12,0,2517890,ports buffered and enable trees repaired with case analysis lifted; slack electrical and clocks pass
 layout-base-3,b23c8bf,gds,8,48141,11789,0.560,0,0.052,14,0,2503182,hold repaired on global routes only where missed; figures from the flow's own extraction
 layout-base-4,ee644ee,gds,8,47197,11789,0.607,0,0.064,1,0,2496461,soft blockage above the top snapshot row; slack electrical clocks routing antenna and placement pass
+layout-strip-1,b23c8bf,gds,8,47131,11789,0.813,0,0.084,6,0,2487747,revised outline; repair rebuilt logic cones so the frozen check failed; figures from the flow's own extraction
+layout-strip-2,ee644ee,gds,8,51514,11789,0.441,0,0.084,6,0,2504596,revised outline repaired by sizes and buffers only; slack electrical clocks routing antenna placement and frozen pass
