@@ -11,8 +11,7 @@ Logic kept gate for gate
 
 The sign-off command's frozen check allows sizes, buffers, inverter pairs, cloned gates and
 swaps of like pins against the base's netlist. On a strip built before commit ee644ee it
-found 550 changed cones, each a cone that setup repair had rebuilt (a run by the engineer
-who keeps the sign-off configuration). Timing repair in the
+found 550 changed cones, each a cone that setup repair had rebuilt. Timing repair in the
 revised outline now swaps no pins and rebuilds no logic. The strip still met setup, by
 0.447 ns at the slow corner by the flow's own extraction, against 0.813 ns with rebuilt
 cones.
