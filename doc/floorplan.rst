@@ -465,6 +465,46 @@ missing. ``tests/test_gds_merge.py`` shows both failures on the small layouts in
 
    The routed base. ``make doc-picture`` draws it again from the final DEF.
 
+Routed results
+--------------
+
+The table gives the sign-off command's slack on the routed layouts of commit ee644ee, from
+its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. Both outlines
+pass its slack, electrical, clocks, routing, antenna and placement checks, and the revised
+outline also passes the frozen check. ``runs/layout_base.rst`` and
+``runs/layout_strip.rst`` tell how the layouts got there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revised outline
+   * - Setup slack, functional mode
+     - +0.607 ns
+     - +0.441 ns
+   * - Setup slack, scan shift
+     - +4.588 ns
+     - +4.626 ns
+   * - Hold slack, both modes
+     - +0.064 ns
+     - +0.084 ns
+   * - Cells, without taps, fill and SRAMs
+     - 47,197
+     - 51,514
+   * - Utilization of the L core, with taps and SRAMs
+     - 43.0%
+     - 48.6%
+   * - Signal wire
+     - 3.10 m
+     - 3.08 m
+   * - Router violations
+     - 0
+     - 0
+   * - Gcell edges over their adjusted capacity
+     - 1
+     - 6
+
 Checking the floorplan
 ----------------------
 
