@@ -47,3 +47,33 @@ placement, because the fixed taps under it counted against the limit. The soft b
 to 80 µm past the cluster's east side and 40 µm deep took the count from 7 to 1 and left
 the slack after the clock tree as it was (+0.675 ns setup, +0.100 ns hold at the fast
 corner). The floorplan stage now draws it. A deeper blockage only moved the last edge.
+
+The revised outline
+-------------------
+
+The revised outline, at 47.6% of the L core, kept six edges with the blockage above: four
+just below the south-west corner of ``u_hyp`` and two at the inner corner of the L. Two
+more trials ran its stages through routing with further soft blockages. Neither was
+committed.
+
+.. list-table:: Revised outline, gcell edges over the adjusted capacity before detailed routing
+   :header-rows: 1
+
+   * - Trial
+     - Edges
+     - Where the last ones lie
+   * - Blockage above the top row (commit ee644ee)
+     - 6
+     - Below ``u_hyp``'s south-west corner, inner corner of the L
+   * - Also 120 µm by 40 µm below that corner, and 50 µm by 50 µm at the inner corner
+     - 7
+     - Beside the east edge of ``u_snap3``, near its ``csb1`` pin
+   * - Also 80 µm by 40 µm beside that east edge
+     - 3
+     - Below ``u_hyp``'s south-west corner, inside the macro's 10 µm halo
+
+The last three edges lie in the halo, where no cell stands, so they come from the wires
+into the table's left and bottom pins and no placement blockage can reach them. Moving
+the table away from the link pins would. The extra blockages were left out, since they
+did not end the overflow and each one changes the base's placement and netlist.
+
