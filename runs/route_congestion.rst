@@ -74,6 +74,6 @@ committed.
 
 The last three edges lie in the halo, where no cell stands, so they come from the wires
 into the table's left and bottom pins and no placement blockage can reach them. Moving
-the table away from the link pins would. The extra blockages were left out, since they
+the table away from the link pins might. The extra blockages were left out, since they
 did not end the overflow and each one changes the base's placement and netlist.
 
