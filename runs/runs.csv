@@ -7,3 +7,7 @@ layout-base-3,b23c8bf,gds,8,48141,11789,0.560,0,0.052,14,0,2503182,hold repaired
 layout-base-4,ee644ee,gds,8,47197,11789,0.607,0,0.064,1,0,2496461,soft blockage above the top snapshot row; slack electrical clocks routing antenna and placement pass
 layout-strip-1,b23c8bf,gds,8,47131,11789,0.813,0,0.084,6,0,2487747,revised outline; repair rebuilt logic cones so the frozen check failed; figures from the flow's own extraction
 layout-strip-2,ee644ee,gds,8,51514,11789,0.441,0,0.084,6,0,2504596,revised outline repaired by sizes and buffers only; slack electrical clocks routing antenna placement and frozen pass
+route-routability,7da5b5f,global route,8,,11789,0.674,0,0.100,7,,,routability-driven global placement; overflow unchanged; slack after the clock tree
+route-blockage-top-row,7da5b5f,global route,8,,11789,0.675,0,0.100,1,,,soft blockage 40 um above the top snapshot row to 80 um past its east side; adopted in ee644ee
+route-strip-more-blockages,ee644ee,route,8,,11789,0.374,0,0.083,3,0,,revised outline with three more soft blockages; last edges inside u_hyp's halo; not adopted
+eco-forced-round,7da5b5f,eco,8,,11789,,,,,0,,repair branch forced with a 0.15 ns hold margin: 4286 buffers and 8357 nets rerouted with no router violation
