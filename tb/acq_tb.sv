@@ -2230,6 +2230,17 @@ module acq_tb;
     dump(case_hyps);
     strobe_check();
 
+    say("core reset in mid-pass, then a search on a new snapshot");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 3000);
+    reset_core(10);
+    quiet(100, "after reset in mid-pass");
+    configure();
+    arranged_capture(62);
+    search(case_hyps);
+    dump(case_hyps);
+    strobe_check();
+
     say("core reset drops peaks and results");
     reset_core(10);
     add(OP_TICK, 10);
