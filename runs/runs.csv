@@ -1,4 +1,4 @@
-run,commit,stage,lanes,cells,registers,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+run,commit,stage,lanes,cells,registers,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note,verdict
 synth-lanes-10,e7366c8,synthesis,10,47556,13153,-2.26,,,,,,first whole-block synthesis; slack by ideal clocks before repair
 synth-lanes-8,3757d31,synthesis,8,41878,11789,-1.85,,,,,2299899,LANES set to 8; area includes the seven SRAMs
 layout-base-1,7da5b5f,gds,8,50971,11789,0.683,0,0.107,10,0,2511779,first routed base; sign-off electrical failed on the scan enable tree's slew and two unbuffered ports
@@ -11,3 +11,4 @@ route-routability,7da5b5f,global route,8,,11789,0.674,0,0.100,7,,,routability-dr
 route-blockage-top-row,7da5b5f,global route,8,,11789,0.675,0,0.100,1,,,soft blockage 40 um above the top snapshot row to 80 um past its east side; adopted in ee644ee
 route-strip-more-blockages,ee644ee,route,8,,11789,0.374,0,0.083,3,0,,revised outline with three more soft blockages; last edges inside u_hyp's halo; not adopted
 eco-forced-round,7da5b5f,eco,8,,11789,,,,,0,,repair branch forced with a 0.15 ns hold margin: 4286 buffers and 8357 nets rerouted with no router violation
+signoff-base-first,64b78eb,signoff,8,,11789,,,,,,,stale crossing names fixed in e2f8952; SRAMs streamed as abstracts so lvs stopped; layout streamed again during the run so no figures kept,FAIL
