@@ -96,6 +96,7 @@ module acq_tb;
   real clk_period = 13.333;
   real smp_period = 53.332;
   bit smp_running = 1'b0;
+  bit clk_running = 1'b1;
   int unsigned random_state = 32'h1234_5678;
   int errors = 0;
   bit verbose = 1'b0;
@@ -247,6 +248,7 @@ module acq_tb;
     clk = 1'b0;
     #(clk_period);
     forever begin
+      wait (clk_running);
       #(clk_period / 2.0 - 0.2);
       observe_point = 1'b1;
       #0.2;
@@ -1106,19 +1108,22 @@ module acq_tb;
     tick();
   endtask
 
-  // Advance the sample count quickly with a 2 ns sample clock, then return to the run's period.
-  // No capture may run meanwhile, because the sample bus does not follow such a clock.
+  // Advance the sample count quickly with a 2 ns sample clock while clk stops, as it may while
+  // the engine is idle, then return to the run's periods. No capture may run meanwhile, because
+  // the sample bus does not follow such a clock.
   task automatic advance_samples(input int samples);
     real period;
-    int target;
     period = smp_period;
-    target = sample_count_now() + samples;
-    note($sformatf("sample clock at 2 ns until count %0d", target));
+    note($sformatf("clk stopped and the sample clock at 2 ns for %0d samples", samples));
+    @(negedge smp_clk);
     smp_period = 2.0;
-    while (sample_count_now() < target && !finished)
-      tick();
+    clk_running = 1'b0;
+    #(2.0 * samples);
+    @(negedge smp_clk);
     smp_period = period;
+    clk_running = 1'b1;
     tick(20);
+    note($sformatf("sample count %0d", sample_count_now()));
   endtask
 
   // Start with both resets low, release the sample reset, then the core reset with a NULL packet waiting
@@ -2205,6 +2210,12 @@ module acq_tb;
     check(CHECK_START_AFTER, 0, 0);
     add(OP_FINISH_WAKE, 8);
 
+    say("core reset in mid-pass");
+    send(PKT_SEARCH_START, case_hyps);
+    add(OP_TICK, 3000);
+    reset_core(10);
+    quiet(100, "after reset in mid-pass");
+
     say("short core reset in mid-capture");
     configure();
     reset_samples();
@@ -2226,17 +2237,6 @@ module acq_tb;
     send_all();
     set(SET_TEST_MODE, 0);
     quiet(20, "writes in test_mode");
-    search(case_hyps);
-    dump(case_hyps);
-    strobe_check();
-
-    say("core reset in mid-pass, then a search on a new snapshot");
-    send(PKT_SEARCH_START, case_hyps);
-    add(OP_TICK, 3000);
-    reset_core(10);
-    quiet(100, "after reset in mid-pass");
-    configure();
-    arranged_capture(62);
     search(case_hyps);
     dump(case_hyps);
     strobe_check();
