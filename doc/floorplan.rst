@@ -460,9 +460,10 @@ capacity off the lower layers, as measured on this block.
    * - met4
      - 10%
 
-The stage routes globally, repairs setup with a margin of 0.05 ns, repairs hold only if
-an end misses 0.05 ns, and routes again. Each hold repair also pads ends that just meet
-the margin, which cost 3,500 buffers on the base for no gain in extracted slack. It then
+The stage routes globally, repairs setup with a margin of 0.05 ns, repairs hold to a
+margin of 0.05 ns only if an end misses hold, and routes again. Each hold repair also pads
+every end near the margin, which cost about 3,500 buffers in each outline for no gain in
+extracted slack, and took the revised outline over its utilization limit. It then
 repairs antennas with diodes at a ratio margin of 30%, routes globally a third time and
 refuses to route in detail if setup or hold misses by more than 0.1 ns. Detailed routing
 runs on 8 threads, and fill cells (``fill_8`` to ``fill_1``) close the rows. Each global

@@ -38,8 +38,8 @@ route_globally global
 # Repair timing on the global routes, then route again around the moved cells
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
-# Repair hold only where an end misses the margin, since each call also pads the ends that just meet it
-if {[worst_slack_of min] < $hold_margin} {
+# Repair hold only where an end misses it, since each call also pads every end near the margin
+if {[worst_slack_of min] < 0} {
   repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 }
 without_case_analysis {
