@@ -1872,6 +1872,7 @@ module acq_tb;
     check(CHECK_PASS, 0, 1);
     check(CHECK_END_TIME, 0, LANES);
 
+    // Time a search of 3 hypotheses of slot 15, whose end waits for no phase of a new peak
     search(3, 2);
     check(CHECK_END_TIME, 2, 3);
     write_table();
