@@ -33,6 +33,9 @@ config.paths_relative_to_cwd = True
 config.read_lef_with_def = False
 config.lef_files = lefs
 config.macro_layout_files = gds
+
+# Take every macro from its layout, because the SRAM abstracts name no GDS cell and would stay as abstracts
+config.macro_resolution_mode = 2
 options.lefdef_config = config
 
 # Stream the routed DEF, with the cells' and SRAMs' own layouts in place of their abstracts
