@@ -510,7 +510,7 @@ missing. ``tests/test_gds_merge.py`` shows both failures on the small layouts in
 Routed results
 --------------
 
-The table gives the sign-off command's slack on the routed layouts of commit ee644ee, from
+The table gives the sign-off command's slack on the routed layouts of commit 0c2afb1, from
 its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. Both outlines
 pass its slack, electrical, clocks, routing, antenna and placement checks, and the revised
 outline also passes the frozen check. ``runs/layout_base.rst`` and
@@ -524,28 +524,28 @@ outline also passes the frozen check. ``runs/layout_base.rst`` and
      - Revised outline
    * - Setup slack, functional mode
      - +0.607 ns
-     - +0.441 ns
+     - +0.446 ns
    * - Setup slack, scan shift
      - +4.588 ns
-     - +4.626 ns
+     - +4.740 ns
    * - Hold slack, both modes
      - +0.064 ns
-     - +0.084 ns
+     - +0.056 ns
    * - Cells, without taps, fill and SRAMs
      - 47,197
-     - 51,514
+     - 47,914
    * - Utilization of the L core, with taps and SRAMs
      - 43.0%
-     - 48.6%
+     - 48.4%
    * - Signal wire
      - 3.10 m
-     - 3.08 m
+     - 3.06 m
    * - Router violations
      - 0
      - 0
    * - Gcell edges over their adjusted capacity
      - 1
-     - 6
+     - 7
 
 Checking the floorplan
 ----------------------

@@ -47,6 +47,13 @@ cones.
      - 51,514
      - 6
      - 0
+   * - 0c2afb1
+     - Sizes and buffers only
+     - +0.347 ns
+     - +0.070 ns
+     - 47,914
+     - 7
+     - 0
 
 The third row starts from the base of commit ee644ee, whose placement changed with the
 soft blockage above the snapshot cluster, so its scan-stitched netlist and chains differ
@@ -56,6 +63,15 @@ The sign-off command then checked the strip of commit ee644ee: slack, electrical
 clocks, routing, antenna, placement and frozen all passed. Its own extraction gives
 0.441 ns of setup slack at ss_100C_1v60 and 0.084 ns of hold slack at ff_n40C_1v95, in
 both modes, where the flow's gave 0.349 ns and 0.087 ns.
+
+Its final layout, though, filled 48.64% of the L core, over the floorplan check's limit of
+48.5%. The routing stage's hold repair had inserted 3,593 buffers for one end under its
+margin, because each call pads every end near the margin. With hold repaired on the
+global routes only where an end misses hold (commit 0c2afb1), the strip fills 48.36% and
+passes the check (77 items), and the sign-off command's seven checks pass again, with
+0.446 ns of setup slack and 0.056 ns of hold slack. The base was rebuilt at that commit
+too, and its final DEF came out byte for byte the same, since no end of the base missed
+hold on the global routes.
 
 .. code-block:: text
 
@@ -67,7 +83,8 @@ both modes, where the flow's gave 0.349 ns and 0.087 ns.
 Open points
 -----------
 
-Global routing left six gcell edges over their adjusted capacity by one or two tracks:
-four below the south-west corner of ``u_hyp``, where the denser strip packs logic against
-the table's pins, and two at the inner corner of the L. Detailed routing ended with no
+Global routing left six or seven gcell edges over their adjusted capacity by one or two
+tracks, most below the south-west corner of ``u_hyp``, where the denser strip packs logic
+and wires against the table's pins, and the rest at the inner corner of the L and beside
+``u_snap3``. Detailed routing ended with no
 violation.
