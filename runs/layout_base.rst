@@ -40,7 +40,16 @@ Soft blockage above the snapshot cluster
 
 Global routing left 13 or 14 gcell edges over their adjusted capacity, nearly all beside
 the top snapshot row's port 1 pins. ``route_congestion.rst`` gives the trials. With a soft
-blockage there (commit ee644ee) one edge remains, at the inner corner of the L.
+blockage there (commit ee644ee) one edge remains, east of the west arm at about
+(1690, 1360) µm. That run passed the sign-off command's slack, electrical, clocks,
+routing (no router violation, open or short), antenna and placement checks. The base
+rebuilt at commit 0c2afb1, whose routing stage no longer pads hold, gave the same final
+DEF byte for byte, because no end of the base misses hold on its global routes.
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1322 s
+   figures: ... wire_length_um=3.1011e+06 period_ns=13.333 setup_slack_ns=0.60685 hold_slack_ns=0.064021
 
 .. list-table:: Base runs
    :header-rows: 1
