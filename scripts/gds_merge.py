@@ -46,16 +46,28 @@ top = layout.cell(top_name)
 if top is None:
     fail(f"the DEF has no cell {top_name}")
 
-# Check that every placed cell comes from a GDS file, not from its abstract
-drawn = set()
+# Check that every placed cell is drawn as its GDS file draws it, and not from its abstract
+def content(cell):
+    shapes = sum(cell.shapes(index).size() for index in cell.layout().layer_indexes())
+    return shapes, cell.child_instances()
+
+
+drawn = {}
 for path in gds:
     library = pya.Layout()
     library.read(path)
-    drawn.update(cell.name for cell in library.each_cell())
+    for cell in library.each_cell():
+        drawn[cell.name] = content(cell)
 placed = {layout.cell(inst.cell_index).name for inst in top.each_inst()}
 missing = sorted(name for name in placed if not name.startswith("VIA_") and name not in drawn)
 if missing:
     fail(f"{len(missing)} placed cells have no layout in the GDS files, such as {', '.join(missing[:5])}")
+differ = sorted(name for name in placed if not name.startswith("VIA_") and content(layout.cell(name)) != drawn[name])
+if differ:
+    name = differ[0]
+    fail(f"{len(differ)} placed cells differ from their GDS layout, such as {name}: "
+         f"{content(layout.cell(name))} shapes and instances against {drawn[name]}")
+print(f"gds: {len(placed)} placed masters match their GDS layouts")
 
 # Copy the block's pin shapes from datatype 16 to 20, so the metal reaches the pins
 copied = 0
