@@ -490,10 +490,12 @@ The final stage writes ``final.odb``, ``final.def`` and ``final.v`` (without sup
 taps and fill), then extracts and reports timing at both corners in both modes.
 ``make layout`` also draws ``final.png`` and streams the GDS with
 ``scripts/gds_merge.py`` in KLayout. The script reads the kit's layer map, gives every LEF
-by its full path, and takes the cells' and SRAMs' layouts from their GDS files. It copies
-the block's pin shapes from datatype 16 to 20, keeps only the cells that the block uses,
-and fails if a placed cell has no layout in the GDS files or the wires or vias are
-missing. ``tests/test_gds_merge.py`` shows both failures on the small layouts in
+by its full path, and takes every cell's and SRAM's layout from its GDS file, never from
+its abstract. The SRAM abstracts name no GDS cell, so without that the merge kept them as
+abstracts of 255 shapes, where the kit draws 20,516 shapes and 6,085 instances. The script
+copies the block's pin shapes from datatype 16 to 20 and keeps only the cells that the
+block uses. It fails if a placed cell has no layout in the GDS files, if a placed cell's
+shapes or instances differ from its layout's, or if the wires or vias are missing. ``tests/test_gds_merge.py`` shows both failures on the small layouts in
 ``tests/cases/gds_merge_bad``.
 
 .. code-block:: sh
