@@ -1109,11 +1109,14 @@ module acq_tb;
   endtask
 
   // Advance the sample count quickly with a 2 ns sample clock while clk stops, as it may while
-  // the engine is idle, then return to the run's periods. No capture may run meanwhile, because
-  // the sample bus does not follow such a clock.
-  task automatic advance_samples(input int samples);
+  // the engine is idle, until the given number of samples has passed since the peaks' start
+  // count. Then return to the run's periods. No capture may run meanwhile, because the sample
+  // bus does not follow such a clock.
+  task automatic advance_samples(input int elapsed);
     real period;
+    int samples;
     period = smp_period;
+    samples = int'(peaks_start) + elapsed - sample_count_now();
     note($sformatf("clk stopped and the sample clock at 2 ns for %0d samples", samples));
     @(negedge smp_clk);
     smp_period = 2.0;
@@ -1911,16 +1914,31 @@ module acq_tb;
       quiet(100, "after the dump behind the ABORT");
     end
 
-    say("strobe 2^18 samples after the snapshot's start");
-    add(OP_ADVANCE, 1 << 18);
+    // Set all of bits 17 to 12 of the elapsed count, then bit 18, for the upper partial products
+    say("strobes 258,048 and 264,192 samples after the snapshot's start");
+    add(OP_ADVANCE, 32'h3_f800);
+    strobe_check();
+    add(OP_ADVANCE, 32'h4_0800);
     strobe_check();
 
-    say("strobe during a later search, which must use the earlier peaks");
-    send(PKT_SEARCH_START, 5 * LANES);
+    // The later search leaves out hypotheses 24 to 35, which hold every slot's peak, so that
+    // its peaks differ from the earlier ones
+    say("strobes during a later search, which must use the earlier peaks");
+    send(PKT_SEARCH_START, 3 * LANES);
     add(OP_TICK, 1000);
     strobe_check();
-    status(SEARCH_DONE, 5 * LANES, search_limit(5 * LANES));
-    add(OP_PUBLISH, 5 * LANES);
+
+    // Hold a dump's first record on the stalled link, so that SEARCH_DONE cannot start and the
+    // search's new peaks wait unpublished
+    set(SET_READY_MODE, 2);
+    send(PKT_RESULTS_DUMP);
+    add(OP_TICK, search_limit(3 * LANES));
+    add(OP_STROBE);
+    set(SET_READY_MODE, 0);
+    add(OP_WAIT_STROBE, 0, 0, 600);
+    add(OP_DUMP, case_hyps);
+    status(SEARCH_DONE, 3 * LANES, 400);
+    add(OP_PUBLISH, 3 * LANES);
     quiet(100, "end of full_table");
   endfunction
 
