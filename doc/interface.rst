@@ -550,7 +550,10 @@ Each slot's peak is the hypothesis with the largest energy word among those that
 slot. Of equal energies the lowest index wins. When the last pass has been collected, the
 peaks are copied into propagation's registers with the snapshot's start count, their
 carrier phase offset θ is formed from the peak's I and Q, and then ``SEARCH_DONE`` is sent.
-A strobe that arrives before ``SEARCH_DONE`` uses the earlier peaks, if any.
+The new peaks are published at the edge at which the ``SEARCH_DONE`` record is first
+offered on the link, whether or not ``rsd_ready`` lets it pass. A strobe sampled before that
+edge uses the earlier peaks, if any, and its records come before the ``SEARCH_DONE``
+record, so the link's order always tells which peaks a record used.
 
 State table
 -----------
