@@ -240,7 +240,6 @@ without_case_analysis {
 report_scenes hold
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -33,8 +33,7 @@ proc repair_routed {} {
   without_case_analysis {
     repair_design
   }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
+    detailed_placement
   connect_supplies
   check_placement -verbose
 

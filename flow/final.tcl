@@ -18,6 +18,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_design_area
 puts "Antenna violations: [check_antennas]"
+puts "Padded cell sides that touch a neighbour: [count_abutments]"
 
 # Count cells without fill and taps
 set counted 0

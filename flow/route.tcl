@@ -45,7 +45,6 @@ if {[worst_slack_of min] < 0} {
 without_case_analysis {
   repair_design -slew_margin $slew_margin
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 connect_supplies
 check_placement -verbose

@@ -7,6 +7,7 @@ set modes {func shift}
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min}
 set sram_libs [lrange $lib_files 1 end]
+set spaced_masters {sky130_fd_sc_hd__conb_1 1 1 sky130_fd_sc_hd__o21ai_0 0 1 sky130_fd_sc_hd__and2_0 1 0}
 # The revised outline keeps the base's logic, so its timing repair sizes and buffers but rebuilds no logic
 set repair_options [expr {$outline_name eq "strip" ? {-skip_pin_swap} : {}}]
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -42,6 +43,11 @@ proc load_timed_stage {} {
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers
+
+  # Keep a site free beside cells whose poly cut layer breaks rule npc.2 when they abut
+  foreach {master left right} $::spaced_masters {
+    set_placement_padding -masters $master -left $left -right $right
+  }
 }
 
 # Run a script with the case analysis of both modes lifted, then set it again as the constraints give it
@@ -130,6 +136,39 @@ proc count_violations {} {
   foreach line [split $report "\n"] {
     if {[string match *VIOLATED* $line]} {
       incr count
+    }
+  }
+  return $count
+}
+
+# Count the padded sides of the spaced masters that touch another cell in their row, fill aside
+proc count_abutments {} {
+  set sides {}
+  foreach {master left right} $::spaced_masters {
+    dict set sides $master [list $left $right]
+  }
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend rows $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [[$inst getMaster] getName]]
+  }
+  set count 0
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    foreach this [lrange $cells 0 end-1] next [lrange $cells 1 end] {
+      lassign $this x0 x1 master
+      lassign $next n0 n1 neighbour
+      if {$x1 != $n0 || [lsearch -exact $::fill_masters $master] >= 0
+          || [lsearch -exact $::fill_masters $neighbour] >= 0} {
+        continue
+      }
+      if {([dict exists $sides $master] && [lindex [dict get $sides $master] 1] > 0)
+          || ([dict exists $sides $neighbour] && [lindex [dict get $sides $neighbour] 0] > 0)} {
+        incr count
+      }
     }
   }
   return $count
