@@ -520,7 +520,7 @@ shapes or instances differ from its layout's, or if the wires or vias are missin
 Routed results
 --------------
 
-The table gives the sign-off command's slack on the routed layouts of commit 0c2afb1, from
+The table gives the sign-off command's slack on the routed layouts of commit 242bbaf, from
 its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. Both outlines
 pass its slack, electrical, clocks, routing, antenna and placement checks, and the revised
 outline also passes the frozen check. ``runs/layout_base.rst`` and
@@ -533,20 +533,20 @@ outline also passes the frozen check. ``runs/layout_base.rst`` and
      - Base
      - Revised outline
    * - Setup slack, functional mode
-     - +0.607 ns
-     - +0.446 ns
+     - +0.640 ns
+     - +0.453 ns
    * - Setup slack, scan shift
-     - +4.588 ns
-     - +4.740 ns
+     - +4.471 ns
+     - +4.805 ns
    * - Hold slack, both modes
-     - +0.064 ns
+     - +0.055 ns
      - +0.056 ns
    * - Cells, without taps, fill and SRAMs
-     - 47,197
-     - 47,914
+     - 47,124
+     - 47,875
    * - Utilization of the L core, with taps and SRAMs
      - 43.0%
-     - 48.4%
+     - 48.3%
    * - Signal wire
      - 3.10 m
      - 3.06 m
