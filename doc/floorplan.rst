@@ -346,7 +346,7 @@ on the feeding net keep their arrival. A buffer that drives more than 300 µm is
 
 Most macros' read data goes to registers behind clock gates, and a gated leaf cannot clock
 a macro, so only ``u_hyp`` and ``u_state`` found such a leaf nearby. On the routed base
-every SRAM clock pin still arrives within 0.27 ns of the mean of its capture registers at
+every SRAM clock pin still arrives within 0.30 ns of the mean of its capture registers at
 the slow corner.
 
 .. list-table:: SRAM clock arrival on the routed base, ss_100C_1v60
@@ -357,33 +357,33 @@ the slow corner.
      - ``clk1``
      - Capture registers, mean
    * - ``u_hyp``
-     - 4.88 ns
-     - 4.80 ns
-     - 4.87 ns
+     - 4.90 ns
+     - 4.82 ns
+     - 4.89 ns
    * - ``u_res``
      - 4.91 ns
-     - 4.92 ns
-     - 4.98 ns
+     - 4.93 ns
+     - 4.99 ns
    * - ``u_snap0``
-     - 4.87 ns
+     - 4.91 ns
      - 5.04 ns
-     - 4.77 ns
+     - 4.74 ns
    * - ``u_snap1``
-     - 5.00 ns
+     - 4.99 ns
      - 4.94 ns
-     - 4.80 ns
+     - 4.81 ns
    * - ``u_snap2``
-     - 4.85 ns
+     - 4.88 ns
      - 4.93 ns
-     - 4.89 ns
+     - 4.91 ns
    * - ``u_snap3``
-     - 4.96 ns
-     - 4.93 ns
+     - 4.94 ns
+     - 4.92 ns
      - 4.80 ns
    * - ``u_state``
+     - 4.94 ns
+     - 4.94 ns
      - 4.93 ns
-     - 4.93 ns
-     - 4.92 ns
 
 The stage also buffers each input port that meets logic directly (``hyp_valid`` and
 ``smp_rst_n`` in the current netlist) and marks those buffers ``dont_touch``, because
@@ -416,12 +416,12 @@ lifted (``without_case_analysis`` in ``flow/timing.tcl``).
    * - ``clk``
      - 11,619
      - 1,655
-     - 4.91 to 4.99 ns
-     - 81 ps
+     - 4.90 to 4.98 ns
+     - 85 ps
    * - ``smp_clk``
      - 170
      - 64
-     - 3.07 to 3.12 ns
+     - 3.08 to 3.12 ns
      - 44 ps
 
 Timing
