@@ -54,6 +54,13 @@ cones.
      - 47,914
      - 7
      - 0
+   * - 242bbaf
+     - Sizes and buffers only
+     - +0.295 ns
+     - +0.073 ns
+     - 47,875
+     - 7
+     - 0
 
 The third row starts from the base of commit ee644ee, whose placement changed with the
 soft blockage above the snapshot cluster, so its scan-stitched netlist and chains differ
@@ -80,6 +87,11 @@ hold on the global routes.
    PASS  routing      6 of 6 items passed, 567 s
    figures: ... wire_length_um=3.0793e+06 period_ns=13.333 setup_slack_ns=0.44102 hold_slack_ns=0.083602
 
+At commit 242bbaf, which keeps a site free beside the cells whose abutment broke rule
+npc.2 in the base, the strip fills 48.34% of the L core and passes the floorplan check
+(77 items). The sign-off command's slack, electrical, clocks, routing, antenna, placement
+and frozen checks pass, with 0.453 ns of setup slack and 0.056 ns of hold slack.
+
 Open points
 -----------
 
@@ -87,4 +99,4 @@ Global routing left six or seven gcell edges over their adjusted capacity by one
 tracks, most below the south-west corner of ``u_hyp``, where the denser strip packs logic
 and wires against the table's pins, and the rest at the inner corner of the L and beside
 ``u_snap3``. Detailed routing ended with no
-violation.
+violation. The DRC deck was not run on the strip's GDS here.

@@ -14,3 +14,4 @@ eco-forced-round,7da5b5f,eco,8,,11789,,,,,0,,repair branch forced with a 0.15 ns
 signoff-base-first,64b78eb,signoff,8,,11789,,,,,,,stale crossing names fixed in e2f8952; SRAMs streamed as abstracts so lvs stopped; layout streamed again during the run so no figures kept,FAIL
 layout-strip-3,0c2afb1,gds,8,47914,11789,0.446,0,0.056,7,0,2489883,hold padding on global routes dropped; final utilization 48.36% of the L core within the check; slack electrical clocks routing antenna placement and frozen pass
 layout-base-5,242bbaf,gds,8,47124,11789,0.640,0,0.055,1,0,2495557,a site kept free beside conb_1 o21ai_0 and and2_0 against npc.2; slack electrical clocks routing antenna placement pass; DRC deck not rerun
+layout-strip-4,242bbaf,gds,8,47875,11789,0.453,0,0.056,7,0,2489119,spaced cells against npc.2; utilization 48.34%; slack electrical clocks routing antenna placement and frozen pass; DRC deck not run
