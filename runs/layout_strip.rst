@@ -98,5 +98,5 @@ Open points
 Global routing left six or seven gcell edges over their adjusted capacity by one or two
 tracks, most below the south-west corner of ``u_hyp``, where the denser strip packs logic
 and wires against the table's pins, and the rest at the inner corner of the L and beside
-``u_snap3``. Detailed routing ended with no
-violation. The DRC deck was not run on the strip's GDS here.
+``u_snap3``. Detailed routing ended with no violation. The DRC deck was not run on the
+strip's GDS here.
