@@ -23,7 +23,7 @@ Verdicts
    * - Revised (``signoff/acq_strip.toml``)
      - not ended at 20:55
      - 24 so far
-     - lvs so far; drc, rtl, gatesim and mutants still running
+     - lvs, drc (npc.2, 2 markers); rtl, gatesim and mutants still running
 
 Misses
 ------
@@ -89,7 +89,8 @@ The revised outline's run had not ended when this record was written. By then lo
 size, structure, equiv, crossings, grid, placement, frozen (4 of 4, with the 67 south pins
 excepted from the pin shapes), coverage, parasitics, electrical, slack (45 of 45), corners,
 antenna, macros, bench, routing, exceptions, clocks, constrained, sdc, power and ir had
-passed, and lvs had failed on the same SRAM abstracts as the base. The decks of the same DEF,
+passed, lvs had failed on the same SRAM abstracts as the base, and drc had found two npc.2
+markers, at (1639.36, 1660.66) and (2082.96, 972.14), of the same cause as the base's. The decks of the same DEF,
 streamed again by the merge of ``b32bb73``, were still running too. Its report is
 ``build/signoff/acq_strip_run/report.json`` in the clone.
 
