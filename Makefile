@@ -275,7 +275,7 @@ endef
 ci_needs = { test -f $(CI)/$(1).pass || { echo "ci: needs $(1), which failed"; false; }; }
 
 ci-function:
-	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench$(COMMA)mutants --out $(B)/signoff/ci-function -D build=$(B))
+	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants --out $(B)/signoff/ci-function -D build=$(B))
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
