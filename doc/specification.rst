@@ -361,6 +361,34 @@ the outline is sized from the measured netlist for 42% utilization over the L's 
 revised outline removes a strip along the south edge, sized for 47% with the same netlist,
 and keeps every other pin and every macro in place.
 
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Base
+     - Revised outline
+   * - Bounding box
+     - 2,706.64 µm × 2,499.68 µm
+     - 2,706.64 µm × 2,254.88 µm, from y = 244.80 µm
+   * - Notch (northeast)
+     - 1,000 µm × 850 µm, inner corner at (1,706.64, 1,649.68)
+     - the same
+   * - Core of the L
+     - 5,806,684 µm²
+     - 5,806,684 µm² less the strip
+   * - Utilization of the synthesized netlist (sizing script)
+     - 42.0%
+     - 47.1%
+   * - Utilization after detailed placement (floorplan check)
+     - 42.38%
+     - 47.6%
+   * - Utilization of the routed layout (floorplan check)
+     - 42.98%
+     - 48.34%
+
+The strip is 244.80 µm high, a whole number of five-row steps, which the sizing script
+solves for 47% with the same netlist.
+
 Port budgets against distance
 -----------------------------
 
