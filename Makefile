@@ -229,6 +229,7 @@ handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb
 	cp $(FINAL_V) $(HANDOFF)/acq.v
 	cp $(LAYOUT)/floorplan/pin_order.csv $(HANDOFF)/pin_order.csv
 	$(foreach view,abstract $(HANDOFF_CORNERS),$(call handoff_view,$(view)))
+	python3 scripts/lef_outline.py --lef $(HANDOFF)/acq.lef --outline flow/outline.tcl
 	@for view in acq.gds acq.v pin_order.csv acq.lef acq_func.sdc acq_shift.sdc \
 	  $(HANDOFF_CORNERS:%=acq_%.lib) $(HANDOFF_CORNERS:%=acq_%.spef); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: $(HANDOFF)/$$view is missing"; exit 1; }; done

@@ -47,9 +47,12 @@ Outline and neighbours
 ----------------------
 
 The block is an L. The always-on timekeeper sits in its northeast notch, which the block
-leaves empty: it has no rows, cells or wires there, and the abstract obstructs the notch on
-every signal layer so that the chip router keeps out of it. The notch's two inner edges carry
-the timekeeper's three pins. The outline figures of each revision are in
+leaves empty: it has no rows, cells or wires there. The layout database closes the notch
+with obstructions only while the block is built. The abstract's obstructions and its
+``OVERLAP`` shape cover the two arms of the L alone, so the notch stays free for the
+timekeeper and the chip's wiring to it. The notch's two inner edges carry the timekeeper's
+three pins. The revised outline's abstract has its origin at the outline's lower left, 244.80 µm
+above the base's, and names that offset to the layout in its ``FOREIGN`` statement. The outline figures of each revision are in
 :doc:`floorplan`.
 
 Power
