@@ -17,3 +17,4 @@ layout-base-5,242bbaf,gds,8,47124,11789,0.640,0,0.055,1,0,2495557,a site kept fr
 layout-strip-4,242bbaf,gds,8,47875,11789,0.453,0,0.056,7,0,2489119,spaced cells against npc.2; utilization 48.34%; slack electrical clocks routing antenna placement and frozen pass; DRC deck not run
 signoff-base-final,5159113,signoff,8,47197,11789,0.607,0,0.064,,3,2496461,clean clone; drc npc.2 x3; lvs failed on SRAM abstracts only (decks on the same DEF streamed by b32bb73: lvs 11 of 11); record not written; IR 0.21% and 72.4 mW,FAIL
 signoff-strip-final,5159113,signoff,8,,11789,,,,,,,clean clone; 24 checks passed with frozen 4 of 4; lvs failed on SRAM abstracts; drc npc.2 x2; rtl gatesim and mutants not ended at 20:57; floorplan check utilization 48.64%,
+signoff-base-pass,23a079a,signoff,8,47124,11789,0.640,0,0.055,1,0,,whole sign-off of the base on a clean clone with --record; every check passes,PASS
