@@ -5,8 +5,8 @@ SHELL := /bin/bash
 COMMA := ,
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all views sim synth outline place eqcheck early check-floorplan ci FORCE \
-  eqcheck-final eqcheck-strip eqcheck-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
+.PHONY: all views sim synth outline place equiv early check-floorplan ci FORCE \
+  equiv-final equiv-strip equiv-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
   clock-report clock-report-selftest clock-report-delayed selftest handoff handoff-views signoff power-sources check-power-sources
 
 include tools/tools.mk
@@ -85,51 +85,51 @@ place: $(PLACED_DEF) $(LAYOUT)/check/func.pass $(LAYOUT)/check/shift.pass
 
 # Equivalence of the last netlist with the RTL
 EQ_NETLIST ?= $(if $(wildcard flow/detail_place.tcl),$(PLACED_V),$(B)/synth/acq.v)
-EQ_DIR ?= $(B)/eqcheck
+EQ_DIR ?= $(B)/equiv
 
 $(EQ_DIR)/key: $(EQ_NETLIST) $(SRAM_LIBS) FORCE
-	$(call content_key,$(RTL) $(EQ_NETLIST) $(SRAM_LIBS) tools/eqcheck_job.py tools/tools.mk,$(EQ_NETLIST))
+	$(call content_key,$(RTL) $(EQ_NETLIST) $(SRAM_LIBS) $(wildcard tools/*.py) tools/tools.mk,$(EQ_NETLIST))
 
 $(EQ_DIR)/pass: $(EQ_DIR)/key $(EQ_NETLIST) $(B)/synth/acq.v
-	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL"
+	@echo "equiv: proving $(EQ_NETLIST) against the RTL"
 	@rm -rf $(@D)/in $(@D)/job.yaml $(@D)/report.json $@
 	@mkdir -p $(@D)
 	$(REFERENCE) $(@D)/ref.v $(RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	$(EQUIVALENCE_JOB) --folder $(@D) --netlist $(EQ_NETLIST) --reference $(@D)/ref.v --hints $(B)/synth/stages \
 	  --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
 	cd $$(realpath $(@D)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  echo "eqcheck: exit $$status"; test $$status -eq 0
+	  echo "equiv: exit $$status"; test $$status -eq 0
 	@touch $@
 
-eqcheck: $(EQ_DIR)/pass
+equiv: $(EQ_DIR)/pass
 
 # Equivalence of the final netlist with the RTL
-eqcheck-final: $(FINAL_V)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FINAL_V) EQ_DIR=$(LAYOUT)/checks/eqcheck
+equiv-final: $(FINAL_V)
+	$(MAKE) --no-print-directory equiv EQ_NETLIST=$(FINAL_V) EQ_DIR=$(LAYOUT)/checks/equiv
 
 # Equivalence of the revised outline's final netlist with the base's scan-stitched netlist, scan included
 # The selftest changes one gate of a copy and must be refused.
 STRIP_LAYOUT := $(B)/layout_strip
 STRIP_REFERENCE := $(B)/layout/scan_stitch/scan_stitch.v
-STRIP_EQ := $(STRIP_LAYOUT)/checks/eqcheck_netlist
+STRIP_EQ := $(STRIP_LAYOUT)/checks/equiv_netlist
 
-eqcheck-strip: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
-	@echo "eqcheck: proving $< against $(STRIP_REFERENCE)"
+equiv-strip: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
+	@echo "equiv: proving $< against $(STRIP_REFERENCE)"
 	@rm -rf $(STRIP_EQ) && mkdir -p $(STRIP_EQ)
 	$(EQUIVALENCE_JOB) --netlist-reference --folder $(STRIP_EQ) --netlist $< --reference $(STRIP_REFERENCE) \
 	  --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
 	cd $$(realpath $(STRIP_EQ)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
-	  echo "eqcheck: exit $$status"; test $$status -eq 0
+	  echo "equiv: exit $$status"; test $$status -eq 0
 
-eqcheck-strip-selftest: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
-	@echo "eqcheck: selftest, one and2 of the revised outline's netlist turned into an or2"
+equiv-strip-selftest: $(STRIP_LAYOUT)/final/final.v $(STRIP_REFERENCE) $(SRAM_LIBS)
+	@echo "equiv: selftest, one and2 of the revised outline's netlist turned into an or2"
 	@rm -rf $(STRIP_EQ)_bad && mkdir -p $(STRIP_EQ)_bad
 	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $< > $(STRIP_EQ)_bad/changed.v
-	@! cmp -s $< $(STRIP_EQ)_bad/changed.v || { echo "eqcheck: selftest found no gate to change"; exit 1; }
+	@! cmp -s $< $(STRIP_EQ)_bad/changed.v || { echo "equiv: selftest found no gate to change"; exit 1; }
 	$(EQUIVALENCE_JOB) --netlist-reference --folder $(STRIP_EQ)_bad --netlist $(STRIP_EQ)_bad/changed.v \
 	  --reference $(STRIP_REFERENCE) --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
 	cd $$(realpath $(STRIP_EQ)_bad) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
-	  echo "eqcheck: exit $$status, 1 expected"; test $$status -eq 1
+	  echo "equiv: exit $$status, 1 expected"; test $$status -eq 1
 
 # Early sign-off on the placed layout, or on the netlist before the layout exists
 EARLY_INPUT ?= $(if $(wildcard flow/detail_place.tcl),$(PLACED_DEF),$(B)/synth/acq.v)
@@ -252,7 +252,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function model checks synth place eqcheck early floorplan
+CI_STEPS := function model checks synth place equiv early floorplan
 CI := $(B)/ci
 
 ci:
@@ -293,8 +293,8 @@ ci-place: ci-synth
 # The steps after placement run side by side, so none of them may remake the layout
 KEEP_LAYOUT := -o $(B)/synth/acq.v -o $(PLACED_V) -o $(PLACED_DEF) -o $(SCAN_CHAINS)
 
-ci-eqcheck: ci-place
-	$(call ci_step,eqcheck,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) eqcheck)
+ci-equiv: ci-place
+	$(call ci_step,equiv,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) equiv)
 
 ci-early: ci-place
 	$(call ci_step,early,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) early)
@@ -305,7 +305,7 @@ ci-floorplan: ci-place
 # Sign-off of both outlines from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when both
 # sign-off runs end in SIGNOFF PASS and every check passes.
-SIGNOFF_STEPS := layout-base layout-strip sources-base sources-strip signoff-base signoff-strip eqcheck-base eqcheck-strip eqcheck-strip-selftest \
+SIGNOFF_STEPS := layout-base layout-strip sources-base sources-strip signoff-base signoff-strip equiv-base equiv-strip equiv-strip-selftest \
   floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base clocks-strip \
   clocks-selftest selftest
 SO := $(B)/signoff-steps
@@ -350,14 +350,14 @@ so-signoff-strip:
 	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip/report.json)
 
-so-eqcheck-base:
-	$(call so_step,eqcheck-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory eqcheck-final)
+so-equiv-base:
+	$(call so_step,equiv-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory equiv-final)
 
-so-eqcheck-strip:
-	$(call so_step,eqcheck-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eqcheck-strip)
+so-equiv-strip:
+	$(call so_step,equiv-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory equiv-strip)
 
-so-eqcheck-strip-selftest:
-	$(call so_step,eqcheck-strip-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eqcheck-strip-selftest)
+so-equiv-strip-selftest:
+	$(call so_step,equiv-strip-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory equiv-strip-selftest)
 
 so-floorplan-base:
 	$(call so_step,floorplan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-floorplan-final)

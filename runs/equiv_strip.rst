@@ -3,7 +3,7 @@ Equivalence of the revised outline with the base
 
 The revised outline takes the base's scan-stitched netlist unchanged, so its final netlist is
 proved against that netlist and not only against the RTL. The proof runs with ``make
-eqcheck-strip`` on a build of both outlines from the working copy at about commit
+equiv-strip`` on a build of both outlines from the working copy at about commit
 ``64b78eb``.
 
 Both netlists hold the same nine chains, so the job keeps every port, scan ports included,
@@ -18,7 +18,7 @@ result was::
 
 The cells that only load a net are antenna diodes. The proof took about 2 s. A copy of the
 netlist with its first ``and2_1`` turned into an ``or2_1`` gave ``NOT-EQUIVALENT (exit 1)`` in
-8 s (``make eqcheck-strip-selftest``), so the check can fail.
+8 s (``make equiv-strip-selftest``), so the check can fail.
 
 The sign-off command's frozen check, on the same build, then found 550 cones that timing
 repair had rebuilt in the revised outline, although the proof above holds. The frozen rule
@@ -32,7 +32,7 @@ passes.
    * - Check on the revised outline
      - Before ``ee644ee``
      - After
-   * - Netlist proof against the base (eqcheck, registers paired)
+   * - Netlist proof against the base (equivalence checker, registers paired)
      - equivalent
      - equivalent
    * - Frozen logic (sign-off command)

@@ -113,7 +113,7 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make synth` | Synthesis at the slow corner into `build/synth/acq.v` |
 | `make place` | Layout through detailed placement, with the constraint and supply checks |
 | `make layout` | Layout to the final GDS; `make layout OUTLINE=strip` builds the revised outline |
-| `make eqcheck` | Equivalence of the placed netlist with the RTL |
+| `make equiv` | Equivalence of the placed netlist with the RTL |
 | `make early` | The sign-off command's early checks on the placed layout |
 | `make check-floorplan` | The placed layout against the floorplan and scan plan |
 | `make signoff` | Both outlines from the sources to GDS, both whole sign-off runs and the project's own checks |
