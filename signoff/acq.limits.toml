@@ -104,3 +104,8 @@ max = 2046
 [[goal]]
 figure = "bench_max_epoch_latency"
 max = 8
+
+# base outline at RTL freeze: the L's bounding box, 2,706.64 x 2,499.68 um, which gives the frozen netlist 42% of the L core
+[[goal]]
+figure = "die_area_um2"
+max = 6766000
