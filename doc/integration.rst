@@ -1,130 +1,610 @@
 Integration notes
 =================
 
-Bowfell-ACQ is delivered as a hardened block, ``acq``, in two revisions of the same
-netlist. The base revision goes to the early shuttle. The revised outline, which cedes a
-strip along the south edge to the tracking channels, goes to the product tape-out. This
-page tells you what the chip level must provide and what each revision hands over.
+The block ``acq`` reaches the chip as a hard macro in two revisions of one netlist. The
+base revision goes to the early shuttle. The revised outline cedes a strip along the south
+edge to the tracking channels and goes to the product tape-out. Both revisions have the
+same ports, constraints, clocks and supplies, so this page applies to both unless a table
+gives a column for each. The base passed sign-off on the earlier outline. The revised
+outline is not signed off yet, and its open checks stand in ``signoff/pending``.
 
-Hand-off views
---------------
-
-``make handoff`` builds, for each revision, into ``build/handoff/<revision>/``:
+Revisions
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Use
-   * - Layout
-     - ``acq.gds``
-     - Merged with the kit's cells and the SRAM layouts
-   * - Abstract
-     - ``acq.lef``
-     - Outline, pins and obstructions for chip-level placement and routing
-   * - Timing models
-     - ``acq_<corner>.lib``
-     - One Liberty view for each sign-off corner, each written in a session of its own
+   * - Item
+     - Base
+     - Revised outline
+   * - Goes to
+     - Early shuttle
+     - Product tape-out
+   * - Bounding box of the L
+     - 2,704.80 µm × 2,496.96 µm, from (0, 0)
+     - 2,704.80 µm × 2,252.16 µm, from (0, 244.80)
+   * - Notch at the northeast corner
+     - 1,000 µm × 850 µm, inner corner at (1,704.80, 1,646.96)
+     - The same
+   * - Area of the L
+     - 5,903,777 µm²
+     - 5,241,642 µm²
    * - Netlist
-     - ``acq.v``
-     - Final routed netlist, without power pins
-   * - Parasitics
-     - ``acq_<corner>.spef``
-     - Extracted from the final layout at each corner
-   * - Constraints
-     - ``acq_func.sdc``, ``acq_shift.sdc``
-     - The block's own constraints by mode
-   * - Pin order
-     - ``pin_order.csv``
-     - Edge, layer and position of every pin
+     - Synthesized, with the scan flops and chains added in the layout
+     - The base's scan-stitched netlist, proved equal to it
+   * - Pins
+     - As planned in :doc:`floorplan`
+     - West, north and notch pins identical to the base's. South pins in the same order
+       and at the same x, moved up 244.80 µm with the edge.
+   * - Sign-off configuration
+     - ``signoff/acq.toml``
+     - ``signoff/acq_strip.toml``
+   * - Hand-off folder
+     - ``build/handoff/base/``
+     - ``build/handoff/strip/``
 
-The revised outline keeps the pins of the west, north and notch edges at the same
-coordinates as the base. The south pins keep their order and move up with the edge by the
-strip's height.
+Every coordinate on this page is in the base's frame, which both revisions keep. The
+outline was derived again from the frozen netlist of 39,806 cells, and the sizes above are
+those of ``flow/outline.tcl``. The figures quoted from runs were measured on the earlier
+outline of 2,706.64 µm × 2,499.68 µm. They are gathered in `Figures from the runs`_, so
+that they can be replaced together when the runs are repeated.
 
-Outline and neighbours
-----------------------
+Hand-off views
+--------------
 
-The block is an L. The always-on timekeeper sits in its northeast notch, which the block
-leaves empty: it has no rows, cells or wires there. The layout database closes the notch
-with obstructions only while the block is built. The abstract's obstructions and its
-``OVERLAP`` shape cover the two arms of the L alone, so the notch stays free for the
-timekeeper and the chip's wiring to it. The notch's two inner edges carry the timekeeper's
-three pins. The revised outline's abstract has its origin at the outline's lower left, 244.80 µm
-above the base's, and names that offset to the layout in its ``FOREIGN`` statement. The outline figures of each revision are in
-:doc:`floorplan`.
+``make handoff`` writes the views of both revisions, and ``make handoff-views
+OUTLINE=strip`` writes one. Add ``B=FOLDER`` to build elsewhere. Each folder holds:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's supplies are ``VPWR`` and ``VGND``. Their pins are the horizontal met5 straps,
-which run across the whole block, macros included, and stand for the chip's grid over the
-block. Connect the chip's met5 grid to them at the block edge or by abutting straps of the
-same pitch. Inside, met4 straps and met1 rails carry the supply to the cells, and met5 drops
-through via4 onto each SRAM's own met4 ring.
+   * - File
+     - View
+     - What it is for
+   * - ``acq.gds``
+     - Layout
+     - Tape-out. The block merged with the kit's cells and the SRAMs' own layouts.
+   * - ``acq.lef``
+     - Abstract
+     - Chip-level placement and routing. Outline, pins, obstructions over the L, and the L
+       as the ``OVERLAP`` shape.
+   * - ``acq.v``
+     - Netlist
+     - Chip-level simulation and timing. The final routed netlist, without supply pins,
+       taps or fill.
+   * - ``acq_ss_100C_1v60.lib``, ``acq_tt_025C_1v80.lib``, ``acq_ff_n40C_1v95.lib``
+     - Timing models
+     - Chip-level timing of the ports in ``func`` (see `Timing models and the budgets`_).
+       Each corner is written in a session of its own.
+   * - ``acq_ss_100C_1v60.spef``, ``acq_tt_025C_1v80.spef``, ``acq_ff_n40C_1v95.spef``
+     - Parasitics
+     - Flat timing of ``acq.v`` at each corner, extracted from the final layout
+   * - ``acq_func.sdc``, ``acq_shift.sdc``
+     - Constraints
+     - The block's own constraints by mode, written as the timer read them, for flat
+       timing with the netlist and parasitics
+   * - ``pin_order.csv``
+     - Pin order
+     - Edge, layer and centre of every signal pin
 
-The static IR drop limit of 3% of the supply applies to the block with its feed points on
-the met5 straps as :doc:`specification` states. Any drop in the chip's own grid comes on top
-of it, so the chip must budget its share of the supply separately.
+The ``.log`` and ``.stdout`` files beside them are the logs of the runs that wrote the
+views.
 
-Signals use met1 to met4 only. met5 over the block belongs to the chip's grid.
+Notch and timekeeper
+--------------------
 
-Clocks and resets
------------------
+The block is an L, and the always-on timekeeper sits in the notch at its northeast
+corner. The block leaves the notch empty. It has no rows, cells, wires or supply straps
+there, and its abstract covers only the two arms of the L with obstructions and with the
+``OVERLAP`` shape. You can therefore use every layer inside the notch, met5 included, for
+the timekeeper, its supply and its wires. The notch is open to the north and east, so
+the timekeeper's other wires leave it on those sides. Route nothing of the chip over the
+arms of the L. The abstract obstructs every layer that the block uses there, met5
+included, because the block's straps stand for your grid over it.
 
-Drive ``clk`` (75 MHz) from the north edge and ``smp_clk`` (4.092 MHz) from the front end
-on the west edge. The two are asynchronous. Each reset is asserted low and may be asserted
-at any time. The block releases it through its own synchronizer, so the chip needs none.
+The timekeeper meets the block at three pins on the notch's inner edges, each with its
+outer end on the edge:
 
-The port budgets assume that every input is driven by a ``sky130_fd_sc_hd__buf_2`` and that
-every output sees 15 fF. The budgets count from the mean clock arrival at the block's port
-registers, which the timing models report as the clock's latency.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Layer
+     - Place
+   * - ``tk_wake_req``
+     - in
+     - West edge of the notch
+     - met3
+     - About 40 µm above the inner corner
+   * - ``tk_wake_ack``
+     - out
+     - West edge of the notch
+     - met3
+     - Next above ``tk_wake_req``
+   * - ``tk_epoch``
+     - in
+     - South edge of the notch
+     - met2
+     - About 40 µm east of the inner corner
+
+The three ports are synchronous to ``clk``, with a budget of 4.7 ns, and the block has no
+synchronizer on them. Drive ``tk_epoch`` and ``tk_wake_req`` from registers on ``clk``, or
+bring them into ``clk`` at the chip level, and take ``tk_wake_ack`` as a ``clk`` signal.
+The block acts on each rising edge of its registered copy of ``tk_epoch``, so hold the
+strobe high for at least one ``clk`` cycle and low again before the next strobe. The
+wake handshake is level-based, and :doc:`interface` gives its rules.
+
+The block has one supply domain and no isolation or retention cells. If you switch its
+supply off during sleep, the isolation of its outputs toward the always-on timekeeper
+belongs to the chip.
+
+Strip of the revised outline
+----------------------------
+
+The revised outline cedes a strip 244.80 µm high along the whole south edge, from y = 0 to
+y = 244.80 µm and 2,704.80 µm wide (662,135 µm²), to the tracking channels. The block
+keeps its other edges, its macros and its met5 straps where they are in the base. Only the
+south pins move, up to the new edge at y = 244.80 µm, in the same order and at the same
+x. The tracking channels therefore meet the reseed link 244.80 µm higher and at the same
+x positions as in the base.
+
+The strip is 18 steps of five rows (13.6 µm) and 9 pitches of the met5 grid, so the rows,
+routing tracks and supply straps of the revised outline stay on the base's grid. Continue
+your grid through the strip at the block's pitch and heights (see `Supplies`_).
+
+The revised outline's abstract puts its origin at the outline's lower left
+(``ORIGIN 0 -244.800``) and gives the layout with an offset of 244.80 µm in its
+``FOREIGN`` statement, because the layout keeps the base's coordinates. Readers differ in
+the sign that they give a ``FOREIGN`` offset, so check that your tools land the layout on
+the abstract. `Reading the views back`_ compares them.
+
+Supplies
+--------
+
+The supplies are ``VPWR`` and ``VGND`` at 1.80 V typical. Their pins are the block's
+horizontal met5 straps, which run across both arms of the L, macros included, and stand
+for the chip's grid over the block. Your met5 grid must therefore match them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each rail
+     - Centre of each ``VGND`` strap
+     - Centre of each ``VPWR`` strap
+   * - met5
+     - Horizontal
+     - 1.6 µm
+     - 27.2 µm
+     - y = 13.6 µm + n × 27.2 µm
+     - y = n × 27.2 µm
+
+The heights count from the base's origin, and the ``VGND`` and ``VPWR`` straps alternate
+13.6 µm apart. The revised outline keeps the same heights, so its lowest straps are
+``VGND`` at 258.4 µm and ``VPWR`` at 272.0 µm, 13.6 µm and 27.2 µm above its own south
+edge. The highest straps depend on the outline, and the abstract gives them.
+
+Join your grid to the block at both ends of every strap:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
+     - Straps that end there
+   * - West edge (x = 0)
+     - Every strap of both arms
+   * - East edge of the south arm (x = 2,704.80 µm)
+     - Every strap below the inner corner
+   * - West edge of the notch (x = 1,704.80 µm)
+     - Every strap of the west arm above the inner corner
+
+The north and south edges carry no supply pin. In the west arm the straps stop 1.6 µm
+short of the notch's west edge (final layout of the whole sign-off at 23a079a), one met5
+spacing from the notch obstruction of the layout database. A strap that feeds them from
+the notch must therefore reach 1.6 µm into the block at the strap's height. Inside the
+block the straps drop to met4 straps and met1 rails, and through via4 onto the met4 ring
+of each SRAM, whose ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``.
+``signoff/acq_power.toml`` and ``signoff/acq_strip_power.toml`` list the feed points of
+each revision.
+
+The specification limits the block's static drop to 3% of the supply (54 mV) on each rail,
+at the power of the testbench's sustained workload run, with the supply held ideal at
+those feed points. Any drop in your grid up to the feed points comes on top, so your grid
+must keep its own share of the chip's budget. `Figures from the runs`_ gives the block's
+drop and power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source
+     - Period in ``func``
+     - Period in ``shift``
+     - Clocks
+   * - ``clk``
+     - North edge, beside the link
+     - The chip's core clock
+     - 13.333 ns (75 MHz)
+     - 20 ns
+     - All core logic and the seven SRAMs
+   * - ``smp_clk``
+     - West edge, with the sample bus
+     - The RF front end
+     - 244.379 ns (4.092 MHz)
+     - 20 ns
+     - Sample input, packing and counting
+
+The two clocks are asynchronous, and every signal between them crosses inside the block
+through a synchronizer, so the chip needs no relation between them. The block builds a
+clock tree for each clock from its pin. The sign-off counts 0.4 ns of setup and 50 ps of
+hold uncertainty on both clocks, which must cover the jitter of the clocks that you
+deliver.
+
+Keep ``smp_clk`` running while you need a search or its peaks. The block flags the sample
+clock as stopped when its count has not moved for 32 core cycles, and then drops the
+snapshot and all published peaks (:doc:`interface`, *Wake and capture*).
+
+Resets
+------
+
+Each clock has its own reset, asserted low: ``rst_n`` for ``clk`` and ``smp_rst_n`` for
+``smp_clk``. Assertion acts at once, and release passes through a two-stage synchronizer
+on the domain's clock, so you need no synchronizer and may release either reset at any
+time. Neither port has a budget. Inside, each is bounded by one core period (13.333 ns)
+from its pin, with no hold check. Keep ``clk`` running while ``rst_n`` is asserted,
+because the link flops clear at a clock edge (``hyp_ready``, ``rsd_valid`` and
+``tk_wake_ack`` are low from the first edge of reset).
+
+Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the outcome of
+each. After every core reset, ``hyp_ready`` rises at most four cycles after the release.
+Begin the hypothesis link with a ``NULL`` packet, because the decoder discards every word
+up to the first ``hyp_last``. The reseed link sends a one-beat ``FLUSH`` record before any
+other. In ``test_mode`` both synchronizers are bypassed and the resets act straight from
+the ports.
+
+Pins and port budgets
+---------------------
+
+Every input is registered next to its pin and every output comes from a register beside
+it, so each port path is one register, a short wire and a port buffer. Both links are
+valid and ready interfaces that end in a two-entry buffer at the edge.
+
+A budget is the part of a port path's period that belongs to the chip. It counts from the
+clock's mean arrival at the block's port registers. An input may arrive at its pin up to
+the budget after that arrival, and an output leaves the budget for your side of the path.
+The minimum is 0 ns in both directions, so an input must not change before the clock
+reaches the port registers, and an output does not change before then. The sample bus is
+the one exception, timed from the ``smp_clk`` edge at the pin. The budgets assume a
+``sky130_fd_sc_hd__buf_2`` driving each input and 15 fF on each output. In ``shift`` each
+port has a budget of 5 ns against the 20 ns clock.
+
+Signal pins are planned 6.44 µm apart and set on the nearest routing track, with their
+outer ends on the edge. met3 pins are 0.8 µm by 0.3 µm and met2 pins 0.14 µm by 0.49 µm.
+``pin_order.csv`` gives the centre of each.
+
+West edge
+~~~~~~~~~
+
+The sample group is centred on the channel of the snapshot cluster, about 750 µm to
+810 µm above the base's origin in the layout of 23a079a. Its order from south to north is
+``smp_q``, ``smp_i``, ``smp_clk``, ``smp_rst_n``, ``scan_in[8]``, ``scan_out[8]``,
+``scan_en``, ``test_mode``. The scan pairs of chains 0 to 7 are spread from 313 µm upward
+in chain order. No west pin lies below 300 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Clock
      - Budget in ``func``
-   * - West
-     - ``smp_clk``, ``smp_rst_n``, ``smp_i``, ``smp_q``
-     - input 110 ns against the ``smp_clk`` pin
-   * - West
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 5 ns in and out
-   * - North
-     - ``clk``, ``rst_n``, ``hyp_*``
-     - 6.7 ns in and out
-   * - Notch
-     - ``tk_epoch``, ``tk_wake_req``, ``tk_wake_ack``
-     - 4.7 ns in and out
-   * - South
-     - ``rsd_*``
-     - 5.3 ns in and out
+   * - ``smp_clk``
+     - in
+     - met3
+     - Clock
+     -
+   * - ``smp_rst_n``
+     - in
+     - met3
+     - ``smp_clk``, released inside
+     - None (see `Resets`_)
+   * - ``smp_i[1:0]``, ``smp_q[1:0]``
+     - in
+     - met3
+     - ``smp_clk``
+     - 110 ns after the ``smp_clk`` edge at the pin
+   * - ``scan_en``, ``test_mode``
+     - in
+     - met3
+     - Both
+     - 5 ns, held at 0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - met3
+     - ``smp_clk``
+     - 5 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - met3
+     - ``clk``
+     - 5 ns
 
-In scan shift every port has a 5 ns budget against a 20 ns clock.
+North edge
+~~~~~~~~~~
 
-Links
------
+The link pins are centred between ``u_res`` and ``u_hyp`` in the order ``rst_n``, ``clk``,
+``hyp_valid``, ``hyp_ready``, ``hyp_last``, ``hyp_data[0]`` to ``hyp_data[31]`` from west
+to east.
 
-Both links are valid and ready interfaces that end in a two-entry buffer at the block edge,
-so ``hyp_ready`` and ``rsd_valid`` come straight from registers. After every core reset the
-application must send a ``NULL`` packet first, and the tracking channels receive a one-beat
-``FLUSH`` record first. :doc:`interface` gives the packets, records and ordering rules.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Port
+     - Direction
+     - Layer
+     - Clock
+     - Budget in ``func``
+   * - ``clk``
+     - in
+     - met2
+     - Clock
+     -
+   * - ``rst_n``
+     - in
+     - met2
+     - ``clk``, released inside
+     - None (see `Resets`_)
+   * - ``hyp_data[31:0]``, ``hyp_last``, ``hyp_valid``
+     - in
+     - met2
+     - ``clk``
+     - 6.7 ns
+   * - ``hyp_ready``
+     - out
+     - met2
+     - ``clk``
+     - 6.7 ns
 
-The block has nine scan chains. Chain 8 holds the ``smp_clk`` flops, and chains 0 to 7 the
-``clk`` flops. Hold ``test_mode`` high during scan: it bypasses the reset synchronizers and
-keeps the SRAMs deselected. ``scan_en`` is also the test enable of every clock gate. The
-chain order is written by the layout flow with each build, and the hand-off carries it with
-the netlist.
+Notch edges
+~~~~~~~~~~~
+
+`Notch and timekeeper`_ gives the places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Clock
+     - Budget in ``func``
+   * - ``tk_epoch``, ``tk_wake_req``
+     - in
+     - met2 (``tk_epoch``), met3
+     - ``clk``
+     - 4.7 ns
+   * - ``tk_wake_ack``
+     - out
+     - met3
+     - ``clk``
+     - 4.7 ns
+
+South edge
+~~~~~~~~~~
+
+The reseed pins are centred under ``u_state`` near the east end of the south arm, in the
+order ``rsd_data[0]`` to ``rsd_data[63]``, ``rsd_last``, ``rsd_valid``, ``rsd_ready`` from
+west to east. They lie on y = 0 in the base and on y = 244.80 µm in the revised outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Layer
+     - Clock
+     - Budget in ``func``
+   * - ``rsd_data[63:0]``, ``rsd_last``, ``rsd_valid``
+     - out
+     - met2
+     - ``clk``
+     - 5.3 ns
+   * - ``rsd_ready``
+     - in
+     - met2
+     - ``clk``
+     - 5.3 ns
+
+Timing models and the budgets
+-----------------------------
+
+The timing models describe the same port paths as the budgets, but from the block's clock
+pins. Their setup and hold values at each input and their clock-to-output delays include
+the block's clock tree. An input's setup value is the delay from the pin into its port
+register, plus the register's setup time, less the clock latency to that register, so it
+is often negative. A clock-to-output delay contains the latency. The models are written
+from the ``func`` constraints with propagated clocks, and they leave out the budgets, the
+input drivers and output loads, the on-chip variation and the clock uncertainty of the
+block's sign-off. Apply your own derates and uncertainty to them. The output delays are
+tables over the load that you put on each pin.
+
+The two views meet at the clock's mean arrival L at the port registers, which
+`Figures from the runs`_ gives for the slow corner. Suppose that your clock reaches the
+registers that talk to the block at the same time as the block's port registers, that is
+L after the edge at the block's ``clk`` pin. Each budget is then time that your side of
+the path can always have, and timing through the model shows how much more the block
+leaves you, before the variation and uncertainty that you apply. Because the models count
+from the pin, the hold values at the inputs are large and positive, close to L less the
+short path to the port register, and they express the same rule as the budgets' minimum
+of 0 ns. If your registers are clocked earlier or later than the port registers, the
+model follows the difference and the budgets do not. Time the chip through the models,
+and use the budgets to plan your wires and your clock tree. `Reading the views back`_
+compares the models with flat timing of the same layout.
+
+There is no model of ``shift``. Use its 5 ns budgets, or time ``acq.v`` flat with
+``acq_shift.sdc`` and the parasitics of the corner.
+
+Scan and test mode
+------------------
+
+The block has full scan in nine chains, each shifting one bit per rising edge of its
+clock from ``scan_in[c]`` to ``scan_out[c]``. Chain 8 holds the 170 ``smp_clk`` flops, and
+chains 0 to 7 hold the 11,619 ``clk`` flops, 1,452 or 1,453 to a chain, in the layout of
+the whole sign-off at 23a079a. Shift both clocks at 20 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``test_mode``
+     - ``scan_en``
+   * - Functional
+     - 0
+     - 0
+   * - Scan shift (timed as ``shift``)
+     - 1
+     - 1
+   * - Scan capture
+     - 1
+     - 0
+
+Tie ``scan_en`` and ``test_mode`` low in the product. ``scan_en`` is also the test enable
+of every clock gate. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs
+deselected, so shifting never writes a memory. The block has no memory self-test, and
+scan does not reach the SRAMs. Capture is not timed as a mode of its own. Its data paths
+are those of ``func``, with the resets straight from the ports.
+
+The layout writes the chain order with each build to ``scan_chains.txt`` in the scan stitch
+stage's folder. The revised outline keeps the base's chains. The hand-off views do not
+include the file, and the hand-off holds no test patterns. You can trace each chain in
+``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
+
+Figures from the runs
+---------------------
+
+Every figure below comes from the run named beside it. The records of these runs in
+``runs/`` are *Sign-off of the base at commit 23a079a*, *Sign-off of both outlines at
+commit 5159113*, *Routed revised outline* and *Equivalence of the revised outline with the
+base*. All were made on the earlier outline, and this table is replaced when the runs are
+repeated. Timing is the sign-off command's, on its own extraction, with setup at
+ss_100C_1v60 and hold at ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Run
+     - Revised outline
+     - Run
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - Whole sign-off at 23a079a
+     - Not signed off. The whole run was cut short.
+     - Whole sign-off at 5159113
+   * - Setup slack, ``func``
+     - +0.640 ns
+     - Whole sign-off at 23a079a
+     - +0.453 ns
+     - Sign-off checks on the layout of 242bbaf
+   * - Setup slack, ``shift``
+     - +4.471 ns
+     - Whole sign-off at 23a079a
+     - +4.805 ns
+     - Sign-off checks on the layout of 242bbaf
+   * - Hold slack, both modes
+     - +0.055 ns
+     - Whole sign-off at 23a079a
+     - +0.056 ns
+     - Sign-off checks on the layout of 242bbaf
+   * - Mean ``clk`` arrival L at the port registers, ss_100C_1v60
+     - 5.05 ns
+     - Whole sign-off at 23a079a
+     - Not recorded
+     -
+   * - ``clk`` skew, and port registers' spread about L
+     - 0.305 ns, 0.147 ns
+     - Whole sign-off at 23a079a
+     - Port registers within 0.098 ns (``clk``) and 0.114 ns (``smp_clk``) of the
+       mean
+     - Project checks at 5159113
+   * - Power of the workload run, typical corner, ``func`` (estimate)
+     - 72.3 mW
+     - Whole sign-off at 23a079a
+     - Not recorded
+     -
+   * - Share of the SRAMs in that power
+     - 54.6 mW of 72.4 mW
+     - Whole sign-off at 5159113
+     - Not recorded
+     -
+   * - Static IR drop, worst rail (estimate)
+     - 0.21% (3.7 mV)
+     - Whole sign-off at 23a079a
+     - 0.22% (3.9 mV)
+     - Whole sign-off at 5159113
+   * - DRC and LVS
+     - 0 markers, 11 of 11
+     - Whole sign-off at 23a079a
+     - 2 npc.2 markers, and LVS failed on SRAM abstracts. Neither has run since the
+       fixes of 242bbaf and b32bb73.
+     - Whole sign-off at 5159113
+   * - Epoch strobe to the last beat of the first reseed record
+     - 7 cycles (at most 8)
+     - Whole sign-off at 23a079a
+     - Same netlist
+     -
+   * - Cells placed, synthesized
+     - 47,124, 39,806
+     - Whole sign-off at 23a079a
+     - 47,875 placed
+     - Sign-off checks on the layout of 242bbaf
+   * - Kept-edge pins against the base
+     -
+     -
+     - Identical, 77 of 77 items
+     - Floorplan check on the layout of 242bbaf
+   * - Netlist against the base's
+     -
+     -
+     - Proved equal, registers paired
+     - Equivalence proof at about 64b78eb, and project checks at 5159113
+   * - Scan shift through the nine chains (11,789 flops)
+     - Pass
+     - Project checks at 5159113
+     - Pass
+     - Project checks at 5159113
 
 Estimates
 ---------
 
-The SRAMs have typical timing and power views only. Their timing at the slow and fast
-corners is the typical view with a 10% derate, and their power is counted as 4 mW each, so
-every SRAM timing and power figure of the block is an estimate.
+The SRAMs have typical views only, for timing and for power. Every figure that rests on
+them is an estimate:
+
+* SRAM timing. Sign-off times the SRAMs at the slow and fast corners with their typical
+  view derated by 10%, so every slack whose path starts or ends at an SRAM is an estimate.
+* The timing models. They read the SRAMs' typical view at every corner, and they stand for
+  a block whose sign-off rests on that view. Their own port paths start or end at port
+  registers and pass through no SRAM.
+* Power. The SRAMs' share comes from their typical views and the 4 mW for each macro that
+  the specification counts. It is most of the total, and the activity of the workload run
+  leaves glitch power out.
+* IR drop, which follows from that power.
+
+The layout, abstract, netlist and parasitics rest on the SRAMs' layouts and abstracts,
+and they are not estimates.
+
+Reading the views back
+----------------------
+
+The check that reads each revision's views back against its final layout and flat timing
+is described in this section.
