@@ -225,7 +225,36 @@ def saturate_case(start):
     return case
 
 
-CASES = (workload_case, full_table_case, phases_case, flip_case, saturate_case)
+def fractions_case(start):
+    case = Case("fractions",
+                "PRN 18, 26 and 29 at code phases of arbitrary chip fractions and Dopplers "
+                "of no round value, six hypotheses each at fractional spacings, slot order "
+                "interleaved, the PRN 29 ones across the code's wrap.",
+                606)
+    slots = (2, 6, 9)
+    prns = (18, 26, 29)
+    dopplers = (-1737.3, 2963.9, -318.7)
+    code_phases = (123.3717, 561.8642, 1022.6183)
+    carrier_phases = (0.21, 0.67, 0.43)
+    strengths = (58.0, 57.0, 56.0)
+    centre_offsets = (61.7, -113.9, 27.1)
+
+    # Offsets from each signal in chips and Hz, the exact hypothesis second
+    offsets = ((-0.4391, 0.0), (0.0, 0.0), (0.3107, 0.0), (0.0, -247.3), (0.0, 183.9), (0.5713, 96.1))
+    for index in range(3):
+        signal = Signal(prns[index], dopplers[index], amplitude_of(strengths[index]), code_phases[index],
+                        carrier_phase=carrier_phases[index])
+        case.signals.append(signal)
+        case.configure_slot(slots[index], signal, centre_offset=centre_offsets[index])
+        case.truth_slots[slots[index]] = signal
+    for code_offset, doppler_offset in offsets:
+        for index in range(3):
+            case.add(slots[index], prns[index], chips(code_phases[index] + code_offset),
+                     centre_offsets[index] + doppler_offset)
+    return case
+
+
+CASES = (workload_case, full_table_case, phases_case, flip_case, saturate_case, fractions_case)
 
 
 # Files
@@ -274,8 +303,9 @@ def build(case, start, variants, folder):
     write_hex(os.path.join(folder, "samples.hex"), stream, digits=1)
     write_hex(os.path.join(folder, "table.hex"), table)
     write_hex(os.path.join(folder, "slots.hex"), slot_table)
+    command = "python3 model/gen_cases.py --s-lo %d --variants %d --case %s" % (start, variants, case.name)
     write_hex(os.path.join(folder, "meta.hex"), [hypothesis_count, start, variants, count, named, 0, 0, 0],
-              comments=[case.description])
+              comments=[case.description, "Command: " + command])
     write_hex(os.path.join(folder, "results.hex"), results)
     write_hex(os.path.join(folder, "peaks.hex"), peaks)
 

@@ -235,7 +235,7 @@ def read_hex(path):
 
 def test_case_files_agree_with_their_layout():
     folder = os.path.join(ROOT, "tests", "cases")
-    names = sorted(["workload", "full_table", "phases", "flip", "saturate"])
+    names = sorted(["workload", "full_table", "phases", "flip", "saturate", "fractions"])
     for name in names:
         path = os.path.join(folder, name)
         count, start, variants, samples, named = read_hex(os.path.join(path, "meta.hex"))[:5]
@@ -268,5 +268,22 @@ def test_case_files_agree_with_their_layout():
                 assert fields == [1, config["prn_index"], hypotheses[best]["code_phase"], config["code_rate"],
                                   model.lane_frequency(config, hypotheses[best]["frequency_offset"]),
                                   model.cordic_theta(model.to_signed(last >> 16, 16), model.to_signed(last, 16))]
-        if name == "phases":
+        if name in ("phases", "fractions"):
             assert len(read_hex(os.path.join(path, "truth.hex"))) == 2 * model.SLOTS * variants
+
+
+def test_cases_name_every_prn_and_fine_code_phases():
+    folder = os.path.join(ROOT, "tests", "cases")
+    prns = set()
+    fine_phases = 0
+    for name in sorted(os.listdir(folder)):
+        if not os.path.exists(os.path.join(folder, name, "meta.hex")):
+            continue
+        count = read_hex(os.path.join(folder, name, "meta.hex"))[0]
+        table = read_hex(os.path.join(folder, name, "table.hex"))
+        for i in range(count):
+            hypothesis = model.parse_hypothesis(table[2 * i], table[2 * i + 1])
+            prns.add(hypothesis["prn_index"] + 1)
+            fine_phases += (hypothesis["code_phase"] & 0x3FF) != 0
+    assert prns == set(range(1, 33)), "no case names PRN %s" % sorted(set(range(1, 33)) - prns)
+    assert fine_phases >= 10, "%d hypotheses use the low 10 bits of the code phase fraction" % fine_phases
