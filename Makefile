@@ -6,7 +6,7 @@ COMMA := ,
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all views sim synth outline place equiv early check-floorplan ci FORCE \
-  equiv-final equiv-strip equiv-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
+  check-outline check-outline-selftest equiv-final equiv-strip equiv-strip-selftest check-floorplan-final scan-sim xcheck xcheck-final \
   clock-report clock-report-selftest clock-report-delayed selftest handoff handoff-views signoff power-sources check-power-sources
 
 include tools/tools.mk
@@ -68,6 +68,7 @@ $(B)/synth/acq.v: $(B)/synth/key $(SRAM_LIBS)
 synth: $(B)/synth/acq.v
 
 include flow/stages.mk
+include $(wildcard mk/*.mk)
 
 # Constraint and supply check of the placed layout in each mode
 $(LAYOUT)/check/key: $(LAYOUT)/detail_place/detail_place.odb $(SRAM_LIBS) FORCE
@@ -137,8 +138,17 @@ EARLY_INPUT ?= $(if $(wildcard flow/detail_place.tcl),$(PLACED_DEF),$(B)/synth/a
 early: $(EARLY_INPUT)
 	signoff run signoff/acq.toml --early $(EARLY_INPUT) --out $(B)/signoff/early -D build=$(B)
 
-check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS)
+# Sized utilization of both outlines against their targets; the selftest holds an outline sized from an earlier netlist
+check-outline: $(B)/synth/acq.v
+	python3 scripts/check_floorplan.py --sized-only --netlist $(B)/synth/acq.v
+
+check-outline-selftest: $(B)/synth/acq.v
+	@echo "outline: selftest, the outline of an earlier netlist must fail"
+	@if python3 scripts/check_floorplan.py --sized-only --netlist $(B)/synth/acq.v --outline tests/cases/outline_wrong/outline.tcl; then \
+	  echo "outline: selftest FAILED, the wrong outline passed"; exit 1; else echo "outline: selftest passed, the wrong outline failed"; fi
+
+check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS) $(B)/synth/acq.v
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) --netlist $(B)/synth/acq.v
 
 # Project checks of a final layout: make OUTLINE=strip ... checks the revised outline
 CHECKS := $(LAYOUT)/checks
@@ -148,8 +158,8 @@ SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
 MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(if $(filter strip,$(OUTLINE)),$(BASE_FINAL_DEF))
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) \
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(B)/synth/acq.v $(if $(filter strip,$(OUTLINE)),$(BASE_FINAL_DEF))
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(B)/synth/acq.v \
 	  $(if $(filter strip,$(OUTLINE)),--base-def $(BASE_FINAL_DEF))
 
 # Shift through every scan chain of the final netlist
@@ -300,17 +310,17 @@ ci-early: ci-place
 	$(call ci_step,early,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) early)
 
 ci-floorplan: ci-place
-	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-floorplan)
+	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
 # Sign-off of both outlines from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when both
 # sign-off runs end in SIGNOFF PASS and every check passes.
-SIGNOFF_STEPS := layout-base layout-strip sources-base sources-strip signoff-base signoff-strip equiv-base equiv-strip equiv-strip-selftest \
-  floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base clocks-strip \
-  clocks-selftest selftest
+SIGNOFF_STEPS := layout-base layout-strip outline outline-selftest sources-base sources-strip equiv-base equiv-strip \
+  equiv-strip-selftest floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base \
+  clocks-strip clocks-selftest selftest range range-selftest handoff handoff-selftest signoff-base signoff-strip
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
-SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+SIGNOFF_RUN = signoff run --release --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff:
 	@rm -rf $(SO); mkdir -p $(SO)
@@ -335,6 +345,24 @@ so-layout-base:
 
 so-layout-strip:
 	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
+
+so-outline:
+	$(call so_step,outline,$(MAKE) --no-print-directory check-outline)
+
+so-outline-selftest:
+	$(call so_step,outline-selftest,$(MAKE) --no-print-directory check-outline-selftest)
+
+so-range:
+	$(call so_step,range,$(MAKE) --no-print-directory range-sim)
+
+so-range-selftest:
+	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
+
+so-handoff:
+	$(call so_step,handoff,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory handoff)
+
+so-handoff-selftest:
+	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)
 
 so-sources-base:
 	$(call so_step,sources-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-power-sources)

@@ -54,7 +54,6 @@ set track_grid {
 source $flow_dir/outline.tcl
 set utilization_base 42.0
 set utilization_strip 47.0
-set utilization_tolerance 1.5
 set core_margin_x 10.12
 set core_margin_y 10.88
 switch -- $outline_name {

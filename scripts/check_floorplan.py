@@ -315,19 +315,78 @@ def check_outline(report, design, outline):
                   f"no obstruction within {gap:g} um of the notch edges on {', '.join(open_layers)}")
 
 
-def check_utilization(report, design, outline, sizes, classes, target, tolerance):
+# Read the cell masters of a gate-level netlist
+def netlist_masters(path):
+    masters = []
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\(")
+    for line in Path(path).read_text().splitlines():
+        match = pattern.match(line)
+        if match:
+            masters.append(match.group(1))
+    if not masters:
+        raise SystemExit(f"error: {path} holds no cell of the kit")
+    return masters
+
+
+# Size the netlist as the outline sizing does: cells, flops at their scan twins' size, macros, and taps
+def sized_utilization(masters, sizes, outline, settings):
+    halo = number(settings, "macro_halo")
+    cells = scan = macros = halo_area = 0.0
+    for master in masters:
+        if master not in sizes:
+            raise SystemExit(f"error: the netlist uses {master}, which no LEF gives")
+        width, height = sizes[master]
+        if master in SRAM_MASTERS:
+            macros += width * height
+            halo_area += (width + 2 * halo) * (height + 2 * halo)
+            continue
+        cells += width * height
+        flop = re.match(r"^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$", master)
+        if flop:
+            twin = f"sky130_fd_sc_hd__s{flop.group(1)}"
+            if twin not in sizes:
+                raise SystemExit(f"error: {master} has no scan twin {twin} in the LEF")
+            scan += sizes[twin][0] * sizes[twin][1] - width * height
+    tap_width, tap_height = sizes[settings["tap_master"]]
+    tap_share = tap_width * tap_height / (2 * number(settings, "tap_distance") * number(settings, "row_height"))
+    core = outline.core_area()
+    used = cells + scan + macros + tap_share * (core - halo_area)
+    return 100.0 * used / core, len(masters)
+
+
+# Largest change of the sized figure that rounding the outline to sites, rows and five-row strip steps can give
+def rounding_tolerance(outline, settings, percent, strip):
+    core_width = outline.core_south[2] - outline.core_south[0]
+    core_height = outline.core_west[3] - outline.core_west[1]
+    if strip:
+        step = 5 * number(settings, "row_height") * core_width
+    else:
+        step = number(settings, "site_width") * core_height + number(settings, "row_height") * core_width
+    return percent * step / (2 * outline.core_area())
+
+
+def check_sized(report, netlist, outline, sizes, settings, target, strip):
+    if not netlist:
+        report.expect(False, f"sized utilization {target:g}%", "no synthesized netlist given")
+        return
+    percent, count = sized_utilization(netlist_masters(netlist), sizes, outline, settings)
+    tolerance = rounding_tolerance(outline, settings, target, strip)
+    print(f"  sized utilization {percent:.2f}% of the L core from {count} instances of {netlist}")
+    report.expect(abs(percent - target) <= tolerance, f"sized utilization {target:g}% within {tolerance:.3f} points",
+                  f"{percent:.3f}%")
+
+
+# Report the laid-out utilization beside the sized one, without holding it
+def report_utilization(design, outline, sizes, classes):
     used = 0.0
     for name, (master, placed) in design.components.items():
         if master not in sizes:
-            report.expect(False, "every master has a size", f"{name} is a {master}, which no LEF gives")
-            return
+            raise SystemExit(f"error: {name} is a {master}, which no LEF gives")
         if classes.get(master) in ("CORE", "BLOCK") and not master.startswith("sky130_fd_sc_hd__fill") \
                 and not master.startswith("sky130_fd_sc_hd__decap"):
             used += sizes[master][0] * sizes[master][1]
     percent = 100.0 * used / outline.core_area()
-    print(f"  utilization {percent:.2f}% of the L core ({used:.0f} of {outline.core_area():.0f} um2)")
-    report.expect(abs(percent - target) <= tolerance, f"utilization {target:g}% within {tolerance:g} points",
-                  f"{percent:.2f}%")
+    print(f"  laid-out utilization {percent:.2f}% of the L core ({used:.0f} of {outline.core_area():.0f} um2), reported only")
 
 
 def check_notch(report, design, outline, sizes):
@@ -465,6 +524,19 @@ def check_kept_pins(report, design, reference):
     report.expect(south_order(base) == south_order(design), "south pins keep their order", "the order differs")
 
 
+# Hold the sized figure of both outlines to their targets, before any layout exists
+def run_sized(args):
+    settings = read_settings(args.settings, args.outline)
+    sizes, classes = read_lef_sizes(args.lef or default_lefs())
+    report = Report()
+    for name, bottom in (("base", 0.0), ("strip", number(settings, "strip_height"))):
+        print(f"Sizing {args.netlist} in the {name} outline of {args.outline}")
+        outline = Outline(settings, bottom)
+        check_sized(report, args.netlist, outline, sizes, settings, number(settings, f"utilization_{name}"), name == "strip")
+    print(f"{report.passes} passed, {len(report.failures)} failed")
+    return report
+
+
 def run(args):
     settings = read_settings(args.settings, args.outline)
     design = Def(args.def_file)
@@ -477,7 +549,8 @@ def run(args):
     report = Report()
     print(f"Checking {args.def_file} against the {outline_name} outline")
     check_outline(report, design, outline)
-    check_utilization(report, design, outline, sizes, classes, target, number(settings, "utilization_tolerance"))
+    check_sized(report, args.netlist, outline, sizes, settings, target, outline_name == "strip")
+    report_utilization(design, outline, sizes, classes)
     check_notch(report, design, outline, sizes)
     check_pins(report, design, outline, number(settings, "west_pin_floor"))
     check_macros(report, design, outline, sizes, number(settings, "macro_south_clearance"),
@@ -498,6 +571,7 @@ def selftest():
     case = BAD_CASE
     expected = [line for line in (case / "expected.txt").read_text().splitlines() if line and not line.startswith("#")]
     command = [sys.executable, __file__, "--def", str(case / "placed.def"), "--chains", str(case / "scan_chains.txt"),
+               "--netlist", str(case / "netlist.v"),
                "--settings", str(case / "settings.tcl"), "--outline", str(case / "outline.tcl"),
                "--base-def", str(case / "base.def")]
     print("Running the check on", case)
@@ -518,17 +592,27 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed layout to the floorplan and scan plan.")
     parser.add_argument("--def", dest="def_file", help="placed DEF")
     parser.add_argument("--chains", help="chain file of the scan stitch")
+    parser.add_argument("--netlist", help="synthesized netlist, whose sized utilization the outline must give")
     parser.add_argument("--settings", default=str(SETTINGS))
     parser.add_argument("--outline", default=str(OUTLINE))
     parser.add_argument("--lef", action="append", help="LEF with the masters' sizes (repeatable; default the kit's)")
     parser.add_argument("--base-def", help="the base outline's DEF, to hold the kept edges' pins of the strip outline")
+    parser.add_argument("--sized-only", action="store_true", help="hold only the sized utilization of both outlines")
     parser.add_argument("--selftest", action="store_true", help="run on the bad case in tests/cases/floorplan_bad")
     args = parser.parse_args()
     if args.selftest:
         return selftest()
+    if args.sized_only:
+        if not args.netlist:
+            parser.error("--sized-only needs --netlist")
+        for path in [args.netlist, args.settings, args.outline]:
+            if not Path(path).is_file():
+                print(f"error: {path} does not exist")
+                return 2
+        return 1 if run_sized(args).failures else 0
     if not args.def_file:
         parser.error("--def is required")
-    for path in [args.def_file, args.chains, args.settings, args.outline, args.base_def] + (args.lef or default_lefs()):
+    for path in [args.def_file, args.chains, args.netlist, args.settings, args.outline, args.base_def] + (args.lef or default_lefs()):
         if path and not Path(path).is_file():
             print(f"error: {path} does not exist")
             return 2

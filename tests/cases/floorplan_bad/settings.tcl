@@ -3,7 +3,11 @@ set core_margin_x 10.12
 set core_margin_y 10.88
 set utilization_base 42.0
 set utilization_strip 47.0
-set utilization_tolerance 1.5
+set macro_halo 10.0
+set site_width 0.46
+set row_height 2.72
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
 set signal_layers met1-met5
 set max_signal_layer met5
 set macro_south_clearance 300.0
