@@ -1,0 +1,1082 @@
+#!/usr/bin/env python3
+# Hand-off read-back check
+
+import argparse
+import csv
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+import klayout.db as kdb
+
+ROOT = Path(__file__).resolve().parent.parent
+TIMING_SCRIPT = ROOT / "scripts" / "check_handoff_timing.tcl"
+OUTLINE = ROOT / "flow" / "outline.tcl"
+FUNC_SDC = "constraints/acq_func.sdc"
+BAD_CASE = ROOT / "tests" / "cases" / "handoff_bad" / "moved_pin.txt"
+
+REVISIONS = {"base": "layout", "strip": "layout_strip"}
+CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
+TYPICAL_CORNER = "tt_025C_1v80"
+VIEWS = ["acq.gds", "acq.lef", "acq.v", "pin_order.csv", "acq_func.sdc", "acq_shift.sdc"] \
+    + [f"acq_{corner}.lib" for corner in CORNERS] + [f"acq_{corner}.spef" for corner in CORNERS]
+ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+KEPT_EDGES = {"west", "north", "notch_west", "notch_south"}
+SRAM_NOTE = "the SRAMs have a typical view only, so their arcs at this corner are estimates"
+
+# sky130's GDS numbers: the routing layers with their pin labels on datatype 5, and the cell boundary
+GDS_LAYERS = {67: "li1", 68: "met1", 69: "met2", 70: "met3", 71: "met4", 72: "met5"}
+LABEL_DATATYPE = 5
+BOUNDARY = (235, 4)
+
+# Timer runs of one corner: the flat layout and the model, each in both passes
+TIMER_RUNS = [("flat", "ports"), ("model", "ports"), ("flat", "budgets"), ("model", "budgets")]
+TIMER_LIMIT_S = 1800
+
+
+class Unreadable(Exception):
+    """A view, section or line that the check cannot read, which fails its item group."""
+
+
+def say(message):
+    print(f"check_handoff: {message}", flush=True)
+
+
+class Results:
+    def __init__(self, report_path):
+        self.groups = []
+        self.report_path = report_path
+        report_path.parent.mkdir(parents=True, exist_ok=True)
+        self.report = open(report_path, "w")
+
+    def add(self, label, problems, summary, notes=()):
+        ok = not problems
+        line = f"PASS {label}: {summary}" if ok else f"FAIL {label}: {len(problems)} problems"
+        print(line, flush=True)
+        for problem in problems[:8]:
+            print(f"  - {problem}")
+        if len(problems) > 8:
+            print(f"  - ... {len(problems) - 8} more in {self.report_path}")
+        if not ok and summary:
+            print(f"  checked: {summary}")
+        for note in notes:
+            print(f"  note: {note}")
+        self.report.write(line + "\n")
+        self.report.writelines(f"  - {problem}\n" for problem in problems)
+        if not ok and summary:
+            self.report.write(f"  checked: {summary}\n")
+        self.report.writelines(f"  note: {note}\n" for note in notes)
+        self.report.flush()
+        self.groups.append((label, ok, problems))
+
+    def run(self, label, step):
+        # Run one item group; a view or line it cannot read, or a crash, fails the group and the rest go on
+        try:
+            problems, summary, *notes = step()
+        except Unreadable as error:
+            self.add(label, [f"could not run: {error}"], "")
+            return None
+        except Exception as error:
+            self.add(label, [f"could not run: {type(error).__name__}: {error}"], "")
+            return None
+        self.add(label, problems, summary, notes[0] if notes else ())
+        return not problems
+
+    def write(self, text):
+        self.report.write(text)
+
+    def failed(self):
+        return [label for label, ok, _ in self.groups if not ok]
+
+
+# Micron values as whole nanometres, so that shapes compare exactly
+def nm(value):
+    return int(round(float(value) * 1000))
+
+
+def box_text(box):
+    return "(" + " ".join(f"{value / 1000:.3f}" for value in box) + ")"
+
+
+def read_outline(path):
+    values = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+([-0-9.]+)\s*$", line)
+        if match:
+            values[match.group(1)] = float(match.group(2))
+    for name in ("notch_width", "notch_height", "strip_height"):
+        if name not in values:
+            raise Unreadable(f"{path} sets no {name}")
+    return values
+
+
+# Abstract
+
+def read_abstract(path):
+    macro = None
+    pins = {}
+    obstructions = {}
+    pin = None
+    shapes = None
+    layer = None
+    state = "top"
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.rstrip(";").split()
+        where = f"{path}:{number}"
+        if state == "top":
+            if words[0] == "MACRO":
+                if macro is not None:
+                    raise Unreadable(f"{where}: a second macro {words[1]}")
+                macro = {"name": words[1], "origin": (0, 0), "foreign": None, "size": None, "class": None}
+                state = "macro"
+            elif words[0] == "UNITS":
+                state = "units"
+            elif words[0] in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE") or line == "END LIBRARY":
+                pass
+            else:
+                raise Unreadable(f"{where}: unparsed line: {line}")
+        elif state == "units":
+            if line == "END UNITS":
+                state = "top"
+            elif words[:2] == ["DATABASE", "MICRONS"]:
+                pass
+            else:
+                raise Unreadable(f"{where}: unparsed line: {line}")
+        elif state == "macro":
+            if words[0] == "FOREIGN":
+                offset = (nm(words[2]), nm(words[3])) if len(words) >= 4 else (0, 0)
+                macro["foreign"] = (words[1], offset)
+            elif words[0] == "ORIGIN":
+                macro["origin"] = (nm(words[1]), nm(words[2]))
+            elif words[0] == "SIZE" and len(words) == 4 and words[2] == "BY":
+                macro["size"] = (nm(words[1]), nm(words[3]))
+            elif words[0] == "CLASS":
+                macro["class"] = " ".join(words[1:])
+            elif words[0] in ("SYMMETRY", "SITE"):
+                pass
+            elif words[0] == "PIN":
+                pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+                pins[words[1]] = pin
+                state = "pin"
+            elif words == ["OBS"]:
+                shapes = None
+                state = "obs"
+            elif words == ["END", macro["name"]]:
+                state = "top"
+            else:
+                raise Unreadable(f"{where}: unparsed line: {line}")
+        elif state == "pin":
+            name = list(pins)[-1]
+            if words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0].startswith("ANTENNA") or words[0] == "SHAPE":
+                pass
+            elif words == ["PORT"]:
+                layer = None
+                state = "port"
+            elif words == ["END", name]:
+                state = "macro"
+            else:
+                raise Unreadable(f"{where}: unparsed line: {line}")
+        elif state in ("port", "obs"):
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "CLASS" and state == "port":
+                pass
+            elif words[0] == "RECT" and len(words) == 5 and layer is not None:
+                x0, y0, x1, y1 = (nm(value) for value in words[1:])
+                box = (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+                if state == "port":
+                    pin["shapes"].append((layer, box))
+                else:
+                    obstructions.setdefault(layer, []).append(box)
+            elif words == ["END"]:
+                state = "pin" if state == "port" else "macro"
+            else:
+                raise Unreadable(f"{where}: unparsed line: {line}")
+    if macro is None or state != "top":
+        raise Unreadable(f"{path} holds no complete macro")
+    if macro["size"] is None:
+        raise Unreadable(f"{path}: macro {macro['name']} has no SIZE")
+    macro["pins"] = pins
+    macro["obstructions"] = obstructions
+    return macro
+
+
+def signal_pins(abstract):
+    return {name: pin for name, pin in abstract["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def block_frame(abstract):
+    # The box that the macro covers in its own coordinates, which ORIGIN shifts to the placement point
+    origin_x, origin_y = abstract["origin"]
+    width, height = abstract["size"]
+    return (-origin_x, -origin_y, width - origin_x, height - origin_y)
+
+
+# Final DEF
+
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+}
+
+
+def def_statements(lines):
+    text = " ".join(lines)
+    return [statement.split() for statement in text.split(";") if statement.strip()]
+
+
+def read_def(path):
+    design = {"die": None, "pins": {}, "placement": []}
+    section = None
+    collected = []
+    units = 1000
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if section:
+                if words[:2] == ["END", section]:
+                    if section == "PINS":
+                        read_def_pins(design, def_statements(collected), units, path)
+                    else:
+                        read_def_blockages(design, def_statements(collected), units, path)
+                    section = None
+                    collected = []
+                else:
+                    collected.append(line)
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    raise Unreadable(f"{path}: the die area is no rectangle: {line.strip()}")
+                design["die"] = tuple(value * 1000 // units for value in numbers)
+            elif words[0] in ("PINS", "BLOCKAGES"):
+                section = words[0]
+            elif words[0] in ("SPECIALNETS", "NETS") and design["pins"]:
+                break
+    if design["die"] is None or not design["pins"]:
+        raise Unreadable(f"{path} has no DIEAREA or PINS section")
+    return design
+
+
+def read_def_pins(design, statements, units, path):
+    scale = 1000 / units
+    for words in statements:
+        if words[0] != "-":
+            raise Unreadable(f"{path}: unparsed pin statement: {' '.join(words[:8])}")
+        name = words[1]
+        pin = {"direction": None, "use": "SIGNAL", "shapes": []}
+        ports = []
+        at = 2
+        while at < len(words):
+            word = words[at]
+            if word == "+" and at + 1 < len(words):
+                key = words[at + 1]
+                if key in ("NET", "DIRECTION", "USE"):
+                    if key == "DIRECTION":
+                        pin["direction"] = words[at + 2]
+                    elif key == "USE":
+                        pin["use"] = words[at + 2]
+                    at += 3
+                elif key == "SPECIAL":
+                    at += 2
+                elif key == "PORT":
+                    ports.append({"rects": [], "place": None})
+                    at += 2
+                elif key == "LAYER":
+                    numbers = [int(value) for value in words[at + 3:at + 11] if re.fullmatch(r"-?\d+", value)]
+                    if words[at + 3] != "(" or len(numbers) != 4:
+                        raise Unreadable(f"{path}: unparsed shape of pin {name}")
+                    if not ports:
+                        ports.append({"rects": [], "place": None})
+                    ports[-1]["rects"].append((words[at + 2], numbers))
+                    at += 11
+                elif key in ("PLACED", "FIXED", "COVER"):
+                    if not ports:
+                        ports.append({"rects": [], "place": None})
+                    ports[-1]["place"] = (int(words[at + 3]), int(words[at + 4]), words[at + 6])
+                    at += 7
+                else:
+                    raise Unreadable(f"{path}: unparsed option {key} of pin {name}")
+            else:
+                raise Unreadable(f"{path}: unparsed word {word} of pin {name}")
+        for port in ports:
+            if port["place"] is None:
+                raise Unreadable(f"{path}: pin {name} has a shape that is not placed")
+            x, y, orient = port["place"]
+            if orient not in ORIENTATIONS:
+                raise Unreadable(f"{path}: pin {name} has the orientation {orient}, which this check does not read")
+            for layer, (x0, y0, x1, y1) in port["rects"]:
+                ax, ay = ORIENTATIONS[orient](x0, y0)
+                bx, by = ORIENTATIONS[orient](x1, y1)
+                box = (min(ax, bx) + x, min(ay, by) + y, max(ax, bx) + x, max(ay, by) + y)
+                pin["shapes"].append((layer, tuple(int(round(value * scale)) for value in box)))
+        design["pins"][name] = pin
+
+
+def read_def_blockages(design, statements, units, path):
+    scale = 1000 / units
+    for words in statements:
+        numbers = [int(value) for value in words if re.fullmatch(r"-?\d+", value)]
+        if words[0] != "-" or "RECT" not in words or len(numbers) != 4:
+            raise Unreadable(f"{path}: unparsed blockage: {' '.join(words)}")
+        box = tuple(int(round(value * scale)) for value in numbers)
+        if words[1] == "PLACEMENT":
+            design["placement"].append(("SOFT" in words, box))
+        elif words[1] != "LAYER":
+            raise Unreadable(f"{path}: unparsed blockage: {' '.join(words)}")
+
+
+def read_pin_order(path):
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != ["pin", "edge", "layer", "x_um", "y_um"]:
+            raise Unreadable(f"{path} has the columns {reader.fieldnames}")
+        rows = []
+        for row in reader:
+            try:
+                rows.append((row["pin"], row["edge"], row["layer"], nm(row["x_um"]), nm(row["y_um"])))
+            except (TypeError, ValueError):
+                raise Unreadable(f"{path}: unparsed row {row}")
+    return rows
+
+
+# Shapes
+
+def region(boxes):
+    shapes = kdb.Region()
+    for box in boxes:
+        shapes.insert(kdb.Box(*box))
+    shapes.merge()
+    return shapes
+
+
+class Outline:
+    def __init__(self, die, notch):
+        self.die = die
+        self.notch = notch
+        self.inner_x, self.inner_y = notch[0], notch[1]
+        self.shape = region([die]) - region([notch])
+
+    def edge_of(self, box):
+        x0, y0, x1, y1 = box
+        edges = []
+        if x0 == self.die[0]:
+            edges.append("west")
+        if y1 == self.die[3] and x1 <= self.inner_x:
+            edges.append("north")
+        if y0 == self.die[1]:
+            edges.append("south")
+        if x1 == self.inner_x and y0 >= self.inner_y:
+            edges.append("notch_west")
+        if y1 == self.inner_y and x0 >= self.inner_x:
+            edges.append("notch_south")
+        return edges
+
+
+def def_notch(design, path):
+    # The notch is the hard placement blockage in the die's northeast corner
+    die = design["die"]
+    corner = [box for soft, box in design["placement"] if not soft and box[2] == die[2] and box[3] == die[3]]
+    if len(corner) != 1:
+        raise Unreadable(f"{path} has {len(corner)} hard placement blockages in the northeast corner, not one")
+    return corner[0]
+
+
+def check_outline(abstract, design, notch, tech_lef):
+    problems = []
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    if abstract["name"] != "acq":
+        problems.append(f"the abstract's macro is {abstract['name']}, not acq")
+    if abstract["class"] != "BLOCK":
+        problems.append(f"the macro's class is {abstract['class']}, not BLOCK")
+    if abstract["size"] != (width, height):
+        problems.append(f"SIZE {box_text(abstract['size'])} against the die's {box_text((width, height))}")
+    if abstract["origin"] != (-die[0], -die[1]):
+        problems.append(f"ORIGIN {box_text(abstract['origin'])} does not bring the die's lower left "
+                        f"{box_text(die[:2])} to the placement point")
+    if abstract["foreign"] is None:
+        problems.append("no FOREIGN statement names the layout")
+    elif abstract["foreign"] != ("acq", (die[0], die[1])):
+        problems.append(f"FOREIGN {abstract['foreign'][0]} {box_text(abstract['foreign'][1])}, where the layout's "
+                        f"cell acq has the die's lower left at {box_text(die[:2])}")
+    outline = Outline(die, notch)
+
+    # Compare each layer's obstruction with the L
+    obstructions = abstract["obstructions"]
+    for layer in ROUTING_LAYERS:
+        if layer not in obstructions:
+            problems.append(f"no obstruction on {layer}")
+    for layer, boxes in sorted(obstructions.items()):
+        covered = region(boxes)
+        if not (covered ^ outline.shape).is_empty():
+            problems.append(f"the obstruction on {layer} is not the L: {covered.bbox()} against {outline.shape.bbox()}")
+        if not (covered & region([notch])).is_empty():
+            problems.append(f"the obstruction on {layer} reaches into the notch")
+    overlap = [layer for layer in obstructions if layer.upper() == "OVERLAP"]
+    if not overlap:
+        problems.append("no OVERLAP shape marks the L")
+    else:
+        defined = re.findall(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+OVERLAP\s*;", Path(tech_lef).read_text(), re.M)
+        if overlap[0] not in defined:
+            problems.append(f"the L is drawn on layer {overlap[0]}, which {Path(tech_lef).name} does not define as "
+                            f"an overlap layer, so a reader drops it")
+    for name, pin in abstract["pins"].items():
+        for layer, box in pin["shapes"]:
+            if not (region([box]) & region([notch])).is_empty():
+                problems.append(f"pin {name} has a {layer} shape in the notch")
+    summary = (f"{width / 1000:.2f} x {height / 1000:.2f} um from {box_text(die[:2])}, {len(obstructions)} obstruction "
+               f"layers against the L, notch {box_text(notch)}")
+    return problems, summary
+
+
+def check_pins(abstract, design, outline, order):
+    problems = []
+    lef_pins = abstract["pins"]
+    def_pins = design["pins"]
+    for name in sorted(set(lef_pins) ^ set(def_pins)):
+        problems.append(f"pin {name} is only in the {'abstract' if name in lef_pins else 'final DEF'}")
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        ours, theirs = lef_pins[name], def_pins[name]
+        if ours["direction"] != theirs["direction"] or ours["use"] != theirs["use"]:
+            problems.append(f"pin {name} is {ours['direction']} {ours['use']} in the abstract and "
+                            f"{theirs['direction']} {theirs['use']} in the final DEF")
+        if sorted(ours["shapes"]) != sorted(theirs["shapes"]):
+            mine = ", ".join(f"{layer} {box_text(box)}" for layer, box in sorted(ours["shapes"])[:2])
+            final = ", ".join(f"{layer} {box_text(box)}" for layer, box in sorted(theirs["shapes"])[:2])
+            problems.append(f"pin {name} is {mine} in the abstract and {final} in the final DEF")
+
+    # Hold every signal pin to its row of the pin order
+    signals = signal_pins(abstract)
+    rows = {row[0]: row for row in order}
+    if len(rows) != len(order):
+        problems.append("the pin order names a pin twice")
+    for name in sorted(set(signals) ^ set(rows)):
+        problems.append(f"pin {name} is only in the {'abstract' if name in signals else 'pin order'}")
+    for name in sorted(set(signals) & set(rows)):
+        _, edge, layer, x, y = rows[name]
+        shapes = signals[name]["shapes"]
+        if len(shapes) != 1:
+            problems.append(f"pin {name} has {len(shapes)} shapes, where the pin order gives one")
+            continue
+        shape_layer, box = shapes[0]
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        if shape_layer != layer or abs(centre[0] - x) > 1 or abs(centre[1] - y) > 1:
+            problems.append(f"pin {name} is on {shape_layer} at {box_text(centre)}, the pin order has {layer} at "
+                            f"{box_text((x, y))}")
+        edges = outline.edge_of(box)
+        if edges != [edge]:
+            problems.append(f"pin {name} lies on the edges {edges or 'none'}, the pin order has {edge}")
+    summary = f"{len(lef_pins)} pins against the final DEF, {len(signals)} against the pin order"
+    return problems, summary
+
+
+def check_revisions(base, strip, base_order, strip_height):
+    problems = []
+    lift = nm(strip_height)
+    base_pins, strip_pins = signal_pins(base), signal_pins(strip)
+    for name in sorted(set(base_pins) ^ set(strip_pins)):
+        problems.append(f"pin {name} is only in the {'base' if name in base_pins else 'strip'} abstract")
+    edges = {name: edge for name, edge, *_ in base_order}
+    south = []
+    kept = 0
+    for name in sorted(set(base_pins) & set(strip_pins)):
+        ours, theirs = base_pins[name], strip_pins[name]
+        if (ours["direction"], ours["use"]) != (theirs["direction"], theirs["use"]):
+            problems.append(f"pin {name} changes its direction or use between the revisions")
+        edge = edges.get(name)
+        if edge in KEPT_EDGES:
+            kept += 1
+            if sorted(ours["shapes"]) != sorted(theirs["shapes"]):
+                problems.append(f"{edge} pin {name} moves: {ours['shapes']} in the base, {theirs['shapes']} in the strip")
+        elif edge == "south":
+            south.append(name)
+            lifted = sorted((layer, (x0, y0 + lift, x1, y1 + lift)) for layer, (x0, y0, x1, y1) in ours["shapes"])
+            if lifted != sorted(theirs["shapes"]):
+                problems.append(f"south pin {name} is not moved up by {strip_height} um: {ours['shapes']} in the base, "
+                                f"{theirs['shapes']} in the strip")
+        else:
+            problems.append(f"pin {name} has no edge in the base's pin order")
+
+    # Keep the south pins in the same order along the edge
+    def along(pins):
+        return [name for _, name in sorted((pins[name]["shapes"][0][1][0], name) for name in south)]
+    if south and along(base_pins) != along(strip_pins):
+        problems.append("the south pins change their order between the revisions")
+    summary = (f"{kept} west, north and notch pins kept, {len(south)} south pins in order and moved up by "
+               f"{strip_height} um")
+    return problems, summary
+
+
+# Layout
+
+def gds_labels(cell, transform=None):
+    layout = cell.layout()
+    labels = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != LABEL_DATATYPE or info.layer not in GDS_LAYERS:
+            continue
+        for shape in cell.shapes(index).each():
+            if shape.is_text():
+                text = shape.text if transform is None else shape.text.transformed(transform)
+                labels.append((text.string, GDS_LAYERS[info.layer], text.x, text.y))
+    return labels
+
+
+def boundary_box(cell, transform=None):
+    layout = cell.layout()
+    index = layout.find_layer(*BOUNDARY)
+    if index is None:
+        raise Unreadable(f"cell {cell.name} has no boundary on {BOUNDARY[0]}/{BOUNDARY[1]}")
+    box = cell.bbox_per_layer(index)
+    if transform is not None:
+        box = transform * box
+    return (box.left, box.bottom, box.right, box.top)
+
+
+def label_problems(labels, abstract, place):
+    problems = []
+    named = {}
+    for name, layer, x, y in labels:
+        named.setdefault(name, []).append((layer, x, y))
+    for name in sorted(set(abstract["pins"]) - set(named)):
+        problems.append(f"pin {name} has no label in the layout")
+    for name in sorted(set(named) - set(abstract["pins"])):
+        problems.append(f"the layout labels {name}, which the abstract has no pin for")
+    for name in sorted(set(named) & set(abstract["pins"])):
+        shapes = [(layer, place(box)) for layer, box in abstract["pins"][name]["shapes"]]
+        for layer, x, y in named[name]:
+            if not any(layer == shape_layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                       for shape_layer, box in shapes):
+                problems.append(f"the label {name} on {layer} at {box_text((x, y))} lies on no {layer} shape of the "
+                                f"abstract's pin")
+                break
+    return problems
+
+
+def placed_abstract(abstract, x, y, orient):
+    # Where the abstract's shapes land when the block is placed at (x, y) in a chip's DEF
+    frame = block_frame(abstract)
+    width, height = abstract["size"]
+
+    def place(box):
+        x0, y0, x1, y1 = (box[0] - frame[0], box[1] - frame[1], box[2] - frame[0], box[3] - frame[1])
+        if orient == "FS":
+            y0, y1 = height - y1, height - y0
+        return (x0 + x, y0 + y, x1 + x, y1 + y)
+    return place, (x, y, x + width, y + height)
+
+
+def check_layout(revision_dir, abstract, design, tech_lef, layer_file, work_dir):
+    problems = []
+    gds = revision_dir / "acq.gds"
+    layout = kdb.Layout()
+    layout.read(str(gds))
+    tops = layout.top_cells()
+    if [cell.name for cell in tops] != [abstract["name"]]:
+        problems.append(f"the layout's top cells are {[cell.name for cell in tops]}, not {abstract['name']} alone")
+        return problems, ""
+    top = tops[0]
+    scale = round(layout.dbu * 1000, 6)
+    if scale != 1.0:
+        raise Unreadable(f"{gds} has a database unit of {layout.dbu} um, not 0.001")
+    boundary = boundary_box(top)
+    if boundary != design["die"]:
+        problems.append(f"the layout's boundary {box_text(boundary)} is not the die {box_text(design['die'])}")
+    size = (boundary[2] - boundary[0], boundary[3] - boundary[1])
+    if size != abstract["size"]:
+        problems.append(f"the layout is {box_text(size)} in size, the abstract {box_text(abstract['size'])}")
+
+    # Hold the labels to the pins in the block's own frame
+    frame = block_frame(abstract)
+    labels = [(name, layer, x - boundary[0] + frame[0], y - boundary[1] + frame[1])
+              for name, layer, x, y in gds_labels(top)]
+    problems += label_problems(labels, abstract, lambda box: box)
+
+    # Place the block twice in a small chip, N and FS, and read it as the GDS merge does
+    placements = [(1000000, 2000000, "N"), (5000000, 1000000, "FS")]
+    work_dir.mkdir(parents=True, exist_ok=True)
+    chip_def = work_dir / "chip.def"
+    chip_def.write_text(
+        "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN chip ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+        "DIEAREA ( 0 0 ) ( 9000000 6000000 ) ;\n"
+        f"COMPONENTS {len(placements)} ;\n"
+        + "".join(f"    - u_{orient} acq + FIXED ( {x} {y} ) {orient} ;\n" for x, y, orient in placements)
+        + "END COMPONENTS\nEND DESIGN\n")
+    technology = kdb.Technology()
+    technology.load(str(layer_file))
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.paths_relative_to_cwd = True
+    config.read_lef_with_def = False
+    config.lef_files = [str(tech_lef), str(revision_dir / "acq.lef")]
+    config.macro_layout_files = [str(gds)]
+    config.macro_resolution_mode = 2
+    options.lefdef_config = config
+    chip = kdb.Layout()
+    chip.read(str(chip_def), options)
+    chip_top = chip.cell("chip")
+    if chip_top is None:
+        raise Unreadable(f"the layout reader made no cell chip from {chip_def}")
+    for x, y, orient in placements:
+        place, outline = placed_abstract(abstract, x, y, orient)
+        found = [inst for inst in chip_top.each_inst() if inst.trans.rot in (0, 4) and
+                 (inst.trans.is_mirror() == (orient == "FS"))]
+        if len(found) != 1:
+            problems.append(f"the chip read holds {len(found)} placements of acq in {orient}, not one")
+            continue
+        inst = found[0]
+        cell = chip.cell(inst.cell_index)
+        placed = boundary_box(cell, inst.trans)
+        if placed != outline:
+            problems.append(f"placed at {box_text((x, y))} {orient}, the layout's boundary lands on {box_text(placed)}, "
+                            f"the abstract on {box_text(outline)}")
+        problems += [f"placed {orient}: {problem}" for problem in
+                     label_problems(gds_labels(cell, inst.trans), abstract, place)]
+    summary = (f"top cell {top.name}, {size[0] / 1000:.2f} x {size[1] / 1000:.2f} um, {len(labels)} labels against the "
+               f"abstract's pins, also with the block placed N and FS through its FOREIGN and ORIGIN")
+    return problems, summary
+
+
+# Timing
+
+def liberty_pins(path, cell_name):
+    text = Path(path).read_text()
+    start = re.search(r'^\s*cell\s*\(\s*"?' + re.escape(cell_name) + r'"?\s*\)\s*\{', text, re.M)
+    if not start:
+        raise Unreadable(f"{path} has no cell {cell_name}")
+    body = text[start.end():]
+    pins = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)\s*;', body, re.M):
+        pins[match.group(1)] = match.group(2).upper()
+    corner = {}
+    for key in ("nom_temperature", "nom_voltage"):
+        found = re.search(r"^\s*" + key + r"\s*:\s*([-0-9.]+)\s*;", text, re.M)
+        corner[key] = float(found.group(1)) if found else None
+    return pins, corner
+
+
+def corner_conditions(corner):
+    match = re.fullmatch(r"[a-z]+_(n?)(\d+)C_(\d)v(\d+)", corner)
+    if not match:
+        raise Unreadable(f"corner {corner} names no temperature and supply")
+    temperature = -float(match.group(2)) if match.group(1) else float(match.group(2))
+    return temperature, float(f"{match.group(3)}.{match.group(4)}")
+
+
+def write_wrapper(abstract, path):
+    buses = {}
+    for name, pin in signal_pins(abstract).items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (match.group(1), int(match.group(2))) if match else (name, None)
+        direction = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}.get(pin["direction"])
+        if direction is None:
+            raise Unreadable(f"pin {name} has no direction")
+        entry = buses.setdefault(base, [direction, []])
+        if entry[0] != direction:
+            raise Unreadable(f"the bits of {base} differ in direction")
+        if index is not None:
+            entry[1].append(index)
+    names = sorted(buses)
+    lines = [f"module acq_wrapper ({', '.join(names)});"]
+    for name in names:
+        direction, bits = buses[name]
+        span = f"[{max(bits)}:{min(bits)}] " if bits else ""
+        lines.append(f"  {direction} {span}{name};")
+    lines.append(f"  acq u_acq ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_timer_result(path):
+    result = {"master": None, "obstructions": [], "pins": {}, "skipped": [], "latency": {}, "paths": {}}
+    lines = Path(path).read_text().splitlines() if Path(path).exists() else []
+    if not lines or lines[-1] != "done":
+        raise Unreadable(f"{path} does not end in done")
+    for line in lines[:-1]:
+        words = line.split()
+        try:
+            if words[0] == "master" and len(words) == 5:
+                result["master"] = tuple(nm(value) for value in words[1:])
+            elif words[0] == "obstruction" and len(words) == 6:
+                result["obstructions"].append((words[1], tuple(nm(value) for value in words[2:])))
+            elif words[0] == "pin" and len(words) == 5:
+                result["pins"][words[1]] = (words[2], words[3], int(words[4]))
+            elif words[0] == "skipped" and len(words) == 2:
+                result["skipped"].append(words[1])
+            elif words[0] == "latency" and len(words) == 4:
+                result["latency"][words[1]] = (float(words[2]), float(words[3]))
+            elif words[0] == "path" and len(words) == 5 and words[4] == "none":
+                result["paths"][(words[1], words[3])] = (words[2], None)
+            elif words[0] == "path" and len(words) == 8:
+                result["paths"][(words[1], words[3])] = (words[2], (float(words[4]), float(words[5]),
+                                                                     float(words[6]), words[7]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise Unreadable(f"{path}: unparsed line: {line}")
+    return result
+
+
+def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir):
+    stem = f"{corner}_{view}_{timing_pass}"
+    result = work_dir / f"{stem}.txt"
+    log = work_dir / f"{stem}.log"
+    stdout = work_dir / f"{stem}.stdout"
+    result.unlink(missing_ok=True)
+    environment = dict(os.environ, ACQ_VIEW=view, ACQ_PASS=timing_pass, ACQ_CORNER=corner,
+                       ACQ_HANDOFF=str(revision_dir), ACQ_RESULT=str(result), ACQ_WRAPPER=str(wrapper),
+                       ACQ_SDC=FUNC_SDC, ACQ_SRAM_LIB=str(args.sram_lib), ACQ_SRAM_LEF=str(args.sram_lef),
+                       ACQ_OUT=str(work_dir))
+    command = shlex.split(args.timer) + [str(log), str(TIMING_SCRIPT)]
+    started = time.time()
+    try:
+        with open(stdout, "w") as handle:
+            finished = subprocess.run(command, cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT,
+                                      timeout=TIMER_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        raise Unreadable(f"the timer ran over {TIMER_LIMIT_S} s on {stem}")
+    text = stdout.read_text()
+    errors = [line for line in text.splitlines() if re.match(r"\[ERROR|Error", line)]
+    if finished.returncode != 0 or errors:
+        raise Unreadable(f"the timer failed on {stem} (exit {finished.returncode}): "
+                         f"{errors[0] if errors else text.strip().splitlines()[-1:]}; see {stdout}")
+    return read_timer_result(result), time.time() - started
+
+
+def check_reader(model, abstract):
+    # Compare the abstract as the timer's reader took it with the file
+    problems = []
+    if model["master"] is None:
+        raise Unreadable("the timer recorded no master")
+    width, height, origin_x, origin_y = model["master"]
+    if (width, height) != abstract["size"] or (origin_x, origin_y) != abstract["origin"]:
+        problems.append(f"the reader took the macro as {box_text((width, height))} from {box_text((origin_x, origin_y))}, "
+                        f"the file says {box_text(abstract['size'])} from {box_text(abstract['origin'])}")
+    read = {}
+    for layer, box in model["obstructions"]:
+        read.setdefault(layer, []).append(box)
+    for layer, boxes in sorted(abstract["obstructions"].items()):
+        if layer not in read:
+            problems.append(f"the reader dropped the obstruction on {layer}")
+            continue
+        # The reader keeps the file's coordinates or moves them by ORIGIN
+        shifted = [(x0 + origin_x, y0 + origin_y, x1 + origin_x, y1 + origin_y) for x0, y0, x1, y1 in boxes]
+        if sorted(read[layer]) not in (sorted(boxes), sorted(shifted)):
+            problems.append(f"the reader took {len(read[layer])} obstructions on {layer}, the file has {len(boxes)}")
+    for layer in sorted(set(read) - set(abstract["obstructions"])):
+        problems.append(f"the reader made an obstruction on {layer}, which the file does not have")
+    for name in sorted(set(abstract["pins"]) ^ set(model["pins"])):
+        problems.append(f"pin {name} is only in the {'file' if name in abstract['pins'] else 'reader'}")
+    return problems
+
+
+def compare_ports(flat, model, tolerance):
+    problems = []
+    rows = []
+    worst = 0.0
+    for key in sorted(flat["paths"]):
+        name, side = key
+        direction, ours = flat["paths"][key]
+        if key not in model["paths"]:
+            problems.append(f"{name} {side}: the wrapper has no port {name}")
+            continue
+        theirs = model["paths"][key][1]
+        if ours is None and theirs is None:
+            continue
+        if ours is None or theirs is None:
+            problems.append(f"{name} {side}: {'the model' if ours is None else 'the flat layout'} has a path where the "
+                            f"other has none")
+            continue
+        # An input's slack from a 0 delay is its latest or earliest arrival; an output's arrival its clock-to-output
+        if direction == "input":
+            difference = theirs[0] - ours[0]
+            optimistic = difference > 0
+            quantity = "setup" if side == "max" else "hold"
+            flat_value, model_value = ours[0], theirs[0]
+        else:
+            difference = theirs[1] - ours[1]
+            optimistic = difference < 0 if side == "max" else difference > 0
+            quantity = f"clock-to-output {side}"
+            flat_value, model_value = ours[1], theirs[1]
+        worst = max(worst, abs(difference))
+        rows.append((name, direction, quantity, flat_value, model_value, difference, ours[3]))
+        if abs(difference) > tolerance:
+            problems.append(f"{name} {quantity}: model {model_value:.3f} ns, flat {flat_value:.3f} ns, the model "
+                            f"{'optimistic' if optimistic else 'pessimistic'} by {abs(difference):.3f} ns")
+    return problems, rows, worst
+
+
+def check_budgets(flat, model):
+    problems = []
+    worst = {}
+    rows = []
+    for (name, side), (direction, theirs) in sorted(model["paths"].items()):
+        if theirs is None:
+            continue
+        if theirs[0] < 0:
+            problems.append(f"{name} {side}: the budget is not met through the model, slack {theirs[0]:.3f} ns")
+        ours = flat["paths"].get((name, side), (None, None))[1]
+        if ours is not None:
+            rows.append((name, side, ours[0], theirs[0]))
+        for label, value in (("model", theirs[0]), ("flat", ours[0] if ours else None)):
+            if value is not None and (label not in worst or value < worst[label][0]):
+                worst[label] = (value, f"{name} {side}")
+    return problems, worst, rows
+
+
+def check_timing(args, revision_dir, abstract, corner, work_dir, results):
+    problems = []
+    notes = []
+    wrapper = work_dir / "acq_wrapper.v"
+    write_wrapper(abstract, wrapper)
+
+    # Hold the model's pins and corner to the abstract
+    pins, conditions = liberty_pins(revision_dir / f"acq_{corner}.lib", abstract["name"])
+    expected = {name: pin["direction"] for name, pin in signal_pins(abstract).items()}
+    for name in sorted(set(pins) ^ set(expected)):
+        problems.append(f"pin {name} is only in the {'model' if name in pins else 'abstract'}")
+    for name in sorted(set(pins) & set(expected)):
+        if pins[name] != expected[name]:
+            problems.append(f"pin {name} is {pins[name]} in the model and {expected[name]} in the abstract")
+    temperature, supply = corner_conditions(corner)
+    if (conditions["nom_temperature"], conditions["nom_voltage"]) != (temperature, supply):
+        problems.append(f"the model is written at {conditions['nom_temperature']} C and {conditions['nom_voltage']} V, "
+                        f"not {temperature} C and {supply} V")
+
+    # Time the flat layout and the model in both passes
+    runs = {}
+    for view, timing_pass in TIMER_RUNS:
+        say(f"{revision_dir.name} {corner}: timing the {view} view, {timing_pass} pass")
+        runs[(view, timing_pass)], seconds = run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir)
+        say(f"{revision_dir.name} {corner}: {view} {timing_pass} done in {seconds:.0f} s")
+    model = runs[("model", "ports")]
+    if corner == CORNERS[0]:
+        results.run(f"{revision_dir.name} abstract as read", lambda: (
+            check_reader(model, abstract), f"size, origin, {len(model['obstructions'])} obstructions and "
+                                           f"{len(model['pins'])} pins as in the file"))
+    differences, rows, worst = compare_ports(runs[("flat", "ports")], model, args.tolerance)
+    problems += differences
+    budget_problems, worst_slack, budget_rows = check_budgets(runs[("flat", "budgets")], runs[("model", "budgets")])
+    problems += budget_problems
+
+    # Name the ports whose paths rest on the SRAMs' typical views
+    estimates = sorted({row[0] for row in rows if row[6] == "sram"})
+    if corner != TYPICAL_CORNER:
+        notes.append(f"{SRAM_NOTE}; port paths through an SRAM: {', '.join(estimates) if estimates else 'none'}")
+    skipped = runs[("model", "ports")]["skipped"]
+    if skipped:
+        notes.append(f"{len(skipped)} exceptions on inner pins left out of the wrapper's constraints")
+    latency = runs[("model", "budgets")]["latency"]
+    if latency:
+        notes.append("budgets counted from the model's latency " +
+                     ", ".join(f"{clock} {early:.2f} to {late:.2f} ns" for clock, (early, late) in sorted(latency.items())))
+    if budget_rows:
+        spread = [model_slack - flat_slack for _, _, flat_slack, model_slack in budget_rows]
+        notes.append(f"budget slacks through the model are {min(spread):+.3f} to {max(spread):+.3f} ns from flat's, "
+                     f"which counts from one register's arrival")
+    results.write(f"budgets {revision_dir.name} {corner}: port, side, flat slack, model slack (ns)\n")
+    results.write("".join(f"  {name} {side}: {flat_slack:.3f} {model_slack:.3f}\n"
+                          for name, side, flat_slack, model_slack in budget_rows))
+    results.write(f"timing {revision_dir.name} {corner}: port, quantity, flat, model, difference (ns), path\n")
+    results.write("".join(f"  {name} {quantity}: {flat_value:.3f} {model_value:.3f} {difference:+.3f} {cells}\n"
+                          for name, _, quantity, flat_value, model_value, difference, cells in rows))
+    model_worst = worst_slack.get("model", (float("nan"), "none"))
+    flat_worst = worst_slack.get("flat", (float("nan"), "none"))
+    summary = (f"{len(rows)} port quantities against flat, largest difference {worst:.3f} ns, tolerance "
+               f"{args.tolerance:.3f} ns; port budgets through the model: worst slack {model_worst[0]:.3f} ns at "
+               f"{model_worst[1]} (flat {flat_worst[0]:.3f} ns at {flat_worst[1]})")
+    return problems, summary, notes
+
+
+# Revisions
+
+def needed(views, *names):
+    missing = [name for name in names if name not in views]
+    if missing:
+        raise Unreadable(f"the {' and '.join(missing)} could not be read")
+
+
+def check_revision(args, results, revision):
+    revision_dir = args.handoff / revision
+    work_dir = args.out / revision
+    final_def = args.build / REVISIONS[revision] / "final" / "final.def"
+    say(f"{revision}: reading the views in {revision_dir}")
+    views = {}
+
+    def present():
+        missing = [view for view in VIEWS if not (revision_dir / view).is_file() or (revision_dir / view).stat().st_size == 0]
+        return [f"{view} is missing or empty" for view in missing], f"{len(VIEWS)} views present"
+    if not results.run(f"{revision} views", present):
+        return None
+
+    def outline():
+        views["abstract"] = read_abstract(revision_dir / "acq.lef")
+        say(f"{revision}: reading {final_def}")
+        views["design"] = read_def(final_def)
+        views["notch"] = def_notch(views["design"], final_def)
+        notch = views["notch"]
+        width = notch[2] - notch[0]
+        height = notch[3] - notch[1]
+        problems = []
+        if (width, height) != (nm(args.outline_values["notch_width"]), nm(args.outline_values["notch_height"])):
+            problems.append(f"the final DEF's notch {box_text(notch)} is not {args.outline_values['notch_width']} x "
+                            f"{args.outline_values['notch_height']} um as {args.outline.name} sets")
+        found, summary = check_outline(views["abstract"], views["design"], notch, args.tech_lef)
+        return problems + found, summary
+    if not results.run(f"{revision} abstract outline", outline):
+        if "design" not in views:
+            return None
+
+    def pins():
+        needed(views, "abstract", "notch")
+        views["order"] = read_pin_order(revision_dir / "pin_order.csv")
+        return check_pins(views["abstract"], views["design"], Outline(views["design"]["die"], views["notch"]),
+                          views["order"])
+    results.run(f"{revision} pins", pins)
+
+    say(f"{revision}: reading the layout")
+    results.run(f"{revision} layout", lambda: needed(views, "abstract") or check_layout(revision_dir, views["abstract"], views["design"],
+                                                            args.tech_lef, args.layer_file, work_dir / "chip"))
+    if not args.no_timing:
+        for corner in CORNERS:
+            results.run(f"{revision} timing {corner}",
+                        lambda: needed(views, "abstract") or check_timing(args, revision_dir, views["abstract"], corner, work_dir, results))
+    return views
+
+
+def check(args):
+    results = Results(args.out / "report.txt")
+    started = time.time()
+    views = {}
+    for revision in args.revisions:
+        views[revision] = check_revision(args, results, revision)
+    if set(args.revisions) == set(REVISIONS):
+        def revisions():
+            for revision in REVISIONS:
+                if not views[revision] or "order" not in views[revision]:
+                    raise Unreadable(f"the {revision} views could not be read")
+            problems, summary = check_revisions(views["base"]["abstract"], views["strip"]["abstract"],
+                                                views["base"]["order"], args.outline_values["strip_height"])
+            base_die, strip_die = views["base"]["design"]["die"], views["strip"]["design"]["die"]
+            if strip_die != (base_die[0], base_die[1] + nm(args.outline_values["strip_height"])) + base_die[2:]:
+                problems.append(f"the strip's die {box_text(strip_die)} is not the base's {box_text(base_die)} less "
+                                f"the strip of {args.outline_values['strip_height']} um")
+            return problems, summary
+        results.run("revisions", revisions)
+    failed = results.failed()
+    say(f"{len(results.groups)} item groups in {time.time() - started:.0f} s, details in {results.report_path}")
+    return failed
+
+
+def move_pin(text, name, shift_x, shift_y):
+    block = re.search(r"^(\s*PIN\s+" + re.escape(name) + r"\s*\n)(.*?)(^\s*END\s+" + re.escape(name) + r"\s*$)",
+                      text, re.M | re.S)
+    if not block:
+        raise Unreadable(f"the abstract has no pin {name} to move")
+
+    def shifted(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        return f"{match.group(1)}{x0 + shift_x:.3f} {y0 + shift_y:.3f} {x1 + shift_x:.3f} {y1 + shift_y:.3f} ;"
+    body, count = re.subn(r"(RECT\s+)([-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+)\s*;", shifted, block.group(2))
+    if count == 0:
+        raise Unreadable(f"pin {name} has no shape to move")
+    return text[:block.start(2)] + body + text[block.end(2):]
+
+
+def selftest(args):
+    # Read the case: a pin of the real base abstract and how far to move it
+    case = [line.split() for line in args.selftest.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if len(case) != 1 or len(case[0]) != 3:
+        raise SystemExit(f"check_handoff: {args.selftest} must hold one line: pin, shift in x and y in um")
+    name, shift_x, shift_y = case[0][0], float(case[0][1]), float(case[0][2])
+
+    # Copy the hand-off with the moved pin in the base abstract
+    bad = args.out / "handoff"
+    shutil.rmtree(bad, ignore_errors=True)
+    for revision in REVISIONS:
+        (bad / revision).mkdir(parents=True)
+        for view in (args.handoff / revision).iterdir():
+            if view.is_file() and view.name != "acq.lef":
+                (bad / revision / view.name).symlink_to(view.resolve())
+        text = (args.handoff / revision / "acq.lef").read_text()
+        if revision == "base":
+            text = move_pin(text, name, shift_x, shift_y)
+        (bad / revision / "acq.lef").write_text(text)
+    say(f"selftest: pin {name} moved by {shift_x}, {shift_y} um in a copy of the base abstract, {bad / 'base'}")
+    args.handoff = bad
+    args.no_timing = True
+    failed = check(args)
+    report = (args.out / "report.txt").read_text()
+    caught = "base pins" in failed and re.search(r"pin " + re.escape(name) + r" is ", report)
+    if caught:
+        say(f"selftest passed: the check failed on the moved pin {name} ({', '.join(failed)})")
+        return 0
+    say(f"selftest FAILED: the moved pin {name} passed the pins check")
+    return 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Read back the hand-off views of both revisions against the layout")
+    parser.add_argument("--handoff", type=Path, required=True, help="folder with base/ and strip/")
+    parser.add_argument("--build", type=Path, required=True, help="build folder with the final layouts")
+    parser.add_argument("--out", type=Path, required=True, help="folder for the runs and the report")
+    parser.add_argument("--timer", required=True, help="timer command line, to which the log file and script are added")
+    parser.add_argument("--sram-lib", type=Path, required=True)
+    parser.add_argument("--sram-lef", type=Path, required=True)
+    parser.add_argument("--outline", type=Path, default=OUTLINE)
+    parser.add_argument("--tech-lef", type=Path)
+    parser.add_argument("--layer-file", type=Path)
+    parser.add_argument("--revision", dest="revisions", action="append", choices=sorted(REVISIONS))
+    parser.add_argument("--tolerance", type=float, default=0.05, help="model against flat timing, ns")
+    parser.add_argument("--no-timing", action="store_true")
+    parser.add_argument("--selftest", type=Path, nargs="?", const=BAD_CASE)
+    args = parser.parse_args()
+
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "sky130hd"
+    args.tech_lef = args.tech_lef or platform / "lef" / "sky130_fd_sc_hd.tlef"
+    args.layer_file = args.layer_file or platform / "sky130hd.lyt"
+    args.revisions = args.revisions or list(REVISIONS)
+    args.handoff = args.handoff.resolve()
+    args.out = args.out.resolve()
+    try:
+        args.outline_values = read_outline(args.outline)
+    except Unreadable as error:
+        print(f"FAIL outline: {error}")
+        return 1
+    for path in (args.tech_lef, args.layer_file):
+        if not path.is_file():
+            print(f"FAIL setup: {path} is missing")
+            return 1
+    if args.selftest:
+        return selftest(args)
+
+    failed = check(args)
+    if failed:
+        say(f"FAIL, {len(failed)} item groups failed: {', '.join(failed)}")
+        return 1
+    say("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
