@@ -758,8 +758,8 @@ def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir):
     text = stdout.read_text()
     errors = [line for line in text.splitlines() if re.match(r"\[ERROR|Error", line)]
     if finished.returncode != 0 or errors:
-        raise Unreadable(f"the timer failed on {stem} (exit {finished.returncode}): "
-                         f"{errors[0] if errors else text.strip().splitlines()[-1:]}; see {stdout}")
+        last = errors[0] if errors else (text.strip().splitlines() or ["no output"])[-1]
+        raise Unreadable(f"the timer failed on {stem} (exit {finished.returncode}): {last}; see {stdout}")
     return read_timer_result(result), time.time() - started
 
 
