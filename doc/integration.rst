@@ -97,10 +97,12 @@ The block is an L, and the always-on timekeeper sits in the notch at its northea
 corner. The block leaves the notch empty. It has no rows, cells, wires or supply straps
 there, and its abstract covers only the two arms of the L with obstructions and with the
 ``OVERLAP`` shape. You can therefore use every layer inside the notch, met5 included, for
-the timekeeper, its supply and its wires. The notch is open to the north and east, so
-the timekeeper's other wires leave it on those sides. Route nothing of the chip over the
-arms of the L. The abstract obstructs every layer that the block uses there, met5
-included, because the block's straps stand for your grid over it.
+the timekeeper, its supply and its wires. Place the timekeeper as a fixed instance,
+because the kit's technology LEF defines no overlap layer and a placer may see the block
+as its whole rectangle (see `Reading the views back`_). The notch is open to the north
+and east, so the timekeeper's other wires leave it on those sides. Route nothing of the
+chip over the arms of the L. The abstract obstructs every layer that the block uses
+there, met5 included, because the block's straps stand for your grid over it.
 
 The timekeeper meets the block at three pins on the notch's inner edges, each with its
 outer end on the edge:
@@ -259,9 +261,11 @@ Each clock has its own reset, asserted low: ``rst_n`` for ``clk`` and ``smp_rst_
 ``smp_clk``. Assertion acts at once, and release passes through a two-stage synchronizer
 on the domain's clock, so you need no synchronizer and may release either reset at any
 time. Neither port has a budget. Inside, each is bounded by one core period (13.333 ns)
-from its pin, with no hold check. Keep ``clk`` running while ``rst_n`` is asserted,
-because the link flops clear at a clock edge (``hyp_ready``, ``rsd_valid`` and
-``tk_wake_ack`` are low from the first edge of reset).
+from its pin, with no hold check. The timing models do not carry that bound correctly,
+so time the release of both resets at the chip level (see `Reading the views back`_).
+Keep ``clk`` running while ``rst_n`` is asserted, because the link flops clear at a clock
+edge (``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are low from the first edge of
+reset).
 
 Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the outcome of
 each. After every core reset, ``hyp_ready`` rises at most four cycles after the release.
@@ -606,5 +610,103 @@ and they are not estimates.
 Reading the views back
 ----------------------
 
-The check that reads each revision's views back against its final layout and flat timing
-is described in this section.
+``make check-handoff`` reads back the views of both revisions after ``make handoff`` and
+fails if any of them disagrees with the final layout it was written from. It prints one
+``PASS`` or ``FAIL`` line for each item group below, with a final verdict, and writes the
+details, every port's timing figures among them, to ``build/handoff_check/report.txt``.
+``make check-handoff-selftest`` moves ``tk_epoch`` by one met2 track in a copy of the base
+abstract and passes only when the check fails on that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item group
+     - Compared with
+     - Passes when
+   * - Views
+     - The files that ``make handoff`` writes
+     - Every view is there and not empty
+   * - Abstract outline
+     - The final DEF's die area and notch
+     - ``SIZE``, ``ORIGIN`` and ``FOREIGN`` give the die and its lower left, every layer's
+       obstructions and the ``OVERLAP`` shape cover the L exactly, nothing lies in the
+       notch, and the technology LEF defines the overlap layer
+   * - Pins
+     - The final DEF and ``pin_order.csv``
+     - Every pin has the same direction, use, layer and shape, and every signal pin lies
+       on its listed edge at its listed centre
+   * - Layout
+     - The abstract
+     - ``acq.gds`` has the one top cell ``acq`` of the abstract's size and every label
+       lies on its pin, also with the block placed N and FS in a small chip by the reader
+       that merges the GDS
+   * - Abstract as read
+     - The abstract file
+     - The timer's LEF reader keeps the size, the origin, every obstruction layer and
+       every pin
+   * - Timing, for each corner
+     - Flat timing of ``acq.v`` with that corner's SPEF and ``constraints/acq_func.sdc``
+     - The model's pins match the abstract, its setup and hold at every input and its
+       clock-to-output delays are within 0.05 ns of the flat figures, and every port
+       budget is met through the model
+   * - Revisions
+     - The base against the revised outline
+     - The west, north and notch pins are identical, the south pins keep their order and
+       are 244.80 µm higher, and the revised die is the base's less the strip
+
+Each model is read with the abstract and linked under a wrapper whose ports carry the
+block's own names, so ``constraints/acq_func.sdc`` applies to it unchanged: every input is
+driven by a ``sky130_fd_sc_hd__buf_2``, every output sees 15 fF, and the uncertainty and
+derates are those of sign-off. Exceptions on inner pins are left out, because the model
+has no inner pins. The flat layout and the model are then timed twice. With every port
+delay at 0, an input's slack is the latest (setup) or earliest (hold) arrival that the
+block accepts and an output's arrival is its clock-to-output delay, and these figures are
+compared. With the port budgets, the flat layout counts from the register that
+``at_mean_arrival`` names, and the model from the latency that it reports itself
+(``report_clock_latency -include_internal_latency``), as you would at the chip level: the
+late end for input ``-max`` and output ``-min`` delays, the early end for the others.
+Every port must keep a slack of 0 or more through the model.
+
+The tolerance is 0.05 ns. The model is written by the same timer from the same netlist,
+parasitics and constraints, so it can differ from the flat figures only where one table
+stands for many paths. Its check and delay tables sample the slews at three to seven
+points up to 1.5 ns and the output load at three, and the timer interpolates between them
+for the slews of the wrapper's drivers and the 15 fF load. On the layouts of both
+revisions built from commit 23a079a, the largest difference outside the reset ports was
+20 ps at ss_100C_1v60, 12 ps at tt_025C_1v80 and 8 ps at ff_n40C_1v95. The port budgets on
+this page are given in steps of 0.1 ns, so a model within half a step of the flat timing
+cannot move a budget by more than the budget's own rounding, and 0.05 ns is an eighth of
+the 0.4 ns setup uncertainty. The errors that the check is for, such as a clock latency
+lost or counted twice, are 1 to 5 ns and stand well clear of it.
+
+The SRAMs have typical views only, so at ss_100C_1v60 and ff_n40C_1v95 whatever a model
+takes from inside an SRAM is an estimate. The check says so for these two corners and
+names the ports whose worst flat path passes an SRAM. In the layouts built from commit
+23a079a no port path did, so the port arcs of the models do not rest on the SRAM views.
+
+The check lists these limits of the views:
+
+* The constraints bound ``rst_n`` and ``smp_rst_n`` with ``set_max_delay
+  -ignore_clock_latency``. A model folds the block's clock latency into its check, so the
+  same bound on the model credits the reset release with that latency. In the layouts
+  built from commit 23a079a the model was 4.90 ns optimistic for ``rst_n`` and 2.91 ns for
+  ``smp_rst_n`` at ss_100C_1v60 in the base, and 1.0 to 3.6 ns at the other corners and in
+  the revised outline, so the check fails these two ports. Until the hand-off bounds them
+  in a way that a model can carry, time the reset release at the chip level against
+  ``clk`` and ``smp_clk``, counting from the latency that the model reports.
+* The abstract draws the L on layer ``OVERLAP``, which the kit's technology LEF does not
+  define. OpenROAD's LEF reader warns and drops the shape. The obstructions still keep the
+  notch free for wires, but a placer sees the block as its whole rectangle, so you must
+  place the timekeeper as a fixed instance in the notch. The check fails until the
+  technology LEF that you read defines an overlap layer or the abstract marks the L
+  otherwise.
+* The model's inner clock delay carries no on-chip variation derate, so budgets counted
+  from it differ from those of sign-off, which counts from one register's derated arrival.
+  In the layouts built from commit 23a079a, an input's setup slack through the model at
+  ss_100C_1v60 is up to 0.12 ns larger and an output's setup slack up to 0.31 ns smaller.
+  Through the model every input keeps at least 1.5 ns of setup slack at ss_100C_1v60, and
+  the smallest slack of all is 0.092 ns (hold of ``scan_in[6]`` at ff_n40C_1v95 in the
+  base), against 0.095 ns flat.
+* The models are written in the functional mode only. The scan shift budgets are not
+  modelled, and ``acq_shift.sdc`` and ``acq_func.sdc`` of the hand-off are checked for
+  presence only.
