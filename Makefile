@@ -223,6 +223,7 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=base
 	$(MAKE) --no-print-directory handoff-views OUTLINE=strip
+	$(MAKE) --no-print-directory check-handoff
 
 # $(1): view, abstract or a corner
 define handoff_view

@@ -34,27 +34,30 @@ offset by 14 µm. It keeps the notch at 1,000 µm by 850 µm and the planned asp
    * - Quantity
      - Value
    * - Cells in the netlist
-     - 41,871
+     - 39,806
    * - Cell area
-     - 495,782 µm²
+     - 492,166 µm²
    * - Growth from the scan flops
-     - 73,837 µm²
+     - 73,838 µm²
    * - Macro area
      - 1,804,117 µm²
    * - Taps, as a share of row area
      - 1.64%
    * - Die bounding box
-     - 2,706.64 µm × 2,499.68 µm
+     - 2,704.80 µm × 2,496.96 µm
    * - Inner corner of the L
-     - (1,706.64, 1,649.68)
+     - (1,704.80, 1,646.96)
    * - Core of the L
-     - 5,806,684 µm², 42.0% used
+     - 5,794,823 µm², 41.99% used
    * - Strip of the revised outline
-     - 244.80 µm, 47.1% used
+     - 244.80 µm, 47.15% used of 5,137,643 µm²
 
-The placed design measures about 42.4% in the base outline and 47.6% in the revised one,
-because the scan stitch and the placement repairs add buffers. The floorplan check accepts
-1.5 points either side.
+The netlist is the frozen one, after the high-effort synthesis. The floorplan check holds
+the sized figure to the target within the outline's rounding, ±0.031 points for the base and
+±0.167 points for the strip (the definition is in :doc:`specification`), and fails on the
+outline of the earlier 41,871-cell netlist, which gives the frozen netlist 41.91%. The placed
+and routed figures are higher, because the scan stitch, the clock tree and the repairs add
+cells, and the check reports them without holding them.
 
 Note that the sign-off command reports utilization over the core's bounding box, which
 includes the notch, so its figure is lower than the one above.
@@ -579,8 +582,9 @@ above. Run it as follows.
    * - Notch blockages
      - A hard placement blockage over the notch, and obstructions on met1 to met4 to
        within 1 µm of its edges
-   * - Utilization over the L's core
-     - 42% (47% for the strip), within 1.5 points
+   * - Sized utilization over the L's core
+     - 42% (47% for the strip), within the outline's rounding; the laid-out figure is
+       reported only
    * - Notch
      - No cell, row or wire
    * - Pins

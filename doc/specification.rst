@@ -297,14 +297,16 @@ Power
 
 The supplies are ``VPWR`` and ``VGND``, at 1.80 V at the typical corner. The static drop on
 each rail must stay within 3% of that supply, which is 54 mV, at the power of the sustained
-workload run of the testbench. Each SRAM counts 4 mW, because its view is typical only and
-gives no power of its own, so SRAM power and every drop figure are estimates.
+workload run of the testbench. The SRAMs count the power that their typical Liberty views
+give, with the limits' 4 mW for each, and in the whole sign-off run at 23a079a they drew
+54.6 mW of the block's 72.3 mW. Their views are typical only, so SRAM power and every drop
+figure are estimates.
 
 The block's met5 straps stand for the chip's grid, which runs across the block and on past its
 edges. Current therefore enters the block where each strap crosses the block's outline, and
 sign-off feeds each rail at both ends of every one of its met5 straps: on the west edge, on the
 east edge of the south arm and on the west edge of the notch. The straps of one rail lie
-54.4 µm apart, so a rail has a feed point every 54.4 µm along each of these edges. No point
+27.2 µm apart, so a rail has a feed point every 27.2 µm along each of these edges. No point
 is fed inside the block, which makes the middle of each arm the worst place. The drop in the
 chip's grid up to the feed points belongs to the chip's own budget and is not counted here.
 
@@ -357,9 +359,20 @@ Floorplan
 
 The outline, macro places, pins, power grid and the revised outline are derived in
 :doc:`floorplan`. In short, the die is the L's bounding box with the notch obstructed, and
-the outline is sized from the measured netlist for 42% utilization over the L's core. The
-revised outline removes a strip along the south edge, sized for 47% with the same netlist,
-and keeps every other pin and every macro in place.
+the outline is sized from the synthesized netlist at RTL freeze for a utilization target of
+42% over the L's core. The revised outline removes a strip along the south edge, sized for
+47% with the same netlist, and keeps every other pin and every macro in place.
+
+The utilization target is defined as follows. The used area is the synthesized netlist's
+standard cells, with each flip-flop counted at the area of its scan twin, plus the seven
+SRAM macros, plus one tap cell for each 28 µm of row outside the macros' 10 µm halos. The
+area is that of the L's core, which is the core's bounding box less the notch and the core
+margin around it. The sized figure must equal the target to within the rounding of the
+outline: half a site of width and half a row of height for the base outline, and half a
+five-row step of the strip for the revised one. The floorplan check holds it to that
+(``make check-outline``). The placed and routed figures count every standard cell except
+fill and decap cells over the same area, and they are reported beside the target, not held
+to it, because the scan stitch, the clock tree and the repairs add cells after sizing.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -368,23 +381,23 @@ and keeps every other pin and every macro in place.
      - Base
      - Revised outline
    * - Bounding box
-     - 2,706.64 µm × 2,499.68 µm
-     - 2,706.64 µm × 2,254.88 µm, from y = 244.80 µm
+     - 2,704.80 µm × 2,496.96 µm
+     - 2,704.80 µm × 2,252.16 µm, from y = 244.80 µm
    * - Notch (northeast)
-     - 1,000 µm × 850 µm, inner corner at (1,706.64, 1,649.68)
+     - 1,000 µm × 850 µm, inner corner at (1,704.80, 1,646.96)
      - the same
    * - Core of the L
-     - 5,806,684 µm²
-     - 5,806,684 µm² less the strip
-   * - Utilization of the synthesized netlist (sizing script)
-     - 42.0%
-     - 47.1%
-   * - Utilization after detailed placement (floorplan check)
-     - 42.38%
-     - 47.6%
-   * - Utilization of the routed layout (floorplan check)
-     - 42.98%
-     - 48.34%
+     - 5,794,823 µm²
+     - 5,137,643 µm²
+   * - Sized utilization of the synthesized netlist (target, rounding)
+     - 41.99% (42%, ±0.031)
+     - 47.15% (47%, ±0.167)
+   * - Utilization after detailed placement (reported)
+     - PLACED_BASE
+     - PLACED_STRIP
+   * - Utilization of the routed layout (reported)
+     - ROUTED_BASE
+     - ROUTED_STRIP
 
 The strip is 244.80 µm high, a whole number of five-row steps, which the sizing script
 solves for 47% with the same netlist.
