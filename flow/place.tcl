@@ -7,8 +7,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-# Spread the cells for wire length and timing, with the pins and macros fixed
-global_placement -timing_driven -density $place_density
+# Spread the cells for wire length, timing and routes, with the pins and macros fixed
+# The placer swells cells until its estimate of routing demand meets capacity, which left gcell edges one track
+# over in global routing; aiming below capacity leaves that track free.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -23,9 +23,16 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Route on the global grid, and count the gcell edges over their adjusted capacity
 proc route_globally {name} {
   set report $::stage_dir/$name.congestion.rpt
+  file delete $report
   global_route -congestion_iterations $::congestion_iterations -congestion_report_file $report -verbose
   estimate_parasitics -global_routing
   report_scenes $name
+  # The router writes no report when no edge is over its capacity
+  if {![file exists $report]} {
+    set handle [open $report w]
+    puts $handle "no gcell edge over its adjusted capacity"
+    close $handle
+  }
   set handle [open $report]
   set edges [regexp -all -line {^violation type:} [read $handle]]
   close $handle

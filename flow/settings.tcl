@@ -101,6 +101,7 @@ set tap_distance 14
 
 # Placement
 set place_density 0.40
+set place_route_target 0.85
 set dont_use_cells {*__probe* *__lpflow* *__dlclkp* *__sdlclkp*}
 set scan_chains 8
 set scan_buffer sky130_fd_sc_hd__buf_4
@@ -135,6 +136,10 @@ proc connect_supplies {} {
 }
 
 # Find the scan data pins that a net reaches, through buffers and pairs of inverters that repairs added
+# Repairs also use the kit's delay cells and its bufinv and bufbuf cells, which the plain names miss.
+set scan_buffers {__((clk)?buf|bufbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_}
+set scan_inverters {__((clk)?inv|bufinv|clkinvlp)_}
+
 proc scan_successors {net} {
   set found {}
   set nets [list $net 0]
@@ -151,9 +156,9 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {$pin eq "SCD"} {
         lappend found [list $inst $inverted]
-      } elseif {$pin eq "A" && [regexp {__(clk)?buf_} $master]} {
+      } elseif {$pin eq "A" && [regexp $::scan_buffers $master]} {
         lappend nets [[$inst findITerm X] getNet] $inverted
-      } elseif {$pin eq "A" && [regexp {__(clk)?inv_} $master]} {
+      } elseif {$pin eq "A" && [regexp $::scan_inverters $master]} {
         lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
       }
     }
