@@ -400,6 +400,27 @@ def def_notch(design, path):
     return corner[0]
 
 
+def overlap_layers(tech_lef):
+    return re.findall(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+OVERLAP\s*;", Path(tech_lef).read_text(), re.M)
+
+
+def write_overlap_technology(kit_lef, path):
+    # Add an overlap layer to a copy of the kit's technology LEF, after its last layer
+    # OpenROAD reads a LAYER from a second LEF either not at all or into a second technology, so the layer can
+    # only come with the technology LEF itself, as an integrator's must define it.
+    text = Path(kit_lef).read_text()
+    if overlap_layers(kit_lef):
+        path.write_text(text)
+        return False
+    layers = list(re.finditer(r"^LAYER\s+(\S+)\s*\n.*?^END\s+\1\s*\n", text, re.M | re.S))
+    if not layers:
+        raise Unreadable(f"{kit_lef} holds no LAYER")
+    at = layers[-1].end()
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text(text[:at] + "\nLAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n" + text[at:])
+    return True
+
+
 def check_outline(abstract, design, notch, tech_lef):
     problems = []
     die = design["die"]
@@ -428,15 +449,15 @@ def check_outline(abstract, design, notch, tech_lef):
     for layer, boxes in sorted(obstructions.items()):
         covered = region(boxes)
         if not (covered ^ outline.shape).is_empty():
-            problems.append(f"the obstruction on {layer} is not the L: {covered.bbox()} against {outline.shape.bbox()}")
+            problems.append(f"the obstruction on {layer} is not the L: {covered.area() / 1e6:.0f} um2 in {covered.bbox()} "
+                            f"against {outline.shape.area() / 1e6:.0f} um2 in {outline.shape.bbox()}")
         if not (covered & region([notch])).is_empty():
             problems.append(f"the obstruction on {layer} reaches into the notch")
     overlap = [layer for layer in obstructions if layer.upper() == "OVERLAP"]
     if not overlap:
         problems.append("no OVERLAP shape marks the L")
     else:
-        defined = re.findall(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+OVERLAP\s*;", Path(tech_lef).read_text(), re.M)
-        if overlap[0] not in defined:
+        if overlap[0] not in overlap_layers(tech_lef):
             problems.append(f"the L is drawn on layer {overlap[0]}, which {Path(tech_lef).name} does not define as "
                             f"an overlap layer, so a reader drops it")
     for name, pin in abstract["pins"].items():
@@ -708,7 +729,8 @@ def write_wrapper(abstract, path):
 
 
 def read_timer_result(path):
-    result = {"master": None, "obstructions": [], "pins": {}, "skipped": [], "latency": {}, "paths": {}}
+    result = {"master": None, "obstructions": [], "pins": {}, "skipped": [], "latency": {}, "paths": {},
+              "asynchronous": {}}
     lines = Path(path).read_text().splitlines() if Path(path).exists() else []
     if not lines or lines[-1] != "done":
         raise Unreadable(f"{path} does not end in done")
@@ -723,6 +745,8 @@ def read_timer_result(path):
                 result["pins"][words[1]] = (words[2], words[3], int(words[4]))
             elif words[0] == "skipped" and len(words) == 2:
                 result["skipped"].append(words[1])
+            elif words[0] == "asynchronous" and len(words) == 4:
+                result["asynchronous"][words[1]] = (words[2], float(words[3]))
             elif words[0] == "latency" and len(words) == 4:
                 result["latency"][words[1]] = (float(words[2]), float(words[3]))
             elif words[0] == "path" and len(words) == 5 and words[4] == "none":
@@ -746,7 +770,7 @@ def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir):
     environment = dict(os.environ, ACQ_VIEW=view, ACQ_PASS=timing_pass, ACQ_CORNER=corner,
                        ACQ_HANDOFF=str(revision_dir), ACQ_RESULT=str(result), ACQ_WRAPPER=str(wrapper),
                        ACQ_SDC=FUNC_SDC, ACQ_SRAM_LIB=str(args.sram_lib), ACQ_SRAM_LEF=str(args.sram_lef),
-                       ACQ_OUT=str(work_dir))
+                       ACQ_OUT=str(work_dir), ACQ_TECH_LEF=str(args.read_tech_lef))
     command = shlex.split(args.timer) + [str(log), str(TIMING_SCRIPT)]
     started = time.time()
     try:
@@ -763,7 +787,7 @@ def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir):
     return read_timer_result(result), time.time() - started
 
 
-def check_reader(model, abstract):
+def check_reader(model, abstract, outline):
     # Compare the abstract as the timer's reader took it with the file
     problems = []
     if model["master"] is None:
@@ -785,6 +809,17 @@ def check_reader(model, abstract):
             problems.append(f"the reader took {len(read[layer])} obstructions on {layer}, the file has {len(boxes)}")
     for layer in sorted(set(read) - set(abstract["obstructions"])):
         problems.append(f"the reader made an obstruction on {layer}, which the file does not have")
+
+    # Hold the overlap shape as read to the L, which is what a placer sees of the block
+    overlap = [box for layer, boxes in read.items() if layer.upper() == "OVERLAP" for box in boxes]
+    if not overlap:
+        problems.append("the reader took no overlap shape, so a placer sees the block as its whole rectangle")
+    else:
+        taken = region(overlap)
+        frames = [outline.shape, outline.shape.moved(origin_x, origin_y)]
+        if all(not (taken ^ frame).is_empty() for frame in frames):
+            problems.append(f"the overlap shape as read covers {taken.area() / 1e6:.0f} um2 in {taken.bbox()}, not the "
+                            f"L of {outline.shape.area() / 1e6:.0f} um2 with the notch left free")
     for name in sorted(set(abstract["pins"]) ^ set(model["pins"])):
         problems.append(f"pin {name} is only in the {'file' if name in abstract['pins'] else 'reader'}")
     return problems
@@ -811,7 +846,10 @@ def compare_ports(flat, model, tolerance):
         if direction == "input":
             difference = theirs[0] - ours[0]
             optimistic = difference > 0
-            quantity = "setup" if side == "max" else "hold"
+            if name in flat["asynchronous"]:
+                quantity = "recovery" if side == "max" else "removal"
+            else:
+                quantity = "setup" if side == "max" else "hold"
             flat_value, model_value = ours[0], theirs[0]
         else:
             difference = theirs[1] - ours[1]
@@ -826,16 +864,29 @@ def compare_ports(flat, model, tolerance):
     return problems, rows, worst
 
 
-def check_budgets(flat, model):
+def check_budgets(flat, model, tolerance):
     problems = []
     worst = {}
     rows = []
+    if set(flat["asynchronous"]) != set(model["asynchronous"]):
+        problems.append(f"the asynchronous ports are {sorted(flat['asynchronous'])} in the flat layout and "
+                        f"{sorted(model['asynchronous'])} through the model")
     for (name, side), (direction, theirs) in sorted(model["paths"].items()):
         if theirs is None:
             continue
         if theirs[0] < 0:
             problems.append(f"{name} {side}: the budget is not met through the model, slack {theirs[0]:.3f} ns")
         ours = flat["paths"].get((name, side), (None, None))[1]
+
+        # Hold an asynchronous port's bound through the model to be no looser than the block's own
+        if name in model["asynchronous"] and side == "max":
+            clock, bound = model["asynchronous"][name]
+            if ours is None:
+                problems.append(f"{name}: the flat layout has no checked path under the bound")
+            elif theirs[0] > ours[0] + tolerance:
+                problems.append(f"{name}: the bound of {bound:.3f} ns against {clock} through the model leaves "
+                                f"{theirs[0]:.3f} ns of slack, flat {ours[0]:.3f} ns, so it is "
+                                f"{theirs[0] - ours[0]:.3f} ns looser than the block's")
         if ours is not None:
             rows.append((name, side, ours[0], theirs[0]))
         for label, value in (("model", theirs[0]), ("flat", ours[0] if ours else None)):
@@ -844,7 +895,7 @@ def check_budgets(flat, model):
     return problems, worst, rows
 
 
-def check_timing(args, revision_dir, abstract, corner, work_dir, results):
+def check_timing(args, revision_dir, abstract, outline, corner, work_dir, results):
     problems = []
     notes = []
     wrapper = work_dir / "acq_wrapper.v"
@@ -870,13 +921,15 @@ def check_timing(args, revision_dir, abstract, corner, work_dir, results):
         runs[(view, timing_pass)], seconds = run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir)
         say(f"{revision_dir.name} {corner}: {view} {timing_pass} done in {seconds:.0f} s")
     model = runs[("model", "ports")]
-    if corner == CORNERS[0]:
+    if corner == args.corners[0]:
         results.run(f"{revision_dir.name} abstract as read", lambda: (
-            check_reader(model, abstract), f"size, origin, {len(model['obstructions'])} obstructions and "
-                                           f"{len(model['pins'])} pins as in the file"))
+            check_reader(model, abstract, outline), f"size, origin, {len(model['obstructions'])} obstructions and "
+                                                    f"{len(model['pins'])} pins as in the file, the overlap shape "
+                                                    f"the L"))
     differences, rows, worst = compare_ports(runs[("flat", "ports")], model, args.tolerance)
     problems += differences
-    budget_problems, worst_slack, budget_rows = check_budgets(runs[("flat", "budgets")], runs[("model", "budgets")])
+    budget_problems, worst_slack, budget_rows = check_budgets(runs[("flat", "budgets")], runs[("model", "budgets")],
+                                                              args.tolerance)
     problems += budget_problems
 
     # Name the ports whose paths rest on the SRAMs' typical views
@@ -886,6 +939,11 @@ def check_timing(args, revision_dir, abstract, corner, work_dir, results):
     skipped = runs[("model", "ports")]["skipped"]
     if skipped:
         notes.append(f"{len(skipped)} exceptions on inner pins left out of the wrapper's constraints")
+    bounds = runs[("model", "budgets")]["asynchronous"]
+    if bounds:
+        notes.append("asynchronous ports compared as recovery against their clock, latency included, and bounded "
+                     "through the model by the constraints' bound less the clock's late latency: " +
+                     ", ".join(f"{name} {bound:.3f} ns against {clock}" for name, (clock, bound) in sorted(bounds.items())))
     latency = runs[("model", "budgets")]["latency"]
     if latency:
         notes.append("budgets counted from the model's latency " +
@@ -941,8 +999,12 @@ def check_revision(args, results, revision):
         if (width, height) != (nm(args.outline_values["notch_width"]), nm(args.outline_values["notch_height"])):
             problems.append(f"the final DEF's notch {box_text(notch)} is not {args.outline_values['notch_width']} x "
                             f"{args.outline_values['notch_height']} um as {args.outline.name} sets")
-        found, summary = check_outline(views["abstract"], views["design"], notch, args.tech_lef)
-        return problems + found, summary
+        found, summary = check_outline(views["abstract"], views["design"], notch, args.read_tech_lef)
+        notes = []
+        if args.overlap_added:
+            notes.append(f"{args.tech_lef.name} defines no overlap layer, so the check reads a copy with LAYER "
+                         f"OVERLAP added, {args.read_tech_lef}; the integrator's technology LEF must define it")
+        return problems + found, summary, notes
     if not results.run(f"{revision} abstract outline", outline):
         if "design" not in views:
             return None
@@ -956,11 +1018,13 @@ def check_revision(args, results, revision):
 
     say(f"{revision}: reading the layout")
     results.run(f"{revision} layout", lambda: needed(views, "abstract") or check_layout(revision_dir, views["abstract"], views["design"],
-                                                            args.tech_lef, args.layer_file, work_dir / "chip"))
+                                                            args.read_tech_lef, args.layer_file, work_dir / "chip"))
     if not args.no_timing:
-        for corner in CORNERS:
+        for corner in args.corners:
             results.run(f"{revision} timing {corner}",
-                        lambda: needed(views, "abstract") or check_timing(args, revision_dir, views["abstract"], corner, work_dir, results))
+                        lambda: needed(views, "abstract", "notch") or check_timing(
+                            args, revision_dir, views["abstract"], Outline(views["design"]["die"], views["notch"]),
+                            corner, work_dir, results))
     return views
 
 
@@ -1003,35 +1067,104 @@ def move_pin(text, name, shift_x, shift_y):
     return text[:block.start(2)] + body + text[block.end(2):]
 
 
-def selftest(args):
-    # Read the case: a pin of the real base abstract and how far to move it
-    case = [line.split() for line in args.selftest.read_text().splitlines() if line.strip() and not line.startswith("#")]
-    if len(case) != 1 or len(case[0]) != 3:
-        raise SystemExit(f"check_handoff: {args.selftest} must hold one line: pin, shift in x and y in um")
-    name, shift_x, shift_y = case[0][0], float(case[0][1]), float(case[0][2])
+def change_overlap(text, change):
+    # Fill the overlap shape to the block's whole rectangle, notch included, or take it out
+    obs = re.search(r"^(\s*OBS\s*\n)(.*?)(^\s*END\s*\n)", text, re.M | re.S)
+    if not obs:
+        raise Unreadable("the abstract has no OBS section")
+    overlap = re.search(r"^\s*LAYER\s+OVERLAP\s*;\s*\n((?:\s*RECT\s[^;]*;\s*\n)+)", obs.group(2), re.M)
+    if not overlap:
+        raise Unreadable("the abstract has no OVERLAP shape to fill")
+    boxes = [[float(value) for value in box.split()] for box in re.findall(r"RECT\s+([^;]*);", overlap.group(1))]
+    whole = (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes),
+             max(box[3] for box in boxes))
+    if change == "missing":
+        body = obs.group(2)[:overlap.start()] + obs.group(2)[overlap.end():]
+    else:
+        rect = "     RECT  " + " ".join(f"{value:.3f}" for value in whole) + " ;\n"
+        body = obs.group(2)[:overlap.start(1)] + rect + obs.group(2)[overlap.end(1):]
+    return text[:obs.start(2)] + body + text[obs.end(2):]
 
-    # Copy the hand-off with the moved pin in the base abstract
+
+def shift_check_arc(text, name, shift):
+    # Shift the values of a pin's setup check in a model, which makes the model optimistic by the shift
+    pin = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text, re.M)
+    if not pin:
+        raise Unreadable(f"the model has no pin {name}")
+    arc = re.compile(r"timing_type\s*:\s*setup_rising\s*;(.*?)\}\s*\}", re.S)
+    found = arc.search(text, pin.end())
+    following = re.search(r"^\s*pin\s*\(", text[pin.end():], re.M)
+    if not found or (following and found.start() > pin.end() + following.start()):
+        raise Unreadable(f"pin {name} of the model has no setup check")
+    numbers = re.sub(r"-?\d+\.\d+(?:e-?\d+)?", lambda match: f"{float(match.group(0)) + shift:.5f}", found.group(1))
+    return text[:found.start(1)] + numbers + text[found.end(1):]
+
+
+# Bad cases: what they change, the revisions and corners they need, and the groups that must fail
+def read_case(path):
+    case = [line.split() for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if len(case) != 1:
+        raise SystemExit(f"check_handoff: {path} must hold one line")
+    words = case[0]
+    try:
+        if words[0] == "move" and len(words) == 4:
+            return {"kind": "move", "pin": words[1], "shift": (float(words[2]), float(words[3])),
+                    "timing": False, "fail": ["base pins"], "names": r"pin " + re.escape(words[1]) + r" is "}
+        if words == ["overlap", "rectangle"]:
+            return {"kind": "overlap", "change": words[1], "timing": True,
+                    "fail": ["base abstract outline", "base abstract as read"],
+                    "names": r"obstruction on OVERLAP is not the L(.|\n)*overlap shape as read covers"}
+        if words == ["overlap", "missing"]:
+            return {"kind": "overlap", "change": words[1], "timing": True,
+                    "fail": ["base abstract outline", "base abstract as read"],
+                    "names": r"no OVERLAP shape marks the L(.|\n)*reader took no overlap shape"}
+        if words[0] == "arc" and len(words) == 3:
+            return {"kind": "arc", "pin": words[1], "shift": float(words[2]), "timing": True,
+                    "fail": [f"base timing {CORNERS[0]}"],
+                    "names": re.escape(words[1]) + r" recovery: model .* optimistic"}
+    except ValueError:
+        pass
+    raise SystemExit(f"check_handoff: {path}: unparsed case: {' '.join(words)}")
+
+
+def selftest(args):
+    case = read_case(args.selftest)
+
+    # Copy the hand-off with the base views changed as the case says
     bad = args.out / "handoff"
     shutil.rmtree(bad, ignore_errors=True)
+    changed = {"move": "acq.lef", "overlap": "acq.lef", "arc": f"acq_{CORNERS[0]}.lib"}[case["kind"]]
     for revision in REVISIONS:
         (bad / revision).mkdir(parents=True)
         for view in (args.handoff / revision).iterdir():
-            if view.is_file() and view.name != "acq.lef":
+            if view.is_file() and not (revision == "base" and view.name == changed):
                 (bad / revision / view.name).symlink_to(view.resolve())
-        text = (args.handoff / revision / "acq.lef").read_text()
-        if revision == "base":
-            text = move_pin(text, name, shift_x, shift_y)
-        (bad / revision / "acq.lef").write_text(text)
-    say(f"selftest: pin {name} moved by {shift_x}, {shift_y} um in a copy of the base abstract, {bad / 'base'}")
+    text = (args.handoff / "base" / changed).read_text()
+    if case["kind"] == "move":
+        text = move_pin(text, case["pin"], *case["shift"])
+        what = f"pin {case['pin']} moved by {case['shift'][0]}, {case['shift'][1]} um"
+    elif case["kind"] == "overlap":
+        text = change_overlap(text, case["change"])
+        what = "overlap shape " + ("taken out" if case["change"] == "missing" else "filled to the whole rectangle")
+    else:
+        text = shift_check_arc(text, case["pin"], case["shift"])
+        what = f"setup check of {case['pin']} shifted by {case['shift']} ns"
+    (bad / "base" / changed).write_text(text)
+    say(f"selftest: {what} in a copy of the base {changed}, {bad / 'base'}")
+
+    # Run only what the case needs
     args.handoff = bad
-    args.no_timing = True
+    args.no_timing = not case["timing"]
+    if case["timing"]:
+        args.revisions = ["base"]
+        args.corners = [CORNERS[0]]
     failed = check(args)
     report = (args.out / "report.txt").read_text()
-    caught = "base pins" in failed and re.search(r"pin " + re.escape(name) + r" is ", report)
-    if caught:
-        say(f"selftest passed: the check failed on the moved pin {name} ({', '.join(failed)})")
+    missed = [label for label in case["fail"] if label not in failed]
+    if not missed and re.search(case["names"], report):
+        say(f"selftest passed: the check failed on the {what} ({', '.join(failed)})")
         return 0
-    say(f"selftest FAILED: the moved pin {name} passed the pins check")
+    say(f"selftest FAILED: with the {what}, {', '.join(missed) or 'the report'} passed")
     return 1
 
 
@@ -1049,6 +1182,7 @@ def main():
     parser.add_argument("--revision", dest="revisions", action="append", choices=sorted(REVISIONS))
     parser.add_argument("--tolerance", type=float, default=0.05, help="model against flat timing, ns")
     parser.add_argument("--no-timing", action="store_true")
+    parser.add_argument("--corner", dest="corners", action="append", choices=CORNERS)
     parser.add_argument("--selftest", type=Path, nargs="?", const=BAD_CASE)
     args = parser.parse_args()
 
@@ -1056,6 +1190,7 @@ def main():
     args.tech_lef = args.tech_lef or platform / "lef" / "sky130_fd_sc_hd.tlef"
     args.layer_file = args.layer_file or platform / "sky130hd.lyt"
     args.revisions = args.revisions or list(REVISIONS)
+    args.corners = args.corners or list(CORNERS)
     args.handoff = args.handoff.resolve()
     args.out = args.out.resolve()
     try:
@@ -1067,6 +1202,13 @@ def main():
         if not path.is_file():
             print(f"FAIL setup: {path} is missing")
             return 1
+    args.read_tech_lef = args.out / "technology" / args.tech_lef.name
+    try:
+        args.overlap_added = write_overlap_technology(args.tech_lef, args.read_tech_lef)
+    except Unreadable as error:
+        print(f"FAIL setup: {error}")
+        return 1
+    say(f"reading the technology from {args.read_tech_lef}" + (", a copy with LAYER OVERLAP added" if args.overlap_added else ""))
     if args.selftest:
         return selftest(args)
 

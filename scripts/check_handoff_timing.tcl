@@ -16,6 +16,11 @@ proc record {args} {
   puts $::result [join $args " "]
 }
 
+# Take the copy of the technology with the overlap layer added, when the check gives one
+if {[info exists ::env(ACQ_TECH_LEF)] && $::env(ACQ_TECH_LEF) ne ""} {
+  set tech_lef $::env(ACQ_TECH_LEF)
+}
+
 # Read the views
 # The model is read with the abstract and linked under a wrapper whose ports carry the block's own names, so
 # that the constraints find every port they name.
@@ -73,13 +78,39 @@ proc set_output_delay {args} {
   lappend ::delays [list output $args]
 }
 
-# Leave out exceptions on the block's inner pins, which the model does not have
+# Sort the path exceptions
+# In the model view, exceptions on the block's inner pins are left out, because the model does not have them.
 # The timer takes an exception with an empty -to list as one that covers every path from its start, so such
-# an exception would widen rather than vanish.
-if {$view eq "model"} {
-  foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
-    rename $command sdc_$command
-    proc $command {args} [string map [list COMMAND $command] {
+# an exception would widen rather than vanish. A latency-free max delay from ports alone is the bound of an
+# asynchronous reset port, which is kept aside and set per pass below.
+set asynchronous {}
+proc is_port_bound {args} {
+  set from [lsearch -exact $args -from]
+  if {"-ignore_clock_latency" ni $args || $from < 0 || "-to" in $args || "-through" in $args} {
+    return 0
+  }
+  set objects [lindex $args [expr {$from + 1}]]
+  if {[llength $objects] == 0} {
+    return 0
+  }
+  foreach object $objects {
+    if {[sta::object_type $object] ne "Port"} {
+      return 0
+    }
+  }
+  return 1
+}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename $command sdc_$command
+  proc $command {args} [string map [list COMMAND $command] {
+    if {"COMMAND" eq "set_max_delay" && [is_port_bound {*}$args]} {
+      set value [lindex $args [lsearch -regexp $args {^[0-9.]+$}]]
+      foreach port [lindex $args [expr {[lsearch -exact $args -from] + 1}]] {
+        dict set ::asynchronous [get_full_name $port] $value
+      }
+      return
+    }
+    if {$::view eq "model"} {
       foreach option {-from -to -through} {
         set at [lsearch -exact $args $option]
         if {$at >= 0 && [llength [lindex $args [expr {$at + 1}]]] == 0} {
@@ -87,9 +118,9 @@ if {$view eq "model"} {
           return
         }
       }
-      sdc_COMMAND {*}$args
-    }]
-  }
+    }
+    sdc_COMMAND {*}$args
+  }]
 }
 
 # Stand the model's own latency in for the register nearest the mean clock arrival
@@ -164,6 +195,13 @@ proc delay_words {words} {
 # and output -min, early for input -min and output -max. An output delay counts back from the clock, so the
 # latency comes off it.
 set latencies {}
+proc known_latency {clock} {
+  if {![dict exists $::latencies $clock]} {
+    dict set ::latencies $clock [model_latency $clock]
+    record latency $clock {*}[dict get $::latencies $clock]
+  }
+  return [dict get $::latencies $clock]
+}
 foreach entry $delays {
   lassign $entry direction words
   lassign [delay_words $words] value clock side reference targets options
@@ -174,11 +212,7 @@ foreach entry $delays {
   } elseif {$reference ne "" && $view eq "flat"} {
     set extra [list -reference_pin $reference]
   } elseif {$reference ne ""} {
-    if {![dict exists $latencies $clock_name]} {
-      dict set latencies $clock_name [model_latency $clock_name]
-      record latency $clock_name {*}[dict get $latencies $clock_name]
-    }
-    lassign [dict get $latencies $clock_name] early late
+    lassign [known_latency $clock_name] early late
     set late_side [expr {($direction eq "input") == ($side eq "-max")}]
     set shift [expr {$late_side ? $late : $early}]
     set value [expr {$direction eq "input" ? $value + $shift : $value - $shift}]
@@ -186,6 +220,59 @@ foreach entry $delays {
   sdc_set_${direction}_delay $value -clock $clock $side {*}$options {*}$extra $targets
 }
 puts "handoff_timing: [llength $delays] port delays set for the $pass pass"
+
+# Find a port's worst path that ends in a check, in the ports pass launched and captured by the same clock
+# A latency-free bound from a port alone also ends paths at pins that case analysis cuts off, such as a test
+# mode multiplexer's input, where no check is made.
+proc worst_checked {port side} {
+  set worst ""
+  foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 50 -endpoint_path_count 4] {
+    set capture [get_property $end endpoint_clock]
+    if {$capture eq ""} {
+      continue
+    }
+    if {$::pass eq "ports" && [get_name [get_property $end startpoint_clock]] ne [get_name $capture]} {
+      continue
+    }
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  return $worst
+}
+
+# Bound the asynchronous reset ports for this pass
+# The model folds the clock latency of the reset synchronizer into the port's recovery arc, so it cannot carry a
+# bound that ignores latency. The ports pass therefore times both views against every clock with the latency
+# included, which is the quantity that the model's arc stands for. In the budgets pass the flat layout keeps
+# the constraints' bound, and the model gets the bound that the integration notes give: the same bound less the
+# late latency that the model reports for the capturing clock.
+dict for {port value} $asynchronous {
+  set objects [get_ports $port]
+  if {$pass eq "ports"} {
+    set add {}
+    foreach clock [all_clocks] {
+      sdc_set_input_delay 0.0 -clock $clock {*}$add $objects
+      set add -add_delay
+    }
+    record asynchronous $port none $value
+    continue
+  }
+  sdc_set_max_delay $value -ignore_clock_latency -from $objects
+  if {$view eq "model"} {
+    set end [worst_checked $objects max]
+    if {$end eq ""} {
+      error "handoff_timing: the model has no check for the asynchronous port $port"
+    }
+    set clock [get_name [get_property $end endpoint_clock]]
+    set value [expr {$value - [lindex [known_latency $clock] 1]}]
+    sdc_set_max_delay $value -ignore_clock_latency -from $objects
+    record asynchronous $port $clock $value
+  } else {
+    record asynchronous $port none $value
+  }
+}
+puts "handoff_timing: [dict size $asynchronous] asynchronous ports bounded for the $pass pass"
 
 # Tell whether a path passes an SRAM, whose timing at other corners than typical is an estimate
 proc path_cells {end} {
@@ -217,7 +304,9 @@ foreach port [get_ports *] {
   }
   incr ports
   foreach side {max min} {
-    if {$direction eq "input"} {
+    if {[dict exists $asynchronous $name]} {
+      set ends [worst_checked $port $side]
+    } elseif {$direction eq "input"} {
       set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1]
     } else {
       set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1]
