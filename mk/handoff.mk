@@ -4,6 +4,7 @@ HANDOFF_CHECK := $(B)/handoff_check
 HANDOFF_TIMER ?= $(RUN_LAYOUT)
 HANDOFF_CHECK_ARGS = --handoff $(B)/handoff --build $(B) --sram-lib $(SRAM_LIB_DIR) --sram-lef $(SRAM_LEF_DIR) \
   --timer "$(HANDOFF_TIMER)"
+HANDOFF_BAD_CASES := moved_pin overlap_rectangle overlap_missing reset_arc
 
 .PHONY: check-handoff check-handoff-selftest
 
@@ -11,7 +12,8 @@ HANDOFF_CHECK_ARGS = --handoff $(B)/handoff --build $(B) --sram-lib $(SRAM_LIB_D
 check-handoff:
 	python3 scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_CHECK)
 
-# The same check on a copy of the base abstract with one pin moved, which must fail
+# The same check on copies of the views with one fault each, every one of which must fail
 check-handoff-selftest:
-	python3 scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_CHECK)/selftest \
-	  --selftest tests/cases/handoff_bad/moved_pin.txt
+	@for case in $(HANDOFF_BAD_CASES); do \
+	  python3 scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --out $(HANDOFF_CHECK)/selftest/$$case \
+	    --selftest tests/cases/handoff_bad/$$case.txt || exit 1; done
