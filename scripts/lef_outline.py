@@ -57,6 +57,8 @@ def main():
         fail(f"{args.lef} has {count} obstruction over the whole box, where every layer should have one")
 
     # Mark the L for overlap checks, so that the notch stays free for the timekeeper
+    # The kit's technology LEF defines no overlap layer, and a reader drops the shape unless the technology LEF
+    # that it reads defines one. A second LEF cannot add the layer in OpenROAD.
     body += "    LAYER OVERLAP ;\n" + rects
     text = text[:obs.start(2)] + body + text[obs.end(2):]
 
@@ -71,6 +73,7 @@ def main():
     with open(args.lef, "w") as handle:
         handle.write(text)
     print(f"lef_outline: {count} obstruction layers cut to the L from ({left}, {bottom}), notch {notch_width} x {notch_height} left free")
+    print("lef_outline: the L is drawn on LAYER OVERLAP, which the reader's technology LEF must define (TYPE OVERLAP)")
 
 
 if __name__ == "__main__":
