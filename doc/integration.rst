@@ -67,7 +67,8 @@ OUTLINE=strip`` writes one. Add ``B=FOLDER`` to build elsewhere. Each folder hol
    * - ``acq.lef``
      - Abstract
      - Chip-level placement and routing. Outline, pins, obstructions over the L, and the L
-       as the ``OVERLAP`` shape.
+       as the ``OVERLAP`` shape, which needs an overlap layer in your technology LEF (see
+       `Notch and timekeeper`_).
    * - ``acq.v``
      - Netlist
      - Chip-level simulation and timing. The final routed netlist, without supply pins,
@@ -97,12 +98,27 @@ The block is an L, and the always-on timekeeper sits in the notch at its northea
 corner. The block leaves the notch empty. It has no rows, cells, wires or supply straps
 there, and its abstract covers only the two arms of the L with obstructions and with the
 ``OVERLAP`` shape. You can therefore use every layer inside the notch, met5 included, for
-the timekeeper, its supply and its wires. Place the timekeeper as a fixed instance,
-because the kit's technology LEF defines no overlap layer and a placer may see the block
-as its whole rectangle (see `Reading the views back`_). The notch is open to the north
-and east, so the timekeeper's other wires leave it on those sides. Route nothing of the
-chip over the arms of the L. The abstract obstructs every layer that the block uses
-there, met5 included, because the block's straps stand for your grid over it.
+the timekeeper, its supply and its wires. The notch is open to the north and east, so the
+timekeeper's other wires leave it on those sides. Route nothing of the chip over the arms
+of the L. The abstract obstructs every layer that the block uses there, met5 included,
+because the block's straps stand for your grid over it.
+
+The technology LEF that your tools read must define the overlap layer, and the kit's
+``sky130_fd_sc_hd.tlef`` does not. Add it to your copy of the technology LEF, after the
+last routing layer:
+
+.. code-block:: text
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+The layer must be in the technology LEF itself. OpenROAD ignores a ``LAYER`` in a LEF that
+it reads as a library after the technology, and with ``read_lef -tech`` it builds a second
+technology instead. Without the layer the reader warns (``ODB-0176``, undefined layer
+``OVERLAP``) and drops the shape, and a placer then sees the block as its whole rectangle.
+If you cannot change the technology LEF, place the timekeeper as a fixed instance in the
+notch.
 
 The timekeeper meets the block at three pins on the notch's inner edges, each with its
 outer end on the edge:
@@ -261,11 +277,9 @@ Each clock has its own reset, asserted low: ``rst_n`` for ``clk`` and ``smp_rst_
 ``smp_clk``. Assertion acts at once, and release passes through a two-stage synchronizer
 on the domain's clock, so you need no synchronizer and may release either reset at any
 time. Neither port has a budget. Inside, each is bounded by one core period (13.333 ns)
-from its pin, with no hold check. The timing models do not carry that bound correctly,
-so time the release of both resets at the chip level (see `Reading the views back`_).
-Keep ``clk`` running while ``rst_n`` is asserted, because the link flops clear at a clock
-edge (``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are low from the first edge of
-reset).
+from its pin to its synchronizer, with the clock latency ignored and no hold check. Keep
+``clk`` running while ``rst_n`` is asserted, because the link flops clear at a clock edge
+(``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are low from the first edge of reset).
 
 Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the outcome of
 each. After every core reset, ``hyp_ready`` rises at most four cycles after the release.
@@ -273,6 +287,55 @@ Begin the hypothesis link with a ``NULL`` packet, because the decoder discards e
 up to the first ``hyp_last``. The reseed link sends a one-beat ``FLUSH`` record before any
 other. In ``test_mode`` both synchronizers are bypassed and the resets act straight from
 the ports.
+
+The timing models give each reset port a recovery check against its own clock (a
+``setup_rising`` arc related to ``clk`` or ``smp_clk``). Like every input's setup value,
+the arc holds the path to the synchronizer and its recovery time less the clock latency
+to the synchronizer, so it counts from the clock pin. A bound that ignores clock latency
+therefore cannot be applied to the model unchanged, because the model would credit the
+release with the block's latency. Time the release through the model in one of two ways:
+
+* If you release the reset from a register on the same clock, time it through the arc as a
+  clocked input, and set hold false, because the model has no removal arc.
+* If the release is asynchronous to the clock, bound it from its source with
+  ``set_max_delay -ignore_clock_latency`` of 13.333 ns less the late latency that the model
+  reports for the reset's clock (``report_clock_latency -include_internal_latency``), and
+  set hold false.
+
+The second bound is never looser than the block's own. The latency inside the arc is that
+of the synchronizer, which is at most the model's late latency, so a release that meets
+the lowered bound through the model also meets 13.333 ns from the pin in flat timing.
+``make check-handoff`` applies this bound to both ports at every corner and fails if it
+leaves more slack through the model than the block's bound leaves flat. The bounds in
+the layouts of the current outline were these, with the latencies in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``rst_n``, base
+     - ``smp_rst_n``, base
+     - ``rst_n``, revised outline
+     - ``smp_rst_n``, revised outline
+   * - ss_100C_1v60
+     - 8.76 ns (4.57 ns)
+     - 10.05 ns (3.28 ns)
+     - 8.51 ns (4.82 ns)
+     - 10.51 ns (2.82 ns)
+   * - tt_025C_1v80
+     - 10.81 ns (2.52 ns)
+     - 11.52 ns (1.81 ns)
+     - 10.65 ns (2.68 ns)
+     - 11.77 ns (1.56 ns)
+   * - ff_n40C_1v95
+     - 11.64 ns (1.69 ns)
+     - 12.13 ns (1.20 ns)
+     - 11.53 ns (1.80 ns)
+     - 12.28 ns (1.05 ns)
+
+Take the latency from the models of your own hand-off, because it changes with every
+layout. The release through the model then keeps 0.14 ns to 0.48 ns less slack than the
+flat timing of the same bound.
 
 Pins and port budgets
 ---------------------
@@ -614,8 +677,9 @@ Reading the views back
 fails if any of them disagrees with the final layout it was written from. It prints one
 ``PASS`` or ``FAIL`` line for each item group below, with a final verdict, and writes the
 details, every port's timing figures among them, to ``build/handoff_check/report.txt``.
-``make check-handoff-selftest`` moves ``tk_epoch`` by one met2 track in a copy of the base
-abstract and passes only when the check fails on that copy.
+The check reads the abstract with a copy of the kit's technology LEF that has the overlap
+layer added (``build/handoff_check/technology/``), as your technology LEF must have it, and
+says so in its output.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +694,7 @@ abstract and passes only when the check fails on that copy.
      - The final DEF's die area and notch
      - ``SIZE``, ``ORIGIN`` and ``FOREIGN`` give the die and its lower left, every layer's
        obstructions and the ``OVERLAP`` shape cover the L exactly, nothing lies in the
-       notch, and the technology LEF defines the overlap layer
+       notch, and the technology LEF that the check reads defines the overlap layer
    * - Pins
      - The final DEF and ``pin_order.csv``
      - Every pin has the same direction, use, layer and shape, and every signal pin lies
@@ -643,12 +707,13 @@ abstract and passes only when the check fails on that copy.
    * - Abstract as read
      - The abstract file
      - The timer's LEF reader keeps the size, the origin, every obstruction layer and
-       every pin
+       every pin, and the overlap shape that it takes is the L
    * - Timing, for each corner
      - Flat timing of ``acq.v`` with that corner's SPEF and ``constraints/acq_func.sdc``
-     - The model's pins match the abstract, its setup and hold at every input and its
-       clock-to-output delays are within 0.05 ns of the flat figures, and every port
-       budget is met through the model
+     - The model's pins match the abstract, its setup and hold at every input, its
+       recovery at the reset ports and its clock-to-output delays are within 0.05 ns of
+       the flat figures, every port budget is met through the model, and the reset bound
+       through the model is no looser than the block's
    * - Revisions
      - The base against the revised outline
      - The west, north and notch pins are identical, the south pins keep their order and
@@ -667,39 +732,83 @@ compared. With the port budgets, the flat layout counts from the register that
 late end for input ``-max`` and output ``-min`` delays, the early end for the others.
 Every port must keep a slack of 0 or more through the model.
 
+The reset ports are compared on their recovery check. In the pass with port delays at 0,
+both views time ``rst_n`` and ``smp_rst_n`` against each clock with the clock latency
+included and without the constraints' latency-free bound, and only paths launched and
+captured by the same clock are kept, which leaves the release of each reset into its own
+synchronizer. This is the quantity that the model's arc stands for. In the pass with the
+budgets, the flat layout keeps the bound of the constraints, and the model gets the bound
+of `Resets`_, 13.333 ns less the late latency that it reports. Its slack must then be no
+more than the flat slack plus the tolerance. The flat figure is that of the worst path
+that ends in a check. The latency-free bound from a port also ends paths at the input of
+the multiplexer that bypasses a synchronizer in ``test_mode``, which case analysis cuts
+off in ``func`` and where no check is made.
+
 The tolerance is 0.05 ns. The model is written by the same timer from the same netlist,
 parasitics and constraints, so it can differ from the flat figures only where one table
 stands for many paths. Its check and delay tables sample the slews at three to seven
 points up to 1.5 ns and the output load at three, and the timer interpolates between them
-for the slews of the wrapper's drivers and the 15 fF load. On the layouts of both
-revisions built from commit 23a079a, the largest difference outside the reset ports was
-20 ps at ss_100C_1v60, 12 ps at tt_025C_1v80 and 8 ps at ff_n40C_1v95. The port budgets on
-this page are given in steps of 0.1 ns, so a model within half a step of the flat timing
-cannot move a budget by more than the budget's own rounding, and 0.05 ns is an eighth of
-the 0.4 ns setup uncertainty. The errors that the check is for, such as a clock latency
+for the slews of the wrapper's drivers and the 15 fF load. The largest differences, reset
+ports included, were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts of both revisions
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Current outline, 2,704.80 µm × 2,496.96 µm
+     - 27 ps
+     - 18 ps
+     - 11 ps
+   * - Earlier outline, built from commit 23a079a
+     - 20 ps
+     - 12 ps
+     - 8 ps
+
+The recovery of the reset ports agreed within 3 ps in both. The port budgets on this page
+are given in steps of 0.1 ns, so a model within half a step of the flat timing cannot move
+a budget by more than the budget's own rounding, and 0.05 ns is an eighth of the 0.4 ns
+setup uncertainty. The errors that the check is for, such as a clock latency
 lost or counted twice, are 1 to 5 ns and stand well clear of it.
 
 The SRAMs have typical views only, so at ss_100C_1v60 and ff_n40C_1v95 whatever a model
 takes from inside an SRAM is an estimate. The check says so for these two corners and
-names the ports whose worst flat path passes an SRAM. In the layouts built from commit
-23a079a no port path did, so the port arcs of the models do not rest on the SRAM views.
+names the ports whose worst flat path passes an SRAM. In the layouts of both outlines no
+port path did, so the port arcs of the models do not rest on the SRAM views.
+
+``make check-handoff-selftest`` runs the check on copies of the base's views with one fault
+each, from ``tests/cases/handoff_bad/``, and passes only when the check fails on every one
+of them in the groups named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Groups that must fail
+   * - ``moved_pin.txt``
+     - ``tk_epoch`` moved by one met2 track along the notch
+     - Pins
+   * - ``overlap_rectangle.txt``
+     - The overlap shape widened to the whole rectangle, notch included
+     - Abstract outline, abstract as read
+   * - ``overlap_missing.txt``
+     - The overlap shape taken out
+     - Abstract outline, abstract as read
+   * - ``reset_arc.txt``
+     - The recovery arc of ``rst_n`` in the ss_100C_1v60 model lowered by 0.2 ns
+     - Timing at ss_100C_1v60
 
 The check lists these limits of the views:
 
-* The constraints bound ``rst_n`` and ``smp_rst_n`` with ``set_max_delay
-  -ignore_clock_latency``. A model folds the block's clock latency into its check, so the
-  same bound on the model credits the reset release with that latency. In the layouts
-  built from commit 23a079a the model was 4.90 ns optimistic for ``rst_n`` and 2.91 ns for
-  ``smp_rst_n`` at ss_100C_1v60 in the base, and 1.0 to 3.6 ns at the other corners and in
-  the revised outline, so the check fails these two ports. Until the hand-off bounds them
-  in a way that a model can carry, time the reset release at the chip level against
-  ``clk`` and ``smp_clk``, counting from the latency that the model reports.
-* The abstract draws the L on layer ``OVERLAP``, which the kit's technology LEF does not
-  define. OpenROAD's LEF reader warns and drops the shape. The obstructions still keep the
-  notch free for wires, but a placer sees the block as its whole rectangle, so you must
-  place the timekeeper as a fixed instance in the notch. The check fails until the
-  technology LEF that you read defines an overlap layer or the abstract marks the L
-  otherwise.
+* The abstract's overlap shape is read back only with the overlap layer added to the
+  technology, as `Notch and timekeeper`_ asks of your technology LEF. With the kit's own
+  technology LEF the reader drops it.
+* The reset ports' arcs are ``setup_rising`` checks, not ``recovery_rising``, so a timer
+  reports them among the setup paths rather than the asynchronous ones. Their values are
+  those of the recovery check.
 * The model's inner clock delay carries no on-chip variation derate, so budgets counted
   from it differ from those of sign-off, which counts from one register's derated arrival.
   In the layouts built from commit 23a079a, an input's setup slack through the model at
