@@ -79,6 +79,8 @@ proc set_output_delay {args} {
 }
 
 # Sort the path exceptions
+# The wrapper calls the timer's command through a plain list, because OpenROAD reads the calling frames' text as
+# lists to find the constraint file's line, and "{*}$args" is not one.
 # In the model view, exceptions on the block's inner pins are left out, because the model does not have them.
 # The timer takes an exception with an empty -to list as one that covers every path from its start, so such
 # an exception would widen rather than vanish. A latency-free max delay from ports alone is the bound of an
@@ -119,7 +121,8 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path}
         }
       }
     }
-    sdc_COMMAND {*}$args
+    set call [linsert $args 0 sdc_COMMAND]
+    uplevel 1 $call
   }]
 }
 
