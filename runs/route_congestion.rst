@@ -77,3 +77,59 @@ into the table's left and bottom pins and no placement blockage can reach them. 
 the table away from the link pins might. The extra blockages were left out, since they
 did not end the overflow and each one changes the base's placement and netlist.
 
+
+Outline of the frozen netlist
+-----------------------------
+
+Laid out again in the outline sized from the frozen netlist, with the blockage above, the
+base kept 6, 5 and 4 gcell edges over capacity in its three global routes (after the clock
+tree, after repair, after antenna repair) and the revised outline 4, 6 and 6. The base's
+edges lay 55 to 70 µm north-east of ``u_snap3``'s top corner, on short met2 nets of the
+Gold code jump logic in ``u_seq``, which the placer had packed at the same density as any
+other logic. The revised outline's lay below the south-west corner of ``u_hyp``, among the
+clock-gated peak registers of ``u_seq`` and the repair buffers that pass between the two
+north SRAMs, and at the L's inner corner. The pins and tie-offs were not the cause: each
+tied SRAM pin has a tie cell of its own beside it.
+
+The placer swells cells where its estimate of routing demand reaches capacity, and by
+default it aims at demand equal to capacity. A spot that it leaves exactly full ends one
+track over in the router's count, which is what every remaining edge showed. Each trial
+below ran both outlines from the floorplan through detailed routing.
+
+.. list-table:: Gcell edges over the adjusted capacity in the three global routes, and slack after routing
+   :header-rows: 1
+
+   * - Trial
+     - Base
+     - Revised
+     - Setup at ss, hold at ff (base; revised)
+   * - No aim, as at 23a079a
+     - 6, 5, 4
+     - 4, 6, 6
+     - +0.230, +0.072 ns; +0.417, +0.063 ns
+   * - Demand aimed at 90% of capacity
+     - 1, 1, 0
+     - 5, 5, 3
+     - +0.647, +0.078 ns; +0.492, +0.081 ns
+   * - Demand aimed at 85% of capacity (committed)
+     - 1, 0, 0
+     - 0, 2, 2
+     - +0.565, +0.061 ns; +0.454, +0.084 ns
+   * - 85%, with a soft blockage of 50 µm by 50 µm at the revised outline's inner corner
+     - 1, 0, 0
+     - 5, 2, 2
+     - +0.565, +0.061 ns; +0.394, +0.084 ns
+
+Aiming at 85% ends the overflow of the base before detailed routing, and that of the
+revised outline's first global route. The revised outline keeps two edges, by one track
+each, at the L's inner corner (about x = 1,670 to 1,684 µm, y = 1,632 to 1,646 µm), where
+the buffers of timing repair after the first global route are legalized into the corner.
+The blockage at the corner moved cells out of it in global placement but left the two
+edges and added five elsewhere, so it was not committed; nor was the 90% aim. The detailed
+router finished both outlines with no violation. Slack stayed positive in both, and the
+base gained 0.3 ns over the trial without an aim because the spread logic has shorter
+detours.
+
+During these trials the revised outline's scan stitch stopped on a chain that a repair had
+routed through a ``bufinv_16``, which the chain tracer did not follow. The tracer now
+follows the kit's delay cells and its bufinv and bufbuf cells too.

@@ -18,3 +18,7 @@ layout-strip-4,242bbaf,gds,8,47875,11789,0.453,0,0.056,7,0,2489119,spaced cells 
 signoff-base-final,5159113,signoff,8,47197,11789,0.607,0,0.064,,3,2496461,clean clone; drc npc.2 x3; lvs failed on SRAM abstracts only (decks on the same DEF streamed by b32bb73: lvs 11 of 11); record not written; IR 0.21% and 72.4 mW,FAIL
 signoff-strip-final,5159113,signoff,8,,11789,,,,,,,clean clone; 24 checks passed with frozen 4 of 4; lvs failed on SRAM abstracts; drc npc.2 x2; rtl gatesim and mutants not ended at 20:57; floorplan check utilization 48.64%,
 signoff-base-pass,23a079a,signoff,8,47124,11789,0.640,0,0.055,1,0,,whole sign-off of the base on a clean clone with --record; every check passes,PASS
+route-trial-noaim,2651d59,route,8,,11789,0.23,0,0.072,6/5/4 base; 4/6/6 revised,,,"frozen netlist's outline without a routability aim; revised +0.417 ns, +0.063 ns",
+route-trial-aim90,trial on 2651d59,route,8,,11789,0.647,0,0.078,1/1/0 base; 5/5/3 revised,,,"placer aims routing demand at 90% of capacity; revised +0.492 ns, +0.081 ns",
+route-trial-aim85,3daebba,route,8,,11789,0.565,0,0.061,1/0/0 base; 0/2/2 revised,,,"aim at 85%, committed; revised +0.454 ns, +0.084 ns",
+route-trial-aim85-corner,trial on 3daebba,route,8,,11789,0.565,0,0.061,1/0/0 base; 5/2/2 revised,,,aim at 85% with a 50 um soft blockage at the revised inner corner; revised +0.394 ns; not committed,
