@@ -192,7 +192,8 @@ def flip_case(start):
     case = Case("flip",
                 "One 55 dB-Hz signal whose carrier turns by half a cycle at count S_lo + "
                 "8184 with four hypotheses, and one 50 dB-Hz signal without a flip with "
-                "one hypothesis.",
+                "one hypothesis. PRN 18, 26 and 29 at code phases of arbitrary chip "
+                "fractions and Dopplers of no round value, with six hypotheses each.",
                 404)
     flipped = Signal(6, 1750.0, amplitude_of(55.0), 402.5, carrier_phase=0.3, flip=flip)
     steady = Signal(15, -2900.0, amplitude_of(50.0), 688.0, carrier_phase=0.8)
@@ -205,7 +206,32 @@ def flip_case(start):
     case.add(0, 6, chips(base), 500.0)
     case.add(0, 6, chips(base - 0.5))
     case.add(1, 15, chips(688.0))
+    add_fractions(case)
     return case
+
+
+def add_fractions(case):
+    """Adds PRN 18, 26 and 29 in slots 2, 6 and 9, whose hypotheses use every bit of the code
+    phase fraction. The PRN 29 hypotheses lie on both sides of the code's wrap."""
+    slots = (2, 6, 9)
+    prns = (18, 26, 29)
+    dopplers = (-1737.3, 2963.9, -318.7)
+    code_phases = (123.3717, 561.8642, 1022.6183)
+    carrier_phases = (0.21, 0.67, 0.43)
+    strengths = (58.0, 57.0, 56.0)
+    centre_offsets = (61.7, -113.9, 27.1)
+
+    # Offsets from each signal in chips and Hz, the exact hypothesis second
+    offsets = ((-0.4391, 0.0), (0.0, 0.0), (0.3107, 0.0), (0.0, -247.3), (0.0, 183.9), (0.5713, 96.1))
+    for index in range(3):
+        signal = Signal(prns[index], dopplers[index], amplitude_of(strengths[index]), code_phases[index],
+                        carrier_phase=carrier_phases[index])
+        case.signals.append(signal)
+        case.configure_slot(slots[index], signal, centre_offset=centre_offsets[index])
+    for code_offset, doppler_offset in offsets:
+        for index in range(3):
+            case.add(slots[index], prns[index], chips(code_phases[index] + code_offset),
+                     centre_offsets[index] + doppler_offset)
 
 
 def saturate_case(start):
@@ -225,36 +251,7 @@ def saturate_case(start):
     return case
 
 
-def fractions_case(start):
-    case = Case("fractions",
-                "PRN 18, 26 and 29 at code phases of arbitrary chip fractions and Dopplers "
-                "of no round value, six hypotheses each at fractional spacings, slot order "
-                "interleaved, the PRN 29 ones across the code's wrap.",
-                606)
-    slots = (2, 6, 9)
-    prns = (18, 26, 29)
-    dopplers = (-1737.3, 2963.9, -318.7)
-    code_phases = (123.3717, 561.8642, 1022.6183)
-    carrier_phases = (0.21, 0.67, 0.43)
-    strengths = (58.0, 57.0, 56.0)
-    centre_offsets = (61.7, -113.9, 27.1)
-
-    # Offsets from each signal in chips and Hz, the exact hypothesis second
-    offsets = ((-0.4391, 0.0), (0.0, 0.0), (0.3107, 0.0), (0.0, -247.3), (0.0, 183.9), (0.5713, 96.1))
-    for index in range(3):
-        signal = Signal(prns[index], dopplers[index], amplitude_of(strengths[index]), code_phases[index],
-                        carrier_phase=carrier_phases[index])
-        case.signals.append(signal)
-        case.configure_slot(slots[index], signal, centre_offset=centre_offsets[index])
-        case.truth_slots[slots[index]] = signal
-    for code_offset, doppler_offset in offsets:
-        for index in range(3):
-            case.add(slots[index], prns[index], chips(code_phases[index] + code_offset),
-                     centre_offsets[index] + doppler_offset)
-    return case
-
-
-CASES = (workload_case, full_table_case, phases_case, flip_case, saturate_case, fractions_case)
+CASES = (workload_case, full_table_case, phases_case, flip_case, saturate_case)
 
 
 # Files

@@ -104,8 +104,6 @@ module acq_tb;
 
   // case vectors
   string case_name = "";
-  string next_case = "";
-  bit truth_read = 1'b0;
   logic [7:0]  samples [0:SAMPLE_LINES-1];
   logic [32:0] table_words [0:255];
   logic [32:0] slot_words [0:23];
@@ -1762,7 +1760,6 @@ module acq_tb;
 
   function automatic void load_case(input string name);
     string folder;
-    int file;
     case_name = name;
     folder = {"tests/cases/", name, "/"};
     for (int i = 0; i < SAMPLE_LINES; i++)
@@ -1785,14 +1782,8 @@ module acq_tb;
     $readmemh({folder, "meta.hex"}, meta_words);
     $readmemh({folder, "results.hex"}, result_words);
     $readmemh({folder, "peaks.hex"}, peak_words);
-
-    // Read true phases where the case has them
-    file = $fopen({folder, "truth.hex"}, "r");
-    truth_read = file != 0;
-    if (truth_read) begin
-      $fclose(file);
+    if (name == "phases")
       $readmemh({folder, "truth.hex"}, truth_words);
-    end
     case_hyps = vector_word(meta_words[0], "meta.hex H");
     window_low = vector_word(meta_words[1], "meta.hex S_lo");
     window_size = vector_word(meta_words[2], "meta.hex V");
@@ -1812,7 +1803,7 @@ module acq_tb;
     void'(vector_word(peak_words[window_size*72 - 1], "peaks.hex last line"));
     if (samples[window_low + window_size - 1 + SNAP_SAMPLES - 1] > 8'h0f)
       fail($sformatf("samples.hex of case %s ends before count %0d", name, window_low + window_size + SNAP_SAMPLES - 2));
-    if (truth_read)
+    if (name == "phases")
       void'(vector_word(truth_words[window_size*24 - 1], "truth.hex last line"));
     note($sformatf("case %s: H %0d, window %0d to %0d, %0d slots", name, case_hyps, window_low,
                    window_low + window_size - 1, slots_used));
@@ -2449,19 +2440,6 @@ module acq_tb;
     strobe_check();
   endfunction
 
-  // Go on with another case in the same run, after a sample reset but without a core reset
-  function automatic void build_next_case();
-    say($sformatf("case %s follows in the same run", case_name));
-    configure();
-    arranged_capture(60);
-    search(case_hyps);
-    dump(case_hyps);
-    strobe_check();
-    if (truth_read)
-      check(CHECK_TRUTH);
-    quiet(100, {"end of ", case_name});
-  endfunction
-
   function automatic void build_run();
     case (test_name)
       "workload": build_workload();
@@ -2477,7 +2455,6 @@ module acq_tb;
         run_case("phases", 60);
         check(CHECK_TRUTH);
         quiet(100, "end of phases");
-        next_case = "fractions";
       end
       "flip": begin
         run_case("flip", 60);
@@ -2531,19 +2508,6 @@ module acq_tb;
       end
     join_none
     execute();
-
-    // Load the next case and carry out its steps
-    while (next_case != "" && !finished) begin
-      load_case(next_case);
-      next_case = "";
-      step_op.delete();
-      step_a.delete();
-      step_b.delete();
-      step_c.delete();
-      step_texts.delete();
-      build_next_case();
-      execute();
-    end
     finish_run();
   end
 

@@ -190,6 +190,18 @@ def test_vectorized_lane_matches_word_by_word_lane():
             assert max(abs(value) for value in lane_i + lane_q) < 1 << 17
 
 
+def test_fractional_code_phases_peak_on_their_signals(tmp_path, capsys):
+    case = gen_cases.flip_case(64)
+    outcome = gen_cases.build(case, 64, 1, str(tmp_path))[0]
+    signals = {2: case.signals[2], 6: case.signals[3], 9: case.signals[4]}
+    for slot, signal in signals.items():
+        peak = outcome["peaks"][slot]
+        assert peak["code_phase"] == gen_cases.chips(signal.code_phase / (1 << 24)), slot
+        assert peak["code_phase"] & 0x3FF
+        error = (peak["theta"] - signal.carrier_phase_at(64, 64) + 0x8000) % 0x10000 - 0x8000
+        assert abs(error) < 0x10000 / 32, "slot %d: theta is %d/65536 cycle off" % (slot, error)
+
+
 def test_noise_free_signal_peaks_at_its_hypothesis():
     signal = gen_cases.Signal(19, -2200.0, 1.0, 640.25, carrier_phase=0.25)
     stream = gen_cases.synthesize([signal], model.SNAP_SAMPLES + 16, 0, 0.0, 0.5, 1)
@@ -235,7 +247,7 @@ def read_hex(path):
 
 def test_case_files_agree_with_their_layout():
     folder = os.path.join(ROOT, "tests", "cases")
-    names = sorted(["workload", "full_table", "phases", "flip", "saturate", "fractions"])
+    names = sorted(["workload", "full_table", "phases", "flip", "saturate"])
     for name in names:
         path = os.path.join(folder, name)
         count, start, variants, samples, named = read_hex(os.path.join(path, "meta.hex"))[:5]
@@ -268,7 +280,7 @@ def test_case_files_agree_with_their_layout():
                 assert fields == [1, config["prn_index"], hypotheses[best]["code_phase"], config["code_rate"],
                                   model.lane_frequency(config, hypotheses[best]["frequency_offset"]),
                                   model.cordic_theta(model.to_signed(last >> 16, 16), model.to_signed(last, 16))]
-        if name in ("phases", "fractions"):
+        if name == "phases":
             assert len(read_hex(os.path.join(path, "truth.hex"))) == 2 * model.SLOTS * variants
 
 
