@@ -16,7 +16,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import acq_model as model
 
 BENCH = ROOT / "tb" / "acq_range_tb.sv"
-CASE = ROOT / "tests" / "cases" / "fractions"
+CASE = ROOT / "tests" / "cases" / "flip"
 RECORD = re.compile(r"^RECORD strobe (\d+) start (\d+) epoch (\d+) beat0 ([0-9a-f]{16}) beat1 ([0-9a-f]{16})$")
 
 

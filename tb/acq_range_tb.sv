@@ -76,7 +76,7 @@ module acq_range_tb;
   );
 
   // run settings
-  string case_name = "fractions";
+  string case_name = "flip";
   real clk_period = 13.333;
   real smp_period = 40.0;
   longint range_shift = 0;
@@ -525,13 +525,12 @@ module acq_range_tb;
       strobe();
     end
 
-    // Strobe once a sample across the limit. At 24 core cycles a sample, each strobe's records end
-    // before the next sample, and the count still moves well within the 32 cycles that flag a stopped
+    // Strobe once a sample across the limit. At 28 core cycles a sample, the five records of a strobe
+    // end before the next sample, and the count still moves within the 32 cycles that flag a stopped
     // sample clock.
-    advance_to(RANGE_LIMIT - 8, 24.0 * clk_period);
+    advance_to(RANGE_LIMIT - 8, 28.0 * clk_period);
     for (int k = 0; k < 16; k++) begin
       wait_count(int'(snap_start + RANGE_LIMIT - 8 + k));
-      tick(2);
       strobe();
     end
 
