@@ -219,7 +219,8 @@ a DEF named after itself into ``ACQ_OUT``. The clock tree and routing stages fol
      - Taps, supplies and power grid
      -
    * - ``place.tcl``
-     - Timing-driven global placement at a target density of 0.4
+     - Timing- and routability-driven global placement at a target density of 0.4, with
+       routing demand aimed at 85% of capacity
      -
    * - ``scan_stitch.tcl``
      - Nine scan chains and the scan enable tree, or the chains of a stitched netlist
@@ -479,9 +480,11 @@ repairs antennas with diodes at a ratio margin of 30%, routes globally a third t
 refuses to route in detail if setup or hold misses by more than 0.1 ns. Detailed routing
 runs on 8 threads, and fill cells (``fill_8`` to ``fill_1``) close the rows. Each global
 route writes a congestion report, and the log gives the count of gcell edges over their
-adjusted capacity. With the soft blockage above the snapshot cluster's top row, one edge
-of the base remains over by one track before detailed routing, where 10 to 14 did without
-it.
+adjusted capacity. The soft blockage above the snapshot cluster's top row and global
+placement that aims routing demand at 85% of capacity leave the base with no edge over
+before detailed routing. The revised outline keeps two edges, over by one track each, at
+the L's inner corner, where the buffers of timing repair after the first global route are
+legalized (``runs/route_congestion.rst``). Detailed routing ends with no violation in both.
 
 Repair of the routed layout
 ---------------------------
@@ -568,8 +571,9 @@ above. Run it as follows.
 
 .. code-block:: sh
 
-   python3 scripts/check_floorplan.py --def detail_place.def --chains scan_chains.txt
-   python3 scripts/check_floorplan.py --def STRIP.def --chains scan_chains.txt --base-def BASE.def
+   python3 scripts/check_floorplan.py --def detail_place.def --chains scan_chains.txt --netlist acq.v
+   python3 scripts/check_floorplan.py --def STRIP.def --chains scan_chains.txt --netlist acq.v --base-def BASE.def
+   python3 scripts/check_floorplan.py --sized-only --netlist acq.v
    python3 scripts/check_floorplan.py --selftest
 
 .. list-table::
