@@ -393,13 +393,15 @@ The stage also buffers each input port that meets logic directly (``hyp_valid`` 
 ``smp_rst_n`` in the current netlist) and marks those buffers ``dont_touch``, because
 timing repair removes buffers that it did not insert.
 
-From the clock tree on, every stage keeps one site free beside ``conb_1`` on both sides,
-beside ``o21ai_0`` on its right and beside ``and2_0`` on its left (``spaced_masters`` in
-``flow/timing.tcl``). Abutted, these cells break the kit's poly cut spacing rule npc.2.
-The sign-off command's DRC found three such markers on the base of commit 5159113, each an
-``and2_0`` against an ``o21ai_0`` on its left, and the first legalization after the tree
-now separates the 1,223 pairs that placement leaves. The final stage prints how many padded
-sides still touch a neighbour.
+From detailed placement on, every stage keeps one site free on both sides of ``conb_1``,
+``o21ai_0`` and ``and2_0`` (``spaced_masters`` in ``flow/settings.tcl``). Abutted, these
+cells break the kit's poly cut spacing rule npc.2. The sign-off command's DRC found three
+such markers on the base of commit 5159113, each an ``and2_0`` against an ``o21ai_0`` on
+its left, and padding those two sides cleared the base. The revised outline's run before
+the release found two more, an ``and2_0`` placed rotated (S) against the left side of an
+``o21ai_0`` (``runs/signoff_strip_precheck.rst``): a flipped cell carries its poly cut to
+its other side, so both sides of each cell are now kept free. The final stage prints how
+many padded sides still touch a neighbour.
 
 After the tree the stage sets ``::clock_tree_built`` and reads both constraint files
 again, so the port budgets count from the tree's mean arrival. It then repairs slew and

@@ -11,8 +11,10 @@ set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 repair_design
 
-# Pad tie cells, since a tie cell beside some cells breaks a poly spacing rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep a site free beside cells whose poly cut layer breaks a spacing rule where they abut
+foreach {master left right} $spaced_masters {
+  set_placement_padding -masters $master -left $left -right $right
+}
 
 # Legalize
 detailed_placement

@@ -108,6 +108,9 @@ set scan_buffer sky130_fd_sc_hd__buf_4
 set scan_fanout 24
 set scan_row_height 30.0
 set port_buffer sky130_fd_sc_hd__buf_2
+# Cells whose poly cut layer breaks rule npc.2 where they abut, and the sites kept free on each side
+# A flipped cell carries its shapes to the other side, so both sides are kept free.
+set spaced_masters {sky130_fd_sc_hd__conb_1 1 1 sky130_fd_sc_hd__o21ai_0 1 1 sky130_fd_sc_hd__and2_0 1 1}
 set sync_flop_pattern {sync[./]stage}
 
 # Read views and a stage's database

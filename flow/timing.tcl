@@ -7,7 +7,6 @@ set modes {func shift}
 set corners {ss_100C_1v60 ff_n40C_1v95}
 set corner_rc {ss_100C_1v60 max ff_n40C_1v95 min}
 set sram_libs [lrange $lib_files 1 end]
-set spaced_masters {sky130_fd_sc_hd__conb_1 1 1 sky130_fd_sc_hd__o21ai_0 0 1 sky130_fd_sc_hd__and2_0 1 0}
 # The revised outline keeps the base's logic, so its timing repair sizes and buffers but rebuilds no logic
 set repair_options [expr {$outline_name eq "strip" ? {-skip_pin_swap} : {}}]
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
