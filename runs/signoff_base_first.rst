@@ -66,3 +66,10 @@ Checks that passed
 The RTL check rested 544 of 35,791 compare points on 20,000 random cycles. The mutant check
 caught 23 of 30 in this run, because it ran an earlier state of the bench; the bench at
 commit ``2b8e2ff`` catches 26 of 30, which CI now checks.
+
+Worst paths
+-----------
+
+The timing reports of this run were not kept, so its worst paths cannot be quoted from
+them. ``scripts/run_record.py`` prints them for every whole run from its own output folder,
+and ``runs/signoff_23a079a.rst`` and the release run's record carry them.

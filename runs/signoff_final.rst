@@ -138,3 +138,10 @@ The hand-off views of both outlines were then built with ``make handoff`` in 1.5
 netlist, LEF abstract, both modes' constraints, the pin order, and Liberty and SPEF at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Their GDS files still hold the SRAM abstracts of
 this commit's merge.
+
+Worst paths
+-----------
+
+The timing reports of this run were not kept, so its worst paths cannot be quoted from
+them. ``scripts/run_record.py`` prints them for every whole run from its own output folder,
+and ``runs/signoff_23a079a.rst`` and the release run's record carry them.
