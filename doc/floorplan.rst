@@ -523,7 +523,14 @@ shapes or instances differ from its layout's, or if the wires or vias are missin
 .. figure:: layout.png
    :width: 100%
 
-   The routed base. ``make doc-picture`` draws it again from the final DEF.
+   The routed base of the release run at commit ba9d6d7. ``make doc-picture`` draws it
+   again from the final DEF.
+
+.. figure:: layout_strip.png
+   :width: 100%
+
+   The routed revised outline of the same run, 244.80 µm shorter at the south edge.
+   ``make doc-picture OUTLINE=strip`` draws it again.
 
 Routed results
 --------------

@@ -392,12 +392,9 @@ to it, because the scan stitch, the clock tree and the repairs add cells after s
    * - Sized utilization of the synthesized netlist (target, rounding)
      - 41.99% (42%, ±0.031)
      - 47.15% (47%, ±0.167)
-   * - Utilization after detailed placement (reported)
-     - PLACED_BASE
-     - PLACED_STRIP
-   * - Utilization of the routed layout (reported)
-     - ROUTED_BASE
-     - ROUTED_STRIP
+   * - Utilization of the routed layout, reported (release run at ba9d6d7)
+     - 43.11%
+     - 48.40%
 
 The strip is 244.80 µm high, a whole number of five-row steps, which the sizing script
 solves for 47% with the same netlist.

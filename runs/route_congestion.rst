@@ -133,3 +133,31 @@ detours.
 During these trials the revised outline's scan stitch stopped on a chain that a repair had
 routed through a ``bufinv_16``, which the chain tracer did not follow. The tracer now
 follows the kit's delay cells and its bufinv and bufbuf cells too.
+
+The release layouts
+-------------------
+
+Keeping both sides of ``conb_1``, ``o21ai_0`` and ``and2_0`` free (commit ba9d6d7) moved
+cells again. The release run's layouts, which are the ones signed off, keep one edge each
+before detailed routing, over by one track:
+
+.. list-table:: Gcell edges over the adjusted capacity in the release layouts
+   :header-rows: 1
+
+   * - Outline
+     - After the tree, after repair, after antenna repair
+     - Where
+   * - Base
+     - 1, 1, 1
+     - Below the south-west corner of ``u_hyp`` (x = 1,145 to 1,152 µm, y = 2,042 to
+       2,049 µm), capacity 11, usage 12
+   * - Revised
+     - 0, 0, 1
+     - The gcell at the L's inner corner (x = 1,697 to 1,704 µm, y = 1,646 to 1,652 µm),
+       which the notch's obstruction leaves two tracks, usage 3
+
+These are the best figures of the attempts above, and the causes are the two macro and
+notch corners where every route between the south-east part of the L and the north turns.
+Detailed routing ended with no violation in both. The edge at the inner corner appears
+only after a diode is placed there, so a diode kept out of the corner's gcell might end
+it; that was not tried.
