@@ -278,7 +278,7 @@ ci:
 # $(1): step, $(2): command
 define ci_step
 	@echo "ci: $(1) started"
-	@if $(2) > $(CI)/$(1).log 2>&1; then touch $(CI)/$(1).pass; echo "ci: $(1) passed"; \
+	@if { $(2); } > $(CI)/$(1).log 2>&1; then touch $(CI)/$(1).pass; echo "ci: $(1) passed"; \
 	  else echo "ci: $(1) FAILED, last lines of $(CI)/$(1).log:"; tail -25 $(CI)/$(1).log; fi
 endef
 
@@ -318,10 +318,13 @@ ci-floorplan: ci-place
 # sign-off runs end in SIGNOFF PASS and every check passes.
 SIGNOFF_STEPS := layout-base layout-strip outline outline-selftest sources-base sources-strip equiv-base equiv-strip \
   equiv-strip-selftest floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base \
-  clocks-strip clocks-selftest selftest range range-selftest handoff handoff-selftest signoff-base signoff-strip
+  clocks-strip clocks-selftest selftest range range-selftest handoff handoff-selftest signoff-base signoff-strip \
+  release-base release-strip
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
-SIGNOFF_RUN = signoff run --release --record $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+# The command writes the record and applies the release bars in runs of their own, and a release compares its
+# figures with the record, so both outlines are recorded first.
+SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff:
 	@rm -rf $(SO); mkdir -p $(SO)
@@ -335,7 +338,7 @@ signoff:
 # $(1): step, $(2): command
 define so_step
 	@echo "signoff: $(1) started at $$(date +%H:%M:%S)"
-	@if $(2) > $(SO)/$(1).log 2>&1; then touch $(SO)/$(1).pass; echo "signoff: $(1) passed"; \
+	@if { $(2); } > $(SO)/$(1).log 2>&1; then touch $(SO)/$(1).pass; echo "signoff: $(1) passed"; \
 	  else echo "signoff: $(1) FAILED, last lines of $(SO)/$(1).log:"; tail -15 $(SO)/$(1).log; fi
 endef
 
@@ -372,12 +375,20 @@ so-sources-strip:
 	$(call so_step,sources-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-power-sources OUTLINE=strip)
 
 so-signoff-base:
-	$(call so_step,signoff-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
+	$(call so_step,signoff-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq/report.json)
 
 so-signoff-strip:
-	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
+	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) --record signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip/report.json)
+
+so-release-base:
+	$(call so_step,release-base,$(call so_needs,signoff-base) && $(SIGNOFF_RUN) --release signoff/acq.toml --out $(B)/signoff/acq_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_release/report.json)
+
+so-release-strip:
+	$(call so_step,release-strip,$(call so_needs,signoff-strip) && $(SIGNOFF_RUN) --release signoff/acq_strip.toml --out $(B)/signoff/acq_strip_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_release/report.json)
 
 so-equiv-base:
 	$(call so_step,equiv-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory equiv-final)
