@@ -535,11 +535,11 @@ shapes or instances differ from its layout's, or if the wires or vias are missin
 Routed results
 --------------
 
-The table gives the sign-off command's slack on the routed layouts of commit 242bbaf, from
-its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. Both outlines
-pass its slack, electrical, clocks, routing, antenna and placement checks, and the revised
-outline also passes the frozen check. ``runs/layout_base.rst`` and
-``runs/layout_strip.rst`` tell how the layouts got there.
+The table gives the figures of the release run at commit d50ed8c (``runs/signoff_d50ed8c.rst``),
+from the sign-off command's own extraction, with setup at ss_100C_1v60 and hold at
+ff_n40C_1v95. Both outlines end in ``SIGNOFF PASS`` with the release bars.
+``runs/layout_base.rst``, ``runs/layout_strip.rst`` and ``runs/route_congestion.rst`` tell
+how the layouts got there.
 
 .. list-table::
    :header-rows: 1
@@ -548,29 +548,33 @@ outline also passes the frozen check. ``runs/layout_base.rst`` and
      - Base
      - Revised outline
    * - Setup slack, functional mode
-     - +0.640 ns
-     - +0.453 ns
+     - +0.867 ns
+     - +0.516 ns
    * - Setup slack, scan shift
-     - +4.471 ns
-     - +4.805 ns
+     - +0.848 ns
+     - +3.805 ns
    * - Hold slack, both modes
-     - +0.055 ns
-     - +0.056 ns
-   * - Cells, without taps, fill and SRAMs
-     - 47,124
-     - 47,875
+     - +0.033 ns
+     - +0.073 ns
+   * - Cells placed, without taps, fill and SRAMs
+     - 47,212
+     - 46,660
    * - Utilization of the L core, with taps and SRAMs
-     - 43.0%
-     - 48.3%
+     - 43.11%
+     - 48.40%
    * - Signal wire
-     - 3.10 m
-     - 3.06 m
+     - 3.05 m
+     - 3.04 m
    * - Router violations
      - 0
      - 0
-   * - Gcell edges over their adjusted capacity
+   * - Gcell edges over their adjusted capacity before detailed routing
      - 1
-     - 7
+     - 1
+
+The base's worst scan-shift path is the test-mode reset bypass from ``rst_n`` on the north
+edge to the reseed output's registers by the south edge, about 2.3 mm through 28 buffers
+and inverters. The revised outline, 244.80 µm shorter, keeps 3.8 ns on it.
 
 Checking the floorplan
 ----------------------

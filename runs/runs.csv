@@ -22,3 +22,7 @@ route-trial-noaim,2651d59,route,8,,11789,0.23,0,0.072,6/5/4 base; 4/6/6 revised,
 route-trial-aim90,trial on 2651d59,route,8,,11789,0.647,0,0.078,1/1/0 base; 5/5/3 revised,,,"placer aims routing demand at 90% of capacity; revised +0.492 ns, +0.081 ns",
 route-trial-aim85,3daebba,route,8,,11789,0.565,0,0.061,1/0/0 base; 0/2/2 revised,,,"aim at 85%, committed; revised +0.454 ns, +0.084 ns",
 route-trial-aim85-corner,trial on 3daebba,route,8,,11789,0.565,0,0.061,1/0/0 base; 5/2/2 revised,,,aim at 85% with a 50 um soft blockage at the revised inner corner; revised +0.394 ns; not committed,
+signoff-strip-precheck,2651d59 flow,signoff,8,,11789,0.512,0,0.05,4/6/6,2,,"whole run of the first revised layout in the new outline; antenna on u_hyp clk0, stale feed points, npc.2 x2 (rotated and2_0), lvs and rtl pending rows cleared; not recorded",FAIL
+signoff-strip-record,d50ed8c,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,whole run with --record on the release layouts of a clean clone; frozen 4 of 4,PASS
+signoff-base-record,d50ed8c,signoff,8,47212,11789,0.848,0,0.033,1/1/1,,629653,partial run with --record (bench size placement slack exceptions constrained power routing parasitics corners) to renew the base's figures,PARTIAL
+release-base,d50ed8c,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,whole run with --release; record 18 of 18 within 2%,PASS

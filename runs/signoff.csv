@@ -2,16 +2,32 @@ name,figure,value
 acq,bench_epoch_latency,7
 acq,bench_pass_cycles,2046
 acq,bench_search_end_cycles,298
-acq,cell_area_um2,626820
-acq,core_area_um2,6.65668e+06
-acq,die_area_um2,6.76573e+06
+acq,cell_area_um2,629653
+acq,core_area_um2,6.64482e+06
+acq,die_area_um2,6.75378e+06
 acq,excepted_endpoints,14858
 acq,exceptions,16
-acq,hold_slack_ns,0.055393
+acq,hold_slack_ns,0.032838
 acq,max_delays_ns,13.333
 acq,period_ns,13.333
-acq,power_mw,72.3482
-acq,setup_slack_ns,0.640171
+acq,power_mw,72.212
+acq,setup_slack_ns,0.848308
 acq,synth_cells,39806
-acq,timed_endpoints,62124
-acq,wire_length_um,3.10182e+06
+acq,timed_endpoints,62140
+acq,wire_length_um,3.05238e+06
+acq-strip,bench_epoch_latency,7
+acq-strip,bench_pass_cycles,2046
+acq-strip,bench_search_end_cycles,298
+acq-strip,cell_area_um2,628792
+acq-strip,core_area_um2,5.98764e+06
+acq-strip,die_area_um2,6.09164e+06
+acq-strip,excepted_endpoints,14858
+acq-strip,exceptions,16
+acq-strip,hold_slack_ns,0.073449
+acq-strip,max_delays_ns,13.333
+acq-strip,period_ns,13.333
+acq-strip,power_mw,71.9839
+acq-strip,setup_slack_ns,0.516097
+acq-strip,synth_cells,43666
+acq-strip,timed_endpoints,62140
+acq-strip,wire_length_um,3.0377e+06
