@@ -5,8 +5,8 @@ The block ``acq`` reaches the chip as a hard macro in two revisions of one netli
 base revision goes to the early shuttle. The revised outline cedes a strip along the south
 edge to the tracking channels and goes to the product tape-out. Both revisions have the
 same ports, constraints, clocks and supplies, so this page applies to both unless a table
-gives a column for each. The base passed sign-off on the earlier outline. The revised
-outline is not signed off yet, and its open checks stand in ``signoff/pending``.
+gives a column for each. Both revisions were signed off at release 1.0 (commit d50ed8c),
+and `Figures from the runs`_ gives the figures of that release.
 
 Revisions
 ---------
@@ -45,9 +45,10 @@ Revisions
 
 Every coordinate on this page is in the base's frame, which both revisions keep. The
 outline was derived again from the frozen netlist of 39,806 cells, and the sizes above are
-those of ``flow/outline.tcl``. The figures quoted from runs were measured on the earlier
-outline of 2,706.64 µm × 2,499.68 µm. They are gathered in `Figures from the runs`_, so
-that they can be replaced together when the runs are repeated.
+those of ``flow/outline.tcl``. A few facts of layout below (strap ends, pin heights, chain
+lengths) were measured on the layouts of commit 23a079a in the earlier outline of
+2,706.64 µm × 2,499.68 µm, and they are named so. The release's own figures are gathered in
+`Figures from the runs`_.
 
 Hand-off views
 --------------
@@ -307,7 +308,7 @@ of the synchronizer, which is at most the model's late latency, so a release tha
 the lowered bound through the model also meets 13.333 ns from the pin in flat timing.
 ``make check-handoff`` applies this bound to both ports at every corner and fails if it
 leaves more slack through the model than the block's bound leaves flat. The bounds in
-the layouts of the current outline were these, with the latencies in brackets:
+the release layouts (commit d50ed8c) were these, with the latencies in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -318,20 +319,20 @@ the layouts of the current outline were these, with the latencies in brackets:
      - ``rst_n``, revised outline
      - ``smp_rst_n``, revised outline
    * - ss_100C_1v60
-     - 8.76 ns (4.57 ns)
-     - 10.05 ns (3.28 ns)
-     - 8.51 ns (4.82 ns)
-     - 10.51 ns (2.82 ns)
+     - 9.42 ns (3.91 ns)
+     - 10.46 ns (2.87 ns)
+     - 9.18 ns (4.15 ns)
+     - 10.62 ns (2.71 ns)
    * - tt_025C_1v80
-     - 10.81 ns (2.52 ns)
-     - 11.52 ns (1.81 ns)
-     - 10.65 ns (2.68 ns)
-     - 11.77 ns (1.56 ns)
+     - 11.16 ns (2.17 ns)
+     - 11.74 ns (1.59 ns)
+     - 11.05 ns (2.28 ns)
+     - 11.84 ns (1.49 ns)
    * - ff_n40C_1v95
-     - 11.64 ns (1.69 ns)
-     - 12.13 ns (1.20 ns)
-     - 11.53 ns (1.80 ns)
-     - 12.28 ns (1.05 ns)
+     - 11.88 ns (1.45 ns)
+     - 12.26 ns (1.07 ns)
+     - 11.81 ns (1.52 ns)
+     - 12.33 ns (1.00 ns)
 
 Take the latency from the models of your own hand-off, because it changes with every
 layout. The release through the model then keeps 0.14 ns to 0.48 ns less slack than the
@@ -558,98 +559,60 @@ include the file, and the hand-off holds no test patterns. You can trace each ch
 Figures from the runs
 ---------------------
 
-Every figure below comes from the run named beside it. The records of these runs in
-``runs/`` are *Sign-off of the base at commit 23a079a*, *Sign-off of both outlines at
-commit 5159113*, *Routed revised outline* and *Equivalence of the revised outline with the
-base*. All were made on the earlier outline, and this table is replaced when the runs are
-repeated. Timing is the sign-off command's, on its own extraction, with setup at
-ss_100C_1v60 and hold at ff_n40C_1v95.
+Every figure below comes from the release run at commit d50ed8c (``runs/release_1.0.rst``
+and ``runs/signoff_d50ed8c.rst``): ``make signoff`` built both revisions from the sources
+on a clean clone, and whole sign-off runs judged them. Timing is the sign-off command's, on
+its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Base
-     - Run
      - Revised outline
-     - Run
    * - Sign-off verdict
-     - SIGNOFF PASS, 29 checks
-     - Whole sign-off at 23a079a
-     - Not signed off. The whole run was cut short.
-     - Whole sign-off at 5159113
+     - SIGNOFF PASS with the release bars (30 checks)
+     - SIGNOFF PASS with the release bars (31 checks)
    * - Setup slack, ``func``
-     - +0.640 ns
-     - Whole sign-off at 23a079a
-     - +0.453 ns
-     - Sign-off checks on the layout of 242bbaf
+     - +0.867 ns
+     - +0.516 ns
    * - Setup slack, ``shift``
-     - +4.471 ns
-     - Whole sign-off at 23a079a
-     - +4.805 ns
-     - Sign-off checks on the layout of 242bbaf
+     - +0.848 ns
+     - +3.805 ns
    * - Hold slack, both modes
-     - +0.055 ns
-     - Whole sign-off at 23a079a
-     - +0.056 ns
-     - Sign-off checks on the layout of 242bbaf
-   * - Mean ``clk`` arrival L at the port registers, ss_100C_1v60
-     - 5.05 ns
-     - Whole sign-off at 23a079a
-     - Not recorded
-     -
-   * - ``clk`` skew, and port registers' spread about L
-     - 0.305 ns, 0.147 ns
-     - Whole sign-off at 23a079a
-     - Port registers within 0.098 ns (``clk``) and 0.114 ns (``smp_clk``) of the
-       mean
-     - Project checks at 5159113
+     - +0.033 ns
+     - +0.073 ns
+   * - ``clk`` latency, skew and port registers' skew, ss_100C_1v60
+     - 3.82 ns, 0.266 ns, 0.125 ns
+     - 4.07 ns, 0.189 ns, 0.104 ns
    * - Power of the workload run, typical corner, ``func`` (estimate)
-     - 72.3 mW
-     - Whole sign-off at 23a079a
-     - Not recorded
-     -
-   * - Share of the SRAMs in that power
-     - 54.6 mW of 72.4 mW
-     - Whole sign-off at 5159113
-     - Not recorded
-     -
+     - 72.2 mW, 54.6 mW of it in the SRAMs
+     - 72.0 mW, 54.6 mW of it in the SRAMs
    * - Static IR drop, worst rail (estimate)
      - 0.21% (3.7 mV)
-     - Whole sign-off at 23a079a
      - 0.22% (3.9 mV)
-     - Whole sign-off at 5159113
    * - DRC and LVS
      - 0 markers, 11 of 11
-     - Whole sign-off at 23a079a
-     - 2 npc.2 markers, and LVS failed on SRAM abstracts. Neither has run since the
-       fixes of 242bbaf and b32bb73.
-     - Whole sign-off at 5159113
+     - 0 markers, 11 of 11
    * - Epoch strobe to the last beat of the first reseed record
      - 7 cycles (at most 8)
-     - Whole sign-off at 23a079a
-     - Same netlist
-     -
+     - 7 cycles
    * - Cells placed, synthesized
-     - 47,124, 39,806
-     - Whole sign-off at 23a079a
-     - 47,875 placed
-     - Sign-off checks on the layout of 242bbaf
+     - 47,212, 39,806
+     - 46,660, the base's scan-stitched netlist
    * - Kept-edge pins against the base
      -
-     -
-     - Identical, 77 of 77 items
-     - Floorplan check on the layout of 242bbaf
-   * - Netlist against the base's
-     -
-     -
-     - Proved equal, registers paired
-     - Equivalence proof at about 64b78eb, and project checks at 5159113
+     - 66 identical, 67 south pins in order and 244.80 µm higher (floorplan check and
+       hand-off read-back)
+   * - Netlist
+     - Equal to the RTL
+     - Equal to the base's scan-stitched netlist, registers paired, scan included
    * - Scan shift through the nine chains (11,789 flops)
      - Pass
-     - Project checks at 5159113
      - Pass
-     - Project checks at 5159113
+   * - Timing models against flat timing, largest difference
+     - 14 ps (ss), 8 ps (tt), 5 ps (ff)
+     - 27 ps (ss), 18 ps (tt), 13 ps (ff)
 
 Estimates
 ---------
@@ -758,10 +721,14 @@ ports included, were these:
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Current outline, 2,704.80 µm × 2,496.96 µm
+   * - Release layouts (commit d50ed8c), base
+     - 14 ps
+     - 8 ps
+     - 5 ps
+   * - Release layouts, revised outline
      - 27 ps
      - 18 ps
-     - 11 ps
+     - 13 ps
    * - Earlier outline, built from commit 23a079a
      - 20 ps
      - 12 ps
