@@ -20,9 +20,11 @@ stopped at once, because the sign-off command refuses ``--release`` together wit
    signoff: signoff-base started at 23:59:59
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-Commit ``d50ed8c`` changes only the ``Makefile``: ``make signoff`` now records both outlines
+Commit ``d50ed8c`` changes the ``Makefile``: ``make signoff`` now records both outlines
 in whole runs and then judges both with the release bars, and each step's log holds its
-whole output. The clone was moved to ``d50ed8c``, and its ``build/``, built from the same
+whole output. The other commits between the two change documents, run records and
+``tools/README.rst`` only, so every source, script and setting that the layouts and checks
+read is the same at both. The clone was moved to ``d50ed8c``, and its ``build/``, built from the same
 sources, was kept. The sign-off runs below were started by hand in that clone, one whole
 run at a time, as the new ``make signoff`` runs them, except for the base's recording run.
 
@@ -59,7 +61,7 @@ Project checks
 --------------
 
 Every step of ``make signoff`` before the sign-off runs passed, on the clean clone of
-``ba9d6d7``, whose sources equal those of ``d50ed8c``.
+``ba9d6d7``, whose sources, scripts and settings equal those of ``d50ed8c``.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,9 @@ Sign-off of both outlines at commit d50ed8c
 
 Both outlines were built by ``make signoff`` on a clean clone of commit ``ba9d6d7`` (from
 the sources, with an empty ``build/``), and then judged by whole runs of the sign-off
-command in that clone, moved to commit ``d50ed8c``, which differs from ``ba9d6d7`` only in
-the ``Makefile`` (``runs/release_1.0.rst`` tells why). One whole run went at a time.
+command in that clone, moved to commit ``d50ed8c``, which differs from ``ba9d6d7`` in the
+``Makefile`` and in documents only (``runs/release_1.0.rst`` tells why). One whole run went
+at a time, with a partial run of the base beside the first.
 
 .. list-table::
    :header-rows: 1

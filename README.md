@@ -95,7 +95,7 @@ Open:
 * `make signoff` has not yet run from start to end at one commit. At release 1.0 it built
   both outlines and passed every project check at `ba9d6d7`, then stopped at its first
   sign-off run on the refusal above; the sign-off runs were made by hand at `d50ed8c`, which
-  changes only the `Makefile`, on that build (`runs/release_1.0.rst`).
+  changes the `Makefile` and otherwise only documents, on that build (`runs/release_1.0.rst`).
 * Known weaknesses of the bench: the state table's contents are seen only through the
   reseed records, five mutants that no port shows survive (four of 30 and one of 20), and
   the range simulation runs on the RTL only, with five peaks and the count's bits 25 to 31
