@@ -400,30 +400,65 @@ def propagate_carrier_phase(theta, frequency, delta):
     return (((theta << 16) + delta * frequency) & MASK32) >> 16
 
 
-def propagate(peaks, start_count, epoch):
+def job_delta(start_count, epoch, expired=False):
+    """Returns the delta that a strobe job registers. Expired peaks set bit 24."""
+    delta = (epoch - start_count) & MASK32
+    return delta | PROPAGATION_LIMIT if expired else delta
+
+
+def slot_record(slot, peak, delta, epoch):
+    return {
+        "slot": slot,
+        "status": RSD_OK,
+        "prn_index": peak["prn_index"],
+        "code_phase": propagate_code_phase(peak["code_phase"], peak["code_rate"], delta),
+        "carrier_phase": propagate_carrier_phase(peak["theta"], peak["frequency"], delta),
+        "frequency": peak["frequency"],
+        "epoch": epoch & MASK32,
+    }
+
+
+def propagate(peaks, start_count, epoch, expired=False):
     """Returns the reseed records for an epoch, as the link sends them.
 
-    peaks is a list of twelve peak records or None.
+    peaks is a list of twelve peak records or None. expired is the peaks' flag
+    at the strobe, which the release 1.0 RTL does not have.
     """
-    delta = (epoch - start_count) & MASK32
-    valid = [slot for slot in range(SLOTS) if peaks[slot] is not None]
-    if not valid:
-        return [{"slot": 15, "status": RSD_NO_PEAK, "epoch": epoch & MASK32}]
-    if delta >= PROPAGATION_LIMIT:
-        return [{"slot": 15, "status": RSD_RANGE, "epoch": epoch & MASK32}]
-    records = []
-    for slot in valid:
-        peak = peaks[slot]
-        records.append({
-            "slot": slot,
-            "status": RSD_OK,
-            "prn_index": peak["prn_index"],
-            "code_phase": propagate_code_phase(peak["code_phase"], peak["code_rate"], delta),
-            "carrier_phase": propagate_carrier_phase(peak["theta"], peak["frequency"], delta),
-            "frequency": peak["frequency"],
-            "epoch": epoch & MASK32,
-        })
-    return records
+    return Job(peaks, epoch, job_delta(start_count, epoch, expired)).records()
+
+
+class Job:
+    """Reseed records of one strobe, issued one at a time from what the strobe registered."""
+
+    def __init__(self, peaks, epoch, delta):
+        self.peaks = list(peaks)
+        self.epoch = epoch & MASK32
+        self.delta = delta
+        self.remaining = [slot for slot in range(SLOTS) if self.peaks[slot] is not None]
+        self.single = None
+        if not self.remaining:
+            self.single = RSD_NO_PEAK
+        elif delta >= PROPAGATION_LIMIT:
+            self.single = RSD_RANGE
+        self.done = False
+
+    def next_record(self):
+        if self.done:
+            return None
+        if self.single is not None:
+            self.done = True
+            return {"slot": 15, "status": self.single, "epoch": self.epoch}
+        slot = self.remaining.pop(0)
+        self.done = not self.remaining
+        return slot_record(slot, self.peaks[slot], self.delta, self.epoch)
+
+    def records(self):
+        records = []
+        record = self.next_record()
+        while record is not None:
+            records.append(record)
+            record = self.next_record()
+        return records
 
 
 def reseed_beats(record):
@@ -433,6 +468,120 @@ def reseed_beats(record):
     beat0 |= record.get("carrier_phase", 0) & MASK16
     beat1 = ((record.get("frequency", 0) & MASK32) << 32) | (record["epoch"] & MASK32)
     return beat0, beat1
+
+
+# Peak expiry
+
+class PeakState:
+    """Snapshot, staged and live peaks with their start counts and expiry flags.
+
+    The state moves one core clock edge at a time through edge(), and over long
+    spans through run() and stop_clock(). count is the 32-bit sample count that
+    the core sees. With expiry=False it models the release 1.0 RTL, which has
+    no flags.
+    """
+
+    def __init__(self, expiry=True, count=0):
+        self.expiry = expiry
+        self.count = count & MASK32
+        self.core_reset()
+
+    def core_reset(self):
+        self.snapshot_start = 0
+        self.snapshot_expired = False
+        self.staged_peaks = [None] * SLOTS
+        self.staged_start = 0
+        self.staged_expired = False
+        self.publish_pending = False
+        self.live_peaks = [None] * SLOTS
+        self.live_start = 0
+        self.expired = False
+
+    def snapshot_age(self):
+        return (self.count - self.snapshot_start) & MASK32
+
+    def live_age(self):
+        return (self.count - self.live_start) & MASK32
+
+    def edge(self, capture=None, commit=None, publish=False, fault=False):
+        """One core clock edge at the current count.
+
+        capture is the start count of a capture whose completion is seen at this
+        edge, commit the twelve peaks of a search that commits at it. Every new
+        value is formed from the values before the edge, as registers do.
+        """
+        snapshot_expired = self.snapshot_expired
+        expired = self.expired
+        publish_now = publish and self.publish_pending
+
+        # A completed capture clears the snapshot flag ahead of its age
+        if capture is not None:
+            snapshot_expired = False
+        elif self.expiry and self.snapshot_age() >= PROPAGATION_LIMIT:
+            snapshot_expired = True
+
+        # Clear the peaks' flag on a sample fault, load it at publish, else age it
+        if fault:
+            expired = False
+        elif publish_now:
+            expired = self.staged_expired
+        elif self.expiry and self.live_age() >= PROPAGATION_LIMIT:
+            expired = True
+
+        # Stage a committed search with the snapshot's start and flag
+        if commit is not None:
+            self.staged_peaks = list(commit)
+            self.staged_start = self.snapshot_start
+            self.staged_expired = self.snapshot_expired
+            self.publish_pending = True
+        elif publish:
+            self.publish_pending = False
+        if fault:
+            self.staged_peaks = [None] * SLOTS
+
+        # Publish the staged peaks, unless a sample fault drops the live ones
+        if fault:
+            self.live_peaks = [None] * SLOTS
+        elif publish_now:
+            self.live_peaks = list(self.staged_peaks)
+            self.live_start = self.staged_start
+
+        if capture is not None:
+            self.snapshot_start = capture & MASK32
+        self.snapshot_expired = snapshot_expired
+        self.expired = expired
+
+    def capture(self, start=None):
+        """Completes a capture whose first sample has the given count, by default the current one."""
+        self.edge(capture=self.count if start is None else start)
+
+    def search(self, peaks):
+        """Commits a search's peaks and publishes them at the next edge."""
+        self.edge(commit=peaks)
+        self.edge(publish=True)
+
+    def run(self, samples=0):
+        """Runs the core clock while the count moves on by the given number of samples.
+
+        The count moves by one about every 18.3 core cycles, so the comparisons
+        see every count on the way, the current one included.
+        """
+        if self.expiry:
+            if self.snapshot_age() + samples >= PROPAGATION_LIMIT:
+                self.snapshot_expired = True
+            if self.live_age() + samples >= PROPAGATION_LIMIT:
+                self.expired = True
+        self.count = (self.count + samples) & MASK32
+
+    def stop_clock(self, samples):
+        """Moves the count on with the core clock stopped, so nothing is compared."""
+        self.count = (self.count + samples) & MASK32
+
+    def strobe(self):
+        """Starts a job at the current count. It takes the peaks' flag at the strobe, with its delta."""
+        job = Job(self.live_peaks, self.count, job_delta(self.live_start, self.count, self.expired))
+        self.edge()
+        return job
 
 
 # Search

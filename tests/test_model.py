@@ -299,3 +299,176 @@ def test_cases_name_every_prn_and_fine_code_phases():
             fine_phases += (hypothesis["code_phase"] & 0x3FF) != 0
     assert prns == set(range(1, 33)), "no case names PRN %s" % sorted(set(range(1, 33)) - prns)
     assert fine_phases >= 10, "%d hypotheses use the low 10 bits of the code phase fraction" % fine_phases
+
+
+# Peak expiry
+
+LIMIT = model.PROPAGATION_LIMIT
+WRAP = 1 << 32
+START = 0xFFFFF000
+
+
+def expiry_peaks(count=2):
+    peaks = [None] * model.SLOTS
+    for slot in range(count):
+        peaks[slot] = {"prn_index": slot + 3, "code_phase": 1000 + 4096 * slot, "code_rate": 0x400000,
+                       "frequency": 0x3E8F0000 + slot, "theta": 0x1234}
+    return peaks
+
+
+def published(expiry=True, peaks=None):
+    """Captures at START and publishes a search on that snapshot at once."""
+    state = model.PeakState(expiry=expiry, count=START)
+    state.capture()
+    state.search(expiry_peaks() if peaks is None else peaks)
+    return state
+
+
+def strobe_at(state, delta):
+    state.run(delta - state.live_age())
+    return state.strobe().records()
+
+
+def statuses(records):
+    return [record["status"] for record in records]
+
+
+def test_expiry_limit_with_clk_running():
+    for expiry in (True, False):
+        state = published(expiry)
+        records = strobe_at(state, LIMIT - 1)
+        assert records == model.propagate(expiry_peaks(), START, START + LIMIT - 1)
+        assert statuses(records) == [model.RSD_OK] * 2
+        records = strobe_at(state, LIMIT)
+        assert records == [{"slot": 15, "status": model.RSD_RANGE, "epoch": (START + LIMIT) & model.MASK32}]
+
+
+def test_wrapped_window_gives_range_and_the_base_erratum():
+    for k in (0, 1000, LIMIT // 2, LIMIT - 1):
+        state = published()
+        state.run(WRAP + k)
+        assert statuses(state.strobe().records()) == [model.RSD_RANGE], k
+
+        # The 1.0 RTL propagates over k samples under a good status
+        base = published(expiry=False)
+        base.run(WRAP + k)
+        records = base.strobe().records()
+        assert statuses(records) == [model.RSD_OK] * 2, k
+        assert records == model.propagate(expiry_peaks(), START, START + k), k
+
+
+def test_flag_that_sets_mid_job_leaves_the_job():
+    state = published(peaks=expiry_peaks(12))
+    state.run(LIMIT - 2)
+    job = state.strobe()
+    first = job.next_record()
+    state.run(2)
+    assert state.expired
+    records = [first] + job.records()
+    assert records == model.propagate(expiry_peaks(12), START, START + LIMIT - 2)
+    assert statuses(records) == [model.RSD_OK] * 12
+
+    # The next strobe takes the flag, also back inside the window after the wrap
+    state.run(WRAP - LIMIT + 4)
+    assert state.live_age() == 4
+    assert statuses(state.strobe().records()) == [model.RSD_RANGE]
+
+
+def test_flag_gives_range_but_no_peaks_give_no_peak():
+    assert statuses(model.propagate(expiry_peaks(), 10, 20, expired=True)) == [model.RSD_RANGE]
+    assert statuses(model.propagate(expiry_peaks(), 10, 20)) == [model.RSD_OK] * 2
+    assert statuses(model.propagate([None] * model.SLOTS, 10, 20, expired=True)) == [model.RSD_NO_PEAK]
+    state = model.PeakState(count=START)
+    state.run(WRAP + 5)
+    assert statuses(state.strobe().records()) == [model.RSD_NO_PEAK]
+
+
+def test_fresh_capture_and_publish_clear_the_flags():
+    state = published()
+    state.run(WRAP + 1000)
+    assert state.snapshot_expired and state.expired
+
+    # A completed capture clears the snapshot flag, even on an edge that would set it
+    state.capture()
+    assert not state.snapshot_expired and state.expired
+    assert statuses(state.strobe().records()) == [model.RSD_RANGE]
+
+    # Publish of peaks from the fresh snapshot clears the peaks' flag
+    state.run(500)
+    state.search(expiry_peaks(3))
+    assert not state.expired
+    state.run(700)
+    records = state.strobe().records()
+    assert statuses(records) == [model.RSD_OK] * 3
+    assert [record["code_phase"] for record in records] == [
+        model.propagate_code_phase(1000 + 4096 * slot, 0x400000, 1200) for slot in range(3)]
+
+
+def test_search_on_an_expired_snapshot_gives_range():
+    # Snapshot at START, search 1,051 s later, strobe 2.5 s after that
+    late = 4300692000
+    state = published()
+    state.run(late)
+    assert state.snapshot_age() == late - WRAP < LIMIT
+    state.search(expiry_peaks(4))
+    assert state.expired
+    state.run(10230000)
+    assert state.live_age() < LIMIT
+    assert statuses(state.strobe().records()) == [model.RSD_RANGE]
+
+    # The 1.0 RTL gives OK records over 3.9 s instead of 1,053.5 s
+    base = published(expiry=False)
+    base.run(late)
+    base.search(expiry_peaks(4))
+    base.run(10230000)
+    records = base.strobe().records()
+    assert records == model.propagate(expiry_peaks(4), START, START + late + 10230000)
+    assert statuses(records) == [model.RSD_OK] * 4
+
+
+def test_sample_fault_clears_the_peaks_flag_first():
+    state = published()
+    state.run(LIMIT)
+    assert state.expired
+    state.edge(fault=True)
+    assert not state.expired
+    assert statuses(state.strobe().records()) == [model.RSD_NO_PEAK]
+
+    # A fault on the publish edge wins over the staged flag
+    state = published()
+    state.run(WRAP + 3)
+    state.edge(commit=expiry_peaks())
+    assert state.staged_expired
+    state.edge(publish=True, fault=True)
+    assert not state.expired
+    assert state.live_peaks == [None] * model.SLOTS
+
+
+def test_core_reset_clears_both_flags():
+    state = published()
+    state.run(WRAP + 3)
+    state.edge(commit=expiry_peaks())
+    assert state.snapshot_expired and state.expired and state.staged_expired
+    state.core_reset()
+    assert not (state.snapshot_expired or state.expired or state.staged_expired or state.publish_pending)
+    assert statuses(state.strobe().records()) == [model.RSD_NO_PEAK]
+
+
+def test_clk_stop_within_the_bound_is_seen():
+    bound = WRAP - LIMIT
+    for stop in (2, LIMIT, bound):
+        state = published()
+        state.run(LIMIT - 1)
+        state.stop_clock(stop)
+        assert not state.expired
+        state.run(WRAP - (LIMIT - 1 + stop) + 1000)
+        assert state.expired and state.live_age() == 1000
+        assert statuses(state.strobe().records()) == [model.RSD_RANGE], stop
+
+    # Past the bound the age wraps unseen, which the rule for the integrator forbids
+    state = published()
+    state.run(1000)
+    state.stop_clock(WRAP)
+    assert statuses(state.strobe().records()) == [model.RSD_OK] * 2
+    state.core_reset()
+    assert statuses(state.strobe().records()) == [model.RSD_NO_PEAK]
