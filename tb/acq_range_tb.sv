@@ -21,6 +21,9 @@ module acq_range_tb;
   // propagation and vectors
   localparam longint CODE_MODULUS = 1023 * 4096;
   localparam longint RANGE_LIMIT = 64'h100_0000;
+  localparam longint WRAP = 64'h1_0000_0000;
+  localparam longint JUMP_STEP = 64'h80_0000;
+  localparam int SLOW_SAMPLES = 64;
   localparam int PROGRESS_SAMPLES = 1 << 20;
   localparam int MAX_LATENCY = 8;
   localparam int SNAP_SAMPLES = 16368;
@@ -77,7 +80,9 @@ module acq_range_tb;
 
   // run settings
   string case_name = "flip";
+  string range_case = "base";
   real clk_period = 13.333;
+  real core_period = 13.333;
   real smp_period = 40.0;
   longint range_shift = 0;
   bit clk_running = 1'b1;
@@ -98,6 +103,9 @@ module acq_range_tb;
 
   // engine and link state
   int smp_edges = 0;
+  longint count_offset = 0;
+  logic [31:0] deposit_count;
+  logic [30:0] deposit_gray;
   longint edge_count = 0;
   int unsigned snap_start = 0;
   int variant = 0;
@@ -111,6 +119,7 @@ module acq_range_tb;
   int strobe_total = 0;
   longint strobe_edge = 0;
   int unsigned strobe_count = 0;
+  longint strobe_elapsed = 0;
   int strobe_received = 0;
   int strobe_expected = 0;
   int strobe_latency = -1;
@@ -118,6 +127,8 @@ module acq_range_tb;
   longint strobe_delta = 0;
   bit last_ok_seen = 1'b0;
   bit first_range_seen = 1'b0;
+  bit crossed_range_seen = 1'b0;
+  bit wrapped_range_seen = 1'b0;
   longint reseed_records = 0;
 
   function automatic void note(input string message);
@@ -157,8 +168,9 @@ module acq_range_tb;
 
   // Sample bus and count
 
-  function automatic int sample_count_now();
-    return smp_edges - 3;
+  // Deposits in the packer's count move the count on by count_offset, which the bench adds back
+  function automatic longint sample_count_now();
+    return longint'(smp_edges - 3) + count_offset;
   endfunction
 
   always @(posedge smp_clk)
@@ -246,6 +258,7 @@ module acq_range_tb;
   endfunction
 
   // Check a reseed record against the model's peaks, with a RANGE record from the limit on
+  // The elapsed count is taken over the whole run, so a strobe past 2^32 still expects RANGE.
   function automatic void check_reseed(input logic [63:0] beat0, input logic [63:0] beat1);
     int unsigned epoch;
     int unsigned behind;
@@ -254,11 +267,11 @@ module acq_range_tb;
     logic [63:0] expect0;
     logic [63:0] expect1;
     epoch = beat1[31:0];
-    delta = longint'(epoch - snap_start);
+    delta = strobe_elapsed + longint'(int'(epoch - strobe_count));
     in_range = delta < RANGE_LIMIT + range_shift;
     reseed_records++;
-    $display("RECORD strobe %0d start %0d epoch %0d beat0 %016h beat1 %016h", strobe_total, snap_start, epoch, beat0,
-             beat1);
+    $display("RECORD strobe %0d start %0d epoch %0d elapsed %0d beat0 %016h beat1 %016h", strobe_total, snap_start,
+             epoch, delta, beat0, beat1);
     behind = strobe_count - epoch;
     if (strobe_total == 0 || (behind > 4 && epoch - strobe_count > 2)) begin
       fail($sformatf("record with epoch %0d, the strobe was at count %0d", epoch, strobe_count));
@@ -293,6 +306,10 @@ module acq_range_tb;
       last_ok_seen = 1'b1;
     if (delta == RANGE_LIMIT)
       first_range_seen = 1'b1;
+    if (!in_range && delta < WRAP)
+      crossed_range_seen = 1'b1;
+    if (!in_range && delta >= WRAP && delta < WRAP + RANGE_LIMIT)
+      wrapped_range_seen = 1'b1;
   endfunction
 
   // Link driver, acting 1 ns after a rising edge
@@ -336,7 +353,7 @@ module acq_range_tb;
     note($sformatf("status code %0d value %0d", code, value));
   endtask
 
-  task automatic wait_count(input int count);
+  task automatic wait_count(input longint count);
     while (sample_count_now() < count)
       tick();
   endtask
@@ -344,7 +361,8 @@ module acq_range_tb;
   // Strobe, and wait for its records
   task automatic strobe();
     strobe_total++;
-    strobe_count = sample_count_now();
+    strobe_count = 32'(sample_count_now());
+    strobe_elapsed = sample_count_now() - longint'(snap_start);
     strobe_received = 0;
     strobe_expected = 1;
     strobe_latency = -1;
@@ -386,14 +404,93 @@ module acq_range_tb;
     smp_period = period;
     clk_running = 1'b1;
     tick(20);
-    wait_count(int'(target));
+    wait_count(target);
+  endtask
+
+  // Advance the sample count with a 2 ns sample clock and clk running slowly, up to a little before the given
+  // elapsed count, then return both clocks to their own periods for the last samples
+  // clk runs one cycle every SLOW_SAMPLES samples to keep the run short. The expiry comparison only needs to
+  // see the count once in every 2^32 - 2^24 samples, so this still counts as clk running.
+  task automatic advance_running(input longint elapsed, input real period);
+    longint target;
+    longint remaining;
+    target = longint'(snap_start) + elapsed;
+    note($sformatf("clk at one cycle every %0d samples, sample clock at 2 ns up to dt %0d", SLOW_SAMPLES, elapsed));
+    drive_samples = 1'b0;
+    @(negedge smp_clk);
+    smp_period = 2.0;
+    clk_period = 2.0 * SLOW_SAMPLES;
+    remaining = target - 200 - sample_count_now();
+    while (remaining > 0) begin
+      #(2.0 * (remaining < PROGRESS_SAMPLES ? remaining : PROGRESS_SAMPLES));
+      note($sformatf("sample count %0d, dt %0d of %0d, core count %0d", sample_count_now(),
+                     sample_count_now() - snap_start, elapsed, dut.u_capture.smp_count));
+      remaining = target - 200 - sample_count_now();
+    end
+    @(negedge smp_clk);
+    smp_period = period;
+    clk_period = core_period;
+    tick(20);
+    wait_count(target);
+  endtask
+
+  // Move the sample count on to the given elapsed count by deposits in the packer, at 3 core cycles a sample,
+  // then set the given sample period
+  // The deposits stand for a run of up to 2^32 samples. Each step stays below 2^24, so the expiry comparison
+  // sees the count in every stretch of 2^24 samples, as it would with clk running. The sample clock is held
+  // at each deposit for fewer than the 32 core cycles that flag a stopped sample clock, and the core's
+  // synchronized count must then equal the packer's.
+  task automatic jump_to(input longint elapsed, input real period);
+    longint target;
+    longint step;
+    longint shown;
+    target = longint'(snap_start) + elapsed;
+    shown = 0;
+    note($sformatf("sample count moved by deposits in steps of at most %0d, up to dt %0d", JUMP_STEP, elapsed));
+    @(negedge smp_clk);
+    smp_period = 3.0 * core_period;
+    while (sample_count_now() < target) begin
+      @(posedge smp_clk);
+      smp_running = 1'b0;
+      @(negedge smp_clk);
+      step = target - sample_count_now();
+      if (step > JUMP_STEP)
+        step = JUMP_STEP;
+
+      // Deposit the count and its Gray code together, as the packer's edge writes them
+      deposit_count = dut.u_capture.u_packer.count + 32'(step);
+      deposit_gray = deposit_count[30:0] ^ deposit_count[31:1];
+      force dut.u_capture.u_packer.count = deposit_count;
+      force dut.u_capture.u_packer.gray_low = deposit_gray;
+      release dut.u_capture.u_packer.count;
+      release dut.u_capture.u_packer.gray_low;
+      count_offset += step;
+
+      // Check the core's view of the count
+      tick(8);
+      if (dut.u_capture.smp_count !== dut.u_capture.u_packer.count)
+        fail($sformatf("core count %0d after a deposit, packer count %0d", dut.u_capture.smp_count,
+                       dut.u_capture.u_packer.count));
+      smp_running = 1'b1;
+      if ((sample_count_now() - snap_start) >> 29 != shown) begin
+        shown = (sample_count_now() - snap_start) >> 29;
+        note($sformatf("sample count %0d, dt %0d of %0d, core count %0d", sample_count_now(),
+                       sample_count_now() - snap_start, elapsed, dut.u_capture.smp_count));
+      end
+    end
+    @(negedge smp_clk);
+    smp_period = period;
   endtask
 
   task automatic finish_run();
-    if (!last_ok_seen)
+    if (range_case == "base" && !last_ok_seen)
       fail("no record was seen at dt 2^24 - 1");
-    if (!first_range_seen)
+    if (range_case == "base" && !first_range_seen)
       fail("no record was seen at dt 2^24");
+    if (range_case != "base" && !crossed_range_seen)
+      fail("no RANGE record was seen between dt 2^24 and 2^32");
+    if (range_case != "base" && !wrapped_range_seen)
+      fail("no RANGE record was seen in the wrapped window from dt 2^32");
     note($sformatf("%0d strobes, %0d reseed records", strobe_total, reseed_records));
     if (errors == 0)
       $display("BENCH PASS");
@@ -462,6 +559,14 @@ module acq_range_tb;
     scan_in = 9'd0;
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
+    core_period = clk_period;
+    if ($value$plusargs("range_case=%s", range_case))
+      note($sformatf("case %s", range_case));
+    if (range_case != "base" && range_case != "running" && range_case != "stopped") begin
+      fail($sformatf("unknown case %s", range_case));
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
     if ($value$plusargs("range_shift=%d", range_shift))
       note($sformatf("the bench expects RANGE from dt 2^24 %s %0d on", range_shift < 0 ? "-" : "+",
                      range_shift < 0 ? -range_shift : range_shift));
@@ -518,7 +623,15 @@ module acq_range_tb;
     if (value != case_hyps)
       fail($sformatf("SEARCH_DONE for %0d hypotheses, expected %0d", value, case_hyps));
     strobe();
+    if (range_case == "running")
+      run_running();
+    else if (range_case == "stopped")
+      run_stopped();
+    else
+      run_base();
+  end
 
+  task automatic run_base();
     // Strobes across the range, with clk stopped between them
     for (int quarter = 1; quarter < 4; quarter++) begin
       advance_to(longint'(quarter) << 22, 3.0 * clk_period);
@@ -537,11 +650,38 @@ module acq_range_tb;
     // Strobe once more well beyond the limit
     advance_to(RANGE_LIMIT + PROGRESS_SAMPLES, 3.0 * clk_period);
     strobe();
+    end_run();
+  endtask
+
+  // Cross the limit with clk running, then strobe in the wrapped window, which the 1.0 RTL answers with OK
+  // Each strobe comes at 28 core cycles a sample, which puts its epoch one sample behind the count waited for.
+  task automatic run_running();
+    advance_running(RANGE_LIMIT, 28.0 * clk_period);
+    wait_count(longint'(snap_start) + RANGE_LIMIT + 2);
+    strobe();
+    jump_to(WRAP + 1000 - 200, 28.0 * clk_period);
+    wait_count(longint'(snap_start) + WRAP + 1000 + 1);
+    strobe();
+    end_run();
+  endtask
+
+  // Cross the limit with clk stopped for less than 2^32 - 2^24 samples, restart it, then strobe in the
+  // wrapped window, where the flag set after the restart still gives RANGE
+  task automatic run_stopped();
+    advance_to(RANGE_LIMIT + PROGRESS_SAMPLES, 3.0 * clk_period);
+    strobe();
+    jump_to(WRAP + RANGE_LIMIT - PROGRESS_SAMPLES - 200, 28.0 * clk_period);
+    wait_count(longint'(snap_start) + WRAP + RANGE_LIMIT - PROGRESS_SAMPLES + 1);
+    strobe();
+    end_run();
+  endtask
+
+  task automatic end_run();
     tick(50);
     if (status_queue.size() != 0)
       fail($sformatf("%0d unexpected status records", status_queue.size()));
     finish_run();
-  end
+  endtask
 
   // Stop a run that hangs
   initial begin
