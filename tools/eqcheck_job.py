@@ -25,6 +25,20 @@ def drop_output(text, port):
     return text
 
 
+def tie(text, instance, value):
+    # Take a register out and drive its output net with a constant
+    pattern = re.compile(r"^\s*\w+\s+\\?" + re.escape(instance) + r"\s*\((.*?)\);\s*$", re.M | re.S)
+    found = pattern.search(text)
+    if found is None:
+        sys.exit(f"eqcheck_job: no instance {instance} in the netlist")
+    output = re.search(r"\.Q\(\s*(\\\S+\s|[^()\s]+)\s*\)", found.group(1))
+    if output is None:
+        sys.exit(f"eqcheck_job: instance {instance} has no Q output")
+    net = output.group(1).strip()
+    text = text[:found.start()] + f"\n  assign {net} = 1'b{value};\n" + text[found.end():]
+    return text
+
+
 def write_netlist_job(args):
     # Both netlists carry the chains, so scan ports stay and registers pair by name
     folder = os.path.realpath(args.folder)
@@ -32,7 +46,14 @@ def write_netlist_job(args):
     os.makedirs(inputs, exist_ok=True)
     print(f"eqcheck_job: copying {args.reference} and {args.netlist} into {inputs}")
     shutil.copyfile(args.reference, os.path.join(inputs, "ref.v"))
-    shutil.copyfile(args.netlist, os.path.join(inputs, "acq.v"))
+    with open(args.netlist) as source:
+        netlist = source.read()
+    for value, instances in ((0, args.tie_low), (1, args.tie_high)):
+        for instance in instances:
+            print(f"eqcheck_job: tying {instance} to {value} in the netlist copy")
+            netlist = tie(netlist, instance, value)
+    with open(os.path.join(inputs, "acq.v"), "w") as target:
+        target.write(netlist)
     libs = ", ".join(f"'{os.path.realpath(lib)}'" for lib in args.lib)
     lines = [
         "input_paths: ['in/ref.v', 'in/acq.v']",
@@ -46,6 +67,8 @@ def write_netlist_job(args):
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.functional:
+        lines.append("constants: {scan_en: 0}")
     with open(os.path.join(folder, "job.yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
     print(f"eqcheck_job: wrote {os.path.join(folder, 'job.yaml')}")
@@ -61,6 +84,11 @@ def main():
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--netlist-reference", action="store_true",
                         help="the reference is a netlist with the same scan chains: compare every port and register")
+    parser.add_argument("--functional", action="store_true", help="hold scan_en at 0, in a netlist reference job")
+    parser.add_argument("--tie-low", action="append", default=[],
+                        help="register of the netlist to take out, its output held at 0 (repeatable)")
+    parser.add_argument("--tie-high", action="append", default=[],
+                        help="register of the netlist to take out, its output held at 1 (repeatable)")
     args = parser.parse_args()
     if args.netlist_reference:
         return write_netlist_job(args)
