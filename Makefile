@@ -158,9 +158,9 @@ SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
 MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(B)/synth/acq.v $(if $(filter strip,$(OUTLINE)),$(BASE_FINAL_DEF))
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(B)/synth/acq.v $(if $(filter strip eco,$(OUTLINE)),$(BASE_FINAL_DEF))
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(B)/synth/acq.v \
-	  $(if $(filter strip,$(OUTLINE)),--base-def $(BASE_FINAL_DEF))
+	  $(if $(filter strip eco,$(OUTLINE)),--base-def $(BASE_FINAL_DEF))
 
 # Shift through every scan chain of the final netlist
 scan-sim: $(FINAL_V) $(SCAN_CHAINS)
@@ -198,7 +198,7 @@ clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
 # Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
-POWER_SOURCES := signoff/$(if $(filter strip,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+POWER_SOURCES := signoff/$(if $(filter strip eco,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)
@@ -216,13 +216,16 @@ selftest:
 	python3 scripts/scan_shift_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/scan --simulator "$(SIMULATE_FOUR_STATE)"
 	python3 scripts/xcheck_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
 
-# Hand-off views of the final layout, for each outline: make handoff builds both
+# Hand-off views of the final layout, for each revision: make handoff builds all three
+# The ECO revision keeps the revised outline's pins and their order.
+PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(LAYOUT))/floorplan/pin_order.csv
 HANDOFF := $(B)/handoff/$(OUTLINE)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=base
 	$(MAKE) --no-print-directory handoff-views OUTLINE=strip
+	$(MAKE) --no-print-directory handoff-views OUTLINE=eco
 	$(MAKE) --no-print-directory check-handoff
 
 # $(1): view, abstract or a corner
@@ -238,7 +241,7 @@ handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(GDS) $(HANDOFF)/acq.gds
 	cp $(FINAL_V) $(HANDOFF)/acq.v
-	cp $(LAYOUT)/floorplan/pin_order.csv $(HANDOFF)/pin_order.csv
+	cp $(PIN_ORDER) $(HANDOFF)/pin_order.csv
 	$(foreach view,abstract $(HANDOFF_CORNERS),$(call handoff_view,$(view)))
 	python3 scripts/lef_outline.py --lef $(HANDOFF)/acq.lef --outline flow/outline.tcl
 	@for view in acq.gds acq.v pin_order.csv acq.lef acq_func.sdc acq_shift.sdc \
@@ -263,7 +266,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function model checks synth place equiv early floorplan
+CI_STEPS := function eco model checks synth place equiv early floorplan
 CI := $(B)/ci
 
 ci:
@@ -289,6 +292,10 @@ ci_needs = { test -f $(CI)/$(1).pass || { echo "ci: needs $(1), which failed"; f
 ci-function:
 	$(call ci_step,function,signoff run signoff/acq.toml --only lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants --out $(B)/signoff/ci-function -D build=$(B))
 
+# The ECO revision's bench of the expiry and its sign-off bench, on the patched copy of the sources
+ci-eco:
+	$(call ci_step,eco,$(MAKE) --no-print-directory expiry-bench && signoff run signoff/acq_strip_eco.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-eco -D build=$(B))
+
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
 
@@ -313,17 +320,17 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
-# Sign-off of both outlines from the sources, then the project's own checks
-# Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when both
-# sign-off runs end in SIGNOFF PASS and every check passes.
-SIGNOFF_STEPS := layout-base layout-strip outline outline-selftest sources-base sources-strip equiv-base equiv-strip \
-  equiv-strip-selftest floorplan-base floorplan-strip scan-base scan-strip xcheck-rtl xcheck-base xcheck-strip clocks-base \
-  clocks-strip clocks-selftest selftest range range-selftest handoff handoff-selftest signoff-base signoff-strip \
-  release-base release-strip
+# Sign-off of the three revisions from the sources, then the project's own checks
+# Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when the
+# three release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
+# runs/signoff.csv, which make record-base, record-strip and record-eco write in runs of their own.
+SIGNOFF_STEPS := layout-base layout-strip layout-eco outline outline-selftest sources-base sources-strip sources-eco \
+  equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest floorplan-base floorplan-strip floorplan-eco \
+  scan-base scan-strip scan-eco xcheck-rtl xcheck-base xcheck-strip xcheck-eco clocks-base clocks-strip clocks-eco \
+  clocks-selftest eco-trace-selftest selftest expiry expiry-base range range-base range-erratum range-selftest \
+  handoff handoff-selftest release-base release-strip release-eco
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
-# The command writes the record and applies the release bars in runs of their own, and a release compares its
-# figures with the record, so both outlines are recorded first.
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff:
@@ -346,6 +353,9 @@ so_needs = { test -f $(SO)/$(1).pass || { echo "signoff: needs $(1), which faile
 
 so-layout-base:
 	$(call so_step,layout-base,$(MAKE) --no-print-directory layout)
+
+so-layout-eco:
+	$(call so_step,layout-eco,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory layout OUTLINE=eco)
 
 so-layout-strip:
 	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
@@ -371,24 +381,69 @@ so-handoff-selftest:
 so-sources-base:
 	$(call so_step,sources-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-power-sources)
 
+so-sources-eco:
+	$(call so_step,sources-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory check-power-sources OUTLINE=eco)
+
 so-sources-strip:
 	$(call so_step,sources-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-power-sources OUTLINE=strip)
 
-so-signoff-base:
-	$(call so_step,signoff-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq/report.json)
-
-so-signoff-strip:
-	$(call so_step,signoff-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) --record signoff/acq_strip.toml --out $(B)/signoff/acq_strip -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_strip/report.json)
-
 so-release-base:
-	$(call so_step,release-base,$(call so_needs,signoff-base) && $(SIGNOFF_RUN) --release signoff/acq.toml --out $(B)/signoff/acq_release -D build=$(B) \
+	$(call so_step,release-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) --release signoff/acq.toml --out $(B)/signoff/acq_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_release/report.json)
 
 so-release-strip:
-	$(call so_step,release-strip,$(call so_needs,signoff-strip) && $(SIGNOFF_RUN) --release signoff/acq_strip.toml --out $(B)/signoff/acq_strip_release -D build=$(B) \
+	$(call so_step,release-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) --release signoff/acq_strip.toml --out $(B)/signoff/acq_strip_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_release/report.json)
+
+so-release-eco:
+	$(call so_step,release-eco,$(call so_needs,layout-eco) && $(SIGNOFF_RUN) --release signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_release/report.json)
+
+# Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
+.PHONY: record-base record-strip record-eco
+record-base:
+	$(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_record/report.json
+
+record-strip:
+	$(SIGNOFF_RUN) --record signoff/acq_strip.toml --out $(B)/signoff/acq_strip_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_strip_record/report.json
+
+record-eco:
+	$(SIGNOFF_RUN) --record signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_record/report.json
+
+# The ECO revision against the revised outline of release 1.0, with the new registers held at 0
+# The sign-off command's run stays open (signoff/pending); the equivalence check stands in, on a copy of the ECO's
+# netlist with the three new registers taken out and their outputs tied low. The selftest ties the flag of the
+# peaks high, which must be refused.
+.PHONY: equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest
+ECO_NEW_REGISTERS := u_prop.expired$$_DFFE_PP0P_ u_prop.staged_expired$$_DFFE_PP0P_ u_seq.u_wake.snapshot_expired$$_DFFE_PP0P_
+ECO_EQ := $(B)/layout_eco/checks/equiv_1.0
+
+equiv-eco-release-1.0:
+	$(SIGNOFF_RUN) signoff/acq_strip_eco_equiv.toml --only equiv --out $(B)/signoff/acq_strip_eco_equiv -D build=$(B)
+	python3 scripts/verdict.py --accept PARTIAL,OPEN $(B)/signoff/acq_strip_eco_equiv/report.json
+
+# $(1): folder, $(2): registers tied low, $(3): registers tied high
+define equiv_eco_1_0
+	@rm -rf $(1) && mkdir -p $(1)
+	$(EQUIVALENCE_JOB) --netlist-reference --functional --folder $(1) --netlist $(B)/layout_eco/final/final.v \
+	  --reference $(B)/layout_strip/final/final.v $(foreach register,$(2),--tie-low '$(register)') $(foreach register,$(3),--tie-high '$(register)') \
+	  --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
+	cd $$(realpath $(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "equiv: exit $$status" > status.txt; cat status.txt
+endef
+
+equiv-eco-1.0: $(B)/layout_eco/final/final.v $(B)/layout_strip/final/final.v $(SRAM_LIBS)
+	@echo "equiv: proving the ECO netlist, its new registers tied low, against the 1.0 revised outline's"
+	$(call equiv_eco_1_0,$(ECO_EQ),$(ECO_NEW_REGISTERS))
+	@grep -qx 'equiv: exit 0' $(ECO_EQ)/status.txt
+
+equiv-eco-1.0-selftest: $(B)/layout_eco/final/final.v $(B)/layout_strip/final/final.v $(SRAM_LIBS)
+	@echo "equiv: selftest, the flag of the peaks tied high, which must be refused"
+	$(call equiv_eco_1_0,$(ECO_EQ)_selftest,$(filter-out u_prop.expired%,$(ECO_NEW_REGISTERS)),$(filter u_prop.expired%,$(ECO_NEW_REGISTERS)))
+	@grep -qx 'equiv: exit 1' $(ECO_EQ)_selftest/status.txt
 
 so-equiv-base:
 	$(call so_step,equiv-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory equiv-final)
@@ -402,11 +457,17 @@ so-equiv-strip-selftest:
 so-floorplan-base:
 	$(call so_step,floorplan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-floorplan-final)
 
+so-floorplan-eco:
+	$(call so_step,floorplan-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=eco)
+
 so-floorplan-strip:
 	$(call so_step,floorplan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=strip)
 
 so-scan-base:
 	$(call so_step,scan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory scan-sim)
+
+so-scan-eco:
+	$(call so_step,scan-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory scan-sim OUTLINE=eco)
 
 so-scan-strip:
 	$(call so_step,scan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory scan-sim OUTLINE=strip)
@@ -417,17 +478,47 @@ so-xcheck-rtl:
 so-xcheck-base:
 	$(call so_step,xcheck-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory xcheck-final)
 
+so-xcheck-eco:
+	$(call so_step,xcheck-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory xcheck-final OUTLINE=eco)
+
 so-xcheck-strip:
 	$(call so_step,xcheck-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory xcheck-final OUTLINE=strip)
 
 so-clocks-base:
 	$(call so_step,clocks-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report)
 
+so-clocks-eco:
+	$(call so_step,clocks-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory clock-report OUTLINE=eco)
+
 so-clocks-strip:
 	$(call so_step,clocks-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory clock-report OUTLINE=strip)
 
 so-clocks-selftest:
 	$(call so_step,clocks-selftest,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report-selftest)
+
+so-equiv-eco-release-1.0:
+	$(call so_step,equiv-eco-release-1.0,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-release-1.0)
+
+so-equiv-eco-1.0:
+	$(call so_step,equiv-eco-1.0,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-1.0)
+
+so-equiv-eco-1.0-selftest:
+	$(call so_step,equiv-eco-1.0-selftest,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-1.0-selftest)
+
+so-eco-trace-selftest:
+	$(call so_step,eco-trace-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eco-trace-selftest)
+
+so-expiry:
+	$(call so_step,expiry,$(MAKE) --no-print-directory expiry-bench)
+
+so-expiry-base:
+	$(call so_step,expiry-base,$(MAKE) --no-print-directory expiry-bench-base)
+
+so-range-base:
+	$(call so_step,range-base,$(MAKE) --no-print-directory range-sim-base)
+
+so-range-erratum:
+	$(call so_step,range-erratum,$(MAKE) --no-print-directory range-sim-erratum)
 
 so-selftest:
 	$(call so_step,selftest,$(MAKE) --no-print-directory selftest)

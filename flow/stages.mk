@@ -9,15 +9,22 @@ LAYOUT_NETLIST := $(B)/synth/acq.v
 else ifeq ($(OUTLINE),strip)
 LAYOUT := $(B)/layout_strip
 LAYOUT_NETLIST := $(B)/layout/scan_stitch/scan_stitch.v
+else ifeq ($(OUTLINE),eco)
+LAYOUT := $(B)/layout_eco
+LAYOUT_NETLIST := $(B)/layout/scan_stitch/scan_stitch.v
 else
-$(error OUTLINE must be base or strip, not $(OUTLINE))
+$(error OUTLINE must be base, strip or eco, not $(OUTLINE))
 endif
+
+# The ECO revision keeps the revised outline, and its layout starts from that outline's final database
+FLOW_OUTLINE := $(if $(filter eco,$(OUTLINE)),strip,$(OUTLINE))
+FINAL_FROM := $(if $(filter eco,$(OUTLINE)),eco_expiry,eco)
 
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place cts route eco final
 FLOW_COMMON := flow/settings.tcl flow/outline.tcl
 PLACED_DEF := $(LAYOUT)/detail_place/detail_place.def
 PLACED_V := $(LAYOUT)/detail_place/detail_place.v
-SCAN_CHAINS := $(LAYOUT)/scan_stitch/scan_chains.txt
+SCAN_CHAINS := $(LAYOUT)/$(if $(filter eco,$(OUTLINE)),eco_expiry,scan_stitch)/scan_chains.txt
 FINAL_DEF := $(LAYOUT)/final/final.def
 FINAL_V := $(LAYOUT)/final/final.v
 FINAL_IMAGE := $(LAYOUT)/final/final.png
@@ -30,7 +37,7 @@ outline: $(B)/synth/acq.v $(SRAM_LIBS) $(SRAM_LEFS)
 	ACQ_NETLIST=$(B)/synth/acq.v ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUT=$(B)/layout/outline ACQ_THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) $(B)/layout/outline/outline.log flow/size_outline.tcl
 
-ifeq ($(OUTLINE),strip)
+ifneq ($(filter strip eco,$(OUTLINE)),)
 $(LAYOUT_NETLIST):
 	@echo "layout: the revised outline needs the base's $@; run make place first"
 	@exit 1
@@ -44,7 +51,7 @@ $(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(LAYOUT_NETLIST)) $(SRAM_
 $(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
 	@echo "layout: stage $(1)"
 	@rm -f $(LAYOUT)/$(1)/$(1).def
-	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SDC_SHIFT=$(SDC_SHIFT) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(OUTLINE) \
+	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SDC_SHIFT=$(SDC_SHIFT) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(FLOW_OUTLINE) \
 	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
 	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
@@ -65,9 +72,9 @@ $(eval $(call stage_rules,detail_place,scan_stitch))
 $(eval $(call stage_rules,cts,detail_place,flow/timing.tcl))
 $(eval $(call stage_rules,route,cts,flow/timing.tcl))
 $(eval $(call stage_rules,eco,route,flow/timing.tcl))
-$(eval $(call stage_rules,final,eco,flow/timing.tcl))
+$(eval $(call stage_rules,final,$(FINAL_FROM),flow/timing.tcl))
 
-$(SCAN_CHAINS): $(LAYOUT)/scan_stitch/scan_stitch.odb
+$(SCAN_CHAINS): $(LAYOUT)/$(if $(filter eco,$(OUTLINE)),eco_expiry/eco_expiry,scan_stitch/scan_stitch).odb
 
 # Picture of the final layout, drawn by OpenROAD's viewer from the DEF
 $(FINAL_IMAGE): $(FINAL_DEF) flow/picture.tcl

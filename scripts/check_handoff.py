@@ -20,7 +20,7 @@ OUTLINE = ROOT / "flow" / "outline.tcl"
 FUNC_SDC = "constraints/acq_func.sdc"
 BAD_CASE = ROOT / "tests" / "cases" / "handoff_bad" / "moved_pin.txt"
 
-REVISIONS = {"base": "layout", "strip": "layout_strip"}
+REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco"}
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TYPICAL_CORNER = "tt_025C_1v80"
 VIEWS = ["acq.gds", "acq.lef", "acq.v", "pin_order.csv", "acq_func.sdc", "acq_shift.sdc"] \
@@ -1028,13 +1028,32 @@ def check_revision(args, results, revision):
     return views
 
 
+def check_same_views(args, views):
+    """The ECO revision keeps the revised outline's abstract and pins: both views must be the same."""
+    problems = []
+    for revision in ("strip", "eco"):
+        if not views[revision] or "order" not in views[revision]:
+            raise Unreadable(f"the {revision} views could not be read")
+    strip, eco = views["strip"]["abstract"], views["eco"]["abstract"]
+    for key in sorted(set(strip) | set(eco)):
+        if strip.get(key) != eco.get(key):
+            problems.append(f"the abstracts differ in {key}")
+    strip_pins, eco_pins = signal_pins(strip), signal_pins(eco)
+    for name in sorted(set(strip_pins) | set(eco_pins)):
+        if strip_pins.get(name) != eco_pins.get(name):
+            problems.append(f"pin {name} differs: {strip_pins.get(name)} in the strip, {eco_pins.get(name)} in the eco")
+    if views["strip"]["order"] != views["eco"]["order"]:
+        problems.append("the pin orders differ")
+    return problems, f"{len(eco_pins)} pins, the abstract and the pin order of the eco equal the strip's"
+
+
 def check(args):
     results = Results(args.out / "report.txt")
     started = time.time()
     views = {}
     for revision in args.revisions:
         views[revision] = check_revision(args, results, revision)
-    if set(args.revisions) == set(REVISIONS):
+    if {"base", "strip"} <= set(args.revisions):
         def revisions():
             for revision in REVISIONS:
                 if not views[revision] or "order" not in views[revision]:
@@ -1047,6 +1066,8 @@ def check(args):
                                 f"the strip of {args.outline_values['strip_height']} um")
             return problems, summary
         results.run("revisions", revisions)
+    if {"strip", "eco"} <= set(args.revisions):
+        results.run("eco against strip", lambda: check_same_views(args, views))
     failed = results.failed()
     say(f"{len(results.groups)} item groups in {time.time() - started:.0f} s, details in {results.report_path}")
     return failed
@@ -1169,8 +1190,8 @@ def selftest(args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Read back the hand-off views of both revisions against the layout")
-    parser.add_argument("--handoff", type=Path, required=True, help="folder with base/ and strip/")
+    parser = argparse.ArgumentParser(description="Read back the hand-off views of each revision against the layout")
+    parser.add_argument("--handoff", type=Path, required=True, help="folder with base/, strip/ and eco/")
     parser.add_argument("--build", type=Path, required=True, help="build folder with the final layouts")
     parser.add_argument("--out", type=Path, required=True, help="folder for the runs and the report")
     parser.add_argument("--timer", required=True, help="timer command line, to which the log file and script are added")
