@@ -6,6 +6,10 @@ cases through it. Each row below is a fault that a case showed, with the fix tha
 specification now carries and the bench run or layout run that covers it. Bench runs are
 named by their ``+test=`` argument (see ``tb/README.rst``).
 
+Rows DR-17 to DR-22 come from the review of the release 1.1 plan, which adds the peak
+expiry to the revised outline as an ECO. That review worked its cases against the released
+1.0 RTL and its documents.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -127,6 +131,69 @@ named by their ``+test=`` argument (see ``tb/README.rst``).
      - One pending rejection record with the first rejected type and a saturating count.
        Later rejections merge into it, so the decoder never waits for the reseed link.
      - ``link`` (20 rejections with ``rsd_ready`` low, abort decoded behind them)
+   * - DR-17
+     - A snapshot is captured at S and ``SEARCH_START`` comes 1,051 s later. With the peaks'
+       flag alone, publish cleared it while count − S had wrapped to about 5.7 million, so
+       a strobe in the next 2.6 s gave ``OK`` records propagated over 1.4 s instead of
+       1,051 s.
+     - serious
+     - A second flag ages the snapshot and is cleared only by a completed capture. A search
+       stages it with its start count at commit, and publish loads it into the peaks' flag.
+     - Unit bench ``tb/acq_expiry_tb.sv`` (``make expiry-bench``), case "search on an
+       expired snapshot" (``old_snapshot``). ``make expiry-bench-base`` shows it failing on
+       the 1.0 RTL (``runs/expiry_tests_base.rst``).
+   * - DR-18
+     - Peaks are published, the chip stops ``clk`` while the front end runs, and ``clk``
+       restarts 1,051 s later. The first comparison sees an age of about 5.7 million, the
+       flag never sets, and a strobe gives ``OK`` records over the elapsed time less 2^32.
+     - serious
+     - ``clk`` may stop for at most 2^32 − 2^24 samples (1,045.5 s) while a snapshot or
+       peaks are held, or else ``rst_n`` must be asserted when it restarts. An age kept in
+       the sample domain was weighed and left out.
+     - The rule in :doc:`interface` (*Peak expiry*) and :doc:`integration` (*Clocks*).
+       Range simulation case with ``clk`` stopped for less than the bound across 2^24
+       (``make range-sim``).
+   * - DR-19
+     - A new flop clocked from the nearest leaf buffer lands on a gated leaf of ``u_prop``.
+       On ``u_pipe_gate`` the clear at publish is lost, so fresh peaks give ``RANGE`` until
+       a core reset. On ``u_live_gate`` the flag never sets.
+     - serious
+     - Every new flop hangs on a leaf of the ungated ``clk`` tree, and the ECO script traces
+       its clock to the ``clk`` port through no gate.
+     - The trace in ``flow/eco_expiry.tcl``, which stops on a gated leaf
+       (``make eco-trace-selftest`` shows it failing on one). The clock window check of the ECO
+       layout (``make clock-report OUTLINE=eco``) and its sign-off timing see the new flops on
+       the ungated tree. Gate-level simulation of the ECO netlist runs only the sign-off
+       bench, which does not reach the expiry.
+   * - DR-20
+     - Appending the new flop to the end of a chain adds two 2.5 mm scan nets across the
+       south arm and moves the register that drives ``scan_out[c]`` to the southeast
+       corner, into the port budget and the port registers' skew.
+     - minor
+     - Each new flop is inserted between two consecutive flops of a chain that passes next
+       to it, and the chain list is updated.
+     - Scan shift simulation through all nine chains of the ECO netlist
+       (``make scan-sim OUTLINE=eco``). Clock window check of the port registers
+       (``make clock-report OUTLINE=eco``).
+   * - DR-21
+     - That the ECO netlist equals the 1.0 netlist with the new flops held at 0 was a
+       claim that no check made.
+     - minor
+     - A second sign-off configuration compares the ECO netlist with the revised outline's
+       1.0 netlist by equivalence check, with both flags held at 0 through ``[[inserted]]``.
+     - ``make equiv-eco-1.0``: the equivalence check proves the ECO netlist, with its three
+       new registers tied low, equal to the revised outline's 1.0 netlist in functional mode,
+       and refuses it with the peaks' flag tied high (``make equiv-eco-1.0-selftest``).
+       ``signoff run signoff/acq_strip_eco_equiv.toml --only equiv`` stays open: the command
+       cannot pair the four 1.0 registers that the new ones feed (``runs/eco_equiv.rst``).
+   * - DR-22
+     - No sign-off bench run reaches Δt = 2^24, and the range simulation stops ``clk`` to
+       get there, which is the case of DR-18.
+     - minor
+     - A unit bench of propagation and the wake controller drives the sample count straight
+       past 2^24 and 2^32. The range simulation also crosses 2^24 with ``clk`` running.
+     - The unit bench and the range simulation, both in ``make signoff``, each shown
+       failing on the 1.0 RTL (``runs/expiry_tests_base.rst``)
 
 Two points of the review were budget notes rather than faults. The cell estimate of about
 3,700 cells a lane is settled by the first synthesis, which sets ``LANES``. The estimate of

@@ -518,6 +518,7 @@ shapes or instances differ from its layout's, or if the wires or vias are missin
 
    make layout B=FOLDER
    make layout OUTLINE=strip B=FOLDER
+   make layout OUTLINE=eco B=FOLDER
    make doc-picture B=FOLDER
 
 .. figure:: layout.png
@@ -531,6 +532,51 @@ shapes or instances differ from its layout's, or if the wires or vias are missin
 
    The routed revised outline of the same run, 244.80 µm shorter at the south edge.
    ``make doc-picture OUTLINE=strip`` draws it again.
+
+Peak expiry ECO
+---------------
+
+The ECO revision of release 1.1 is the revised outline's routed layout of release 1.0 with
+the peak expiry added by ``flow/eco_expiry.tcl`` (``make layout OUTLINE=eco``). The stage
+keeps every cell, pin and wire that it does not touch, and builds no floorplan, grid or
+tree of its own.
+
+1. ``make eco-src`` applies the patches in ``eco/`` to a copy of the sources, and
+   ``make eco-synth`` synthesizes the copy. ``scripts/eco_cones.py`` takes from that netlist
+   the fan-in cones of the three new registers, back to registers of the layout and to the
+   enable of ``u_prop.u_live_gate``, whose function the patch keeps.
+2. The stage creates the cones' cells, the three registers as scan flops, and two gates that
+   force bit 24 of the job's elapsed count into ``u_prop.delta[24]``.
+3. Each new cell is aimed at the middle of what it connects to, and the flops are hung on
+   the nearest leaf of the ungated ``clk`` tree among the leaves of ``u_prop.live_start``,
+   ``u_prop.count_sample`` and ``u_seq.u_wake.snapshot_start``. The clock is traced back to
+   the ``clk`` port through buffers and inverters only, and a leaf behind a clock gate stops
+   the stage (``make eco-trace-selftest`` shows it on a flop behind ``u_pipe_gate``).
+4. The new paths are repaired with every old cell held as it is, and each new cell is then
+   placed on the nearest run of fill that leaves one fill site free on each side, or more
+   for a padded master. Only the fill under it is removed, and the rest of the run is filled
+   again.
+5. Each new flop goes between the two consecutive flops of a ``clk`` chain that gain the
+   least wire, so no chain's ends change, and the chain list is written again and checked
+   by tracing the chains through the layout.
+6. The touched nets lose their wires and are routed again incrementally, and the stage
+   fails on an antenna violation. The final stage, the GDS and the picture follow as for the
+   other outlines.
+
+The pictures show the ECO's area before and after, from ``make doc-eco-pictures``: logic
+in blue, fill and taps in grey, and the 246 cells that the ECO added in red. The cells of
+the propagation unit's age check lie in the lower band beside ``u_prop``'s registers, and
+those of the snapshot's age beside ``u_seq.u_wake`` to the right.
+
+.. image:: eco_before.png
+   :alt: The ECO's area in the revised outline of release 1.0
+
+.. image:: eco_after.png
+   :alt: The same area in the ECO revision, with the new cells in red
+
+``runs/eco_layout.rst`` tells how the stage reached its timing. The sign-off configuration
+``signoff/acq_strip_eco.toml`` holds pins, pin order, outline and placement to the 1.0
+database, and bounds the cells added and nets rerouted.
 
 Routed results
 --------------

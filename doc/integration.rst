@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The block ``acq`` reaches the chip as a hard macro in two revisions of one netlist. The
-base revision goes to the early shuttle. The revised outline cedes a strip along the south
-edge to the tracking channels and goes to the product tape-out. Both revisions have the
-same ports, constraints, clocks and supplies, so this page applies to both unless a table
-gives a column for each. Both revisions were signed off at release 1.0 (commit d50ed8c),
-and `Figures from the runs`_ gives the figures of that release.
+The block ``acq`` reaches the chip as a hard macro in three revisions. The base revision
+of release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
+along the south edge to the tracking channels. The ECO revision of release 1.1 is the
+revised outline with the peak expiry added as an engineering change, and it goes to the
+product tape-out in the revised outline's place. All three have the same ports,
+constraints, clocks and supplies, so this page applies to each of them unless a table gives
+a column for each. The base and the revised outline were signed off at release 1.0 (commit
+d50ed8c), and `Figures from the runs`_ gives the figures of that release.
 
 Revisions
 ---------
@@ -17,33 +19,56 @@ Revisions
    * - Item
      - Base
      - Revised outline
+     - ECO revision
+   * - Release
+     - 1.0
+     - 1.0
+     - 1.1
    * - Goes to
      - Early shuttle
+     - Superseded by the ECO revision
      - Product tape-out
    * - Bounding box of the L
      - 2,704.80 µm × 2,496.96 µm, from (0, 0)
      - 2,704.80 µm × 2,252.16 µm, from (0, 244.80)
+     - As the revised outline
    * - Notch at the northeast corner
      - 1,000 µm × 850 µm, inner corner at (1,704.80, 1,646.96)
+     - The same
      - The same
    * - Area of the L
      - 5,903,777 µm²
      - 5,241,642 µm²
+     - As the revised outline
    * - Netlist
      - Synthesized, with the scan flops and chains added in the layout
      - The base's scan-stitched netlist, proved equal to it
+     - The revised outline's routed netlist with the expiry cells added in free sites. No
+       cell is moved or removed.
    * - Pins
      - As planned in :doc:`floorplan`
      - West, north and notch pins identical to the base's. South pins in the same order
        and at the same x, moved up 244.80 µm with the edge.
+     - Identical to the revised outline's
+   * - Peak expiry
+     - None, with the erratum of :doc:`interface`
+     - None, with the erratum of :doc:`interface`
+     - As :doc:`interface` gives it
    * - Sign-off configuration
      - ``signoff/acq.toml``
      - ``signoff/acq_strip.toml``
+     - ``signoff/acq_strip_eco.toml``
    * - Hand-off folder
      - ``build/handoff/base/``
      - ``build/handoff/strip/``
+     - ``build/handoff/eco/``
 
-Every coordinate on this page is in the base's frame, which both revisions keep. The
+The ECO revision keeps the revised outline's pins, pin order, outline and placement, so its
+abstract and pins are identical to the revised outline's. A chip planned around the revised
+outline takes it without change. The base stays as released, and its RTL keeps the
+erratum that :doc:`interface` gives under *Erratum of release 1.0*.
+
+Every coordinate on this page is in the base's frame, which every revision keeps. The
 outline was derived again from the frozen netlist of 39,806 cells, and the sizes above are
 those of ``flow/outline.tcl``. A few facts of layout below (strap ends, pin heights, chain
 lengths) were measured on the layouts of commit 23a079a in the earlier outline of
@@ -53,8 +78,9 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, and ``make handoff-views
-OUTLINE=strip`` writes one. Add ``B=FOLDER`` to build elsewhere. Each folder holds:
+``make handoff`` writes the views of the base and the revised outline, and
+``make handoff-views OUTLINE=strip`` writes one. Add ``B=FOLDER`` to build elsewhere. Each
+folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -162,12 +188,12 @@ belongs to the chip.
 Strip of the revised outline
 ----------------------------
 
-The revised outline cedes a strip 244.80 µm high along the whole south edge, from y = 0 to
-y = 244.80 µm and 2,704.80 µm wide (662,135 µm²), to the tracking channels. The block
-keeps its other edges, its macros and its met5 straps where they are in the base. Only the
-south pins move, up to the new edge at y = 244.80 µm, in the same order and at the same
-x. The tracking channels therefore meet the reseed link 244.80 µm higher and at the same
-x positions as in the base.
+The revised outline, and with it the ECO revision, cedes a strip 244.80 µm high along the
+whole south edge, from y = 0 to y = 244.80 µm and 2,704.80 µm wide (662,135 µm²), to the
+tracking channels. The block keeps its other edges, its macros and its met5 straps where
+they are in the base. Only the south pins move, up to the new edge at y = 244.80 µm, in the
+same order and at the same x. The tracking channels therefore meet the reseed link
+244.80 µm higher and at the same x positions as in the base.
 
 The strip is 18 steps of five rows (13.6 µm) and 9 pitches of the met5 grid, so the rows,
 routing tracks and supply straps of the revised outline stay on the base's grid. Continue
@@ -270,6 +296,13 @@ deliver.
 Keep ``smp_clk`` running while you need a search or its peaks. The block flags the sample
 clock as stopped when its count has not moved for 32 core cycles, and then drops the
 snapshot and all published peaks (:doc:`interface`, *Wake and capture*).
+
+The ECO revision ages its snapshot and its peaks by comparing the sample count on every
+``clk`` cycle (:doc:`interface`, *Peak expiry*). While it holds a snapshot or peaks, you may
+stop ``clk`` for at most 2^32 − 2^24 samples, which is 1,045.5 s at 4.092 Msps. After a
+longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops the snapshot and
+the peaks. Otherwise the age can pass 2^32 unseen, and a strobe can give ``OK`` records
+propagated over the wrong interval.
 
 Resets
 ------
@@ -552,9 +585,11 @@ scan does not reach the SRAMs. Capture is not timed as a mode of its own. Its da
 are those of ``func``, with the resets straight from the ports.
 
 The layout writes the chain order with each build to ``scan_chains.txt`` in the scan stitch
-stage's folder. The revised outline keeps the base's chains. The hand-off views do not
-include the file, and the hand-off holds no test patterns. You can trace each chain in
-``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
+stage's folder. The revised outline keeps the base's chains. The ECO revision inserts each
+of its new flops between two consecutive flops of a ``clk`` chain that passes next to it,
+so every chain keeps its ends and the register that drives its ``scan_out``. The hand-off
+views do not include the file, and the hand-off holds no test patterns. You can trace each
+chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 
 Figures from the runs
 ---------------------
@@ -562,7 +597,8 @@ Figures from the runs
 Every figure below comes from the release run at commit d50ed8c (``runs/release_1.0.rst``
 and ``runs/signoff_d50ed8c.rst``): ``make signoff`` built both revisions from the sources
 on a clean clone, and whole sign-off runs judged them. Timing is the sign-off command's, on
-its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. The ECO revision
+was not part of release 1.0, so the table gives none of its figures.
 
 .. list-table::
    :header-rows: 1
@@ -636,13 +672,13 @@ and they are not estimates.
 Reading the views back
 ----------------------
 
-``make check-handoff`` reads back the views of both revisions after ``make handoff`` and
-fails if any of them disagrees with the final layout it was written from. It prints one
-``PASS`` or ``FAIL`` line for each item group below, with a final verdict, and writes the
-details, every port's timing figures among them, to ``build/handoff_check/report.txt``.
-The check reads the abstract with a copy of the kit's technology LEF that has the overlap
-layer added (``build/handoff_check/technology/``), as your technology LEF must have it, and
-says so in its output.
+``make check-handoff`` reads back the views of the base and the revised outline after
+``make handoff`` and fails if any of them disagrees with the final layout it was written
+from. It prints one ``PASS`` or ``FAIL`` line for each item group below, with a final
+verdict, and writes the details, every port's timing figures among them, to
+``build/handoff_check/report.txt``. The check reads the abstract with a copy of the kit's
+technology LEF that has the overlap layer added (``build/handoff_check/technology/``), as
+your technology LEF must have it, and says so in its output.
 
 .. list-table::
    :header-rows: 1

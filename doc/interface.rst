@@ -8,6 +8,9 @@ with every format, code and ordering rule that you need to drive or verify the b
 The arithmetic of the search and of the propagation is given in
 :doc:`specification` under *Arithmetic*.
 
+This page describes the ECO revision of release 1.1. The RTL of release 1.0, in both of its
+outlines, lacks the peak expiry, and `Erratum of release 1.0`_ gives what it does instead.
+
 Clocks and resets
 -----------------
 
@@ -19,7 +22,8 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs.
+     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs. It may
+       stop only as `Peak expiry`_ allows while the block holds a snapshot or peaks.
    * - ``rst_n``
      - in
      - Core reset, asserted low, asynchronous assertion, released through a two-stage
@@ -366,7 +370,7 @@ record.
    * - 2
      - ``RANGE``
      - A single record with slot 15 and all other fields 0 but the epoch, when the epoch lies
-       2^24 samples or more after the peaks' start count
+       2^24 samples or more after the peaks' start count (see `Peak expiry`_)
 
 .. list-table:: ``STATUS`` record
    :header-rows: 1
@@ -489,6 +493,71 @@ A slot's peak is valid from the ``SEARCH_DONE`` of the search that found it unti
 reset, a sample reset, a stopped sample clock or the ``SEARCH_DONE`` of a later search,
 whose peaks replace all earlier ones. A slot that no hypothesis of the search names has no
 valid peak.
+
+Peak expiry
+~~~~~~~~~~~
+
+Δt wraps at 2^32, so on its own it cannot tell an epoch 2^32 + k samples after the start
+count from one k samples after it. The block therefore ages the snapshot and the peaks with
+two flags, and a strobe gives the single ``RANGE`` record when the peaks' flag is set or
+Δt is 2^24 or more. As long as ``clk`` runs, no ``OK`` record comes from peaks whose
+snapshot started 2^24 samples (4.1 s) or more before the epoch, counted over the whole
+time. A strobe without valid peaks still gives ``NO_PEAK``.
+
+Each flag compares its age with 2^24 on every ``clk`` cycle and sets when the age is 2^24
+or more, unless an event in the table clears or loads it in the same cycle. The age is the
+current sample count less the start count, modulo 2^32. The count moves by one about every
+18.3 core cycles, so the comparison sees every count and sets the flag before the age can
+wrap.
+
+.. list-table:: Expiry flags
+   :header-rows: 1
+
+   * - Flag
+     - Start count of the age
+     - Cleared or loaded, in order of priority
+   * - Snapshot flag
+     - The snapshot's start count S
+     - Cleared when a capture completes, in the cycle that issues ``CAPTURE_DONE``, and by
+       a core reset
+   * - Peaks' flag
+     - The start count that the peaks carry
+     - Cleared by a sample reset or a stopped sample clock, and by a core reset. Loaded at
+       publish with the snapshot flag that the search took when it committed its peaks.
+
+A search thus hands its snapshot's age on to its peaks. Peaks found on a snapshot that has
+already expired give ``RANGE`` from their first strobe, and fresh peaks clear the flag when
+they are published. A new capture clears only the snapshot flag, because the published
+peaks keep their own start count.
+
+A strobe's job takes the peaks' flag at the strobe, together with Δt. A flag that sets
+while the job is sending its records does not change them, and the next strobe on the same
+peaks gives ``RANGE``. The flags add no cycle to the strobe's latency.
+
+The flags see the sample count only while ``clk`` runs. While the block holds a snapshot or
+peaks, you may stop ``clk`` for at most 2^32 − 2^24 samples (1,045.5 s at 4.092 Msps).
+After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts. A longer stop can
+carry the age past 2^32 unseen, and a strobe would then give ``OK`` records propagated over
+the elapsed samples less 2^32.
+
+Erratum of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.0 has no expiry flags. It is that of the base revision on the early
+shuttle and of the revised outline of the same release. Its range check reads Δt alone,
+which wraps at 2^32, and peaks stay valid while the sample clock runs. Once the count has
+run 2^32 samples (1,049.6 s) past a search's start count, a strobe in the next 2^24 samples
+(4.1 s) gives ``OK`` records propagated over the elapsed samples less 2^32, with a wrong
+code and carrier phase under a good status. One strobe time in 256 falls in this window.
+
+For example, capture a snapshot at count S, search it and let the peaks be published.
+A strobe at S + 2^32 + 1,000 then gives ``OK`` records propagated over 1,000 samples
+instead of ``RANGE``. A search started on a snapshot that old does the same. A snapshot
+captured at S and searched 1,051 s later gives ``OK`` records to every strobe of the next
+2.6 s, propagated as if it had been captured 1.4 s before the search.
+
+With a release 1.0 block, replace the peaks by a search on a fresh snapshot, or drop them
+with a core reset, before the count has run 2^32 samples past their snapshot's start count.
 
 Search and results
 ------------------

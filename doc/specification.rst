@@ -9,7 +9,8 @@ sample epoch. The block is ``acq``, one flat level in sky130hd with seven SRAMs.
 
 The ports, packets, records and ordering rules are in :doc:`interface`. This page gives
 the arithmetic that the reference model and the RTL share bit for bit, the units and
-their pipelines, and the floorplan and clocking.
+their pipelines, and the floorplan and clocking. It describes the ECO revision of release
+1.1, which adds the peak expiry (see Expiry_) to the revised outline of release 1.0.
 
 Arithmetic
 ----------
@@ -171,6 +172,59 @@ Then
 The product Δt × r has 48 bits. The RTL reduces its integer part modulo 1,023 by folding
 10-bit digits, because 1,024 is 1 modulo 1,023.
 
+Expiry
+~~~~~~
+
+Two flags carry the age of the snapshot and of the peaks over the whole time, not modulo
+2^32. Both are in the ``clk`` domain and are cleared by the core reset. Let c be the sample
+count as the core sees it (``smp_count`` from ``u_capture``, which propagation registers
+again as ``count_sample``). A flag's age is
+
+   a = (c − start) mod 2^32
+
+and at every ``clk`` edge the flag takes the first of these that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Place
+     - Start
+     - At each edge
+   * - ``snapshot_expired``
+     - Wake controller (``acq_wake``) in ``u_seq``
+     - ``snapshot_start``
+     - Cleared by ``capture_done_event``. Set when a[31:24] is not 0. Else held.
+   * - ``expired``
+     - ``u_prop``
+     - ``live_start``
+     - Cleared by ``smp_fault`` (sample reset or stopped sample clock). Loaded from
+       ``staged_expired`` at publish (``publish`` and ``publish_pending``). Set when
+       a[31:24] is not 0. Else held.
+
+A search's commit stages ``staged_expired`` from ``snapshot_expired`` in the same cycle as
+``staged_start`` from ``snapshot_start``, so the peaks inherit the age of their snapshot.
+At a strobe the job registers
+
+   delta = expired ? Δt | 2^24 : Δt
+
+in the cycle that takes the epoch. The range check delta[31:24] ≠ 0 is that of release
+1.0, so an expired job gives the single ``RANGE`` record, while a job without valid peaks
+still gives ``NO_PEAK``. The forced bit never reaches a propagated record, because only a
+delta below 2^24 is propagated.
+
+The count moves by one about every 18.3 core cycles, so while ``clk`` runs each age takes
+every value in turn. Its flag sets at 2^24, long before the age can wrap at 2^32.
+When ``clk`` stops, nothing is compared. An age a below 2^24 at the stop comes back after a
+stop of n samples as a + n modulo 2^32. For n up to 2^32 − 2^24 the sum stays below 2^32,
+so an age that has passed 2^24 is still at or above it at the first comparison after the
+restart. A longer stop can bring the age back below 2^24 unseen. 2^32 − 2^24 samples are
+1,045.5 s at 4.092 Msps, which is the bound on stopping ``clk`` that :doc:`interface` gives
+under *Peak expiry*.
+
+The RTL of release 1.0 has neither flag, and its range check of Δt alone is the erratum
+given in :doc:`interface` under *Erratum of release 1.0*.
+
 Units and pipelines
 -------------------
 
@@ -200,11 +254,12 @@ Units and pipelines
    * - Sequencer
      - ``u_seq``
      - hypothesis table ``u_hyp`` (256 × 32), results bank ``u_res`` (512 × 32)
-     - Wake handshake, search control, lane loads, result collection, peaks, dumps
+     - Wake handshake, snapshot age, search control, lane loads, result collection, peaks,
+       dumps
    * - Propagation
      - ``u_prop``
      - state table ``u_state`` (256 × 32)
-     - Reseed records, status records, record arbitration, south skid buffer
+     - Peaks' age, reseed records, status records, record arbitration, south skid buffer
 
 The SRAMs are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 ``sky130_sram_1kbyte_1rw1r_32x256_8``, each behind a wrapper (``acq_sram_512x32``,
@@ -336,7 +391,8 @@ The epoch budget counts from the edge that registers ``tk_epoch`` high at the po
    * - 0
      - Port register takes the strobe, and the synchronized sample count is registered
    * - 1
-     - Strobe detected, Δt = E − S, the first valid slot enters the pipeline
+     - Strobe detected, Δt = E − S with bit 24 set by ``expired``, the first valid slot
+       enters the pipeline
    * - 2
      - Δt × code rate and Δt × frequency in 6-bit partial products, range check
    * - 3
@@ -398,6 +454,9 @@ to it, because the scan stitch, the clock tree and the repairs add cells after s
 
 The strip is 244.80 µm high, a whole number of five-row steps, which the sizing script
 solves for 47% with the same netlist.
+
+The ECO revision keeps the revised outline's floorplan, pins and placement. Its new cells
+are placed in free sites beside their units, and no existing cell is moved or removed.
 
 Port budgets against distance
 -----------------------------
