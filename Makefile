@@ -373,7 +373,7 @@ so-range-selftest:
 	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
 
 so-handoff:
-	$(call so_step,handoff,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory handoff)
+	$(call so_step,handoff,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory handoff)
 
 so-handoff-selftest:
 	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)

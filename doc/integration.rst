@@ -78,8 +78,8 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the base and the revised outline, and
-``make handoff-views OUTLINE=strip`` writes one. Add ``B=FOLDER`` to build elsewhere. Each
+``make handoff`` writes the views of all three revisions, and
+``make handoff-views OUTLINE=eco`` (or ``base``, ``strip``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
 folder holds:
 
 .. list-table::

@@ -26,3 +26,6 @@ signoff-strip-precheck,2651d59 flow,signoff,8,,11789,0.512,0,0.05,4/6/6,2,,"whol
 signoff-strip-record,d50ed8c,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,whole run with --record on the release layouts of a clean clone; frozen 4 of 4,PASS
 signoff-base-record,d50ed8c,signoff,8,47212,11789,0.848,0,0.033,1/1/1,,629653,partial run with --record (bench size placement slack exceptions constrained power routing parasitics corners) to renew the base's figures,PARTIAL
 release-base,d50ed8c,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,whole run with --release; record 18 of 18 within 2%,PASS
+eco-subtraction,before ed3702e,eco,8,,11792,-1.818,,0.229,,0,,new paths of the ECO on the router's wires; cones of the resynthesized subtraction (219 cells) with eight full adders in a row,FAIL
+eco-age-check,ed3702e,eco final,8,46906,11792,0.316,0,0.080,,0,,final stage of the ECO layout: func ss setup and ff hold; age check without a carry chain; 246 cells added,PASS
+equiv-eco-release-1.0,ed3702e,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with four forms of hold: 4 registers unmatched each time; the equivalence check with the new registers tied low proves it,OPEN

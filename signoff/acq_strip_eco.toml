@@ -51,3 +51,10 @@ name = "eco_sticky_flag"
 patch = "tests/faults/eco_sticky_flag.patch"
 command = "make expiry-bench"
 says = "bench FAILED on the patched sources"
+
+# the unit bench must also catch the survivor of the mutant draw in the age check, which no port shows
+[[fault]]
+name = "eco_age_borrow"
+patch = "tests/faults/eco_age_borrow.patch"
+command = "make expiry-bench"
+says = "bench FAILED on the patched sources"

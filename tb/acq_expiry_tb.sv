@@ -25,6 +25,9 @@ module acq_expiry_tb;
   // from 2^24 to 2^32 after a start, as it is while clk runs.
   localparam longint LARGE_STEP = (1 << 20) + 4093;
 
+  // Between runs the count skips whole wraps, still in steps below 2^24
+  localparam longint SKIP_STEP = RANGE_LIMIT - 1;
+
   // timing
   localparam real PERIOD = 13.333;
   localparam int SLOTS = 12;
@@ -781,6 +784,84 @@ module acq_expiry_tb;
     end_case();
   endtask
 
+  // Capture and publish a snapshot at the next count with these low bits
+  task automatic fresh_start(input logic [31:0] start);
+    longint target;
+    target = ((total + 3) & ~(WRAP - 1)) | longint'(start);
+    if (target < total + 3) begin
+      target += WRAP;
+    end
+    run_to(target - 3, SKIP_STEP);
+    capture();
+    check(snap_total == target, "bench", $sformatf("snapshot at 0x%08h, 0x%08h expected", snap_total[31:0], start));
+    search_publish(0);
+    check_flag(snapshot_expired === 1'b0 && expired === 1'b0,
+               $sformatf("snapshot_expired %b, expired %b after the publish", snapshot_expired, expired));
+  endtask
+
+  // Hold the count at 2^24 - 1 samples, then step it to 2^24 + past
+  // The wake flag compares the count itself and sets at the next edge. Propagation compares its
+  // registered copy, so its flag sets one edge later.
+  task automatic cross_limit(input longint past);
+    string label;
+    label = $sformatf("start 0x%08h, 2^24 + %0d", live_total[31:0], past);
+    run_to(live_total + RANGE_LIMIT - 1);
+    strobe($sformatf("start 0x%08h, 2^24 - 1", live_total[31:0]), RESEED_OK);
+    check_flag(snapshot_expired === 1'b0 && expired === 1'b0,
+               $sformatf("start 0x%08h: snapshot_expired %b, expired %b at 2^24 - 1 samples", live_total[31:0],
+                         snapshot_expired, expired));
+    tick(past + 1);
+    tick(0);
+    check_flag(snapshot_expired === 1'b1, $sformatf("%s: snapshot_expired %b at the first edge", label,
+                                                    snapshot_expired));
+    check_flag(expired === 1'b0, $sformatf("%s: expired %b at the first edge, before the count is registered", label,
+                                           expired));
+    tick(0);
+    check_flag(snapshot_expired === 1'b1 && expired === 1'b1,
+               $sformatf("%s: snapshot_expired %b, expired %b at the second edge", label, snapshot_expired, expired));
+    strobe(label, RESEED_RANGE);
+  endtask
+
+  task automatic case_threshold();
+    logic [31:0] start_counts [6] = '{32'h0000_0000, 32'h0000_0005, 32'h0000_00C8, 32'h0001_FF37, 32'h7FFF_FFF0,
+                                      32'hFFFF_FF80};
+    longint past_limit [6] = '{0, 1, 2, 55, 127, 255};
+    longint wake_high;
+    longint prop_high;
+    begin_case("threshold", "both flags exactly at 2^24 samples, and after a reset with the count below 256");
+
+    // Restart the count with the core, as at power-up
+    assert_reset();
+    total = 0;
+    repeat (4) tick(0);
+    rst_n = 1'b1;
+    wake_high = -1;
+    prop_high = -1;
+    repeat (300) begin
+      tick(total < 255 ? 1 : 0);
+      if (snapshot_expired !== 1'b0 && wake_high < 0) begin
+        wake_high = smp_count;
+      end
+      if (expired !== 1'b0 && prop_high < 0) begin
+        prop_high = smp_count;
+      end
+    end
+    note($sformatf("count 0x%08h after the reset, snapshot start 0x%08h", smp_count, capture_start));
+    check_port(capture_start === 32'd0 && snapshot_valid === 1'b0,
+               $sformatf("snapshot valid %b, start 0x%08h after the reset", snapshot_valid, capture_start));
+    check_flag(wake_high < 0, $sformatf("snapshot_expired set at count 0x%08h after the reset", wake_high));
+    check_flag(prop_high < 0, $sformatf("expired set at count 0x%08h after the reset", prop_high));
+
+    // Step onto the limit, and past it from below, each from a fresh snapshot
+    foreach (start_counts[index]) begin
+      foreach (past_limit[step]) begin
+        fresh_start(start_counts[index]);
+        cross_limit(past_limit[step]);
+      end
+    end
+    end_case();
+  endtask
+
   initial begin
     load_peaks();
     $display("expiry: start, count 0x%08h, steps of up to %0d samples a cycle", total[31:0], LARGE_STEP);
@@ -792,6 +873,7 @@ module acq_expiry_tb;
     case_sample_fault();
     case_core_reset();
     case_strobe_after_reset();
+    case_threshold();
 
     $display("expiry: summary after %0d cycles", cycle);
     foreach (summary[index]) begin
