@@ -31,3 +31,19 @@ acq-strip,setup_slack_ns,0.516097
 acq-strip,synth_cells,43666
 acq-strip,timed_endpoints,62140
 acq-strip,wire_length_um,3.0377e+06
+acq-strip-eco,bench_epoch_latency,7
+acq-strip-eco,bench_pass_cycles,2046
+acq-strip-eco,bench_search_end_cycles,298
+acq-strip-eco,cell_area_um2,630306
+acq-strip-eco,core_area_um2,5.98764e+06
+acq-strip-eco,die_area_um2,6.09164e+06
+acq-strip-eco,excepted_endpoints,14864
+acq-strip-eco,exceptions,16
+acq-strip-eco,hold_slack_ns,0.073449
+acq-strip-eco,max_delays_ns,13.333
+acq-strip-eco,period_ns,13.333
+acq-strip-eco,power_mw,72.0058
+acq-strip-eco,setup_slack_ns,0.516366
+acq-strip-eco,synth_cells,40378
+acq-strip-eco,timed_endpoints,62158
+acq-strip-eco,wire_length_um,3.04797e+06
