@@ -560,7 +560,8 @@ Scan and test mode
 The block has full scan in nine chains, each shifting one bit per rising edge of its
 clock from ``scan_in[c]`` to ``scan_out[c]``. Chain 8 holds the 170 ``smp_clk`` flops, and
 chains 0 to 7 hold the 11,619 ``clk`` flops, 1,452 or 1,453 to a chain, in the layout of
-the whole sign-off at 23a079a. Shift both clocks at 20 ns.
+the whole sign-off at 23a079a. In the ECO revision chain 0 holds the three new flops as well,
+1,456 in all. Shift both clocks at 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -594,11 +595,11 @@ chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 Figures from the runs
 ---------------------
 
-Every figure below comes from the release run at commit d50ed8c (``runs/release_1.0.rst``
-and ``runs/signoff_d50ed8c.rst``): ``make signoff`` built both revisions from the sources
-on a clean clone, and whole sign-off runs judged them. Timing is the sign-off command's, on
-its own extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. The ECO revision
-was not part of release 1.0, so the table gives none of its figures.
+The figures of the base and the revised outline below come from the release run of 1.0 at
+commit d50ed8c (``runs/release_1.0.rst`` and ``runs/signoff_d50ed8c.rst``), and those of the
+ECO revision from its whole recording run at commit 1c964a1
+(``runs/signoff_records_1.1.rst``). Timing is the sign-off command's, on its own
+extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
@@ -606,48 +607,65 @@ was not part of release 1.0, so the table gives none of its figures.
    * - Figure
      - Base
      - Revised outline
+     - ECO revision
    * - Sign-off verdict
      - SIGNOFF PASS with the release bars (30 checks)
      - SIGNOFF PASS with the release bars (31 checks)
+     - SIGNOFF OPEN: 30 checks passed, the mutant draw open (25 of 30)
    * - Setup slack, ``func``
      - +0.867 ns
+     - +0.516 ns
      - +0.516 ns
    * - Setup slack, ``shift``
      - +0.848 ns
      - +3.805 ns
+     - +3.787 ns
    * - Hold slack, both modes
      - +0.033 ns
+     - +0.073 ns
      - +0.073 ns
    * - ``clk`` latency, skew and port registers' skew, ss_100C_1v60
      - 3.82 ns, 0.266 ns, 0.125 ns
      - 4.07 ns, 0.189 ns, 0.104 ns
+     - 4.07 ns, 0.189 ns, 0.102 ns
    * - Power of the workload run, typical corner, ``func`` (estimate)
      - 72.2 mW, 54.6 mW of it in the SRAMs
+     - 72.0 mW, 54.6 mW of it in the SRAMs
      - 72.0 mW, 54.6 mW of it in the SRAMs
    * - Static IR drop, worst rail (estimate)
      - 0.21% (3.7 mV)
      - 0.22% (3.9 mV)
+     - 0.22% (3.9 mV)
    * - DRC and LVS
+     - 0 markers, 11 of 11
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11
    * - Epoch strobe to the last beat of the first reseed record
      - 7 cycles (at most 8)
      - 7 cycles
+     - 7 cycles
    * - Cells placed, synthesized
      - 47,212, 39,806
      - 46,660, the base's scan-stitched netlist
-   * - Kept-edge pins against the base
+     - 46,906, of which 246 added by the ECO; 40,378 in the patched copy's synthesis
+   * - Pins against the revision before
      -
      - 66 identical, 67 south pins in order and 244.80 µm higher (floorplan check and
        hand-off read-back)
+     - 133 identical to the revised outline's, with its abstract and pin order (hand-off
+       read-back)
    * - Netlist
      - Equal to the RTL
      - Equal to the base's scan-stitched netlist, registers paired, scan included
-   * - Scan shift through the nine chains (11,789 flops)
-     - Pass
-     - Pass
+     - Equal to the patched copy's synthesis. With its three new registers tied low, equal
+       to the revised outline's netlist in functional mode.
+   * - Scan shift through the nine chains
+     - Pass (11,789 flops)
+     - Pass (11,789 flops)
+     - Pass (11,792 flops, chain 0 holds 1,456)
    * - Timing models against flat timing, largest difference
      - 14 ps (ss), 8 ps (tt), 5 ps (ff)
+     - 27 ps (ss), 18 ps (tt), 13 ps (ff)
      - 27 ps (ss), 18 ps (tt), 13 ps (ff)
 
 Estimates

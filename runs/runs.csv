@@ -29,3 +29,5 @@ release-base,d50ed8c,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,whole ru
 eco-subtraction,before ed3702e,eco,8,,11792,-1.818,,0.229,,0,,new paths of the ECO on the router's wires; cones of the resynthesized subtraction (219 cells) with eight full adders in a row,FAIL
 eco-age-check,ed3702e,eco final,8,46906,11792,0.316,0,0.080,,0,,final stage of the ECO layout: func ss setup and ff hold; age check without a carry chain; 246 cells added,PASS
 equiv-eco-release-1.0,ed3702e,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with four forms of hold: 4 registers unmatched each time; the equivalence check with the new registers tied low proves it,OPEN
+signoff-base-record,1c964a1,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,whole run with --record; the same 16 figures as the partial run of release 1.0,PASS
+signoff-eco-record,1c964a1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,whole run with --record; frozen 4 of 4; 246 cells added; 443 nets rerouted; mutants 25 of 30,OPEN

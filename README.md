@@ -6,122 +6,148 @@ time the receiver wakes from sleep it captures a 4 ms snapshot of 2-bit I and Q 
 4.092 Msps, searches narrow code and Doppler windows for up to 12 satellites with eight
 correlator lanes at 75 MHz, and hands each tracking channel a seed advanced to the live
 sample epoch. It is one flat sky130hd block with seven SRAMs, laid out in an L around the
-always-on timekeeper, and delivered in two revisions: the base outline for the early
-shuttle and a revised outline, which cedes a 244.80 µm strip along the south edge, for the
-product tape-out.
+always-on timekeeper, and delivered in three revisions:
+
+| Revision | Release | Goes to | What it is |
+|---|---|---|---|
+| Base | 1.0 | Early shuttle | The designed outline, as released, with the erratum below |
+| Revised outline | 1.0 | Superseded by the ECO revision | The base's netlist in an outline that cedes a 244.80 µm strip along the south edge |
+| ECO revision | 1.1 | Product tape-out | The revised outline's routed layout with the peak expiry added as an ECO, with the same pins, pin order, outline and placement |
 
 ![Routed base layout of the release run](doc/layout.png)
+
+Erratum of release 1.0
+----------------------
+
+Both revisions of release 1.0 take the elapsed sample count modulo 2^32, and their peaks
+stay valid while the sample clock runs. Once the count has run 2^32 samples (1,049.6 s)
+past a search's start count, a strobe in the next 2^24 samples (4.1 s) gives `OK` records
+propagated over the elapsed count less 2^32, with a wrong code and carrier phase under a
+good status. A search started on a snapshot that old does the same. The ECO revision gives
+the single `RANGE` record there, and you must then keep `clk` stopped for no more than
+2^32 − 2^24 samples (1,045.5 s) while the block holds a snapshot or peaks, or assert
+`rst_n` when it restarts (`doc/interface.rst`, *Peak expiry* and *Erratum of release 1.0*).
 
 Targets and results
 -------------------
 
-Every figure below comes from the release run of commit `d50ed8c` (`runs/release_1.0.rst`,
-`runs/signoff_d50ed8c.rst`): `make signoff` built both outlines from the sources on a clean
-clone and ran the project's own checks, and whole runs of the sign-off command then recorded
-the revised outline and judged both outlines with the release bars. Timing is the sign-off
-command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of
-setup and 50 ps of hold uncertainty.
-Figures that rest on the SRAMs' typical-only views (SRAM timing, power and IR drop) are
-estimates.
+Every figure of the base and the revised outline below comes from whole sign-off runs that recorded them (`runs/signoff_records_1.1.rst`, `runs/signoff.csv`) and is the same as at release 1.0; the ECO revision's come from its whole recording run at commit `1c964a1` (`runs/signoff_records_1.1.rst`), on the layouts that `make signoff` builds from the sources. The release run of 1.1 (`runs/release_1.1.rst`) judges them again. Timing is the sign-off command's, on its own extraction, with 5% on-chip
+variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that
+rest on the SRAMs' typical-only views (SRAM timing, power and IR drop) are estimates.
 
-| Target | Specification | Base | Revised outline |
-|---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns |
-| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns |
-| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns |
-| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed |
-| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
-| Die (bounding box of the L) | at most 6,766,000 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² |
-| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed |
-| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 |
-| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 |
-| Power of the workload run (estimate) | | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW |
-| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) |
-| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns |
-| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 |
-| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track |
-| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
-| Kept-edge pins | identical to the base | | 66 identical, 67 south pins in order and 244.80 µm higher |
-| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench |
-| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) |
+| Target | Specification | Base | Revised outline | ECO revision |
+|---|---|---|---|---|
+| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns |
+| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns |
+| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns |
+| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed |
+| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 |
+| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
+| Die (bounding box of the L) | at most 6,766,000 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline |
+| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed |
+| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 |
+| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 |
+| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) |
+| Power of the workload run (estimate) | | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW |
+| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) |
+| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns |
+| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
+| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched |
+| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
+| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical |
+| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 |
+| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with the release bars at 1.0) | SIGNOFF PASS with the release bars at 1.0 (31 checks) | **SIGNOFF OPEN** (30 passed, mutants open) |
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is commit `d50ed8c` (tag `v1.0`). Its record, `runs/release_1.0.rst`, gives
-the verdict lines of both outlines, the project's checks with their results, the hand-off
-views' read-back and the times of the run. Both revisions end in `SIGNOFF PASS` with the
-release bars, and every project check passed.
+Release 1.1 adds the peak expiry to the revised outline as an ECO on its routed database of
+release 1.0, and leaves the base as released. The frozen RTL and scripts stay as they are,
+so `make` still rebuilds the 1.0 databases. The change is a patch in `eco/` that make
+applies to a copy of the sources; the copy is resynthesized as the equivalence reference,
+and `flow/eco_expiry.tcl` adds the new registers' cones to the routed layout in free sites,
+without moving or removing a cell (`doc/floorplan.rst`, *Peak expiry ECO*). Its sign-off
+configuration, `signoff/acq_strip_eco.toml`, keeps the pins, pin order, outline and
+placement of the 1.0 database and bounds the cells added and nets rerouted.
+
+The tests of the expiry were written before the patch and fail on the 1.0 RTL in the way
+that the erratum describes (`runs/expiry_tests_base.rst`): a unit bench of the propagation
+and the wake controller (`make expiry-bench`), and two new cases of the range simulation
+(`make range-sim`). `make signoff` rebuilds all three revisions from a clean checkout and
+judges each in a whole run with `--release`; `runs/release_1.1.rst` records that run.
 
 What is closed and what is open
 -------------------------------
 
 Closed:
 
-* The specification, the interface and the review of the plan, with a test or run for each
-  of the review's 16 findings (`doc/design_review.rst`).
-* The RTL at full size, eight lanes and seven SRAMs, frozen. The self-checking testbench,
-  written from the specification, passes its 12 runs on the RTL and on the synthesized and
-  final netlists, prints `pass_cycles 2046` and `epoch_latency 7`, reaches every PRN's
-  taps and code phases at arbitrary chip fractions, and meets the coverage and mutant bars.
-  A long simulation of its own (`make range-sim`) reaches the propagation's range and
-  checks the `RANGE` records against the model.
+* The specification, the interface and the review of the plan and of the release 1.1 plan,
+  with a test or run for each of the 22 findings (`doc/design_review.rst`).
+* The RTL at full size, eight lanes and seven SRAMs, frozen at release 1.0, and the peak
+  expiry as a patch of it. The self-checking testbench, written from the specification,
+  passes its 12 runs on the RTL and on the synthesized and final netlists of each revision,
+  prints `pass_cycles 2046` and `epoch_latency 7`, and meets the coverage bars.
 * The outline, sized from the frozen netlist to 41.99% of the L core (42% ± 0.031), and the
   revised outline's 244.80 µm strip to 47.15% (47% ± 0.167), held by `make check-outline`.
-* Both revisions, built from the sources on a clean clone and signed off at commit
-  `d50ed8c`: the whole sign-off run of each with `--release` ends in `SIGNOFF PASS` (30
-  checks for the base, 31 for the revised outline, whose frozen check also applies), and
-  the revised outline's recording run does too.
-* The project's own checks on both final layouts: equivalence (the base with the RTL, the
-  revised outline with the base's scan-stitched netlist), scan shift through all nine
+* The base and the revised outline end in `SIGNOFF PASS` with the release bars at release
+  1.0, and the base's recording run, now whole, ends in `SIGNOFF PASS` with the same figures.
+* The ECO revision: 246 cells added beside their units on fill sites, no cell moved,
+  removed or resized, 443 nets routed again, the new flops on traced leaves of the ungated
+  `clk` tree and inside chain 0, pins, pin order, outline and placement frozen (4 of 4), the
+  netlist proved equal to the resynthesized copy, slack unchanged from release 1.0, DRC and
+  LVS clean. Every check of its whole recording run passes but the mutant draw.
+* The expiry's tests: the unit bench (9 cases), the range simulation's new cases, the
+  reference model's tests, each seen to fail on the 1.0 RTL or a broken model; three faults
+  planted in the patch (the 1.0 comparison, a flag that never clears, the age check's
+  surviving mutant) each fail the unit bench.
+* The project's own checks on every final layout: equivalence, scan shift through all nine
   chains, four-state outputs after reset, port registers within the clock window, the
-  floorplan check (66 kept-edge pins identical, 67 south pins in order), the supply feed
-  points, the `RANGE` simulation, and the read-back of the hand-off views.
-* Hand-off views of both revisions by `make handoff`, read back against the layouts and
-  against flat timing (`doc/integration.rst`).
+  floorplan check, the supply feed points, the range simulation, and the read-back of the
+  hand-off views, whose ECO abstract, pins and pin order equal the revised outline's.
 
 Open:
 
+* The ECO revision is not signed off: its mutant draw catches 25 of 30 against a bar of 26.
+  Four survivors are those of release 1.0, and the fifth is in the wake controller's new age
+  check. None changes what the ports show (`tb/README.rst`), the unit bench catches the fifth,
+  and the design and the draw stay as they are (`signoff/pending`). With `--release` the
+  ECO revision's run therefore fails.
+* The sign-off command's comparison of the ECO netlist with the 1.0 netlist, with the new
+  registers held at 0, cannot pair the four registers that they feed
+  (`runs/eco_equiv.rst`). `make equiv-eco-1.0` stands in with the equivalence check on a copy
+  whose new registers are tied low; the command's run stays in `signoff/pending`.
 * Global routing leaves one gcell edge over its adjusted capacity by one track in each
-  revision before detailed routing: in the base below the south-west corner of `u_hyp`,
-  in the revised outline at the L's inner corner, where the notch leaves the gcell two
-  tracks. This is the best of four placement trials, and detailed routing ends with no
-  violation in both (`runs/route_congestion.rst`).
-* The base's figures in `runs/signoff.csv` come from a partial recording run, because the
-  sign-off command refuses `--release` with `--record` and a second whole run of the base
-  did not fit; its whole run is the release run, which found them within 2%.
-* `make signoff` has not yet run from start to end at one commit. At release 1.0 it built
-  both outlines and passed every project check at `ba9d6d7`, then stopped at its first
-  sign-off run on the refusal above; the sign-off runs were made by hand at `d50ed8c`, which
-  changes the `Makefile` and otherwise only documents, on that build (`runs/release_1.0.rst`).
-* Known weaknesses of the bench: the state table's contents are seen only through the
-  reseed records, five mutants that no port shows survive (four of 30 and one of 20), and
-  the range simulation runs on the RTL only, with five peaks and the count's bits 25 to 31
-  never set (`tb/README.rst`).
+  outline before detailed routing: in the base below the south-west corner of `u_hyp`, in the
+  revised outline at the L's inner corner. Detailed routing ends with no violation in both
+  (`runs/route_congestion.rst`). The ECO's incremental routing keeps the revised outline's.
+* Known weaknesses of the benches: the state table's contents are seen only through the
+  reseed records; the range simulation reaches the wrapped window by deposit, in steps of
+  2^23, and the new cases run on the RTL only; gate-level runs of the ECO netlist use the
+  sign-off bench, which does not reach the expiry (`tb/README.rst`).
 * Figures that rest on the SRAMs' typical-only views are estimates: SRAM timing at the slow
   and fast corners, the timing models' SRAM arcs, power and IR drop.
 * The abstract's L shape needs an overlap layer that the kit's technology LEF does not
   define. Your technology LEF must add it, or the timekeeper must be placed as a fixed
   instance in the notch (`doc/integration.rst`). The timing models write the reset ports'
   recovery check as a setup arc.
-* The revised outline's abstract places its GDS through a `FOREIGN` offset and an
-  `ORIGIN` of 244.80 µm. The read-back confirms the placement with KLayout's and the
-  router's readers, in both N and FS; no chip-level tool beyond those has read it.
+* The revised outline's and the ECO revision's abstracts place their GDS through a `FOREIGN`
+  offset and an `ORIGIN` of 244.80 µm. The read-back confirms the placement with KLayout's and
+  the router's readers, in both N and FS; no chip-level tool beyond those has read it.
 
 Documents
 ---------
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | The plan: arithmetic, units, pipelines, clocks, modes, crossings, epoch budget, power, the utilization target |
-| `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes |
-| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, both layouts |
-| `doc/design_review.rst` | Faults found in the plan, their fixes and the runs that cover them |
-| `doc/integration.rst` | A guide to the hand-off of both revisions: views, supplies, clocks, resets, notch, strip, scan, budgets and timing models |
-| `tb/README.rst` | The testbench, its runs, coverage and mutants, and the range simulation |
-| `model/README.rst` | The reference model and the generated test cases |
+| `doc/specification.rst` | The plan: arithmetic, the expiry, units, pipelines, clocks, modes, crossings, epoch budget, power, the utilization target |
+| `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes, the peak expiry and the erratum of release 1.0 |
+| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, the layouts |
+| `doc/design_review.rst` | Faults found in the plan and in the release 1.1 plan, their fixes and the runs that cover them |
+| `doc/integration.rst` | A guide to the hand-off of the three revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
+| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation and the unit bench of the expiry |
+| `model/README.rst` | The reference model, with the expiry, and the generated test cases |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and roles |
 | `runs/` | A table of the runs that decided something, a record of each, and `signoff.csv` |
 
@@ -142,18 +168,23 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make outline` | Sizes the outline from the synthesized netlist into `flow/outline.tcl` (at RTL freeze) |
 | `make check-outline` | Holds the sized utilization to 42% and 47% within the outline's rounding |
 | `make place` | Layout through detailed placement, with the constraint and supply checks |
-| `make layout` | Layout to the final GDS; `make layout OUTLINE=strip` builds the revised outline |
+| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it |
+| `make eco-src`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
+| `make expiry-bench`, `make expiry-bench-base` | The unit bench of the expiry on the patched copy, and on the 1.0 RTL, where it must fail |
+| `make range-sim` | The long simulation across the propagation's range on the ECO revision; `range-sim-base` and `range-sim-erratum` run it on the 1.0 RTL |
 | `make equiv` | Equivalence of the placed netlist with the RTL |
+| `make equiv-eco-1.0` | The ECO netlist, its new registers tied low, against the revised outline's 1.0 netlist |
 | `make early` | The sign-off command's early checks on the placed layout |
 | `make check-floorplan` | The placed layout against the floorplan and scan plan |
-| `make range-sim` | The long simulation across the propagation's range, to a `RANGE` record |
-| `make handoff` | GDS, abstract, timing models, netlist, parasitics, constraints and pin order of each outline, read back by `make check-handoff` |
-| `make signoff` | Both outlines from the sources to GDS, both whole sign-off runs with `--release --record`, the project's own checks and the hand-off |
+| `make handoff` | GDS, abstract, timing models, netlist, parasitics, constraints and pin order of each revision, read back by `make check-handoff` |
+| `make record-base`, `make record-strip`, `make record-eco` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
+| `make signoff` | The three revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
-function checks on the RTL (lock, design, bench, coverage and mutants), the model's and the
-scripts' own tests, synthesis, the layout through placement, the equivalence check, the
-early sign-off checks, the outline check and the floorplan check.
+function checks on the RTL (lock, design, bench, coverage and mutants), the unit bench of the
+expiry with the ECO configuration's design and bench checks on the patched copy, the model's
+and the scripts' own tests, synthesis, the layout through placement, the equivalence check,
+the early sign-off checks, the outline check and the floorplan check.
 
 Each layout stage keeps its database under `build/layout/STAGE/` and runs again only when
 the content of one of its inputs changes.
