@@ -8,7 +8,9 @@ revised outline with the peak expiry added as an engineering change, and it goes
 product tape-out in the revised outline's place. All three have the same ports,
 constraints, clocks and supplies, so this page applies to each of them unless a table gives
 a column for each. The base and the revised outline were signed off at release 1.0 (commit
-d50ed8c), and `Figures from the runs`_ gives the figures of that release.
+d50ed8c) and again at release 1.1 (commit ce10675). The ECO revision is not signed off: its
+release run fails on the sign-off bench's mutant draw alone (:doc:`floorplan` and the
+README say why). `Figures from the runs`_ gives the figures of release 1.1.
 
 Revisions
 ---------
@@ -595,10 +597,10 @@ chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 Figures from the runs
 ---------------------
 
-The figures of the base and the revised outline below come from the release run of 1.0 at
-commit d50ed8c (``runs/release_1.0.rst`` and ``runs/signoff_d50ed8c.rst``), and those of the
-ECO revision from its whole recording run at commit 1c964a1
-(``runs/signoff_records_1.1.rst``). Timing is the sign-off command's, on its own
+Every figure below comes from the release run of 1.1 at commit ce10675
+(``runs/release_1.1.rst``): ``make signoff`` built the three revisions from the sources on a
+clean clone, and whole sign-off runs judged them. The base's and the revised outline's
+figures equal those of release 1.0. Timing is the sign-off command's, on its own
 extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
 
 .. list-table::
@@ -611,7 +613,8 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
    * - Sign-off verdict
      - SIGNOFF PASS with the release bars (30 checks)
      - SIGNOFF PASS with the release bars (31 checks)
-     - SIGNOFF OPEN: 30 checks passed, the mutant draw open (25 of 30)
+     - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30) failed under the release
+       bars, and the revision is not signed off
    * - Setup slack, ``func``
      - +0.867 ns
      - +0.516 ns

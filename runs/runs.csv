@@ -31,3 +31,6 @@ eco-age-check,ed3702e,eco final,8,46906,11792,0.316,0,0.080,,0,,final stage of t
 equiv-eco-release-1.0,ed3702e,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with four forms of hold: 4 registers unmatched each time; the equivalence check with the new registers tied low proves it,OPEN
 signoff-base-record,1c964a1,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,whole run with --record; the same 16 figures as the partial run of release 1.0,PASS
 signoff-eco-record,1c964a1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,whole run with --record; frozen 4 of 4; 246 cells added; 443 nets rerouted; mutants 25 of 30,OPEN
+release-base-1.1,ce10675,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-strip-1.1,ce10675,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-eco-1.1,ce10675,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL

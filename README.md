@@ -31,7 +31,7 @@ the single `RANGE` record there, and you must then keep `clk` stopped for no mor
 Targets and results
 -------------------
 
-Every figure of the base and the revised outline below comes from whole sign-off runs that recorded them (`runs/signoff_records_1.1.rst`, `runs/signoff.csv`) and is the same as at release 1.0; the ECO revision's come from its whole recording run at commit `1c964a1` (`runs/signoff_records_1.1.rst`), on the layouts that `make signoff` builds from the sources. The release run of 1.1 (`runs/release_1.1.rst`) judges them again. Timing is the sign-off command's, on its own extraction, with 5% on-chip
+Every figure below comes from the release run of commit `ce10675` (`runs/release_1.1.rst`): `make signoff` built the three revisions from the sources on a clean clone, ran the project's own checks, and judged each revision in a whole sign-off run with `--release`. The runs' figures equal those of the recording runs (`runs/signoff_records_1.1.rst`) within 2%, and the base's and the revised outline's equal those of release 1.0. Timing is the sign-off command's, on its own extraction, with 5% on-chip
 variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that
 rest on the SRAMs' typical-only views (SRAM timing, power and IR drop) are estimates.
 
@@ -58,7 +58,7 @@ rest on the SRAMs' typical-only views (SRAM timing, power and IR drop) are estim
 | Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 |
 | Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks; 30 with the release bars at 1.0) | SIGNOFF PASS with the release bars at 1.0 (31 checks) | **SIGNOFF OPEN** (30 passed, mutants open) |
+| Sign-off verdict, with the release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | **SIGNOFF FAIL**: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
 
 Release 1.1
 -----------
@@ -76,7 +76,12 @@ The tests of the expiry were written before the patch and fail on the 1.0 RTL in
 that the erratum describes (`runs/expiry_tests_base.rst`): a unit bench of the propagation
 and the wake controller (`make expiry-bench`), and two new cases of the range simulation
 (`make range-sim`). `make signoff` rebuilds all three revisions from a clean checkout and
-judges each in a whole run with `--release`; `runs/release_1.1.rst` records that run.
+judges each in a whole run with `--release`. Release 1.1 is commit `ce10675` (tag `v1.1`),
+and `runs/release_1.1.rst` records its one run of `make signoff`, from start to end on a
+clean clone with an empty `build/`: 40 of its 41 steps passed. The base and the revised
+outline end in `SIGNOFF PASS` with the release bars. The ECO revision's run fails on its
+mutant draw alone, so the ECO revision is not signed off. Release 1.0 is commit `d50ed8c`
+(tag `v1.0`), recorded in `runs/release_1.0.rst`.
 
 What is closed and what is open
 -------------------------------
@@ -91,13 +96,14 @@ Closed:
   prints `pass_cycles 2046` and `epoch_latency 7`, and meets the coverage bars.
 * The outline, sized from the frozen netlist to 41.99% of the L core (42% ± 0.031), and the
   revised outline's 244.80 µm strip to 47.15% (47% ± 0.167), held by `make check-outline`.
-* The base and the revised outline end in `SIGNOFF PASS` with the release bars at release
-  1.0, and the base's recording run, now whole, ends in `SIGNOFF PASS` with the same figures.
+* The base and the revised outline, rebuilt from the sources at release 1.1, end in
+  `SIGNOFF PASS` with the release bars, as at release 1.0. The base's recording run, now
+  whole, ends in `SIGNOFF PASS` with the same figures.
 * The ECO revision: 246 cells added beside their units on fill sites, no cell moved,
   removed or resized, 443 nets routed again, the new flops on traced leaves of the ungated
   `clk` tree and inside chain 0, pins, pin order, outline and placement frozen (4 of 4), the
   netlist proved equal to the resynthesized copy, slack unchanged from release 1.0, DRC and
-  LVS clean. Every check of its whole recording run passes but the mutant draw.
+  LVS clean. Every check of its whole release run passes but the mutant draw.
 * The expiry's tests: the unit bench (9 cases), the range simulation's new cases, the
   reference model's tests, each seen to fail on the 1.0 RTL or a broken model; three faults
   planted in the patch (the 1.0 comparison, a flag that never clears, the age check's
@@ -113,7 +119,9 @@ Open:
   Four survivors are those of release 1.0, and the fifth is in the wake controller's new age
   check. None changes what the ports show (`tb/README.rst`), the unit bench catches the fifth,
   and the design and the draw stay as they are (`signoff/pending`). With `--release` the
-  ECO revision's run therefore fails.
+  ECO revision's run therefore fails. The sign-off bench cannot reach the survivor: that
+  needs 2^24 samples, 64 times what its longest run simulates, or a capture that completes
+  within 256 samples of its own start.
 * The sign-off command's comparison of the ECO netlist with the 1.0 netlist, with the new
   registers held at 0, cannot pair the four registers that they feed
   (`runs/eco_equiv.rst`). `make equiv-eco-1.0` stands in with the equivalence check on a copy
