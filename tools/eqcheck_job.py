@@ -39,6 +39,18 @@ def tie(text, instance, value):
     return text
 
 
+def hold_open(text, instance):
+    # Tie a clock gate's enable high, so that it passes every clock edge
+    pattern = re.compile(r"^(\s*\w+\s+\\?" + re.escape(instance) + r"\s*\()(.*?)(\);)", re.M | re.S)
+    found = pattern.search(text)
+    if found is None:
+        sys.exit(f"eqcheck_job: no clock gate {instance} in the netlist")
+    body, count = re.subn(r"\.GATE\(\s*(\\\S+\s|[^()\s]+)\s*\)", ".GATE(1'b1)", found.group(2))
+    if count != 1:
+        sys.exit(f"eqcheck_job: instance {instance} has no GATE input")
+    return text[:found.start(2)] + body + text[found.end(2):]
+
+
 def write_netlist_job(args):
     # Both netlists carry the chains, so scan ports stay and registers pair by name
     folder = os.path.realpath(args.folder)
@@ -89,6 +101,10 @@ def main():
                         help="register of the netlist to take out, its output held at 0 (repeatable)")
     parser.add_argument("--tie-high", action="append", default=[],
                         help="register of the netlist to take out, its output held at 1 (repeatable)")
+    parser.add_argument("--reset-cycles", type=int, default=0,
+                        help="compare from a reset held for this many clock cycles, as a latch in a clock gate needs")
+    parser.add_argument("--hold-open", action="append", default=[],
+                        help="clock gate of the netlist whose enable is tied high (repeatable)")
     args = parser.parse_args()
     if args.netlist_reference:
         return write_netlist_job(args)
@@ -100,6 +116,9 @@ def main():
     print(f"eqcheck_job: writing the netlist copy without scan_out into {inputs}")
     with open(args.netlist) as source:
         netlist = drop_output(source.read(), "scan_out")
+    for instance in args.hold_open:
+        print(f"eqcheck_job: holding clock gate {instance} open in the netlist copy")
+        netlist = hold_open(netlist, instance)
     with open(os.path.join(inputs, "acq.v"), "w") as target:
         target.write(netlist)
     for suffix in ("", ".boxes"):
@@ -126,6 +145,10 @@ def main():
         "control_rule: off",
         "constants: {scan_en: 0}",
         f"hints: [{', '.join(repr(h) for h in hints)}]",
+    ] + ([
+        "reset: {rst_n: 0, smp_rst_n: 0}",
+        f"reset_cycles: {args.reset_cycles}",
+    ] if args.reset_cycles else []) + [
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
