@@ -27,3 +27,6 @@ SIMULATE = poppy sim --top acq_tb -DFUNCTIONAL -DUNIT_DELAY= --threads 4 -f
 
 # Four-state simulation of a small bench; the scripts add the top and a file list
 SIMULATE_FOUR_STATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads 4
+
+# Gate-level run of the bench with the SRAM clock pin monitor; the script adds the top, a file list and plusargs
+SIMULATE_GATES = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads 1
