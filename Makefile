@@ -158,9 +158,12 @@ SRAM_MODELS = $(sort $(wildcard tb/models/*.v))
 MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(B)/synth/acq.v $(if $(filter strip eco,$(OUTLINE)),$(BASE_FINAL_DEF))
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(B)/synth/acq.v \
-	  $(if $(filter strip eco,$(OUTLINE)),--base-def $(BASE_FINAL_DEF))
+# Release 2.0 keeps the revised outline, which was sized for release 1.0's netlist: its own netlist may fill that
+# outline by one point more before the outline would need sizing again.
+SIZED_NETLIST := $(if $(filter lp,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp,$(OUTLINE)),$(BASE_FINAL_DEF))
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(SIZED_NETLIST) \
+	  $(if $(filter strip eco lp,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp,$(OUTLINE)),--kept-outline 1)
 
 # Shift through every scan chain of the final netlist
 scan-sim: $(FINAL_V) $(SCAN_CHAINS)
@@ -198,7 +201,7 @@ clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
 # Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
-POWER_SOURCES := signoff/$(if $(filter strip eco,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+POWER_SOURCES := signoff/$(if $(filter strip eco lp,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)
@@ -216,7 +219,7 @@ selftest:
 	python3 scripts/scan_shift_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/scan --simulator "$(SIMULATE_FOUR_STATE)"
 	python3 scripts/xcheck_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
 
-# Hand-off views of the final layout, for each revision: make handoff builds all three
+# Hand-off views of the final layout, for each revision: make handoff builds all four
 # The ECO revision keeps the revised outline's pins and their order.
 PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(LAYOUT))/floorplan/pin_order.csv
 HANDOFF := $(B)/handoff/$(OUTLINE)
@@ -226,6 +229,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=base
 	$(MAKE) --no-print-directory handoff-views OUTLINE=strip
 	$(MAKE) --no-print-directory handoff-views OUTLINE=eco
+	$(MAKE) --no-print-directory handoff-views OUTLINE=lp
 	$(MAKE) --no-print-directory check-handoff
 
 # $(1): view, abstract or a corner
@@ -266,7 +270,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function eco model checks synth place equiv early floorplan
+CI_STEPS := function eco lp model checks synth place equiv early floorplan
 CI := $(B)/ci
 
 ci:
@@ -296,6 +300,10 @@ ci-function:
 ci-eco:
 	$(call ci_step,eco,$(MAKE) --no-print-directory expiry-bench && signoff run signoff/acq_strip_eco.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-eco -D build=$(B))
 
+# Release 2.0: the locked bench on its sources, and its synthesized netlist with the SRAM clock gates held open
+ci-lp:
+	$(call ci_step,lp,$(MAKE) --no-print-directory lp-src && signoff run signoff/acq_lp.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp -D build=$(B) && $(MAKE) --no-print-directory equiv-lp-open)
+
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
 
@@ -320,15 +328,19 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
-# Sign-off of the three revisions from the sources, then the project's own checks
+# Sign-off of the four revisions from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when the
-# three release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
-# runs/signoff.csv, which make record-base, record-strip and record-eco write in runs of their own.
-SIGNOFF_STEPS := layout-base layout-strip layout-eco outline outline-selftest sources-base sources-strip sources-eco \
-  equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest floorplan-base floorplan-strip floorplan-eco \
-  scan-base scan-strip scan-eco xcheck-rtl xcheck-base xcheck-strip xcheck-eco clocks-base clocks-strip clocks-eco \
-  clocks-selftest eco-trace-selftest selftest expiry expiry-base range range-base range-erratum range-selftest \
-  handoff handoff-selftest release-base release-strip release-eco
+# four release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
+# runs/signoff.csv, which make record-base, record-strip, record-eco and record-lp write in runs of their own.
+SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp outline outline-selftest \
+  sources-base sources-strip sources-eco sources-lp \
+  equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest \
+  equiv-lp-open equiv-lp-open-selftest floorplan-base floorplan-strip floorplan-eco floorplan-lp \
+  scan-base scan-strip scan-eco scan-lp xcheck-rtl xcheck-base xcheck-strip xcheck-eco xcheck-lp \
+  clocks-base clocks-strip clocks-eco clocks-lp clocks-selftest eco-trace-selftest selftest \
+  expiry expiry-base expiry-lp range range-base range-erratum range-selftest range-lp \
+  clock-pins-lp clock-pins-selftest wake-energy-eco wake-energy-lp \
+  handoff handoff-selftest release-base release-strip release-eco release-lp
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -357,6 +369,9 @@ so-layout-base:
 so-layout-eco:
 	$(call so_step,layout-eco,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory layout OUTLINE=eco)
 
+so-layout-lp:
+	$(call so_step,layout-lp,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory layout OUTLINE=lp)
+
 so-layout-strip:
 	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
 
@@ -373,7 +388,7 @@ so-range-selftest:
 	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
 
 so-handoff:
-	$(call so_step,handoff,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory handoff)
+	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(MAKE) --no-print-directory handoff)
 
 so-handoff-selftest:
 	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)
@@ -395,12 +410,16 @@ so-release-strip:
 	$(call so_step,release-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) --release signoff/acq_strip.toml --out $(B)/signoff/acq_strip_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_release/report.json)
 
+so-release-lp:
+	$(call so_step,release-lp,$(call so_needs,layout-lp) && $(SIGNOFF_RUN) --release signoff/acq_lp.toml --out $(B)/signoff/acq_lp_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_release/report.json)
+
 so-release-eco:
 	$(call so_step,release-eco,$(call so_needs,layout-eco) && $(SIGNOFF_RUN) --release signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_release/report.json)
 
 # Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
-.PHONY: record-base record-strip record-eco
+.PHONY: record-base record-strip record-eco record-lp
 record-base:
 	$(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_record/report.json
@@ -412,6 +431,10 @@ record-strip:
 record-eco:
 	$(SIGNOFF_RUN) --record signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_record/report.json
+
+record-lp:
+	$(SIGNOFF_RUN) --record signoff/acq_lp.toml --out $(B)/signoff/acq_lp_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_lp_record/report.json
 
 # The ECO revision against the revised outline of release 1.0, with the new registers held at 0
 # The sign-off command's run stays open (signoff/pending); the equivalence check stands in, on a copy of the ECO's
@@ -522,3 +545,42 @@ so-range-erratum:
 
 so-selftest:
 	$(call so_step,selftest,$(MAKE) --no-print-directory selftest)
+
+so-sources-lp:
+	$(call so_step,sources-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp)
+
+so-equiv-lp-open:
+	$(call so_step,equiv-lp-open,$(MAKE) --no-print-directory equiv-lp-open)
+
+so-equiv-lp-open-selftest:
+	$(call so_step,equiv-lp-open-selftest,$(MAKE) --no-print-directory equiv-lp-open-selftest)
+
+so-floorplan-lp:
+	$(call so_step,floorplan-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp)
+
+so-scan-lp:
+	$(call so_step,scan-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp)
+
+so-xcheck-lp:
+	$(call so_step,xcheck-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp)
+
+so-clocks-lp:
+	$(call so_step,clocks-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-report OUTLINE=lp)
+
+so-expiry-lp:
+	$(call so_step,expiry-lp,$(MAKE) --no-print-directory expiry-bench-lp)
+
+so-range-lp:
+	$(call so_step,range-lp,$(MAKE) --no-print-directory range-sim-lp)
+
+so-clock-pins-lp:
+	$(call so_step,clock-pins-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp)
+
+so-clock-pins-selftest:
+	$(call so_step,clock-pins-selftest,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp)
+
+so-wake-energy-eco:
+	$(call so_step,wake-energy-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory wake-energy OUTLINE=eco)
+
+so-wake-energy-lp:
+	$(call so_step,wake-energy-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory wake-energy OUTLINE=lp)

@@ -12,12 +12,17 @@ LAYOUT_NETLIST := $(B)/layout/scan_stitch/scan_stitch.v
 else ifeq ($(OUTLINE),eco)
 LAYOUT := $(B)/layout_eco
 LAYOUT_NETLIST := $(B)/layout/scan_stitch/scan_stitch.v
+else ifeq ($(OUTLINE),lp)
+LAYOUT := $(B)/layout_lp
+LAYOUT_NETLIST := $(B)/lp/synth/acq.v
 else
-$(error OUTLINE must be base, strip or eco, not $(OUTLINE))
+$(error OUTLINE must be base, strip, eco or lp, not $(OUTLINE))
 endif
 
-# The ECO revision keeps the revised outline, and its layout starts from that outline's final database
-FLOW_OUTLINE := $(if $(filter eco,$(OUTLINE)),strip,$(OUTLINE))
+# The ECO revision keeps the revised outline, and its layout starts from that outline's final database.
+# Release 2.0 is laid out afresh in the revised outline, with a clock tree of its own for the SRAM clock gates.
+FLOW_OUTLINE := $(if $(filter eco lp,$(OUTLINE)),strip,$(OUTLINE))
+STAGE_SCRIPT_cts := $(if $(filter lp,$(OUTLINE)),flow/cts_lp.tcl,flow/cts.tcl)
 FINAL_FROM := $(if $(filter eco,$(OUTLINE)),eco_expiry,eco)
 
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place cts route eco final
@@ -46,14 +51,14 @@ endif
 # $(1): stage, $(2): stage before it, $(3): further scripts it reads
 define stage_rules
 $(LAYOUT)/$(1)/key: $(if $(2),$(LAYOUT)/$(2)/$(2).odb,$(LAYOUT_NETLIST)) $(SRAM_LIBS) $(SRAM_LEFS) FORCE
-	$$(call content_key,$(FLOW_COMMON) flow/$(1).tcl $(3) $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_NETLIST) $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
+	$$(call content_key,$(FLOW_COMMON) $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl) $(3) $(SDC_ALL) $(SRAM_LIBS) $(SRAM_LEFS) $(LAYOUT_NETLIST) $(if $(2),$(LAYOUT)/$(2)/$(2).odb),$(1) $(OUTLINE) $(THREADS))
 
 $(LAYOUT)/$(1)/$(1).odb: $(LAYOUT)/$(1)/key
 	@echo "layout: stage $(1)"
 	@rm -f $(LAYOUT)/$(1)/$(1).def
 	ACQ_NETLIST=$(LAYOUT_NETLIST) ACQ_SDC=$(SDC_FUNC) ACQ_SDC_SHIFT=$(SDC_SHIFT) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_OUTLINE=$(FLOW_OUTLINE) \
 	  ACQ_IN=$(if $(2),$(LAYOUT)/$(2)/$(2).odb) ACQ_OUT=$(LAYOUT)/$(1) ACQ_THREADS=$(THREADS) \
-	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log flow/$(1).tcl > $(LAYOUT)/$(1)/stdout.log 2>&1 \
+	  $(RUN_LAYOUT) $(LAYOUT)/$(1)/$(1).log $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl) > $(LAYOUT)/$(1)/stdout.log 2>&1 \
 	  || { tail -30 $(LAYOUT)/$(1)/$(1).log; exit 1; }
 	@test -s $(LAYOUT)/$(1)/$(1).def || { echo "layout: stage $(1) wrote no DEF"; exit 1; }
 	@echo "layout: stage $(1) done"

@@ -365,15 +365,22 @@ def rounding_tolerance(outline, settings, percent, strip):
     return percent * step / (2 * outline.core_area())
 
 
-def check_sized(report, netlist, outline, sizes, settings, target, strip):
+# An outline sized from this netlist gives the target; a kept outline may take a netlist that grew by a little
+def sized_verdict(percent, target, tolerance, growth=None):
+    if growth is None:
+        return abs(percent - target) <= tolerance, f"sized utilization {target:g}% within {tolerance:.3f} points"
+    return percent <= target + growth, f"sized utilization at most {target + growth:g}% in the kept outline"
+
+
+def check_sized(report, netlist, outline, sizes, settings, target, strip, growth=None):
     if not netlist:
         report.expect(False, f"sized utilization {target:g}%", "no synthesized netlist given")
         return
     percent, count = sized_utilization(netlist_masters(netlist), sizes, outline, settings)
     tolerance = rounding_tolerance(outline, settings, target, strip)
     print(f"  sized utilization {percent:.2f}% of the L core from {count} instances of {netlist}")
-    report.expect(abs(percent - target) <= tolerance, f"sized utilization {target:g}% within {tolerance:.3f} points",
-                  f"{percent:.3f}%")
+    passed, label = sized_verdict(percent, target, tolerance, growth)
+    report.expect(passed, label, f"{percent:.3f}%")
 
 
 # Report the laid-out utilization beside the sized one, without holding it
@@ -549,7 +556,7 @@ def run(args):
     report = Report()
     print(f"Checking {args.def_file} against the {outline_name} outline")
     check_outline(report, design, outline)
-    check_sized(report, args.netlist, outline, sizes, settings, target, outline_name == "strip")
+    check_sized(report, args.netlist, outline, sizes, settings, target, outline_name == "strip", args.kept_outline)
     report_utilization(design, outline, sizes, classes)
     check_notch(report, design, outline, sizes)
     check_pins(report, design, outline, number(settings, "west_pin_floor"))
@@ -597,6 +604,8 @@ def main():
     parser.add_argument("--outline", default=str(OUTLINE))
     parser.add_argument("--lef", action="append", help="LEF with the masters' sizes (repeatable; default the kit's)")
     parser.add_argument("--base-def", help="the base outline's DEF, to hold the kept edges' pins of the strip outline")
+    parser.add_argument("--kept-outline", type=float, metavar="POINTS",
+                        help="the outline was sized for an earlier netlist: this one may fill it by POINTS more")
     parser.add_argument("--sized-only", action="store_true", help="hold only the sized utilization of both outlines")
     parser.add_argument("--selftest", action="store_true", help="run on the bad case in tests/cases/floorplan_bad")
     args = parser.parse_args()

@@ -20,7 +20,7 @@ OUTLINE = ROOT / "flow" / "outline.tcl"
 FUNC_SDC = "constraints/acq_func.sdc"
 BAD_CASE = ROOT / "tests" / "cases" / "handoff_bad" / "moved_pin.txt"
 
-REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco"}
+REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco", "lp": "layout_lp"}
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TYPICAL_CORNER = "tt_025C_1v80"
 VIEWS = ["acq.gds", "acq.lef", "acq.v", "pin_order.csv", "acq_func.sdc", "acq_shift.sdc"] \
@@ -1028,23 +1028,29 @@ def check_revision(args, results, revision):
     return views
 
 
-def check_same_views(args, views):
-    """The ECO revision keeps the revised outline's abstract and pins: both views must be the same."""
+def check_same_views(args, views, revision="eco", whole=True):
+    """A revision that keeps the revised outline's die has its pins, supply pins and pin order; the ECO keeps the
+    whole abstract."""
     problems = []
-    for revision in ("strip", "eco"):
-        if not views[revision] or "order" not in views[revision]:
-            raise Unreadable(f"the {revision} views could not be read")
-    strip, eco = views["strip"]["abstract"], views["eco"]["abstract"]
-    for key in sorted(set(strip) | set(eco)):
-        if strip.get(key) != eco.get(key):
+    for name in ("strip", revision):
+        if not views[name] or "order" not in views[name]:
+            raise Unreadable(f"the {name} views could not be read")
+    strip, other = views["strip"]["abstract"], views[revision]["abstract"]
+    keys = sorted(set(strip) | set(other)) if whole else ["size", "origin"]
+    for key in keys:
+        if strip.get(key) != other.get(key):
             problems.append(f"the abstracts differ in {key}")
-    strip_pins, eco_pins = signal_pins(strip), signal_pins(eco)
-    for name in sorted(set(strip_pins) | set(eco_pins)):
-        if strip_pins.get(name) != eco_pins.get(name):
-            problems.append(f"pin {name} differs: {strip_pins.get(name)} in the strip, {eco_pins.get(name)} in the eco")
-    if views["strip"]["order"] != views["eco"]["order"]:
+    strip_pins, other_pins = strip["pins"], other["pins"]
+    for name in sorted(set(strip_pins) | set(other_pins)):
+        if strip_pins.get(name) != other_pins.get(name):
+            problems.append(f"pin {name} differs: {strip_pins.get(name)} in the strip, {other_pins.get(name)} in the {revision}")
+    if views["strip"]["order"] != views[revision]["order"]:
         problems.append("the pin orders differ")
-    return problems, f"{len(eco_pins)} pins, the abstract and the pin order of the eco equal the strip's"
+    supplies = len(strip_pins) - len(signal_pins(strip))
+    if whole:
+        return problems, f"{len(signal_pins(other))} pins, the abstract and the pin order of the {revision} equal the strip's"
+    return problems, (f"{len(signal_pins(other))} pins, {supplies} supply pins, the size, origin and pin order of the "
+                      f"{revision} equal the strip's")
 
 
 def check(args):
@@ -1068,6 +1074,8 @@ def check(args):
         results.run("revisions", revisions)
     if {"strip", "eco"} <= set(args.revisions):
         results.run("eco against strip", lambda: check_same_views(args, views))
+    if {"strip", "lp"} <= set(args.revisions):
+        results.run("lp against strip", lambda: check_same_views(args, views, "lp", whole=False))
     failed = results.failed()
     say(f"{len(results.groups)} item groups in {time.time() - started:.0f} s, details in {results.report_path}")
     return failed
@@ -1131,6 +1139,10 @@ def read_case(path):
         if words[0] == "move" and len(words) == 4:
             return {"kind": "move", "pin": words[1], "shift": (float(words[2]), float(words[3])),
                     "timing": False, "fail": ["base pins"], "names": r"pin " + re.escape(words[1]) + r" is "}
+        if words[0] == "move-lp" and len(words) == 4:
+            return {"kind": "move", "pin": words[1], "shift": (float(words[2]), float(words[3])), "revision": "lp",
+                    "timing": False, "fail": ["lp pins", "lp against strip"],
+                    "names": r"pin " + re.escape(words[1]) + r" differs"}
         if words == ["overlap", "rectangle"]:
             return {"kind": "overlap", "change": words[1], "timing": True,
                     "fail": ["base abstract outline", "base abstract as read"],
@@ -1151,16 +1163,17 @@ def read_case(path):
 def selftest(args):
     case = read_case(args.selftest)
 
-    # Copy the hand-off with the base views changed as the case says
+    # Copy the hand-off with one revision's views changed as the case says
+    changed_revision = case.get("revision", "base")
     bad = args.out / "handoff"
     shutil.rmtree(bad, ignore_errors=True)
     changed = {"move": "acq.lef", "overlap": "acq.lef", "arc": f"acq_{CORNERS[0]}.lib"}[case["kind"]]
     for revision in REVISIONS:
         (bad / revision).mkdir(parents=True)
         for view in (args.handoff / revision).iterdir():
-            if view.is_file() and not (revision == "base" and view.name == changed):
+            if view.is_file() and not (revision == changed_revision and view.name == changed):
                 (bad / revision / view.name).symlink_to(view.resolve())
-    text = (args.handoff / "base" / changed).read_text()
+    text = (args.handoff / changed_revision / changed).read_text()
     if case["kind"] == "move":
         text = move_pin(text, case["pin"], *case["shift"])
         what = f"pin {case['pin']} moved by {case['shift'][0]}, {case['shift'][1]} um"
@@ -1170,8 +1183,8 @@ def selftest(args):
     else:
         text = shift_check_arc(text, case["pin"], case["shift"])
         what = f"setup check of {case['pin']} shifted by {case['shift']} ns"
-    (bad / "base" / changed).write_text(text)
-    say(f"selftest: {what} in a copy of the base {changed}, {bad / 'base'}")
+    (bad / changed_revision / changed).write_text(text)
+    say(f"selftest: {what} in a copy of the {changed_revision} {changed}, {bad / changed_revision}")
 
     # Run only what the case needs
     args.handoff = bad
@@ -1191,7 +1204,7 @@ def selftest(args):
 
 def main():
     parser = argparse.ArgumentParser(description="Read back the hand-off views of each revision against the layout")
-    parser.add_argument("--handoff", type=Path, required=True, help="folder with base/, strip/ and eco/")
+    parser.add_argument("--handoff", type=Path, required=True, help="folder with base/, strip/, eco/ and lp/")
     parser.add_argument("--build", type=Path, required=True, help="build folder with the final layouts")
     parser.add_argument("--out", type=Path, required=True, help="folder for the runs and the report")
     parser.add_argument("--timer", required=True, help="timer command line, to which the log file and script are added")
