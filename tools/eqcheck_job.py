@@ -148,6 +148,7 @@ def main():
     ] + ([
         "reset: {rst_n: 0, smp_rst_n: 0}",
         f"reset_cycles: {args.reset_cycles}",
+        "settle_on: two_clocks",
     ] if args.reset_cycles else []) + [
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
