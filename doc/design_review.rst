@@ -10,6 +10,11 @@ Rows DR-17 to DR-22 come from the review of the release 1.1 plan, which adds the
 expiry to the revised outline as an ECO. That review worked its cases against the released
 1.0 RTL and its documents.
 
+Rows DR-23 to DR-27 come from the review of the release 2.0 plans. A first plan, a faster
+grade of the product revision, was withdrawn on DR-23 and replaced by the low-power
+revision, which gates the clock of every SRAM port. The rows of the grade that carry over to
+the low-power plan are kept.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -199,3 +204,60 @@ Two points of the review were budget notes rather than faults. The cell estimate
 3,700 cells a lane is settled by the first synthesis, which sets ``LANES``. The estimate of
 5 to 6 ns of clock insertion from a north-edge clock pin to the far corner of the L is met
 by balancing the port registers on every edge within the sign-off window.
+   * - DR-23
+     - A faster grade was to end every search 10% sooner. A wake is a capture of 16,368
+       samples at 244.379 ns (4,000 µs), fixed by the sample clock, and a search. A full
+       table is 16 passes, 436 µs at 75 MHz and 393 µs at 83.3 MHz, so a wake ends 44 µs
+       (1%) sooner.
+     - serious
+     - The grade is withdrawn. Release 2.0 cuts the energy of a wake instead, since each
+       SRAM clock pin draws its energy on every edge whether its port is selected or not.
+     - The power goal of ``acq-lp`` at the workload in its whole recording run
+       (``runs/signoff_records_2.0.rst``), and the energy of one wake before and after
+       (``make wake-energy``, ``runs/wake_energy.rst``)
+   * - DR-24
+     - Tying port 1 of the snapshot banks to a constant clock makes ``clk1`` of ``u_snap0``
+       to ``u_snap3`` a constant where release 1.1 has ``clk``, so no equivalence check can
+       pair the two.
+     - serious
+     - Port 1 of each snapshot bank gets its own gate with its enable held inactive and
+       ``scan_en`` as its test enable. Held open, it passes ``clk`` as release 1.1 does.
+     - ``make equiv-lp-open``: the equivalence check proves the synthesized 2.0 netlist,
+       all 14 SRAM gates held open, equal to the ECO revision's RTL, and refuses it with the
+       gate of ``u_res`` port 0 left working (``make equiv-lp-open-selftest``). Both run in
+       ``make signoff``, the first also in CI.
+   * - DR-25
+     - A gate left always open on port 0 of ``u_res`` costs 2.07 mW, yet the equivalence
+       with the gates held open, the bench, an assertion that the gate opens in every
+       selected cycle and the power goal all pass. Two gate outputs swapped pass all but the
+       bench's dumps.
+     - serious
+     - A gate-level check on the final netlist counts the rising edges at every macro clock
+       pin in the workload run and requires exactly one in each cycle that selects the port
+       and none in any other, outside shift.
+     - ``make clock-pin-check OUTLINE=lp``, which fails on a copy of the netlist with the
+       gate of ``u_res`` port 0 held open and on one with the outputs of two gates swapped
+       (``make clock-pin-check-selftest``); both are faults of ``acq-lp``
+       (``sram_gate_open``, ``sram_gates_swapped``)
+   * - DR-26
+     - The plan said an early macro clock shows as hold at the macro's inputs. A late macro
+       pin, delayed by its gate, costs hold at its inputs and the half-cycle read, and an
+       early one costs setup at its inputs. The gate's own clock pin is earlier than the
+       macro's by the gate's delay, so its enable has less time than ``csb``.
+     - minor
+     - The tree brings each gated macro pin no later than its capture registers. Each
+       enable comes from the select register where one exists, and each gate's
+       clock-gating check is reported as its own item.
+     - The clock tree stage's report of each macro pin against its capture registers
+       (``runs/lp_layout.rst``), and the sign-off timing run of ``acq-lp`` with the gating
+       checks and the worst macro input hold and half-cycle read paths
+       (``runs/signoff_records_2.0.rst``)
+   * - DR-27
+     - With the testbench locked, a new mutant survivor in the changed wrappers cannot get a
+       new test in the sign-off bench, and an extra bench does not count at a release.
+     - minor
+     - The mutant bar is judged with the locked bench alone. The ECO revision's survivors
+       carry over and leave the draw open. A new survivor is listed with its cause and gets
+       a test in a bench of its own.
+     - The whole recording run of ``acq-lp``, with the draw's survivors in
+       ``signoff/pending`` and ``tb/README.rst``

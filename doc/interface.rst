@@ -8,8 +8,11 @@ with every format, code and ordering rule that you need to drive or verify the b
 The arithmetic of the search and of the propagation is given in
 :doc:`specification` under *Arithmetic*.
 
-This page describes the ECO revision of release 1.1. The RTL of release 1.0, in both of its
-outlines, lacks the peak expiry, and `Erratum of release 1.0`_ gives what it does instead.
+This page describes the ECO revision of release 1.1 and the low-power product revision of
+release 2.0. The two behave identically at every port, cycle for cycle: release 2.0 only
+clocks each SRAM port in the cycles that select it, which no port shows. The RTL of release
+1.0, in both of its outlines, lacks the peak expiry, and `Erratum of release 1.0`_ gives what
+it does instead.
 
 Clocks and resets
 -----------------
@@ -22,8 +25,9 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs. It may
-       stop only as `Peak expiry`_ allows while the block holds a snapshot or peaks.
+     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs (in release
+       2.0 through a gate for each SRAM port). It may stop only as `Peak expiry`_ allows
+       while the block holds a snapshot or peaks.
    * - ``rst_n``
      - in
      - Core reset, asserted low, asynchronous assertion, released through a two-stage

@@ -10,7 +10,9 @@ sample epoch. The block is ``acq``, one flat level in sky130hd with seven SRAMs.
 The ports, packets, records and ordering rules are in :doc:`interface`. This page gives
 the arithmetic that the reference model and the RTL share bit for bit, the units and
 their pipelines, and the floorplan and clocking. It describes the ECO revision of release
-1.1, which adds the peak expiry (see Expiry_) to the revised outline of release 1.0.
+1.1, which adds the peak expiry (see Expiry_) to the revised outline of release 1.0, and
+the low-power product revision of release 2.0, which has the same function and clocks each
+SRAM port only in the cycles that select it (see `SRAM clock gating`_).
 
 Arithmetic
 ----------
@@ -369,6 +371,100 @@ chip's grid up to the feed points belongs to the chip's own budget and is not co
 ``signoff/acq_power.toml`` and, for the revised outline, ``signoff/acq_strip_power.toml``.
 Run ``make power-sources`` and ``make power-sources OUTLINE=strip`` again whenever the met5
 straps move.
+
+SRAM clock gating
+-----------------
+
+Release 2.0 gives every SRAM port its own clock gate. In the typical Liberty views each
+SRAM clock pin draws its energy on every edge, rising and falling, whether or not its port
+is selected: 13.81 pJ for the 512 × 32 macro and 9.59 pJ for the 256 × 32 macro. At 75 MHz
+an ungated pin therefore draws 2.07 mW or 1.44 mW, and the fourteen clock pins of release
+1.1 draw 26.5 mW together, the unused port 1 of the four snapshot banks included. A gated
+pin draws that power only in the share of cycles that select its port.
+
+Each wrapper (``acq_sram_512x32``, ``acq_sram_256x32``) holds two gates, ``u_gate0`` and
+``u_gate1``, each an ``acq_clock_gate``. A port's select is the inverse of its ``csb`` ORed
+with ``test_mode``, exactly what the macro samples, and it is the gate's enable in the same
+cycle. The latch in the gate is open while ``clk`` is low, so the gate passes the rising
+edge at which the macro samples a low ``csb`` and the falling edge that follows, at which it
+writes or reads. Where a port's ``csb`` comes straight from a register (the hypothesis
+table's write port and the state table's write port), the enable is that register's output
+or its inverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port 0 enable
+     - Port 1 enable
+   * - ``u_snap0`` to ``u_snap3``
+     - write during capture or replay read of that bank (``u_replay``)
+     - held inactive, the port is unused
+   * - ``u_res``
+     - result write during collection (``u_seq``)
+     - dump read (``u_dump``)
+   * - ``u_hyp``
+     - table write from the link (``u_link``, a register)
+     - lookup read (``u_seq``)
+   * - ``u_state``
+     - slot or seed write (``u_rsd_out``, a register)
+     - lookup read (``u_seq``)
+
+``scan_en`` is the test enable of every gate, so shifting clocks every macro, and
+``test_mode`` holds every select inactive, so no shift or capture cycle accesses a memory.
+No register changes, and every port behaves exactly as in release 1.1, cycle for cycle.
+
+Each gate is placed beside its macro's clock pin, within 20 µm of it, so the gated net is a
+short stub. The gate's clock pin is hung on the register tree one level above a leaf, so
+that the gate's own delay takes the place of a leaf buffer's. The tree's target is that
+each gated macro pin arrives no later than the registers that capture its read data, at the
+slow corner. A late macro pin would shorten the half-cycle read path, since the read data
+leave after the falling edge and are registered at the next rising edge, and would cost
+hold at the macro's inputs at the fast corner. An early pin costs setup at the macro's
+inputs, where every path has more than half a period to spare. The gate's clock pin arrives
+earlier than the macro's by the gate's delay, so its enable has less time than ``csb``. Each
+gate's clock-gating check is timed by sign-off as its own item.
+
+The power budget at the workload, from the pin energies and the share of cycles that select
+each port in the sign-off bench's workload run (328,923 cycles, counted by ``make
+clock-pin-check``), is as follows. SRAM power rests on the typical-only views, so every
+figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Snapshot banks, port 0 (2.0% of cycles each)
+     - 8.29 mW
+     - 0.17 mW
+   * - Snapshot banks, port 1 (never selected)
+     - 8.29 mW
+     - 0
+   * - Results bank, ports 0 and 1 (0.13% and 0.02%)
+     - 4.14 mW
+     - 0.003 mW
+   * - Hypothesis and state tables, four ports (under 0.2% each)
+     - 5.75 mW
+     - 0.005 mW
+   * - SRAM clock pins together
+     - 26.5 mW
+     - 0.18 mW
+   * - The limits' 4 mW for each macro
+     - 28.0 mW
+     - 28.0 mW
+   * - Clock tree, registers and logic
+     - 17.5 mW
+     - 17.5 mW
+   * - Workload power
+     - 72.0 mW
+     - 45.7 mW, against a goal of at most 52.0 mW
+
+The saving at the workload (26.3 mW) is larger than the plan's 23 mW, which assumed the
+snapshot banks read one word a cycle for more of the run. During a capture the engine writes
+one word every 146 core cycles, so the saving for a whole wake is larger still (see
+``runs/wake_energy.rst``).
 
 Pipelines and latency
 ---------------------

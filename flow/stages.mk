@@ -23,6 +23,7 @@ endif
 # Release 2.0 is laid out afresh in the revised outline, with a clock tree of its own for the SRAM clock gates.
 FLOW_OUTLINE := $(if $(filter eco lp,$(OUTLINE)),strip,$(OUTLINE))
 STAGE_SCRIPT_cts := $(if $(filter lp,$(OUTLINE)),flow/cts_lp.tcl,flow/cts.tcl)
+STAGE_SCRIPT_place := $(if $(filter lp,$(OUTLINE)),flow/place_lp.tcl,flow/place.tcl)
 FINAL_FROM := $(if $(filter eco,$(OUTLINE)),eco_expiry,eco)
 
 STAGES := floorplan scan_swap pdn place scan_stitch detail_place cts route eco final
