@@ -15,6 +15,22 @@ acq,setup_slack_ns,0.848308
 acq,synth_cells,39806
 acq,timed_endpoints,62140
 acq,wire_length_um,3.05238e+06
+acq-lp,bench_epoch_latency,7
+acq-lp,bench_pass_cycles,2046
+acq-lp,bench_search_end_cycles,298
+acq-lp,cell_area_um2,632359
+acq-lp,core_area_um2,5.98764e+06
+acq-lp,die_area_um2,6.09164e+06
+acq-lp,excepted_endpoints,14866
+acq-lp,exceptions,16
+acq-lp,hold_slack_ns,0.045303
+acq-lp,max_delays_ns,13.333
+acq-lp,period_ns,13.333
+acq-lp,power_mw,46.0967
+acq-lp,setup_slack_ns,0.523597
+acq-lp,synth_cells,40211
+acq-lp,timed_endpoints,61754
+acq-lp,wire_length_um,3.04536e+06
 acq-strip,bench_epoch_latency,7
 acq-strip,bench_pass_cycles,2046
 acq-strip,bench_search_end_cycles,298
