@@ -578,6 +578,70 @@ those of the snapshot's age beside ``u_seq.u_wake`` to the right.
 ``signoff/acq_strip_eco.toml`` holds pins, pin order, outline and placement to the 1.0
 database, and bounds the cells added and nets rerouted.
 
+Release 2.0
+-----------
+
+Release 2.0 is laid out afresh from its own synthesized netlist (``make layout
+OUTLINE=lp``), in the revised outline. The floorplan stage gives it the revised outline's
+die, rows, macros, pins and pin order, and the grid stage the same met5 straps, so its
+abstract's pins and supply pins equal the revised outline's. Three stages differ from the
+other outlines, each in a script of its own.
+
+Placement (``flow/place_lp.tcl``)
+   The first layout of the gated netlist left ten gcell edges over capacity after global
+   routing, eight of them within 70 µm of the notch's inner corner, where the routes between
+   the two arms of the L turn. The stage caps the cell density at 50% within 120 µm of that
+   corner during global placement, and takes the caps off before legalization, which would
+   treat them as hard over the fixed taps. It also aims the placer's estimate of routing
+   demand at 75% of capacity rather than 85%. Global routing then leaves one or two edges,
+   one track over each, at the corner and beside the hypothesis table's lower left corner
+   (``runs/lp_layout.rst``).
+
+SRAM clock gates (``flow/cts_lp.tcl``)
+   Before the tree is built, each of the 14 SRAM gates is taken off ``clk`` and placed just
+   outside its macro, on the side of the clock pin. After legalization each gate lies 11 to
+   20 µm from its pin. The tree is then built for the registers alone, and each gate is hung
+   on it through a new clock buffer at the parent of the nearest leaf that clocks registers
+   straight from the ``clk`` port. The new buffer takes the parent's input, so the gate's
+   own delay stands where the leaf buffer stands on the registers' path. A macro pin that
+   still arrives after the mean of its capture registers at ss_100C_1v60 has its buffer
+   moved one level further up, and the stage reports every pin against its registers.
+
+Routing
+   As for the other outlines.
+
+The clock tree stage of the layout at the recorded commit reports these arrivals, before
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - ss_100C_1v60, pin minus capture registers
+     - ff_n40C_1v95
+   * - ``u_snap0`` to ``u_snap3``, ``clk0``
+     - −0.35 to −0.05 ns
+     - −0.17 to +0.01 ns
+   * - ``u_res``, ``clk0`` and ``clk1``
+     - −0.23 and −0.07 ns
+     - −0.15 and −0.09 ns
+   * - ``u_hyp``, ``clk0`` and ``clk1``
+     - −0.19 and −0.11 ns
+     - −0.12 and −0.05 ns
+   * - ``u_state``, ``clk0`` and ``clk1``
+     - −0.16 and −0.11 ns
+     - −0.08 and −0.06 ns
+
+Port 1 of the snapshot banks is never clocked in functional mode, since its gate's enable is
+held inactive, and it has no arrival there. In scan shift every gate passes the clock.
+
+The tree's hold repair adds about 1,700 buffers, against 251 in the revised outline of
+release 1.0. About 700 sit on the data inputs of the lanes' registers and 680 on those of
+the propagation unit, mostly where one register copies another with no logic between (the
+propagation unit's staging and live registers had +0.03 ns of hold at the fast corner
+against the repair's margin of 0.1 ns), and about 350 on scan inputs. They switch only when
+those registers load.
+
 Routed results
 --------------
 
