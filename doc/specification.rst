@@ -454,15 +454,17 @@ figure is an estimate.
    * - The limits' 4 mW for each macro
      - 28.0 mW
      - 28.0 mW
-   * - Clock tree, registers and logic
+   * - Clock tree, registers, logic, and the SRAMs' other pins and leakage
      - 17.5 mW
-     - 17.5 mW
+     - 17.9 mW, with about 0.4 mW for the 14 gates and the buffers that feed them
    * - Workload power
      - 72.0 mW
-     - 45.7 mW, against a goal of at most 52.0 mW
+     - 46.1 mW, against a goal of at most 52.0 mW
 
-The saving at the workload (26.3 mW) is larger than the plan's 23 mW, which assumed the
-snapshot banks read one word a cycle for more of the run. During a capture the engine writes
+The whole recording run of ``acq-lp`` measured 46.1 mW, with 0.18 mW in the SRAM clock
+pins and 0.39 mW more in the clock tree than the ECO revision
+(``runs/signoff_records_2.0.rst``). The saving at the workload (25.9 mW) is larger than the
+plan's 23 mW, which assumed the snapshot banks read one word a cycle for more of the run. During a capture the engine writes
 one word every 146 core cycles, so the saving for a whole wake is larger still (see
 ``runs/wake_energy.rst``).
 
