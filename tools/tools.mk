@@ -30,3 +30,10 @@ SIMULATE_FOUR_STATE = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads 4
 
 # Gate-level run of the bench with the SRAM clock pin monitor; the script adds the top, a file list and plusargs
 SIMULATE_GATES = poppy sim -DFUNCTIONAL -DUNIT_DELAY= --threads 1
+
+# Gate-level bench in the simulator's Verilator mode, tracing activity as SAIF: build folder, then top and files
+VERILATE_POWER = poppy verilate --cc --exe --build --timing --trace-saif --trace-underscore -DFUNCTIONAL -DUNIT_DELAY= \
+  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j 4 --build-jobs 4 -Mdir
+
+# Run-time options of that bench: a seeded random start state
+POWER_RUN_ARGS = +verilator+seed+1 +verilator+rand+reset+2
