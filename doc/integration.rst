@@ -1,16 +1,19 @@
 Integration notes
 =================
 
-The block ``acq`` reaches the chip as a hard macro in three revisions. The base revision
+The block ``acq`` reaches the chip as a hard macro in four revisions. The base revision
 of release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
 along the south edge to the tracking channels. The ECO revision of release 1.1 is the
-revised outline with the peak expiry added as an engineering change, and it goes to the
-product tape-out in the revised outline's place. All three have the same ports,
+revised outline with the peak expiry added as an engineering change. Release 2.0 is the
+low-power product revision: the ECO revision's function with a clock gate on every SRAM
+port, laid out afresh in the revised outline with its die, pins and pin order, and it goes
+to the product tape-out in the ECO revision's place. All four have the same ports,
 constraints, clocks and supplies, so this page applies to each of them unless a table gives
 a column for each. The base and the revised outline were signed off at release 1.0 (commit
-d50ed8c) and again at release 1.1 (commit ce10675). The ECO revision is not signed off: its
-release run fails on the sign-off bench's mutant draw alone (:doc:`floorplan` and the
-README say why). `Figures from the runs`_ gives the figures of release 1.1.
+d50ed8c) and again at release 1.1 (commit ce10675). The ECO revision and release 2.0 are not
+signed off: their runs fail on the sign-off bench's mutant draw alone, whose survivors
+change nothing at the ports (:doc:`floorplan` and the README say why). `Figures from the
+runs`_ gives the figures of each revision.
 
 Revisions
 ---------
@@ -22,52 +25,73 @@ Revisions
      - Base
      - Revised outline
      - ECO revision
+     - Low-power revision
    * - Release
      - 1.0
      - 1.0
      - 1.1
+     - 2.0
    * - Goes to
      - Early shuttle
      - Superseded by the ECO revision
+     - Superseded by release 2.0
      - Product tape-out
    * - Bounding box of the L
      - 2,704.80 µm × 2,496.96 µm, from (0, 0)
      - 2,704.80 µm × 2,252.16 µm, from (0, 244.80)
      - As the revised outline
+     - As the revised outline
    * - Notch at the northeast corner
      - 1,000 µm × 850 µm, inner corner at (1,704.80, 1,646.96)
+     - The same
      - The same
      - The same
    * - Area of the L
      - 5,903,777 µm²
      - 5,241,642 µm²
      - As the revised outline
+     - As the revised outline
    * - Netlist
      - Synthesized, with the scan flops and chains added in the layout
      - The base's scan-stitched netlist, proved equal to it
      - The revised outline's routed netlist with the expiry cells added in free sites. No
        cell is moved or removed.
+     - Synthesized from the ECO revision's sources with the SRAM clock gates, with the scan
+       flops and chains added in the layout
    * - Pins
      - As planned in :doc:`floorplan`
      - West, north and notch pins identical to the base's. South pins in the same order
        and at the same x, moved up 244.80 µm with the edge.
      - Identical to the revised outline's
+     - Identical to the revised outline's, with its supply pins and pin order
    * - Peak expiry
      - None, with the erratum of :doc:`interface`
      - None, with the erratum of :doc:`interface`
      - As :doc:`interface` gives it
+     - As :doc:`interface` gives it
+   * - SRAM clocks
+     - Every SRAM clock pin on ``clk``
+     - Every SRAM clock pin on ``clk``
+     - Every SRAM clock pin on ``clk``
+     - Each SRAM port clocked only in the cycles that select it
    * - Sign-off configuration
      - ``signoff/acq.toml``
      - ``signoff/acq_strip.toml``
      - ``signoff/acq_strip_eco.toml``
+     - ``signoff/acq_lp.toml``
    * - Hand-off folder
      - ``build/handoff/base/``
      - ``build/handoff/strip/``
      - ``build/handoff/eco/``
+     - ``build/handoff/lp/``
 
 The ECO revision keeps the revised outline's pins, pin order, outline and placement, so its
-abstract and pins are identical to the revised outline's. A chip planned around the revised
-outline takes it without change. The base stays as released, and its RTL keeps the
+abstract and pins are identical to the revised outline's. Release 2.0 keeps the revised
+outline's die, rows, pins, pin order and met5 straps, so its abstract's outline, pins and
+supply pins are identical to the revised outline's, while its obstructions follow its own
+routing. A chip planned around the revised outline takes either without change. At every
+port release 2.0 behaves as the ECO revision does, cycle for cycle, and it draws less
+power (see `Figures from the runs`_). The base stays as released, and its RTL keeps the
 erratum that :doc:`interface` gives under *Erratum of release 1.0*.
 
 Every coordinate on this page is in the base's frame, which every revision keeps. The
@@ -80,8 +104,8 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of all three revisions, and
-``make handoff-views OUTLINE=eco`` (or ``base``, ``strip``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
+``make handoff`` writes the views of all four revisions, and
+``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
 folder holds:
 
 .. list-table::
@@ -256,7 +280,8 @@ the notch must therefore reach 1.6 µm into the block at the strap's height. Ins
 block the straps drop to met4 straps and met1 rails, and through via4 onto the met4 ring
 of each SRAM, whose ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``.
 ``signoff/acq_power.toml`` and ``signoff/acq_strip_power.toml`` list the feed points of
-each revision.
+each revision, the second for the revised outline, the ECO revision and release 2.0, whose
+straps lie at the same heights.
 
 The specification limits the block's static drop to 3% of the supply (54 mV) on each rail,
 at the power of the testbench's sustained workload run, with the supply held ideal at
@@ -281,7 +306,7 @@ Clocks
      - The chip's core clock
      - 13.333 ns (75 MHz)
      - 20 ns
-     - All core logic and the seven SRAMs
+     - All core logic and the seven SRAMs, in release 2.0 through a gate for each SRAM port
    * - ``smp_clk``
      - West edge, with the sample bus
      - The RF front end
@@ -299,10 +324,10 @@ Keep ``smp_clk`` running while you need a search or its peaks. The block flags t
 clock as stopped when its count has not moved for 32 core cycles, and then drops the
 snapshot and all published peaks (:doc:`interface`, *Wake and capture*).
 
-The ECO revision ages its snapshot and its peaks by comparing the sample count on every
-``clk`` cycle (:doc:`interface`, *Peak expiry*). While it holds a snapshot or peaks, you may
-stop ``clk`` for at most 2^32 − 2^24 samples, which is 1,045.5 s at 4.092 Msps. After a
-longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops the snapshot and
+The ECO revision and release 2.0 age their snapshot and their peaks by comparing the sample
+count on every ``clk`` cycle (:doc:`interface`, *Peak expiry*). While the block holds a
+snapshot or peaks, you may stop ``clk`` for at most 2^32 − 2^24 samples, which is 1,045.5 s
+at 4.092 Msps. After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops the snapshot and
 the peaks. Otherwise the age can pass 2^32 unseen, and a strobe can give ``OK`` records
 propagated over the wrong interval.
 
@@ -597,11 +622,13 @@ chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 Figures from the runs
 ---------------------
 
-Every figure below comes from the release run of 1.1 at commit ce10675
-(``runs/release_1.1.rst``): ``make signoff`` built the three revisions from the sources on a
-clean clone, and whole sign-off runs judged them. The base's and the revised outline's
-figures equal those of release 1.0. Timing is the sign-off command's, on its own
-extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
+The base's, the revised outline's and the ECO revision's figures come from the release run
+of 1.1 at commit ce10675 (``runs/release_1.1.rst``), where ``make signoff`` built those
+revisions from the sources on a clean clone and whole sign-off runs judged them. Release
+2.0's come from its whole recording run at commit f7625ba
+(``runs/signoff_records_2.0.rst``) and its own checks at commit c76aa06. Timing is the
+sign-off command's, on its own extraction, with setup at ss_100C_1v60 and hold at
+ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
@@ -610,36 +637,51 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - Base
      - Revised outline
      - ECO revision
+     - Release 2.0
    * - Sign-off verdict
      - SIGNOFF PASS with the release bars (30 checks)
      - SIGNOFF PASS with the release bars (31 checks)
      - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30) failed under the release
        bars, and the revision is not signed off
+     - SIGNOFF OPEN: 30 checks passed, the mutant draw (25 of 30, the ECO revision's
+       survivors) open, and the revision is not signed off
    * - Setup slack, ``func``
      - +0.867 ns
      - +0.516 ns
      - +0.516 ns
+     - +0.524 ns
    * - Setup slack, ``shift``
      - +0.848 ns
      - +3.805 ns
      - +3.787 ns
+     - +4.869 ns
    * - Hold slack, both modes
      - +0.033 ns
      - +0.073 ns
      - +0.073 ns
+     - +0.045 ns
    * - ``clk`` latency, skew and port registers' skew, ss_100C_1v60
      - 3.82 ns, 0.266 ns, 0.125 ns
      - 4.07 ns, 0.189 ns, 0.104 ns
      - 4.07 ns, 0.189 ns, 0.102 ns
+     - 4.31 ns, 0.200 ns, 0.059 ns
    * - Power of the workload run, typical corner, ``func`` (estimate)
      - 72.2 mW, 54.6 mW of it in the SRAMs
      - 72.0 mW, 54.6 mW of it in the SRAMs
      - 72.0 mW, 54.6 mW of it in the SRAMs
+     - 46.1 mW, 28.3 mW of it in the SRAMs (goal at most 52.0 mW)
+   * - Energy of one wake, a capture and a full-table search (estimate)
+     -
+     -
+     - 324.8 µJ
+     - 209.6 µJ (``runs/wake_energy.rst``)
    * - Static IR drop, worst rail (estimate)
      - 0.21% (3.7 mV)
      - 0.22% (3.9 mV)
      - 0.22% (3.9 mV)
+     - 0.12% (2.2 mV)
    * - DRC and LVS
+     - 0 markers, 11 of 11
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11
@@ -647,29 +689,42 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 7 cycles (at most 8)
      - 7 cycles
      - 7 cycles
+     - 7 cycles
    * - Cells placed, synthesized
      - 47,212, 39,806
      - 46,660, the base's scan-stitched netlist
      - 46,906, of which 246 added by the ECO; 40,378 in the patched copy's synthesis
+     - 48,089, 40,211
    * - Pins against the revision before
      -
      - 66 identical, 67 south pins in order and 244.80 µm higher (floorplan check and
        hand-off read-back)
      - 133 identical to the revised outline's, with its abstract and pin order (hand-off
        read-back)
+     - 133 and both supply pins identical to the revised outline's, with its pin order
+       (hand-off read-back)
    * - Netlist
      - Equal to the RTL
      - Equal to the base's scan-stitched netlist, registers paired, scan included
      - Equal to the patched copy's synthesis. With its three new registers tied low, equal
        to the revised outline's netlist in functional mode.
+     - Equal to its own RTL. With its 14 SRAM gates held open, its synthesized netlist is
+       equal to the ECO revision's RTL from a reset.
+   * - SRAM clock edges in the workload run
+     - Every cycle
+     - Every cycle
+     - Every cycle
+     - Exactly the cycles that select each port (clock-pin check)
    * - Scan shift through the nine chains
      - Pass (11,789 flops)
      - Pass (11,789 flops)
      - Pass (11,792 flops, chain 0 holds 1,456)
+     - Pass (11,792 flops)
    * - Timing models against flat timing, largest difference
      - 14 ps (ss), 8 ps (tt), 5 ps (ff)
      - 27 ps (ss), 18 ps (tt), 13 ps (ff)
      - 27 ps (ss), 18 ps (tt), 13 ps (ff)
+     - 10 ps (ss), 7 ps (tt), 7 ps (ff)
 
 Estimates
 ---------
@@ -693,8 +748,8 @@ and they are not estimates.
 Reading the views back
 ----------------------
 
-``make check-handoff`` reads back the views of the base and the revised outline after
-``make handoff`` and fails if any of them disagrees with the final layout it was written
+``make check-handoff`` reads back the views of all four revisions after ``make handoff`` and
+fails if any of them disagrees with the final layout it was written
 from. It prints one ``PASS`` or ``FAIL`` line for each item group below, with a final
 verdict, and writes the details, every port's timing figures among them, to
 ``build/handoff_check/report.txt``. The check reads the abstract with a copy of the kit's
@@ -738,6 +793,13 @@ your technology LEF must have it, and says so in its output.
      - The base against the revised outline
      - The west, north and notch pins are identical, the south pins keep their order and
        are 244.80 µm higher, and the revised die is the base's less the strip
+   * - ECO against strip
+     - The ECO revision against the revised outline
+     - The whole abstract, every pin and the pin order are identical
+   * - Lp against strip
+     - Release 2.0 against the revised outline
+     - The abstract's size and origin, every signal and supply pin and the pin order are
+       identical
 
 Each model is read with the abstract and linked under a wrapper whose ports carry the
 block's own names, so ``constraints/acq_func.sdc`` applies to it unchanged: every input is

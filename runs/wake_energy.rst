@@ -1,0 +1,90 @@
+Energy of one wake
+==================
+
+A wake is a capture of 16,368 samples at the sample clock's 244.379 ns (4,000.0 µs), which
+the sample clock fixes, followed by a search of the full table of 128 hypotheses, 16 passes
+that took 32,970 cycles (439.6 µs) at 75 MHz. ``make wake-energy OUTLINE=eco`` and
+``OUTLINE=lp`` give the energy of one wake on the final routed netlist of each revision.
+Both rest on the SRAMs' typical-only views and are estimates.
+
+Method
+------
+
+``tb/lp/acq_power_tb.sv`` runs the locked sign-off bench on the final netlist, in the
+simulator's Verilator mode with the kit's cell models, and marks two windows from the ports:
+
+* Capture: from the wake request to the ``CAPTURE_DONE`` record, in the workload run, which
+  clocks samples at the real 244.379 ns. The 4 ms window is traced in three parts that run
+  side by side and are merged.
+* Search: from ``SEARCH_START`` of the 128-hypothesis search to its ``SEARCH_DONE``, in the
+  full-table run, which clocks samples at 40 ns. The sample domain draws 0.06 mW, so its
+  faster clock changes nothing that shows.
+
+The harness writes the activity of each window alone as SAIF, sampled at clock edges.
+``scripts/window_power.tcl`` then reads the final database with the typical corner's cells
+and SRAM views, a typical extraction of the routed layout, and the window's activity
+(every one of the 190,450 pins annotated), and reports the window's power. The limits'
+4 mW for each macro are added, and each window's power is multiplied by its time in a wake.
+
+The same flow over the whole workload run of the ECO revision gave 72.10 mW, against the
+sign-off command's 72.01 mW for that run, and each group within 2%. The typical extraction
+totals 4% more capacitance than the sign-off command's, which shows as 1.6% more switching
+power.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO revision, capture
+     - ECO revision, search
+     - Release 2.0, capture
+     - Release 2.0, search
+   * - Clock tree, registers, logic
+     - 15.21 mW
+     - 49.25 mW
+     - 15.50 mW
+     - 49.55 mW
+   * - SRAMs, from their views
+     - 26.58 mW
+     - 26.60 mW
+     - 0.12 mW
+     - 2.27 mW
+   * - Mean edge rate at an SRAM clock pin
+     - 75.0 MHz
+     - 75.0 MHz
+     - 0.04 MHz
+     - 5.55 MHz
+   * - The limits' 4 mW for each macro
+     - 28.00 mW
+     - 28.00 mW
+     - 28.00 mW
+     - 28.00 mW
+   * - Window power
+     - 69.79 mW
+     - 103.85 mW
+     - 43.62 mW
+     - 79.82 mW
+   * - Energy in one wake
+     - 279.15 µJ
+     - 45.65 µJ
+     - 174.49 µJ
+     - 35.09 µJ
+
+One wake takes 324.8 µJ in the ECO revision and 209.6 µJ in release 2.0, 35% less. The
+capture saves 37%, because the engine then writes one word every 146 core cycles and the
+gated SRAM clocks are all but silent. The search saves 23%, because replay reads a snapshot
+bank in every cycle of a pass. Of release 2.0's wake, 124 µJ is the limits' 4 mW for each
+macro, which no design change reduces.
+
+Both figures come from the final layouts at commit c76aa06, built by ``make layout``.
+
+What was not run
+----------------
+
+* One seed of the random start state, and zero-delay activity, so glitch power is left out.
+* The 0.8 µs from the wake request to the capture's start, the dump and reseed traffic after
+  the search, and the time between wakes are not counted.
+* The search window comes from the one full-table data set of the bench.
