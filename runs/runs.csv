@@ -34,3 +34,8 @@ signoff-eco-record,1c964a1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,whole r
 release-base-1.1,ce10675,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
 release-strip-1.1,ce10675,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
 release-eco-1.1,ce10675,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
+layout-lp-1,2a8fc18,gds,8,,11792,0.461,0,0.113,10/10/13,0,,release 2.0's first layout; macro pins 0.05 to 0.39 ns late when the gates hung on a leaf's input; ten gcell edges over capacity at the notch's inner corner and under u_hyp,
+layout-lp-2,f7625ba,gds,8,48089,11792,0.340,0,0.052,1/2/2,0,632359,gates hung through a buffer at the leaf's parent and moved up while late; density capped at the notch corner; placer's routing aim 75%,
+signoff-lp-record,f7625ba,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,whole run with --record; frozen 3 of 3; power 46.1 mW against 72.0 (goal 52.0); faults 2 of 2; mutants 25 of 30,OPEN
+wake-energy-eco,c76aa06,power,8,46906,11792,,,,,,,one wake 324.8 uJ (capture 279.15 + search 45.65); estimate,
+wake-energy-lp,c76aa06,power,8,48089,11792,,,,,,,one wake 209.6 uJ (capture 174.49 + search 35.09); estimate,
