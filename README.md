@@ -6,15 +6,16 @@ time the receiver wakes from sleep it captures a 4 ms snapshot of 2-bit I and Q 
 4.092 Msps, searches narrow code and Doppler windows for up to 12 satellites with eight
 correlator lanes at 75 MHz, and hands each tracking channel a seed advanced to the live
 sample epoch. It is one flat sky130hd block with seven SRAMs, laid out in an L around the
-always-on timekeeper, and delivered in three revisions:
+always-on timekeeper, and delivered in four revisions:
 
 | Revision | Release | Goes to | What it is |
 |---|---|---|---|
 | Base | 1.0 | Early shuttle | The designed outline, as released, with the erratum below |
 | Revised outline | 1.0 | Superseded by the ECO revision | The base's netlist in an outline that cedes a 244.80 µm strip along the south edge |
-| ECO revision | 1.1 | Product tape-out | The revised outline's routed layout with the peak expiry added as an ECO, with the same pins, pin order, outline and placement |
+| ECO revision | 1.1 | Superseded by release 2.0 | The revised outline's routed layout with the peak expiry added as an ECO, with the same pins, pin order, outline and placement |
+| Low-power revision | 2.0 | Product tape-out | The ECO revision's function with a clock gate on every SRAM port, synthesized and laid out afresh in the revised outline, with its die, pins and pin order |
 
-![Routed base layout of the release run](doc/layout.png)
+![Routed layout of release 2.0](doc/layout_lp.png)
 
 Erratum of release 1.0
 ----------------------
@@ -31,34 +32,73 @@ the single `RANGE` record there, and you must then keep `clk` stopped for no mor
 Targets and results
 -------------------
 
-Every figure below comes from the release run of commit `ce10675` (`runs/release_1.1.rst`): `make signoff` built the three revisions from the sources on a clean clone, ran the project's own checks, and judged each revision in a whole sign-off run with `--release`. The runs' figures equal those of the recording runs (`runs/signoff_records_1.1.rst`) within 2%, and the base's and the revised outline's equal those of release 1.0. Timing is the sign-off command's, on its own extraction, with 5% on-chip
-variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that
-rest on the SRAMs' typical-only views (SRAM timing, power and IR drop) are estimates.
+The base's, the revised outline's and the ECO revision's figures come from the release run of commit `ce10675` (`runs/release_1.1.rst`): `make signoff` built those revisions from the sources on a clean clone, ran the project's own checks, and judged each in a whole sign-off run with `--release`. Release 2.0's figures come from its whole recording run at commit `f7625ba` (`runs/signoff_records_2.0.rst`) and from its own checks and power runs at commit `c76aa06`, whose layout is the same. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
-| Target | Specification | Base | Revised outline | ECO revision |
-|---|---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns |
-| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns |
-| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns |
-| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed |
-| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 |
-| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
-| Die (bounding box of the L) | at most 6,766,000 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline |
-| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed |
-| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 |
-| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 |
-| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) |
-| Power of the workload run (estimate) | | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW |
-| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) |
-| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns |
-| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
-| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched |
-| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
-| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical |
-| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 |
-| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most |
-| Sign-off verdict, with the release bars | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (31 checks) | **SIGNOFF FAIL**: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
+| Target | Specification | Base | Revised outline | ECO revision | Release 2.0 |
+|---|---|---|---|---|---|
+| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns | +0.524 ns |
+| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns | +4.869 ns |
+| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns | +0.045 ns |
+| Half-cycle SRAM read; SRAM clock gates' enables | slack ≥ 0 | | | | +3.094 ns; +5.300 ns setup, +0.498 ns hold |
+| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed | 40,211 synthesized, 48,089 placed |
+| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | |
+| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
+| Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline |
+| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%) |
+| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 |
+| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 |
+| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) |
+| Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins |
+| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less |
+| SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) |
+| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) |
+| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns |
+| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
+| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched | **1 at first, 2 after repair**, by one track each |
+| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
+| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical | 133 and both supply pins identical to the revised outline's, pin order identical |
+| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors |
+| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF OPEN** in the recording run: 30 checks passed, the mutant draw open in `signoff/pending`; the release run is not yet made |
+
+Release 2.0
+-----------
+
+Release 2.0 is the product revision. It has the ECO revision's function, the revised
+outline's die, pins and pin order, 75 MHz and the same limits, and it gives every SRAM port
+a clock gate, so that each macro clock pin sees an edge only in the cycles that select its
+port. The unused port 1 of the four snapshot banks gets a gate whose enable is held
+inactive. `scan_en` stays the test enable of every gate, and `test_mode` holds every select
+inactive. No register changes, and every port behaves as in the ECO revision, cycle for
+cycle (`doc/specification.rst`, *SRAM clock gating*).
+
+The change is a patch in `lp/` that make applies to a copy of the ECO revision's patched
+sources, so the released revisions rebuild unchanged. Release 2.0 is synthesized afresh and
+laid out in the revised outline (`make layout OUTLINE=lp`). Each gate sits 11 to 20 µm from
+its macro's clock pin, and each gated macro pin arrives 0.05 to 0.35 ns before its capture
+registers at the slow corner (`doc/floorplan.rst`, *Release 2.0*). Its sign-off
+configuration, `signoff/acq_lp.toml`, includes the locked `signoff/acq-lp.limits.toml` and
+keeps the revised outline's pins, pin order and outline.
+
+The locked testbench of release 1.1 passes unchanged on the 2.0 RTL, in CI, and on its
+netlists. The equivalence check proves the synthesized netlist, every SRAM gate held open,
+equal to the ECO revision's RTL (`make equiv-lp-open`). The clock-pin check runs the
+workload on the final netlist and requires the rising edges at every macro clock pin to be
+exactly the cycles that select that port (`make clock-pin-check OUTLINE=lp`). It fails on a
+gate held open and on two gate outputs swapped, in its selftest and as the two faults of
+`acq-lp`, which passed in the recording run.
+
+`runs/power_baseline.rst` breaks the ECO revision's 72.0 mW down by group: the fourteen SRAM
+clock pins drew 26.5 mW, the limits' 4 mW for each macro 28.0 mW, and the clock tree,
+registers and logic 17.4 mW. Release 2.0 draws 46.1 mW, with 0.18 mW in the SRAM clock pins
+and 0.39 mW more in the clock tree for the gates (`runs/signoff_records_2.0.rst`). The
+project's own power run of one wake, a 4 ms capture and a full-table search on the final
+netlist, gives 324.8 µJ for the ECO revision and 209.6 µJ for release 2.0
+(`make wake-energy`, `runs/wake_energy.rst`). All of these are estimates.
+
+`make signoff` now rebuilds and judges all four revisions; its release run for 2.0 has not
+yet been made, and the commit that it runs at will be tagged `v2.0`.
 
 Release 1.1
 -----------
@@ -75,8 +115,8 @@ placement of the 1.0 database and bounds the cells added and nets rerouted.
 The tests of the expiry were written before the patch and fail on the 1.0 RTL in the way
 that the erratum describes (`runs/expiry_tests_base.rst`): a unit bench of the propagation
 and the wake controller (`make expiry-bench`), and two new cases of the range simulation
-(`make range-sim`). `make signoff` rebuilds all three revisions from a clean checkout and
-judges each in a whole run with `--release`. Release 1.1 is commit `ce10675` (tag `v1.1`),
+(`make range-sim`). At release 1.1 `make signoff` rebuilt the three revisions from a clean checkout and
+judged each in a whole run with `--release`. Release 1.1 is commit `ce10675` (tag `v1.1`),
 and `runs/release_1.1.rst` records its one run of `make signoff`, from start to end on a
 clean clone with an empty `build/`: 40 of its 41 steps passed. The base and the revised
 outline end in `SIGNOFF PASS` with the release bars. The ECO revision's run fails on its
@@ -108,13 +148,33 @@ Closed:
   reference model's tests, each seen to fail on the 1.0 RTL or a broken model; three faults
   planted in the patch (the 1.0 comparison, a flag that never clears, the age check's
   surviving mutant) each fail the unit bench.
+* Release 2.0: a gate on every SRAM port, the locked bench passing on its RTL and
+  netlists, its synthesized netlist proved equal to the ECO revision's RTL with the gates
+  held open, the clock-pin check passing and failing on both of its faults, every macro pin
+  no later than its capture registers, the revised outline's pins, pin order, outline and
+  supply pins kept, and the power goal met (46.1 mW against at most 52.0 mW, an estimate).
+  Every check of its whole recording run passes but the mutant draw.
 * The project's own checks on every final layout: equivalence, scan shift through all nine
   chains, four-state outputs after reset, port registers within the clock window, the
-  floorplan check, the supply feed points, the range simulation, and the read-back of the
-  hand-off views, whose ECO abstract, pins and pin order equal the revised outline's.
+  floorplan check, the supply feed points, the range simulation, the expiry's unit bench,
+  and the read-back of the hand-off views, whose ECO abstract and release 2.0's pins, supply
+  pins and pin order equal the revised outline's.
 
 Open:
 
+* Release 2.0 has no release run yet: `make signoff` over the four revisions, at the commit
+  to be tagged `v2.0`, is still to be run and recorded.
+* Release 2.0 is not signed off, for the same reason as the ECO revision: its draw, judged
+  with the locked bench alone, holds exactly the ECO revision's six survivors and no new
+  one, so it catches 25 of 30 against 26 and stays in `signoff/pending`. One carried-over
+  survivor, the hypothesis table's read port selected at two more lookup steps, would cost
+  power in release 2.0 and is invisible to the clock-pin check too (`tb/README.rst`).
+* Release 2.0's global routing leaves one or two gcell edges over capacity by one track
+  before detailed routing, at the notch's inner corner and beside the hypothesis table's
+  lower left corner, against the aim of none; detailed routing ends with no violation
+  (`runs/lp_layout.rst`).
+* The clock-pin check sees only the workload run: port 1 of the snapshot banks is never
+  selected there, and shift cycles never occur in it.
 * The ECO revision is not signed off: its mutant draw catches 25 of 30 against a bar of 26.
   Four survivors are those of release 1.0, and the fifth is in the wake controller's new age
   check. None changes what the ports show (`tb/README.rst`), the unit bench catches the fifth,
@@ -149,12 +209,12 @@ Documents
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | The plan: arithmetic, the expiry, units, pipelines, clocks, modes, crossings, epoch budget, power, the utilization target |
+| `doc/specification.rst` | The plan: arithmetic, the expiry, units, pipelines, clocks, modes, crossings, epoch budget, power, the SRAM clock gating and its power budget, the utilization target |
 | `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes, the peak expiry and the erratum of release 1.0 |
-| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, the layouts |
-| `doc/design_review.rst` | Faults found in the plan and in the release 1.1 plan, their fixes and the runs that cover them |
-| `doc/integration.rst` | A guide to the hand-off of the three revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
-| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation and the unit bench of the expiry |
+| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, the layouts |
+| `doc/design_review.rst` | Faults found in the plan and in the release 1.1 and 2.0 plans, their fixes and the runs that cover them |
+| `doc/integration.rst` | A guide to the hand-off of the four revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
+| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry and the SRAM clock-pin check |
 | `model/README.rst` | The reference model, with the expiry, and the generated test cases |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and roles |
 | `runs/` | A table of the runs that decided something, a record of each, and `signoff.csv` |
@@ -176,8 +236,12 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make outline` | Sizes the outline from the synthesized netlist into `flow/outline.tcl` (at RTL freeze) |
 | `make check-outline` | Holds the sized utilization to 42% and 47% within the outline's rounding |
 | `make place` | Layout through detailed placement, with the constraint and supply checks |
-| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it |
+| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it, `OUTLINE=lp` release 2.0 |
 | `make eco-src`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
+| `make lp-src`, `make lp-synth` | Release 2.0's copy under `build/lp/src`, the ECO's copy with the patches in `lp/`, and its synthesis |
+| `make equiv-lp-open` | Release 2.0's synthesized netlist, its SRAM gates held open, against the ECO revision's RTL |
+| `make clock-pin-check OUTLINE=lp` | The edges at every SRAM clock pin of the final netlist against the cycles that select its port, in the workload run; `clock-pin-check-selftest` plants its two faults |
+| `make power-groups REPORT=FOLDER`, `make wake-energy OUTLINE=lp` | The workload power of a sign-off report by group, and the energy of one wake on a final netlist |
 | `make expiry-bench`, `make expiry-bench-base` | The unit bench of the expiry on the patched copy, and on the 1.0 RTL, where it must fail |
 | `make range-sim` | The long simulation across the propagation's range on the ECO revision; `range-sim-base` and `range-sim-erratum` run it on the 1.0 RTL |
 | `make equiv` | Equivalence of the placed netlist with the RTL |
@@ -185,12 +249,14 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make early` | The sign-off command's early checks on the placed layout |
 | `make check-floorplan` | The placed layout against the floorplan and scan plan |
 | `make handoff` | GDS, abstract, timing models, netlist, parasitics, constraints and pin order of each revision, read back by `make check-handoff` |
-| `make record-base`, `make record-strip`, `make record-eco` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
-| `make signoff` | The three revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
+| `make record-base`, `make record-strip`, `make record-eco`, `make record-lp` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
+| `make signoff` | The four revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks on the RTL (lock, design, bench, coverage and mutants), the unit bench of the
-expiry with the ECO configuration's design and bench checks on the patched copy, the model's
+expiry with the ECO configuration's design and bench checks on the patched copy, the locked
+bench on release 2.0's sources with the equivalence of its netlist with the gates held open,
+the model's
 and the scripts' own tests, synthesis, the layout through placement, the equivalence check,
 the early sign-off checks, the outline check and the floorplan check.
 
