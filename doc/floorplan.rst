@@ -645,11 +645,13 @@ those registers load.
 Routed results
 --------------
 
-The table gives the figures of the release run at commit d50ed8c (``runs/signoff_d50ed8c.rst``),
-from the sign-off command's own extraction, with setup at ss_100C_1v60 and hold at
-ff_n40C_1v95. Both outlines end in ``SIGNOFF PASS`` with the release bars.
-``runs/layout_base.rst``, ``runs/layout_strip.rst`` and ``runs/route_congestion.rst`` tell
-how the layouts got there.
+The table gives the figures of the release run at commit d50ed8c (``runs/signoff_d50ed8c.rst``)
+for the base and the revised outline, and of the recording run at commit f7625ba
+(``runs/signoff_records_2.0.rst``) for release 2.0, from the sign-off command's own
+extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95. The base and the revised
+outline end in ``SIGNOFF PASS`` with the release bars. ``runs/layout_base.rst``,
+``runs/layout_strip.rst``, ``runs/route_congestion.rst`` and ``runs/lp_layout.rst`` tell how
+the layouts got there.
 
 .. list-table::
    :header-rows: 1
@@ -657,30 +659,39 @@ how the layouts got there.
    * - Figure
      - Base
      - Revised outline
+     - Release 2.0
    * - Setup slack, functional mode
      - +0.867 ns
      - +0.516 ns
+     - +0.524 ns
    * - Setup slack, scan shift
      - +0.848 ns
      - +3.805 ns
+     - +4.869 ns
    * - Hold slack, both modes
      - +0.033 ns
      - +0.073 ns
+     - +0.045 ns
    * - Cells placed, without taps, fill and SRAMs
      - 47,212
      - 46,660
+     - 48,089
    * - Utilization of the L core, with taps and SRAMs
      - 43.11%
      - 48.40%
+     - 48.47%
    * - Signal wire
      - 3.05 m
      - 3.04 m
+     - 3.05 m
    * - Router violations
+     - 0
      - 0
      - 0
    * - Gcell edges over their adjusted capacity before detailed routing
      - 1
      - 1
+     - 1, and 2 after the repair's global route
 
 The base's worst scan-shift path is the test-mode reset bypass from ``rst_n`` on the north
 edge to the reseed output's registers by the south edge, about 2.3 mm through 28 buffers
