@@ -44,7 +44,7 @@ The base's, the revised outline's and the ECO revision's figures come from the r
 | Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | |
 | Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
 | Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline |
-| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%) |
+| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed |
 | Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 |
 | One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 |
 | No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) |
