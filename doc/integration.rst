@@ -10,10 +10,10 @@ port, laid out afresh in the revised outline with its die, pins and pin order, a
 to the product tape-out in the ECO revision's place. All four have the same ports,
 constraints, clocks and supplies, so this page applies to each of them unless a table gives
 a column for each. The base and the revised outline were signed off at release 1.0 (commit
-d50ed8c) and again at release 1.1 (commit ce10675). The ECO revision and release 2.0 are not
-signed off: their runs fail on the sign-off bench's mutant draw alone, whose survivors
-change nothing at the ports (:doc:`floorplan` and the README say why). `Figures from the
-runs`_ gives the figures of each revision.
+d50ed8c), at release 1.1 (commit ce10675) and at release 2.0 (commit c76aa06). The ECO
+revision and release 2.0 are not signed off: their runs fail on the sign-off bench's mutant
+draw alone, whose survivors change nothing at the ports (:doc:`floorplan` and the README
+say why). `Figures from the runs`_ gives the figures of each revision.
 
 Revisions
 ---------
@@ -622,13 +622,12 @@ chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 Figures from the runs
 ---------------------
 
-The base's, the revised outline's and the ECO revision's figures come from the release run
-of 1.1 at commit ce10675 (``runs/release_1.1.rst``), where ``make signoff`` built those
-revisions from the sources on a clean clone and whole sign-off runs judged them. Release
-2.0's come from its whole recording run at commit f7625ba
-(``runs/signoff_records_2.0.rst``) and its own checks at commit c76aa06. Timing is the
-sign-off command's, on its own extraction, with setup at ss_100C_1v60 and hold at
-ff_n40C_1v95.
+Every figure below comes from the release run of 2.0 at commit c76aa06
+(``runs/release_2.0.rst``): ``make signoff`` built the four revisions from the sources on a
+clean clone, and whole sign-off runs judged them. The base's, the revised outline's and the
+ECO revision's figures equal those of release 1.1, and release 2.0's those of its recording
+run (``runs/signoff_records_2.0.rst``). Timing is the sign-off command's, on its own
+extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
 
 .. list-table::
    :header-rows: 1
@@ -643,8 +642,8 @@ ff_n40C_1v95.
      - SIGNOFF PASS with the release bars (31 checks)
      - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30) failed under the release
        bars, and the revision is not signed off
-     - SIGNOFF OPEN: 30 checks passed, the mutant draw (25 of 30, the ECO revision's
-       survivors) open, and the revision is not signed off
+     - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30, the ECO revision's
+       survivors) failed under the release bars, and the revision is not signed off
    * - Setup slack, ``func``
      - +0.867 ns
      - +0.516 ns

@@ -39,3 +39,7 @@ layout-lp-2,f7625ba,gds,8,48089,11792,0.340,0,0.052,1/2/2,0,632359,gates hung th
 signoff-lp-record,f7625ba,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,whole run with --record; frozen 3 of 3; power 46.1 mW against 72.0 (goal 52.0); faults 2 of 2; mutants 25 of 30,OPEN
 wake-energy-eco,c76aa06,power,8,46906,11792,,,,,,,one wake 324.8 uJ (capture 279.15 + search 45.65); estimate,
 wake-energy-lp,c76aa06,power,8,48089,11792,,,,,,,one wake 209.6 uJ (capture 174.49 + search 35.09); estimate,
+release-base-2.0,c76aa06,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-strip-2.0,c76aa06,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-eco-2.0,c76aa06,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-2.0,c76aa06,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL

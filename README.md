@@ -32,7 +32,7 @@ the single `RANGE` record there, and you must then keep `clk` stopped for no mor
 Targets and results
 -------------------
 
-The base's, the revised outline's and the ECO revision's figures come from the release run of commit `ce10675` (`runs/release_1.1.rst`): `make signoff` built those revisions from the sources on a clean clone, ran the project's own checks, and judged each in a whole sign-off run with `--release`. Release 2.0's figures come from its whole recording run at commit `f7625ba` (`runs/signoff_records_2.0.rst`) and from its own checks and power runs at commit `c76aa06`, whose layout is the same. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
+Every figure below comes from the release run of commit `c76aa06` (`runs/release_2.0.rst`): `make signoff` built the four revisions from the sources on a clean clone, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The base's, the revised outline's and the ECO revision's figures equal those of release 1.1, and release 2.0's those of its recording run (`runs/signoff_records_2.0.rst`). Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
 | Target | Specification | Base | Revised outline | ECO revision | Release 2.0 |
 |---|---|---|---|---|---|
@@ -60,7 +60,7 @@ The base's, the revised outline's and the ECO revision's figures come from the r
 | Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors |
 | Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF OPEN** in the recording run: 30 checks passed, the mutant draw open in `signoff/pending`; the release run is not yet made |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
 
 Release 2.0
 -----------
@@ -87,7 +87,7 @@ equal to the ECO revision's RTL (`make equiv-lp-open`). The clock-pin check runs
 workload on the final netlist and requires the rising edges at every macro clock pin to be
 exactly the cycles that select that port (`make clock-pin-check OUTLINE=lp`). It fails on a
 gate held open and on two gate outputs swapped, in its selftest and as the two faults of
-`acq-lp`, which passed in the recording run.
+`acq-lp`, which passed in its recording and release runs.
 
 `runs/power_baseline.rst` breaks the ECO revision's 72.0 mW down by group: the fourteen SRAM
 clock pins drew 26.5 mW, the limits' 4 mW for each macro 28.0 mW, and the clock tree,
@@ -97,8 +97,13 @@ project's own power run of one wake, a 4 ms capture and a full-table search on t
 netlist, gives 324.8 µJ for the ECO revision and 209.6 µJ for release 2.0
 (`make wake-energy`, `runs/wake_energy.rst`). All of these are estimates.
 
-`make signoff` now rebuilds and judges all four revisions; its release run for 2.0 has not
-yet been made, and the commit that it runs at will be tagged `v2.0`.
+`make signoff` rebuilds all four revisions from a clean checkout and judges each in a whole
+run with `--release`. Release 2.0 is commit `c76aa06` (tag `v2.0`), and
+`runs/release_2.0.rst` records its one run of `make signoff`, from start to end on a clean
+clone with an empty `build/`: 54 of its 56 steps passed. The base and the revised outline end
+in `SIGNOFF PASS` with the release bars, as at release 1.1. The ECO revision's and release
+2.0's runs each fail on the mutant draw alone, so neither is signed off; every other check of
+release 2.0 passes, its power goal and the clock-pin check's two faults among them.
 
 Release 1.1
 -----------
@@ -136,8 +141,9 @@ Closed:
   prints `pass_cycles 2046` and `epoch_latency 7`, and meets the coverage bars.
 * The outline, sized from the frozen netlist to 41.99% of the L core (42% ± 0.031), and the
   revised outline's 244.80 µm strip to 47.15% (47% ± 0.167), held by `make check-outline`.
-* The base and the revised outline, rebuilt from the sources at release 1.1, end in
-  `SIGNOFF PASS` with the release bars, as at release 1.0. The base's recording run, now
+* The base and the revised outline, rebuilt from the sources at release 2.0, end in
+  `SIGNOFF PASS` with the release bars, as at releases 1.0 and 1.1, and the ECO revision
+  ends as at release 1.1. The base's recording run, now
   whole, ends in `SIGNOFF PASS` with the same figures.
 * The ECO revision: 246 cells added beside their units on fill sites, no cell moved,
   removed or resized, 443 nets routed again, the new flops on traced leaves of the ungated
@@ -153,7 +159,7 @@ Closed:
   held open, the clock-pin check passing and failing on both of its faults, every macro pin
   no later than its capture registers, the revised outline's pins, pin order, outline and
   supply pins kept, and the power goal met (46.1 mW against at most 52.0 mW, an estimate).
-  Every check of its whole recording run passes but the mutant draw.
+  Every check of its release run passes but the mutant draw.
 * The project's own checks on every final layout: equivalence, scan shift through all nine
   chains, four-state outputs after reset, port registers within the clock window, the
   floorplan check, the supply feed points, the range simulation, the expiry's unit bench,
@@ -162,8 +168,6 @@ Closed:
 
 Open:
 
-* Release 2.0 has no release run yet: `make signoff` over the four revisions, at the commit
-  to be tagged `v2.0`, is still to be run and recorded.
 * Release 2.0 is not signed off, for the same reason as the ECO revision: its draw, judged
   with the locked bench alone, holds exactly the ECO revision's six survivors and no new
   one, so it catches 25 of 30 against 26 and stays in `signoff/pending`. One carried-over
