@@ -79,7 +79,8 @@ gated SRAM clocks are all but silent. The search saves 23%, because replay reads
 bank in every cycle of a pass. Of release 2.0's wake, 124 µJ is the limits' 4 mW for each
 macro, which no design change reduces.
 
-Both figures come from the final layouts at commit c76aa06, built by ``make layout``.
+Both figures come from the final layouts at commit c76aa06, built by ``make layout``, and the
+release run's ``wake-energy`` steps gave the same figures (``runs/release_2.0.rst``).
 
 What was not run
 ----------------

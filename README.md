@@ -24,10 +24,11 @@ Both revisions of release 1.0 take the elapsed sample count modulo 2^32, and the
 stay valid while the sample clock runs. Once the count has run 2^32 samples (1,049.6 s)
 past a search's start count, a strobe in the next 2^24 samples (4.1 s) gives `OK` records
 propagated over the elapsed count less 2^32, with a wrong code and carrier phase under a
-good status. A search started on a snapshot that old does the same. The ECO revision gives
-the single `RANGE` record there, and you must then keep `clk` stopped for no more than
-2^32 − 2^24 samples (1,045.5 s) while the block holds a snapshot or peaks, or assert
-`rst_n` when it restarts (`doc/interface.rst`, *Peak expiry* and *Erratum of release 1.0*).
+good status. A search started on a snapshot that old does the same. The ECO revision and
+release 2.0 give the single `RANGE` record there, and you must then keep `clk` stopped for no
+more than 2^32 − 2^24 samples (1,045.5 s) while the block holds a snapshot or peaks, or
+assert `rst_n` when it restarts (`doc/interface.rst`, *Peak expiry* and *Erratum of release
+1.0*).
 
 Targets and results
 -------------------
