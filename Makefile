@@ -301,7 +301,8 @@ ci-eco:
 	$(call ci_step,eco,$(MAKE) --no-print-directory expiry-bench && signoff run signoff/acq_strip_eco.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-eco -D build=$(B))
 
 # Release 2.0: the locked bench on its sources, and its synthesized netlist with the SRAM clock gates held open
-ci-lp:
+# Its copy of the sources starts from the ECO revision's, so it waits for the ECO step, which makes that copy.
+ci-lp: ci-eco
 	$(call ci_step,lp,$(MAKE) --no-print-directory lp-src && signoff run signoff/acq_lp.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp -D build=$(B) && $(MAKE) --no-print-directory equiv-lp-open)
 
 ci-model:
