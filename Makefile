@@ -438,16 +438,15 @@ record-lp:
 	python3 scripts/verdict.py $(B)/signoff/acq_lp_record/report.json
 
 # The ECO revision against the revised outline of release 1.0, with the new registers held at 0
-# The sign-off command's run stays open (signoff/pending); the equivalence check stands in, on a copy of the ECO's
-# netlist with the three new registers taken out and their outputs tied low. The selftest ties the flag of the
-# peaks high, which must be refused.
+# The equivalence check also proves it on a copy of the ECO's netlist with the three new registers taken out and
+# their outputs tied low. The selftest ties the flag of the peaks high, which must be refused.
 .PHONY: equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest
 ECO_NEW_REGISTERS := u_prop.expired$$_DFFE_PP0P_ u_prop.staged_expired$$_DFFE_PP0P_ u_seq.u_wake.snapshot_expired$$_DFFE_PP0P_
 ECO_EQ := $(B)/layout_eco/checks/equiv_1.0
 
 equiv-eco-release-1.0:
 	$(SIGNOFF_RUN) signoff/acq_strip_eco_equiv.toml --only equiv --out $(B)/signoff/acq_strip_eco_equiv -D build=$(B)
-	python3 scripts/verdict.py --accept PARTIAL,OPEN $(B)/signoff/acq_strip_eco_equiv/report.json
+	python3 scripts/verdict.py --accept PARTIAL $(B)/signoff/acq_strip_eco_equiv/report.json
 
 # $(1): folder, $(2): registers tied low, $(3): registers tied high
 define equiv_eco_1_0

@@ -189,8 +189,9 @@ the low-power plan are kept.
      - ``make equiv-eco-1.0``: the equivalence check proves the ECO netlist, with its three
        new registers tied low, equal to the revised outline's 1.0 netlist in functional mode,
        and refuses it with the peaks' flag tied high (``make equiv-eco-1.0-selftest``).
-       ``signoff run signoff/acq_strip_eco_equiv.toml --only equiv`` stays open: the command
-       cannot pair the four 1.0 registers that the new ones feed (``runs/eco_equiv.rst``).
+       ``signoff run signoff/acq_strip_eco_equiv.toml --only equiv`` passes with the flags' holds
+       at stage ``layout``, where only the ECO netlist has the held pins, and fails with the
+       forcing gate held at 1 (``runs/eco_equiv.rst``).
    * - DR-22
      - No sign-off bench run reaches Δt = 2^24, and the range simulation stops ``clk`` to
        get there, which is the case of DR-18.

@@ -43,3 +43,4 @@ release-base-2.0,c76aa06,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make
 release-strip-2.0,c76aa06,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
 release-eco-2.0,c76aa06,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-2.0,c76aa06,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
+equiv-eco-release-1.0-stage,be0f0c3,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with scan held at stage synthesis and the ECO pins at stage layout: 11789 of 11789 registers proved; with the forcing gate held at 1 delta[24] differs,PARTIAL

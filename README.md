@@ -187,10 +187,6 @@ Open:
   ECO revision's run therefore fails. The sign-off bench cannot reach the survivor: that
   needs 2^24 samples, 64 times what its longest run simulates, or a capture that completes
   within 256 samples of its own start.
-* The sign-off command's comparison of the ECO netlist with the 1.0 netlist, with the new
-  registers held at 0, cannot pair the four registers that they feed
-  (`runs/eco_equiv.rst`). `make equiv-eco-1.0` stands in with the equivalence check on a copy
-  whose new registers are tied low; the command's run stays in `signoff/pending`.
 * Global routing leaves one gcell edge over its adjusted capacity by one track in each
   outline before detailed routing: in the base below the south-west corner of `u_hyp`, in the
   revised outline at the L's inner corner. Detailed routing ends with no violation in both
