@@ -44,3 +44,4 @@ release-strip-2.0,c76aa06,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,mak
 release-eco-2.0,c76aa06,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-2.0,c76aa06,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 equiv-eco-release-1.0-stage,be0f0c3,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with scan held at stage synthesis and the ECO pins at stage layout: 11789 of 11789 registers proved; with the forcing gate held at 1 delta[24] differs,PARTIAL
+reset-cases-2.0,81725a3,bench,8,,,,,,,,,release 2.1's bench on release 2.0's RTL with +rules=released; 7 runs pass and 5 fail as recorded (strobes core_reset wake flip saturate); the four-state start fails before the first edge,FAIL
