@@ -159,11 +159,11 @@ MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
 # Release 2.0 keeps the revised outline, which was sized for release 1.0's netlist: its own netlist may fill that
-# outline by one point more before the outline would need sizing again.
-SIZED_NETLIST := $(if $(filter lp,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp,$(OUTLINE)),$(BASE_FINAL_DEF))
+# outline by one point more before the outline would need sizing again. Release 2.1 is measured as release 2.0.
+SIZED_NETLIST := $(if $(filter lp lp_eco,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp lp_eco,$(OUTLINE)),$(BASE_FINAL_DEF))
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(SIZED_NETLIST) \
-	  $(if $(filter strip eco lp,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp,$(OUTLINE)),--kept-outline 1)
+	  $(if $(filter strip eco lp lp_eco,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp lp_eco,$(OUTLINE)),--kept-outline 1)
 
 # Shift through every scan chain of the final netlist
 scan-sim: $(FINAL_V) $(SCAN_CHAINS)
@@ -201,7 +201,7 @@ clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
 # Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
-POWER_SOURCES := signoff/$(if $(filter strip eco lp,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+POWER_SOURCES := signoff/$(if $(filter strip eco lp lp_eco,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)

@@ -3,7 +3,7 @@
 .PHONY: power-groups wake-energy power-workload
 
 POWER := $(B)/power/$(OUTLINE)
-POWER_LIMITS ?= signoff/$(if $(filter lp,$(OUTLINE)),acq-lp,acq).limits.toml
+POWER_LIMITS ?= signoff/$(if $(filter lp,$(OUTLINE)),acq-lp,$(if $(filter lp_eco,$(OUTLINE)),acq-lp-eco,acq)).limits.toml
 
 # Groups of a sign-off report folder: make power-groups REPORT=FOLDER
 power-groups: $(SRAM_LIBS)
@@ -14,7 +14,7 @@ power-groups: $(SRAM_LIBS)
 
 # Gate-level bench of the final netlist, which marks the windows and traces them as SAIF
 # The netlist is named by its absolute path, so that this bench never starts the layout stages; make layout builds it.
-POWER_DESIGN := $(if $(filter eco,$(OUTLINE)),$(B)/eco/src/,$(if $(filter lp,$(OUTLINE)),$(B)/lp/src/))design.json
+POWER_DESIGN := $(if $(filter eco,$(OUTLINE)),$(B)/eco/src/,$(if $(filter lp,$(OUTLINE)),$(B)/lp/src/,$(if $(filter lp_eco,$(OUTLINE)),$(B)/lp_eco/src/)))design.json
 POWER_NETLIST := $(abspath $(FINAL_V))
 POWER_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 POWER_FILES = $(POWER_KIT)/primitives.v $(POWER_KIT)/sky130_fd_sc_hd.v $(sort $(wildcard tb/models/*.v)) \

@@ -235,7 +235,11 @@ def main():
     parser.add_argument("--period-ns", default="13.333", help="period of clk")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a simulation may take")
     parser.add_argument("--selftest", action="store_true", help="expect each planted fault to fail as a port mismatch")
+    parser.add_argument("--bench", default=str(BENCH), help="sign-off bench of the revision under check")
     args = parser.parse_args()
+
+    global BENCH
+    BENCH = Path(args.bench).resolve()
 
     for path in [args.netlist, *args.model, *args.library, PACKAGE, BENCH, MONITOR]:
         if not Path(path).is_file():

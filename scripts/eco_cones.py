@@ -44,7 +44,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def extract(netlist, reference, registers, prefix):
+def extract(netlist, reference, registers, prefix, changed=(), resets=(), reset_source=None):
     instances, assigns = read_netlist(netlist)
     kept, _ = read_netlist(reference)
     kept_registers = {base_name(name) for name, (master, _) in kept.items() if REGISTER.search(master)}
@@ -67,13 +67,26 @@ def extract(netlist, reference, registers, prefix):
         if len(found) != 1:
             raise ValueError(f"register {register}: {len(found)} instances in {netlist}")
         targets[register] = found[0]
-        if register in kept_registers:
+        if register in kept_registers and register not in changed:
             raise ValueError(f"register {register} is already in {reference}")
+        if register in changed and register not in kept_registers:
+            raise ValueError(f"register {register} is not in {reference}, so its cone cannot replace one")
 
     # Walk each D pin back to registers, ports and kept clock gates
     cells = {}
     leaves = {}
     order = []
+
+    # A reset that a kept register also takes is a leaf, so the cones read the layout's own reset tree
+    for register in resets:
+        found = [name for name, (master, pins) in instances.items()
+                 if REGISTER.search(master) and base_name(name) == register and "RESET_B" in pins]
+        if len(found) != 1 or register not in kept_registers:
+            raise ValueError(f"register {register}: no single kept register with a reset in {netlist}")
+        net = instances[found[0]][1]["RESET_B"]
+        while net in assigns:
+            net = assigns[net]
+        leaves[net] = ("register", register, "RESET_B")
     for register, name in targets.items():
         stack = [instances[name][1]["D"]]
         while stack:
@@ -102,6 +115,16 @@ def extract(netlist, reference, registers, prefix):
             if net in gate_enables:
                 leaves[net] = ("gate", gate_enables[net], "GATE")
                 continue
+            # A copy of the reset's test-mode mux is the reset itself, or its complement, so the cone takes it
+            # from the reset leaf through a buffer or an inverter
+            if reset_source and resets and re.search(r"__mux2i?_", master) \
+                    and base_name(drivers.get(pins.get("A0"), ("",))[0]) == reset_source:
+                kind = "inv_2" if "mux2i" in master else "buf_2"
+                leaf = next(net for net, leaf in leaves.items() if leaf[2] == "RESET_B")
+                out = "Y" if kind == "inv_2" else "X"
+                cells[net] = (inst, f"sky130_fd_sc_hd__{kind}", {"A": leaf, out: net})
+                order.append(net)
+                continue
             cells[net] = (inst, master, pins)
             order.append(net)
             stack.extend(value for key, value in pins.items() if not OUTPUT_PINS.match(key))
@@ -114,7 +137,8 @@ def extract(netlist, reference, registers, prefix):
         net_names[net] = f"{prefix}_net_{index}"
     for register, name in targets.items():
         master, pins = instances[name]
-        lines.append(f"lappend eco_registers [list {tcl_word(register)} {tcl_word(name)} {master} "
+        kind = "eco_changed" if register in changed else "eco_registers"
+        lines.append(f"lappend {kind} [list {tcl_word(register)} {tcl_word(name)} {master} "
                      f"{tcl_word(leaf_or_net(pins['D'], assigns, net_names))}]")
     for net, (kind, owner, pin) in sorted(leaves.items()):
         lines.append(f"lappend eco_leaves [list {tcl_word(net)} {kind} {tcl_word(owner)} {tcl_word(pin)}]")
@@ -139,17 +163,26 @@ def main():
                                                  "netlist, as Tcl lists for the ECO script.")
     parser.add_argument("--netlist", required=True, help="resynthesized netlist of the patched RTL")
     parser.add_argument("--reference", required=True, help="netlist of the layout that the ECO changes")
-    parser.add_argument("--register", action="append", required=True, help="new register, by its RTL name")
+    parser.add_argument("--register", action="append", default=[], help="new register, by its RTL name")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="register of the layout whose next state the patch changes, by its RTL name")
+    parser.add_argument("--reset-of", action="append", default=[],
+                        help="kept register whose reset net the cones read as a leaf, by its RTL name")
+    parser.add_argument("--reset-source", help="register whose test-mode mux gives the reset of --reset-of")
     parser.add_argument("--prefix", default="eco", help="prefix of the new cells' and nets' names")
     parser.add_argument("--out", required=True, help="Tcl file to write")
     args = parser.parse_args()
     try:
-        lines, cells, leaves = extract(args.netlist, args.reference, args.register, args.prefix)
+        if not args.register and not args.changed:
+            raise ValueError("give at least one --register or --changed")
+        lines, cells, leaves = extract(args.netlist, args.reference, args.register + args.changed, args.prefix,
+                                       args.changed, args.reset_of, args.reset_source)
     except (OSError, ValueError) as error:
         print(f"eco_cones: {error}")
         return 1
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"eco_cones: {cells} cells and {leaves} leaf nets for {len(args.register)} registers in {args.out}")
+    print(f"eco_cones: {cells} cells and {leaves} leaf nets for {len(args.register) + len(args.changed)} registers "
+          f"in {args.out}")
     return 0
 
 
