@@ -221,7 +221,7 @@ selftest:
 
 # Hand-off views of the final layout, for each revision: make handoff builds all four
 # The ECO revision keeps the revised outline's pins and their order.
-PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(LAYOUT))/floorplan/pin_order.csv
+PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(if $(filter lp_eco,$(OUTLINE)),$(B)/layout_lp,$(LAYOUT)))/floorplan/pin_order.csv
 HANDOFF := $(B)/handoff/$(OUTLINE)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -230,11 +230,15 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=strip
 	$(MAKE) --no-print-directory handoff-views OUTLINE=eco
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp
+	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco
 	$(MAKE) --no-print-directory check-handoff
 
-# $(1): view, abstract or a corner
+# Release 2.1 also gets models of the core reset's assertion to the handshake ports, written with its constraints
+HANDOFF_RESET_VIEWS = $(if $(filter lp_eco,$(OUTLINE)),$(HANDOFF_CORNERS:%=reset_%))
+
+# $(1): view, abstract, a corner or a reset model's corner
 define handoff_view
-	ACQ_VIEW=$(1) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) \
+	ACQ_VIEW=$(1) ACQ_RESET_SDC=$(LP_ECO_RESET_SDC) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) \
 	  ACQ_THREADS=$(THREADS) $(RUN_LAYOUT) $(HANDOFF)/$(1).log scripts/handoff.tcl > $(HANDOFF)/$(1).stdout 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
 
@@ -246,10 +250,10 @@ handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb
 	cp $(GDS) $(HANDOFF)/acq.gds
 	cp $(FINAL_V) $(HANDOFF)/acq.v
 	cp $(PIN_ORDER) $(HANDOFF)/pin_order.csv
-	$(foreach view,abstract $(HANDOFF_CORNERS),$(call handoff_view,$(view)))
+	$(foreach view,abstract $(HANDOFF_CORNERS) $(HANDOFF_RESET_VIEWS),$(call handoff_view,$(view)))
 	python3 scripts/lef_outline.py --lef $(HANDOFF)/acq.lef --outline flow/outline.tcl
 	@for view in acq.gds acq.v pin_order.csv acq.lef acq_func.sdc acq_shift.sdc \
-	  $(HANDOFF_CORNERS:%=acq_%.lib) $(HANDOFF_CORNERS:%=acq_%.spef); do \
+	  $(HANDOFF_CORNERS:%=acq_%.lib) $(HANDOFF_CORNERS:%=acq_%.spef) $(HANDOFF_RESET_VIEWS:%=acq_%.lib); do \
 	  test -s $(HANDOFF)/$$view || { echo "handoff: $(HANDOFF)/$$view is missing"; exit 1; }; done
 	@ls -l $(HANDOFF) | grep -v '\.log$$\|\.stdout$$'
 
@@ -329,19 +333,22 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
-# Sign-off of the four revisions from the sources, then the project's own checks
+# Sign-off of the five revisions from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when the
-# four release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
-# runs/signoff.csv, which make record-base, record-strip, record-eco and record-lp write in runs of their own.
-SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp outline outline-selftest \
-  sources-base sources-strip sources-eco sources-lp \
+# five release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
+# runs/signoff.csv, which make record-base, record-strip, record-eco, record-lp and record-lp-eco write in runs of
+# their own.
+SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp layout-lp-eco outline outline-selftest \
+  sources-base sources-strip sources-eco sources-lp sources-lp-eco \
   equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest \
-  equiv-lp-open equiv-lp-open-selftest floorplan-base floorplan-strip floorplan-eco floorplan-lp \
-  scan-base scan-strip scan-eco scan-lp xcheck-rtl xcheck-base xcheck-strip xcheck-eco xcheck-lp \
-  clocks-base clocks-strip clocks-eco clocks-lp clocks-selftest eco-trace-selftest selftest \
-  expiry expiry-base expiry-lp range range-base range-erratum range-selftest range-lp \
-  clock-pins-lp clock-pins-selftest wake-energy-eco wake-energy-lp \
-  handoff handoff-selftest release-base release-strip release-eco release-lp
+  equiv-lp-open equiv-lp-open-selftest floorplan-base floorplan-strip floorplan-eco floorplan-lp floorplan-lp-eco \
+  scan-base scan-strip scan-eco scan-lp scan-lp-eco xcheck-rtl xcheck-base xcheck-strip xcheck-eco xcheck-lp \
+  xcheck-lp-eco clocks-base clocks-strip clocks-eco clocks-lp clocks-lp-eco clocks-selftest eco-trace-selftest \
+  selftest expiry expiry-base expiry-lp expiry-lp-eco range range-base range-erratum range-selftest range-lp \
+  range-lp-eco clock-pins-lp clock-pins-selftest clock-pins-lp-eco clock-pins-lp-eco-selftest \
+  reset-cases reset-cases-2.0 reset-start reset-start-2.0 reset-timing reset-timing-selftest \
+  wake-energy-eco wake-energy-lp handoff handoff-selftest release-base release-strip release-eco release-lp \
+  release-lp-eco
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -389,7 +396,7 @@ so-range-selftest:
 	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
 
 so-handoff:
-	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(MAKE) --no-print-directory handoff)
+	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory handoff)
 
 so-handoff-selftest:
 	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)
@@ -419,8 +426,12 @@ so-release-eco:
 	$(call so_step,release-eco,$(call so_needs,layout-eco) && $(SIGNOFF_RUN) --release signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_release/report.json)
 
+so-release-lp-eco:
+	$(call so_step,release-lp-eco,$(call so_needs,layout-lp-eco) && $(SIGNOFF_RUN) --release signoff/acq_lp_eco.toml --out $(B)/signoff/acq_lp_eco_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_eco_release/report.json)
+
 # Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
-.PHONY: record-base record-strip record-eco record-lp
+.PHONY: record-base record-strip record-eco record-lp record-lp-eco
 record-base:
 	$(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_record/report.json
@@ -436,6 +447,10 @@ record-eco:
 record-lp:
 	$(SIGNOFF_RUN) --record signoff/acq_lp.toml --out $(B)/signoff/acq_lp_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_lp_record/report.json
+
+record-lp-eco:
+	$(SIGNOFF_RUN) --record signoff/acq_lp_eco.toml --out $(B)/signoff/acq_lp_eco_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_lp_eco_record/report.json
 
 # The ECO revision against the revised outline of release 1.0, with the new registers held at 0
 # The equivalence check also proves it on a copy of the ECO's netlist with the three new registers taken out and
@@ -581,6 +596,54 @@ so-clock-pins-selftest:
 
 so-wake-energy-eco:
 	$(call so_step,wake-energy-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory wake-energy OUTLINE=eco)
+
+so-layout-lp-eco:
+	$(call so_step,layout-lp-eco,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory layout OUTLINE=lp_eco)
+
+so-sources-lp-eco:
+	$(call so_step,sources-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp_eco)
+
+so-floorplan-lp-eco:
+	$(call so_step,floorplan-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp_eco)
+
+so-scan-lp-eco:
+	$(call so_step,scan-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp_eco)
+
+so-xcheck-lp-eco:
+	$(call so_step,xcheck-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp_eco)
+
+so-clocks-lp-eco:
+	$(call so_step,clocks-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-report OUTLINE=lp_eco)
+
+so-expiry-lp-eco:
+	$(call so_step,expiry-lp-eco,$(MAKE) --no-print-directory expiry-bench-lp-eco)
+
+so-range-lp-eco:
+	$(call so_step,range-lp-eco,$(MAKE) --no-print-directory range-sim-lp-eco)
+
+so-clock-pins-lp-eco:
+	$(call so_step,clock-pins-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp_eco)
+
+so-clock-pins-lp-eco-selftest:
+	$(call so_step,clock-pins-lp-eco-selftest,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp_eco)
+
+so-reset-cases:
+	$(call so_step,reset-cases,$(MAKE) --no-print-directory reset-cases)
+
+so-reset-cases-2.0:
+	$(call so_step,reset-cases-2.0,$(MAKE) --no-print-directory reset-cases-2.0)
+
+so-reset-start:
+	$(call so_step,reset-start,$(MAKE) --no-print-directory reset-start)
+
+so-reset-start-2.0:
+	$(call so_step,reset-start-2.0,$(MAKE) --no-print-directory reset-start-2.0)
+
+so-reset-timing:
+	$(call so_step,reset-timing,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory reset-timing OUTLINE=lp_eco)
+
+so-reset-timing-selftest:
+	$(call so_step,reset-timing-selftest,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory reset-timing-selftest OUTLINE=lp_eco)
 
 so-wake-energy-lp:
 	$(call so_step,wake-energy-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory wake-energy OUTLINE=lp)

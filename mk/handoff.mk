@@ -4,7 +4,7 @@ HANDOFF_CHECK := $(B)/handoff_check
 HANDOFF_TIMER ?= $(RUN_LAYOUT)
 HANDOFF_CHECK_ARGS = --handoff $(B)/handoff --build $(B) --sram-lib $(SRAM_LIB_DIR) --sram-lef $(SRAM_LEF_DIR) \
   --timer "$(HANDOFF_TIMER)"
-HANDOFF_BAD_CASES := moved_pin moved_pin_lp overlap_rectangle overlap_missing reset_arc
+HANDOFF_BAD_CASES := moved_pin moved_pin_lp overlap_rectangle overlap_missing reset_arc reset_arc_missing
 
 .PHONY: check-handoff check-handoff-selftest
 

@@ -20,7 +20,10 @@ OUTLINE = ROOT / "flow" / "outline.tcl"
 FUNC_SDC = "constraints/acq_func.sdc"
 BAD_CASE = ROOT / "tests" / "cases" / "handoff_bad" / "moved_pin.txt"
 
-REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco", "lp": "layout_lp"}
+REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco", "lp": "layout_lp", "lp_eco": "layout_lp_eco"}
+# Release 2.1 also has models of the core reset's assertion, which carry arcs from rst_n to the handshake ports
+RESET_MODELS = {"lp_eco"}
+RESET_PORTS = ["hyp_ready", "rsd_valid", "tk_wake_ack"]
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TYPICAL_CORNER = "tt_025C_1v80"
 VIEWS = ["acq.gds", "acq.lef", "acq.v", "pin_order.csv", "acq_func.sdc", "acq_shift.sdc"] \
@@ -1019,6 +1022,8 @@ def check_revision(args, results, revision):
     say(f"{revision}: reading the layout")
     results.run(f"{revision} layout", lambda: needed(views, "abstract") or check_layout(revision_dir, views["abstract"], views["design"],
                                                             args.read_tech_lef, args.layer_file, work_dir / "chip"))
+    if revision in RESET_MODELS:
+        results.run(f"{revision} reset arcs", lambda: check_reset_arcs(revision_dir, args.corners))
     if not args.no_timing:
         for corner in args.corners:
             results.run(f"{revision} timing {corner}",
@@ -1026,6 +1031,25 @@ def check_revision(args, results, revision):
                             args, revision_dir, views["abstract"], Outline(views["design"]["die"], views["notch"]),
                             corner, work_dir, results))
     return views
+
+
+def check_reset_arcs(revision_dir, corners):
+    """Each corner's model of release 2.1 must carry the core reset's assertion from rst_n to the handshake ports."""
+    problems = []
+    for corner in corners:
+        path = revision_dir / f"acq_reset_{corner}.lib"
+        if not path.is_file():
+            raise Unreadable(f"{path} is missing")
+        text = path.read_text()
+        for port in RESET_PORTS:
+            block = re.search(r"\bpin\s*\(\s*\"?" + re.escape(port) + r"\"?\s*\)\s*\{(.*?)\n    \}", text, re.S)
+            if not block:
+                raise Unreadable(f"{path}: no pin {port}")
+            arcs = [arc for arc in re.findall(r"timing\s*\(\s*\)\s*\{(.*?)\n\s*\}", block.group(1), re.S)
+                    if re.search(r'related_pin\s*:\s*"?rst_n"?\s*;', arc)]
+            if not arcs:
+                problems.append(f"the {corner} model has no arc from rst_n to {port}")
+    return problems, f"every model has arcs from rst_n to {', '.join(RESET_PORTS)}"
 
 
 def check_same_views(args, views, revision="eco", whole=True):
@@ -1076,6 +1100,8 @@ def check(args):
         results.run("eco against strip", lambda: check_same_views(args, views))
     if {"strip", "lp"} <= set(args.revisions):
         results.run("lp against strip", lambda: check_same_views(args, views, "lp", whole=False))
+    if {"strip", "lp_eco"} <= set(args.revisions):
+        results.run("lp_eco against strip", lambda: check_same_views(args, views, "lp_eco", whole=False))
     failed = results.failed()
     say(f"{len(results.groups)} item groups in {time.time() - started:.0f} s, details in {results.report_path}")
     return failed
@@ -1129,6 +1155,19 @@ def shift_check_arc(text, name, shift):
     return text[:found.start(1)] + numbers + text[found.end(1):]
 
 
+def drop_reset_arcs(text, name):
+    """Takes every timing group related to rst_n out of one pin of a model."""
+    block = re.search(r"\bpin\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{(.*?)\n    \}", text, re.S)
+    if not block:
+        raise Unreadable(f"the model has no pin {name}")
+    body = block.group(1)
+    kept = re.sub(r"\n\s*timing\s*\(\s*\)\s*\{(?:(?!\n\s*timing\s*\().)*?related_pin\s*:\s*\"?rst_n\"?\s*;.*?\n\s*\}",
+                  "", body, flags=re.S)
+    if kept == body:
+        raise Unreadable(f"pin {name} of the model has no arc from rst_n")
+    return text[:block.start(1)] + kept + text[block.end(1):]
+
+
 # Bad cases: what they change, the revisions and corners they need, and the groups that must fail
 def read_case(path):
     case = [line.split() for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
@@ -1151,6 +1190,9 @@ def read_case(path):
             return {"kind": "overlap", "change": words[1], "timing": True,
                     "fail": ["base abstract outline", "base abstract as read"],
                     "names": r"no OVERLAP shape marks the L(.|\n)*reader took no overlap shape"}
+        if words[0] == "drop-reset-arc" and len(words) == 2:
+            return {"kind": "drop", "pin": words[1], "revision": "lp_eco", "timing": False,
+                    "fail": ["lp_eco reset arcs"], "names": r"no arc from rst_n to " + re.escape(words[1])}
         if words[0] == "arc" and len(words) == 3:
             return {"kind": "arc", "pin": words[1], "shift": float(words[2]), "timing": True,
                     "fail": [f"base timing {CORNERS[0]}"],
@@ -1167,7 +1209,8 @@ def selftest(args):
     changed_revision = case.get("revision", "base")
     bad = args.out / "handoff"
     shutil.rmtree(bad, ignore_errors=True)
-    changed = {"move": "acq.lef", "overlap": "acq.lef", "arc": f"acq_{CORNERS[0]}.lib"}[case["kind"]]
+    changed = {"move": "acq.lef", "overlap": "acq.lef", "arc": f"acq_{CORNERS[0]}.lib",
+               "drop": f"acq_reset_{CORNERS[0]}.lib"}[case["kind"]]
     for revision in REVISIONS:
         (bad / revision).mkdir(parents=True)
         for view in (args.handoff / revision).iterdir():
@@ -1180,6 +1223,9 @@ def selftest(args):
     elif case["kind"] == "overlap":
         text = change_overlap(text, case["change"])
         what = "overlap shape " + ("taken out" if case["change"] == "missing" else "filled to the whole rectangle")
+    elif case["kind"] == "drop":
+        text = drop_reset_arcs(text, case["pin"])
+        what = f"arcs from rst_n to {case['pin']} taken out"
     else:
         text = shift_check_arc(text, case["pin"], case["shift"])
         what = f"setup check of {case['pin']} shifted by {case['shift']} ns"

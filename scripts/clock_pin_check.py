@@ -21,7 +21,7 @@ TEST = "workload"
 
 MACROS = ["u_snap0", "u_snap1", "u_snap2", "u_snap3", "u_res", "u_hyp", "u_state"]
 PORTS = [f"{macro}.port{port}" for macro in MACROS for port in (0, 1)]
-FIELDS = ["cycles", "selected", "edges", "missed", "extra", "unknown", "mismatches"]
+FIELDS = ["cycles", "selected", "edges", "missed", "extra", "unknown", "mismatches", "before_reset"]
 PORT_LINE = re.compile(r"^CLOCK_PIN port=(\S+) " + " ".join(f"{field}=(\\d+)" for field in FIELDS) + r"$")
 SUMMARY_LINE = re.compile(r"^CLOCK_PIN_SUMMARY ports=(\d+) mismatches=(\d+)$")
 WRONG_CYCLE_LINE = re.compile(r"^clock_pins: (\S+) mismatch in the cycle from\s+([0-9.]+) ns: (?:not )?selected,")
@@ -169,8 +169,10 @@ def check(netlist, models, libraries, out, simulator, period, timeout):
     elif verdict == BROKEN:
         print("clock_pin_check: FAILED, the run could not be judged")
     else:
+        before = max(values["before_reset"] for values in counts.values())
         print(f"clock_pin_check: passed, every one of {len(PORTS)} ports has exactly one clock edge in each "
-              "cycle that selects it and none in any other")
+              "cycle that selects it and none in any other"
+              + (f", after {before} cycles with unknown selects before the logic's reset acted" if before else ""))
     return verdict, counts, mismatched, lines
 
 
@@ -225,6 +227,7 @@ def selftest(netlist, models, libraries, out, simulator, period, timeout):
 
 
 def main():
+    global BENCH
     parser = argparse.ArgumentParser(description="Counts the rising edges at every SRAM clock pin of a netlist in "
                                                  "the workload run and compares them with the port's selects.")
     parser.add_argument("--netlist", required=True, help="netlist to check")
@@ -237,8 +240,6 @@ def main():
     parser.add_argument("--selftest", action="store_true", help="expect each planted fault to fail as a port mismatch")
     parser.add_argument("--bench", default=str(BENCH), help="sign-off bench of the revision under check")
     args = parser.parse_args()
-
-    global BENCH
     BENCH = Path(args.bench).resolve()
 
     for path in [args.netlist, *args.model, *args.library, PACKAGE, BENCH, MONITOR]:

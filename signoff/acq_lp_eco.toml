@@ -26,3 +26,32 @@ start = "$build/layout_lp/final/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 except = ["u_link.hyp_ready$_DFF_P_", "u_rsd_out.rsd_valid$_DFFE_PP_", "u_seq.u_wake.tk_wake_ack$_DFF_P_", "rebuffer3641", "rebuffer3642"]
 reason = "the three port flops become flops with a clear, which the ports' reset drives, so each is removed and its twin with a clear placed on free sites; the ready flop's twin goes beside its port's driver, so the two repeaters on its old wire to the port go too (with the antenna diodes on that wire, which the check does not count)"
+
+# The clock-pin check must see a gate held open and two gate outputs swapped on the ECO's netlist, as on release 2.0's.
+[[fault]]
+name = "sram_gate_open"
+build = "python3 tests/faults/sram_gate_open.py build/layout_lp_eco/final/final.v"
+command = "make clock-pin-check OUTLINE=lp_eco"
+says = "clock edges and selects differ at 1 port: u_res.port0"
+needs = ["build/layout_lp_eco/final/final.v"]
+
+[[fault]]
+name = "sram_gates_swapped"
+build = "python3 tests/faults/sram_gates_swapped.py build/layout_lp_eco/final/final.v"
+command = "make clock-pin-check OUTLINE=lp_eco"
+says = "FAILED, clock edges and selects differ at"
+needs = ["build/layout_lp_eco/final/final.v"]
+
+# The new bench must catch the released one-beat FLUSH and a ready port that stays open at the first edge of reset,
+# each planted in the patch of release 2.1's RTL.
+[[fault]]
+name = "one_beat_flush"
+patch = "tests/faults/lp_eco_one_beat_flush.patch"
+command = "make reset-cases"
+says = "runs not as expected"
+
+[[fault]]
+name = "open_port"
+patch = "tests/faults/lp_eco_open_port.patch"
+command = "make reset-cases"
+says = "runs not as expected"

@@ -18,6 +18,10 @@ module acq_clock_pin_port #(
   longint missed = 0;
   longint extra = 0;
   longint unknown = 0;
+  longint before_reset = 0;
+
+  // No cycle is judged before the first one with a known select, since the logic's reset has not acted yet
+  bit reset_seen = 1'b0;
 
   // Cycle in progress
   bit open = 1'b0;
@@ -81,8 +85,12 @@ module acq_clock_pin_port #(
   always @(posedge clk) begin
     int carried;
     carried = $realtime == edge_time ? edges_at_time : 0;
-    if (open && open_shift === 1'b0) begin
+    if (open && open_shift === 1'b0 && !reset_seen && open_select_n !== 1'b0 && open_select_n !== 1'b1) begin
+      cycles++;
+      before_reset++;
+    end else if (open && open_shift === 1'b0) begin
       int count;
+      reset_seen = 1'b1;
       count = open_edges - carried;
       cycles++;
       edges += longint'(count);
@@ -111,8 +119,8 @@ module acq_clock_pin_port #(
 
   // Leave out the cycle still open at the end, whose edges may not all have been seen
   final begin
-    $display("CLOCK_PIN port=%s cycles=%0d selected=%0d edges=%0d missed=%0d extra=%0d unknown=%0d mismatches=%0d",
-             NAME, cycles, selected, edges, missed, extra, unknown, missed + extra + unknown);
+    $display("CLOCK_PIN port=%s cycles=%0d selected=%0d edges=%0d missed=%0d extra=%0d unknown=%0d mismatches=%0d before_reset=%0d",
+             NAME, cycles, selected, edges, missed, extra, unknown, missed + extra + unknown, before_reset);
   end
 
 endmodule
