@@ -15,6 +15,12 @@ grade of the product revision, was withdrawn on DR-23 and replaced by the low-po
 revision, which gates the clock of every SRAM port. The rows of the grade that carry over to
 the low-power plan are kept.
 
+Rows DR-28 to DR-32 come from the review of the release 2.1 plan. DR-28 is a fault of the
+released RTL, in every released revision, and so is DR-32. DR-29 to DR-31 are faults of the
+two structures that the first draft of the plan allowed, one that clears the ports with the
+reset itself and one that resets everything at clock edges. Release 2.1 takes the structure
+that avoids all of them.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -201,10 +207,6 @@ the low-power plan are kept.
      - The unit bench and the range simulation, both in ``make signoff``, each shown
        failing on the 1.0 RTL (``runs/expiry_tests_base.rst``)
 
-Two points of the review were budget notes rather than faults. The cell estimate of about
-3,700 cells a lane is settled by the first synthesis, which sets ``LANES``. The estimate of
-5 to 6 ns of clock insertion from a north-edge clock pin to the far corner of the L is met
-by balancing the port registers on every edge within the sign-off window.
    * - DR-23
      - A faster grade was to end every search 10% sooner. A wake is a capture of 16,368
        samples at 244.379 ns (4,000 µs), fixed by the sample clock, and a search. A full
@@ -262,3 +264,86 @@ by balancing the port registers on every edge within the sign-off window.
        a test in a bench of its own.
      - The whole recording run of ``acq-lp``, with the draw's survivors in
        ``signoff/pending`` and ``tb/README.rst``
+   * - DR-28
+     - ``rsd_valid`` high with beat 0 of a ``RESEED`` record and ``rsd_ready`` high, and
+       ``rst_n`` falls between two edges. The held beat 1 is cleared at once, but ``rsd_valid``
+       only at the next edge, at which the receiver takes beat 0. The one-beat ``FLUSH`` after
+       the release then completes the record at a receiver that does not see ``rst_n``, which
+       keeps a ``RESEED`` record with status ``OK``, a true code and carrier phase, and carrier
+       frequency 0 and epoch 0. Beat 1 held back by ``rsd_ready`` low gives the same. A
+       hypothesis word offered at the first edge of reset is taken and then dropped.
+     - serious
+     - ``FLUSH`` has two beats with ``rsd_last`` low on the first, and the receiver discards a
+       cut record. The reset clears the ports at once and the logic one edge later. Releases
+       1.0 to 2.0 carry the fault as an erratum.
+     - ``make reset-cases``: release 2.1's sign-off bench with a receiver that never sees
+       ``rst_n``, with records of each type cut by a core reset and a hypothesis word offered
+       at the first edge of reset. ``make reset-cases-2.0`` shows them failing on
+       release 2.0's RTL (``runs/reset_cases_2.0.rst``). ``make reset-cases`` also fails on the
+       faults of ``acq-lp-eco`` that restore the one-beat ``FLUSH``
+       (``tests/faults/lp_eco_one_beat_flush.patch``) and leave the ready port open at the first
+       edge of reset (``tests/faults/lp_eco_open_port.patch``).
+   * - DR-29
+     - With the ports cleared by the reset itself, ``rst_n`` falls 5 ns before an edge.
+       ``hyp_ready`` falls about 3 ns before the edge, inside the sender's 6.7 ns budget, so the
+       sender counts its word as taken while the logic behind the port is already in reset. The
+       south link does the same. No RTL test sees it, since the RTL clear has no delay.
+     - serious
+     - The logic behind the ports is reset one edge after the ports are cleared, so a transfer
+       that a partner completes at that edge is taken by running logic. The chip asserts
+       ``rst_n`` from a flop on ``clk``, and the constraints time ``rst_n`` to the port pins
+       against the ports' budgets.
+     - ``make reset-timing OUTLINE=lp_eco``, which times ``rst_n`` to the three ports through
+       the clears at both corners, and ``make reset-timing-selftest``, which fails it with
+       ``rst_n`` 4 ns late. The bench's word offered at the first edge of reset
+       (``core_reset``), which must not be transferred.
+   * - DR-30
+     - With the reset taking effect only at clock edges through the synchronizer, the ports
+       are undefined for two or three edges after power-up. A receiver already running can
+       take a beat with ``rsd_last`` low and then one with ``rsd_last`` high, and so complete a
+       record of any type and status.
+     - serious
+     - The valid and ready flops of the ports are cleared by the synchronizer's asynchronous
+       assertion, so they are known and low from power-up.
+     - ``make reset-start``: a four-state start with ``rst_n`` low from power-up
+       (``tests/reset_start_tb.sv``), in which the ports must be known and low before the
+       first edge. ``make reset-start-2.0`` shows release 2.0 failing before the first edge
+       (``runs/reset_cases_2.0.rst``).
+   * - DR-31
+     - With the reset taking effect only at clock edges, a reset asserted while ``clk`` is
+       stopped and released as it restarts never resets the logic. ``expired`` and the wrapped
+       Δt of a long stop survive, and a strobe then gives ``OK`` records over Δt − 2^32, so the
+       remedy of release 1.1 no longer works.
+     - serious
+     - The synchronizer's asynchronous assertion holds its output low through the stop, so the
+       logic is reset at the first edge after the restart, even after a pulse that ended while
+       ``clk`` was stopped.
+     - Bench case in ``wake``: ``rst_n`` pulsed low for 20 periods while ``clk`` is stopped,
+       with a word offered through the stop. The ports must be low 1 ns after the fall, and
+       after the restart a strobe must give ``NO_PEAK`` and a dump ``NO_RESULTS``.
+   * - DR-32
+     - The registers that select an SRAM for a write are cleared at once when ``rst_n`` falls.
+       A reset that falls just before an edge during a hypothesis table or slot configuration
+       write changes the select, and in release 2.0 the gate's enable, in the setup window of
+       the macro and of the latch. The entry can be left undefined, although a core reset keeps
+       both tables. The released revisions have it.
+     - minor
+     - With the logic reset at a clock edge, the selects change only after an edge, on timed
+       paths. Releases 1.0 to 2.0 carry the fault as an erratum, and with them both tables must
+       be written again after a core reset.
+     - Bench cases in ``core_reset`` with a reset during a hypothesis table write and during a
+       slot configuration write, at the offsets that :doc:`specification` gives under *Core
+       reset*, with both tables read back. ``make reset-timing OUTLINE=lp_eco``, which times the paths from the reset
+       stage to every SRAM input and gate enable for setup and hold at both corners.
+
+The bench written for DR-28 to DR-32 also found a fault that the review did not. In every
+released revision a strobe sampled 2 to 5 edges after the release of a core reset gives a
+``NO_PEAK`` record with epoch 0, because the core's copy of the sample count has not yet come
+through its synchronizer again (``runs/reset_cases_2.0.rst``). Release 2.1 holds off the
+strobe and the link until the count is valid, as :doc:`specification` gives under *Core
+reset*, and ``make reset-cases`` checks strobes sampled 0 to 7 edges after the release.
+
+Two points of the first review were budget notes rather than faults. The cell estimate of about
+3,700 cells a lane is settled by the first synthesis, which sets ``LANES``. The estimate of
+5 to 6 ns of clock insertion from a north-edge clock pin to the far corner of the L is met
+by balancing the port registers on every edge within the sign-off window.

@@ -1,19 +1,22 @@
 Integration notes
 =================
 
-The block ``acq`` reaches the chip as a hard macro in four revisions. The base revision
-of release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
+The block ``acq`` reaches the chip as a hard macro in five revisions. The base revision of
+release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
 along the south edge to the tracking channels. The ECO revision of release 1.1 is the
 revised outline with the peak expiry added as an engineering change. Release 2.0 is the
 low-power product revision: the ECO revision's function with a clock gate on every SRAM
-port, laid out afresh in the revised outline with its die, pins and pin order, and it goes
-to the product tape-out in the ECO revision's place. All four have the same ports,
-constraints, clocks and supplies, so this page applies to each of them unless a table gives
-a column for each. The base and the revised outline were signed off at release 1.0 (commit
-d50ed8c), at release 1.1 (commit ce10675) and at release 2.0 (commit c76aa06). The ECO
-revision and release 2.0 are not signed off: their runs fail on the sign-off bench's mutant
-draw alone, whose survivors change nothing at the ports (:doc:`floorplan` and the README
-say why). `Figures from the runs`_ gives the figures of each revision.
+port, laid out afresh in the revised outline with its die, pins and pin order. Release 2.1
+is release 2.0 with the core reset fix, made as an engineering change on release 2.0's
+routed layout, and it goes to the product tape-out in release 2.0's place. All five have the
+same ports, clocks and supplies. They have the same constraints too, except that release 2.1
+also times the assertion of ``rst_n`` (see `Resets`_). This page therefore applies to each
+of them unless a table gives a column for each or the text names a release. The base and the
+revised outline were signed off at release 1.0 (commit d50ed8c), at release 1.1 (commit
+ce10675) and at release 2.0 (commit c76aa06). The ECO revision and release 2.0 are not
+signed off: their runs fail on the sign-off bench's mutant draw alone, whose survivors
+change nothing at the ports (:doc:`floorplan` and the README say why). `Figures from the
+runs`_ gives the figures of the revisions of releases 1.0 to 2.0.
 
 Revisions
 ---------
@@ -26,19 +29,23 @@ Revisions
      - Revised outline
      - ECO revision
      - Low-power revision
+     - Core reset fix
    * - Release
      - 1.0
      - 1.0
      - 1.1
      - 2.0
+     - 2.1
    * - Goes to
      - Early shuttle
      - Superseded by the ECO revision
      - Superseded by release 2.0
+     - Superseded by release 2.1
      - Product tape-out
    * - Bounding box of the L
      - 2,704.80 µm × 2,496.96 µm, from (0, 0)
      - 2,704.80 µm × 2,252.16 µm, from (0, 244.80)
+     - As the revised outline
      - As the revised outline
      - As the revised outline
    * - Notch at the northeast corner
@@ -46,9 +53,11 @@ Revisions
      - The same
      - The same
      - The same
+     - The same
    * - Area of the L
      - 5,903,777 µm²
      - 5,241,642 µm²
+     - As the revised outline
      - As the revised outline
      - As the revised outline
    * - Netlist
@@ -58,32 +67,46 @@ Revisions
        cell is moved or removed.
      - Synthesized from the ECO revision's sources with the SRAM clock gates, with the scan
        flops and chains added in the layout
+     - Release 2.0's routed netlist with the new cells of the core reset fix in free sites.
+       The three port flops are replaced by flops with a clear, and two repeaters are
+       removed.
    * - Pins
      - As planned in :doc:`floorplan`
      - West, north and notch pins identical to the base's. South pins in the same order
        and at the same x, moved up 244.80 µm with the edge.
      - Identical to the revised outline's
      - Identical to the revised outline's, with its supply pins and pin order
+     - Identical to release 2.0's, with its pin order
    * - Peak expiry
      - None, with the erratum of :doc:`interface`
      - None, with the erratum of :doc:`interface`
      - As :doc:`interface` gives it
+     - As :doc:`interface` gives it
+     - As :doc:`interface` gives it
+   * - Core reset
+     - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
+     - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
+     - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
+     - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
      - As :doc:`interface` gives it
    * - SRAM clocks
      - Every SRAM clock pin on ``clk``
      - Every SRAM clock pin on ``clk``
      - Every SRAM clock pin on ``clk``
      - Each SRAM port clocked only in the cycles that select it
+     - As release 2.0
    * - Sign-off configuration
      - ``signoff/acq.toml``
      - ``signoff/acq_strip.toml``
      - ``signoff/acq_strip_eco.toml``
      - ``signoff/acq_lp.toml``
+     - ``signoff/acq_lp_eco.toml``
    * - Hand-off folder
      - ``build/handoff/base/``
      - ``build/handoff/strip/``
      - ``build/handoff/eco/``
      - ``build/handoff/lp/``
+     - ``build/handoff/lp_eco/``
 
 The ECO revision keeps the revised outline's pins, pin order, outline and placement, so its
 abstract and pins are identical to the revised outline's. Release 2.0 keeps the revised
@@ -91,7 +114,10 @@ outline's die, rows, pins, pin order and met5 straps, so its abstract's outline,
 supply pins are identical to the revised outline's, while its obstructions follow its own
 routing. A chip planned around the revised outline takes either without change. At every
 port release 2.0 behaves as the ECO revision does, cycle for cycle, and it draws less
-power (see `Figures from the runs`_). The base stays as released, and its RTL keeps the
+power (see `Figures from the runs`_). Release 2.1 keeps release 2.0's die, pins, pin order,
+met5 straps and placement, apart from the cells that the core reset fix replaces. It behaves
+as release 2.0 at every port, except in a core reset and the cycles after it, and it asks
+more of the chip there (see `Resets`_). The base stays as released, and its RTL keeps the
 erratum that :doc:`interface` gives under *Erratum of release 1.0*.
 
 Every coordinate on this page is in the base's frame, which every revision keeps. The
@@ -104,8 +130,8 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of all four revisions, and
-``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
+``make handoff`` writes the views of all five revisions, and
+``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``, ``lp_eco``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
 folder holds:
 
 .. list-table::
@@ -280,8 +306,8 @@ the notch must therefore reach 1.6 µm into the block at the strap's height. Ins
 block the straps drop to met4 straps and met1 rails, and through via4 onto the met4 ring
 of each SRAM, whose ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``.
 ``signoff/acq_power.toml`` and ``signoff/acq_strip_power.toml`` list the feed points of
-each revision, the second for the revised outline, the ECO revision and release 2.0, whose
-straps lie at the same heights.
+each revision, the second for the revised outline, the ECO revision and releases 2.0 and
+2.1, whose straps lie at the same heights.
 
 The specification limits the block's static drop to 3% of the supply (54 mV) on each rail,
 at the power of the testbench's sustained workload run, with the supply held ideal at
@@ -306,7 +332,8 @@ Clocks
      - The chip's core clock
      - 13.333 ns (75 MHz)
      - 20 ns
-     - All core logic and the seven SRAMs, in release 2.0 through a gate for each SRAM port
+     - All core logic and the seven SRAMs, in releases 2.0 and 2.1 through a gate for each SRAM
+       port
    * - ``smp_clk``
      - West edge, with the sample bus
      - The RF front end
@@ -324,30 +351,75 @@ Keep ``smp_clk`` running while you need a search or its peaks. The block flags t
 clock as stopped when its count has not moved for 32 core cycles, and then drops the
 snapshot and all published peaks (:doc:`interface`, *Wake and capture*).
 
-The ECO revision and release 2.0 age their snapshot and their peaks by comparing the sample
-count on every ``clk`` cycle (:doc:`interface`, *Peak expiry*). While the block holds a
+The ECO revision and releases 2.0 and 2.1 age their snapshot and their peaks by comparing the
+sample count on every ``clk`` cycle (:doc:`interface`, *Peak expiry*). While the block holds a
 snapshot or peaks, you may stop ``clk`` for at most 2^32 − 2^24 samples, which is 1,045.5 s
-at 4.092 Msps. After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops the snapshot and
-the peaks. Otherwise the age can pass 2^32 unseen, and a strobe can give ``OK`` records
-propagated over the wrong interval.
+at 4.092 Msps. After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops
+the snapshot and the peaks. Otherwise the age can pass 2^32 unseen, and a strobe can give
+``OK`` records propagated over the wrong interval. A pulse of ``rst_n`` during the stop does
+the same, because the synchronizer holds the core in reset until two edges after the restart.
 
 Resets
 ------
 
 Each clock has its own reset, asserted low: ``rst_n`` for ``clk`` and ``smp_rst_n`` for
-``smp_clk``. Assertion acts at once, and release passes through a two-stage synchronizer
-on the domain's clock, so you need no synchronizer and may release either reset at any
-time. Neither port has a budget. Inside, each is bounded by one core period (13.333 ns)
-from its pin to its synchronizer, with the clock latency ignored and no hold check. Keep
-``clk`` running while ``rst_n`` is asserted, because the link flops clear at a clock edge
-(``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are low from the first edge of reset).
+``smp_clk``. Release passes through a two-stage synchronizer on the domain's clock, so you
+need no synchronizer and may release either reset at any time. The release has no budget.
+Inside, each release is bounded by one core period (13.333 ns) from its pin to its
+synchronizer, with the clock latency ignored and no hold check. ``smp_rst_n`` acts at once
+when asserted. Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the
+outcome of each. After every core reset, begin the hypothesis link with a ``NULL`` packet,
+because the decoder discards every word up to the first ``hyp_last``. In ``test_mode`` both
+synchronizers, and in release 2.1 the reset stage, are bypassed and the resets act straight
+from the ports.
 
-Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the outcome of
-each. After every core reset, ``hyp_ready`` rises at most four cycles after the release.
-Begin the hypothesis link with a ``NULL`` packet, because the decoder discards every word
-up to the first ``hyp_last``. The reseed link sends a one-beat ``FLUSH`` record before any
-other. In ``test_mode`` both synchronizers are bypassed and the resets act straight from
-the ports.
+Core reset of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 clears ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` as soon as ``rst_n`` falls,
+and it resets the logic behind them at the next edge of ``clk``. Your side must therefore
+meet these duties:
+
+* Assert ``rst_n`` from a flop on ``clk``. Its fall must reach the block's pin at most 1.0 ns
+  after the clock's mean arrival at the block's registers, which is the reference of every
+  port budget (see `Pins and port budgets`_), and not before that arrival. The block's
+  constraints time the fall from the pin to the three ports against their budgets, so your
+  side sees each of them low at the next edge. A fall at another time can change a port in
+  the window of your capture flop. While ``clk`` is stopped no transfer can happen, and the
+  fall then needs no timing.
+* Let the receiver of the south link apply the rules of :doc:`interface` under *Records cut
+  by a core reset*, with the two-beat ``FLUSH`` of release 2.1. It then needs no view of
+  ``rst_n``.
+* Offer link words only while ``hyp_ready`` is high. After the release it rises at the eighth
+  edge after ``rst_n`` rises (R7 in :doc:`interface`, *Resets*), once the block's copy of the
+  sample count is valid.
+* Start strobing once ``hyp_ready`` is high. The block samples ``tk_epoch`` from the edge at
+  which ``hyp_ready`` rises and ignores a strobe before it.
+
+The three ports are low from power-up while ``rst_n`` is low, before the first edge of
+``clk``, and they fall when ``rst_n`` falls while ``clk`` is stopped. ``clk`` therefore need
+not run during a core reset. A core reset keeps both tables and cuts a write between words.
+Send again any packet that a reset may have cut.
+
+Core reset of releases 1.0 to 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 2.0 ``rst_n`` acts at once when asserted and has no budget. Keep ``clk``
+running while ``rst_n`` is asserted, because these releases clear ``hyp_ready``, ``rsd_valid``
+and ``tk_wake_ack`` at the first edge of reset. ``hyp_ready`` rises at the third edge after
+``rst_n`` rises, and the reseed link sends a one-beat ``FLUSH`` record before any other.
+:doc:`interface` gives the faults of these releases under *Erratum of releases 1.0 to 2.0*,
+and you can avoid them as follows:
+
+* Give the receiver of the south link the block's ``rst_n``, and let it drop a record in
+  progress when ``rst_n`` falls. Treat a hypothesis word offered at the first edge of reset
+  as lost.
+* Write the hypothesis table and every slot configuration again after each core reset.
+* Let the block sample ``tk_epoch`` high no sooner than the fourth edge after the one at which
+  ``hyp_ready`` first rises.
+
+Release through the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing models give each reset port a recovery check against its own clock (a
 ``setup_rising`` arc related to ``clk`` or ``smp_clk``). Like every input's setup value,
@@ -490,7 +562,7 @@ to east.
      - in
      - met2
      - ``clk``, released inside
-     - None (see `Resets`_)
+     - None for the release. In release 2.1, 1.0 ns for the assertion (see `Resets`_).
    * - ``hyp_data[31:0]``, ``hyp_last``, ``hyp_valid``
      - in
      - met2
@@ -588,7 +660,9 @@ The block has full scan in nine chains, each shifting one bit per rising edge of
 clock from ``scan_in[c]`` to ``scan_out[c]``. Chain 8 holds the 170 ``smp_clk`` flops, and
 chains 0 to 7 hold the 11,619 ``clk`` flops, 1,452 or 1,453 to a chain, in the layout of
 the whole sign-off at 23a079a. In the ECO revision chain 0 holds the three new flops as well,
-1,456 in all. Shift both clocks at 20 ns.
+1,456 in all. Release 2.1 inserts its four new flops (the reset stage and the warm-up
+counter) in the same way, into chains 0, 1 and 5 in the trial ECO (``runs/lp_eco_layout.rst``).
+Shift both clocks at 20 ns.
 
 .. list-table::
    :header-rows: 1
@@ -606,11 +680,11 @@ the whole sign-off at 23a079a. In the ECO revision chain 0 holds the three new f
      - 1
      - 0
 
-Tie ``scan_en`` and ``test_mode`` low in the product. ``scan_en`` is also the test enable
-of every clock gate. ``test_mode`` bypasses both reset synchronizers and holds the SRAMs
-deselected, so shifting never writes a memory. The block has no memory self-test, and
-scan does not reach the SRAMs. Capture is not timed as a mode of its own. Its data paths
-are those of ``func``, with the resets straight from the ports.
+Tie ``scan_en`` and ``test_mode`` low in the product. ``scan_en`` is also the test enable of
+every clock gate. ``test_mode`` bypasses both reset synchronizers, and in release 2.1 the
+reset stage, and holds the SRAMs deselected, so shifting never writes a memory. The block
+has no memory self-test, and scan does not reach the SRAMs. Capture is not timed as a mode
+of its own. Its data paths are those of ``func``, with the resets straight from the ports.
 
 The layout writes the chain order with each build to ``scan_chains.txt`` in the scan stitch
 stage's folder. The revised outline keeps the base's chains. The ECO revision inserts each

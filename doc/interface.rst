@@ -8,11 +8,14 @@ with every format, code and ordering rule that you need to drive or verify the b
 The arithmetic of the search and of the propagation is given in
 :doc:`specification` under *Arithmetic*.
 
-This page describes the ECO revision of release 1.1 and the low-power product revision of
-release 2.0. The two behave identically at every port, cycle for cycle: release 2.0 only
-clocks each SRAM port in the cycles that select it, which no port shows. The RTL of release
-1.0, in both of its outlines, lacks the peak expiry, and `Erratum of release 1.0`_ gives what
-it does instead.
+This page describes the ECO revision of release 1.1, the low-power product revision of
+release 2.0 and release 2.1, which is release 2.0 with the core reset fix. Releases 1.1 and
+2.0 behave identically at every port, cycle for cycle: release 2.0 only clocks each SRAM port
+in the cycles that select it, which no port shows. Release 2.1 behaves as release 2.0 except
+in a core reset and the first cycles and records after it, as `Resets`_ gives. The RTL of
+release 1.0, in both of its outlines, lacks the peak expiry, and `Erratum of release 1.0`_
+gives what it does instead. The core reset of releases 1.0 to 2.0 has the faults that
+`Erratum of releases 1.0 to 2.0`_ gives.
 
 Clocks and resets
 -----------------
@@ -25,13 +28,14 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs (in release
-       2.0 through a gate for each SRAM port). It may stop only as `Peak expiry`_ allows
+     - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs (in releases
+       2.0 and 2.1 through a gate for each SRAM port). It may stop only as `Peak expiry`_ allows
        while the block holds a snapshot or peaks.
    * - ``rst_n``
      - in
      - Core reset, asserted low, asynchronous assertion, released through a two-stage
-       synchronizer on ``clk``.
+       synchronizer on ``clk``. In release 2.1 it clears the handshake ports at once and the
+       logic behind them at the next edge (see `Resets`_).
    * - ``smp_clk``
      - in
      - Sample clock from the RF front end, 4.092 MHz (244.379 ns), asynchronous to ``clk``.
@@ -40,8 +44,8 @@ Clocks and resets
      - Sample reset, asserted low, asynchronous assertion, released through a two-stage
        synchronizer on ``smp_clk``.
 
-In ``test_mode`` both synchronizers are bypassed and the resets act straight from the
-ports.
+In ``test_mode`` both synchronizers, and in release 2.1 the reset stage, are bypassed and
+the resets act straight from the ports.
 
 Ports
 -----
@@ -142,8 +146,10 @@ Ports
 
 Every input is registered at the block edge and every output comes from a register.
 Both links follow the usual valid and ready rules: a sender keeps its word and
-``valid`` until the transfer, and ``ready`` may change at any edge. The link valid and
-ready flops change only at rising edges of ``clk``, in reset too.
+``valid`` until the transfer, and ``ready`` may change at any edge. The handshake flops
+(``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack``) change only at rising edges of ``clk``,
+except that in release 2.1 they fall as soon as ``rst_n`` falls. Releases 1.0 to 2.0 clear
+them at the first edge of reset.
 
 Sample counting
 ---------------
@@ -285,9 +291,10 @@ record, as follows.
 
 After a core reset the decoder discards every word up to and including the first word with
 ``hyp_last``. The sender must therefore begin with a ``NULL`` packet after each reset, so
-that no command is lost. ``hyp_ready`` is low while the core is in reset and while the
-decoder's input buffer is full, and at no other time. It rises at most four cycles after
-the core reset is released.
+that no command is lost. ``hyp_ready`` is low in core reset, while the decoder's input buffer
+is full and, in release 2.1, until the engine's copy of the sample count is valid after a
+reset. It is high at every other time. `Resets`_ gives the edge at which it rises after a
+reset.
 
 Reseed link
 -----------
@@ -295,7 +302,7 @@ Reseed link
 The south link carries records of one or two 64-bit beats. Bits 63:60 of the first beat
 give the record type, which fixes the record's length, and ``rsd_last`` is high on the last
 beat. A receiver that sees ``rsd_last`` on another beat than the type gives discards the
-record.
+record. `Records cut by a core reset`_ gives the receiver's rules in full.
 
 .. list-table:: Record types
    :header-rows: 1
@@ -306,8 +313,8 @@ record.
      - Sent
    * - 0
      - ``FLUSH``
-     - 1
-     - First record after every core reset, before any other. All other bits are 0.
+     - 2 in release 2.1, 1 in releases 1.0 to 2.0
+     - First record after every core reset, before any other. Every bit of every beat is 0.
    * - 1
      - ``RESEED``
      - 2
@@ -477,7 +484,31 @@ Records never interleave. At each record boundary the output stage picks, in thi
 
 A strobe therefore pre-empts a dump at the next record boundary, and the dump resumes after
 the reseed records. A strobe during reseed output replaces the records that the earlier
-strobe has not yet started. A record already started is always completed.
+strobe has not yet started. A record already started is always completed, unless a core
+reset cuts it.
+
+Records cut by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset can cut a record after the receiver has taken its first beat. The engine drops
+the rest of the record and sends ``FLUSH`` after the release, before any other record. A
+receiver that does not see ``rst_n`` must apply these rules to every beat:
+
+#. The type in a record's first beat fixes the record's length. ``FLUSH`` has two beats in
+   release 2.1 and one in releases 1.0 to 2.0, and every other type has two.
+#. A beat with ``rsd_last`` high before the type's last beat ends the record, and the
+   receiver discards it.
+#. A beat with ``rsd_last`` low where the type expects its last beat ends the record in
+   progress, which the receiver discards. That beat then starts a new record as its first
+   beat.
+
+Beat 0 of the two-beat ``FLUSH`` has ``rsd_last`` low. After a cut record, rule 3 therefore
+discards the cut record and the receiver takes the whole ``FLUSH`` that follows. In release
+2.1 the receiver sees ``FLUSH`` after every core reset, and it discards a record only after a
+core reset. A receiver must know the release that it talks to, because under the rules of
+release 2.1 it discards the one-beat ``FLUSH`` of releases 1.0 to 2.0 by rule 2. That
+one-beat ``FLUSH`` completes a cut record instead, which `Erratum of releases 1.0 to 2.0`_
+describes.
 
 Epoch strobe and propagation
 ----------------------------
@@ -491,7 +522,8 @@ the state table.
 
 With ``rsd_ready`` high, the last beat of the first record is transferred at most 8 cycles
 after the edge that samples ``tk_epoch`` high, and later records follow every 4 cycles.
-This holds when the strobe arrives during a dump and during reseed output too.
+This holds when the strobe arrives during a dump and during reseed output too, and in
+release 2.1 for the first strobe after a core reset.
 
 A slot's peak is valid from the ``SEARCH_DONE`` of the search that found it until a core
 reset, a sample reset, a stopped sample clock or the ``SEARCH_DONE`` of a later search,
@@ -655,9 +687,10 @@ The PRN index of the configuration is reported in reseed records. The lanes take
 of the hypothesis. A hypothesis's carrier frequency is the slot's Doppler centre plus its
 offset, modulo 2^32.
 
-The state table and the hypothesis table keep their contents through a sample reset. A
-core reset does not clear them either, but the application must not rely on their
-contents after a core reset, because a write can be cut short.
+The state table and the hypothesis table keep their contents through a sample reset and
+through a core reset. In release 2.1 a write that a core reset cuts leaves every word
+either old or new, as `Table writes in a core reset`_ gives. With releases 1.0 to 2.0,
+write both tables again after a core reset (see `Erratum of releases 1.0 to 2.0`_).
 
 Resets
 ------
@@ -668,11 +701,12 @@ Resets
    * - Event
      - Outcome
    * - Core reset (``rst_n`` low)
-     - Every core unit returns to idle. ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are
-       low from the first edge of reset. The snapshot, start count, peaks, pending records,
-       running dump and results halves are dropped. After release the engine sends
-       ``FLUSH`` first, discards link words up to the first ``hyp_last``, and treats a high
-       ``tk_wake_req`` as a new wake.
+     - Every core unit returns to idle. The snapshot, start count, peaks, pending records,
+       running dump and results halves are dropped, and both tables are kept.
+       ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` are low as soon as ``rst_n`` falls in
+       release 2.1, and from the first edge of reset in releases 1.0 to 2.0. After release
+       the engine sends ``FLUSH`` first, discards link words up to the first ``hyp_last``,
+       and treats a high ``tk_wake_req`` as a new wake.
    * - Sample reset alone (``smp_rst_n`` low)
      - The sample count restarts. The core invalidates the snapshot, its start count and
        all peaks, ends a capture and aborts a search as given under Wake and capture. The
@@ -681,9 +715,137 @@ Resets
      - The packer is told through the four-phase handshake to drop the capture, and the core
        starts no capture until the packer reports idle.
 
-No port accepts a transfer while the logic behind it is in reset. The first cycle after a
-reset ends is a normal cycle: ``hyp_ready`` may rise and a word offered then is handled as
-described.
+In release 2.1 no port accepts a transfer while the logic behind it is in reset. Releases
+1.0 to 2.0 break this rule at the first edge of reset.
+
+Core reset in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset acts in two steps. When ``rst_n`` falls, it clears the reset synchronizer at
+once. The synchronizer's output is the ports' reset, which clears ``hyp_ready``,
+``rsd_valid`` and ``tk_wake_ack`` without waiting for an edge of ``clk``. A reset stage
+samples the synchronizer's output at each edge, and its output resets the logic behind the
+ports. The logic is therefore reset at the first edge after ``rst_n`` falls, and it runs
+normally at that edge and every edge before it. A transfer that your side completes at an
+edge while a port is still high is taken by running logic, and the reset then drops it with
+the rest of the pending state. Your side must assert ``rst_n`` from a flop on ``clk``, so that
+the ports fall within their budgets, as :doc:`integration` gives under *Resets*.
+
+The three ports are known and low from power-up while ``rst_n`` is low, before the first
+edge of ``clk``. ``rsd_data`` and ``rsd_last`` are cleared with the logic, one edge later,
+because they matter only while ``rsd_valid`` is high.
+
+The release is counted in edges of ``clk``. R0 is the first edge after ``rst_n`` rises, when
+the rise meets the synchronizer's recovery time. A rise that does not meet it can move every
+event below one edge later.
+
+.. list-table:: Release of a core reset in release 2.1
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - R0
+     - The synchronizer's first stage takes 1.
+   * - R1
+     - The second stage takes 1 and releases the ports' reset. The logic's reset still holds
+       the ports low.
+   * - R2
+     - The reset stage takes 1 and releases the logic.
+   * - R3
+     - First edge of the running logic. Beat 0 of ``FLUSH`` is offered.
+   * - R4
+     - With ``rsd_ready`` high, beat 0 is transferred and beat 1 offered.
+   * - R5
+     - With ``rsd_ready`` high, beat 1 is transferred with ``rsd_last``.
+   * - R6
+     - The engine's copy of the sample count is valid again.
+   * - R7
+     - ``hyp_ready`` rises, so the first link word can be transferred at R8. R7 is the first
+       edge at which the engine samples ``tk_epoch``.
+
+The engine ignores ``tk_epoch`` at R0 to R6, because its copy of the sample count is cleared
+by the reset and takes these edges to come through the synchronizer again. A strobe that is
+still high at R7 counts as a rising edge there. No peak is valid after a core reset, so a
+strobe gives a single ``NO_PEAK`` record, and the first strobe meets the bound of 8 cycles
+because ``FLUSH`` has left by then.
+
+In releases 1.0 to 2.0 the logic is released with the ports after R1. ``hyp_ready`` rises at
+R2, the one-beat ``FLUSH`` is offered at R2, and the engine samples ``tk_epoch`` from R2 on.
+
+If ``rst_n`` falls while ``clk`` is stopped, the three ports fall at once. The synchronizer's
+output stays low until two edges have passed, even when ``rst_n`` rises again before ``clk``
+restarts. The logic is therefore reset at the first edge after the restart and released as
+the table gives, with R0 the first edge after the restart. A pulse of ``rst_n`` during the
+stop thus meets the rule under `Peak expiry`_.
+
+Table writes in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset keeps the hypothesis table and the state table. It cuts a write in progress
+between words, so every word holds either its old value or the whole new one. A link word
+that is transferred at edge T, with no earlier word waiting in the decoder, is taken by the
+decoder at T + 1 and written into its macro at T + 2. A slot configuration word follows the
+same steps when the state table's writer is idle. Whether the word is written depends on
+when ``rst_n`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` falls
+     - Release 2.1
+     - Releases 1.0 to 2.0
+   * - Before T
+     - Old. The word is not transferred.
+     - Old. The word is transferred and dropped.
+   * - Between T and T + 1
+     - Old
+     - Old
+   * - Between T + 1 and T + 2
+     - New
+     - Old, or undefined (see the erratum)
+   * - After T + 2
+     - New
+     - New
+
+A packet that a reset cuts can therefore leave some of its words written and others not.
+Send each packet again that a reset may have cut.
+
+Erratum of releases 1.0 to 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core reset of releases 1.0 to 2.0 has three faults. Every released revision has them,
+since they lie in the output stage, the link decoder, the reset synchronizer and the
+sample count's crossing, which release 2.0 takes unchanged from release 1.0.
+
+The first fault lets ``FLUSH`` complete a cut record. These releases clear the held second
+beat of a record at once when ``rst_n`` falls, but ``rsd_valid`` only at the next edge.
+Suppose ``rsd_valid`` is high with beat 0 of a ``RESEED`` record and ``rsd_ready`` is high,
+and ``rst_n`` falls between two edges. The receiver takes beat 0 at the next edge, and after
+the release the one-beat ``FLUSH`` (all zero, ``rsd_last`` high) is the next beat. A receiver
+that does not see ``rst_n`` takes it as beat 1. It then keeps a ``RESEED`` record with status
+``OK``, the true slot, code phase and carrier phase, carrier frequency 0 and epoch 0, and it
+never sees the ``FLUSH``. Beat 1 held back by ``rsd_ready`` low when the reset comes gives the
+same. A ``DIAG`` record is completed with a results entry of 0 in the same way. ``hyp_ready``
+is also cleared only at the first edge of reset, so a hypothesis word offered at that edge is
+taken and then dropped by the decoder, which is already in reset.
+
+With these releases, let the receiver take the engine's ``rst_n`` and drop a record in
+progress when it falls. The link sender must treat a word offered at the first edge of reset
+as lost, like the rest of the packet that the reset cuts.
+
+The second fault can leave a table entry undefined. The registers that select the SRAMs for a
+write are cleared at once when ``rst_n`` falls. A reset that falls just before an edge during
+a hypothesis table write or a slot configuration write changes the select, and in release 2.0
+the clock gate's enable, in the setup window of the macro and of the gate's latch. The entry
+can then be left undefined, although a core reset keeps both tables. Write both tables again
+after every core reset.
+
+The third fault gives a wrong epoch to a strobe soon after the release. The engine's copy of
+the sample count is cleared by the core reset and is valid again only after R5, while the
+engine samples ``tk_epoch`` from R2 on. A strobe sampled at R2 to R5 gives a ``NO_PEAK``
+record with epoch 0 instead of the current count. A strobe sampled at R6 or later carries
+the right epoch. ``hyp_ready`` rises at R2, so let the engine sample ``tk_epoch`` high no
+sooner than the fourth edge after the one at which ``hyp_ready`` first rises.
 
 Scan
 ----

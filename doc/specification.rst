@@ -12,7 +12,8 @@ the arithmetic that the reference model and the RTL share bit for bit, the units
 their pipelines, and the floorplan and clocking. It describes the ECO revision of release
 1.1, which adds the peak expiry (see Expiry_) to the revised outline of release 1.0, and
 the low-power product revision of release 2.0, which has the same function and clocks each
-SRAM port only in the cycles that select it (see `SRAM clock gating`_).
+SRAM port only in the cycles that select it (see `SRAM clock gating`_). Release 2.1 is
+release 2.0 with the core reset fix (see `Core reset`_).
 
 Arithmetic
 ----------
@@ -334,7 +335,8 @@ Every signal that crosses between the clocks goes through ``acq_sync``:
      - Asynchronous assertion, release through a two-stage reset synchronizer
 
 Each crossing is bounded in the constraints by a maximum delay of one core period
-(13.333 ns) with the clock latencies ignored, and has no hold check.
+(13.333 ns) with the clock latencies ignored, and has no hold check. Release 2.1 also times
+the assertion of ``rst_n`` to the handshake ports, as `Assertion timing`_ gives.
 
 The design is one flat level, so the sign-off command times it whole and no separate flat
 timing across a hierarchy is needed.
@@ -344,10 +346,10 @@ Test
 
 Full scan uses nine chains. Chain 8 holds the ``smp_clk`` flops alone, and chains 0 to 7
 hold the ``clk`` flops, balanced within 2%. ``scan_en`` is the test enable of every clock
-gate. In ``test_mode`` the reset synchronizers are bypassed and the SRAM chip selects are
-held inactive, so shifting never writes a memory. No chain ends on a synchronizer's first
-stage. The flops are swapped for their scan twins after the floorplan and stitched by
-location after the first global placement.
+gate. In ``test_mode`` the reset synchronizers, and in release 2.1 the reset stage, are
+bypassed and the SRAM chip selects are held inactive, so shifting never writes a memory. No
+chain ends on a synchronizer's first stage. The flops are swapped for their scan twins after
+the floorplan and stitched by location after the first global placement.
 
 Power
 -----
@@ -468,6 +470,233 @@ plan's 23 mW, which assumed the snapshot banks read one word a cycle for more of
 one word every 146 core cycles, so the saving for a whole wake is larger still (see
 ``runs/wake_energy.rst``).
 
+Core reset
+----------
+
+Release 2.1 changes how the core reset reaches the ports and the logic, makes ``FLUSH`` two
+beats long, and holds off the first strobe and the first link word after a reset until the
+engine's copy of the sample count is valid. Its sources are release 2.0's with
+``lp_eco/core_reset.patch``, and the change is made as an ECO on release 2.0's routed layout
+(see Floorplan_). Outside a core reset and the first cycles and records after it, every port
+behaves as in release 2.0, cycle for cycle. The edges R0 to R7 are those of :doc:`interface`
+under *Resets*, where R0 is the first edge of ``clk`` after ``rst_n`` rises.
+
+Two resets
+~~~~~~~~~~
+
+``u_core_reset`` (``acq_reset_sync``) keeps its two-stage synchronizer, whose flops are cleared
+as soon as ``rst_n`` falls and released through two edges. It adds a reset stage, the flop
+``staged``, which has no reset of its own and samples the synchronizer's output at every edge.
+The core then has two resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - In ``test_mode``
+     - Clears
+   * - Ports' reset (``port_rst_n``)
+     - The synchronizer's output (``rst_sync_n``)
+     - ``rst_n``
+     - ``hyp_ready`` (``acq_link``), ``rsd_valid`` (``acq_rsd_out``) and ``tk_wake_ack``
+       (``acq_wake``), asynchronously
+   * - Logic's reset (``core_rst_n``)
+     - The reset stage (``rst_staged_n``)
+     - ``rst_n``
+     - Every core unit, as the core reset did in release 2.0
+
+Each of the three port flops is cleared asynchronously by the ports' reset, and it is also
+held low at every edge while the logic's reset is asserted. ``hyp_ready`` is held low until
+the sample count is valid as well. ``rsd_data`` and ``rsd_last`` keep their synchronous clear
+by the logic's reset, because a receiver reads them only while ``rsd_valid`` is high.
+
+Assertion
+~~~~~~~~~
+
+Let ``rst_n`` fall between edges E − 1 and E. The synchronizer's flops are cleared at once,
+and with them the three port flops, which are therefore low at E when the timing of
+`Assertion timing`_ is met. At E the reset stage samples the synchronizer's low output, so the
+logic's reset is asserted just after E. The logic runs at E and at every edge before it. A
+transfer that a partner completes while a port is still high is therefore taken by running
+logic, and the reset drops it afterwards with the rest of the pending state. No port is high
+at an edge at which the logic behind it is in reset.
+
+The port flops need no edge to clear. They are known and low from power-up while ``rst_n`` is
+low, and they fall when ``rst_n`` falls while ``clk`` is stopped. A pulse of ``rst_n`` that
+begins and ends while ``clk`` is stopped leaves the synchronizer's output low, because only two
+edges can release it. The reset stage samples that low output at the first edge after the
+restart, so the logic is reset there. The rule of :doc:`interface` under *Peak expiry*, which
+asserts ``rst_n`` as ``clk`` restarts after a long stop, therefore still drops the snapshot,
+the peaks and their flags.
+
+Release and the sample count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the rise of ``rst_n`` meets the synchronizer's recovery time, the first stage takes 1 at
+R0 and the second at R1, which releases the ports' reset. The reset stage takes 1 at R2, which
+releases the logic, and R3 is the logic's first edge. Between R1 and R2 the logic's reset
+holds the port flops low.
+
+The logic's reset clears the engine's copy of the sample count, while the sample domain's
+count runs on. The copy comes through again in four edges. The count synchronizer
+(``u_count_sync``) takes the Gray count at R3 and R4, the decoder's registers take it at R5,
+and ``smp_count`` at R6. Release 2.1 counts these edges with a 3-bit counter in
+``acq_capture`` (``warmup``). The logic's reset clears it, and it counts at R3 to R6 and then
+stops. Its top bit is ``count_valid``, high after R6, and two registers wait for it:
+
+* Propagation registers the strobe as ``epoch_port <= tk_epoch && count_valid``. The first
+  edge that can sample ``tk_epoch`` is therefore R7, the edge at which ``count_sample`` takes
+  the valid count.
+* ``hyp_ready`` takes its next state ANDed with ``count_valid``, so it rises at R7, the eighth
+  edge after ``rst_n`` rises.
+
+Releases 1.0 to 2.0 release the logic after R1. Their copy of the count is valid in
+``smp_count`` after R5 and in ``count_sample`` after R6, but they take a strobe from R2 on, and
+``hyp_ready`` rises at R2. The bench of release 2.1 found this with its case of strobes sampled
+0 to 7 edges after the release. On release 2.0's RTL a strobe sampled at R2 to R5 gives a
+``NO_PEAK`` record with epoch 0 (``runs/reset_cases_2.0.rst``), and no earlier bench strobed
+this soon after a reset. :doc:`interface` lists it under *Erratum of releases 1.0 to 2.0*.
+
+FLUSH
+~~~~~
+
+At the first record boundary after a reset the output stage (``acq_rsd_out``) pushes beat 0
+of ``FLUSH``, type 0 with every other bit 0, with ``rsd_last`` low, and it sets
+``second_beat`` as for any two-beat record. The next beat is then the held beat, with
+``rsd_last`` high. The logic's reset clears the held beat, and ``FLUSH`` is the first record
+after the reset, so nothing has loaded it and beat 1 is all zero. The output stage pushes
+beat 0 at R3, and with ``rsd_ready`` high the two beats are transferred at R4 and R5.
+
+A record that the reset cuts leaves the receiver waiting for its last beat. The first beat
+after the release is beat 0 of ``FLUSH`` with ``rsd_last`` low, so the receiver's rule of
+:doc:`interface` under *Records cut by a core reset* discards the cut record, and ``FLUSH``
+starts a new record that its own beat 1 ends. A receiver with no record in progress takes
+``FLUSH`` as it comes. Either way the receiver sees ``FLUSH`` after every core reset, and
+nothing kept across the reset needs a defined state at power-up.
+
+First strobe after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset clears ``live_valid``, so no peak is valid after it, and a strobe's job gives a
+single ``NO_PEAK`` record. The earliest strobe is sampled at R7 and enters the epoch budget of
+`Pipelines and latency`_ as edge 0. Its record is loaded into the south buffer at edge 5
+(R12), and with ``rsd_ready`` high its last beat is transferred at edge 7 (R14). ``FLUSH`` has
+left the output stage at R5, the reset has cleared every pending status record, and no link
+word is taken before R8. No record therefore waits ahead of the ``NO_PEAK`` record, and the
+bound of 8 cycles holds. The bench's strobe sampled at R7 gave its record 7 cycles after the
+strobe.
+
+Table writes
+~~~~~~~~~~~~
+
+Every SRAM select, address and data input and every SRAM clock gate enable comes from
+registers on the logic's reset, directly or through logic. In release 2.1 that reset changes
+only just after an edge, when the reset stage changes. Its effect on these inputs is then a
+path from the reset stage through the reset tree and the registers' clears, which is timed
+like any path between registers, for setup at the next edge and for hold at the same edge
+(see `Assertion timing`_). A core reset therefore never changes an SRAM input or a gate
+enable in the window of a macro or of a gate's latch, and it cuts a table write between
+words. Each word is written whole or not at all.
+
+A hypothesis word that the link transfers at edge T is taken by the decoder at T + 1, which
+registers the write (``table_write``, ``table_address`` and ``table_data``), and the macro
+samples its select at T + 2 and writes the word. A slot configuration word takes the same
+steps through the state table's writer (``state_csb0``) when the writer is idle. The word is
+written if the logic still runs at T + 2, that is if ``rst_n`` falls after T + 1. The bench's
+cut-write cases let ``rst_n`` fall 2 ns before edge T + n, where n is the case's offset, and
+offset 0 cuts the word while it is offered at T. The tables were read back through a dump and
+through reseed records after a new capture and search:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Release 2.1 (``make reset-cases``)
+     - Release 2.0 (``runs/reset_cases_2.0.rst``)
+   * - 0
+     - Old. The word is not transferred.
+     - Old. The word is transferred and dropped.
+   * - 1
+     - Old
+     - Old
+   * - 2
+     - New
+     - Old
+   * - 3
+     - New
+     - New
+   * - 4 (hypothesis word only)
+     - New
+     - New
+
+In release 2.0 the registers that select a macro for a write are cleared at once when
+``rst_n`` falls. A fall just before T + 2 can then change the select in the macro's setup
+window, which a simulation without delays cannot show, and :doc:`interface` lists it as an
+erratum.
+
+Assertion timing
+~~~~~~~~~~~~~~~~
+
+The chip asserts ``rst_n`` from a flop on ``clk``, so the fall of each port is a path within one
+period, timed like a port path. ``constraints/acq_lp_eco_reset.sdc`` is release 2.1's copy of
+the functional constraints for the reset's assertion. It gives ``rst_n`` an input budget of
+1.0 ns, and a minimum of 0.0 ns, from the clock's mean arrival at the block's registers, as for
+every port budget. It times ``rst_n`` through the clears of the synchronizer and of the port
+flops to the three port pins against their output budgets. The release stays asynchronous,
+because the paths that end at the synchronizer's clears are cut. The time left inside the
+block is the period less the setup uncertainty, the port's output budget and the budget of
+``rst_n``. The slacks are those of the trial ECO (``runs/lp_eco_layout.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Output budget
+     - Time inside the block
+     - Slack at ss_100C_1v60
+     - Slack at ff_n40C_1v95
+   * - ``hyp_ready``
+     - 6.7 ns
+     - 13.333 − 0.4 − 6.7 − 1.0 = 5.233 ns
+     - +0.771 ns
+     - +3.701 ns
+   * - ``rsd_valid``
+     - 5.3 ns
+     - 13.333 − 0.4 − 5.3 − 1.0 = 6.633 ns
+     - +0.950 ns
+     - +4.719 ns
+   * - ``tk_wake_ack``
+     - 4.7 ns
+     - 13.333 − 0.4 − 4.7 − 1.0 = 7.233 ns
+     - +1.849 ns
+     - +5.426 ns
+
+The same constraints time the paths from the reset stage through the logic's clears to every
+SRAM input (395 pins) and every SRAM clock gate enable (14 gates). In the trial ECO their
+worst setup slack is +0.098 ns at ss_100C_1v60 (``u_state.u_macro/addr1[2]``) and their worst
+hold slack +1.255 ns at ff_n40C_1v95 (``u_snap2.u_macro/csb0``). Both rest on the SRAMs'
+typical views, so they are estimates. ``make reset-timing OUTLINE=lp_eco`` runs these checks
+at both corners on the extracted layout and fails on any negative slack or on a group
+without a path. ``make reset-timing-selftest`` gives ``rst_n`` a budget of 4.0 ns, which the
+ports cannot take, and passes only when the check fails.
+
+The analysis leaves clear arcs out by default, so these constraints switch them on, and
+``make reset-timing`` reports only the groups above. Followed everywhere, the logic's own
+clears give paths from the reset stage through its tree of about 7,000 clears into the logic,
+and these miss by more than 5 ns (5.3 ns at ss_100C_1v60 in the trial ECO, from
+``u_prop.count_sample`` to ``u_prop.delta``). Each ends at a register that is itself in reset
+at the next edge, or at a data register that a reset leaves undefined, so they need no timing.
+The release of the logic's clears is a path from the reset stage, and the functional
+constraints time its recovery check as before.
+
+The sign-off configuration keeps ``rst_n`` an asynchronous input, as its reset crossing
+requires, with a maximum delay of one period from the port and no hold check. Its timing
+follows no clear arc, so it does not carry the assertion paths above, and the reset timing
+check (``make reset-timing``) times them instead. The sign-off run of release 2.0 passed setup with
++0.524 ns, although the clear-arc paths of release 2.0 miss by up to 5.7 ns at ss_100C_1v60
+when they are followed, which shows that the sign-off's timing leaves clear arcs out.
+
 Pipelines and latency
 ---------------------
 
@@ -555,6 +784,10 @@ solves for 47% with the same netlist.
 
 The ECO revision keeps the revised outline's floorplan, pins and placement. Its new cells
 are placed in free sites beside their units, and no existing cell is moved or removed.
+Release 2.1 keeps release 2.0's floorplan, pins and placement in the same way, with one
+exception. Each of the three port flops is replaced by its twin with a clear, and the ready
+flop's twin is placed beside the driver of ``hyp_ready``, so the two repeaters that carried
+the old flop's output to the port are removed.
 
 Port budgets against distance
 -----------------------------
