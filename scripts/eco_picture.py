@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--area", required=True, help="x0 y0 x1 y1 in microns")
     parser.add_argument("--before", help="DEF of the layout before the change: cells that it lacks are drawn in red")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--marks", action="store_true",
+                        help="draw only the macros and the new cells, each new cell as a mark of at least 4 pixels")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
 
@@ -72,6 +74,16 @@ def main():
         counts[kind] += 1
         left = (x - x0) * scale
         top = (y1 - y - tall) * scale
+        # In marks only the macros and the new cells are drawn, the new ones large enough to see on a whole die
+        if args.marks:
+            if kind == "new":
+                side = 4.0
+                shapes.append(f'<rect x="{left - side / 2:.2f}" y="{top - side / 2:.2f}" width="{side:.2f}" '
+                              f'height="{side:.2f}" fill="{colour}"/>')
+            elif "sram" in master:
+                shapes.append(f'<rect x="{left:.2f}" y="{top:.2f}" width="{width * scale:.2f}" '
+                              f'height="{tall * scale:.2f}" fill="#c8c8c8" stroke="#404040" stroke-width="0.5"/>')
+            continue
         shapes.append(f'<rect x="{left:.2f}" y="{top:.2f}" width="{width * scale:.2f}" height="{tall * scale:.2f}" '
                       f'fill="{colour}" stroke="#404040" stroke-width="0.2"/>')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">'

@@ -182,7 +182,7 @@ def simulate(args, out, name, plusargs, sources):
     """Runs the bench, shows its progress lines as they come, and returns its verdict and lines."""
     out.mkdir(parents=True, exist_ok=True)
     files = out / f"{name}.f"
-    entries = [*sources, *args.model, *[f"-v {library}" for library in args.library], str(BENCH)]
+    entries = [*sources, *args.model, *[f"-v {library}" for library in args.library], str(Path(args.bench).resolve())]
     files.write_text("\n".join(entries) + "\n")
     log = out / f"{name}.log"
     command = shlex.split(args.simulator) + ["--top", "acq_range_tb", "-f", str(files), *plusargs]
@@ -250,6 +250,7 @@ def main():
     parser = argparse.ArgumentParser(description="Simulates strobes across the propagation range and checks "
                                                  "their records against the model.")
     parser.add_argument("--design", default="design.json", help="design description, whose RTL is simulated")
+    parser.add_argument("--bench", default=str(BENCH), help="range bench of the revision under test")
     parser.add_argument("--model", action="append", default=[], help="macro models (repeatable)")
     parser.add_argument("--library", action="append", default=[], help="cell model libraries (repeatable)")
     parser.add_argument("--out", required=True, help="work folder")

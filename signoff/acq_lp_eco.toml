@@ -55,3 +55,13 @@ name = "open_port"
 patch = "tests/faults/lp_eco_open_port.patch"
 command = "make reset-cases"
 says = "runs not as expected"
+
+# The trial ECO of runs/lp_eco_layout.rst added 79 cells and routed 163 nets again (the command's own counts, at
+# commit 9eb47b1), so the final ECO may add at most twice as many cells and route at most twice as many nets again.
+[[goal]]
+figure = "cells_added"
+max = 158
+
+[[goal]]
+figure = "nets_rerouted"
+max = 326
