@@ -274,7 +274,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function eco lp model checks synth place equiv early floorplan
+CI_STEPS := function eco lp lp-eco model checks synth place equiv early floorplan
 CI := $(B)/ci
 
 ci:
@@ -308,6 +308,11 @@ ci-eco:
 # Its copy of the sources starts from the ECO revision's, so it waits for the ECO step, which makes that copy.
 ci-lp: ci-eco
 	$(call ci_step,lp,$(MAKE) --no-print-directory lp-src && signoff run signoff/acq_lp.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp -D build=$(B) && $(MAKE) --no-print-directory equiv-lp-open)
+
+# Release 2.1: its bench on its sources, its reset cases on release 2.0's RTL, and the ports from power-up in four states
+# Its copy of the sources starts from release 2.0's, so it waits for that step.
+ci-lp-eco: ci-lp
+	$(call ci_step,lp-eco,$(MAKE) --no-print-directory lp-eco-src && signoff run signoff/acq_lp_eco.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp-eco -D build=$(B) && $(MAKE) --no-print-directory reset-cases-2.0 reset-start reset-start-2.0)
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)

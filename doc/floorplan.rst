@@ -642,6 +642,37 @@ propagation unit's staging and live registers had +0.03 ns of hold at the fast c
 against the repair's margin of 0.1 ns), and about 350 on scan inputs. They switch only when
 those registers load.
 
+Release 2.1
+-----------
+
+Release 2.1 is an ECO on release 2.0's routed database (``make layout OUTLINE=lp_eco``,
+``flow/eco_reset.tcl``). It keeps release 2.0's die, pins, pin order, placement, SRAM clock
+gates and clock tree. The new cells stand on fill sites beside their units, and the changed
+nets are routed again. ``runs/lp_eco_layout.rst`` records the eight runs that decided its
+form.
+
+* The reset stage flop stands beside the core reset synchronizer, on the same clock leaf, and
+  feeds the existing mux at the root of the core reset tree, so the tree itself is untouched.
+* The ports' reset is a new net from the synchronizer's second flop: a small mux beside that
+  flop for the test-mode bypass, a strong buffer, and a branch buffer beside each of the
+  three port flops.
+* The port flops become flops with a clear. The ready flop stood 1.6 mm from the north pin,
+  behind two repeaters, which the reset's path to the pin could not afford: its twin stands
+  beside the pin's driver, hangs on the nearest ungated clock leaf, and drives the old
+  output net through a buffer. The two repeaters and their antenna diodes are removed.
+* The sample count's warm-up counter stands by the count's watchdog in the capture unit.
+  Its flag gates the old next states of ``hyp_ready`` and of the strobe's register through
+  one AND gate each.
+* The reset stage joins scan chain 5 and the warm-up's flops chains 0 and 1, each between
+  the two consecutive flops that gain the least wire.
+
+.. image:: eco_lp_eco.png
+   :width: 600
+
+The picture, from ``make doc-eco-picture-lp-eco``, marks the ECO's new cells in red over the
+seven SRAMs. Most of them lie in the output stage near the south-east SRAM and along the
+ports' reset net.
+
 Routed results
 --------------
 

@@ -180,7 +180,7 @@ foreach entry $eco_registers {
   if {[dict exists $registers $name]} {
     error "register $name is already in the layout"
   }
-  dict set new_q_nets $name [odb::dbNet_create $block $name]
+  dict set new_q_nets $name [odb::dbNet_create $block [db_name $name]]
 }
 foreach entry $eco_leaves {
   lassign $entry net kind owner pin
@@ -263,7 +263,7 @@ foreach entry $eco_registers {
   if {![dict exists $scan_twins $master]} {
     error "register $name is a $master, which has no scan twin here"
   }
-  set flop [eco_inst [dict get $scan_twins $master] $instance]
+  set flop [eco_inst [dict get $scan_twins $master] [db_name $instance]]
   [$flop findITerm D] connect [eco_net $d_net]
   [$flop findITerm Q] connect [dict get $new_q_nets $name]
   if {[$flop findITerm RESET_B] ne "NULL"} {
