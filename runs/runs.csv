@@ -45,6 +45,7 @@ release-eco-2.0,c76aa06,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signo
 release-lp-2.0,c76aa06,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 equiv-eco-release-1.0-stage,be0f0c3,signoff equiv,8,46906,11792,,,,,,,acq_strip_eco_equiv with scan held at stage synthesis and the ECO pins at stage layout: 11789 of 11789 registers proved; with the forcing gate held at 1 delta[24] differs,PARTIAL
 reset-cases-2.0,81725a3,bench,8,,,,,,,,,release 2.1's bench on release 2.0's RTL with +rules=released; 7 runs pass and 5 fail as recorded (strobes core_reset wake flip saturate); the four-state start fails before the first edge,FAIL
-lp-eco-trial,9eb47b1,eco,8,48156,11796,0.204,0,0.053,,0,,core reset ECO on release 2.0's routed database; 79 cells added 5 removed 163 nets rerouted (the command's counts); rst_n to hyp_ready +0.771 ns at ss; reset stage to SRAM inputs +0.098 ns setup ss and +1.255 ns hold ff,
+lp-eco-trial,9eb47b1,eco,8,48164,11796,0.204,0,0.053,,0,,core reset ECO on release 2.0's routed database; 79 cells added 5 removed 163 nets rerouted (the command's counts); rst_n to hyp_ready +0.771 ns at ss; reset stage to SRAM inputs +0.098 ns setup ss and +1.255 ns hold ff,
 reset-cases-2.1,9eb47b1,bench,8,,,,,,,,,release 2.1's bench on its RTL: 12 of 12 runs pass; the four-state start passes; both new faults make 12 of 12 runs fail,PASS
 mutants-lp-eco,46d356e,signoff mutants,8,,,,,,,,,draw from release 2.1's sources judged with its bench: 25 of 30 (2 proved equivalent) and the control draw passes; the six survivors of the ECO revision and release 2.0 and no new one,FAIL
+record-lp-eco,da114c1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,whole run with --record; 30 checks pass; mutants 25 of 30 open; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326),OPEN

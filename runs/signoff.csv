@@ -31,6 +31,22 @@ acq-lp,setup_slack_ns,0.523597
 acq-lp,synth_cells,40211
 acq-lp,timed_endpoints,61754
 acq-lp,wire_length_um,3.04536e+06
+acq-lp-eco,bench_epoch_latency,7
+acq-lp-eco,bench_pass_cycles,2046
+acq-lp-eco,bench_search_end_cycles,298
+acq-lp-eco,cell_area_um2,633016
+acq-lp-eco,core_area_um2,5.98764e+06
+acq-lp-eco,die_area_um2,6.09164e+06
+acq-lp-eco,excepted_endpoints,14886
+acq-lp-eco,exceptions,16
+acq-lp-eco,hold_slack_ns,0.045765
+acq-lp-eco,max_delays_ns,13.333
+acq-lp-eco,period_ns,13.333
+acq-lp-eco,power_mw,46.133
+acq-lp-eco,setup_slack_ns,0.144334
+acq-lp-eco,synth_cells,40349
+acq-lp-eco,timed_endpoints,61786
+acq-lp-eco,wire_length_um,3.06861e+06
 acq-strip,bench_epoch_latency,7
 acq-strip,bench_pass_cycles,2046
 acq-strip,bench_search_end_cycles,298

@@ -6,16 +6,17 @@ time the receiver wakes from sleep it captures a 4 ms snapshot of 2-bit I and Q 
 4.092 Msps, searches narrow code and Doppler windows for up to 12 satellites with eight
 correlator lanes at 75 MHz, and hands each tracking channel a seed advanced to the live
 sample epoch. It is one flat sky130hd block with seven SRAMs, laid out in an L around the
-always-on timekeeper, and delivered in four revisions:
+always-on timekeeper, and delivered in five revisions:
 
 | Revision | Release | Goes to | What it is |
 |---|---|---|---|
 | Base | 1.0 | Early shuttle | The designed outline, as released, with the erratum below |
 | Revised outline | 1.0 | Superseded by the ECO revision | The base's netlist in an outline that cedes a 244.80 µm strip along the south edge |
 | ECO revision | 1.1 | Superseded by release 2.0 | The revised outline's routed layout with the peak expiry added as an ECO, with the same pins, pin order, outline and placement |
-| Low-power revision | 2.0 | Product tape-out | The ECO revision's function with a clock gate on every SRAM port, synthesized and laid out afresh in the revised outline, with its die, pins and pin order |
+| Low-power revision | 2.0 | Superseded by release 2.1 | The ECO revision's function with a clock gate on every SRAM port, synthesized and laid out afresh in the revised outline, with its die, pins and pin order |
+| Core reset fix | 2.1 | Product tape-out | Release 2.0's routed layout with the core reset fix added as an ECO, with the same pins, pin order, outline, placement and SRAM clock gates |
 
-![Routed layout of release 2.0](doc/layout_lp.png)
+![Routed layout of release 2.1](doc/layout_lp_eco.png)
 
 Erratum of release 1.0
 ----------------------
@@ -30,38 +31,101 @@ more than 2^32 − 2^24 samples (1,045.5 s) while the block holds a snapshot or 
 assert `rst_n` when it restarts (`doc/interface.rst`, *Peak expiry* and *Erratum of release
 1.0*).
 
+Erratum of releases 1.0 to 2.0
+------------------------------
+
+A core reset in every released revision clears the held second beat of a record at once
+but `rsd_valid` only at the next edge, and sends a one-beat `FLUSH` after the release. A
+receiver that does not see `rst_n` can then complete a cut record with the `FLUSH`: a
+`RESEED` record with status `OK`, a true slot, code and carrier phase, and carrier
+frequency 0 and epoch 0. A hypothesis word offered at the first edge of reset is taken and
+dropped. A reset that falls just before an edge during a hypothesis-table or
+slot-configuration write can leave that entry undefined, and a strobe in the first edges
+after a release gives `NO_PEAK` with epoch 0. The workarounds: let the receiver take the
+engine's `rst_n` and drop a record in progress on it, treat a word offered at the first edge
+of reset as lost, write both tables again after a core reset, and strobe no sooner than
+the fourth edge after `hyp_ready` first rises (`doc/interface.rst`, *Erratum of releases
+1.0 to 2.0*). Release 2.1 fixes all four.
+
 Targets and results
 -------------------
 
-Every figure below comes from the release run of commit `c76aa06` (`runs/release_2.0.rst`): `make signoff` built the four revisions from the sources on a clean clone, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The base's, the revised outline's and the ECO revision's figures equal those of release 1.1, and release 2.0's those of its recording run (`runs/signoff_records_2.0.rst`). Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
+The first four columns come from the release run of commit `c76aa06` (`runs/release_2.0.rst`): `make signoff` built the four released revisions from the sources on a clean clone, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The base's, the revised outline's and the ECO revision's figures equal those of release 1.1, and release 2.0's those of its recording run (`runs/signoff_records_2.0.rst`). Release 2.1's column comes from its whole recording run at commit `da114c1` (`runs/signoff_records_2.1.rst`) and the project's checks on that layout; its release run of `make signoff` over the five revisions has not been made yet. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
-| Target | Specification | Base | Revised outline | ECO revision | Release 2.0 |
-|---|---|---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns | +0.524 ns |
-| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns | +4.869 ns |
-| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns | +0.045 ns |
-| Half-cycle SRAM read; SRAM clock gates' enables | slack ≥ 0 | | | | +3.094 ns; +5.300 ns setup, +0.498 ns hold |
-| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed | 40,211 synthesized, 48,089 placed |
-| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | |
-| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
-| Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline |
-| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed |
-| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 |
-| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 |
-| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) |
-| Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins |
-| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less |
-| SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) |
-| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) |
-| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns |
-| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
-| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched | **1 at first, 2 after repair**, by one track each |
-| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
-| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical | 133 and both supply pins identical to the revised outline's, pin order identical |
-| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors |
-| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
+| Target | Specification | Base | Revised outline | ECO revision | Release 2.0 | Release 2.1 |
+|---|---|---|---|---|---|---|
+| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns | +0.524 ns | +0.144 ns |
+| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns | +4.869 ns | +4.360 ns |
+| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns | +0.045 ns | +0.046 ns |
+| Half-cycle SRAM read; SRAM clock gates' enables | slack ≥ 0 | | | | +3.094 ns; +5.300 ns setup, +0.498 ns hold | +3.105 ns; +5.300 ns setup, +0.498 ns hold |
+| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed | 40,211 synthesized, 48,089 placed | 40,349 synthesized, 48,164 placed, 79 added by the ECO (at most 158), 5 removed, none moved |
+| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | | 163 (at most 326) |
+| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
+| Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline | as the revised outline |
+| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed | 47.17% sized as release 2.0 (at most 48%), 48.48% routed |
+| Core reset: `rst_n` to the three handshake ports, reset stage to every SRAM input and gate enable, through the clears | 2.1: slack ≥ 0 with `rst_n` at most 1.0 ns after the clock edge, each port against its budget | erratum | erratum | erratum | erratum | +0.771 ns at ss (`hyp_ready`); +0.098 ns setup, +1.255 ns hold (`make reset-timing`) |
+| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 | 7, the first strobe after a core reset too |
+| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 |
+| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) | met (`make range-sim-lp-eco`, `make expiry-bench-lp-eco`) |
+| Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins | **46.13 mW** |
+| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less | not run |
+| SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) | exactly those cycles at all 14 ports, after the first cycle from power-up |
+| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) |
+| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns | 0.200 ns, 0.073 ns |
+| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
+| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched | **1 at first, 2 after repair**, by one track each | release 2.0's, the ECO's incremental routing aside |
+| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
+| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical | 133 and both supply pins identical to the revised outline's, pin order identical | 133 and both supply pins identical to the revised outline's, pin order identical |
+| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset | Final netlist equal to the resynthesized patched copy and to its RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors | 99.46%, 99.33%; **25 of 30**, 19 of 20, the same six survivors |
+| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most | 10 ps at most; reset models with arcs from `rst_n` to the three handshake ports |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF OPEN** in its recording run: 30 checks passed, the mutant draw open (`signoff/pending`); no release run yet |
+
+Release 2.1
+-----------
+
+Release 2.1 is the product revision with the core reset fixed. The reset acts in two steps:
+`rst_n` clears the reset synchronizer at once, whose output is now the ports' reset and
+clears `hyp_ready`, `rsd_valid` and `tk_wake_ack` without waiting for an edge, and a reset
+stage that samples the synchronizer at each edge resets the logic behind them one edge
+later. `FLUSH` has two beats, the first with `rsd_last` low, and the interface gives the
+receiver's rule for a cut record, so a receiver that never sees `rst_n` always sees `FLUSH`
+and drops the cut record. The engine takes no strobe and no link word until its copy of the
+sample count has come through its synchronizer after a reset: `hyp_ready` rises at the
+eighth edge after `rst_n` rises. Outside a core reset and the records after it, every port
+behaves as in release 2.0, cycle for cycle (`doc/specification.rst`, *Core reset*;
+`doc/interface.rst`, *Resets*). Your chip must assert `rst_n` from a flop on `clk`, at most
+1.0 ns after the clock edge as the block's registers see it (`doc/integration.rst`,
+*Resets*).
+
+The change is a patch in `lp_eco/` that make applies to release 2.0's copy of the sources,
+so every released revision rebuilds unchanged. The tests came first: release 2.1's bench, a
+patch of its own copy with a receiver that sees only the link's ports, fails on release
+2.0's RTL in five runs as `runs/reset_cases_2.0.rst` records, and passes on 2.1
+(`make reset-cases-2.0`, `make reset-cases`); a four-state start shows the ports unknown
+before the first edge in release 2.0 and known and low in 2.1 (`make reset-start-2.0`,
+`make reset-start`). The strobe cases also found the epoch-0 fault that the warm-up fixes.
+
+The fix is an ECO on release 2.0's routed database (`make layout OUTLINE=lp_eco`,
+`flow/eco_reset.tcl`, `runs/lp_eco_layout.rst`). It keeps release 2.0's die, pins, pin order,
+placement, SRAM clock gates and clock tree, adds 79 cells on free sites (at most 158, twice
+its trial's), routes 163 nets again (at most 326), and removes five cells: the three port
+flops, replaced by twins with a clear, and two repeaters of the ready flop's old wire, since
+its twin stands beside the north pin. Its configuration, `signoff/acq_lp_eco.toml`, includes
+the locked `signoff/acq-lp-eco.limits.toml`. The sign-off command's timing keeps `rst_n` an
+asynchronous input and does not follow the flops' clear arcs, so `make reset-timing` times
+the reset's assertion through them at both corners, with the budgets of
+`constraints/acq_lp_eco_reset.sdc`: `rst_n` to each handshake port against its output
+budget, and the reset stage to every SRAM input and SRAM clock gate enable. Its selftest
+fails it with `rst_n` 4 ns late.
+
+Release 2.1's whole recording run at `da114c1` ends in `SIGNOFF OPEN` with 30 checks passed
+and the mutant draw open (`runs/signoff_records_2.1.rst`). Its power is 46.13 mW against the
+goal of 52.0 mW, an estimate. Its four faults fail as they must: release 2.0's two of the
+clock-pin check, and the released one-beat `FLUSH` and a ready port open at the first edge of
+reset, both caught by the new bench. The hand-off writes its views, with reset models that
+carry arcs from `rst_n` to the three handshake ports (`make handoff`). The release run of
+`make signoff` over the five revisions has not been made.
 
 Release 2.0
 -----------
@@ -98,7 +162,7 @@ project's own power run of one wake, a 4 ms capture and a full-table search on t
 netlist, gives 324.8 µJ for the ECO revision and 209.6 µJ for release 2.0
 (`make wake-energy`, `runs/wake_energy.rst`). All of these are estimates.
 
-`make signoff` rebuilds all four revisions from a clean checkout and judges each in a whole
+At release 2.0, `make signoff` rebuilt all four revisions from a clean checkout and judged each in a whole
 run with `--release`. Release 2.0 is commit `c76aa06` (tag `v2.0`), and
 `runs/release_2.0.rst` records its one run of `make signoff`, from start to end on a clean
 clone with an empty `build/`: 54 of its 56 steps passed. The base and the revised outline end
@@ -134,6 +198,18 @@ What is closed and what is open
 
 Closed:
 
+* Release 2.1's RTL change as a patch on release 2.0's sources, its bench with the new
+  cases, which fail on release 2.0's RTL as recorded and pass on 2.1, the four-state start,
+  the ECO on release 2.0's database within its bounds, the reset timing through the clears
+  at both corners, the clock-pin check and its two faults on the ECO's netlist, the two new
+  faults, the power goal (46.13 mW, an estimate), the project's checks on the 2.1 layout
+  (floorplan with the kept pins, scan shift through all nine chains, four-state outputs,
+  clock window, supply feed points, utilization, range simulation, the expiry's unit bench),
+  the hand-off views with reset models, and its recording run, in which every check passes
+  but the mutant draw.
+* The sign-off command's equivalence of the ECO revision with release 1.0, which now passes
+  with the new flags' holds at stage `layout` (`runs/eco_equiv.rst`).
+
 * The specification, the interface and the review of the plan and of the release 1.1 plan,
   with a test or run for each of the 22 findings (`doc/design_review.rst`).
 * The RTL at full size, eight lanes and seven SRAMs, frozen at release 1.0, and the peak
@@ -168,6 +244,25 @@ Closed:
   pins and pin order equal the revised outline's.
 
 Open:
+
+* Release 2.1 has no release run yet: `make signoff` over the five revisions, from a clean
+  clone with an empty `build/`, takes over three hours and is the next step. Its figures
+  above come from its recording run.
+* Release 2.1 is not signed off, like releases 1.1 and 2.0: its mutant draw, judged with its
+  own bench, holds exactly their six survivors and none from the core reset fix, and catches
+  25 of 30 against 26 (`signoff/pending`, `tb/README.rst`).
+* The sign-off command does not time the core reset's assertion through the flops' clears;
+  `make reset-timing` times the paths that matter (to the handshake ports, the SRAM inputs
+  and the SRAM clock gates' enables). Followed everywhere, the logic's own clears give paths
+  from the reset stage through the reset tree into registers that are in reset or hold data
+  that a reset leaves undefined, which miss by several nanoseconds and are not timed.
+* From power-up, release 2.1's logic is reset at the first edge of `clk` with `rst_n` low, so
+  the SRAM selects and gate enables are unknown in the first cycle; the clock-pin check
+  counts that cycle and does not judge it. The SRAMs' contents are undefined at power-up in
+  any case.
+* The bench of release 2.1 checks the reset in a simulation without delays: a write cut in a
+  macro's setup window and a port that falls inside a partner's capture window are left to
+  the reset timing.
 
 * Release 2.0 is not signed off, for the same reason as the ECO revision: its draw, judged
   with the locked bench alone, holds exactly the ECO revision's six survivors and no new
@@ -211,11 +306,11 @@ Documents
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | The plan: arithmetic, the expiry, units, pipelines, clocks, modes, crossings, epoch budget, power, the SRAM clock gating and its power budget, the utilization target |
-| `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes, the peak expiry and the erratum of release 1.0 |
-| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, the layouts |
-| `doc/design_review.rst` | Faults found in the plan and in the release 1.1 and 2.0 plans, their fixes and the runs that cover them |
-| `doc/integration.rst` | A guide to the hand-off of the four revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
-| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry and the SRAM clock-pin check |
+| `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes, records cut by a core reset, the peak expiry and the errata of release 1.0 and of releases 1.0 to 2.0 |
+| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, release 2.1's ECO, the layouts |
+| `doc/design_review.rst` | Faults found in the plan and in the release 1.1, 2.0 and 2.1 plans, their fixes and the runs that cover them |
+| `doc/integration.rst` | A guide to the hand-off of the five revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
+| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry, the SRAM clock-pin check and release 2.1's bench |
 | `model/README.rst` | The reference model, with the expiry, and the generated test cases |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and roles |
 | `runs/` | A table of the runs that decided something, a record of each, and `signoff.csv` |
@@ -237,9 +332,13 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make outline` | Sizes the outline from the synthesized netlist into `flow/outline.tcl` (at RTL freeze) |
 | `make check-outline` | Holds the sized utilization to 42% and 47% within the outline's rounding |
 | `make place` | Layout through detailed placement, with the constraint and supply checks |
-| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it, `OUTLINE=lp` release 2.0 |
+| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it, `OUTLINE=lp` release 2.0, `OUTLINE=lp_eco` release 2.1 on it |
 | `make eco-src`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make lp-src`, `make lp-synth` | Release 2.0's copy under `build/lp/src`, the ECO's copy with the patches in `lp/`, and its synthesis |
+| `make lp-eco-src`, `make lp-eco-synth` | Release 2.1's copy under `build/lp_eco/src`, release 2.0's copy with the patches in `lp_eco/`, and its synthesis |
+| `make reset-cases`, `make reset-cases-2.0` | Release 2.1's bench on its sources, and on release 2.0's RTL, where five runs must fail as recorded |
+| `make reset-start`, `make reset-start-2.0` | The handshake ports from power-up with `rst_n` low, in four states, on release 2.1 and on release 2.0 |
+| `make reset-timing OUTLINE=lp_eco` | The core reset's assertion through the clears on release 2.1's layout, at both corners; `reset-timing-selftest` makes `rst_n` late |
 | `make equiv-lp-open` | Release 2.0's synthesized netlist, its SRAM gates held open, against the ECO revision's RTL |
 | `make clock-pin-check OUTLINE=lp` | The edges at every SRAM clock pin of the final netlist against the cycles that select its port, in the workload run; `clock-pin-check-selftest` plants its two faults |
 | `make power-groups REPORT=FOLDER`, `make wake-energy OUTLINE=lp` | The workload power of a sign-off report by group, and the energy of one wake on a final netlist |
@@ -250,8 +349,8 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make early` | The sign-off command's early checks on the placed layout |
 | `make check-floorplan` | The placed layout against the floorplan and scan plan |
 | `make handoff` | GDS, abstract, timing models, netlist, parasitics, constraints and pin order of each revision, read back by `make check-handoff` |
-| `make record-base`, `make record-strip`, `make record-eco`, `make record-lp` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
-| `make signoff` | The four revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
+| `make record-base`, `make record-strip`, `make record-eco`, `make record-lp`, `make record-lp-eco` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
+| `make signoff` | The five revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks on the RTL (lock, design, bench, coverage and mutants), the unit bench of the
