@@ -784,10 +784,14 @@ solves for 47% with the same netlist.
 
 The ECO revision keeps the revised outline's floorplan, pins and placement. Its new cells
 are placed in free sites beside their units, and no existing cell is moved or removed.
-Release 2.1 keeps release 2.0's floorplan, pins and placement in the same way, with one
-exception. Each of the three port flops is replaced by its twin with a clear, and the ready
-flop's twin is placed beside the driver of ``hyp_ready``, so the two repeaters that carried
-the old flop's output to the port are removed.
+Release 2.1 keeps release 2.0's floorplan, pins and placement in the same way, with five
+cells removed. Each of the three port flops (``u_link.hyp_ready``, ``u_rsd_out.rsd_valid``,
+``u_seq.u_wake.tk_wake_ack``) is replaced by its twin with a clear, because the ports' reset
+must clear them without an edge and the plain flops have no clear pin. The ready flop stood
+1.6 mm from the north pin, behind two repeaters (``rebuffer3641`` and ``rebuffer3642``) that
+took 1.6 ns, and with them the reset's assertion missed ``hyp_ready``'s budget by 0.7 ns.
+Its twin is therefore placed beside the pin's driver, and the two repeaters, which would
+carry nothing, are removed with the antenna diodes on their wire.
 
 Port budgets against distance
 -----------------------------
