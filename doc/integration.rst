@@ -156,6 +156,11 @@ folder holds:
      - Timing models
      - Chip-level timing of the ports in ``func`` (see `Timing models and the budgets`_).
        Each corner is written in a session of its own.
+   * - ``acq_reset_ss_100C_1v60.lib``, ``acq_reset_tt_025C_1v80.lib``,
+       ``acq_reset_ff_n40C_1v95.lib`` (release 2.1 only)
+     - Reset models
+     - Chip-level timing of the core reset's assertion (see `Assertion through the reset
+       models`_). Written with ``constraints/acq_lp_eco_reset.sdc``, one corner a session.
    * - ``acq_ss_100C_1v60.spef``, ``acq_tt_025C_1v80.spef``, ``acq_ff_n40C_1v95.spef``
      - Parasitics
      - Flat timing of ``acq.v`` at each corner, extracted from the final layout
@@ -438,6 +443,20 @@ release with the block's latency. Time the release through the model in one of t
 The second bound is never looser than the block's own. The latency inside the arc is that
 of the synchronizer, which is at most the model's late latency, so a release that meets
 the lowered bound through the model also meets 13.333 ns from the pin in flat timing.
+
+Assertion through the reset models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models above follow the timer's defaults, which leave the flops' clear arcs out,
+so they have no path from ``rst_n`` to a port. For release 2.1 the hand-off also holds reset
+models, written with the clear arcs followed and ``rst_n`` timed as a clocked input. Each has
+an arc from ``rst_n`` to ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack``, which you time with
+your flop's launch on ``clk`` and the three ports' capture flops, with clear arcs followed in
+your own timer too. ``make check-handoff`` requires the three arcs in every reset model. It
+does not compare them with flat timing; ``make reset-timing OUTLINE=lp_eco`` times the same
+paths flat on the block (``runs/signoff_records_2.1.rst``). Use the timing models for every
+other path, since the reset models also carry the logic's own clear paths, which the block
+does not time.
 ``make check-handoff`` applies this bound to both ports at every corner and fails if it
 leaves more slack through the model than the block's bound leaves flat. The bounds in
 the release layouts (commit d50ed8c) were these, with the latencies in brackets:
