@@ -659,23 +659,23 @@ block is the period less the setup uncertainty, the port's output budget and the
    * - ``hyp_ready``
      - 6.7 ns
      - 13.333 − 0.4 − 6.7 − 1.0 = 5.233 ns
-     - +0.771 ns
-     - +3.701 ns
+     - +0.346 ns
+     - +3.545 ns
    * - ``rsd_valid``
      - 5.3 ns
      - 13.333 − 0.4 − 5.3 − 1.0 = 6.633 ns
-     - +0.950 ns
-     - +4.719 ns
+     - +0.525 ns
+     - +4.563 ns
    * - ``tk_wake_ack``
      - 4.7 ns
      - 13.333 − 0.4 − 4.7 − 1.0 = 7.233 ns
-     - +1.849 ns
-     - +5.426 ns
+     - +1.423 ns
+     - +5.270 ns
 
 The same constraints time the paths from the reset stage through the logic's clears to every
 SRAM input (395 pins) and every SRAM clock gate enable (14 gates). In the trial ECO their
-worst setup slack is +0.098 ns at ss_100C_1v60 (``u_state.u_macro/addr1[2]``) and their worst
-hold slack +1.255 ns at ff_n40C_1v95 (``u_snap2.u_macro/csb0``). Both rest on the SRAMs'
+worst setup slack is +0.096 ns at ss_100C_1v60 (``u_state.u_macro/addr1[2]``) and their worst
+hold slack +1.266 ns at ff_n40C_1v95 (``u_snap2.u_macro/csb0``). Both rest on the SRAMs'
 typical views, so they are estimates. ``make reset-timing OUTLINE=lp_eco`` runs these checks
 at both corners on the extracted layout and fails on any negative slack or on a group
 without a path. ``make reset-timing-selftest`` gives ``rst_n`` a budget of 4.0 ns, which the

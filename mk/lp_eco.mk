@@ -98,7 +98,7 @@ define reset_timing
 	@failed=0; for corner in $(RESET_CORNERS); do \
 	  ACQ_CORNER=$$corner ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_NETLIST=$(LP_ECO_FINAL)/final.v \
 	  ACQ_SPEF=$(LP_ECO_FINAL)/final.$$corner.spef ACQ_RESET_SDC=$(2) \
-	  sta -no_init -exit scripts/reset_timing.tcl > $(1)/$$corner.log 2>&1; status=$$?; \
+	  $(RUN_LAYOUT) $(1)/$$corner.tool.log scripts/reset_timing.tcl > $(1)/$$corner.log 2>&1; status=$$?; \
 	  grep -h '^reset_timing:' $(1)/$$corner.log; \
 	  if [ $$status -ne 0 ] || ! grep -q "^reset_timing: passed at $$corner" $(1)/$$corner.log; then failed=1; fi; \
 	done; test $$failed -eq 0

@@ -54,7 +54,11 @@ Run by run
      - Those two next states are the old ones ANDed with the warm-up's flag
      - Clean at both corners
 
-The trial's stage log and the reset timing check (``make reset-timing OUTLINE=lp_eco``) give:
+The ``rst_n`` figures of the runs above were read with the first form of the reset timing
+check, in OpenSTA. The committed check runs in the layout tool's timer, which counts the
+port budgets' reference register with its early clock latency at the capture edge, 0.42 ns
+before the launch's, and so reads these paths 0.42 ns worse. The trial's stage log and the
+committed check (``make reset-timing OUTLINE=lp_eco``) give:
 
 .. code-block:: text
 
@@ -62,9 +66,9 @@ The trial's stage log and the reset timing check (``make reset-timing OUTLINE=lp
    ECO: routed, new paths: setup 0.083 ns, hold 0.139 ns
    final func_ss_100C_1v60    setup    0.204 ns  tns     0.000 ns  hold    0.377 ns
    final func_ff_n40C_1v95    setup    4.288 ns  tns     0.000 ns  hold    0.053 ns
-   reset_timing: ss_100C_1v60, rst_n to hyp_ready, max: slack 0.771 ns at hyp_ready
-   reset_timing: ss_100C_1v60, reset stage to SRAM inputs and gate enables, max: slack 0.098 ns at u_state.u_macro/addr1[2]
-   reset_timing: ff_n40C_1v95, reset stage to SRAM inputs and gate enables, min: slack 1.255 ns at u_snap2.u_macro/csb0
+   reset_timing: ss_100C_1v60, rst_n to hyp_ready, max: slack 0.346 ns at hyp_ready
+   reset_timing: ss_100C_1v60, reset stage to SRAM inputs and gate enables, max: slack 0.096 ns at u_state.u_macro/addr1[2]
+   reset_timing: ff_n40C_1v95, reset stage to SRAM inputs and gate enables, min: slack 1.266 ns at u_snap2.u_macro/csb0
 
 The sign-off command counts 79 cells added, 5 removed and 163 nets routed again on the trial
 (its ``frozen`` check, run with ``--only frozen,equiv``, both passed). The stage's own count

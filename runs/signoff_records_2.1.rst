@@ -89,13 +89,13 @@ layout, since the command does not follow the clear arcs.
      - +10.383 ns, +0.354 ns
      - ``u_seq.u_wake.tk_wake_ack`` and ``u_link.hyp_ready`` from ``u_core_reset.u_sync.stage[1]``
    * - ``rst_n`` to ``hyp_ready``, ``rsd_valid``, ``tk_wake_ack`` (ss, through the clears)
-     - +0.771, +0.950, +1.849 ns
+     - +0.346, +0.525, +1.423 ns
      - ``rst_n`` 1.0 ns after the clock edge, each port against its budget
    * - Same at ff
-     - +3.701, +4.719, +5.426 ns
+     - +3.545, +4.563, +5.270 ns
      -
    * - Reset stage to every SRAM input and gate enable, through the clears
-     - +0.098 ns setup (ss), +1.255 ns hold (ff)
+     - +0.096 ns setup (ss), +1.266 ns hold (ff)
      - ``u_state.u_macro/addr1[2]``; ``u_snap2.u_macro/csb0``
 
 The worst setup path now ends at the ready flop, which the ECO moved beside the north pin:

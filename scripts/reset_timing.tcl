@@ -11,7 +11,7 @@ link_design acq
 read_spef $::env(ACQ_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(ACQ_RESET_SDC)
-if {![sta::preset_clr_arcs_enabled]} {
+if {![info exists ::sta_preset_clear_arcs_enabled] || !$::sta_preset_clear_arcs_enabled} {
   puts "reset_timing: FAILED, the constraints do not let the analysis follow clear arcs"
   exit 1
 }

@@ -63,7 +63,7 @@ The first four columns come from the release run of commit `c76aa06` (`runs/rele
 | Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
 | Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline | as the revised outline |
 | Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed | 47.17% sized as release 2.0 (at most 48%), 48.48% routed |
-| Core reset: `rst_n` to the three handshake ports, reset stage to every SRAM input and gate enable, through the clears | 2.1: slack ≥ 0 with `rst_n` at most 1.0 ns after the clock edge, each port against its budget | erratum | erratum | erratum | erratum | +0.771 ns at ss (`hyp_ready`); +0.098 ns setup, +1.255 ns hold (`make reset-timing`) |
+| Core reset: `rst_n` to the three handshake ports, reset stage to every SRAM input and gate enable, through the clears | 2.1: slack ≥ 0 with `rst_n` at most 1.0 ns after the clock edge, each port against its budget | erratum | erratum | erratum | erratum | +0.346 ns at ss (`hyp_ready`); +0.096 ns setup, +1.266 ns hold (`make reset-timing`) |
 | Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 | 7, the first strobe after a core reset too |
 | One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 |
 | No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) | met (`make range-sim-lp-eco`, `make expiry-bench-lp-eco`) |
