@@ -165,3 +165,36 @@ estimates, since they rest on the SRAMs' typical-only views.
 
 The picture of the ECO's cells is ``doc/eco_lp_eco.png``, and of the layout
 ``doc/layout_lp_eco.png``.
+
+Project checks on the same layout
+---------------------------------
+
+The project's own checks ran one after another on the layout of this run, at commit
+``4525e21``, which changed only documents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan-final OUTLINE=lp_eco``
+     - 77 passed, 0 failed: kept pins identical, south pins in order, sized utilization
+       47.17% (at most 48% in the kept outline), 48.48% routed
+   * - ``make scan-sim OUTLINE=lp_eco``
+     - all nine chains shift with 0 flops wrong
+   * - ``make xcheck-final OUTLINE=lp_eco``
+     - no unknown control output after reset, with a core reset in mid-traffic
+   * - ``make clock-report OUTLINE=lp_eco``
+     - 0 port registers outside the clock window at either corner
+   * - ``make check-power-sources OUTLINE=lp_eco``
+     - the committed feed points match the final DEF
+   * - ``make clock-pin-check OUTLINE=lp_eco`` and its selftest
+     - passed, after one cycle from power-up before the logic's reset acted; both faults caught
+   * - ``make reset-timing OUTLINE=lp_eco`` and its selftest
+     - passed at both corners; a reset 4 ns late fails
+   * - ``make reset-cases``, ``make expiry-bench-lp-eco``, ``make range-sim-lp-eco``
+     - 12 of 12 runs, the unit bench, and the three cases of the range simulation pass
+   * - ``make handoff``, ``make check-handoff-selftest``
+     - the views of all five revisions read back; release 2.1's pins, supply pins and pin
+       order equal the revised outline's, its models lie within 10 ps of flat timing, its
+       reset models carry the three arcs from ``rst_n``; all six bad cases fail
