@@ -296,7 +296,10 @@ that avoids all of them.
      - ``make reset-timing OUTLINE=lp_eco``, which times ``rst_n`` to the three ports through
        the clears at both corners, and ``make reset-timing-selftest``, which fails it with
        ``rst_n`` 4 ns late. The bench's word offered at the first edge of reset
-       (``core_reset``), which must not be transferred.
+       (``core_reset``), which must not be transferred. The sign-off's own timing does not
+       carry these paths, since it follows no clear arc; a timing run of the sign-off with the
+       clear arcs followed met them by more (``runs/lp_eco_clear_arcs.rst``), and the paths
+       that it found through the logic's clears have no proof yet that would make them false.
    * - DR-30
      - With the reset taking effect only at clock edges through the synchronizer, the ports
        are undefined for two or three edges after power-up. A receiver already running can

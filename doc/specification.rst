@@ -686,16 +686,27 @@ The analysis leaves clear arcs out by default, so these constraints switch them 
 clears give paths from the reset stage through its tree of about 7,000 clears into the logic,
 and these miss by more than 5 ns (5.3 ns at ss_100C_1v60 in the trial ECO, from
 ``u_prop.count_sample`` to ``u_prop.delta``). Each ends at a register that is itself in reset
-at the next edge, or at a data register that a reset leaves undefined, so they need no timing.
-The release of the logic's clears is a path from the reset stage, and the functional
+at the next edge, at a data register that a reset leaves undefined, or at the enable of one of
+the logic's own clock gates, which clocks only such registers. That is the design's argument
+for leaving them untimed; no check of the project proves it yet (see below). The release of the logic's clears is a path from the reset stage, and the functional
 constraints time its recovery check as before.
 
-The sign-off configuration keeps ``rst_n`` an asynchronous input, as its reset crossing
-requires, with a maximum delay of one period from the port and no hold check. Its timing
+The sign-off configuration keeps ``rst_n`` an asynchronous input, as in the released
+revisions, with a maximum delay of one period from the port and no hold check. Its timing
 follows no clear arc, so it does not carry the assertion paths above, and the reset timing
 check (``make reset-timing``) times them instead. The sign-off run of release 2.0 passed setup with
 +0.524 ns, although the clear-arc paths of release 2.0 miss by up to 5.7 ns at ss_100C_1v60
 when they are followed, which shows that the sign-off's timing leaves clear arcs out.
+
+The sign-off command can follow them. A timing run of the sign-off with the constraints above
+in its functional mode (``runs/lp_eco_clear_arcs.rst``) times the three ports from ``rst_n``
+at +0.758, +0.894 and +1.789 ns and the reset stage to the SRAM inputs at +0.371 ns, all at
+ss_100C_1v60 and 0.35 to 0.41 ns better than the layout tool's timer, and passes its
+constraint and exception checks. It also finds the 1,738 paths from the reset stage through
+the logic's clears, which miss by up to 5.04 ns. Carrying the reset's assertion in the
+sign-off therefore needs false paths for them, each with its proof or bench assertion, and a
+budget for ``rst_n`` in the configuration's port table. Until those exist, the reset's
+assertion stays with ``make reset-timing``.
 
 Pipelines and latency
 ---------------------

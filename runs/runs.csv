@@ -49,3 +49,4 @@ lp-eco-trial,9eb47b1,eco,8,48164,11796,0.204,0,0.053,,0,,core reset ECO on relea
 reset-cases-2.1,9eb47b1,bench,8,,,,,,,,,release 2.1's bench on its RTL: 12 of 12 runs pass; the four-state start passes; both new faults make 12 of 12 runs fail,PASS
 mutants-lp-eco,46d356e,signoff mutants,8,,,,,,,,,draw from release 2.1's sources judged with its bench: 25 of 30 (2 proved equivalent) and the control draw passes; the six survivors of the ECO revision and release 2.0 and no new one,FAIL
 record-lp-eco,da114c1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,whole run with --record; 30 checks pass; mutants 25 of 30 open; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326),OPEN
+clear-arcs-lp-eco,c4566e1,signoff timing,8,,,-5.035,-2796,0.046,,,,timing run of release 2.1 with the clear arcs followed and rst_n timed at 1.0 ns (constraints not committed); rst_n to hyp_ready rsd_valid tk_wake_ack +0.758 +0.894 +1.789 ns ss; reset stage to SRAM inputs +0.371 ns; 1738 endpoints from the reset stage through the logic clears and 11 from smp_rst_n miss; sdc check wants a budget for rst_n; the sign-off keeps the default,FAIL

@@ -251,11 +251,15 @@ Open:
 * Release 2.1 is not signed off, like releases 1.1 and 2.0: its mutant draw, judged with its
   own bench, holds exactly their six survivors and none from the core reset fix, and catches
   25 of 30 against 26 (`signoff/pending`, `tb/README.rst`).
-* The sign-off command does not time the core reset's assertion through the flops' clears;
-  `make reset-timing` times the paths that matter (to the handshake ports, the SRAM inputs
-  and the SRAM clock gates' enables). Followed everywhere, the logic's own clears give paths
-  from the reset stage through the reset tree into registers that are in reset or hold data
-  that a reset leaves undefined, which miss by several nanoseconds and are not timed.
+* The sign-off configuration of release 2.1 times with the clear arcs left out, so the
+  sign-off does not carry the core reset's assertion (DR-29, DR-32); `make reset-timing`
+  times the paths that matter (to the handshake ports, the SRAM inputs and the SRAM clock
+  gates' enables). The command can follow the clear arcs: a timing run with them switched on
+  met those paths by more (`runs/lp_eco_clear_arcs.rst`), but also found 1,738 paths from
+  the reset stage through the logic's clears into registers that are in reset at the next
+  edge or hold data that a reset leaves undefined, which miss by up to 5.04 ns. Making them
+  false paths needs a proof or a bench assertion for each kind, which the project does not
+  have yet, and `rst_n` needs a budget in the configuration's port table.
 * From power-up, release 2.1's logic is reset at the first edge of `clk` with `rst_n` low, so
   the SRAM selects and gate enables are unknown in the first cycle; the clock-pin check
   counts that cycle and does not judge it. The SRAMs' contents are undefined at power-up in
