@@ -50,3 +50,8 @@ reset-cases-2.1,9eb47b1,bench,8,,,,,,,,,release 2.1's bench on its RTL: 12 of 12
 mutants-lp-eco,46d356e,signoff mutants,8,,,,,,,,,draw from release 2.1's sources judged with its bench: 25 of 30 (2 proved equivalent) and the control draw passes; the six survivors of the ECO revision and release 2.0 and no new one,FAIL
 record-lp-eco,da114c1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,whole run with --record; 30 checks pass; mutants 25 of 30 open; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326),OPEN
 clear-arcs-lp-eco,c4566e1,signoff timing,8,,,-5.035,-2796,0.046,,,,timing run of release 2.1 with the clear arcs followed and rst_n timed at 1.0 ns (constraints not committed); rst_n to hyp_ready rsd_valid tk_wake_ack +0.758 +0.894 +1.789 ns ss; reset stage to SRAM inputs +0.371 ns; 1738 endpoints from the reset stage through the logic clears and 11 from smp_rst_n miss; sdc check wants a budget for rst_n; the sign-off keeps the default,FAIL
+release-base-2.1,c4566e1,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-strip-2.1,c4566e1,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-eco-2.1,c4566e1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-2.1,c4566e1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-eco-2.1,c4566e1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 31 checks pass; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326); record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL

@@ -50,7 +50,7 @@ the fourth edge after `hyp_ready` first rises (`doc/interface.rst`, *Erratum of 
 Targets and results
 -------------------
 
-The first four columns come from the release run of commit `c76aa06` (`runs/release_2.0.rst`): `make signoff` built the four released revisions from the sources on a clean clone, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The base's, the revised outline's and the ECO revision's figures equal those of release 1.1, and release 2.0's those of its recording run (`runs/signoff_records_2.0.rst`). Release 2.1's column comes from its whole recording run at commit `da114c1` (`runs/signoff_records_2.1.rst`) and the project's checks on that layout; its release run of `make signoff` over the five revisions has not been made yet. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
+Every column comes from the release run of commit `c4566e1`, tag `v2.1` (`runs/release_2.1.rst`): `make signoff` built the five revisions from the sources on a clean clone with an empty `build/`, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The first four revisions' figures equal those of release 2.0's release run (`runs/release_2.0.rst`), and release 2.1's those of its recording run (`runs/signoff_records_2.1.rst`). Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
 | Target | Specification | Base | Revised outline | ECO revision | Release 2.0 | Release 2.1 |
 |---|---|---|---|---|---|---|
@@ -79,7 +79,7 @@ The first four columns come from the release run of commit `c76aa06` (`runs/rele
 | Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset | Final netlist equal to the resynthesized patched copy and to its RTL |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors | 99.46%, 99.33%; **25 of 30**, 19 of 20, the same six survivors |
 | Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most | 10 ps at most; reset models with arcs from `rst_n` to the three handshake ports |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF OPEN** in its recording run: 30 checks passed, the mutant draw open (`signoff/pending`); no release run yet |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
 
 Release 2.1
 -----------
@@ -112,8 +112,9 @@ placement, SRAM clock gates and clock tree, adds 79 cells on free sites (at most
 its trial's), routes 163 nets again (at most 326), and removes five cells: the three port
 flops, replaced by twins with a clear, and two repeaters of the ready flop's old wire, since
 its twin stands beside the north pin. Its configuration, `signoff/acq_lp_eco.toml`, includes
-the locked `signoff/acq-lp-eco.limits.toml`. The sign-off command's timing keeps `rst_n` an
-asynchronous input and does not follow the flops' clear arcs, so `make reset-timing` times
+the locked `signoff/acq-lp-eco.limits.toml`. The sign-off's timing keeps `rst_n` an
+asynchronous input and does not follow the flops' clear arcs (`runs/lp_eco_clear_arcs.rst`
+tells why), so `make reset-timing` times
 the reset's assertion through them at both corners, with the budgets of
 `constraints/acq_lp_eco_reset.sdc`: `rst_n` to each handshake port against its output
 budget, and the reset stage to every SRAM input and SRAM clock gate enable. Its selftest
@@ -124,8 +125,14 @@ and the mutant draw open (`runs/signoff_records_2.1.rst`). Its power is 46.13 mW
 goal of 52.0 mW, an estimate. Its four faults fail as they must: release 2.0's two of the
 clock-pin check, and the released one-beat `FLUSH` and a ready port open at the first edge of
 reset, both caught by the new bench. The hand-off writes its views, with reset models that
-carry arcs from `rst_n` to the three handshake ports (`make handoff`). The release run of
-`make signoff` over the five revisions has not been made.
+carry arcs from `rst_n` to the three handshake ports (`make handoff`).
+
+Release 2.1 is commit `c4566e1` (tag `v2.1`), and `runs/release_2.1.rst` records its one run
+of `make signoff`, from start to end on a clean clone with an empty `build/`: 70 of its 73
+steps passed. The base and the revised outline end in `SIGNOFF PASS` with the release bars,
+as at releases 1.0 to 2.0. The ECO revision, release 2.0 and release 2.1 fail on their mutant
+draws alone, so none of the three is signed off; release 2.1 passes every other check (31),
+its figures equal those of its recording run, and every project check passed.
 
 Release 2.0
 -----------
@@ -205,13 +212,14 @@ Closed:
   faults, the power goal (46.13 mW, an estimate), the project's checks on the 2.1 layout
   (floorplan with the kept pins, scan shift through all nine chains, four-state outputs,
   clock window, supply feed points, utilization, range simulation, the expiry's unit bench),
-  the hand-off views with reset models, and its recording run, in which every check passes
-  but the mutant draw.
+  the hand-off views with reset models, its recording run, and the release run of
+  `make signoff` over the five revisions at `c4566e1` (`runs/release_2.1.rst`), in which every
+  project check passes and release 2.1's sign-off passes every check but the mutant draw.
 * The sign-off command's equivalence of the ECO revision with release 1.0, which now passes
   with the new flags' holds at stage `layout` (`runs/eco_equiv.rst`).
 
-* The specification, the interface and the review of the plan and of the release 1.1 plan,
-  with a test or run for each of the 22 findings (`doc/design_review.rst`).
+* The specification, the interface and the review of the plan and of the release 1.1, 2.0
+  and 2.1 plans, with a test or run for each finding (`doc/design_review.rst`).
 * The RTL at full size, eight lanes and seven SRAMs, frozen at release 1.0, and the peak
   expiry as a patch of it. The self-checking testbench, written from the specification,
   passes its 12 runs on the RTL and on the synthesized and final netlists of each revision,
@@ -245,9 +253,6 @@ Closed:
 
 Open:
 
-* Release 2.1 has no release run yet: `make signoff` over the five revisions, from a clean
-  clone with an empty `build/`, takes over three hours and is the next step. Its figures
-  above come from its recording run.
 * Release 2.1 is not signed off, like releases 1.1 and 2.0: its mutant draw, judged with its
   own bench, holds exactly their six survivors and none from the core reset fix, and catches
   25 of 30 against 26 (`signoff/pending`, `tb/README.rst`).
