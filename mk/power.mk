@@ -17,12 +17,14 @@ power-groups: $(SRAM_LIBS)
 POWER_DESIGN := $(if $(filter eco,$(OUTLINE)),$(B)/eco/src/,$(if $(filter lp,$(OUTLINE)),$(B)/lp/src/,$(if $(filter lp_eco,$(OUTLINE)),$(B)/lp_eco/src/)))design.json
 POWER_NETLIST := $(abspath $(FINAL_V))
 POWER_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+# Release 2.1 runs its own copy of the bench, whose rules are those of its core reset
+POWER_TB := $(if $(filter lp_eco,$(OUTLINE)),$(dir $(POWER_DESIGN))tb/acq_tb.sv,tb/acq_tb.sv)
 POWER_FILES = $(POWER_KIT)/primitives.v $(POWER_KIT)/sky130_fd_sc_hd.v $(sort $(wildcard tb/models/*.v)) \
-  $(POWER_NETLIST) $(dir $(POWER_DESIGN))rtl/acq_pkg.sv tb/acq_tb.sv tb/lp/acq_power_tb.sv
+  $(POWER_NETLIST) $(dir $(POWER_DESIGN))rtl/acq_pkg.sv $(POWER_TB) tb/lp/acq_power_tb.sv
 POWER_SIM := $(POWER)/sim
 POWER_BENCH := $(POWER_SIM)/obj/Vacq_power_tb
 
-$(POWER_BENCH): $(POWER_NETLIST) $(POWER_DESIGN) tb/acq_tb.sv tb/lp/acq_power_tb.sv tb/lp/power_main.cpp tools/tools.mk
+$(POWER_BENCH): $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_TB) tb/lp/acq_power_tb.sv tb/lp/power_main.cpp tools/tools.mk
 	@echo "power: building the bench of $(POWER_NETLIST)"
 	@rm -rf $(POWER_SIM)/obj && mkdir -p $(POWER_SIM)
 	$(VERILATE_POWER) $(POWER_SIM)/obj --top-module acq_power_tb $(POWER_FILES) $(abspath tb/lp/power_main.cpp) \
@@ -82,7 +84,7 @@ $(POWER)/wake_energy.json: $(POWER)/capture.json $(POWER)/search.json scripts/wa
 	python3 scripts/wake_energy.py --capture $(POWER)/capture --search $(POWER)/search --limits $(POWER_LIMITS) \
 	  --period-ns $(CLK_PERIOD) --out $@
 
-# Energy of one wake: make wake-energy OUTLINE=eco (or lp)
+# Energy of one wake: make wake-energy OUTLINE=eco (or lp, lp_eco)
 wake-energy:
 	@$(MAKE) --no-print-directory -j $(POWER_JOBS) $(POWER)/wake_energy.json
 	@cat $(POWER)/wake_energy.txt
