@@ -198,6 +198,7 @@ What the run does not show
   mutant draw, whose survivors change nothing at the ports (``tb/README.rst``).
 * The sign-off's timing follows no clear arc, so the reset's assertion rests on
   ``make reset-timing`` (``runs/lp_eco_clear_arcs.rst``).
-* The wake energy of release 2.1 was not run; its power equals release 2.0's within 0.1%.
+* The run has no wake-energy step for release 2.1. ``make wake-energy OUTLINE=lp_eco`` ran
+  afterwards on this run's layout and gave 209.75 µJ (``runs/wake_energy.rst``).
 * SRAM timing, power, energy and IR drop rest on the SRAMs' typical-only views and are
   estimates.

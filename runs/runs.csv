@@ -55,3 +55,4 @@ release-strip-2.1,c4566e1,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,mak
 release-eco-2.1,c4566e1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-2.1,c4566e1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-eco-2.1,c4566e1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 31 checks pass; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326); record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
+wake-energy-lp-eco,ca15735,power,8,48164,11796,,,,,,,one wake 209.75 uJ (capture 174.64 + search 35.11) on the layout of the release run at c4566e1; release 2.0 209.58 uJ in the same run; estimate,

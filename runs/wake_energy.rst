@@ -82,6 +82,33 @@ macro, which no design change reduces.
 Both figures come from the final layouts at commit c76aa06, built by ``make layout``, and the
 release run's ``wake-energy`` steps gave the same figures (``runs/release_2.0.rst``).
 
+Release 2.1
+-----------
+
+After the release run of release 2.1, ``make wake-energy OUTLINE=lp_eco`` ran on the final
+layout that that run had built at commit ``c4566e1``, with the power bench of commit
+``ca15735``, which takes release 2.1's own copy of the bench (the locked bench refuses its
+two-beat ``FLUSH`` and its later ``hyp_ready``). The windows are the same as release 2.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Capture
+     - Search
+   * - Timer total (clock, registers, logic, SRAM pins)
+     - 15.66 mW
+     - 51.86 mW
+   * - Window power, with the 28 mW SRAM allowance
+     - 43.66 mW
+     - 79.86 mW
+   * - Energy in one wake
+     - 174.64 µJ
+     - 35.11 µJ
+
+One wake takes 209.75 µJ in release 2.1, 0.1% more than release 2.0's 209.58 µJ in the same
+release run, from the ECO's 79 cells. It is an estimate, for the reasons below.
+
 What was not run
 ----------------
 
