@@ -675,14 +675,13 @@ ports' reset net.
 
 The worst setup path of release 2.1 is an input path, from ``hyp_valid`` to the ready flop
 beside the north pin, at +0.144 ns (``runs/signoff_records_2.1.rst``). Its next state comes
-from the link decoder in the middle of the die: a ``fa_1`` adder takes 1.07 ns, and the last
-buffer (``load_slew7628``, ``buf_12``) drives 300 fF of wire to the flop, which arrives with a
-slew of 0.54 ns and costs the flop's setup time about 0.41 ns. If a later change eats into
-this path, try first a repeater halfway along that wire. At the slews of the nearby repeaters
-(0.1 to 0.2 ns) it should give back 0.3 to 0.4 ns of wire delay and setup time together, and
-it moves no cell. The adder at ``fa_2`` is the next step. The flop's clock should stay on its
-leaf: the ports' registers must keep within the sign-off window of the mean clock arrival,
-and a later clock would cost the output path to ``hyp_ready`` what it gives the input path.
+from the link decoder in the middle of the die. If a later change eats into this path, resize
+first the ``inv_1`` repeater ``rebuffer1295``, which carries ``hyp_valid`` from the port's
+gate toward the decoder. It takes 0.77 ns at a slew of 0.67 ns, and as an ``inv_4`` it gives
+the path back 0.50 ns in the layout tool's timer on release 2.1's extracted wires, against
+0.04 ns for a stronger last buffer before the flop. The flop's clock should stay on its leaf.
+The three nearest leaves lie 320 to 370 µm away and arrive within 0.04 ns of each other, and
+moving the flop toward its logic would spend the margin of the reset's path to ``hyp_ready``.
 
 Routed results
 --------------
