@@ -682,6 +682,27 @@ the path back 0.50 ns in the layout tool's timer on release 2.1's extracted wire
 0.04 ns for a stronger last buffer before the flop. The flop's clock should stay on its leaf.
 The three nearest leaves lie 320 to 370 µm away and arrive within 0.04 ns of each other, and
 moving the flop toward its logic would spend the margin of the reset's path to ``hyp_ready``.
+``runs/lp_eco2_layout.rst`` gives the trial swaps behind these figures.
+
+Release 2.2
+-----------
+
+Release 2.2 is an ECO on release 2.1's routed database (``make layout OUTLINE=lp_eco2``,
+``flow/eco_clears.tcl``). Its constraints follow the flops' clear arcs, and with them 14
+paths from the reset stage through a flop's clear missed setup at the enables of the logic's
+own clock gates. The clears behind those enables hung at the end of the core reset tree, 3.3
+to 4.4 ns of chained repair buffers after the mux at its root. The ECO moves 87 of them onto
+a short branch: a ``buf_16`` beside the buffer on the mux output drives a new trunk, and an
+``inv_8`` among each of three clusters in the sequencer takes its clears off the tree. The
+live gate's counter takes an earlier net of the tree, with no new cell. Four cells are added
+and 23 nets routed again, and no cell of release 2.1 moves or is removed, so release 2.1's
+pins, pin order, placement, scan chains and clock tree stand. ``runs/lp_eco2_layout.rst``
+records the trial and the final run.
+
+.. image:: eco_lp_eco2.png
+   :width: 600
+
+The picture, from ``make doc-eco-picture-lp-eco2``, marks the four new cells in red.
 
 Routed results
 --------------

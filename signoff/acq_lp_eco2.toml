@@ -1,0 +1,44 @@
+# Bowfell-ACQ, level acq, release 2.2: release 2.1 judged with a stronger bench and the core reset timed in sign-off
+include = ["signoff/acq-lp-eco2.limits.toml", "signoff/acq_lp_eco2_common.toml", "signoff/acq_strip_power.toml"]
+name = "acq-lp-eco2"
+design = "$build/lp_eco2/src/design.json"
+
+# make writes below build/ by default; give -D build=FOLDER for another build folder
+[vars]
+build = "build"
+
+# release 2.1's sources with release 2.2's bench, release 2.1's synthesized netlist as the reference, and the ECO
+# on release 2.1's routed layout
+[files]
+synth = "$build/lp_eco/synth/acq.v"
+def = "$build/layout_lp_eco2/final/final.def"
+gds = "$build/layout_lp_eco2/gds/acq.gds"
+
+# the layout holds release 2.1's scan flops and chains unchanged
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for their scan twins and stitched in release 2.0's layout, and release 2.1's ECO adds its reset stage to a chain; release 2.2's ECO adds buffers alone"
+
+# release 2.1's routed layout, whose placement, pins, pin order and outline the ECO keeps
+[frozen]
+start = "$build/layout_lp_eco/final/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 2.2 adds buffers on free sites to the core reset's tree and removes no cell of release 2.1"
+
+# the core reset from a flop on clk in the chip, within 1.0 ns of the edge, as the integration guide requires
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
+# The trial ECO of runs/lp_eco2_layout.rst added 12 cells and routed 33 nets again (the command's own counts), so
+# the final ECO may add at most twice as many cells and route at most twice as many nets again.
+[[goal]]
+figure = "cells_added"
+max = 24
+
+[[goal]]
+figure = "nets_rerouted"
+max = 66
