@@ -20,7 +20,8 @@ ifeq ($(RTL),)
 RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 SDC_FUNC := constraints/acq_func.sdc
-SDC_ALL := $(sort $(wildcard constraints/*.sdc))
+# Release 2.2's generated reset exceptions are read by its sign-off timing alone, so they stay out of every stage's key
+SDC_ALL := $(filter-out constraints/acq_lp_eco2_reset_exceptions.sdc,$(sort $(wildcard constraints/*.sdc)))
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB_DIR := $(B)/sram_lib
 SRAM_LIBS := $(SRAMS:%=$(SRAM_LIB_DIR)/%.lib)
@@ -159,11 +160,11 @@ MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
 # Release 2.0 keeps the revised outline, which was sized for release 1.0's netlist: its own netlist may fill that
-# outline by one point more before the outline would need sizing again. Release 2.1 is measured as release 2.0.
-SIZED_NETLIST := $(if $(filter lp lp_eco,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp lp_eco,$(OUTLINE)),$(BASE_FINAL_DEF))
+# outline by one point more before the outline would need sizing again. Releases 2.1 and 2.2 are measured as release 2.0.
+SIZED_NETLIST := $(if $(filter lp lp_eco lp_eco2,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),$(BASE_FINAL_DEF))
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(SIZED_NETLIST) \
-	  $(if $(filter strip eco lp lp_eco,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp lp_eco,$(OUTLINE)),--kept-outline 1)
+	  $(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp lp_eco lp_eco2,$(OUTLINE)),--kept-outline 1)
 
 # Shift through every scan chain of the final netlist
 scan-sim: $(FINAL_V) $(SCAN_CHAINS)
@@ -201,7 +202,7 @@ clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
 # Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
-POWER_SOURCES := signoff/$(if $(filter strip eco lp lp_eco,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+POWER_SOURCES := signoff/$(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)
@@ -219,9 +220,9 @@ selftest:
 	python3 scripts/scan_shift_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/scan --simulator "$(SIMULATE_FOUR_STATE)"
 	python3 scripts/xcheck_sim.py --selftest $(MODEL_ARGS) --out $(B)/selftest/xcheck --simulator "$(SIMULATE_FOUR_STATE)"
 
-# Hand-off views of the final layout, for each revision: make handoff builds all four
-# The ECO revision keeps the revised outline's pins and their order.
-PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(if $(filter lp_eco,$(OUTLINE)),$(B)/layout_lp,$(LAYOUT)))/floorplan/pin_order.csv
+# Hand-off views of the final layout, for each revision: make handoff builds them all
+# The ECO revision keeps the revised outline's pins and their order, and releases 2.1 and 2.2 keep release 2.0's.
+PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(if $(filter lp_eco lp_eco2,$(OUTLINE)),$(B)/layout_lp,$(LAYOUT)))/floorplan/pin_order.csv
 HANDOFF := $(B)/handoff/$(OUTLINE)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -231,21 +232,33 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=eco
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco
+	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco2
 	$(MAKE) --no-print-directory check-handoff
 
 # Release 2.1 also gets models of the core reset's assertion to the handshake ports, written with its constraints
 HANDOFF_RESET_VIEWS = $(if $(filter lp_eco,$(OUTLINE)),$(HANDOFF_CORNERS:%=reset_%))
 
+# Release 2.2's views are written with its own copy of the functional constraints
+# That copy follows the clear arcs, so release 2.2's corner models carry the core reset's assertion themselves.
+HANDOFF_FUNC_SDC = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_SRC)/constraints/acq_func.sdc,$(SDC_FUNC))
+HANDOFF_SOURCES = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_DESIGN))
+
+# Release 2.2's models leave out the checks of the core reset's release at its synchronizer
+# Its constraints bound that release with exceptions that the model writer drops (see scripts/handoff.tcl).
+HANDOFF_RELEASE_SYNC = $(if $(filter lp_eco2,$(OUTLINE)),u_core_reset.u_sync)
+
 # $(1): view, abstract, a corner or a reset model's corner
 define handoff_view
-	ACQ_VIEW=$(1) ACQ_RESET_SDC=$(LP_ECO_RESET_SDC) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) \
+	ACQ_VIEW=$(1) ACQ_FUNC_SDC=$(HANDOFF_FUNC_SDC) ACQ_RESET_SDC=$(LP_ECO_RESET_SDC) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) \
+	  ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_RELEASE_SYNC=$(HANDOFF_RELEASE_SYNC) \
 	  ACQ_THREADS=$(THREADS) $(RUN_LAYOUT) $(HANDOFF)/$(1).log scripts/handoff.tcl > $(HANDOFF)/$(1).stdout 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
 
 endef
 
-handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb
-	@echo "handoff: writing the $(OUTLINE) views into $(HANDOFF)"
+handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb $(HANDOFF_SOURCES)
+	@echo "handoff: writing the $(OUTLINE) views into $(HANDOFF) with $(HANDOFF_FUNC_SDC)"
+	@test -s "$(HANDOFF_FUNC_SDC)" || { echo "handoff: the functional constraints $(HANDOFF_FUNC_SDC) are missing"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(GDS) $(HANDOFF)/acq.gds
 	cp $(FINAL_V) $(HANDOFF)/acq.v
@@ -338,11 +351,11 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
-# Sign-off of the five revisions from the sources, then the project's own checks
+# Sign-off of the six revisions from the sources, then the project's own checks
 # Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when the
-# five release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
-# runs/signoff.csv, which make record-base, record-strip, record-eco, record-lp and record-lp-eco write in runs of
-# their own.
+# six release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
+# runs/signoff.csv, which make record-base, record-strip, record-eco, record-lp, record-lp-eco and record-lp-eco2
+# write in runs of their own.
 SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp layout-lp-eco outline outline-selftest \
   sources-base sources-strip sources-eco sources-lp sources-lp-eco \
   equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest \
@@ -352,8 +365,11 @@ SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp layout-lp-eco out
   selftest expiry expiry-base expiry-lp expiry-lp-eco range range-base range-erratum range-selftest range-lp \
   range-lp-eco clock-pins-lp clock-pins-selftest clock-pins-lp-eco clock-pins-lp-eco-selftest \
   reset-cases reset-cases-2.0 reset-start reset-start-2.0 reset-timing reset-timing-selftest \
+  layout-lp-eco2 sources-lp-eco2 floorplan-lp-eco2 scan-lp-eco2 xcheck-lp-eco2 clocks-lp-eco2 expiry-lp-eco2 \
+  range-lp-eco2 clock-pins-lp-eco2 clock-pins-lp-eco2-selftest reset-cases-lp-eco2 reset-exceptions \
+  reset-exceptions-check reset-exceptions-selftest reset-xinject reset-xinject-selftest \
   wake-energy-eco wake-energy-lp handoff handoff-selftest release-base release-strip release-eco release-lp \
-  release-lp-eco
+  release-lp-eco release-lp-eco2
 SO := $(B)/signoff-steps
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -401,7 +417,7 @@ so-range-selftest:
 	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
 
 so-handoff:
-	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory handoff)
+	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(call so_needs,layout-lp-eco) && $(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory handoff)
 
 so-handoff-selftest:
 	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)
@@ -435,8 +451,12 @@ so-release-lp-eco:
 	$(call so_step,release-lp-eco,$(call so_needs,layout-lp-eco) && $(SIGNOFF_RUN) --release signoff/acq_lp_eco.toml --out $(B)/signoff/acq_lp_eco_release -D build=$(B) \
 	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_eco_release/report.json)
 
+so-release-lp-eco2:
+	$(call so_step,release-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory lp-eco2-src && $(SIGNOFF_RUN) --release signoff/acq_lp_eco2.toml --out $(B)/signoff/acq_lp_eco2_release -D build=$(B) \
+	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_eco2_release/report.json)
+
 # Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
-.PHONY: record-base record-strip record-eco record-lp record-lp-eco
+.PHONY: record-base record-strip record-eco record-lp record-lp-eco record-lp-eco2
 record-base:
 	$(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_record/report.json
@@ -456,6 +476,10 @@ record-lp:
 record-lp-eco:
 	$(SIGNOFF_RUN) --record signoff/acq_lp_eco.toml --out $(B)/signoff/acq_lp_eco_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_lp_eco_record/report.json
+
+record-lp-eco2: lp-eco2-src
+	$(SIGNOFF_RUN) --record signoff/acq_lp_eco2.toml --out $(B)/signoff/acq_lp_eco2_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_lp_eco2_record/report.json
 
 # The ECO revision against the revised outline of release 1.0, with the new registers held at 0
 # The equivalence check also proves it on a copy of the ECO's netlist with the three new registers taken out and
@@ -652,3 +676,51 @@ so-reset-timing-selftest:
 
 so-wake-energy-lp:
 	$(call so_step,wake-energy-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory wake-energy OUTLINE=lp)
+
+so-layout-lp-eco2:
+	$(call so_step,layout-lp-eco2,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory layout OUTLINE=lp_eco2)
+
+so-sources-lp-eco2:
+	$(call so_step,sources-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp_eco2)
+
+so-floorplan-lp-eco2:
+	$(call so_step,floorplan-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp_eco2)
+
+so-scan-lp-eco2:
+	$(call so_step,scan-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp_eco2)
+
+so-xcheck-lp-eco2:
+	$(call so_step,xcheck-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp_eco2)
+
+so-clocks-lp-eco2:
+	$(call so_step,clocks-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-report OUTLINE=lp_eco2)
+
+so-expiry-lp-eco2:
+	$(call so_step,expiry-lp-eco2,$(MAKE) --no-print-directory expiry-bench-lp-eco2)
+
+so-range-lp-eco2:
+	$(call so_step,range-lp-eco2,$(MAKE) --no-print-directory range-sim-lp-eco2)
+
+so-clock-pins-lp-eco2:
+	$(call so_step,clock-pins-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp_eco2)
+
+so-clock-pins-lp-eco2-selftest:
+	$(call so_step,clock-pins-lp-eco2-selftest,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp_eco2)
+
+so-reset-cases-lp-eco2:
+	$(call so_step,reset-cases-lp-eco2,$(MAKE) --no-print-directory reset-cases-lp-eco2)
+
+so-reset-exceptions:
+	$(call so_step,reset-exceptions,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-exceptions OUTLINE=lp_eco2)
+
+so-reset-exceptions-check:
+	$(call so_step,reset-exceptions-check,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-exceptions-check OUTLINE=lp_eco2)
+
+so-reset-exceptions-selftest:
+	$(call so_step,reset-exceptions-selftest,$(MAKE) --no-print-directory reset-exceptions-selftest)
+
+so-reset-xinject:
+	$(call so_step,reset-xinject,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-xinject OUTLINE=lp_eco2)
+
+so-reset-xinject-selftest:
+	$(call so_step,reset-xinject-selftest,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-xinject-selftest OUTLINE=lp_eco2)

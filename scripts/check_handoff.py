@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as kdb
@@ -20,10 +21,19 @@ OUTLINE = ROOT / "flow" / "outline.tcl"
 FUNC_SDC = "constraints/acq_func.sdc"
 BAD_CASE = ROOT / "tests" / "cases" / "handoff_bad" / "moved_pin.txt"
 
-REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco", "lp": "layout_lp", "lp_eco": "layout_lp_eco"}
-# Release 2.1 also has models of the core reset's assertion, which carry arcs from rst_n to the handshake ports
-RESET_MODELS = {"lp_eco"}
+REVISIONS = {"base": "layout", "strip": "layout_strip", "eco": "layout_eco", "lp": "layout_lp",
+             "lp_eco": "layout_lp_eco", "lp_eco2": "layout_lp_eco2"}
+# Models of the core reset's assertion, which carry arcs from rst_n to the handshake ports
+# Release 2.1 has them beside its corner models. Release 2.2's functional constraints follow the clear arcs, so its
+# corner models are its reset models.
+RESET_MODELS = {"lp_eco": "acq_reset_{corner}.lib", "lp_eco2": "acq_{corner}.lib"}
 RESET_PORTS = ["hyp_ready", "rsd_valid", "tk_wake_ack"]
+# Functional constraints of a revision that has its own copy, in the build folder
+OWN_FUNC_SDC = {"lp_eco2": Path("lp_eco2", "src", "constraints", "acq_func.sdc")}
+# Budget of rst_n in the constraints that time it as a clocked input: clock, then -max and -min delay in ns
+RESET_BUDGET = ("clk", 1.0, 0.0)
+# Release 2.2 is an ECO on release 2.1's routed layout, which it is compared with
+ECO_OF = {"lp_eco2": "lp_eco"}
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TYPICAL_CORNER = "tt_025C_1v80"
 VIEWS = ["acq.gds", "acq.lef", "acq.v", "pin_order.csv", "acq_func.sdc", "acq_shift.sdc"] \
@@ -32,9 +42,11 @@ ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 KEPT_EDGES = {"west", "north", "notch_west", "notch_south"}
 SRAM_NOTE = "the SRAMs have a typical view only, so their arcs at this corner are estimates"
 
-# sky130's GDS numbers: the routing layers with their pin labels on datatype 5, and the cell boundary
+# sky130's GDS numbers: the routing layers with their pin labels on datatype 5 and pin shapes on 16, and the cell
+# boundary
 GDS_LAYERS = {67: "li1", 68: "met1", 69: "met2", 70: "met3", 71: "met4", 72: "met5"}
 LABEL_DATATYPE = 5
+PIN_DATATYPE = 16
 BOUNDARY = (235, 4)
 
 # Timer runs of one corner: the flat layout and the model, each in both passes
@@ -681,6 +693,108 @@ def check_layout(revision_dir, abstract, design, tech_lef, layer_file, work_dir)
     return problems, summary
 
 
+def layout_contents(path):
+    """Reads the top cell of a layout as its boundary, labels, pin shapes, instances and other shapes."""
+    layout = kdb.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Unreadable(f"{path} has the top cells {[cell.name for cell in tops]}, not one")
+    top = tops[0]
+    names = {cell.cell_index(): cell.name for cell in layout.each_cell()}
+    contents = {"boundary": boundary_box(top), "labels": Counter(gds_labels(top)), "pins": {}, "instances": Counter(),
+                "shapes": {}}
+
+    # Keep each pin shape with the name that the layout gives it
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if (info.layer, info.datatype) == BOUNDARY or (info.datatype == LABEL_DATATYPE and info.layer in GDS_LAYERS):
+            continue
+        if info.datatype == PIN_DATATYPE and info.layer in GDS_LAYERS:
+            for shape in top.shapes(index).each():
+                name = str(shape.property(1))
+                contents["pins"].setdefault(name, Counter())[(GDS_LAYERS[info.layer], str(shape))] += 1
+            continue
+        shapes = Counter(str(shape) for shape in top.shapes(index).each() if not shape.is_text())
+        if shapes:
+            contents["shapes"][f"{info.layer}/{info.datatype}"] = shapes
+    for inst in top.each_inst():
+        trans = inst.trans
+        contents["instances"][(names[inst.cell_index], trans.disp.x, trans.disp.y, trans.rot, trans.is_mirror(),
+                               inst.na, inst.nb)] += 1
+    return contents
+
+
+def check_eco_layout(revision, base, views, handoff):
+    """An ECO keeps its base's outline, pins and supply pins in the abstract, the pin order and the layout; its cells
+    and wires are counted where they differ."""
+    for name in (revision, base):
+        if not views.get(name) or "order" not in views[name]:
+            raise Unreadable(f"the {name} views could not be read")
+    problems = []
+    ours, theirs = views[revision]["abstract"], views[base]["abstract"]
+    supplies = sorted(name for name, pin in theirs["pins"].items() if pin["use"] in ("POWER", "GROUND"))
+
+    # Hold the abstract and pin order to the base's
+    for key in ("name", "class", "foreign", "origin", "size", "obstructions"):
+        if ours.get(key) != theirs.get(key):
+            problems.append(f"the abstracts differ in {key}")
+    for name in sorted(set(ours["pins"]) | set(theirs["pins"])):
+        if ours["pins"].get(name) != theirs["pins"].get(name):
+            kind = "supply pin" if name in supplies else "pin"
+            problems.append(f"{kind} {name} of the abstract differs from the {base}'s")
+    if views[revision]["order"] != views[base]["order"]:
+        problems.append(f"the pin order differs from the {base}'s")
+
+    # Hold the layout's boundary, labels and pin shapes to the base's
+    say(f"{revision}: comparing the layout with the {base}'s")
+    layouts = {name: layout_contents(handoff / name / "acq.gds") for name in (revision, base)}
+    mine, other = layouts[revision], layouts[base]
+    if mine["boundary"] != other["boundary"]:
+        problems.append(f"the layout's boundary {box_text(mine['boundary'])} is not the {base}'s "
+                        f"{box_text(other['boundary'])}")
+    for name, layer, x, y in sorted((mine["labels"] - other["labels"]) + (other["labels"] - mine["labels"])):
+        kind = "supply pin" if name in supplies else "pin"
+        where = revision if (name, layer, x, y) in mine["labels"] else base
+        problems.append(f"{kind} {name} has a label on {layer} at {box_text((x, y))} in the {where} alone")
+    for name in sorted(set(mine["pins"]) | set(other["pins"])):
+        ours_shapes, theirs_shapes = mine["pins"].get(name, Counter()), other["pins"].get(name, Counter())
+        if ours_shapes != theirs_shapes:
+            kind = "supply pin" if name in supplies else "pin"
+            problems.append(f"{kind} {name} has {sum((ours_shapes - theirs_shapes).values())} shapes that the "
+                            f"{base} lacks and lacks {sum((theirs_shapes - ours_shapes).values())} of the {base}'s")
+
+    # Count the cells and wires that the ECO changed
+    added = mine["instances"] - other["instances"]
+    removed = other["instances"] - mine["instances"]
+    masters = Counter(key[0] for key in added.elements())
+    masters.subtract(Counter(key[0] for key in removed.elements()))
+    layers = sorted(set(mine["shapes"]) | set(other["shapes"]))
+    shape_changes = {}
+    for layer in layers:
+        ours_layer, theirs_layer = mine["shapes"].get(layer, Counter()), other["shapes"].get(layer, Counter())
+        changed = (sum((ours_layer - theirs_layer).values()), sum((theirs_layer - ours_layer).values()))
+        if any(changed):
+            shape_changes[layer] = changed
+    instances = sum(mine["instances"].values())
+    if not added and not removed and not shape_changes:
+        summary = (f"outline, pins, supply pins and pin order against the {base}'s; the layouts are equal, "
+                   f"{instances} instances")
+        return problems, summary
+    summary = (f"outline, pins, supply pins and pin order against the {base}'s; the layouts differ: "
+               f"{sum(added.values())} instances only in the {revision} and {sum(removed.values())} only in the "
+               f"{base} of {instances}, {sum(new for new, _ in shape_changes.values())} shapes only in the "
+               f"{revision} and {sum(old for _, old in shape_changes.values())} only in the {base}")
+    notes = []
+    counted = [f"{count:+d} {master}" for master, count in sorted(masters.items()) if count]
+    if counted:
+        notes.append("instances by master: " + ", ".join(counted))
+    if shape_changes:
+        notes.append("shapes by GDS layer, added and removed: " +
+                     ", ".join(f"{layer} +{new} -{old}" for layer, (new, old) in shape_changes.items()))
+    return problems, summary, notes
+
+
 # Timing
 
 def liberty_pins(path, cell_name):
@@ -697,6 +811,48 @@ def liberty_pins(path, cell_name):
         found = re.search(r"^\s*" + key + r"\s*:\s*([-0-9.]+)\s*;", text, re.M)
         corner[key] = float(found.group(1)) if found else None
     return pins, corner
+
+
+def pin_blocks(path, cell_name):
+    """Yields the name and text of each pin group of a model's cell."""
+    text = Path(path).read_text()
+    start = re.search(r'^\s*cell\s*\(\s*"?' + re.escape(cell_name) + r'"?\s*\)\s*\{', text, re.M)
+    if not start:
+        raise Unreadable(f"{path} has no cell {cell_name}")
+    body = text[start.end():]
+    heads = list(re.finditer(r'^\s*pin\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{', body, re.M))
+    for head, following in zip(heads, heads[1:] + [None]):
+        yield head.group(1), body[head.end():following.start() if following else len(body)]
+
+
+def output_loads(path, cell_name):
+    """The load outside each output that the model assumes on paths through the output's own net, which is the
+    pin's limit less its own capacitance."""
+    loads = {}
+    for name, block in pin_blocks(path, cell_name):
+        attributes = block.split("timing", 1)[0]
+        if not re.search(r"^\s*direction\s*:\s*output\s*;", attributes, re.M):
+            continue
+        own = re.search(r"^\s*capacitance\s*:\s*([-0-9.]+)\s*;", attributes, re.M)
+        limit = re.search(r"^\s*max_capacitance\s*:\s*([-0-9.]+)\s*;", attributes, re.M)
+        if not own or not limit:
+            raise Unreadable(f"{path}: output {name} has no capacitance or no max_capacitance")
+        loads[name] = max(0.0, float(limit.group(1)) - float(own.group(1)))
+    if not loads:
+        raise Unreadable(f"{path} has no outputs")
+    return loads
+
+
+def minimum_periods(path, cell_name):
+    """The longest minimum period of each clock pin of a model."""
+    periods = {}
+    for name, block in pin_blocks(path, cell_name):
+        for group in re.finditer(r"timing_type\s*:\s*minimum_period\s*;(.*?)\n\s*\}\s*\n\s*\}", block, re.S):
+            values = [float(value) for value in re.findall(r'values\s*\(\s*"([-0-9.]+)"\s*\)', group.group(1))]
+            if not values:
+                raise Unreadable(f"{path}: the minimum period of pin {name} has no value")
+            periods[name] = max(values + [periods.get(name, 0.0)])
+    return periods
 
 
 def corner_conditions(corner):
@@ -733,7 +889,7 @@ def write_wrapper(abstract, path):
 
 def read_timer_result(path):
     result = {"master": None, "obstructions": [], "pins": {}, "skipped": [], "latency": {}, "paths": {},
-              "asynchronous": {}}
+              "asynchronous": {}, "reset": {}, "readback": {}, "period": {}}
     lines = Path(path).read_text().splitlines() if Path(path).exists() else []
     if not lines or lines[-1] != "done":
         raise Unreadable(f"{path} does not end in done")
@@ -750,10 +906,18 @@ def read_timer_result(path):
                 result["skipped"].append(words[1])
             elif words[0] == "asynchronous" and len(words) == 4:
                 result["asynchronous"][words[1]] = (words[2], float(words[3]))
+            elif words[0] == "period" and len(words) == 3:
+                result["period"][words[1]] = float(words[2])
+            elif words[0] == "readback" and len(words) == 3:
+                result["readback"][words[1]] = float(words[2])
             elif words[0] == "latency" and len(words) == 4:
                 result["latency"][words[1]] = (float(words[2]), float(words[3]))
             elif words[0] == "path" and len(words) == 5 and words[4] == "none":
                 result["paths"][(words[1], words[3])] = (words[2], None)
+            elif words[0] == "reset" and len(words) == 4 and words[3] == "none":
+                result["reset"][(words[1], words[2])] = None
+            elif words[0] == "reset" and len(words) == 5:
+                result["reset"][(words[1], words[2])] = (float(words[3]), float(words[4]))
             elif words[0] == "path" and len(words) == 8:
                 result["paths"][(words[1], words[3])] = (words[2], (float(words[4]), float(words[5]),
                                                                      float(words[6]), words[7]))
@@ -764,16 +928,32 @@ def read_timer_result(path):
     return result
 
 
-def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir):
+def corner_resets(revision):
+    """Tells whether a revision's corner models carry the core reset's assertion."""
+    return RESET_MODELS.get(revision) == "acq_{corner}.lib"
+
+
+def func_sdc(args, revision):
+    if revision not in OWN_FUNC_SDC:
+        return FUNC_SDC
+    path = args.build / OWN_FUNC_SDC[revision]
+    if not path.is_file():
+        raise Unreadable(f"the {revision} functional constraints {path} are missing")
+    return str(path.resolve())
+
+
+def run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir, extra=None):
     stem = f"{corner}_{view}_{timing_pass}"
     result = work_dir / f"{stem}.txt"
     log = work_dir / f"{stem}.log"
     stdout = work_dir / f"{stem}.stdout"
     result.unlink(missing_ok=True)
+    revision = revision_dir.name
     environment = dict(os.environ, ACQ_VIEW=view, ACQ_PASS=timing_pass, ACQ_CORNER=corner,
                        ACQ_HANDOFF=str(revision_dir), ACQ_RESULT=str(result), ACQ_WRAPPER=str(wrapper),
-                       ACQ_SDC=FUNC_SDC, ACQ_SRAM_LIB=str(args.sram_lib), ACQ_SRAM_LEF=str(args.sram_lef),
-                       ACQ_OUT=str(work_dir), ACQ_TECH_LEF=str(args.read_tech_lef))
+                       ACQ_SDC=func_sdc(args, revision), ACQ_SRAM_LIB=str(args.sram_lib),
+                       ACQ_SRAM_LEF=str(args.sram_lef), ACQ_OUT=str(work_dir), ACQ_TECH_LEF=str(args.read_tech_lef),
+                       ACQ_RESET_PORTS=" ".join(RESET_PORTS) if corner_resets(revision) else "", **(extra or {}))
     command = shlex.split(args.timer) + [str(log), str(TIMING_SCRIPT)]
     started = time.time()
     try:
@@ -867,6 +1047,29 @@ def compare_ports(flat, model, tolerance):
     return problems, rows, worst
 
 
+def compare_resets(flat, model, tolerance):
+    """The core reset's assertion to each handshake port, as arrivals through the flat layout and the model."""
+    problems = []
+    rows = []
+    for port in RESET_PORTS:
+        for side in ("max", "min"):
+            key = (port, side)
+            if key not in flat["reset"] or key not in model["reset"]:
+                raise Unreadable(f"the timer recorded no path from rst_n to {port} {side}")
+            ours, theirs = flat["reset"][key], model["reset"][key]
+            if ours is None or theirs is None:
+                problems.append(f"rst_n to {port} {side}: {'the flat layout' if ours is None else 'the model'} has no "
+                                f"path")
+                continue
+            difference = theirs[1] - ours[1]
+            rows.append((port, side, ours[1], theirs[1], difference))
+            if abs(difference) > tolerance:
+                optimistic = difference < 0 if side == "max" else difference > 0
+                problems.append(f"rst_n to {port} {side}: model {theirs[1]:.3f} ns, flat {ours[1]:.3f} ns, the model "
+                                f"{'optimistic' if optimistic else 'pessimistic'} by {abs(difference):.3f} ns")
+    return problems, rows
+
+
 def check_budgets(flat, model, tolerance):
     problems = []
     worst = {}
@@ -918,12 +1121,44 @@ def check_timing(args, revision_dir, abstract, outline, corner, work_dir, result
                         f"not {temperature} C and {supply} V")
 
     # Time the flat layout and the model in both passes
+    # In the ports pass the outputs that the block reads back carry the load that the model assumes on their nets.
+    # The flat run finds them in the netlist, and the model run takes them from it.
+    loads = output_loads(revision_dir / f"acq_{corner}.lib", abstract["name"])
     runs = {}
     for view, timing_pass in TIMER_RUNS:
+        extra = {}
+        if timing_pass == "ports" and view == "flat":
+            extra["ACQ_OUTPUT_LOADS"] = " ".join(f"{name} {load:.5f}" for name, load in sorted(loads.items()))
+        elif timing_pass == "ports":
+            read_back = runs[("flat", "ports")]["readback"]
+            extra["ACQ_READ_BACK"] = " ".join(f"{name} {load:.5f}" for name, load in sorted(read_back.items()))
         say(f"{revision_dir.name} {corner}: timing the {view} view, {timing_pass} pass")
-        runs[(view, timing_pass)], seconds = run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir)
+        runs[(view, timing_pass)], seconds = run_timer(args, revision_dir, corner, view, timing_pass, wrapper, work_dir,
+                                                       extra)
         say(f"{revision_dir.name} {corner}: {view} {timing_pass} done in {seconds:.0f} s")
     model = runs[("model", "ports")]
+
+    # Hold the model's minimum period at each clock pin to the clock's period, which the block meets flat
+    minimum = minimum_periods(revision_dir / f"acq_{corner}.lib", abstract["name"])
+    if not model["period"]:
+        raise Unreadable(f"the timer recorded no clock period at {corner}")
+    for port, period in sorted(model["period"].items()):
+        if port not in minimum:
+            problems.append(f"the model gives clock pin {port} no minimum period")
+        elif minimum[port] > period:
+            problems.append(f"the model's minimum period at {port} is {minimum[port]:.3f} ns, longer than the clock's "
+                            f"{period:.3f} ns, so a chip-level timer fails the block's clock")
+    notes.append("minimum period of the model against the clock's: " +
+                 ", ".join(f"{port} {minimum.get(port, float('nan')):.3f} of {period:.3f} ns"
+                           for port, period in sorted(model["period"].items())))
+    read_back = runs[("flat", "ports")]["readback"]
+    if read_back != model["readback"]:
+        problems.append(f"the model run loaded the outputs {sorted(model['readback'])}, the flat run "
+                        f"{sorted(read_back)}")
+    if read_back:
+        notes.append("outputs that the block reads back, timed in the pass with port delays at 0 with the load "
+                     "outside that the model assumes on their nets: " +
+                     ", ".join(f"{name} {load:.3f} pF" for name, load in sorted(read_back.items())))
     if corner == args.corners[0]:
         results.run(f"{revision_dir.name} abstract as read", lambda: (
             check_reader(model, abstract, outline), f"size, origin, {len(model['obstructions'])} obstructions and "
@@ -934,6 +1169,14 @@ def check_timing(args, revision_dir, abstract, outline, corner, work_dir, result
     budget_problems, worst_slack, budget_rows = check_budgets(runs[("flat", "budgets")], runs[("model", "budgets")],
                                                               args.tolerance)
     problems += budget_problems
+    reset_rows = []
+    if corner_resets(revision_dir.name):
+        reset_problems, reset_rows = compare_resets(runs[("flat", "ports")], model, args.tolerance)
+        problems += reset_problems
+        worst = max([worst] + [abs(row[4]) for row in reset_rows])
+        notes.append("core reset's assertion from rst_n, flat against model: " +
+                     ", ".join(f"{port} {side} {flat_arrival:.3f} {model_arrival:.3f} ns"
+                               for port, side, flat_arrival, model_arrival, _ in reset_rows))
 
     # Name the ports whose paths rest on the SRAMs' typical views
     estimates = sorted({row[0] for row in rows if row[6] == "sram"})
@@ -961,11 +1204,13 @@ def check_timing(args, revision_dir, abstract, outline, corner, work_dir, result
     results.write(f"timing {revision_dir.name} {corner}: port, quantity, flat, model, difference (ns), path\n")
     results.write("".join(f"  {name} {quantity}: {flat_value:.3f} {model_value:.3f} {difference:+.3f} {cells}\n"
                           for name, _, quantity, flat_value, model_value, difference, cells in rows))
+    results.write("".join(f"  rst_n to {port} {side}: {flat_arrival:.3f} {model_arrival:.3f} {difference:+.3f} model\n"
+                          for port, side, flat_arrival, model_arrival, difference in reset_rows))
     model_worst = worst_slack.get("model", (float("nan"), "none"))
     flat_worst = worst_slack.get("flat", (float("nan"), "none"))
-    summary = (f"{len(rows)} port quantities against flat, largest difference {worst:.3f} ns, tolerance "
-               f"{args.tolerance:.3f} ns; port budgets through the model: worst slack {model_worst[0]:.3f} ns at "
-               f"{model_worst[1]} (flat {flat_worst[0]:.3f} ns at {flat_worst[1]})")
+    summary = (f"{len(rows) + len(reset_rows)} port quantities against flat, largest difference {worst:.3f} ns, "
+               f"tolerance {args.tolerance:.3f} ns; port budgets through the model: worst slack "
+               f"{model_worst[0]:.3f} ns at {model_worst[1]} (flat {flat_worst[0]:.3f} ns at {flat_worst[1]})")
     return problems, summary, notes
 
 
@@ -1022,8 +1267,11 @@ def check_revision(args, results, revision):
     say(f"{revision}: reading the layout")
     results.run(f"{revision} layout", lambda: needed(views, "abstract") or check_layout(revision_dir, views["abstract"], views["design"],
                                                             args.read_tech_lef, args.layer_file, work_dir / "chip"))
+    if corner_resets(revision):
+        results.run(f"{revision} constraints", lambda: check_reset_constraints(revision_dir / "acq_func.sdc"))
     if revision in RESET_MODELS:
-        results.run(f"{revision} reset arcs", lambda: check_reset_arcs(revision_dir, args.corners))
+        results.run(f"{revision} reset arcs", lambda: check_reset_arcs(revision_dir, RESET_MODELS[revision],
+                                                                       args.corners))
     if not args.no_timing:
         for corner in args.corners:
             results.run(f"{revision} timing {corner}",
@@ -1033,11 +1281,11 @@ def check_revision(args, results, revision):
     return views
 
 
-def check_reset_arcs(revision_dir, corners):
-    """Each corner's model of release 2.1 must carry the core reset's assertion from rst_n to the handshake ports."""
+def check_reset_arcs(revision_dir, model_name, corners):
+    """Each corner's reset model must carry the core reset's assertion from rst_n to the handshake ports."""
     problems = []
     for corner in corners:
-        path = revision_dir / f"acq_reset_{corner}.lib"
+        path = revision_dir / model_name.format(corner=corner)
         if not path.is_file():
             raise Unreadable(f"{path} is missing")
         text = path.read_text()
@@ -1049,7 +1297,34 @@ def check_reset_arcs(revision_dir, corners):
                     if re.search(r'related_pin\s*:\s*"?rst_n"?\s*;', arc)]
             if not arcs:
                 problems.append(f"the {corner} model has no arc from rst_n to {port}")
-    return problems, f"every model has arcs from rst_n to {', '.join(RESET_PORTS)}"
+    return problems, (f"every model {model_name.format(corner='<corner>')} has arcs from rst_n to "
+                      f"{', '.join(RESET_PORTS)}")
+
+
+def check_reset_constraints(path):
+    """Constraints that time rst_n as a clocked input follow the clear arcs and give rst_n its budget."""
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    problems = []
+    clock, latest, earliest = RESET_BUDGET
+    text = path.read_text()
+    if not re.search(r"^\s*set\s+sta_preset_clear_arcs_enabled\s+1\s*$", text, re.M):
+        problems.append(f"{path.name} does not follow the clear arcs (set sta_preset_clear_arcs_enabled 1)")
+    delays = {}
+    for line in text.splitlines():
+        if not re.match(r"\s*set_input_delay\b.*\[get_ports\s+\{?rst_n\}?\]\s*$", line):
+            continue
+        found = re.match(r"\s*set_input_delay\s+([-0-9.]+)\s+-clock\s+\[get_clocks\s+\{?(\w+)\}?\]\s+(-max|-min)\b",
+                         line)
+        if not found:
+            raise Unreadable(f"{path.name}: unparsed delay of rst_n: {line.strip()}")
+        delays.setdefault(found.group(3), []).append((found.group(2), float(found.group(1))))
+    for side, value in (("-max", latest), ("-min", earliest)):
+        if delays.get(side) != [(clock, value)]:
+            problems.append(f"rst_n has the input delays {delays.get(side, 'none')} {side}, not {value} ns against "
+                            f"{clock}")
+    return problems, (f"{path.name} follows the clear arcs and gives rst_n {earliest} to {latest} ns against "
+                      f"{clock}")
 
 
 def check_same_views(args, views, revision="eco", whole=True):
@@ -1085,7 +1360,7 @@ def check(args):
         views[revision] = check_revision(args, results, revision)
     if {"base", "strip"} <= set(args.revisions):
         def revisions():
-            for revision in REVISIONS:
+            for revision in args.revisions:
                 if not views[revision] or "order" not in views[revision]:
                     raise Unreadable(f"the {revision} views could not be read")
             problems, summary = check_revisions(views["base"]["abstract"], views["strip"]["abstract"],
@@ -1102,6 +1377,11 @@ def check(args):
         results.run("lp against strip", lambda: check_same_views(args, views, "lp", whole=False))
     if {"strip", "lp_eco"} <= set(args.revisions):
         results.run("lp_eco against strip", lambda: check_same_views(args, views, "lp_eco", whole=False))
+    if {"strip", "lp_eco2"} <= set(args.revisions):
+        results.run("lp_eco2 against strip", lambda: check_same_views(args, views, "lp_eco2", whole=False))
+    for revision, base in ECO_OF.items():
+        if {revision, base} <= set(args.revisions):
+            results.run(f"{revision} against {base}", lambda: check_eco_layout(revision, base, views, args.handoff))
     failed = results.failed()
     say(f"{len(results.groups)} item groups in {time.time() - started:.0f} s, details in {results.report_path}")
     return failed
@@ -1155,17 +1435,81 @@ def shift_check_arc(text, name, shift):
     return text[:found.start(1)] + numbers + text[found.end(1):]
 
 
+def set_minimum_period(text, name, period):
+    """Gives a clock pin of a model another minimum period."""
+    pin = re.search(r'^\s*pin\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text, re.M)
+    if not pin:
+        raise Unreadable(f"the model has no pin {name}")
+    found = re.compile(r"timing_type\s*:\s*minimum_period\s*;(.*?)\n\s*\}\s*\n\s*\}", re.S).search(text, pin.end())
+    following = re.search(r"^\s*pin\s*\(", text[pin.end():], re.M)
+    if not found or (following and found.start() > pin.end() + following.start()):
+        raise Unreadable(f"pin {name} of the model has no minimum period")
+    body = re.sub(r'values\s*\(\s*"[-0-9.]+"\s*\)', f'values("{period:.5f}")', found.group(1))
+    return text[:found.start(1)] + body + text[found.end(1):]
+
+
 def drop_reset_arcs(text, name):
     """Takes every timing group related to rst_n out of one pin of a model."""
     block = re.search(r"\bpin\s*\(\s*\"?" + re.escape(name) + r"\"?\s*\)\s*\{(.*?)\n    \}", text, re.S)
     if not block:
         raise Unreadable(f"the model has no pin {name}")
     body = block.group(1)
-    kept = re.sub(r"\n\s*timing\s*\(\s*\)\s*\{(?:(?!\n\s*timing\s*\().)*?related_pin\s*:\s*\"?rst_n\"?\s*;.*?\n\s*\}",
-                  "", body, flags=re.S)
+
+    # Cut each timing group whole, to its matching brace, so that the model stays readable
+    kept = ""
+    at = 0
+    for start in re.finditer(r"\n[ \t]*timing\s*\(\s*\)\s*\{", body):
+        if start.start() < at:
+            continue
+        depth = 0
+        for end in range(start.end() - 1, len(body)):
+            depth += {"{": 1, "}": -1}.get(body[end], 0)
+            if depth == 0:
+                break
+        else:
+            raise Unreadable(f"pin {name} of the model has a timing group without its end")
+        group = body[start.start():end + 1]
+        if re.search(r'related_pin\s*:\s*"?rst_n"?\s*;', group):
+            kept += body[at:start.start()]
+            at = end + 1
+    kept += body[at:]
     if kept == body:
         raise Unreadable(f"pin {name} of the model has no arc from rst_n")
     return text[:block.start(1)] + kept + text[block.end(1):]
+
+
+def drop_constraint(text, what):
+    """Takes the delays of rst_n or the following of the clear arcs out of written constraints."""
+    if what == "rst_n":
+        pattern = r"^\s*set_input_delay\b.*\[get_ports\s+\{?rst_n\}?\]\s*\n"
+    else:
+        pattern = r"^\s*set\s+sta_preset_clear_arcs_enabled\s+1\s*\n"
+    kept, count = re.subn(pattern, "", text, flags=re.M)
+    if count == 0:
+        raise Unreadable(f"the constraints hold no {what} to take out")
+    return kept
+
+
+def move_layout_pin(source, target, name, shift_x, shift_y):
+    """Writes a copy of a layout with the pin shapes and labels of one pin moved."""
+    layout = kdb.Layout()
+    layout.read(str(source))
+    top = layout.top_cells()[0]
+    shift = kdb.Trans(nm(shift_x), nm(shift_y))
+    moved = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer not in GDS_LAYERS or info.datatype not in (LABEL_DATATYPE, PIN_DATATYPE):
+            continue
+        for shape in top.shapes(index).each():
+            named = shape.text_string if shape.is_text() else shape.property(1)
+            if named == name:
+                shape.transform(shift)
+                moved += 1
+    if moved == 0:
+        raise Unreadable(f"{source} has no pin shape or label of {name}")
+    layout.write(str(target))
+    return moved
 
 
 # Bad cases: what they change, the revisions and corners they need, and the groups that must fail
@@ -1193,10 +1537,31 @@ def read_case(path):
         if words[0] == "drop-reset-arc" and len(words) == 2:
             return {"kind": "drop", "pin": words[1], "revision": "lp_eco", "timing": False,
                     "fail": ["lp_eco reset arcs"], "names": r"no arc from rst_n to " + re.escape(words[1])}
-        if words[0] == "arc" and len(words) == 3:
-            return {"kind": "arc", "pin": words[1], "shift": float(words[2]), "timing": True,
-                    "fail": [f"base timing {CORNERS[0]}"],
-                    "names": re.escape(words[1]) + r" recovery: model .* optimistic"}
+        if words[0] == "drop-reset-arc" and len(words) == 3 and corner_resets(words[2]):
+            return {"kind": "drop", "pin": words[1], "revision": words[2], "timing": True,
+                    "fail": [f"{words[2]} reset arcs", f"{words[2]} timing {CORNERS[0]}"],
+                    "names": r"no arc from rst_n to " + re.escape(words[1]) + r"(.|\n)*rst_n to " + re.escape(words[1])
+                    + r" max: the model has no path"}
+        if words[0] == "drop-constraint" and len(words) == 3 and corner_resets(words[1]) \
+                and words[2] in ("rst_n", "clear_arcs"):
+            return {"kind": "constraint", "what": words[2], "revision": words[1], "revisions": [words[1]],
+                    "timing": False, "fail": [f"{words[1]} constraints"],
+                    "names": r"rst_n has the input delays none" if words[2] == "rst_n"
+                    else r"does not follow the clear arcs"}
+        if words[0] == "move-layout-pin" and len(words) == 5 and words[4] in ECO_OF:
+            base = ECO_OF[words[4]]
+            return {"kind": "layout", "pin": words[1], "shift": (float(words[2]), float(words[3])),
+                    "revision": words[4], "revisions": [base, words[4]], "timing": False,
+                    "fail": [f"{words[4]} against {base}"], "names": r"pin " + re.escape(words[1]) + r" has "}
+        if words[0] == "period" and len(words) == 4 and words[3] in REVISIONS:
+            return {"kind": "period", "pin": words[1], "period": float(words[2]), "revision": words[3], "timing": True,
+                    "fail": [f"{words[3]} timing {CORNERS[0]}"],
+                    "names": r"minimum period at " + re.escape(words[1]) + r" is [0-9.]+ ns, longer"}
+        if words[0] == "arc" and len(words) in (3, 4) and (len(words) == 3 or words[3] in REVISIONS):
+            revision = words[3] if len(words) == 4 else "base"
+            return {"kind": "arc", "pin": words[1], "shift": float(words[2]), "revision": revision, "timing": True,
+                    "fail": [f"{revision} timing {CORNERS[0]}"],
+                    "names": re.escape(words[1]) + r" (recovery|setup): model .* optimistic"}
     except ValueError:
         pass
     raise SystemExit(f"check_handoff: {path}: unparsed case: {' '.join(words)}")
@@ -1210,33 +1575,50 @@ def selftest(args):
     bad = args.out / "handoff"
     shutil.rmtree(bad, ignore_errors=True)
     changed = {"move": "acq.lef", "overlap": "acq.lef", "arc": f"acq_{CORNERS[0]}.lib",
-               "drop": f"acq_reset_{CORNERS[0]}.lib"}[case["kind"]]
+               "period": f"acq_{CORNERS[0]}.lib",
+               "drop": RESET_MODELS.get(changed_revision, "").format(corner=CORNERS[0]), "constraint": "acq_func.sdc",
+               "layout": "acq.gds"}[case["kind"]]
     for revision in REVISIONS:
         (bad / revision).mkdir(parents=True)
+        if not (args.handoff / revision).is_dir():
+            continue
         for view in (args.handoff / revision).iterdir():
             if view.is_file() and not (revision == changed_revision and view.name == changed):
                 (bad / revision / view.name).symlink_to(view.resolve())
-    text = (args.handoff / changed_revision / changed).read_text()
-    if case["kind"] == "move":
+    text = "" if case["kind"] == "layout" else (args.handoff / changed_revision / changed).read_text()
+    if case["kind"] == "layout":
+        count = move_layout_pin(args.handoff / changed_revision / changed, bad / changed_revision / changed,
+                                case["pin"], *case["shift"])
+        what = f"{count} shapes and labels of pin {case['pin']} moved by {case['shift'][0]}, {case['shift'][1]} um"
+    elif case["kind"] == "constraint":
+        text = drop_constraint(text, case["what"])
+        what = "delays of rst_n taken out" if case["what"] == "rst_n" else "clear arcs no longer followed"
+    elif case["kind"] == "move":
         text = move_pin(text, case["pin"], *case["shift"])
         what = f"pin {case['pin']} moved by {case['shift'][0]}, {case['shift'][1]} um"
     elif case["kind"] == "overlap":
         text = change_overlap(text, case["change"])
         what = "overlap shape " + ("taken out" if case["change"] == "missing" else "filled to the whole rectangle")
+    elif case["kind"] == "period":
+        text = set_minimum_period(text, case["pin"], case["period"])
+        what = f"minimum period of {case['pin']} set to {case['period']} ns"
     elif case["kind"] == "drop":
         text = drop_reset_arcs(text, case["pin"])
         what = f"arcs from rst_n to {case['pin']} taken out"
     else:
         text = shift_check_arc(text, case["pin"], case["shift"])
         what = f"setup check of {case['pin']} shifted by {case['shift']} ns"
-    (bad / changed_revision / changed).write_text(text)
+    if case["kind"] != "layout":
+        (bad / changed_revision / changed).write_text(text)
     say(f"selftest: {what} in a copy of the {changed_revision} {changed}, {bad / changed_revision}")
 
     # Run only what the case needs
     args.handoff = bad
     args.no_timing = not case["timing"]
+    if "revisions" in case:
+        args.revisions = case["revisions"]
     if case["timing"]:
-        args.revisions = ["base"]
+        args.revisions = [changed_revision]
         args.corners = [CORNERS[0]]
     failed = check(args)
     report = (args.out / "report.txt").read_text()

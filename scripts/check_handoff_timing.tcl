@@ -205,10 +205,16 @@ proc known_latency {clock} {
   }
   return [dict get $::latencies $clock]
 }
+set output_clocks {}
 foreach entry $delays {
   lassign $entry direction words
   lassign [delay_words $words] value clock side reference targets options
   set clock_name [get_name [lindex [get_clocks $clock] 0]]
+  if {$direction eq "output"} {
+    foreach port $targets {
+      dict set output_clocks [get_full_name $port] $clock_name
+    }
+  }
   set extra {}
   if {$pass eq "ports"} {
     set value 0.0
@@ -224,13 +230,48 @@ foreach entry $delays {
 }
 puts "handoff_timing: [llength $delays] port delays set for the $pass pass"
 
+# Load each output that the block reads back as the model assumes, in the ports pass
+# The model writer times a path through such an output's own net with the largest load that the pin's limit
+# allows, since it cannot know the chip's. Flat timing with the constraints' 15 fF would see it faster. The flat
+# view finds these outputs in the netlist, and the model takes the same loads from the check.
+if {$pass eq "ports"} {
+  if {$view eq "flat"} {
+    set read_back {}
+    foreach {name load} [setting ACQ_OUTPUT_LOADS ""] {
+      set net [get_nets -of_objects [get_ports $name]]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 0} {
+        lappend read_back $name $load
+      }
+    }
+  } else {
+    set read_back [setting ACQ_READ_BACK ""]
+  }
+  foreach {name load} $read_back {
+    set_load $load [get_ports $name]
+    record readback $name $load
+  }
+  puts "handoff_timing: [expr {[llength $read_back] / 2}] outputs read back inside the block loaded as the model assumes"
+}
+
+# Find the clock that captures a path, or none
+# An output under the latency-free bound takes its clock from its delay. The path starts on no clock there, so
+# the timer names the clock only through the delay's reference pin, which the model's output delays lack.
+proc capture_clock {end} {
+  set capture [get_property $end endpoint_clock]
+  set endpoint [get_property $end endpoint]
+  if {$capture eq "" && [$endpoint is_top_level_port] && [dict exists $::output_clocks [get_full_name $endpoint]]} {
+    set capture [get_clocks [dict get $::output_clocks [get_full_name $endpoint]]]
+  }
+  return $capture
+}
+
 # Find a port's worst path that ends in a check, in the ports pass launched and captured by the same clock
 # A latency-free bound from a port alone also ends paths at pins that case analysis cuts off, such as a test
 # mode multiplexer's input, where no check is made.
 proc worst_checked {port side} {
   set worst ""
   foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 50 -endpoint_path_count 4] {
-    set capture [get_property $end endpoint_clock]
+    set capture [capture_clock $end]
     if {$capture eq ""} {
       continue
     }
@@ -267,7 +308,7 @@ dict for {port value} $asynchronous {
     if {$end eq ""} {
       error "handoff_timing: the model has no check for the asynchronous port $port"
     }
-    set clock [get_name [get_property $end endpoint_clock]]
+    set clock [get_name [capture_clock $end]]
     set value [expr {$value - [lindex [known_latency $clock] 1]}]
     sdc_set_max_delay $value -ignore_clock_latency -from $objects
     record asynchronous $port $clock $value
@@ -291,11 +332,12 @@ proc path_cells {end} {
   return cells
 }
 
-# Record the worst path of each port and side
+# Record the worst path of each port and side, and each clock's period at its port
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
+    record period [get_full_name $source] [get_property $clock period]
   }
 }
 set ports 0
@@ -329,5 +371,26 @@ foreach port [get_ports *] {
   }
 }
 puts "handoff_timing: $ports ports timed"
+
+# Record the core reset's assertion to each port that the check names
+# A path from rst_n ends at such a port only through the flops' clear arcs, so a view without them has none.
+set reset_ports [setting ACQ_RESET_PORTS ""]
+foreach name $reset_ports {
+  foreach side {max min} {
+    set worst ""
+    set ends [find_timing_paths -from [get_ports rst_n] -to [get_ports $name] -path_delay $side -group_path_count 1]
+    foreach end $ends {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst eq ""} {
+      record reset $name $side none
+    } else {
+      record reset $name $side [get_property $worst slack] [get_property $worst arrival]
+    }
+  }
+}
+puts "handoff_timing: [llength $reset_ports] ports timed from rst_n"
 record done
 close $result

@@ -1,8 +1,4 @@
 # Hand-off views of a final layout
-#
-# Environment: ACQ_IN (final database), ACQ_VIEW (abstract, a corner name, or reset_ and a corner name for a model
-# of the core reset's assertion), ACQ_OUT (hand-off folder), ACQ_SRAM_LIB, ACQ_SRAM_LEF, and ACQ_RESET_SDC (the
-# constraints of the reset models).
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set ::clock_tree_built 1
@@ -12,6 +8,8 @@ set kit_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set rcx_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set corner_rc {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set sram_libs [lrange $lib_files 1 end]
+set func_sdc [setting ACQ_FUNC_SDC constraints/acq_func.sdc]
+set mode_sdc [dict create func $func_sdc shift constraints/acq_shift.sdc]
 
 # Abstract and constraints
 if {$view eq "abstract"} {
@@ -19,9 +17,14 @@ if {$view eq "abstract"} {
   read_db $::env(ACQ_IN)
   puts "handoff: writing the abstract"
   write_abstract_lef -bloat_occupied_layers $out_dir/acq.lef
+
+  # Start each mode from the timer's own setting of the clear arcs
+  # The setting is global, so the shift constraints would otherwise be written with the functional constraints' one.
+  set clear_arcs $::sta_preset_clear_arcs_enabled
   foreach mode {func shift} {
+    set ::sta_preset_clear_arcs_enabled $clear_arcs
     puts "handoff: writing the $mode constraints as the timer reads them"
-    read_sdc -mode $mode $project_dir/constraints/acq_$mode.sdc
+    read_sdc -mode $mode [file join $project_dir [dict get $mode_sdc $mode]]
     write_sdc -mode $mode -digits 4 $out_dir/acq_$mode.sdc
   }
   exit
@@ -30,7 +33,6 @@ if {$view eq "abstract"} {
 # One corner a session, since a second corner loaded beside it would lend the model its clock-to-output delays
 # A reset model follows the clear arcs and times rst_n as a clocked input, with the reset constraints.
 set model_name acq_$view
-set func_sdc constraints/acq_func.sdc
 if {[regexp {^reset_(.*)$} $view -> corner]} {
   set view $corner
   set func_sdc $::env(ACQ_RESET_SDC)
@@ -56,8 +58,25 @@ rename set_driving_cell unused_set_driving_cell
 proc set_driving_cell {args} {
   puts "handoff: left out set_driving_cell $args"
 }
-source $project_dir/$func_sdc
+source [file join $project_dir $func_sdc]
 set_propagated_clock [all_clocks]
+
+# Leave the release of a revision's core reset out of its models
+# Release 2.2's constraints bound that release into the synchronizer's clears with a latency-free max delay and
+# no removal check, both given with -to, which the model writer leaves out. It would write the synchronizer's
+# recovery and removal against clk in their place, 1.5 ns too pessimistic in hold at ss. The arcs of the reset's
+# assertion through the clears stay in the model.
+set release_sync [setting ACQ_RELEASE_SYNC ""]
+if {$release_sync ne ""} {
+  set sync_flops [get_cells -of_objects [get_pins -of_objects [get_cells $release_sync.stage*] \
+    -filter "lib_pin_name == RESET_B"]]
+  if {[llength $sync_flops] == 0} {
+    error "handoff: $release_sync has no flops with a clear"
+  }
+  puts "handoff: leaving the recovery and removal checks of [llength $sync_flops] flops of $release_sync out of the model"
+  # The synchronizer takes the release at any time and samples it twice, so it has no recovery or removal relation.
+  set_disable_timing $sync_flops -from CLK -to RESET_B
+}
 
 puts "handoff: writing the timing model $model_name"
 write_timing_model -library_name $model_name -cell_name acq $out_dir/$model_name.lib
