@@ -470,6 +470,112 @@ plan's 23 mW, which assumed the snapshot banks read one word a cycle for more of
 one word every 146 core cycles, so the saving for a whole wake is larger still (see
 ``runs/wake_energy.rst``).
 
+SRAM port selects
+~~~~~~~~~~~~~~~~~
+
+The table gives every cycle in which the RTL of release 2.1 selects an SRAM port, that is
+drives its ``csb`` low, so that the port's gate passes the rising edge that ends the cycle
+and the macro reads or writes. No port is selected in any other cycle. Steps count cycles
+of ``clk`` from the operation's start event: step 0 is the cycle that begins at the edge
+that samples the start event, and a select in step n is sampled by the macro at the edge
+that ends step n. H is the number of hypotheses of a search, P = ceil(H / 8) its passes,
+h the results half that the search writes or the dump reads, and s a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Operation and start event
+     - Steps, addresses and direction
+     - Selects
+   * - ``u_snap0`` to ``u_snap3``, port 0
+     - Capture of word w, when ``u_capture`` takes the word from the sample domain
+       (``word_take``)
+     - Step 0 in bank w[10:9] at row w[8:0], a write
+     - 1 a word, 2,046 a capture, about one in 146 cycles at 4.092 Msps
+   * -
+     - Replay, when ``u_seq`` starts it (``replay_start``) once the first eight lanes
+       are loaded
+     - Word w of pass p at step 1 + 2,046 p + w, in bank w[10:9] at row w[8:0], a read.
+       One bank a cycle, with no gap between words or passes.
+     - 2,046 P a search
+   * - ``u_snap0`` to ``u_snap3``, port 1
+     - None
+     - Never selected
+     - 0
+   * - ``u_res``, port 0
+     - Collection of the result of hypothesis i, when ``u_seq`` takes it from its lane
+     - Step 0 writes the energy at 256 h + 2 i. Step 1 writes I and Q at 256 h + 2 i + 1,
+       and so does each later step, at most 28 more, while the result is a new peak of its
+       slot and the phase unit (``u_cordic``) still works on an earlier one.
+     - 2 or more a result, H results a search
+   * - ``u_res``, port 1
+     - Dump of entry i, at ``dump_start`` for entry 0 and when the output stage takes the
+       DIAG record of entry i − 1 for entry i
+     - Steps 0 and 1 read 256 h + 2 i and 256 h + 2 i + 1. Steps 2 and 3 select nothing,
+       and the entry's record then waits to be taken.
+     - 2 an entry
+   * - ``u_hyp``, port 0
+     - Table write of payload word k, when the decoder takes the word (``table_write``
+       registers it)
+     - Step 0 writes the word at the header's argument plus k
+     - 1 a written word
+   * - ``u_hyp``, port 1
+     - Lookup of hypothesis i, at ``lookup_start``
+     - Steps 0 and 1 read 2 i and 2 i + 1. Steps 2 to 5 select nothing.
+     - 2 a lookup, H lookups a search
+   * -
+     - Resolution, when ``u_seq`` enters its resolve state
+     - Steps 2 s and 2 s + 1 read words 0 and 1 of the hypothesis of slot s's peak, for
+       each slot 0 to 11 with a valid peak, together with ``u_state`` port 1. Steps 24 and
+       25 select nothing.
+     - 2 a peak
+   * - ``u_state``, port 0
+     - Slot configuration write of word k of slot s, when the state table's writer grants
+       the decoder's request (``config_grant``)
+     - Step 0 writes the word at 64 + 2 s + k
+     - 1 a word, 2 a packet
+   * -
+     - Seed write of an ``OK`` record of slot s, when the output stage starts the record
+       (``send_reseed``)
+     - Steps 1 to 4 write beat 0's upper and lower word and beat 1's upper and lower word
+       at 4 s to 4 s + 3. When the writer still holds an earlier record, the four writes
+       follow that record's at once.
+     - 4 a record
+   * - ``u_state``, port 1
+     - Lookup of hypothesis i, at ``lookup_start``
+     - Steps 2 and 3 read 64 + 2 t and 64 + 2 t + 1, where t is bits 31 to 28 of the
+       hypothesis's word 0. Steps 0, 1, 4 and 5 select nothing.
+     - 2 a lookup
+   * -
+     - Resolution, as for ``u_hyp`` port 1
+     - Steps 2 s and 2 s + 1 read 64 + 2 s and 64 + 2 s + 1
+     - 2 a peak
+
+A search looks up its hypotheses 0 to H − 1 in order, one lookup at a time, and collects
+one result for each. Its replay starts once all eight lanes are loaded, and its resolution
+starts after the last result, so the resolution is the only operation that selects both
+read ports of the tables in the same cycle. A slot has a valid peak when some hypothesis of
+the search names it, so a search resolves one peak for each slot below 12 that its
+hypotheses name. A table write that the decoder rejects (a format error, or a search in
+progress) writes nothing, and neither do the word that ends a packet early with
+``hyp_last`` and a last word without it, as :doc:`interface` gives under *Hypothesis link*.
+Rejected slot configuration packets write nothing either.
+
+``ABORT``, a sample reset or a stopped sample clock ends a search and its replay between
+two steps, and ``ABORT`` ends a dump, at the earliest after step 0 of an entry. A sample
+fault or a dropped ``tk_wake_req`` ends a capture between two words. A lookup that has
+started runs to its step 5. A core reset ends every operation. The first rising edge after
+``rst_n`` falls still samples the selects of the running operations, because the reset stage
+passes the reset to the logic only at that edge, and no port is selected after it until the
+logic leaves reset. In ``test_mode`` no port is selected.
+
+The sign-off bench of release 2.2 checks each select against this table at the macros'
+pins, in the RTL and in both netlists, and counts them against the searches, captures,
+dumps, table writes and records that it sees at the ports (see *SRAM select monitor* in the
+testbench guide). Its workload run selects the ports as many times as *SRAM clock-pin check*
+in the testbench guide gives.
+
 Core reset
 ----------
 

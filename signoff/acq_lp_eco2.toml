@@ -33,6 +33,42 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 
+# The clock-pin check must see a gate held open and two gate outputs swapped on release 2.2's netlist, as on
+# release 2.1's.
+[[fault]]
+name = "sram_gate_open"
+build = "python3 tests/faults/sram_gate_open.py build/layout_lp_eco2/final/final.v"
+command = "make clock-pin-check OUTLINE=lp_eco2"
+says = "clock edges and selects differ at 1 port: u_res.port0"
+needs = ["build/layout_lp_eco2/final/final.v"]
+
+[[fault]]
+name = "sram_gates_swapped"
+build = "python3 tests/faults/sram_gates_swapped.py build/layout_lp_eco2/final/final.v"
+command = "make clock-pin-check OUTLINE=lp_eco2"
+says = "FAILED, clock edges and selects differ at"
+needs = ["build/layout_lp_eco2/final/final.v"]
+
+# Release 2.2's bench must still catch release 2.1's two faults, each planted in release 2.1's RTL patch, and a
+# select that the specification does not give.
+[[fault]]
+name = "one_beat_flush"
+patch = "tests/faults/lp_eco_one_beat_flush.patch"
+command = "make reset-cases-lp-eco2"
+says = "runs not as expected"
+
+[[fault]]
+name = "open_port"
+patch = "tests/faults/lp_eco_open_port.patch"
+command = "make reset-cases-lp-eco2"
+says = "runs not as expected"
+
+[[fault]]
+name = "extra_select"
+patch = "tests/faults/lp_eco2_extra_select.patch"
+command = "make reset-cases-lp-eco2"
+says = "which selects it at steps 2 and 3 alone"
+
 # The trial ECO of runs/lp_eco2_layout.rst added 12 cells and routed 33 nets again (the command's own counts), so
 # the final ECO may add at most twice as many cells and route at most twice as many nets again.
 [[goal]]
