@@ -692,17 +692,29 @@ Release 2.2 is an ECO on release 2.1's routed database (``make layout OUTLINE=lp
 paths from the reset stage through a flop's clear missed setup at the enables of the logic's
 own clock gates. The clears behind those enables hung at the end of the core reset tree, 3.3
 to 4.4 ns of chained repair buffers after the mux at its root. The ECO moves 87 of them onto
-a short branch: a ``buf_16`` beside the buffer on the mux output drives a new trunk, and an
+a short branch. A ``buf_16`` beside the buffer on the mux output drives a new trunk, and an
 ``inv_8`` among each of three clusters in the sequencer takes its clears off the tree. The
-live gate's counter takes an earlier net of the tree, with no new cell. Four cells are added
-and 23 nets routed again, and no cell of release 2.1 moves or is removed, so release 2.1's
-pins, pin order, placement, scan chains and clock tree stand. ``runs/lp_eco2_layout.rst``
-records the trial and the final run.
+live gate's counter takes an earlier net of the tree, with no new cell.
+
+The same constraints time the paths from the reset stage and from ``rst_n`` through a clear
+to the output ports, which no exception may end at. Each must keep 0.5 ns of setup slack in
+the layout tool's timer at the slow corner, where ``scan_out[0]`` missed by 0.384 ns. A
+``bufinv_8`` beside the trunk's buffer now drives the clears of the last flops of scan
+chains 0, 1 and 3, which drive their scan outputs in the functional mode. The
+synchronizer's second stage takes its clear two buffers earlier on ``rst_n``, so that the
+three handshake ports clear 0.45 ns sooner. The closest port, ``hyp_ready``, keeps
+0.819 ns flat and 0.690 ns through the timing model, and every enable keeps its margin
+within 0.02 ns.
+
+Five cells are added and 29 nets routed again, and no cell of release 2.1 moves or is
+removed, so release 2.1's pins, pin order, placement, scan chains and clock tree stand. The
+run record *Release 2.2: clear paths to the clock gates and ports, an ECO on release 2.1's
+layout* gives the trials and the figures of each port and enable.
 
 .. image:: eco_lp_eco2.png
    :width: 600
 
-The picture, from ``make doc-eco-picture-lp-eco2``, marks the four new cells in red.
+The picture, from ``make doc-eco-picture-lp-eco2``, marks the ECO's new cells in red.
 
 Routed results
 --------------

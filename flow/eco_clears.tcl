@@ -1,4 +1,4 @@
-# Clear paths to the clock gates, an ECO on release 2.1's routed layout
+# Clear paths to the clock gates and ports, an ECO on release 2.1's routed layout
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] timing.tcl]
@@ -19,11 +19,25 @@ set prefix eco_clears
 set clear_margin 0.2
 set sweep_margin 0.5
 
+# Margin of the port paths through clears
+# A path from the reset stage or rst_n through a clear to an output port that comes within this margin at the
+# start moves the first clear that it passes. The ports keep 0.5 ns, the moves for the enables slow parts of the
+# tree by up to 0.45 ns, and the register that the port budgets count from changes between layouts.
+set port_margin 1.0
+
 # Trunk, groups of clears and their drivers
 set branch_master sky130_fd_sc_hd__buf_16
 set group_span 450.0
 set group_loads 48
 set driver_masters {8 sky130_fd_sc_hd__inv_4 1000 sky130_fd_sc_hd__inv_8}
+
+# Driver of the port paths' clears
+# Its net crosses the die to the last flops of the scan chains, about 0.4 pF. A bufinv_8 drives that with the input
+# load of an inv_1, where an inv_8 on the trunk made the enables behind it up to 0.05 ns later.
+set port_driver_master sky130_fd_sc_hd__bufinv_8
+
+# How close a net of rst_n's buffer chain must pass to the synchronizer to feed its clear
+set sync_reach 50.0
 
 # Earlier nets that may feed a subtree, and the allowance for the new connection to one
 set feed_reach 400.0
@@ -288,6 +302,69 @@ foreach iterm $moved_clears {
 puts "ECO: $within_margin of $candidates clears in the enables' cones come within $clear_margin ns, and\
   [expr {[llength $moved_clears] - $within_margin}] more within $sweep_margin ns share their nets; all move"
 
+# Find the port paths through clears that come within the port margin
+# The first clear that such a path passes launches it from a reset tree: a clear of the core reset tree for a path
+# from the reset stage, and the synchronizer's last stage for a path from rst_n.
+set reset_starts [concat [get_cells [$staged getName]] [get_ports rst_n]]
+set port_names {}
+set first_clears {}
+foreach port [get_ports -filter "direction == output"] {
+  foreach path [find_timing_paths -from $reset_starts -to $port -path_delay max -scenes $clear_scenes \
+                  -slack_max $port_margin -group_path_count 100 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set first {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[regexp {/(RESET_B|SET_B)$} [get_full_name $pin]]} {
+        set first [sta::sta_to_db_pin $pin]
+        break
+      }
+    }
+    if {$first eq {}} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $first_clears $first] || $slack < [dict get $first_clears $first]} {
+      dict set first_clears $first $slack
+    }
+    dict set port_names [get_full_name $port] 1
+  }
+}
+
+# Sort the first clears into those of the core reset tree and the synchronizer's, leaving out those that move anyway
+set port_clears {}
+set sync_clears {}
+dict for {iterm slack} $first_clears {
+  set name [plain_name [[$iterm getInst] getName]]
+  if {[lsearch -exact $moved_clears $iterm] >= 0} {
+    continue
+  } elseif {[dict exists $clear_parity $iterm]} {
+    if {[dict get $clear_parity $iterm] != 1} {
+      error "the port clear $name takes the mux output's own polarity, which the branch does not give"
+    }
+    dict set port_clears $iterm $slack
+  } elseif {[regexp $sync_flop_pattern $name]} {
+    dict set sync_clears $iterm $slack
+  } else {
+    error "a port path starts at the clear of $name, on neither the core reset tree nor the synchronizer"
+  }
+}
+set port_names [lsort [dict keys $port_names]]
+
+# Report each port's worst path from the reset stage and rst_n over both corners
+proc report_ports {title} {
+  foreach name $::port_names {
+    set paths [find_timing_paths -from $::reset_starts -to [get_ports $name] -path_delay max -scenes $::clear_scenes \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      error "no timed path from the resets ends at $name"
+    }
+    puts [format "ECO: %s, port %s setup %.3f ns" $title $name [get_property [lindex $paths 0] slack]]
+  }
+}
+report_ports start
+puts "ECO: [llength $port_names] ports come within $port_margin ns through clears, launched by [dict size $port_clears]\
+  clears of the core reset tree and [dict size $sync_clears] of the synchronizer"
+
 # Group the clears that move, merging the nearest groups while their box stays small and their drivers not overloaded
 set groups {}
 foreach iterm $moved_clears {
@@ -450,7 +527,7 @@ foreach group $groups {
 # Take the trunk from a buffer on the mux output, since the mux is slow to drive more load
 # The trunk's load slows that buffer's part of the tree, so the buffer is the one whose clears that stay in the
 # enables' cones have the most slack.
-if {[llength $trunk_groups] > 0} {
+if {[llength $trunk_groups] > 0 || [dict size $port_clears] > 0} {
   set first {}
   set first_slack -1e30
   foreach iterm [$tree_root getITerms] {
@@ -515,6 +592,78 @@ foreach members $trunk_groups {
   puts [format "ECO: %s (%s) drives %d clears, worst %.3f ns, around (%.0f, %.0f) um" [$driver getName] $master \
     [llength $members] [tcl::mathfunc::min {*}[lmap iterm $members { dict get $clear_slack $iterm }]] \
     [expr {$sx / [llength $members] / double($dbu)}] [expr {$sy / [llength $members] / double($dbu)}]]
+}
+
+# Drive the port paths' clears from an inverting buffer beside the trunk's buffer
+# Those clears lie far apart and need far less time than the enables' clears, so the driver's own net reaches them
+# and the trunk keeps its length.
+if {[dict size $port_clears] > 0} {
+  set driver [eco_inst $port_driver_master ${prefix}_port_driver]
+  set net [odb::dbNet_create $block ${prefix}_port_clear]
+  [$driver findITerm A] connect $trunk
+  [$driver findITerm Y] connect $net
+  dict set touched [$net getName] $net
+  dict for {iterm slack} $port_clears {
+    set old [$iterm getNet]
+    dict set touched [$old getName] $old
+    lappend moves [list [plain_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] [$old getName] \
+      [$net getName] $slack]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set targets $driver [dict get $targets $branch]
+  puts [format "ECO: %s (%s) drives %d port clears, worst %.3f ns" [$driver getName] $port_driver_master \
+    [dict size $port_clears] [tcl::mathfunc::min {*}[dict values $port_clears]]]
+}
+
+# Distance in um from a cell to the nearest other cell on a net
+proc net_distance {net inst} {
+  lassign [center_of $inst] cx cy
+  set nearest 1e30
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [center_of [$iterm getInst]] x y
+      set nearest [expr {min($nearest, (abs($x - $cx) + abs($y - $cy)) / double($::dbu))}]
+    }
+  }
+  return $nearest
+}
+
+# Feed the synchronizer's clear from the earliest net of rst_n's buffer chain that passes beside it
+# The chain's buffers keep their loads, and the buffer before the clear keeps the synchronizer's other clears. The
+# earlier clear also shortens rst_n's path through the synchronizer to the reset stage, whose hold is reported at
+# the end.
+dict for {iterm slack} $sync_clears {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  if {[llength [$old getITerms]] < 3} {
+    error "the synchronizer's clear [plain_name [$inst getName]] is the only load of its net"
+  }
+  set source $old
+  set passed {}
+  while 1 {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || ![regexp $scan_buffers [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set above [[[$driver getInst] findITerm A] getNet]
+    if {[$above getFirstOutput] eq "NULL" || [net_distance $above $inst] > $sync_reach} {
+      break
+    }
+    lappend passed [[$driver getInst] getName]
+    set source $above
+  }
+  if {$source eq $old} {
+    error "no earlier net of rst_n's buffer chain passes within $sync_reach um of [plain_name [$inst getName]]"
+  }
+  dict set touched [$old getName] $old
+  dict set touched [$source getName] $source
+  lappend moves [list [plain_name [$inst getName]]/[[$iterm getMTerm] getName] [$old getName] [$source getName] \
+    $slack]
+  $iterm disconnect
+  $iterm connect $source
+  puts [format "ECO: %s takes %s in place of %s, passing %s, worst %.3f ns" \
+    [plain_name [$inst getName]]/[[$iterm getMTerm] getName] [$source getName] [$old getName] [join $passed {, }] $slack]
 }
 
 # Fill cells of each row, which the new cells may take
@@ -694,6 +843,7 @@ file mtime $stage_dir/scan_chains.txt [clock seconds]
 # Time the change on estimated wires
 estimate_parasitics -placement
 report_enables placed
+report_ports placed
 
 # Take the wires off every net that the ECO touched, and route them again
 set destroyed 0
@@ -760,6 +910,17 @@ puts "ECO: [llength $new_insts] cells added, [llength $moves] clears moved, [lle
 # Time the routed change with the router's wires
 estimate_parasitics -global_routing
 report_enables routed
+report_ports routed
+
+# Report the hold of rst_n's path through the synchronizer to the reset stage at both corners
+foreach scene $clear_scenes {
+  set paths [find_timing_paths -from [get_ports rst_n] -to [get_pins [$staged getName]/D] -path_delay min -scenes $scene \
+    -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no timed path from rst_n reaches the reset stage in $scene"
+  }
+  puts [format "ECO: routed, %s hold from rst_n to the reset stage %.3f ns" $scene [get_property [lindex $paths 0] slack]]
+}
 set sta_preset_clear_arcs_enabled 0
 foreach corner $corners {
   set checks {}

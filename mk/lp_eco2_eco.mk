@@ -1,8 +1,9 @@
-# Clear paths to the clock gates, an ECO on release 2.1's routed layout
+# Clear paths to the clock gates and ports, an ECO on release 2.1's routed layout
 
-# The stage moves the clears that launch late paths to the clock gates' enables onto a short branch of the core
-# reset tree. It finds them with the constraints that follow the clear arcs, and touches no scan net, so the chain
-# list is release 2.1's.
+# The stage moves the clears that launch late paths to the clock gates' enables and to the output ports onto a
+# short branch of the core reset tree, and feeds the synchronizer's clear from earlier in rst_n's buffer chain. It
+# finds them with the constraints that follow the clear arcs, and touches no scan net, so the chain list is
+# release 2.1's.
 LP_ECO2_LAYOUT := $(B)/layout_lp_eco2
 LP_ECO2_START := $(B)/layout_lp_eco/final
 LP_ECO2_CHAINS := $(B)/layout_lp_eco/eco_reset/scan_chains.txt
