@@ -69,6 +69,22 @@ patch = "tests/faults/lp_eco2_extra_select.patch"
 command = "make reset-cases-lp-eco2"
 says = "which selects it at steps 2 and 3 alone"
 
+# The proof of the reset exceptions must refuse a false path whose proof is missing and an exception that ends at an
+# SRAM pin, each planted in the committed exceptions file.
+[[fault]]
+name = "unproved_false_path"
+patch = "tests/faults/lp_eco2_unproved_false_path.patch"
+command = "make reset-exceptions-check"
+says = "has no proof comment right above it"
+needs = ["build/layout_lp_eco2/final/final.v"]
+
+[[fault]]
+name = "sram_exception"
+patch = "tests/faults/lp_eco2_sram_exception.patch"
+command = "make reset-exceptions-check"
+says = "ends at SRAM pin"
+needs = ["build/layout_lp_eco2/final/final.v"]
+
 # The trial ECO of runs/lp_eco2_layout.rst added 12 cells and routed 33 nets again (the command's own counts), so
 # the final ECO may add at most twice as many cells and route at most twice as many nets again.
 [[goal]]
