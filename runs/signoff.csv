@@ -47,6 +47,22 @@ acq-lp-eco,setup_slack_ns,0.144334
 acq-lp-eco,synth_cells,40349
 acq-lp-eco,timed_endpoints,61786
 acq-lp-eco,wire_length_um,3.06861e+06
+acq-lp-eco2,bench_epoch_latency,7
+acq-lp-eco2,bench_pass_cycles,2046
+acq-lp-eco2,bench_search_end_cycles,298
+acq-lp-eco2,cell_area_um2,633095
+acq-lp-eco2,core_area_um2,5.98764e+06
+acq-lp-eco2,die_area_um2,6.09164e+06
+acq-lp-eco2,excepted_endpoints,17671
+acq-lp-eco2,exceptions,31
+acq-lp-eco2,hold_slack_ns,0.044745
+acq-lp-eco2,max_delays_ns,13.333
+acq-lp-eco2,period_ns,13.333
+acq-lp-eco2,power_mw,46.1337
+acq-lp-eco2,setup_slack_ns,0.145979
+acq-lp-eco2,synth_cells,40349
+acq-lp-eco2,timed_endpoints,61784
+acq-lp-eco2,wire_length_um,3.07286e+06
 acq-strip,bench_epoch_latency,7
 acq-strip,bench_pass_cycles,2046
 acq-strip,bench_search_end_cycles,298
