@@ -247,11 +247,15 @@ HANDOFF_SOURCES = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_DESIGN))
 # Its constraints bound that release with exceptions that the model writer drops (see scripts/handoff.tcl).
 HANDOFF_RELEASE_SYNC = $(if $(filter lp_eco2,$(OUTLINE)),u_core_reset.u_sync)
 
+# Release 2.2's models leave out the clear arcs whose paths from the sample reset port its reset exceptions cut
+# entirely, since the model writer drops those exceptions as well (see scripts/handoff.tcl).
+HANDOFF_EXCEPTED_RESET = $(if $(filter lp_eco2,$(OUTLINE)),smp_rst_n)
+
 # $(1): view, abstract, a corner or a reset model's corner
 define handoff_view
 	ACQ_VIEW=$(1) ACQ_FUNC_SDC=$(HANDOFF_FUNC_SDC) ACQ_RESET_SDC=$(LP_ECO_RESET_SDC) ACQ_IN=$(LAYOUT)/final/final.odb ACQ_OUT=$(HANDOFF) \
 	  ACQ_SRAM_LIB=$(SRAM_LIB_DIR) ACQ_SRAM_LEF=$(SRAM_LEF_DIR) ACQ_RELEASE_SYNC=$(HANDOFF_RELEASE_SYNC) \
-	  ACQ_THREADS=$(THREADS) $(RUN_LAYOUT) $(HANDOFF)/$(1).log scripts/handoff.tcl > $(HANDOFF)/$(1).stdout 2>&1 \
+	  ACQ_EXCEPTED_RESET=$(HANDOFF_EXCEPTED_RESET) ACQ_THREADS=$(THREADS) $(RUN_LAYOUT) $(HANDOFF)/$(1).log scripts/handoff.tcl > $(HANDOFF)/$(1).stdout 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1).log; exit 1; }
 
 endef
@@ -287,7 +291,7 @@ sim:
 	done; test $$failed -eq 0
 
 # Everything that CI runs
-CI_STEPS := function eco lp lp-eco model checks synth place equiv early floorplan
+CI_STEPS := function eco lp lp-eco lp-eco2 model checks synth place equiv early floorplan
 CI := $(B)/ci
 
 ci:
@@ -326,6 +330,11 @@ ci-lp: ci-eco
 # Its copy of the sources starts from release 2.0's, so it waits for that step.
 ci-lp-eco: ci-lp
 	$(call ci_step,lp-eco,$(MAKE) --no-print-directory lp-eco-src && signoff run signoff/acq_lp_eco.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp-eco -D build=$(B) && $(MAKE) --no-print-directory reset-cases-2.0 reset-start reset-start-2.0)
+
+# Release 2.2: its bench on its sources, and its SRAM models' four-state test with its selftest
+# Its copy of the sources starts from release 2.1's, so it waits for that step.
+ci-lp-eco2: ci-lp-eco
+	$(call ci_step,lp-eco2,$(MAKE) --no-print-directory lp-eco2-src && signoff run signoff/acq_lp_eco2.toml --only lock$(COMMA)design$(COMMA)bench --out $(B)/signoff/ci-lp-eco2 -D build=$(B) && $(MAKE) --no-print-directory sram-model-x sram-model-x-selftest)
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/)
@@ -366,7 +375,7 @@ SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp layout-lp-eco out
   range-lp-eco clock-pins-lp clock-pins-selftest clock-pins-lp-eco clock-pins-lp-eco-selftest \
   reset-cases reset-cases-2.0 reset-start reset-start-2.0 reset-timing reset-timing-selftest \
   layout-lp-eco2 sources-lp-eco2 floorplan-lp-eco2 scan-lp-eco2 xcheck-lp-eco2 clocks-lp-eco2 expiry-lp-eco2 \
-  range-lp-eco2 clock-pins-lp-eco2 clock-pins-lp-eco2-selftest reset-cases-lp-eco2 reset-exceptions \
+  range-lp-eco2 clock-pins-lp-eco2 clock-pins-lp-eco2-selftest reset-cases-lp-eco2 sram-model-x sram-model-x-selftest reset-exceptions \
   reset-exceptions-check reset-exceptions-selftest reset-xinject reset-xinject-selftest \
   wake-energy-eco wake-energy-lp handoff handoff-selftest release-base release-strip release-eco release-lp \
   release-lp-eco release-lp-eco2
@@ -724,3 +733,9 @@ so-reset-xinject:
 
 so-reset-xinject-selftest:
 	$(call so_step,reset-xinject-selftest,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-xinject-selftest OUTLINE=lp_eco2)
+
+so-sram-model-x:
+	$(call so_step,sram-model-x,$(MAKE) --no-print-directory sram-model-x)
+
+so-sram-model-x-selftest:
+	$(call so_step,sram-model-x-selftest,$(MAKE) --no-print-directory sram-model-x-selftest)

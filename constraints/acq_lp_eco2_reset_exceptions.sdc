@@ -5,6 +5,9 @@
 # A reset launches these paths through the clear of a register, and each ends at a register that the same
 # reset clears in the same assertion, or at one that the four-state run shows is written again before any
 # read. Every other path from the reset's source stays timed.
+# The exceptions of the sample reset synchronizer cover every path through its clears to a register
+# that it clears, missing or not, so that the hand-off models can leave out the clears
+# whose paths they cut entirely.
 # The endpoints of one reset and one kind of proof share an exception. The timer carries a state for each
 # exception through the clear tree, and one exception for each endpoint made its update a hundred times
 # slower.
@@ -5647,46 +5650,831 @@ set_false_path -setup -from [get_pins {u_core_reset.staged$_DFF_P_/CLK}] \
     u_seq.u_cordic.y[8]$_DFFE_PP_/D
   }]
 
+# Proof: u_capture.u_packer.alive$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.alive$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.busy$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.busy$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.busy$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.busy$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.count[0]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[0]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[0]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[0]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[10]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[10]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[10]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[10]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[11]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[11]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[11]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[11]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[12]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[12]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[12]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[12]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[13]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[13]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[13]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[13]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[14]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[14]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[14]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[14]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[15]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[15]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[15]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[15]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[16]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[16]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[16]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[16]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[17]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[17]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[17]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[17]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[18]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[18]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[18]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[18]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[19]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[19]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[19]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[19]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[1]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[1]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[1]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[1]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[20]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[20]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[20]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[20]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[21]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[21]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[21]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[21]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[22]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[22]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[22]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[22]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[23]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[23]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[23]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[23]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[24]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[24]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[24]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[24]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[25]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[25]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[25]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[25]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[26]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[26]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[26]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[26]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[27]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[27]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[27]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[27]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[28]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[28]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[28]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[28]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[29]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[29]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[29]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[29]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[2]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[2]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[2]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[2]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[30]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[30]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[30]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[30]$_DFF_PP1_/SET_B
 # Proof: u_capture.u_packer.count[31]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[31]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[31]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.count[31]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[3]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[3]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[3]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[3]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[4]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[4]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[4]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[4]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[5]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[5]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[5]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[5]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[6]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[6]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[6]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[6]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[7]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[7]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[7]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.count[7]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[8]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[8]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[8]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[8]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[9]$_DFF_PP1_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[9]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.count[9]$_DFF_PP1_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.count[9]$_DFF_PP1_/SET_B
+# Proof: u_capture.u_packer.gray_low[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[0]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[10]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[10]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[11]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[11]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[12]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[12]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[13]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[13]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[14]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[14]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[15]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[15]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[16]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[16]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[17]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[17]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[18]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[18]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[19]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[19]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[1]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[1]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[20]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[20]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[21]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[21]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[22]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[22]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[22]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[22]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[23]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[23]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[23]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[23]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[24]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[24]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[24]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[24]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[25]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[25]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[25]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[25]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[26]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[26]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[26]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[26]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[27]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[27]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[27]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[27]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[28]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[28]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[28]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[28]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[29]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[29]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.gray_low[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[2]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[2]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[2]$_DFF_PP0_/RESET_B
 # Proof: u_capture.u_packer.gray_low[30]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[30]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[3]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[3]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[4]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[4]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[5]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[5]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[6]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[6]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.gray_low[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[7]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[7]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[8]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[8]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[9]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.gray_low[9]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.gray_low[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.lead$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.lead$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.lead$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.lead$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.partial[0]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[0]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[0]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[0]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[10]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[10]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[10]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[10]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[11]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[11]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[11]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[11]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[12]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[12]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[12]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[12]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[13]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[13]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[13]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[13]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[14]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[14]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[14]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[14]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[15]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[15]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[15]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[15]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[16]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[16]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[16]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[16]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[17]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[17]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[17]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[17]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[18]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[18]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[18]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[18]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[19]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[19]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[19]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[19]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[1]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[1]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[1]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[1]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[20]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[20]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[20]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[20]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[21]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[21]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[21]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[21]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[22]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[22]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[22]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[22]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[23]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[23]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[23]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[23]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[24]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[24]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[24]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[24]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[25]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[25]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[25]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[25]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[26]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[26]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[26]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[26]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[27]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[27]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[27]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[27]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[2]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.partial[2]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[2]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.partial[2]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[3]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.partial[3]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[3]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.partial[3]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[4]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[4]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[4]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[4]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[5]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[5]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[5]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[5]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[6]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[6]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[6]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[6]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[7]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[7]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[7]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[7]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[8]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[8]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[8]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.partial[8]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[9]$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[9]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.partial[9]$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.partial[9]$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.sample[0]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.sample[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.sample[2]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.sample[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.sample[3]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.sample[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[0]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[1]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[1]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[2]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.slot[2]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.slot[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[0]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[10]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[10]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[11]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[11]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[12]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[12]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[13]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[13]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[14]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[14]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[15]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[15]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[16]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[16]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[17]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[17]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[18]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[18]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[19]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[19]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[1]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[1]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[20]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[20]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[21]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[21]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[22]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[22]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[22]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[22]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[23]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[23]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[23]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[23]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[24]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[24]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[24]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[24]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[25]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[25]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[25]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[25]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[26]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[26]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[26]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[26]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[27]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[27]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[27]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[27]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[28]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[28]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[28]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[28]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[29]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[29]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[2]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[2]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[30]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[30]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 9 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 u_capture.u_packer.start_count[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[31]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[31]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[31]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[31]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[3]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[3]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[4]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[4]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[5]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[5]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[6]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[6]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[7]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[7]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 u_capture.u_packer.start_count[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[8]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[8]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[9]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.start_count[9]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 11 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1314 rebuffer1311 u_capture.u_packer.start_count[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[0]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[10]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[10]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[10]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[11]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[11]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[11]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[12]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[12]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[12]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[13]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[13]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[13]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[14]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[14]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[14]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[15]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[15]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[15]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[16]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[16]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[16]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[17]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[17]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[17]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[18]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[18]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[18]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[19]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[19]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[19]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[1]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[1]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[1]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[20]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[20]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[20]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[21]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[21]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[21]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[22]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[22]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[22]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[22]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[23]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[23]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[23]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[23]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[24]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[24]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[24]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1317 u_capture.u_packer.word[24]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[25]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[25]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[25]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[25]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[26]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[26]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[26]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[26]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[27]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[27]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[27]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[27]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[28]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[28]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[28]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[28]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[29]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[29]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[29]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[2]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[2]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[2]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[30]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[30]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[30]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[31]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[31]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[31]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[31]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[3]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[3]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[3]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[4]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[4]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[4]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[5]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[5]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[5]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[6]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[6]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 1 buffer and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ u_capture.u_packer.word[6]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[7]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[7]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[7]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[8]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[8]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[8]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[9]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[9]$_DFF_PP0_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 2 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1316 u_capture.u_packer.word[9]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word_toggle$_DFFE_PP0P_/D: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.word_toggle$_DFFE_PP0P_/RESET_B
+# Proof: u_capture.u_packer.word_toggle$_DFFE_PP0P_/SCD: reset by the sample reset synchronizer through the scan-mode selection _38098_ (passes the source with test_mode and scan_en at 0), 10 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q load_slew7324 _38098_ rebuffer1315 rebuffer1304 load_slew4485 load_slew4486 load_slew4487 rebuffer1301 rebuffer1305 load_slew4496 rebuffer1309 u_capture.u_packer.word_toggle$_DFFE_PP0P_/RESET_B
 set_false_path -setup -from [get_ports {smp_rst_n}] -through [get_pins {u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q}] \
   -through [get_pins {
+    u_capture.u_packer.busy$_DFF_PP0_/RESET_B
     u_capture.u_packer.count[0]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[10]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[11]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[12]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[13]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[14]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[15]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[16]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[17]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[18]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[19]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[1]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[20]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[21]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[22]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[23]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[24]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[25]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[26]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[27]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[28]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[29]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[2]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[30]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[31]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[3]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[4]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[5]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[6]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[7]$_DFF_PP1_/SET_B
     u_capture.u_packer.count[8]$_DFF_PP1_/SET_B
+    u_capture.u_packer.count[9]$_DFF_PP1_/SET_B
+    u_capture.u_packer.gray_low[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[10]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[11]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[12]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[13]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[14]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[15]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[16]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[17]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[18]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[19]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[20]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[21]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[22]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[23]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[24]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[25]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[26]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[27]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[28]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[29]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[2]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[30]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[3]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[4]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[5]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[6]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[7]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[8]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.gray_low[9]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.lead$_DFF_PP0_/RESET_B
+    u_capture.u_packer.partial[0]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[10]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[11]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[12]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[13]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[14]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[15]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[16]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[17]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[18]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[19]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[1]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[20]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[21]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[22]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[23]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[24]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[25]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[26]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[27]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[2]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[3]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[4]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[5]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[6]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[7]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[8]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.partial[9]$_DFFE_PP0P_/RESET_B
+    u_capture.u_packer.sample[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.sample[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.sample[2]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.sample[3]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.slot[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.slot[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.slot[2]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[10]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[11]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[12]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[13]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[14]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[15]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[16]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[17]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[18]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[19]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[20]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[21]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[22]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[23]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[24]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[25]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[26]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[27]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[28]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[29]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[2]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[30]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[31]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[3]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[4]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[5]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[6]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[7]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[8]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.start_count[9]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.u_request_sync.stage[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[0]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[10]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[11]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[12]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[13]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[14]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[15]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[16]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[17]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[18]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[19]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[1]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[20]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[21]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[22]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[23]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[24]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[25]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[26]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[27]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[28]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[29]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[2]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[30]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[31]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[3]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[4]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[5]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[6]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[7]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[8]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word[9]$_DFF_PP0_/RESET_B
+    u_capture.u_packer.word_toggle$_DFFE_PP0P_/RESET_B
   }] \
   -to [get_pins {
+    u_capture.u_packer.alive$_DFF_PP0_/SCD
+    u_capture.u_packer.busy$_DFF_PP0_/D
+    u_capture.u_packer.busy$_DFF_PP0_/SCD
+    u_capture.u_packer.count[0]$_DFF_PP1_/D
+    u_capture.u_packer.count[0]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[10]$_DFF_PP1_/D
+    u_capture.u_packer.count[10]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[11]$_DFF_PP1_/D
+    u_capture.u_packer.count[11]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[12]$_DFF_PP1_/D
+    u_capture.u_packer.count[12]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[13]$_DFF_PP1_/D
+    u_capture.u_packer.count[13]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[14]$_DFF_PP1_/D
+    u_capture.u_packer.count[14]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[15]$_DFF_PP1_/D
+    u_capture.u_packer.count[15]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[16]$_DFF_PP1_/D
+    u_capture.u_packer.count[16]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[17]$_DFF_PP1_/D
+    u_capture.u_packer.count[17]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[18]$_DFF_PP1_/D
+    u_capture.u_packer.count[18]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[19]$_DFF_PP1_/D
+    u_capture.u_packer.count[19]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[1]$_DFF_PP1_/D
+    u_capture.u_packer.count[1]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[20]$_DFF_PP1_/D
+    u_capture.u_packer.count[20]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[21]$_DFF_PP1_/D
+    u_capture.u_packer.count[21]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[22]$_DFF_PP1_/D
+    u_capture.u_packer.count[22]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[23]$_DFF_PP1_/D
+    u_capture.u_packer.count[23]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[24]$_DFF_PP1_/D
+    u_capture.u_packer.count[24]$_DFF_PP1_/SCD
     u_capture.u_packer.count[25]$_DFF_PP1_/D
+    u_capture.u_packer.count[25]$_DFF_PP1_/SCD
     u_capture.u_packer.count[26]$_DFF_PP1_/D
+    u_capture.u_packer.count[26]$_DFF_PP1_/SCD
     u_capture.u_packer.count[27]$_DFF_PP1_/D
+    u_capture.u_packer.count[27]$_DFF_PP1_/SCD
     u_capture.u_packer.count[28]$_DFF_PP1_/D
+    u_capture.u_packer.count[28]$_DFF_PP1_/SCD
     u_capture.u_packer.count[29]$_DFF_PP1_/D
+    u_capture.u_packer.count[29]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[2]$_DFF_PP1_/D
+    u_capture.u_packer.count[2]$_DFF_PP1_/SCD
     u_capture.u_packer.count[30]$_DFF_PP1_/D
+    u_capture.u_packer.count[30]$_DFF_PP1_/SCD
     u_capture.u_packer.count[31]$_DFF_PP1_/D
+    u_capture.u_packer.count[31]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[3]$_DFF_PP1_/D
+    u_capture.u_packer.count[3]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[4]$_DFF_PP1_/D
+    u_capture.u_packer.count[4]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[5]$_DFF_PP1_/D
+    u_capture.u_packer.count[5]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[6]$_DFF_PP1_/D
+    u_capture.u_packer.count[6]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[7]$_DFF_PP1_/D
+    u_capture.u_packer.count[7]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[8]$_DFF_PP1_/D
+    u_capture.u_packer.count[8]$_DFF_PP1_/SCD
+    u_capture.u_packer.count[9]$_DFF_PP1_/D
+    u_capture.u_packer.count[9]$_DFF_PP1_/SCD
+    u_capture.u_packer.gray_low[0]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[0]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[10]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[10]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[11]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[11]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[12]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[12]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[13]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[13]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[14]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[14]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[15]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[15]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[16]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[16]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[17]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[17]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[18]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[18]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[19]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[19]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[1]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[1]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[20]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[20]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[21]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[21]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[22]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[22]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[23]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[23]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[24]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[24]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[25]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[25]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[26]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[26]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[27]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[27]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[28]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[28]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[29]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[29]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[2]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[2]$_DFF_PP0_/SCD
     u_capture.u_packer.gray_low[30]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[30]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[3]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[3]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[4]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[4]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[5]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[5]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[6]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[6]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[7]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[7]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[8]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[8]$_DFF_PP0_/SCD
+    u_capture.u_packer.gray_low[9]$_DFF_PP0_/D
+    u_capture.u_packer.gray_low[9]$_DFF_PP0_/SCD
+    u_capture.u_packer.lead$_DFF_PP0_/D
+    u_capture.u_packer.lead$_DFF_PP0_/SCD
+    u_capture.u_packer.partial[0]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[0]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[10]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[10]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[11]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[11]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[12]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[12]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[13]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[13]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[14]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[14]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[15]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[15]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[16]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[16]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[17]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[17]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[18]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[18]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[19]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[19]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[1]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[1]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[20]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[20]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[21]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[21]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[22]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[22]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[23]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[23]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[24]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[24]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[25]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[25]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[26]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[26]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[27]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[27]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[2]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[2]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[3]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[3]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[4]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[4]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[5]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[5]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[6]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[6]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[7]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[7]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[8]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[8]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.partial[9]$_DFFE_PP0P_/D
+    u_capture.u_packer.partial[9]$_DFFE_PP0P_/SCD
+    u_capture.u_packer.sample[0]$_DFF_PP0_/SCD
+    u_capture.u_packer.sample[2]$_DFF_PP0_/SCD
+    u_capture.u_packer.sample[3]$_DFF_PP0_/SCD
+    u_capture.u_packer.slot[0]$_DFF_PP0_/D
+    u_capture.u_packer.slot[0]$_DFF_PP0_/SCD
+    u_capture.u_packer.slot[1]$_DFF_PP0_/D
+    u_capture.u_packer.slot[1]$_DFF_PP0_/SCD
+    u_capture.u_packer.slot[2]$_DFF_PP0_/D
+    u_capture.u_packer.slot[2]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[0]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[0]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[10]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[10]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[11]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[11]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[12]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[12]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[13]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[13]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[14]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[14]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[15]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[15]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[16]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[16]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[17]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[17]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[18]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[18]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[19]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[19]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[1]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[1]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[20]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[20]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[21]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[21]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[22]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[22]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[23]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[23]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[24]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[24]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[25]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[25]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[26]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[26]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[27]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[27]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[28]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[28]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[29]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[29]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[2]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[2]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[30]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[30]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[31]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[31]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[3]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[3]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[4]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[4]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[5]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[5]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[6]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[6]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[7]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[7]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[8]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[8]$_DFF_PP0_/SCD
+    u_capture.u_packer.start_count[9]$_DFF_PP0_/D
+    u_capture.u_packer.start_count[9]$_DFF_PP0_/SCD
+    u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/D
+    u_capture.u_packer.u_request_sync.stage[1]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[0]$_DFF_PP0_/D
+    u_capture.u_packer.word[0]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[10]$_DFF_PP0_/D
+    u_capture.u_packer.word[10]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[11]$_DFF_PP0_/D
+    u_capture.u_packer.word[11]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[12]$_DFF_PP0_/D
+    u_capture.u_packer.word[12]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[13]$_DFF_PP0_/D
+    u_capture.u_packer.word[13]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[14]$_DFF_PP0_/D
+    u_capture.u_packer.word[14]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[15]$_DFF_PP0_/D
+    u_capture.u_packer.word[15]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[16]$_DFF_PP0_/D
+    u_capture.u_packer.word[16]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[17]$_DFF_PP0_/D
+    u_capture.u_packer.word[17]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[18]$_DFF_PP0_/D
+    u_capture.u_packer.word[18]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[19]$_DFF_PP0_/D
+    u_capture.u_packer.word[19]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[1]$_DFF_PP0_/D
+    u_capture.u_packer.word[1]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[20]$_DFF_PP0_/D
+    u_capture.u_packer.word[20]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[21]$_DFF_PP0_/D
+    u_capture.u_packer.word[21]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[22]$_DFF_PP0_/D
+    u_capture.u_packer.word[22]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[23]$_DFF_PP0_/D
+    u_capture.u_packer.word[23]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[24]$_DFF_PP0_/D
+    u_capture.u_packer.word[24]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[25]$_DFF_PP0_/D
+    u_capture.u_packer.word[25]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[26]$_DFF_PP0_/D
+    u_capture.u_packer.word[26]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[27]$_DFF_PP0_/D
+    u_capture.u_packer.word[27]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[28]$_DFF_PP0_/D
+    u_capture.u_packer.word[28]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[29]$_DFF_PP0_/D
+    u_capture.u_packer.word[29]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[2]$_DFF_PP0_/D
+    u_capture.u_packer.word[2]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[30]$_DFF_PP0_/D
+    u_capture.u_packer.word[30]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[31]$_DFF_PP0_/D
+    u_capture.u_packer.word[31]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[3]$_DFF_PP0_/D
+    u_capture.u_packer.word[3]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[4]$_DFF_PP0_/D
+    u_capture.u_packer.word[4]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[5]$_DFF_PP0_/D
+    u_capture.u_packer.word[5]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[6]$_DFF_PP0_/D
+    u_capture.u_packer.word[6]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[7]$_DFF_PP0_/D
+    u_capture.u_packer.word[7]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[8]$_DFF_PP0_/D
+    u_capture.u_packer.word[8]$_DFF_PP0_/SCD
+    u_capture.u_packer.word[9]$_DFF_PP0_/D
+    u_capture.u_packer.word[9]$_DFF_PP0_/SCD
+    u_capture.u_packer.word_toggle$_DFFE_PP0P_/D
+    u_capture.u_packer.word_toggle$_DFFE_PP0P_/SCD
   }]

@@ -58,6 +58,31 @@ rename set_driving_cell unused_set_driving_cell
 proc set_driving_cell {args} {
   puts "handoff: left out set_driving_cell $args"
 }
+
+# Keep the pins that the false paths from a reset port pass, for the step below
+# The wrapper calls the timer's command through a plain list, since OpenROAD reads the calling frames' text as
+# lists to find the constraint file's line.
+set excepted_reset [setting ACQ_EXCEPTED_RESET ""]
+set excepted_pins {}
+if {$excepted_reset ne ""} {
+  rename set_false_path sdc_set_false_path
+  proc set_false_path {args} {
+    set from [lsearch -exact $args -from]
+    if {$from >= 0} {
+      set starts {}
+      foreach object [lindex $args [expr {$from + 1}]] {
+        lappend starts [expr {[sta::object_type $object] eq "Port" ? [get_full_name $object] : ""}]
+      }
+      if {$starts eq [list $::excepted_reset]} {
+        foreach at [lsearch -all -exact $args -through] {
+          lappend ::excepted_pins {*}[lindex $args [expr {$at + 1}]]
+        }
+      }
+    }
+    set call [linsert $args 0 sdc_set_false_path]
+    uplevel 1 $call
+  }
+}
 source [file join $project_dir $func_sdc]
 set_propagated_clock [all_clocks]
 
@@ -76,6 +101,43 @@ if {$release_sync ne ""} {
   puts "handoff: leaving the recovery and removal checks of [llength $sync_flops] flops of $release_sync out of the model"
   # The synchronizer takes the release at any time and samples it twice, so it has no recovery or removal relation.
   set_disable_timing $sync_flops -from CLK -to RESET_B
+}
+
+# Leave out the clear arcs of the flops whose paths from a reset port the exceptions cut entirely
+# Release 2.2's reset exceptions cut every path of the sample reset through the packer's clears to a register that
+# the same reset clears, each with its proof. They name inner pins, so the model writer drops them and would time
+# those paths, 1.8 ns worse than the block's own timing at ss. A clear that still launches a timed path, such as
+# one to scan_out[8] or into the core domain, keeps its arcs.
+if {$excepted_reset ne ""} {
+  if {!$::sta_preset_clear_arcs_enabled} {
+    error "handoff: the constraints do not follow the clear arcs, so no path from $excepted_reset passes a clear"
+  }
+  set clears {}
+  foreach pin [lsort -unique $excepted_pins] {
+    if {[sta::object_type $pin] eq "Pin" && [get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+      lappend clears $pin
+    }
+  }
+  if {[llength $clears] == 0} {
+    error "handoff: no false path from $excepted_reset passes a clear pin"
+  }
+
+  # Find the clears through which no timed path from the port is left
+  set port [get_ports $excepted_reset]
+  set cut {}
+  foreach pin $clears {
+    if {[llength [find_timing_paths -from $port -through $pin -path_delay min_max -group_path_count 1]] == 0} {
+      lappend cut $pin
+    }
+  }
+  puts "handoff: [llength $cut] of [llength $clears] clears that the false paths from $excepted_reset pass launch no\
+    timed path; leaving their clear arcs out of the model"
+  foreach pin $cut {
+    set flop [get_cells -of_objects $pin]
+    foreach output [get_pins -of_objects $flop -filter "direction == output"] {
+      set_disable_timing $flop -from [get_property $pin lib_pin_name] -to [get_property $output lib_pin_name]
+    }
+  }
 }
 
 puts "handoff: writing the timing model $model_name"

@@ -28,14 +28,19 @@ class Domain:
     source: str
     port: str
     startpoint: str
+    every_path: bool = False
 
 
 # Reset domains
 # The core logic is cleared from the reset stage, the sample domain from the sample reset synchronizer's output.
 # Both are low while their reset is asserted.
+# Except every path of the sample reset through its clears to a register that it clears, whether it misses or not.
+# Its port reaches those clears, and the model writer drops exceptions on inner pins, so the hand-off models leave
+# out the clears whose paths these exceptions cut entirely.
 DOMAINS = [
     Domain("core", "the core reset stage", "u_core_reset.staged", "rst_n", "u_core_reset.staged"),
-    Domain("sample", "the sample reset synchronizer", "u_sample_reset.u_sync.stage[1]", "smp_rst_n", "smp_rst_n"),
+    Domain("sample", "the sample reset synchronizer", "u_sample_reset.u_sync.stage[1]", "smp_rst_n", "smp_rst_n",
+           every_path=True),
 ]
 
 
@@ -610,6 +615,117 @@ def four_state_text(instance):
     return f"holds no clear, and the four-state run makes {instance} unknown at the capture edge of each core reset"
 
 
+# Every path through a reset's clears
+
+def domain_clears(netlist, domain, source):
+    """Clear and preset pins of the logic's registers that see the domain's reset, by their full names."""
+    found = []
+    for instance in sorted(netlist.instances):
+        if not netlist.cell_of(instance).sequential:
+            continue
+        for pin in live_clears(netlist, instance):
+            try:
+                route_to_source(netlist, instance, pin, domain, source)
+            except Refused:
+                continue
+            found.append(f"{instance}/{pin}")
+    return found
+
+
+def fanout_ends(netlist, instance):
+    """Pins of registers, clock gates and SRAMs that a register's outputs reach through logic."""
+    cell = netlist.cell_of(instance)
+    nets = [netlist.net(instance, pin) for pin in netlist.instances[instance][1] if netlist.is_output(cell, pin)]
+    seen = set()
+    found = set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for load, pin in netlist.loads.get(net, []):
+            load_cell = netlist.cell_of(load)
+            if load_cell.sequential or load_cell.sram:
+                found.add(f"{load}/{pin}")
+                continue
+            nets.extend(netlist.net(load, name) for name in netlist.instances[load][1]
+                        if netlist.is_output(load_cell, name))
+    return found
+
+
+def clear_proof(netlist, end, domain, source):
+    """The proof that the domain's reset clears an endpoint's register, as for a timed endpoint."""
+    why = forbidden_end(netlist, end)
+    if why:
+        raise Refused(f"the path {why}")
+    instance = end.rsplit("/", 1)[0]
+    pins = live_clears(netlist, instance)
+    if len(pins) != 1:
+        raise Refused(f"{instance} has {len(pins)} clear and preset pins in use")
+    route = route_to_source(netlist, instance, pins[0], domain, source)
+    return route.describe(domain, f"{instance}/{pins[0]}")
+
+
+def reached_ends(netlist, domain):
+    """Pins that the domain's clears reach through logic: the cleared ones with their proofs and clears, the rest."""
+    source = source_net(netlist, domain)
+    clears = domain_clears(netlist, domain, source)
+    cleared = {}
+    timed = set()
+    for name in clears:
+        for end in fanout_ends(netlist, name.rsplit("/", 1)[0]):
+            if end not in cleared and end not in timed:
+                try:
+                    cleared[end] = (clear_proof(netlist, end, domain, source), set())
+                except Refused:
+                    timed.add(end)
+                    continue
+            if end in cleared:
+                cleared[end][1].add(name)
+    return clears, cleared, timed
+
+
+def add_reached(netlist, endpoints):
+    """Adds every register that a domain's clears reach and that it clears, for each domain whose every path is
+    excepted, to the timed endpoints; a timed one of the same domain takes the clears that reach it."""
+    for domain in DOMAINS:
+        if not domain.every_path:
+            continue
+        clears, cleared, timed = reached_ends(netlist, domain)
+        added = 0
+        for end, (proof, reaching) in sorted(cleared.items()):
+            key = ("setup", end)
+            endpoint = endpoints.get(key)
+            if endpoint is not None and endpoint.domain is domain:
+                endpoint.clears.update(reaching)
+                continue
+            if endpoint is not None:
+                key = ("setup", end, domain.name)
+            endpoints[key] = Endpoint("setup", end, domain, None, set(), set(reaching), "cleared", proof)
+            added += 1
+        print(f"reset_exceptions: {len(clears)} clears of {domain.title} reach {len(cleared)} data pins of "
+              f"registers that it clears, {added} of them not among the timed endpoints; {len(timed)} other pins "
+              f"that they reach stay timed")
+
+
+def missing_paths(netlist, domain, passed):
+    """Paths through the domain's clears to a register that it clears that its setup exceptions leave timed."""
+    clears, ends = passed
+    _, cleared, _ = reached_ends(netlist, domain)
+    missing_ends = sorted(end for end in cleared if end not in ends)
+    missing_clears = sorted({name for end, (_, reaching) in cleared.items() if end in ends
+                             for name in reaching - clears})
+    failures = []
+    for names, text in ((missing_ends, "do not end at {count} {pins} that its clears reach on registers that it "
+                                       "clears"),
+                        (missing_clears, "do not pass {count} of its clears whose paths reach their ends")):
+        if names:
+            shown = ", ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
+            counted = text.format(count=len(names), pins="pin" if len(names) == 1 else "pins")
+            failures.append(f"the exceptions of {domain.title} {counted}: {shown}")
+    return failures
+
+
 # Four-state runs
 
 def read_runs(folders):
@@ -674,6 +790,10 @@ def header(command, netlist, corners):
             "# A reset launches these paths through the clear of a register, and each ends at a register that the same",
             "# reset clears in the same assertion, or at one that the four-state run shows is written again before any",
             "# read. Every other path from the reset's source stays timed.",
+            *[line for domain in DOMAINS if domain.every_path for line in (
+                f"# The exceptions of {domain.title} cover every path through its clears to a register",
+                "# that it clears, missing or not, so that the hand-off models can leave out the clears",
+                "# whose paths they cut entirely.")],
             "# The endpoints of one reset and one kind of proof share an exception. The timer carries a state for each",
             "# exception through the clear tree, and one exception for each endpoint made its update a hundred times",
             "# slower.",
@@ -756,6 +876,7 @@ def check_file(netlist, path, covered):
         failures.append(f"{path}: the first line does not say how the file is generated")
     count = 0
     ends = 0
+    passed = {domain.name: (set(), set()) for domain in DOMAINS}
     for first, text in commands(lines):
         where = f"{path}:{first}"
         match = FALSE_PATH.match(text)
@@ -763,21 +884,31 @@ def check_file(netlist, path, covered):
             failures.append(f"{where}: unparsed command '{text[:80]}'")
             continue
         count += 1
-        _, from_kind, start, throughs, to_kind, end = match.groups()
+        check, from_kind, start, throughs, to_kind, end = match.groups()
         ends += len(end.split())
         try:
-            found = check_exception(netlist, from_kind, start, THROUGH.findall(throughs), to_kind, end.split(),
-                                    proofs_above(lines, first), covered)
+            found = check_exception(netlist, check, from_kind, start, THROUGH.findall(throughs), to_kind,
+                                    end.split(), proofs_above(lines, first), covered, passed)
         except Refused as reason:
             found = [str(reason)]
         failures.extend(f"{where}: {text}" for text in found)
     if count == 0:
         failures.append(f"{path}: no exception read")
+
+    # Every path through the clears of a reset that must have them all
+    for domain in DOMAINS:
+        if domain.every_path:
+            try:
+                found = missing_paths(netlist, domain, passed[domain.name])
+            except Refused as reason:
+                found = [str(reason)]
+            failures.extend(f"{path}: {text}" for text in found)
     return count, ends, failures
 
 
-def check_exception(netlist, from_kind, start, throughs, to_kind, ends, proofs, covered):
-    """Failures of one exception: its start and clear pins stop the check, each end is judged on its own."""
+def check_exception(netlist, check, from_kind, start, throughs, to_kind, ends, proofs, covered, passed):
+    """Failures of one exception: its start and clear pins stop the check, each end is judged on its own. The clear
+    pins and ends of a setup exception whose start and clears hold are added to its domain's in passed."""
     domain = next((item for item in DOMAINS
                    if (from_kind == "ports" and start == item.port == item.startpoint)
                    or (from_kind == "pins" and item.startpoint != item.port
@@ -803,6 +934,9 @@ def check_exception(netlist, from_kind, start, throughs, to_kind, ends, proofs, 
             route_to_source(netlist, instance, pin, domain, source)
         except Refused as reason:
             raise Refused(f"the exception passes clear pin {name}, but {reason}")
+    if check == "setup":
+        passed[domain.name][0].update(groups[0])
+        passed[domain.name][1].update(ends)
 
     # Each end and its proof
     failures = []
@@ -968,7 +1102,8 @@ def write_table(endpoints, path):
     with open(path, "w") as handle:
         handle.write("check\tendpoint\tdomain\tslack_ns\tcorners\tclears\tkind\tproof\n")
         for endpoint in sorted(endpoints.values(), key=lambda item: (item.kind, item.check, item.name)):
-            handle.write(f"{endpoint.check}\t{endpoint.name}\t{endpoint.domain.name}\t{endpoint.slack:.4f}\t"
+            slack = "untimed" if endpoint.slack is None else f"{endpoint.slack:.4f}"
+            handle.write(f"{endpoint.check}\t{endpoint.name}\t{endpoint.domain.name}\t{slack}\t"
                          f"{','.join(sorted(endpoint.corners))}\t{len(endpoint.clears)}\t{endpoint.kind}\t"
                          f"{endpoint.proof}\n")
 
@@ -1021,10 +1156,11 @@ def main():
                 print(f"reset_exceptions: wrote {out / name}")
             return 0
 
-        # Classify every endpoint
+        # Classify every endpoint, and add the untimed ones of a reset whose every path is excepted
         endpoints = read_endpoints(args.endpoints)
         for endpoint in endpoints.values():
             classify(netlist, endpoint)
+        add_reached(netlist, endpoints)
         summary(endpoints)
 
         if args.mode == "list":

@@ -34,6 +34,8 @@ module acq (clk, rst_n, smp_clk, smp_rst_n, test_mode, scan_en, d_in, q_out);
   wire \u_sample_reset.u_sync.stage[1] ;
   wire \u_capture.u_packer.count[0] ;
   wire \u_capture.u_packer.gray_low[0] ;
+  wire word_next;
+  wire \u_capture.u_packer.word[0] ;
 
   // Core reset synchronizer and stage
   sky130_fd_sc_hd__conb_1 tie (.HI(one));
@@ -82,5 +84,9 @@ module acq (clk, rst_n, smp_clk, smp_rst_n, test_mode, scan_en, d_in, q_out);
   sky130_fd_sc_hd__xor2_1 gray_gate (.A(\u_capture.u_packer.count[0] ), .B(d_in), .X(gray));
   sky130_fd_sc_hd__sdfrtp_1 \u_capture.u_packer.gray_low[0]$_DFF_PP0_  (.CLK(smp_clk), .D(gray),
     .Q(\u_capture.u_packer.gray_low[0] ), .RESET_B(sample_rst_n), .SCD(d_in), .SCE(scan_en));
+  sky130_fd_sc_hd__xor2_1 word_gate (.A(\u_capture.u_packer.gray_low[0] ), .B(\u_capture.u_packer.count[0] ),
+    .X(word_next));
+  sky130_fd_sc_hd__sdfrtp_1 \u_capture.u_packer.word[0]$_DFF_PP0_  (.CLK(smp_clk), .D(word_next),
+    .Q(\u_capture.u_packer.word[0] ), .RESET_B(sample_rst_n), .SCD(d_in), .SCE(scan_en));
 
 endmodule

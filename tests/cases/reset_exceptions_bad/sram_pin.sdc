@@ -5,6 +5,9 @@
 # A reset launches these paths through the clear of a register, and each ends at a register that the same
 # reset clears in the same assertion, or at one that the four-state run shows is written again before any
 # read. Every other path from the reset's source stays timed.
+# The exceptions of the sample reset synchronizer cover every path through its clears to a register
+# that it clears, missing or not, so that the hand-off models can leave out the clears
+# whose paths they cut entirely.
 # The endpoints of one reset and one kind of proof share an exception. The timer carries a state for each
 # exception through the clear tree, and one exception for each endpoint made its update a hundred times
 # slower.
@@ -30,12 +33,15 @@ set_false_path -setup -from [get_pins {u_core_reset.staged$_DFF_P_/CLK}] \
   }]
 
 # Proof: u_capture.u_packer.gray_low[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection sample_select (passes the source with test_mode and scan_en at 0), 0 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q sample_select u_capture.u_packer.gray_low[0]$_DFF_PP0_/RESET_B
+# Proof: u_capture.u_packer.word[0]$_DFF_PP0_/D: reset by the sample reset synchronizer through the scan-mode selection sample_select (passes the source with test_mode and scan_en at 0), 0 buffers and 0 inverters, route u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q sample_select u_capture.u_packer.word[0]$_DFF_PP0_/RESET_B
 set_false_path -setup -from [get_ports {smp_rst_n}] -through [get_pins {u_sample_reset.u_sync.stage[1]$_DFF_PN0_/Q}] \
   -through [get_pins {
     u_capture.u_packer.count[0]$_DFF_PP1_/SET_B
+    u_capture.u_packer.gray_low[0]$_DFF_PP0_/RESET_B
   }] \
   -to [get_pins {
     u_capture.u_packer.gray_low[0]$_DFF_PP0_/D
+    u_capture.u_packer.word[0]$_DFF_PP0_/D
   }]
 # Proof: u_hyp.u_macro/addr0[7]: reset by the core reset stage through the scan-mode selection core_select (inverts the source with test_mode and scan_en at 0), 0 buffers and 1 inverter, route u_core_reset.staged$_DFF_P_/Q core_select core_drive u_seq.total[0]$_DFF_PP0_/RESET_B
 set_false_path -setup -from [get_pins {u_core_reset.staged$_DFF_P_/CLK}] \
