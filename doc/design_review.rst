@@ -21,6 +21,10 @@ two structures that the first draft of the plan allowed, one that clears the por
 reset itself and one that resets everything at clock edges. Release 2.1 takes the structure
 that avoids all of them.
 
+Rows DR-33 to DR-40 come from the review of the release 2.2 plan, which judges release 2.1's
+layout with a stronger bench and times the core reset's assertion in sign-off, as a revision
+of its own.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -338,6 +342,122 @@ that avoids all of them.
        slot configuration write, at the offsets that :doc:`specification` gives under *Core
        reset*, with both tables read back. ``make reset-timing OUTLINE=lp_eco``, which times the paths from the reset
        stage to every SRAM input and gate enable for setup and hold at both corners.
+
+   * - DR-33
+     - Every ``clk`` flop is on a scan chain, the reset stage among them, so a scan-mode
+       selection sits between the stage and the logic's clears. A proof that allows only
+       buffers and inverters on the clear's route rejects every endpoint, and one that allows
+       any cell accepts a clear that another source can assert.
+     - serious
+     - The proof allows the scan-mode selection alone, and requires it to pass the reset's
+       source with ``test_mode`` and ``scan_en`` at their functional values.
+     - ``make reset-exceptions`` proves every excepted endpoint from the final netlist of
+       release 2.2 and writes the exceptions, and ``make reset-exceptions-check`` checks the
+       committed file. ``make reset-exceptions-selftest`` fails on a netlist whose selection
+       has an extra input and on one where an endpoint's clear comes from elsewhere.
+   * - DR-34
+     - A path from the reset stage to one of the logic's clock gate enables misses at the
+       edge after the stage falls. The gate's latch can then put out a runt pulse, and the
+       registers behind it without a clear, whose data paths pass through no clear, are on
+       no missing path, so a run that makes only the endpoints unknown passes while the chip
+       corrupts them.
+     - serious
+     - No exception may end at a clock gate's enable, the logic's own gates included. A
+       miss there is fixed by an ECO or an RTL change with its reason.
+     - The 14 gate-enable paths that missed by up to 1.65 ns are fixed by the ECO of
+       ``runs/lp_eco2_layout.rst`` (worst +0.288 ns at ss). The sign-off timing of ``acq-lp-eco2`` with the clear
+       arcs followed, with the worst gate-enable paths in its record
+       (``runs/signoff_records_2.2.rst``). The proof script refuses an exception that ends
+       at a gate's enable.
+   * - DR-35
+     - A select register of a table write clears after the stage falls and must reach the
+       macro's ``csb`` and its gate's enable before the next edge. If one missed, it could
+       only be excepted as a register without a clear, and a model that skips a write on
+       unknown controls would pass the read-back while the macro writes a corrupt word into
+       a table that a core reset keeps.
+     - serious
+     - No exception may end at a port, an SRAM pin or an SRAM gate's enable. The bench's
+       SRAM model corrupts the addressed word, or every word on an unknown address, when a
+       control is unknown at an edge.
+     - The fault ``sram_exception`` of ``acq-lp-eco2``, an exception ending at an SRAM pin,
+       which ``make reset-exceptions-check`` rejects. ``make reset-xinject``, the four-state
+       run with release 2.2's corrupting SRAM models, and ``make sram-model-x``, which shows
+       the models spoiling a word on each unknown control. The reset stage's paths to the
+       SRAM pins meet by +0.369 ns at ss in the recording run.
+   * - DR-36
+     - ``rst_n`` arrives 0 to 1.0 ns after the edge. Timed with 1.0 ns alone, the
+       synchronizer's clear to the reset stage's input is held 1.0 ns too kindly at the fast
+       corner, and the stage, which drives every clear of the logic, can sample a changing
+       input.
+     - minor
+     - ``rst_n`` gets ``input_ns = [0.0, 1.0]`` in ``func`` in the configuration's port
+       table, so its path through the synchronizer's clear to the stage is timed for setup
+       and for hold.
+     - The sign-off timing of ``acq-lp-eco2``, with that path's setup and hold slack in its
+       record (``runs/signoff_records_2.2.rst``): +9.617 ns setup at ss, and the stage's
+       worst hold +0.215 ns at ff.
+   * - DR-37
+     - Changing ``acq-lp-eco``'s bench, constraints and port table in place stops ``make
+       signoff`` from rebuilding release 2.1's hand-off and verdict, and an ECO on 2.1's
+       database would be counted against bounds from 2.1's own trial, on release 2.0's
+       database.
+     - serious
+     - Release 2.2 has its own configuration, ``acq-lp-eco2``, with its own locked limits, a
+       ``[frozen]`` table from release 2.1's routed database, patches on 2.1's copies, and
+       bounds from its own trial. ``make signoff`` judges six revisions.
+     - ``signoff/acq_lp_eco2.toml``, ``lp_eco2/*.patch`` and ``make lp-eco2-src``, with the
+       bounds of the trial of ``runs/lp_eco2_layout.rst``. The release run of ``make
+       signoff``, in which release 2.1 must end as it did at its own release, has not run
+       yet.
+   * - DR-38
+     - The plan counted six survivors against 25 of 30 caught, which leaves five. With six,
+       one new kill would not reach the bar, and a survivor that stays listed contradicted a
+       plan that required a pass.
+     - minor
+     - The survivors are counted from the draw report. A bar missed after three
+       well-founded attempts stays in the pending list with its best figure and cause.
+     - The draw of ``acq-lp-eco2`` in its whole recording run catches 26 of 30 and 19 of 20
+       (``runs/signoff_records_2.2.rst``), with its survivors in ``tb/README.rst``.
+       Release 2.1's draw leaves five survivors of the 30 drawn over all modules and one of
+       the 20 in control logic, and the bench's guide and the pending list now say so.
+   * - DR-39
+     - The age check's surviving term delays the flag by an amount that depends on the start
+       count. From a rounded start count the delay can be zero, so a crossing check passes on
+       the mutant.
+     - minor
+     - The crossing is run from at least two start counts, one giving the largest delay, and
+       the guide shows that the check kills the mutant.
+     - No case of the sign-off bench, which stays a listed survivor. The delay is
+       256 − S[7:0] samples for a start count S, so a rounded start count gives the largest,
+       256 samples. The bench cannot reach the crossing in its time: 70 to 80 s of Verilator
+       on the RTL against 40 s for all twelve runs, and about 5,600 s on the netlist. Nor
+       would the crossing show the term at a port, since the propagation's own range check
+       gives ``RANGE`` there whatever the flag says (two scratch runs, from S = 256 and
+       S = 64, gave the same records on the RTL and on the mutant). ``tb/README.rst`` gives the
+       figures, and the expiry's unit bench (``threshold``) catches the term at the limit.
+   * - DR-40
+     - Exceptions written from the reset's source to a proved endpoint also cut ordinary
+       paths from the stage to it, such as a first-cycle flag that starts ``FLUSH``, which
+       are real.
+     - minor
+     - Each exception runs through the clear pins that launch it, and the script rejects one
+       without them.
+     - ``make reset-exceptions-selftest`` with an exception that has no clear pin, which
+       must fail.
+
+The review also read the 11 paths from ``smp_rst_n`` as crossings into the core domain. They
+end at the sample domain's packer count, which ``smp_rst_n`` itself clears, so they are
+proved as endpoints cleared by the same reset, the sample reset's synchronizer. Release 2.2
+excepts every path from ``smp_rst_n`` through the packer's clears to a register that the
+sample reset clears, so that its timing models can leave those clears out.
+
+The plan asked for one exception for each endpoint. With 1,920 of them the sign-off's check
+of the exceptions did not finish in an hour, because the timer carries a state for each
+exception through the clear tree. The file therefore holds one exception for each reset and
+kind of proof, three in all, each through the proved clear pins to the proved endpoints with
+a proof line for each endpoint right above it, and ``make reset-exceptions-check`` checks
+every line. The meaning is the same, since an endpoint's proof does not depend on which
+proved clear launched the path.
 
 The bench written for DR-28 to DR-32 also found a fault that the review did not. In every
 released revision a strobe sampled 2 to 5 edges after the release of a core reset gives a

@@ -1,16 +1,18 @@
 Integration notes
 =================
 
-The block ``acq`` reaches the chip as a hard macro in five revisions. The base revision of
+The block ``acq`` reaches the chip as a hard macro in six revisions. The base revision of
 release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
 along the south edge to the tracking channels. The ECO revision of release 1.1 is the
 revised outline with the peak expiry added as an engineering change. Release 2.0 is the
 low-power product revision: the ECO revision's function with a clock gate on every SRAM
 port, laid out afresh in the revised outline with its die, pins and pin order. Release 2.1
 is release 2.0 with the core reset fix, made as an engineering change on release 2.0's
-routed layout, and it goes to the product tape-out in release 2.0's place. All five have the
-same ports, clocks and supplies. They have the same constraints too, except that release 2.1
-also times the assertion of ``rst_n`` (see `Resets`_). This page therefore applies to each
+routed layout. Release 2.2 is release 2.1 judged with a stronger bench and with the assertion
+of ``rst_n`` timed in sign-off, with four buffers added to the core reset's tree on release
+2.1's routed layout, and it goes to the product tape-out in release 2.1's place. All six have
+the same ports, clocks and supplies. They have the same constraints too, except that releases
+2.1 and 2.2 also time the assertion of ``rst_n`` (see `Resets`_). This page therefore applies to each
 of them unless a table gives a column for each or the text names a release. The base and the
 revised outline were signed off at release 1.0 (commit d50ed8c), at release 1.1 (commit
 ce10675) and at release 2.0 (commit c76aa06). The ECO revision and release 2.0 are not
@@ -30,21 +32,25 @@ Revisions
      - ECO revision
      - Low-power revision
      - Core reset fix
+     - Timed reset
    * - Release
      - 1.0
      - 1.0
      - 1.1
      - 2.0
      - 2.1
+     - 2.2
    * - Goes to
      - Early shuttle
      - Superseded by the ECO revision
      - Superseded by release 2.0
      - Superseded by release 2.1
+     - Superseded by release 2.2
      - Product tape-out
    * - Bounding box of the L
      - 2,704.80 µm × 2,496.96 µm, from (0, 0)
      - 2,704.80 µm × 2,252.16 µm, from (0, 244.80)
+     - As the revised outline
      - As the revised outline
      - As the revised outline
      - As the revised outline
@@ -54,9 +60,11 @@ Revisions
      - The same
      - The same
      - The same
+     - The same
    * - Area of the L
      - 5,903,777 µm²
      - 5,241,642 µm²
+     - As the revised outline
      - As the revised outline
      - As the revised outline
      - As the revised outline
@@ -70,6 +78,8 @@ Revisions
      - Release 2.0's routed netlist with the new cells of the core reset fix in free sites.
        The three port flops are replaced by flops with a clear, and two repeaters are
        removed.
+     - Release 2.1's routed netlist with four buffers added to the core reset's tree in
+       free sites. No cell is moved or removed.
    * - Pins
      - As planned in :doc:`floorplan`
      - West, north and notch pins identical to the base's. South pins in the same order
@@ -77,9 +87,11 @@ Revisions
      - Identical to the revised outline's
      - Identical to the revised outline's, with its supply pins and pin order
      - Identical to release 2.0's, with its pin order
+     - Identical to release 2.1's, with its pin order
    * - Peak expiry
      - None, with the erratum of :doc:`interface`
      - None, with the erratum of :doc:`interface`
+     - As :doc:`interface` gives it
      - As :doc:`interface` gives it
      - As :doc:`interface` gives it
      - As :doc:`interface` gives it
@@ -89,11 +101,13 @@ Revisions
      - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
      - With the erratum of releases 1.0 to 2.0 in :doc:`interface`
      - As :doc:`interface` gives it
+     - As release 2.1, with the assertion timed in sign-off
    * - SRAM clocks
      - Every SRAM clock pin on ``clk``
      - Every SRAM clock pin on ``clk``
      - Every SRAM clock pin on ``clk``
      - Each SRAM port clocked only in the cycles that select it
+     - As release 2.0
      - As release 2.0
    * - Sign-off configuration
      - ``signoff/acq.toml``
@@ -101,12 +115,14 @@ Revisions
      - ``signoff/acq_strip_eco.toml``
      - ``signoff/acq_lp.toml``
      - ``signoff/acq_lp_eco.toml``
+     - ``signoff/acq_lp_eco2.toml``
    * - Hand-off folder
      - ``build/handoff/base/``
      - ``build/handoff/strip/``
      - ``build/handoff/eco/``
      - ``build/handoff/lp/``
      - ``build/handoff/lp_eco/``
+     - ``build/handoff/lp_eco2/``
 
 The ECO revision keeps the revised outline's pins, pin order, outline and placement, so its
 abstract and pins are identical to the revised outline's. Release 2.0 keeps the revised
@@ -117,7 +133,8 @@ port release 2.0 behaves as the ECO revision does, cycle for cycle, and it draws
 power (see `Figures from the runs`_). Release 2.1 keeps release 2.0's die, pins, pin order,
 met5 straps and placement, apart from the cells that the core reset fix replaces. It behaves
 as release 2.0 at every port, except in a core reset and the cycles after it, and it asks
-more of the chip there (see `Resets`_). The base stays as released, and its RTL keeps the
+more of the chip there (see `Resets`_). Release 2.2 keeps release 2.1's die, pins, pin order,
+met5 straps and placement, and behaves as release 2.1 at every port, cycle for cycle. The base stays as released, and its RTL keeps the
 erratum that :doc:`interface` gives under *Erratum of release 1.0*.
 
 Every coordinate on this page is in the base's frame, which every revision keeps. The
@@ -130,8 +147,8 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of all five revisions, and
-``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``, ``lp_eco``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
+``make handoff`` writes the views of all six revisions, and
+``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``, ``lp_eco``, ``lp_eco2``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
 folder holds:
 
 .. list-table::
@@ -406,6 +423,39 @@ The three ports are low from power-up while ``rst_n`` is low, before the first e
 not run during a core reset. A core reset keeps both tables and cuts a write between words.
 Send again any packet that a reset may have cut.
 
+Core reset of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 behaves as release 2.1 and asks the same of your side. Its functional
+constraints carry the budget of ``rst_n`` themselves, so its sign-off times the assertion
+that release 2.1 timed in a script of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path of ``rst_n``
+     - Constraint in release 2.2
+   * - Fall, from the pin
+     - ``set_input_delay`` of 1.0 ns (max) and 0.0 ns (min) from the mean clock arrival at
+       the registers, which the sign-off configuration holds to ``input_ns = [0.0, 1.0]``
+   * - Fall, through the synchronizer's clear to the reset stage
+     - Setup and hold at every corner, hold at 0 ns at the fast corner
+   * - Fall, through the clears of the synchronizer and the port flops to ``hyp_ready``,
+       ``rsd_valid`` and ``tk_wake_ack``
+     - The ports' output budgets
+   * - Release, into the synchronizer's clears
+     - 13.333 ns with the clock latency ignored, and no removal check
+
+In the recording run of release 2.2 (``runs/signoff_records_2.2.rst``) the fall of ``rst_n``
+reaches ``hyp_ready`` with +1.220 ns to spare at ss_100C_1v60, the worst of the three ports,
+and the reset stage's input with +9.617 ns of setup. The stage's worst hold is +0.215 ns at
+ff_n40C_1v95, from the synchronizer. The reset stage's paths through the logic's clears meet
+at every SRAM input (+0.369 ns), every SRAM clock gate's enable (+1.198 ns) and every enable
+of the logic's own clock gates (+0.288 ns). The other paths through the clears end at
+registers that the same reset clears or that a reset leaves undefined, and the constraints
+make them false paths, each with its proof (:doc:`specification`, *Assertion timing in
+release 2.2*). Give your timer the clear arcs too, or it drops the paths of the assertion.
+
 Core reset of releases 1.0 to 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -488,6 +538,64 @@ the release layouts (commit d50ed8c) were these, with the latencies in brackets:
 Take the latency from the models of your own hand-off, because it changes with every
 layout. The release through the model then keeps 0.14 ns to 0.48 ns less slack than the
 flat timing of the same bound.
+
+Assertion through the timing models of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 has no reset models. Its functional constraints follow the clear arcs and give
+``rst_n`` its budget, so its timing models carry the assertion of ``rst_n`` themselves. Each
+has arcs from ``rst_n`` to ``hyp_ready``, ``rsd_valid`` and ``tk_wake_ack`` and a setup and a
+hold check of the fall of ``rst_n`` against ``clk``. Follow the clear arcs in your own timer
+too, or it drops these paths.
+
+The models leave out three things that the block's constraints bound with exceptions a
+timing model cannot hold, each on the safe side of what remains:
+
+* The synchronizer's recovery and removal checks of the release of ``rst_n``. The
+  synchronizer takes the release at any time, and the release keeps the rules of `Resets`_.
+* The clear arcs of the 64 packer flops whose paths from ``smp_rst_n`` the block excepts
+  entirely, under the proof of :doc:`specification` (*Assertion timing in release 2.2*).
+  ``smp_rst_n`` keeps its recovery arc, as in the other releases.
+* The logic's own paths through the clears, which the block excepts by proof.
+
+The block reads ``hyp_ready`` back from its own pin, and the fall of ``rst_n`` reaches the
+ready flop through that net. The model cannot know the load that you put on the pin, so it
+times this path with the largest load that the pin's limit allows (0.263 pF at ss), and its
+setup check of ``rst_n`` is about 1 ns more pessimistic than flat timing with the 15 fF of
+the budgets. Its hold check agrees with flat timing. With the budgets of ``rst_n`` (0 to
+1.0 ns after the mean clock arrival) and ``smp_rst_n`` (its release within one core period),
+you keep this slack through the model, with flat timing of the block in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``rst_n``, latest fall
+     - ``rst_n``, earliest fall
+     - ``smp_rst_n``, release bound
+   * - ss_100C_1v60
+     - 0.690 ns (0.819 ns)
+     - 0.804 ns (1.004 ns)
+     - 1.869 ns (1.962 ns)
+   * - tt_025C_1v80
+     - 2.838 ns (2.904 ns)
+     - 0.381 ns (0.487 ns)
+     - 4.952 ns (4.993 ns)
+   * - ff_n40C_1v95
+     - 3.656 ns (3.710 ns)
+     - 0.229 ns (0.310 ns)
+     - 6.144 ns (6.165 ns)
+
+Every arc from ``rst_n`` to the three ports lies within 6 ps of flat timing. ``make
+check-handoff`` times the outputs that the block reads back (``hyp_ready`` and
+``rsd_data[11]``) at the load that the model assumes, and holds each model's minimum period
+at ``clk`` and ``smp_clk`` to the clock's period.
+
+Release 2.1's reset models carry the same arcs from ``rst_n``, with the same pessimism in
+setup. They also keep the synchronizer's recovery and removal checks of ``rst_n``, which
+makes their hold check of the fall 0.45 ns to 1.51 ns later than flat timing, and the
+logic's own clear paths, which give them a minimum period at ``clk`` of 18.63 ns at ss. Take
+them for the assertion only, as `Assertion through the reset models`_ says.
 
 Pins and port budgets
 ---------------------

@@ -13,7 +13,8 @@ their pipelines, and the floorplan and clocking. It describes the ECO revision o
 1.1, which adds the peak expiry (see Expiry_) to the revised outline of release 1.0, and
 the low-power product revision of release 2.0, which has the same function and clocks each
 SRAM port only in the cycles that select it (see `SRAM clock gating`_). Release 2.1 is
-release 2.0 with the core reset fix (see `Core reset`_).
+release 2.0 with the core reset fix (see `Core reset`_). Release 2.2 has release 2.1's RTL, and
+its sign-off times the core reset's assertion (see `Assertion timing in release 2.2`_).
 
 Arithmetic
 ----------
@@ -336,7 +337,8 @@ Every signal that crosses between the clocks goes through ``acq_sync``:
 
 Each crossing is bounded in the constraints by a maximum delay of one core period
 (13.333 ns) with the clock latencies ignored, and has no hold check. Release 2.1 also times
-the assertion of ``rst_n`` to the handshake ports, as `Assertion timing`_ gives.
+the assertion of ``rst_n`` to the handshake ports, as `Assertion timing`_ gives, and release
+2.2 times ``rst_n`` as a clocked input, as `Assertion timing in release 2.2`_ gives.
 
 The design is one flat level, so the sign-off command times it whole and no separate flat
 timing across a hierarchy is needed.
@@ -813,6 +815,96 @@ the logic's clears, which miss by up to 5.04 ns. Carrying the reset's assertion 
 sign-off therefore needs false paths for them, each with its proof or bench assertion, and a
 budget for ``rst_n`` in the configuration's port table. Until those exist, the reset's
 assertion stays with ``make reset-timing``.
+
+Assertion timing in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 has the RTL of release 2.1, and its sign-off carries the reset's assertion
+itself. Its functional constraints (``lp_eco2/constraints.patch`` on copies of
+``constraints/acq_func.sdc`` and ``constraints/acq_crossings.sdc``) follow the clear arcs, give
+``rst_n`` an input budget of 0.0 to 1.0 ns from the mean clock arrival, which the
+configuration's port table holds to ``input_ns = [0.0, 1.0]``, and bound its release into the
+synchronizer's clears by one period with the clock latency ignored and no removal check. The
+path from ``rst_n`` through the synchronizer's clear to the reset stage is therefore timed for
+setup at every corner and for hold from 0 ns at the fast corner, and so are the three ports.
+``make reset-timing`` stays with release 2.1 and is not a check of release 2.2.
+
+With the clear arcs followed, the paths from the reset stage through the logic's clears end
+at four kinds of endpoint. Each kind is treated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Treatment
+   * - A port, an SRAM pin, an SRAM clock gate's enable or one of the logic's clock gates'
+       enables
+     - Never excepted. A miss is a fault of the layout or the design. The 14 enables of the
+       logic's gates (the CORDIC's, the twelve peaks' and ``u_prop``'s live gate) missed by
+       up to 1.65 ns in release 2.1's layout, and the output ports' paths through clears were
+       tight. Release 2.2's ECO moves the clears that launch them onto a short branch of the
+       core reset tree (:doc:`floorplan`, *Release 2.2*).
+   * - A register that the same reset clears
+     - Excepted. The register is held in reset from the edge after the one that launched
+       the path, and the reset stage changes only at an edge, whose removal check is timed.
+       ``scripts/reset_exceptions.py`` proves from the final netlist that the register's clear
+       is reached from the reset's source through buffers and inverters alone, with a clear's
+       polarity, apart from the scan-mode selection, which must pass the source with
+       ``test_mode`` and ``scan_en`` at 0. The reset's source is the reset stage for the core,
+       and the sample reset's synchronizer, which ``smp_rst_n`` clears, for the packer.
+   * - A register without a clear
+     - Excepted. It holds data that a reset leaves undefined, and a four-state run of the
+       sign-off bench's ``core_reset`` run makes every such register unknown at each edge
+       after the reset stage falls, on the RTL and on the final netlist, and finds every
+       port and record known and correct through a search, a dump, a strobe and the
+       read-back of both tables (``make reset-xinject``).
+   * - Any other register, such as a port flop that the ports' reset clears
+     - Never excepted, and timed.
+
+The exceptions are generated into ``constraints/acq_lp_eco2_reset_exceptions.sdc``, which
+the functional constraints read last. Each runs from the reset's source through the proved
+clear pins to the proved data pins, so every path from the stage that passes no clear stays
+timed. The endpoints of one reset and one kind of proof share an exception, with a proof line
+for each endpoint right above it, because one exception for each endpoint made the timer's
+update about a hundred times slower. On release 2.2's layout the project's own timing lists
+the endpoints through clears that miss, or come within 0.2 ns of missing, at any corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Missing
+     - Within 0.2 ns
+     - Excepted through
+   * - Cleared by the reset stage
+     - 1,192
+     - 100
+     - 1,739 clear pins
+   * - Cleared by the sample reset
+     - 13
+     - 2
+     - 8 clear pins
+   * - Without a clear, made unknown by the four-state run (614 registers)
+     - 492
+     - 122
+     - 75 clear pins
+   * - Refused and timed (``u_rsd_out.rsd_valid``, ``u_state.u_macro/addr1[2]``)
+     - 0
+     - 2
+     -
+
+The 0.2 ns margin covers the difference between the project's timer and the sign-off's,
+which read these paths from 0.38 ns worse to 0.16 ns better on release 2.1's layout. No
+endpoint comes within the margin at the typical or the fast corner, and no hold check does at
+any corner. ``make reset-exceptions`` writes the file again from the final netlist and fails
+when it differs from the committed one. ``make reset-exceptions-check`` checks the committed
+file against the netlist and the four-state runs, and ``make reset-exceptions-selftest``
+requires it to fail on an endpoint whose clear comes from elsewhere, a selection with an
+extra input, an exception without a clear pin, an exception that ends at a port, an SRAM
+pin or a clock gate's enable, a missing or wrong proof, and a register that the four-state
+run did not make unknown. ``make reset-xinject-selftest`` requires the four-state run to
+fail when the packer's sample count, which the core reads after a reset, is made unknown as
+well. The sign-off figures of release 2.2 are in ``runs/signoff_records_2.2.rst``.
 
 Pipelines and latency
 ---------------------

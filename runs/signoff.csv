@@ -53,7 +53,7 @@ acq-lp-eco2,bench_search_end_cycles,298
 acq-lp-eco2,cell_area_um2,633095
 acq-lp-eco2,core_area_um2,5.98764e+06
 acq-lp-eco2,die_area_um2,6.09164e+06
-acq-lp-eco2,excepted_endpoints,17671
+acq-lp-eco2,excepted_endpoints,17984
 acq-lp-eco2,exceptions,31
 acq-lp-eco2,hold_slack_ns,0.044745
 acq-lp-eco2,max_delays_ns,13.333

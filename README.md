@@ -6,17 +6,18 @@ time the receiver wakes from sleep it captures a 4 ms snapshot of 2-bit I and Q 
 4.092 Msps, searches narrow code and Doppler windows for up to 12 satellites with eight
 correlator lanes at 75 MHz, and hands each tracking channel a seed advanced to the live
 sample epoch. It is one flat sky130hd block with seven SRAMs, laid out in an L around the
-always-on timekeeper, and delivered in five revisions:
+always-on timekeeper, and delivered in six revisions:
 
 | Revision | Release | Goes to | What it is |
-|---|---|---|---|
+|---|---|---|---|---|
 | Base | 1.0 | Early shuttle | The designed outline, as released, with the erratum below |
 | Revised outline | 1.0 | Superseded by the ECO revision | The base's netlist in an outline that cedes a 244.80 µm strip along the south edge |
 | ECO revision | 1.1 | Superseded by release 2.0 | The revised outline's routed layout with the peak expiry added as an ECO, with the same pins, pin order, outline and placement |
 | Low-power revision | 2.0 | Superseded by release 2.1 | The ECO revision's function with a clock gate on every SRAM port, synthesized and laid out afresh in the revised outline, with its die, pins and pin order |
-| Core reset fix | 2.1 | Product tape-out | Release 2.0's routed layout with the core reset fix added as an ECO, with the same pins, pin order, outline, placement and SRAM clock gates |
+| Core reset fix | 2.1 | Superseded by release 2.2 | Release 2.0's routed layout with the core reset fix added as an ECO, with the same pins, pin order, outline, placement and SRAM clock gates |
+| Timed reset | 2.2 | Product tape-out | Release 2.1 judged with a stronger bench and with the core reset's assertion timed in sign-off, with five buffers added to the reset tree of release 2.1's routed layout |
 
-![Routed layout of release 2.1](doc/layout_lp_eco.png)
+![Routed layout of release 2.2](doc/layout_lp_eco2.png)
 
 Erratum of release 1.0
 ----------------------
@@ -50,41 +51,92 @@ the fourth edge after `hyp_ready` first rises (`doc/interface.rst`, *Erratum of 
 Targets and results
 -------------------
 
-Every column comes from the release run of commit `c4566e1`, tag `v2.1` (`runs/release_2.1.rst`): `make signoff` built the five revisions from the sources on a clean clone with an empty `build/`, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The first four revisions' figures equal those of release 2.0's release run (`runs/release_2.0.rst`), and release 2.1's those of its recording run (`runs/signoff_records_2.1.rst`). Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
+The first five columns come from the release run of commit `c4566e1`, tag `v2.1` (`runs/release_2.1.rst`): `make signoff` built the five revisions from the sources on a clean clone with an empty `build/`, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The first four revisions' figures equal those of release 2.0's release run (`runs/release_2.0.rst`), and release 2.1's those of its recording run (`runs/signoff_records_2.1.rst`). Release 2.2's column comes from its recording run at commit `3e605cb` (`runs/signoff_records_2.2.rst`), its timing rows renewed at `f3cbb10`, and from the project's checks on its layout; it has no release run yet. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
-| Target | Specification | Base | Revised outline | ECO revision | Release 2.0 | Release 2.1 |
-|---|---|---|---|---|---|---|
-| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns | +0.524 ns | +0.144 ns |
-| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns | +4.869 ns | +4.360 ns |
-| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns | +0.045 ns | +0.046 ns |
-| Half-cycle SRAM read; SRAM clock gates' enables | slack ≥ 0 | | | | +3.094 ns; +5.300 ns setup, +0.498 ns hold | +3.105 ns; +5.300 ns setup, +0.498 ns hold |
-| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed | 40,211 synthesized, 48,089 placed | 40,349 synthesized, 48,164 placed, 79 added by the ECO (at most 158), 5 removed, none moved |
-| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | | 163 (at most 326) |
-| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
-| Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline | as the revised outline |
-| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed | 47.17% sized as release 2.0 (at most 48%), 48.48% routed |
-| Core reset: `rst_n` to the three handshake ports, reset stage to every SRAM input and gate enable, through the clears | 2.1: slack ≥ 0 with `rst_n` at most 1.0 ns after the clock edge, each port against its budget | erratum | erratum | erratum | erratum | +0.346 ns at ss (`hyp_ready`); +0.096 ns setup, +1.266 ns hold (`make reset-timing`) |
-| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 | 7, the first strobe after a core reset too |
-| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 |
-| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) | met (`make range-sim-lp-eco`, `make expiry-bench-lp-eco`) |
-| Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins | **46.13 mW** |
-| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less | 209.75 µJ, on the release run's layout after it (`runs/wake_energy.rst`) |
-| SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) | exactly those cycles at all 14 ports, after the first cycle from power-up |
-| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) |
-| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns | 0.200 ns, 0.073 ns |
-| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
-| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched | **1 at first, 2 after repair**, by one track each | release 2.0's, the ECO's incremental routing aside |
-| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
-| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical | 133 and both supply pins identical to the revised outline's, pin order identical | 133 and both supply pins identical to the revised outline's, pin order identical |
-| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset | Final netlist equal to the resynthesized patched copy and to its RTL |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors | 99.46%, 99.33%; **25 of 30**, 19 of 20, the same six survivors |
-| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most | 10 ps at most; reset models with arcs from `rst_n` to the three handshake ports |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) |
+| Target | Specification | Base | Revised outline | ECO revision | Release 2.0 | Release 2.1 | Release 2.2 |
+|---|---|---|---|---|---|---|---|
+| Setup, `func`, ss_100C_1v60 | slack ≥ 0 at 13.333 ns (75 MHz) | +0.867 ns | +0.516 ns | +0.516 ns | +0.524 ns | +0.144 ns | +0.146 ns |
+| Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +3.787 ns | +4.869 ns | +4.360 ns | +4.364 ns |
+| Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.073 ns | +0.045 ns | +0.046 ns | +0.045 ns |
+| Half-cycle SRAM read; SRAM clock gates' enables | slack ≥ 0 | | | | +3.094 ns; +5.300 ns setup, +0.498 ns hold | +3.105 ns; +5.300 ns setup, +0.498 ns hold | +3.105 ns; +1.198 ns setup (from the reset stage through the clears, now timed), +0.498 ns hold |
+| Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 46,906 placed, 246 added by the ECO (at most 572), none moved or removed | 40,211 synthesized, 48,089 placed | 40,349 synthesized, 48,164 placed, 79 added by the ECO (at most 158), 5 removed, none moved | 40,349 synthesized (release 2.1's), 48,169 placed, 5 added by the ECO (at most 24), none moved or removed |
+| Nets routed again by the ECO | at most 732, the ECO's own bound | | | 443 | | 163 (at most 326) | 29 (at most 66) |
+| Lanes, SRAMs | 8 to 12 lanes; seven SRAMs, at least 1,804,000 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² | 8; 1,804,117 µm² |
+| Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline | as the revised outline | as the revised outline | as the revised outline |
+| Utilization of the L core | 42% base, 47% revised, sized from the netlist | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.15% sized, 48.43% routed | 47.17% sized in the kept outline (at most 48%), 48.47% routed | 47.17% sized as release 2.0 (at most 48%), 48.48% routed | 47.17% sized as release 2.0 (at most 48%), 48.48% routed |
+| Core reset: `rst_n` to the three handshake ports, reset stage to every SRAM input and gate enable, through the clears | 2.1: slack ≥ 0 with `rst_n` at most 1.0 ns after the clock edge, each port against its budget | erratum | erratum | erratum | erratum | +0.346 ns at ss (`hyp_ready`); +0.096 ns setup, +1.266 ns hold (`make reset-timing`) | in the sign-off: +1.220 ns at ss (`hyp_ready`); reset stage to the SRAM inputs +0.369 ns, to the gates' enables +0.288 ns; `rst_n` into the reset stage +9.617 ns setup, +0.215 ns hold at the stage |
+| Epoch strobe to first reseed record | at most 8 cycles | 7 | 7 | 7 | 7 | 7, the first strobe after a core reset too | 7, the first strobe after a core reset too |
+| One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 |
+| No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) | met (`make range-sim-lp-eco`, `make expiry-bench-lp-eco`) | met (`make range-sim-lp-eco2`, `make expiry-bench-lp-eco2`) |
+| Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins | **46.13 mW** | **46.13 mW** |
+| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less | 209.75 µJ, on the release run's layout after it (`runs/wake_energy.rst`) | not measured; release 2.1's function and clocks |
+| SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) | exactly those cycles at all 14 ports, after the first cycle from power-up | exactly those cycles at all 14 ports, after the first cycle from power-up; every select against the specification in every run (select monitor) |
+| Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) |
+| Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns | 0.200 ns, 0.073 ns | 0.200 ns, 0.073 ns |
+| Signal layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 | met1 to met4, 0 |
+| Gcell edges over capacity before detailed routing | none (the layout's aim) | 1, by one track | 1, by one track | the revised outline's, untouched | **1 at first, 2 after repair**, by one track each | release 2.0's, the ECO's incremental routing aside | release 2.0's, the ECOs' incremental routing aside |
+| DRC, LVS, antenna | clean | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets | 0 markers, 11 of 11, 0 nets |
+| Pins | identical to the revision before | | 66 identical to the base's, 67 south pins in order and 244.80 µm higher | 133 identical to the revised outline's, abstract identical | 133 and both supply pins identical to the revised outline's, pin order identical | 133 and both supply pins identical to the revised outline's, pin order identical | 133 and both supply pins identical to the revised outline's, pin order identical |
+| Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset | Final netlist equal to the resynthesized patched copy and to its RTL | Final netlist equal to release 2.1's synthesized netlist and to its RTL |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors | 99.46%, 99.33%; **25 of 30**, 19 of 20, the same six survivors | 99.46%, 99.33%; **26 of 30**, 19 of 20 |
+| Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most | 10 ps at most; reset models with arcs from `rst_n` to the three handshake ports | 11 ps at most; the corner models carry the arcs from `rst_n` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF PASS** in the recording run (31 checks); the release run is to come |
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 judged with a stronger bench and with the core reset's assertion
+timed in sign-off, as a revision of its own. It has release 2.1's RTL and behaves as release
+2.1 at every port, cycle for cycle, and it goes to the product tape-out in release 2.1's
+place. Release 2.1 keeps its own bench, constraints and verdict. Release 2.2's configuration,
+`signoff/acq_lp_eco2.toml`, includes the locked `signoff/acq-lp-eco2.limits.toml`; its bench
+and constraints are patches in `lp_eco2/` that make applies to release 2.1's copies
+(`make lp-eco2-src`).
+
+The bench adds a monitor of every SRAM select against the specification's new table of port
+selects (`doc/specification.rst`, *SRAM port selects*), in every run, on the RTL and on the
+netlists, and SRAM models that spoil a word on an unknown control in four states
+(`tb/README.rst`, *Release 2.2's bench*). The monitor catches the survivor that selected the
+hypothesis table's read port at four more lookup steps, and a planted extra select fails
+every run. The age check's surviving term stays listed: the bench cannot reach the 2^24
+crossing in its time, and at the crossing the propagation's own range check gives `RANGE`
+whatever the flag says.
+
+The functional constraints follow the flops' clear arcs and give `rst_n` its budget of 0 to
+1.0 ns, which the configuration's port table holds. The paths from the reset stage through
+the logic's clears into registers that the same reset clears, or that hold data which a
+reset leaves undefined, are false paths with proofs: a script over the final netlist proves
+each cleared endpoint's clear from the same reset, and a four-state run makes the 614
+registers without a clear unknown after every reset and finds every port and record known
+and correct (`make reset-exceptions`, `make reset-xinject`). No exception ends at a port, an
+SRAM pin or a clock gate's enable. The 14 paths to the logic's clock gate enables, and the
+output ports' paths through clears, are fixed by an ECO on release 2.1's routed database
+that moves the clears that launch them onto a short branch of the core reset tree
+(`make layout OUTLINE=lp_eco2`, `flow/eco_clears.tcl`, `runs/lp_eco2_layout.rst`): 5 cells
+added on free sites (at most 24, twice its trial's), 29 nets routed again (at most 66), no
+cell moved or removed. `make reset-timing` stays with release 2.1.
+
+Release 2.2's whole recording run at `3e605cb` ends in `SIGNOFF PASS` with 31 checks
+(`runs/signoff_records_2.2.rst`): setup +0.146 ns and hold +0.045 ns with the reset's
+assertion timed, the mutant draw 26 of 30 and 19 of 20, power 46.13 mW against the goal of
+52.0 mW (an estimate), and its seven faults caught (release 2.1's four, the planted extra
+select, a false path whose proof is missing and an exception that ends at an SRAM pin). The
+project's checks on its layout pass: the floorplan with the kept pins, scan shift through
+all nine chains, four-state outputs, the clock window, the supply feed points, the
+utilization, the range simulation, the expiry's unit bench, the clock-pin check with its
+selftest, the reset exceptions' proof and selftest, and the four-state run with its selftest.
+The hand-off writes release 2.2's views with its own constraints, so its timing models carry
+the reset's arcs (`doc/integration.rst`, *Core reset of release 2.2*).
+
+Release 2.2 has no release run yet: `make signoff`, which now judges six revisions, has not
+run end to end at a release commit. Until it has, release 2.2 is not released, and the
+README's other columns stay those of release 2.1's release run.
+
 
 Release 2.1
 -----------
 
-Release 2.1 is the product revision with the core reset fixed. The reset acts in two steps:
+Release 2.1 is release 2.0 with the core reset fixed. The reset acts in two steps:
 `rst_n` clears the reset synchronizer at once, whose output is now the ports' reset and
 clears `hyp_ready`, `rsd_valid` and `tk_wake_ack` without waiting for an edge, and a reset
 stage that samples the synchronizer at each edge resets the logic behind them one edge
@@ -205,6 +257,15 @@ What is closed and what is open
 
 Closed:
 
+* Release 2.2: its own configuration, bench and constraints as patches of release 2.1's
+  copies; the SRAM select monitor and its statement in the specification, which catch the
+  lookup-steps survivor and a planted extra select; SRAM models that spoil a word on an
+  unknown control (`make sram-model-x` and its selftest); the reset's assertion timed in
+  sign-off with `rst_n`'s budget, every exception proved from the final netlist or by the
+  four-state run, none at a port, an SRAM pin or a clock gate's enable; the ECO on release
+  2.1's database within its bounds (5 cells, 29 nets); its whole recording run in
+  `SIGNOFF PASS`; the project's checks on its layout; its hand-off views and their
+  read-back.
 * Release 2.1's RTL change as a patch on release 2.0's sources, its bench with the new
   cases, which fail on release 2.0's RTL as recorded and pass on 2.1, the four-state start,
   the ECO on release 2.0's database within its bounds, the reset timing through the clears
@@ -256,15 +317,25 @@ Open:
 * Release 2.1 is not signed off, like releases 1.1 and 2.0: its mutant draw, judged with its
   own bench, holds exactly their six survivors and none from the core reset fix, and catches
   25 of 30 against 26 (`signoff/pending`, `tb/README.rst`).
-* The sign-off configuration of release 2.1 times with the clear arcs left out, so the
+* Release 2.2 has no release run yet. `make signoff` over the six revisions must run once,
+  end to end, at its release commit on a clean clone, and release 2.1 must end there as it
+  did at its own release.
+* Release 2.2's draw keeps five survivors, one of them the age check's term, which no run of
+  the sign-off bench can reach: the 2^24 crossing takes 70 to 80 s of simulation on the RTL
+  against 40 s for all twelve runs, and at the crossing the propagation's own range check
+  gives `RANGE` whatever the flag says (`tb/README.rst`). The draw meets its bar without it.
+* The four-state run behind release 2.2's exceptions reads back hypotheses 0 to 39 and
+  slots 0 to 3 after a reset, the ones that its case writes. Endpoints that the ports' reset
+  clears (`rsd_valid`, `hyp_ready`) are never excepted and are timed as they stand.
+* Release 2.2's timing models time the fall of `rst_n` with the largest load that the
+  `hyp_ready` pin's limit allows, about 1 ns more pessimistic in setup than flat timing with
+  the budgets' 15 fF; release 2.1's reset models carry the same pessimism, keep the
+  synchronizer's recovery and removal checks, and have a minimum period of 18.63 ns at ss
+  from the logic's clear paths, so take them for the assertion only
+  (`doc/integration.rst`).
+* The sign-off configuration of release 2.1 times with the clear arcs left out, so its
   sign-off does not carry the core reset's assertion (DR-29, DR-32); `make reset-timing`
-  times the paths that matter (to the handshake ports, the SRAM inputs and the SRAM clock
-  gates' enables). The command can follow the clear arcs: a timing run with them switched on
-  met those paths by more (`runs/lp_eco_clear_arcs.rst`), but also found 1,738 paths from
-  the reset stage through the logic's clears into registers that are in reset at the next
-  edge or hold data that a reset leaves undefined, which miss by up to 5.04 ns. Making them
-  false paths needs a proof or a bench assertion for each kind, which the project does not
-  have yet, and `rst_n` needs a budget in the configuration's port table.
+  times the paths that matter for it. Release 2.2 carries them in its own sign-off.
 * From power-up, release 2.1's logic is reset at the first edge of `clk` with `rst_n` low, so
   the SRAM selects and gate enables are unknown in the first cycle; the clock-pin check
   counts that cycle and does not judge it. The SRAMs' contents are undefined at power-up in
@@ -313,13 +384,13 @@ Documents
 ---------
 
 | Document | Contents |
-|---|---|
+|---|---|---|
 | `doc/specification.rst` | The plan: arithmetic, the expiry, units, pipelines, clocks, modes, crossings, epoch budget, power, the SRAM clock gating and its power budget, the utilization target |
 | `doc/interface.rst` | Ports, packets, records, status codes, ordering and reset outcomes, records cut by a core reset, the peak expiry and the errata of release 1.0 and of releases 1.0 to 2.0 |
-| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, release 2.1's ECO, the layouts |
-| `doc/design_review.rst` | Faults found in the plan and in the release 1.1, 2.0 and 2.1 plans, their fixes and the runs that cover them |
-| `doc/integration.rst` | A guide to the hand-off of the five revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
-| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry, the SRAM clock-pin check and release 2.1's bench |
+| `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, the ECOs of releases 2.1 and 2.2, the layouts |
+| `doc/design_review.rst` | Faults found in the plan and in the release 1.1, 2.0, 2.1 and 2.2 plans, their fixes and the runs that cover them |
+| `doc/integration.rst` | A guide to the hand-off of the six revisions: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
+| `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry, the SRAM clock-pin check, release 2.1's bench and release 2.2's bench with its select monitor |
 | `model/README.rst` | The reference model, with the expiry, and the generated test cases |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and roles |
 | `runs/` | A table of the runs that decided something, a record of each, and `signoff.csv` |
@@ -334,17 +405,20 @@ and Python 3 with NumPy and pytest. Every command runs from the repository root 
 under `build/`. Give `B=FOLDER` to build elsewhere.
 
 | Command | What it does |
-|---|---|
+|---|---|---|
 | `make ci` | The test command. Runs everything that CI runs and ends with `N passed, N failed` |
 | `make sim` | Every bench run of `design.json` in the simulator |
 | `make synth` | Synthesis at the slow corner into `build/synth/acq.v` |
 | `make outline` | Sizes the outline from the synthesized netlist into `flow/outline.tcl` (at RTL freeze) |
 | `make check-outline` | Holds the sized utilization to 42% and 47% within the outline's rounding |
 | `make place` | Layout through detailed placement, with the constraint and supply checks |
-| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it, `OUTLINE=lp` release 2.0, `OUTLINE=lp_eco` release 2.1 on it |
+| `make layout` | Layout to the final GDS; `OUTLINE=strip` builds the revised outline, `OUTLINE=eco` the ECO revision on it, `OUTLINE=lp` release 2.0, `OUTLINE=lp_eco` release 2.1 on it, `OUTLINE=lp_eco2` release 2.2 on that |
 | `make eco-src`, `make eco-synth` | The patched copy of the sources under `build/eco/src`, and its synthesis |
 | `make lp-src`, `make lp-synth` | Release 2.0's copy under `build/lp/src`, the ECO's copy with the patches in `lp/`, and its synthesis |
 | `make lp-eco-src`, `make lp-eco-synth` | Release 2.1's copy under `build/lp_eco/src`, release 2.0's copy with the patches in `lp_eco/`, and its synthesis |
+| `make lp-eco2-src`, `make reset-cases-lp-eco2` | Release 2.2's copy under `build/lp_eco2/src`, release 2.1's copy with the patches in `lp_eco2/`, and its bench's twelve runs |
+| `make reset-exceptions`, `make reset-exceptions-check`, `make reset-xinject` | Release 2.2's reset exceptions written again from the final netlist and compared with the committed file, checked against the netlist, and the four-state run behind them; each has a `-selftest` |
+| `make sram-model-x` | Release 2.2's SRAM models with unknown controls in four states; `sram-model-x-selftest` requires `tb/models/` to fail |
 | `make reset-cases`, `make reset-cases-2.0` | Release 2.1's bench on its sources, and on release 2.0's RTL, where five runs must fail as recorded |
 | `make reset-start`, `make reset-start-2.0` | The handshake ports from power-up with `rst_n` low, in four states, on release 2.1 and on release 2.0 |
 | `make reset-timing OUTLINE=lp_eco` | The core reset's assertion through the clears on release 2.1's layout, at both corners; `reset-timing-selftest` makes `rst_n` late |
@@ -358,13 +432,14 @@ under `build/`. Give `B=FOLDER` to build elsewhere.
 | `make early` | The sign-off command's early checks on the placed layout |
 | `make check-floorplan` | The placed layout against the floorplan and scan plan |
 | `make handoff` | GDS, abstract, timing models, netlist, parasitics, constraints and pin order of each revision, read back by `make check-handoff` |
-| `make record-base`, `make record-strip`, `make record-eco`, `make record-lp`, `make record-lp-eco` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
-| `make signoff` | The five revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
+| `make record-base`, `make record-strip`, `make record-eco`, `make record-lp`, `make record-lp-eco`, `make record-lp-eco2` | A whole sign-off run of one revision that writes its figures to `runs/signoff.csv` |
+| `make signoff` | The six revisions from the sources to GDS, the project's own checks, the hand-off, and a whole sign-off run of each revision with `--release` |
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's
 function checks on the RTL (lock, design, bench, coverage and mutants), the unit bench of the
 expiry with the ECO configuration's design and bench checks on the patched copy, the locked
 bench on release 2.0's sources with the equivalence of its netlist with the gates held open,
+release 2.1's and release 2.2's benches on their sources with release 2.2's SRAM model test,
 the model's
 and the scripts' own tests, synthesis, the layout through placement, the equivalence check,
 the early sign-off checks, the outline check and the floorplan check.
