@@ -178,6 +178,46 @@ sample reset's wider exception. The seven faults failed as before.
    PASS  faults       7 of 7 items passed, 36 s
    N/A   record       7 figures were written to runs/signoff.csv, not compared
 
+Project checks on the layout
+----------------------------
+
+The project's own checks ran on release 2.2's final layout at ``7ea3fd7`` and the reset
+proof at ``f3cbb10``, each with ``OUTLINE=lp_eco2`` where it takes one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan-final``
+     - 77 passed, the kept pins among them; 47.17% sized (at most 48%), 48.48% routed
+   * - ``make scan-sim``
+     - all nine chains load and unload with no flop wrong
+   * - ``make xcheck-final``
+     - every output known after reset, ``XCHECK PASS``
+   * - ``make clock-report``
+     - 221 port registers of ``clk`` and 5 of ``smp_clk`` inside the window at every corner
+   * - ``make check-power-sources``
+     - the committed feed points match the final DEF (164 for each supply)
+   * - ``make clock-pin-check``, ``clock-pin-check-selftest``
+     - exactly one edge in each selected cycle at all 14 ports after the first cycle from
+       power-up; both faults caught
+   * - ``make range-sim-lp-eco2``, ``make expiry-bench-lp-eco2``
+     - the range in base, running and stopped with no record differing; the unit bench's 9
+       cases pass
+   * - ``make reset-cases-lp-eco2``, ``make sram-model-x``, ``sram-model-x-selftest``
+     - all twelve runs of release 2.2's bench pass in four states; the models spoil a word on
+       each unknown control, and ``tb/models/`` fail the test
+   * - ``make reset-exceptions``, ``-check``, ``-selftest``
+     - the committed file equals the generated one; 3 exceptions to 2,234 endpoints hold; the
+       selftest's 17 cases, both fault patches among them, fail with their own messages
+   * - ``make reset-xinject``, ``reset-xinject-selftest``
+     - 614 registers unknown at 32 capture edges, no port unknown, ``BENCH PASS`` on the RTL
+       and the netlist; with the packer's sample count added, both runs fail
+   * - ``make check-handoff``
+     - 57 item groups pass over six revisions; release 2.2's models within 11, 7 and 5 ps of
+       flat timing at ss, tt and ff
+
 What was not run
 ----------------
 
