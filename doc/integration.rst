@@ -823,9 +823,10 @@ chain in ``acq.v`` from its ``scan_in`` port to its ``scan_out`` port.
 Figures from the runs
 ---------------------
 
-Every figure below comes from the release run of 2.1 at commit c4566e1
+Every figure below but release 2.2's comes from the release run of 2.1 at commit c4566e1
 (``runs/release_2.1.rst``): ``make signoff`` built the five revisions from the sources on a
-clean clone, and whole sign-off runs judged them. The first four revisions' figures equal
+clean clone, and whole sign-off runs judged them. Release 2.2's come from its recording run
+at commit 3e605cb and the project's checks on its layout (``runs/signoff_records_2.2.rst``). The first four revisions' figures equal
 those of the release run of 2.0 (``runs/release_2.0.rst``), and release 2.1's those of its
 recording run (``runs/signoff_records_2.1.rst``). Timing is the sign-off command's, on its own
 extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
@@ -839,6 +840,7 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - ECO revision
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Sign-off verdict
      - SIGNOFF PASS with the release bars (30 checks)
      - SIGNOFF PASS with the release bars (31 checks)
@@ -848,29 +850,34 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
        survivors) failed under the release bars, and the revision is not signed off
      - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30, the same six survivors) failed
        under the release bars, and the revision is not signed off
+     - SIGNOFF PASS in its recording run (31 checks), with no release run yet
    * - Setup slack, ``func``
      - +0.867 ns
      - +0.516 ns
      - +0.516 ns
      - +0.524 ns
      - +0.144 ns
+     - +0.146 ns, with the core reset's assertion timed
    * - Setup slack, ``shift``
      - +0.848 ns
      - +3.805 ns
      - +3.787 ns
      - +4.869 ns
      - +4.360 ns
+     - +4.364 ns
    * - Hold slack, both modes
      - +0.033 ns
      - +0.073 ns
      - +0.073 ns
      - +0.045 ns
      - +0.046 ns
+     - +0.045 ns
    * - ``clk`` latency, skew and port registers' skew, ss_100C_1v60
      - 3.82 ns, 0.266 ns, 0.125 ns
      - 4.07 ns, 0.189 ns, 0.104 ns
      - 4.07 ns, 0.189 ns, 0.102 ns
      - 4.31 ns, 0.200 ns, 0.059 ns
+     - 4.31 ns, 0.200 ns, 0.073 ns
      - 4.31 ns, 0.200 ns, 0.073 ns
    * - Power of the workload run, typical corner, ``func`` (estimate)
      - 72.2 mW, 54.6 mW of it in the SRAMs
@@ -878,19 +885,23 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 72.0 mW, 54.6 mW of it in the SRAMs
      - 46.1 mW, 28.3 mW of it in the SRAMs (goal at most 52.0 mW)
      - 46.13 mW, 28.3 mW of it in the SRAMs (goal at most 52.0 mW)
+     - 46.13 mW, 28.3 mW of it in the SRAMs (goal at most 52.0 mW)
    * - Energy of one wake, a capture and a full-table search (estimate)
      -
      -
      - 324.8 µJ
      - 209.6 µJ (``runs/wake_energy.rst``)
      - 209.75 µJ, run on the release run's layout after it (``runs/wake_energy.rst``)
+     - not measured
    * - Static IR drop, worst rail (estimate)
      - 0.21% (3.7 mV)
      - 0.22% (3.9 mV)
      - 0.22% (3.9 mV)
      - 0.12% (2.2 mV)
      - 0.12% (2.2 mV)
+     - 0.12% (2.2 mV)
    * - DRC and LVS
+     - 0 markers, 11 of 11
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11
@@ -902,12 +913,14 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 7 cycles
      - 7 cycles
      - 7 cycles, the first strobe after a core reset too
+     - 7 cycles
    * - Cells placed, synthesized
      - 47,212, 39,806
      - 46,660, the base's scan-stitched netlist
      - 46,906, of which 246 added by the ECO; 40,378 in the patched copy's synthesis
      - 48,089, 40,211
      - 48,164, of which 79 added and 5 removed by the ECO; 40,349 in the patched copy's synthesis
+     - 48,169, release 2.1's 40,349
    * - Pins against the revision before
      -
      - 66 identical, 67 south pins in order and 244.80 µm higher (floorplan check and
@@ -918,6 +931,7 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
        (hand-off read-back)
      - 133 and both supply pins identical to the revised outline's, with its pin order (hand-off
        read-back)
+     - 133 and both supply pins identical to release 2.1's, pin order identical
    * - Netlist
      - Equal to the RTL
      - Equal to the base's scan-stitched netlist, registers paired, scan included
@@ -926,6 +940,7 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - Equal to its own RTL. With its 14 SRAM gates held open, its synthesized netlist is
        equal to the ECO revision's RTL from a reset.
      - Equal to the patched copy's synthesis and to its own RTL
+     - Release 2.1's routed netlist with 5 buffers added to the core reset's tree
    * - SRAM clock edges in the workload run
      - Every cycle
      - Every cycle
@@ -933,18 +948,21 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - Exactly the cycles that select each port (clock-pin check)
      - Exactly the cycles that select each port, after the first cycle from power-up (clock-pin
        check)
+     - Exactly the cycles that select each port, after the first cycle from power-up
    * - Scan shift through the nine chains
      - Pass (11,789 flops)
      - Pass (11,789 flops)
      - Pass (11,792 flops, chain 0 holds 1,456)
      - Pass (11,792 flops)
      - Pass (11,796 flops)
+     - Passes
    * - Timing models against flat timing, largest difference
      - 14 ps (ss), 8 ps (tt), 5 ps (ff)
      - 27 ps (ss), 18 ps (tt), 13 ps (ff)
      - 27 ps (ss), 18 ps (tt), 13 ps (ff)
      - 10 ps (ss), 7 ps (tt), 7 ps (ff)
      - 10 ps (ss), 7 ps (tt), 7 ps (ff); reset models with arcs from ``rst_n``
+     - 11 ps (ss), 7 ps (tt), 5 ps (ff); the corner models carry the arcs from ``rst_n``
 
 Estimates
 ---------
