@@ -892,7 +892,7 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 324.8 µJ
      - 209.6 µJ (``runs/wake_energy.rst``)
      - 209.75 µJ, run on the release run's layout after it (``runs/wake_energy.rst``)
-     - not measured
+     - 209.75 µJ, run on the release run's layout after it (``runs/wake_energy.rst``)
    * - Static IR drop, worst rail (estimate)
      - 0.21% (3.7 mV)
      - 0.22% (3.9 mV)

@@ -56,6 +56,7 @@ release-eco-2.1,c4566e1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signo
 release-lp-2.1,c4566e1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-eco-2.1,c4566e1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 31 checks pass; power 46.13 mW (goal 52.0); faults 4 of 4; ECO 79 cells added (at most 158) 163 nets rerouted (at most 326); record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 wake-energy-lp-eco,ca15735,power,8,48164,11796,,,,,,,one wake 209.75 uJ (capture 174.64 + search 35.11) on the layout of the release run at c4566e1; release 2.0 209.58 uJ in the same run; estimate,
+wake-energy-lp-eco2,4087d9a,power,8,48169,11796,,,,,,,one wake 209.75 uJ (capture 174.64 + search 35.10) on the layout of the release run at 5996db1; estimate,
 eco-clears-trial,aa70773 flow,eco,8,48176,11796,,,,,0,,trial ECO of release 2.2 on release 2.1's routed database: a buf_16 on the reset tree's mux and 11 groups of clears; 12 cells added and 33 nets rerouted (the command's counts); the bounds of the configuration are twice these,
 eco-clears-final,7ea3fd7,eco,8,48169,11796,0.146,0,0.045,,0,633095,release 2.2's ECO: trunk off rebuffer3001 with three inv_8 clusters and a bufinv_8 for the scan outputs' clears; the 14 gate enables met at every corner (worst +0.288 ns at ss); 5 cells added (at most 24) and 29 nets rerouted (at most 66),
 signoff-lp-eco2-record,3e605cb,signoff,8,48169,11796,0.146,0,0.045,,0,633095,whole run with --record; 31 checks pass; reset assertion timed through the clears with 3 proved exceptions; mutants 26 of 30 and 19 of 20; faults 7 of 7; power 46.13 mW (goal 52.0),PASS

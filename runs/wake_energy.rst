@@ -109,6 +109,33 @@ two-beat ``FLUSH`` and its later ``hyp_ready``). The windows are the same as rel
 One wake takes 209.75 µJ in release 2.1, 0.1% more than release 2.0's 209.58 µJ in the same
 release run, from the ECO's 79 cells. It is an estimate, for the reasons below.
 
+Release 2.2
+-----------
+
+After the release run of release 2.2 had built its layouts, ``make wake-energy OUTLINE=lp_eco2``
+ran on the final netlist and database that that run had built at commit ``5996db1``, with the
+power bench of commit ``4087d9a``, which takes release 2.2's own copy of the bench and its SRAM
+models. The windows are the same as release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Capture
+     - Search
+   * - Timer total (clock, registers, logic, SRAM pins)
+     - 15.66 mW
+     - 51.85 mW
+   * - Window power, with the 28 mW SRAM allowance
+     - 43.66 mW
+     - 79.85 mW
+   * - Energy in one wake
+     - 174.64 µJ
+     - 35.10 µJ
+
+One wake takes 209.75 µJ in release 2.2, as in release 2.1: its ECO adds five cells, and the
+search window differs by 0.01 mW. It is an estimate, for the reasons below.
+
 What was not run
 ----------------
 

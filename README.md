@@ -69,7 +69,7 @@ The first five columns come from the release run of commit `c4566e1`, tag `v2.1`
 | One pass over the snapshot | at most 2,046 cycles | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 | 2,046 |
 | No `OK` record from peaks 2^24 samples old | counted over the whole time | erratum | erratum | met, as long as `clk` runs (`make range-sim`, `make expiry-bench`) | met (`make range-sim-lp`, `make expiry-bench-lp`) | met (`make range-sim-lp-eco`, `make expiry-bench-lp-eco`) | met (`make range-sim-lp-eco2`, `make expiry-bench-lp-eco2`) |
 | Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | 72.0 mW, 26.5 mW of it in the SRAM clock pins | **46.1 mW**, 0.18 mW of it in the SRAM clock pins | **46.13 mW** | **46.13 mW** |
-| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less | 209.75 µJ, on the release run's layout after it (`runs/wake_energy.rst`) | not measured; release 2.1's function and clocks |
+| Energy of one wake, a capture and a full-table search (estimate) | | | | 324.8 µJ | 209.6 µJ, 35% less | 209.75 µJ, on the release run's layout after it (`runs/wake_energy.rst`) | 209.75 µJ, on the release run's layout after it (`runs/wake_energy.rst`) |
 | SRAM clock edges in the workload run | 2.0: exactly the cycles that select each port | | | every cycle | exactly those cycles at all 14 ports (`make clock-pin-check`) | exactly those cycles at all 14 ports, after the first cycle from power-up | exactly those cycles at all 14 ports, after the first cycle from power-up; every select against the specification in every run (select monitor) |
 | Static IR drop, worst rail (estimate) | at most 3% | 0.21% (3.7 mV) | 0.22% (3.9 mV) | 0.22% (3.9 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) | 0.12% (2.2 mV) |
 | Clock skew, port registers' skew, ss_100C_1v60 | port skew at most 0.5 ns | 0.266 ns, 0.125 ns | 0.189 ns, 0.104 ns | 0.189 ns, 0.102 ns | 0.200 ns, 0.059 ns | 0.200 ns, 0.073 ns | 0.200 ns, 0.073 ns |
