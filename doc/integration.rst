@@ -850,7 +850,7 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
        survivors) failed under the release bars, and the revision is not signed off
      - SIGNOFF FAIL: 31 checks passed, the mutant draw (25 of 30, the same six survivors) failed
        under the release bars, and the revision is not signed off
-     - SIGNOFF PASS in its recording run (31 checks), with no release run yet
+     - SIGNOFF PASS with the release bars (31 checks), release run of 5996db1 (``runs/release_2.2.rst``)
    * - Setup slack, ``func``
      - +0.867 ns
      - +0.516 ns

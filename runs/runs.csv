@@ -61,3 +61,9 @@ eco-clears-trial,aa70773 flow,eco,8,48176,11796,,,,,0,,trial ECO of release 2.2 
 eco-clears-final,7ea3fd7,eco,8,48169,11796,0.146,0,0.045,,0,633095,release 2.2's ECO: trunk off rebuffer3001 with three inv_8 clusters and a bufinv_8 for the scan outputs' clears; the 14 gate enables met at every corner (worst +0.288 ns at ss); 5 cells added (at most 24) and 29 nets rerouted (at most 66),
 signoff-lp-eco2-record,3e605cb,signoff,8,48169,11796,0.146,0,0.045,,0,633095,whole run with --record; 31 checks pass; reset assertion timed through the clears with 3 proved exceptions; mutants 26 of 30 and 19 of 20; faults 7 of 7; power 46.13 mW (goal 52.0),PASS
 signoff-lp-eco2-timing,f3cbb10,signoff,8,48169,11796,0.146,0,0.045,,,633095,timing and faults with --record after the sample reset's exception was widened; excepted endpoints 17671 to 17984; faults 7 of 7,PARTIAL
+release-base-2.2,5996db1,signoff,8,47212,11789,0.848,0,0.033,1/1/1,0,629653,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%; lock not applicable (run alone: passed),PASS
+release-strip-2.2,5996db1,signoff,8,46660,11789,0.516,0,0.073,0/0/1,0,628792,make signoff on a clean clone; whole run with --release; record 18 of 18 within 2%,PASS
+release-eco-2.2,5996db1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signoff on a clean clone; whole run with --release; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-2.2,5996db1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-eco-2.2,5996db1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 30 checks pass; faults 4 of 4; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
+release-lp-eco2-2.2,5996db1,signoff,8,48169,11796,0.146,0,0.045,,0,633095,make signoff on a clean clone; whole run with --release; 31 checks pass; reset assertion timed; power 46.13 mW (goal 52.0); faults 7 of 7; ECO 5 cells (at most 24) 29 nets (at most 66); mutants 26 of 30 and 19 of 20; record 18 of 18,PASS

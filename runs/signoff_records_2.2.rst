@@ -222,4 +222,4 @@ What was not run
 ----------------
 
 This is a recording run, not the release run of ``make signoff``; the release bars were not
-applied. The release run of release 2.2 is to come.
+applied. Release 2.2's release run is recorded in ``runs/release_2.2.rst``.

@@ -51,7 +51,7 @@ the fourth edge after `hyp_ready` first rises (`doc/interface.rst`, *Erratum of 
 Targets and results
 -------------------
 
-The first five columns come from the release run of commit `c4566e1`, tag `v2.1` (`runs/release_2.1.rst`): `make signoff` built the five revisions from the sources on a clean clone with an empty `build/`, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The first four revisions' figures equal those of release 2.0's release run (`runs/release_2.0.rst`), and release 2.1's those of its recording run (`runs/signoff_records_2.1.rst`). Release 2.2's column comes from its recording run at commit `3e605cb` (`runs/signoff_records_2.2.rst`), its timing rows renewed at `f3cbb10`, and from the project's checks on its layout; it has no release run yet. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
+Every column comes from the release run of commit `5996db1`, tag `v2.2` (`runs/release_2.2.rst`): `make signoff` built the six revisions from the sources on a clean clone with an empty `build/`, ran the project's own checks and power runs, and judged each revision in a whole sign-off run with `--release`. The first five revisions' figures equal those of release 2.1's release run (`runs/release_2.1.rst`), and release 2.2's those of its recording run (`runs/signoff_records_2.2.rst`). The clone had no locked copies of the specification's files beside it, so each run's `lock` check did not apply and each verdict counts one check fewer than at release 2.1; `lock` then ran alone on the same `signoff/` files and passed for all six. Timing is the sign-off command's, on its own extraction, with 5% on-chip variation (10% on the SRAMs), 0.4 ns of setup and 50 ps of hold uncertainty. Figures that rest on the SRAMs' typical-only views (SRAM timing, power, energy and IR drop) are estimates.
 
 | Target | Specification | Base | Revised outline | ECO revision | Release 2.0 | Release 2.1 | Release 2.2 |
 |---|---|---|---|---|---|---|---|
@@ -80,7 +80,7 @@ The first five columns come from the release run of commit `c4566e1`, tag `v2.1`
 | Equivalence | | Final netlist equal to the RTL | Equal to the base's scan-stitched netlist, scan included | Equal to the resynthesized patched copy; with its three new registers tied low, equal to the revised outline's 1.0 netlist | Final netlist equal to its RTL; with its 14 SRAM gates held open, its synthesized netlist equal to the ECO revision's RTL from a reset | Final netlist equal to the resynthesized patched copy and to its RTL | Final netlist equal to release 2.1's synthesized netlist and to its RTL |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.45%, 99.31%; 26 of 30, 19 of 20 | the same bench | 99.46%, 99.32%; **25 of 30**, 19 of 20 | 99.46%, 99.32%; **25 of 30**, 19 of 20, the ECO revision's survivors | 99.46%, 99.33%; **25 of 30**, 19 of 20, the same six survivors | 99.46%, 99.33%; **26 of 30**, 19 of 20 |
 | Timing models against flat timing | within 0.05 ns | 14 ps at most | 27 ps at most | 27 ps at most | 10 ps at most | 10 ps at most; reset models with arcs from `rst_n` to the three handshake ports | 11 ps at most; the corner models carry the arcs from `rst_n` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (30 checks) | SIGNOFF PASS with the release bars (31 checks) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 31 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF PASS** in the recording run (31 checks); the release run is to come |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS with the release bars (29 checks; `lock` alone: passed) | SIGNOFF PASS with the release bars (30 checks) | **SIGNOFF FAIL** with the release bars: 30 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 30 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF FAIL** with the release bars: 30 checks passed, the mutant draw failed (open in `signoff/pending`) | **SIGNOFF PASS** with the release bars (31 checks) |
 
 Release 2.2
 -----------
@@ -128,9 +128,12 @@ selftest, the reset exceptions' proof and selftest, and the four-state run with 
 The hand-off writes release 2.2's views with its own constraints, so its timing models carry
 the reset's arcs (`doc/integration.rst`, *Core reset of release 2.2*).
 
-Release 2.2 has no release run yet: `make signoff`, which now judges six revisions, has not
-run end to end at a release commit. Until it has, release 2.2 is not released, and the
-README's other columns stay those of release 2.1's release run.
+Release 2.2 is commit `5996db1` (tag `v2.2`), and `runs/release_2.2.rst` records its one run
+of `make signoff`, from start to end on a clean clone with an empty `build/`: 89 of its 92
+steps passed. Release 2.2 ends in `SIGNOFF PASS` with the release bars, 31 checks, its figures
+those of its recording run. The base and the revised outline pass as before; the ECO
+revision, release 2.0 and release 2.1 fail on their mutant draws alone, as at release 2.1.
+Release 2.2 is the signed-off revision for the product tape-out.
 
 
 Release 2.1
@@ -265,7 +268,9 @@ Closed:
   four-state run, none at a port, an SRAM pin or a clock gate's enable; the ECO on release
   2.1's database within its bounds (5 cells, 29 nets); its whole recording run in
   `SIGNOFF PASS`; the project's checks on its layout; its hand-off views and their
-  read-back.
+  read-back; the release run of `make signoff` over the six revisions at `5996db1`
+  (`runs/release_2.2.rst`), in which release 2.2 ends in `SIGNOFF PASS` with the release
+  bars and every project check passes.
 * Release 2.1's RTL change as a patch on release 2.0's sources, its bench with the new
   cases, which fail on release 2.0's RTL as recorded and pass on 2.1, the four-state start,
   the ECO on release 2.0's database within its bounds, the reset timing through the clears
@@ -317,9 +322,6 @@ Open:
 * Release 2.1 is not signed off, like releases 1.1 and 2.0: its mutant draw, judged with its
   own bench, holds exactly their six survivors and none from the core reset fix, and catches
   25 of 30 against 26 (`signoff/pending`, `tb/README.rst`).
-* Release 2.2 has no release run yet. `make signoff` over the six revisions must run once,
-  end to end, at its release commit on a clean clone, and release 2.1 must end there as it
-  did at its own release.
 * Release 2.2's draw keeps five survivors, one of them the age check's term, which no run of
   the sign-off bench can reach: the 2^24 crossing takes 70 to 80 s of simulation on the RTL
   against 40 s for all twelve runs, and at the crossing the propagation's own range check
