@@ -407,8 +407,8 @@ of its own.
        bounds from its own trial. ``make signoff`` judges six revisions.
      - ``signoff/acq_lp_eco2.toml``, ``lp_eco2/*.patch`` and ``make lp-eco2-src``, with the
        bounds of the trial of ``runs/lp_eco2_layout.rst``. The release run of ``make
-       signoff``, in which release 2.1 must end as it did at its own release, has not run
-       yet.
+       signoff`` at ``5996db1`` judged the six revisions; release 2.1 ended there as at its
+       own release (``runs/release_2.2.rst``).
    * - DR-38
      - The plan counted six survivors against 25 of 30 caught, which leaves five. With six,
        one new kill would not reach the bar, and a survivor that stays listed contradicted a
