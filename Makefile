@@ -20,8 +20,9 @@ ifeq ($(RTL),)
 RTL := rtl/acq_pkg.sv $(filter-out rtl/acq_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 SDC_FUNC := constraints/acq_func.sdc
-# Release 2.2's generated reset exceptions are read by its sign-off timing alone, so they stay out of every stage's key
-SDC_ALL := $(filter-out constraints/acq_lp_eco2_reset_exceptions.sdc,$(sort $(wildcard constraints/*.sdc)))
+# The generated reset exceptions of releases 2.2 and 2.3 are read by their sign-off timing alone, so they stay out of
+# every stage's key
+SDC_ALL := $(filter-out constraints/acq_lp_eco2_reset_exceptions.sdc constraints/acq_lp_eco3_reset_exceptions.sdc,$(sort $(wildcard constraints/*.sdc)))
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB_DIR := $(B)/sram_lib
 SRAM_LIBS := $(SRAMS:%=$(SRAM_LIB_DIR)/%.lib)
@@ -161,10 +162,10 @@ MODEL_ARGS = $(SRAM_MODELS:%=--model %) $(KIT_MODELS:%=--library %)
 # Floorplan and utilization of the final layout; the revised outline's kept pins against the base's
 # Release 2.0 keeps the revised outline, which was sized for release 1.0's netlist: its own netlist may fill that
 # outline by one point more before the outline would need sizing again. Releases 2.1 and 2.2 are measured as release 2.0.
-SIZED_NETLIST := $(if $(filter lp lp_eco lp_eco2,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
-check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),$(BASE_FINAL_DEF))
+SIZED_NETLIST := $(if $(filter lp lp_eco lp_eco2 lp_eco3,$(OUTLINE)),$(B)/lp/synth/acq.v,$(B)/synth/acq.v)
+check-floorplan-final: $(FINAL_DEF) $(SCAN_CHAINS) $(SIZED_NETLIST) $(if $(filter strip eco lp lp_eco lp_eco2 lp_eco3,$(OUTLINE)),$(BASE_FINAL_DEF))
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --chains $(SCAN_CHAINS) --netlist $(SIZED_NETLIST) \
-	  $(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp lp_eco lp_eco2,$(OUTLINE)),--kept-outline 1)
+	  $(if $(filter strip eco lp lp_eco lp_eco2 lp_eco3,$(OUTLINE)),--base-def $(BASE_FINAL_DEF)) $(if $(filter lp lp_eco lp_eco2 lp_eco3,$(OUTLINE)),--kept-outline 1)
 
 # Shift through every scan chain of the final netlist
 scan-sim: $(FINAL_V) $(SCAN_CHAINS)
@@ -202,7 +203,7 @@ clock-report-delayed:
 	$(call clock_report,$(CHECKS)/clocks_selftest,ACQ_SELFTEST=1)
 
 # Supply feed points from the final DEF, written into the sign-off configuration; run by hand when the straps move
-POWER_SOURCES := signoff/$(if $(filter strip eco lp lp_eco lp_eco2,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
+POWER_SOURCES := signoff/$(if $(filter strip eco lp lp_eco lp_eco2 lp_eco3,$(OUTLINE)),acq_strip_power.toml,acq_power.toml)
 
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py --def $(FINAL_DEF) --out $(POWER_SOURCES)
@@ -222,7 +223,7 @@ selftest:
 
 # Hand-off views of the final layout, for each revision: make handoff builds them all
 # The ECO revision keeps the revised outline's pins and their order, and releases 2.1 and 2.2 keep release 2.0's.
-PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(if $(filter lp_eco lp_eco2,$(OUTLINE)),$(B)/layout_lp,$(LAYOUT)))/floorplan/pin_order.csv
+PIN_ORDER := $(if $(filter eco,$(OUTLINE)),$(B)/layout_strip,$(if $(filter lp_eco lp_eco2 lp_eco3,$(OUTLINE)),$(B)/layout_lp,$(LAYOUT)))/floorplan/pin_order.csv
 HANDOFF := $(B)/handoff/$(OUTLINE)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -240,16 +241,17 @@ HANDOFF_RESET_VIEWS = $(if $(filter lp_eco,$(OUTLINE)),$(HANDOFF_CORNERS:%=reset
 
 # Release 2.2's views are written with its own copy of the functional constraints
 # That copy follows the clear arcs, so release 2.2's corner models carry the core reset's assertion themselves.
-HANDOFF_FUNC_SDC = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_SRC)/constraints/acq_func.sdc,$(SDC_FUNC))
-HANDOFF_SOURCES = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_DESIGN))
+# Release 2.3's are written with its own copy, which reads its own exceptions.
+HANDOFF_FUNC_SDC = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_SRC)/constraints/acq_func.sdc,$(if $(filter lp_eco3,$(OUTLINE)),$(LP_ECO3_SDC),$(SDC_FUNC)))
+HANDOFF_SOURCES = $(if $(filter lp_eco2,$(OUTLINE)),$(LP_ECO2_DESIGN),$(if $(filter lp_eco3,$(OUTLINE)),$(LP_ECO3_DESIGN)))
 
 # Release 2.2's models leave out the checks of the core reset's release at its synchronizer
 # Its constraints bound that release with exceptions that the model writer drops (see scripts/handoff.tcl).
-HANDOFF_RELEASE_SYNC = $(if $(filter lp_eco2,$(OUTLINE)),u_core_reset.u_sync)
+HANDOFF_RELEASE_SYNC = $(if $(filter lp_eco2 lp_eco3,$(OUTLINE)),u_core_reset.u_sync)
 
 # Release 2.2's models leave out the clear arcs whose paths from the sample reset port its reset exceptions cut
 # entirely, since the model writer drops those exceptions as well (see scripts/handoff.tcl).
-HANDOFF_EXCEPTED_RESET = $(if $(filter lp_eco2,$(OUTLINE)),smp_rst_n)
+HANDOFF_EXCEPTED_RESET = $(if $(filter lp_eco2 lp_eco3,$(OUTLINE)),smp_rst_n)
 
 # $(1): view, abstract, a corner or a reset model's corner
 define handoff_view
@@ -360,109 +362,12 @@ ci-early: ci-place
 ci-floorplan: ci-place
 	$(call ci_step,floorplan,$(call ci_needs,place) && $(MAKE) --no-print-directory $(KEEP_LAYOUT) check-outline check-outline-selftest check-floorplan)
 
-# Sign-off of the six revisions from the sources, then the project's own checks
-# Steps run one after another, since a whole sign-off run takes most of the machine. It passes only when the
-# six release runs end in SIGNOFF PASS and every check passes. A release run compares its figures with
-# runs/signoff.csv, which make record-base, record-strip, record-eco, record-lp, record-lp-eco and record-lp-eco2
-# write in runs of their own.
-SIGNOFF_STEPS := layout-base layout-strip layout-eco layout-lp layout-lp-eco outline outline-selftest \
-  sources-base sources-strip sources-eco sources-lp sources-lp-eco \
-  equiv-base equiv-strip equiv-strip-selftest equiv-eco-release-1.0 equiv-eco-1.0 equiv-eco-1.0-selftest \
-  equiv-lp-open equiv-lp-open-selftest floorplan-base floorplan-strip floorplan-eco floorplan-lp floorplan-lp-eco \
-  scan-base scan-strip scan-eco scan-lp scan-lp-eco xcheck-rtl xcheck-base xcheck-strip xcheck-eco xcheck-lp \
-  xcheck-lp-eco clocks-base clocks-strip clocks-eco clocks-lp clocks-lp-eco clocks-selftest eco-trace-selftest \
-  selftest expiry expiry-base expiry-lp expiry-lp-eco range range-base range-erratum range-selftest range-lp \
-  range-lp-eco clock-pins-lp clock-pins-selftest clock-pins-lp-eco clock-pins-lp-eco-selftest \
-  reset-cases reset-cases-2.0 reset-start reset-start-2.0 reset-timing reset-timing-selftest \
-  layout-lp-eco2 sources-lp-eco2 floorplan-lp-eco2 scan-lp-eco2 xcheck-lp-eco2 clocks-lp-eco2 expiry-lp-eco2 \
-  range-lp-eco2 clock-pins-lp-eco2 clock-pins-lp-eco2-selftest reset-cases-lp-eco2 sram-model-x sram-model-x-selftest reset-exceptions \
-  reset-exceptions-check reset-exceptions-selftest reset-xinject reset-xinject-selftest \
-  wake-energy-eco wake-energy-lp handoff handoff-selftest release-base release-strip release-eco release-lp \
-  release-lp-eco release-lp-eco2
-SO := $(B)/signoff-steps
+# Whole sign-off runs
+# make signoff (mk/release.mk) judges every revision in one with --release, which compares its figures with
+# runs/signoff.csv. make record-base, record-strip, record-eco, record-lp, record-lp-eco and record-lp-eco2 write
+# those figures in runs of their own.
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-
-signoff:
-	@rm -rf $(SO); mkdir -p $(SO)
-	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory so-$$step; done
-	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
-	  if [ -f $(SO)/$$step.pass ]; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED ($(SO)/$$step.log)"; fi; \
-	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
-
-# Run one sign-off step, keep its log, and record the outcome
-# $(1): step, $(2): command
-define so_step
-	@echo "signoff: $(1) started at $$(date +%H:%M:%S)"
-	@if { $(2); } > $(SO)/$(1).log 2>&1; then touch $(SO)/$(1).pass; echo "signoff: $(1) passed"; \
-	  else echo "signoff: $(1) FAILED, last lines of $(SO)/$(1).log:"; tail -15 $(SO)/$(1).log; fi
-endef
-
-so_needs = { test -f $(SO)/$(1).pass || { echo "signoff: needs $(1), which failed"; false; }; }
-
-so-layout-base:
-	$(call so_step,layout-base,$(MAKE) --no-print-directory layout)
-
-so-layout-eco:
-	$(call so_step,layout-eco,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory layout OUTLINE=eco)
-
-so-layout-lp:
-	$(call so_step,layout-lp,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory layout OUTLINE=lp)
-
-so-layout-strip:
-	$(call so_step,layout-strip,$(call so_needs,layout-base) && $(MAKE) --no-print-directory layout OUTLINE=strip)
-
-so-outline:
-	$(call so_step,outline,$(MAKE) --no-print-directory check-outline)
-
-so-outline-selftest:
-	$(call so_step,outline-selftest,$(MAKE) --no-print-directory check-outline-selftest)
-
-so-range:
-	$(call so_step,range,$(MAKE) --no-print-directory range-sim)
-
-so-range-selftest:
-	$(call so_step,range-selftest,$(MAKE) --no-print-directory range-sim-selftest)
-
-so-handoff:
-	$(call so_step,handoff,$(call so_needs,layout-eco) && $(call so_needs,layout-lp) && $(call so_needs,layout-lp-eco) && $(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory handoff)
-
-so-handoff-selftest:
-	$(call so_step,handoff-selftest,$(call so_needs,handoff) && $(MAKE) --no-print-directory check-handoff-selftest)
-
-so-sources-base:
-	$(call so_step,sources-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-power-sources)
-
-so-sources-eco:
-	$(call so_step,sources-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory check-power-sources OUTLINE=eco)
-
-so-sources-strip:
-	$(call so_step,sources-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-power-sources OUTLINE=strip)
-
-so-release-base:
-	$(call so_step,release-base,$(call so_needs,layout-base) && $(SIGNOFF_RUN) --release signoff/acq.toml --out $(B)/signoff/acq_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_release/report.json)
-
-so-release-strip:
-	$(call so_step,release-strip,$(call so_needs,layout-strip) && $(SIGNOFF_RUN) --release signoff/acq_strip.toml --out $(B)/signoff/acq_strip_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_release/report.json)
-
-so-release-lp:
-	$(call so_step,release-lp,$(call so_needs,layout-lp) && $(SIGNOFF_RUN) --release signoff/acq_lp.toml --out $(B)/signoff/acq_lp_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_release/report.json)
-
-so-release-eco:
-	$(call so_step,release-eco,$(call so_needs,layout-eco) && $(SIGNOFF_RUN) --release signoff/acq_strip_eco.toml --out $(B)/signoff/acq_strip_eco_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_strip_eco_release/report.json)
-
-so-release-lp-eco:
-	$(call so_step,release-lp-eco,$(call so_needs,layout-lp-eco) && $(SIGNOFF_RUN) --release signoff/acq_lp_eco.toml --out $(B)/signoff/acq_lp_eco_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_eco_release/report.json)
-
-so-release-lp-eco2:
-	$(call so_step,release-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory lp-eco2-src && $(SIGNOFF_RUN) --release signoff/acq_lp_eco2.toml --out $(B)/signoff/acq_lp_eco2_release -D build=$(B) \
-	  && python3 scripts/verdict.py $(B)/signoff/acq_lp_eco2_release/report.json)
 
 # Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
 .PHONY: record-base record-strip record-eco record-lp record-lp-eco record-lp-eco2
@@ -520,222 +425,3 @@ equiv-eco-1.0-selftest: $(B)/layout_eco/final/final.v $(B)/layout_strip/final/fi
 	@echo "equiv: selftest, the flag of the peaks tied high, which must be refused"
 	$(call equiv_eco_1_0,$(ECO_EQ)_selftest,$(filter-out u_prop.expired%,$(ECO_NEW_REGISTERS)),$(filter u_prop.expired%,$(ECO_NEW_REGISTERS)))
 	@grep -qx 'equiv: exit 1' $(ECO_EQ)_selftest/status.txt
-
-so-equiv-base:
-	$(call so_step,equiv-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory equiv-final)
-
-so-equiv-strip:
-	$(call so_step,equiv-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory equiv-strip)
-
-so-equiv-strip-selftest:
-	$(call so_step,equiv-strip-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory equiv-strip-selftest)
-
-so-floorplan-base:
-	$(call so_step,floorplan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory check-floorplan-final)
-
-so-floorplan-eco:
-	$(call so_step,floorplan-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=eco)
-
-so-floorplan-strip:
-	$(call so_step,floorplan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=strip)
-
-so-scan-base:
-	$(call so_step,scan-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory scan-sim)
-
-so-scan-eco:
-	$(call so_step,scan-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory scan-sim OUTLINE=eco)
-
-so-scan-strip:
-	$(call so_step,scan-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory scan-sim OUTLINE=strip)
-
-so-xcheck-rtl:
-	$(call so_step,xcheck-rtl,$(MAKE) --no-print-directory xcheck)
-
-so-xcheck-base:
-	$(call so_step,xcheck-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory xcheck-final)
-
-so-xcheck-eco:
-	$(call so_step,xcheck-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory xcheck-final OUTLINE=eco)
-
-so-xcheck-strip:
-	$(call so_step,xcheck-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory xcheck-final OUTLINE=strip)
-
-so-clocks-base:
-	$(call so_step,clocks-base,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report)
-
-so-clocks-eco:
-	$(call so_step,clocks-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory clock-report OUTLINE=eco)
-
-so-clocks-strip:
-	$(call so_step,clocks-strip,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory clock-report OUTLINE=strip)
-
-so-clocks-selftest:
-	$(call so_step,clocks-selftest,$(call so_needs,layout-base) && $(MAKE) --no-print-directory clock-report-selftest)
-
-so-equiv-eco-release-1.0:
-	$(call so_step,equiv-eco-release-1.0,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-release-1.0)
-
-so-equiv-eco-1.0:
-	$(call so_step,equiv-eco-1.0,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-1.0)
-
-so-equiv-eco-1.0-selftest:
-	$(call so_step,equiv-eco-1.0-selftest,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory equiv-eco-1.0-selftest)
-
-so-eco-trace-selftest:
-	$(call so_step,eco-trace-selftest,$(call so_needs,layout-strip) && $(MAKE) --no-print-directory eco-trace-selftest)
-
-so-expiry:
-	$(call so_step,expiry,$(MAKE) --no-print-directory expiry-bench)
-
-so-expiry-base:
-	$(call so_step,expiry-base,$(MAKE) --no-print-directory expiry-bench-base)
-
-so-range-base:
-	$(call so_step,range-base,$(MAKE) --no-print-directory range-sim-base)
-
-so-range-erratum:
-	$(call so_step,range-erratum,$(MAKE) --no-print-directory range-sim-erratum)
-
-so-selftest:
-	$(call so_step,selftest,$(MAKE) --no-print-directory selftest)
-
-so-sources-lp:
-	$(call so_step,sources-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp)
-
-so-equiv-lp-open:
-	$(call so_step,equiv-lp-open,$(MAKE) --no-print-directory equiv-lp-open)
-
-so-equiv-lp-open-selftest:
-	$(call so_step,equiv-lp-open-selftest,$(MAKE) --no-print-directory equiv-lp-open-selftest)
-
-so-floorplan-lp:
-	$(call so_step,floorplan-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp)
-
-so-scan-lp:
-	$(call so_step,scan-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp)
-
-so-xcheck-lp:
-	$(call so_step,xcheck-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp)
-
-so-clocks-lp:
-	$(call so_step,clocks-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-report OUTLINE=lp)
-
-so-expiry-lp:
-	$(call so_step,expiry-lp,$(MAKE) --no-print-directory expiry-bench-lp)
-
-so-range-lp:
-	$(call so_step,range-lp,$(MAKE) --no-print-directory range-sim-lp)
-
-so-clock-pins-lp:
-	$(call so_step,clock-pins-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp)
-
-so-clock-pins-selftest:
-	$(call so_step,clock-pins-selftest,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp)
-
-so-wake-energy-eco:
-	$(call so_step,wake-energy-eco,$(call so_needs,layout-eco) && $(MAKE) --no-print-directory wake-energy OUTLINE=eco)
-
-so-layout-lp-eco:
-	$(call so_step,layout-lp-eco,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory layout OUTLINE=lp_eco)
-
-so-sources-lp-eco:
-	$(call so_step,sources-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp_eco)
-
-so-floorplan-lp-eco:
-	$(call so_step,floorplan-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp_eco)
-
-so-scan-lp-eco:
-	$(call so_step,scan-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp_eco)
-
-so-xcheck-lp-eco:
-	$(call so_step,xcheck-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp_eco)
-
-so-clocks-lp-eco:
-	$(call so_step,clocks-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-report OUTLINE=lp_eco)
-
-so-expiry-lp-eco:
-	$(call so_step,expiry-lp-eco,$(MAKE) --no-print-directory expiry-bench-lp-eco)
-
-so-range-lp-eco:
-	$(call so_step,range-lp-eco,$(MAKE) --no-print-directory range-sim-lp-eco)
-
-so-clock-pins-lp-eco:
-	$(call so_step,clock-pins-lp-eco,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp_eco)
-
-so-clock-pins-lp-eco-selftest:
-	$(call so_step,clock-pins-lp-eco-selftest,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp_eco)
-
-so-reset-cases:
-	$(call so_step,reset-cases,$(MAKE) --no-print-directory reset-cases)
-
-so-reset-cases-2.0:
-	$(call so_step,reset-cases-2.0,$(MAKE) --no-print-directory reset-cases-2.0)
-
-so-reset-start:
-	$(call so_step,reset-start,$(MAKE) --no-print-directory reset-start)
-
-so-reset-start-2.0:
-	$(call so_step,reset-start-2.0,$(MAKE) --no-print-directory reset-start-2.0)
-
-so-reset-timing:
-	$(call so_step,reset-timing,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory reset-timing OUTLINE=lp_eco)
-
-so-reset-timing-selftest:
-	$(call so_step,reset-timing-selftest,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory reset-timing-selftest OUTLINE=lp_eco)
-
-so-wake-energy-lp:
-	$(call so_step,wake-energy-lp,$(call so_needs,layout-lp) && $(MAKE) --no-print-directory wake-energy OUTLINE=lp)
-
-so-layout-lp-eco2:
-	$(call so_step,layout-lp-eco2,$(call so_needs,layout-lp-eco) && $(MAKE) --no-print-directory layout OUTLINE=lp_eco2)
-
-so-sources-lp-eco2:
-	$(call so_step,sources-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory check-power-sources OUTLINE=lp_eco2)
-
-so-floorplan-lp-eco2:
-	$(call so_step,floorplan-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory check-floorplan-final OUTLINE=lp_eco2)
-
-so-scan-lp-eco2:
-	$(call so_step,scan-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory scan-sim OUTLINE=lp_eco2)
-
-so-xcheck-lp-eco2:
-	$(call so_step,xcheck-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory xcheck-final OUTLINE=lp_eco2)
-
-so-clocks-lp-eco2:
-	$(call so_step,clocks-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-report OUTLINE=lp_eco2)
-
-so-expiry-lp-eco2:
-	$(call so_step,expiry-lp-eco2,$(MAKE) --no-print-directory expiry-bench-lp-eco2)
-
-so-range-lp-eco2:
-	$(call so_step,range-lp-eco2,$(MAKE) --no-print-directory range-sim-lp-eco2)
-
-so-clock-pins-lp-eco2:
-	$(call so_step,clock-pins-lp-eco2,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-pin-check OUTLINE=lp_eco2)
-
-so-clock-pins-lp-eco2-selftest:
-	$(call so_step,clock-pins-lp-eco2-selftest,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory clock-pin-check-selftest OUTLINE=lp_eco2)
-
-so-reset-cases-lp-eco2:
-	$(call so_step,reset-cases-lp-eco2,$(MAKE) --no-print-directory reset-cases-lp-eco2)
-
-so-reset-exceptions:
-	$(call so_step,reset-exceptions,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-exceptions OUTLINE=lp_eco2)
-
-so-reset-exceptions-check:
-	$(call so_step,reset-exceptions-check,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-exceptions-check OUTLINE=lp_eco2)
-
-so-reset-exceptions-selftest:
-	$(call so_step,reset-exceptions-selftest,$(MAKE) --no-print-directory reset-exceptions-selftest)
-
-so-reset-xinject:
-	$(call so_step,reset-xinject,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-xinject OUTLINE=lp_eco2)
-
-so-reset-xinject-selftest:
-	$(call so_step,reset-xinject-selftest,$(call so_needs,layout-lp-eco2) && $(MAKE) --no-print-directory reset-xinject-selftest OUTLINE=lp_eco2)
-
-so-sram-model-x:
-	$(call so_step,sram-model-x,$(MAKE) --no-print-directory sram-model-x)
-
-so-sram-model-x-selftest:
-	$(call so_step,sram-model-x-selftest,$(MAKE) --no-print-directory sram-model-x-selftest)

@@ -6,7 +6,7 @@
 CLOCK_PIN_NETLIST ?= $(FINAL_V)
 CLOCK_PIN_OUT ?= $(B)/clock_pins/$(OUTLINE)
 # Release 2.1's bench knows its two-beat FLUSH, and runs on release 2.2's netlist as well
-CLOCK_PIN_BENCH ?= $(if $(filter lp_eco lp_eco2,$(OUTLINE)),$(LP_ECO_SRC)/tb/acq_tb.sv,tb/acq_tb.sv)
+CLOCK_PIN_BENCH ?= $(if $(filter lp_eco lp_eco2 lp_eco3,$(OUTLINE)),$(LP_ECO_SRC)/tb/acq_tb.sv,tb/acq_tb.sv)
 CLOCK_PIN_CHECK = python3 scripts/clock_pin_check.py --netlist $(CLOCK_PIN_NETLIST) $(MODEL_ARGS) \
   --period-ns $(CLK_PERIOD) --simulator "$(SIMULATE_GATES)" --bench $(CLOCK_PIN_BENCH)
 

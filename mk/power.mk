@@ -3,7 +3,7 @@
 .PHONY: power-groups wake-energy power-workload
 
 POWER := $(B)/power/$(OUTLINE)
-POWER_LIMITS ?= signoff/$(if $(filter lp,$(OUTLINE)),acq-lp,$(if $(filter lp_eco,$(OUTLINE)),acq-lp-eco,$(if $(filter lp_eco2,$(OUTLINE)),acq-lp-eco2,acq))).limits.toml
+POWER_LIMITS ?= signoff/$(if $(filter lp,$(OUTLINE)),acq-lp,$(if $(filter lp_eco,$(OUTLINE)),acq-lp-eco,$(if $(filter lp_eco2,$(OUTLINE)),acq-lp-eco2,$(if $(filter lp_eco3,$(OUTLINE)),acq-lp-eco3,acq)))).limits.toml
 
 # Groups of a sign-off report folder: make power-groups REPORT=FOLDER
 power-groups: $(SRAM_LIBS)
@@ -14,14 +14,14 @@ power-groups: $(SRAM_LIBS)
 
 # Gate-level bench of the final netlist, which marks the windows and traces them as SAIF
 # The netlist is named by its absolute path, so that this bench never starts the layout stages; make layout builds it.
-POWER_DESIGN := $(if $(filter eco,$(OUTLINE)),$(B)/eco/src/,$(if $(filter lp,$(OUTLINE)),$(B)/lp/src/,$(if $(filter lp_eco,$(OUTLINE)),$(B)/lp_eco/src/,$(if $(filter lp_eco2,$(OUTLINE)),$(B)/lp_eco2/src/))))design.json
+POWER_DESIGN := $(if $(filter eco,$(OUTLINE)),$(B)/eco/src/,$(if $(filter lp,$(OUTLINE)),$(B)/lp/src/,$(if $(filter lp_eco,$(OUTLINE)),$(B)/lp_eco/src/,$(if $(filter lp_eco2,$(OUTLINE)),$(B)/lp_eco2/src/,$(if $(filter lp_eco3,$(OUTLINE)),$(B)/lp_eco3/src/)))))design.json
 POWER_NETLIST := $(abspath $(FINAL_V))
 POWER_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 # Releases 2.1 and 2.2 run their own copies of the bench, whose rules are those of the core reset; release 2.2's
 # bench also takes its own SRAM models, which report each select to its monitor
-POWER_OWN_BENCH := $(filter lp_eco lp_eco2,$(OUTLINE))
+POWER_OWN_BENCH := $(filter lp_eco lp_eco2 lp_eco3,$(OUTLINE))
 POWER_TB := $(if $(POWER_OWN_BENCH),$(dir $(POWER_DESIGN))tb/acq_tb.sv,tb/acq_tb.sv)
-POWER_MODELS := $(if $(filter lp_eco2,$(OUTLINE)),$(addprefix $(dir $(POWER_DESIGN))tb/models/,$(notdir $(sort $(wildcard tb/models/*.v)))),$(sort $(wildcard tb/models/*.v)))
+POWER_MODELS := $(if $(filter lp_eco2 lp_eco3,$(OUTLINE)),$(addprefix $(dir $(POWER_DESIGN))tb/models/,$(notdir $(sort $(wildcard tb/models/*.v)))),$(sort $(wildcard tb/models/*.v)))
 POWER_FILES = $(POWER_KIT)/primitives.v $(POWER_KIT)/sky130_fd_sc_hd.v $(POWER_MODELS) \
   $(POWER_NETLIST) $(dir $(POWER_DESIGN))rtl/acq_pkg.sv $(POWER_TB) tb/lp/acq_power_tb.sv
 POWER_SIM := $(POWER)/sim
@@ -92,7 +92,7 @@ $(POWER)/wake_energy.json: $(POWER)/capture.json $(POWER)/search.json scripts/wa
 	python3 scripts/wake_energy.py --capture $(POWER)/capture --search $(POWER)/search --limits $(POWER_LIMITS) \
 	  --period-ns $(CLK_PERIOD) --out $@
 
-# Energy of one wake: make wake-energy OUTLINE=eco (or lp, lp_eco, lp_eco2)
+# Energy of one wake: make wake-energy OUTLINE=eco (or lp, lp_eco, lp_eco2, lp_eco3)
 wake-energy:
 	@$(MAKE) --no-print-directory -j $(POWER_JOBS) $(POWER)/wake_energy.json
 	@cat $(POWER)/wake_energy.txt
