@@ -4,11 +4,14 @@
   reset-exceptions-faults reset-xinject reset-xinject-selftest
 
 # Final layout, bench folder and functional constraints that source the exceptions
-RESET_PROOF_LAYOUT ?= $(B)/layout_lp_eco2/final
-RESET_PROOF_SRC ?= $(B)/lp_eco2/src
+# Release 2.2's by default; OUTLINE=lp_eco3 proves release 2.3's own exceptions on its final netlist.
+RESET_PROOF_RELEASE := $(if $(filter lp_eco3,$(OUTLINE)),lp_eco3,lp_eco2)
+RESET_PROOF_LAYOUT ?= $(B)/layout_$(RESET_PROOF_RELEASE)/final
+RESET_PROOF_SRC ?= $(B)/$(RESET_PROOF_RELEASE)/src
 RESET_PROOF_FUNC_SDC ?= $(RESET_PROOF_SRC)/constraints/acq_func.sdc
 RESET_PROOF_DIR ?= $(B)/reset_proof
-RESET_PROOF_EXCEPTIONS := constraints/acq_lp_eco2_reset_exceptions.sdc
+RESET_PROOF_EXCEPTIONS ?= constraints/acq_$(RESET_PROOF_RELEASE)_reset_exceptions.sdc
+RESET_PROOF_UPDATE := make reset-exceptions-update$(if $(filter lp_eco3,$(OUTLINE)), OUTLINE=lp_eco3)
 RESET_PROOF := $(RESET_PROOF_DIR)/$(notdir $(patsubst %/,%,$(dir $(RESET_PROOF_LAYOUT))))
 RESET_PROOF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 RESET_PROOF_NETLIST = $(abspath $(RESET_PROOF_LAYOUT)/final.v)
@@ -27,7 +30,7 @@ RESET_PROOF_SDC_FILES = $(RESET_PROOF_SDC_INPUTS:$(abspath $(dir $(RESET_PROOF_F
 RESET_PROOF_SOURCE_LINE := source $(RESET_PROOF_EXCEPTIONS)
 
 $(RESET_PROOF_SDC): $(RESET_PROOF_SDC_INPUTS)
-	@test -f $(RESET_PROOF_FUNC_SDC) || { echo "reset_proof: FAILED, no $(RESET_PROOF_FUNC_SDC); run make lp-eco2-src"; exit 1; }
+	@test -f $(RESET_PROOF_FUNC_SDC) || { echo "reset_proof: FAILED, no $(RESET_PROOF_FUNC_SDC); run make lp-$(subst _,-,$(RESET_PROOF_RELEASE))-src"; exit 1; }
 	@lines=$$(grep -c -x '$(RESET_PROOF_SOURCE_LINE)' $(RESET_PROOF_FUNC_SDC)); test "$$lines" = 1 \
 	  || { echo "reset_proof: FAILED, $(RESET_PROOF_FUNC_SDC) holds $$lines lines '$(RESET_PROOF_SOURCE_LINE)', not 1"; exit 1; }
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -81,7 +84,7 @@ RESET_XINJECT_RUN = python3 scripts/reset_xinject.py --design $(RESET_PROOF_DESI
 RESET_XINJECT_GATES = --netlist $(RESET_PROOF_NETLIST) $(RESET_PROOF_VIEWS) --simulator "$(SIMULATE_GATES)"
 
 $(RESET_XINJECT)/key: FORCE
-	@test -f $(RESET_PROOF_DESIGN) || { echo "reset_xinject: FAILED, no $(RESET_PROOF_DESIGN); run make lp-eco2-src"; exit 1; }
+	@test -f $(RESET_PROOF_DESIGN) || { echo "reset_xinject: FAILED, no $(RESET_PROOF_DESIGN); run make lp-$(subst _,-,$(RESET_PROOF_RELEASE))-src"; exit 1; }
 	$(call content_key,$(RESET_PROOF_DESIGN) $(RESET_PROOF_BENCH) $(RESET_PROOF_MODELS) $(RESET_PROOF_NETLIST) \
 	  scripts/reset_xinject.py scripts/reset_exceptions.py tools/tools.mk,$(RESET_PROOF_SRC))
 
@@ -105,7 +108,7 @@ reset-xinject-selftest: $(RESET_PROOF)/list/registers.txt $(RESET_XINJECT)/key
 $(RESET_PROOF)/exceptions.sdc: $(RESET_PROOF_ENDPOINTS) $(RESET_XINJECT)/rtl/verdict.txt $(RESET_XINJECT)/netlist/verdict.txt \
   scripts/reset_exceptions.py
 	$(RESET_EXCEPTIONS) write --netlist $(RESET_PROOF_NETLIST) $(RESET_PROOF_VIEWS) $(RESET_PROOF_ENDPOINTS:%=--endpoints %) \
-	  $(RESET_PROOF_RUNS) --exceptions $@.new
+	  $(RESET_PROOF_RUNS) --exceptions $@.new --command "$(RESET_PROOF_UPDATE)"
 	@mv $@.new $@
 
 reset-exceptions: $(RESET_PROOF)/exceptions.sdc

@@ -17,6 +17,17 @@ CASES = ROOT / "tests" / "cases" / "reset_exceptions_bad"
 FAULTS = ROOT / "tests" / "faults"
 COMMITTED = "constraints/acq_lp_eco2_reset_exceptions.sdc"
 
+
+# Fault patch names of a committed file: acq_lp_eco3_reset_exceptions.sdc gives lp_eco3_...
+def fault_names(committed):
+    prefix = Path(committed).name.removeprefix("acq_").removesuffix("_reset_exceptions.sdc")
+    return {f"{prefix}_{name}": message for name, message in FAULT_MESSAGES.items()}
+
+
+def committed_path(exceptions):
+    path = Path(exceptions).resolve()
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else COMMITTED
+
 # Ports held at their functional values
 HELD_PORTS = {"test_mode": 0, "scan_en": 0}
 
@@ -1007,20 +1018,22 @@ def fault_patches(path, netlist):
     sram = lines[:first] + [f"# Proof: {sram_pin}: {proof.group(2)}\n",
                             f"{start} -through [get_pins {{{clear}}}] -to [get_pins {{{sram_pin}}}]\n", "\n"] \
         + lines[first:]
-    name = f"a/{COMMITTED}", f"b/{COMMITTED}"
+    committed = committed_path(path)
+    name = f"a/{committed}", f"b/{committed}"
+    unproved_name, sram_name = fault_names(committed)
     return {
-        "lp_eco2_unproved_false_path.patch":
+        unproved_name:
             [f"deliberate test bug: the reset false path to {proof.group(1)} has lost its proof comment\n", "\n",
              *difflib.unified_diff(lines, unproved, *name)],
-        "lp_eco2_sram_exception.patch":
+        sram_name:
             [f"deliberate test bug: a reset false path that ends at the SRAM pin {sram_pin}\n", "\n",
              *difflib.unified_diff(lines, sram, *name)],
     }
 
 
 FAULT_MESSAGES = {
-    "lp_eco2_unproved_false_path.patch": "has no proof comment right above it",
-    "lp_eco2_sram_exception.patch": "ends at SRAM pin",
+    "unproved_false_path.patch": "has no proof comment right above it",
+    "sram_exception.patch": "ends at SRAM pin",
 }
 
 
@@ -1056,11 +1069,12 @@ def selftest(cells):
 def patch_selftest(netlist, covered, exceptions):
     """Applies each fault patch to a copy of the committed file; the check must fail with the fault's message."""
     failures = 0
-    for name, message in FAULT_MESSAGES.items():
+    committed = committed_path(exceptions)
+    for name, message in fault_names(committed).items():
         patch = FAULTS / name
         print(f"reset_exceptions: selftest fault {patch.relative_to(ROOT)}")
         with tempfile.TemporaryDirectory() as folder:
-            copy = Path(folder) / COMMITTED
+            copy = Path(folder) / committed
             copy.parent.mkdir(parents=True)
             copy.write_text(Path(exceptions).read_text())
             body = "".join(patch.read_text().splitlines(keepends=True)[2:])
