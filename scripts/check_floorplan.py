@@ -9,6 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+SPARE = re.compile(r"^spare_g\d+_[a-z0-9]+_\d+$")
+
 ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = ROOT / "flow" / "settings.tcl"
 OUTLINE = ROOT / "flow" / "outline.tcl"
@@ -372,13 +374,16 @@ def sized_verdict(percent, target, tolerance, growth=None):
     return percent <= target + growth, f"sized utilization at most {target + growth:g}% in the kept outline"
 
 
-def check_sized(report, netlist, outline, sizes, settings, target, strip, growth=None):
+def check_sized(report, netlist, outline, sizes, settings, target, strip, growth=None, spares=None):
     if not netlist:
         report.expect(False, f"sized utilization {target:g}%", "no synthesized netlist given")
         return
     percent, count = sized_utilization(netlist_masters(netlist), sizes, outline, settings)
     tolerance = rounding_tolerance(outline, settings, target, strip)
     print(f"  sized utilization {percent:.2f}% of the L core from {count} instances of {netlist}")
+    if spares:
+        percent += 100.0 * sum(sizes[master][0] * sizes[master][1] for master in spares) / outline.core_area()
+        print(f"  sized utilization {percent:.2f}% with the layout's {len(spares)} spare cells")
     passed, label = sized_verdict(percent, target, tolerance, growth)
     report.expect(passed, label, f"{percent:.3f}%")
 
@@ -497,8 +502,15 @@ def check_chains(report, design, chain_path, chains, sync_pattern):
     report.expect(len(names) == len(set(names)), "each flop in one chain only", f"{len(names) - len(set(names))} repeats")
     missing = [name for name in names if name not in design.components]
     report.expect(not missing, "every chain flop is in the layout", f"{len(missing)} missing, first {missing[:3]}")
-    scan_flops = [name for name, (master, _) in design.components.items() if re.match(r"^sky130_fd_sc_hd__s(e?)df", master)]
-    report.expect(len(scan_flops) == len(names), "every scan flop is in a chain", f"{len(scan_flops)} scan flops, {len(names)} in chains")
+    scan_flops = [name for name, (master, _) in design.components.items() if re.match(r"^sky130_fd_sc_hd__s(e?)df", master)
+                  and not SPARE.match(name)]
+    spare_flops = [name for name, (master, _) in design.components.items() if re.match(r"^sky130_fd_sc_hd__s(e?)df", master)
+                   and SPARE.match(name)]
+    report.expect(len(scan_flops) == len(names), "every scan flop but the spares is in a chain",
+                  f"{len(scan_flops)} scan flops, {len(names)} in chains")
+    in_chains = sorted(set(spare_flops) & set(names))
+    report.expect(not in_chains, f"no spare flop in a chain ({len(spare_flops)} spare flops)",
+                  f"{len(in_chains)} in chains, first {in_chains[:3]}")
     ends = [f"chain {chain} ends on {flops[-1][2]}" for chain, flops in entries.items()
             if flops and re.search(sync_pattern, flops[-1][2])]
     report.expect(not ends, "no chain ends on a synchronizer", "; ".join(ends))
@@ -556,7 +568,8 @@ def run(args):
     report = Report()
     print(f"Checking {args.def_file} against the {outline_name} outline")
     check_outline(report, design, outline)
-    check_sized(report, args.netlist, outline, sizes, settings, target, outline_name == "strip", args.kept_outline)
+    spares = [master for name, (master, _) in design.components.items() if SPARE.match(name)]
+    check_sized(report, args.netlist, outline, sizes, settings, target, outline_name == "strip", args.kept_outline, spares)
     report_utilization(design, outline, sizes, classes)
     check_notch(report, design, outline, sizes)
     check_pins(report, design, outline, number(settings, "west_pin_floor"))

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 0 2400000 ) ( 1600000 2400000 ) ( 1600000 1550000 ) ( 2600000 1550000 ) ( 2600000 0 ) ;
 ROW ROW_0 unithd 10120 10880 N DO 5610 BY 1 STEP 460 0 ;
 ROW ROW_570 unithd 10120 1561280 N DO 5610 BY 1 STEP 460 0 ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_snap0.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 109940 302260 ) N ;
     - u_snap1.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 873080 302260 ) FS ;
     - u_snap2.u_macro sky130_sram_2kbyte_1rw1r_32x512_8 + FIXED ( 109940 700000 ) N ;
@@ -18,6 +18,7 @@ COMPONENTS 12 ;
     - u_lane[0].energy_reg[0] sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1700000 600000 ) N ;
     - u_lane[0].energy_reg[1] sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 1700000 700000 ) N ;
     - u_lane[0].energy_reg[2] sky130_fd_sc_hd__sdfrtp_1 + PLACED ( 2000000 2000000 ) N ;
+    - spare_g0_sdfrtp_0 sky130_fd_sc_hd__sdfrtp_2 + PLACED ( 1700000 800000 ) N ;
     - TAP_0 sky130_fd_sc_hd__tapvpwrvgnd_1 + FIXED ( 23920 10880 ) N ;
 END COMPONENTS
 PINS 7 ;
