@@ -1002,6 +1002,88 @@ took 1.6 ns, and with them the reset's assertion missed ``hyp_ready``'s budget b
 Its twin is therefore placed beside the pin's driver, and the two repeaters, which would
 carry nothing, are removed with the antenna diodes on their wire.
 
+Spare cells
+-----------
+
+Release 2.3 is release 2.2's routed layout with groups of spare cells on free sites, so that a
+later fix can be made in the metal layers alone. Every group holds the same 13 cells, and
+every input of a group, the flops' clock, data, scan data, scan enable and clear included, is
+tied to the low output of the group's own ``conb_1``. A spare therefore never toggles, its
+output is constant, and a spare flop is held in clear. Spares drive nothing and are in no scan
+chain. Each is named ``spare_g<group>_<function>_<index>``, with groups and indices counted
+from 0 (for example ``spare_g12_nand2_1``), and the group's tie net is ``spare_g<group>_lo``.
+The ``conb_1``'s high output has no net until a change needs it.
+
+The mix follows the most used cells of the synthesized netlist of release 2.1's RTL, which is
+release 2.2's and 2.3's (40,349 cells).
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+     - Reason
+   * - Register
+     - ``sdfrtp_2``
+     - 2
+     - 11,728 of the cells are flops, 7,158 with a clear (``dfrtp``) and 4,570 without
+       (``dfxtp``). The scan flop with a clear serves both, with its clear tied high for a
+       register that has none, and it can join a scan chain.
+   * - NAND
+     - ``nand2_2``
+     - 2
+     - The most used gate (3,829).
+   * - Inverter
+     - ``inv_2``
+     - 2
+     - 2,794, and the polarity of any other function.
+   * - OR-AND-invert
+     - ``o21ai_2``
+     - 1
+     - 2,391.
+   * - Exclusive OR
+     - ``xor2_2``
+     - 1
+     - 2,063 ``xor2`` and 941 ``xnor2``, and the sum bit of the 3,010 full adders.
+   * - NOR
+     - ``nor2_2``
+     - 2
+     - 1,904.
+   * - AND-OR-invert
+     - ``a21oi_2``
+     - 1
+     - 931, and with a ``nand2`` the ``a22o`` and ``a22oi`` terms (3,286).
+   * - Multiplexer
+     - ``mux2_2``
+     - 1
+     - Synthesis uses only 4, but a changed select or a new load or hold enable in front of
+       a register, the usual functional fix, takes one ``mux2`` in place of three gates.
+   * - Tie
+     - ``conb_1``
+     - 1
+     - Low for every spare input, high for the clear of a register that has none.
+
+The groups lie on a square grid with a pitch of 240 µm over the rows of the L, 11 columns by
+9 lines. A point inside a macro with its 10 µm halo, or inside a placement blockage (the
+notch and the channels between the macros), gets no group, which leaves 49 points. The cells
+of a group are placed within 40 µm of its centre, on fill sites that no routed met1 shape of
+a signal net crosses, with that net's spacing, between the rails, and with one fill site left
+free on each side, so that every met1 pin and obstruction of the cell is clear and every
+input has an access point. Where a point has no such window, the centre moves in 10 µm steps
+to the nearest one that has, at most 125 µm away. Fill cells give way and are put back
+around each spare; tap cells and every other cell stay in place.
+
+The 49 groups hold 637 cells and 7,173 µm², 1.3% of the placed cells, which raises the sized
+utilization of the kept outline from 47.17% to 47.31%, within the 48% that the revised
+outline allows. The spares' leakage is a few microwatts, well within the power goal of
+52.0 mW. The ECO that adds them routes the 49 tie nets on met1 to met4 and nothing else.
+
+A metal-only change uses the spares as :doc:`integration` describes. The spares check
+(``make spares-check``) reads the final netlist and DEF and fails unless every group holds
+this mix, every input of an unused spare is on its group's tie net, every input of a used
+spare is on a driven net, and no unused spare output has a load.
+
 Port budgets against distance
 -----------------------------
 
