@@ -716,6 +716,52 @@ layout* gives the trials and the figures of each port and enable.
 
 The picture, from ``make doc-eco-picture-lp-eco2``, marks the ECO's new cells in red.
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's routed layout with 49 groups of spare cells (``make layout
+OUTLINE=lp_eco3``). A planner (``scripts/spare_sites.py``, make's ``spare-plan``) reads
+release 2.2's final DEF and lays a grid with a pitch of 240 µm over the rows, 11 columns by
+9 lines. It drops the points that lie inside a macro with its 10 µm halo or inside a
+placement blockage, which leaves 49, and packs each group's 13 cells within 40 µm of its
+point on runs of fill cells. A cell takes a window only where no routed met1 wire, via or
+patch of a signal net, grown by that net's spacing (0.14 µm, and 0.4 µm on the clock nets'
+non-default rule), crosses the cell between its rails, and one fill site stays free on each
+side of it. Three groups found no such window for all their cells at their point and moved
+20 to 22 µm; the farthest cell lies 35.4 µm from its group's centre. The ECO stage
+(``flow/eco_spares.tcl``) then removes the 1,352 fill cells under the spares, puts 1,442 back
+around them, ties each group's inputs to its ``conb_1``, and routes the 49 tie nets on met1
+to met4. The router moved no other net, and it ended with no violation and no antenna fault.
+
+.. list-table:: Spare cells of release 2.3
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Groups; cells in each
+     - 49; 13
+   * - Cells; area
+     - 637; 7,173 µm²
+   * - Share of the placed cells
+     - 1.3% (637 of 48,806, without fill and taps)
+   * - Sized utilization of the kept outline, with the spares
+     - 47.31% (47.17% without them; at most 48%)
+   * - Routed utilization of the L core, reported
+     - 48.62% (48.48% in release 2.2)
+   * - Cells added; nets routed again (sign-off's own counts, trial run)
+     - 637; 49, the tie nets
+
+.. image:: spares_lp_eco3.png
+   :width: 600
+
+The picture, from ``make doc-spares-picture``, marks the spare cells in red over the macros
+(grey). Each cluster is one group. The empty northeast corner is the notch.
+
+The figures come from the trial of the spare ECO, whose layout is the one that release 2.3
+keeps. No cell of release 2.2 moves or is removed, so its pins, pin order, placement, scan
+chains and clock tree stand, and the ECO's bounds in the configuration are twice the trial's
+figures, 1,274 cells and 98 nets.
+
 Routed results
 --------------
 

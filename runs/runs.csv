@@ -67,3 +67,4 @@ release-eco-2.2,5996db1,signoff,8,46906,11792,0.516,0,0.073,,0,630306,make signo
 release-lp-2.2,5996db1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make signoff on a clean clone; whole run with --release; power 46.1 mW (goal 52.0); faults 2 of 2; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-eco-2.2,5996db1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 30 checks pass; faults 4 of 4; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-eco2-2.2,5996db1,signoff,8,48169,11796,0.146,0,0.045,,0,633095,make signoff on a clean clone; whole run with --release; 31 checks pass; reset assertion timed; power 46.13 mW (goal 52.0); faults 7 of 7; ECO 5 cells (at most 24) 29 nets (at most 66); mutants 26 of 30 and 19 of 20; record 18 of 18,PASS
+layout-lp-eco3-trial,edaadbf,gds,8,48806,11894,0.206,0,0.053,,0,640270,spare ECO trial on release 2.2 routed layout; 49 groups 637 cells; 49 tie nets routed again; frozen placement pins pin order outline unchanged; registers include 98 spare flops,
