@@ -164,7 +164,7 @@ def plan(steps, cores, memory, serial):
         print(f"{clock(starts[name]):>7} {clock(ends[name]):>7}  {name:<30} {step.cores:>5} {step.memory:>5g} "
               f"{step.minutes:>6g}")
     events = sorted({*starts.values(), *ends.values()})
-    busy = [[steps[name] for name in steps if starts[name] <= moment < ends[name]] for moment in events]
+    busy = [[steps[name] for name in steps if starts[name] <= moment + 1e-9 < ends[name]] for moment in events]
     most_cores = max(sum(step.cores for step in group) for group in busy)
     most_memory = max(sum(step.memory for step in group) for group in busy)
     print(f"signoff plan: at most {most_cores} cores and {most_memory:g} GB in use at once")
@@ -407,7 +407,7 @@ class Run:
               f"at most {self.most_bytes / GB:.1f} GB in all steps at once")
         blocked = sum(1 for name in names if self.outcome.get(name) == "blocked")
         if blocked:
-            print(f"signoff: {blocked} of the failed steps were not run, because a step they need failed")
+            print(f"signoff: {blocked} of the failed steps did not run, because a step that each needs did not pass")
         passed = sum(1 for name in names if self.outcome.get(name) == "passed")
         print(f"{passed} passed, {len(names) - passed} failed", flush=True)
         return 0 if passed == len(names) else 1
@@ -420,7 +420,7 @@ def main():
     parser.add_argument("--run", default="make --no-print-directory so-{step}", help="command of a step named {step}")
     parser.add_argument("--cores", type=int, default=15, help="cores that the steps may take at once")
     parser.add_argument("--memory-gb", type=float, default=44, help="estimated memory that the steps may take at once")
-    parser.add_argument("--sample-seconds", type=float, default=5, help="time between readings of the steps' memory")
+    parser.add_argument("--sample-seconds", type=float, default=2, help="time between readings of the steps' memory")
     parser.add_argument("--only", help="steps to run, separated by spaces; the others' .pass files stand for them")
     parser.add_argument("--serial", action="store_true", help="one step at a time, in the table's order")
     parser.add_argument("--plan", action="store_true", help="print the expected schedule and run nothing")

@@ -1,5 +1,6 @@
-# Release run scheduler on fake steps
+# Release run scheduler on fake steps, and the release table
 
+import os
 import re
 import signal
 import subprocess
@@ -156,3 +157,22 @@ def test_stop_ends_every_step(tmp_path):
         assert not Path(f"/proc/{pid}").exists() or "sleep" not in Path(f"/proc/{pid}/cmdline").read_text()
     assert record(tmp_path)["slow"]["outcome"] == "stopped"
 
+
+
+def test_release_table_and_rules_agree():
+    text = (ROOT / "mk" / "release.mk").read_text()
+    table = re.search(r"^define RELEASE_STEPS\n(.*?)^endef", text, re.M | re.S).group(1)
+    steps = [line.split()[0] for line in table.splitlines() if line.strip()]
+    rules = re.findall(r"^so-([\w.-]+):\n", text, re.M)
+    assert len(steps) == len(set(steps))
+    assert sorted(steps) == sorted(rules)
+
+
+def test_release_plan_of_the_real_table(tmp_path):
+    # The Makefile's own table, expanded by make, must load and fit within the release run's 4 hours
+    result = subprocess.run(["make", "--no-print-directory", "signoff-plan", f"B={tmp_path}"], cwd=ROOT,
+                            capture_output=True, text=True, timeout=120, env=os.environ | {"MAKEFLAGS": ""})
+    print(result.stdout, result.stderr)
+    assert result.returncode == 0
+    hours, minutes = map(int, re.search(r"expected wall time (\d+) h (\d+) min", result.stdout).groups())
+    assert hours * 60 + minutes < 240
