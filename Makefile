@@ -234,6 +234,7 @@ handoff:
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco
 	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco2
+	$(MAKE) --no-print-directory handoff-views OUTLINE=lp_eco3
 	$(MAKE) --no-print-directory check-handoff
 
 # Release 2.1 also gets models of the core reset's assertion to the handshake ports, written with its constraints
@@ -269,6 +270,7 @@ handoff-views: $(GDS) $(FINAL_V) $(LAYOUT)/final/final.odb $(HANDOFF_SOURCES)
 	cp $(GDS) $(HANDOFF)/acq.gds
 	cp $(FINAL_V) $(HANDOFF)/acq.v
 	cp $(PIN_ORDER) $(HANDOFF)/pin_order.csv
+	$(if $(filter lp_eco3,$(OUTLINE)),python3 scripts/spare_list.py --def $(FINAL_DEF) --out $(HANDOFF)/spares.tsv)
 	$(foreach view,abstract $(HANDOFF_CORNERS) $(HANDOFF_RESET_VIEWS),$(call handoff_view,$(view)))
 	python3 scripts/lef_outline.py --lef $(HANDOFF)/acq.lef --outline flow/outline.tcl
 	@for view in acq.gds acq.v pin_order.csv acq.lef acq_func.sdc acq_shift.sdc \
@@ -364,13 +366,13 @@ ci-floorplan: ci-place
 
 # Whole sign-off runs
 # make signoff (mk/release.mk) judges every revision in one with --release, which compares its figures with
-# runs/signoff.csv. make record-base, record-strip, record-eco, record-lp, record-lp-eco and record-lp-eco2 write
-# those figures in runs of their own.
+# runs/signoff.csv. make record-base, record-strip, record-eco, record-lp, record-lp-eco, record-lp-eco2 and
+# record-lp-eco3 write those figures in runs of their own.
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 # Whole recording runs, one for each revision, whose rows of runs/signoff.csv are committed before a release
-.PHONY: record-base record-strip record-eco record-lp record-lp-eco record-lp-eco2
+.PHONY: record-base record-strip record-eco record-lp record-lp-eco record-lp-eco2 record-lp-eco3
 record-base:
 	$(SIGNOFF_RUN) --record signoff/acq.toml --out $(B)/signoff/acq_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_record/report.json
@@ -394,6 +396,10 @@ record-lp-eco:
 record-lp-eco2: lp-eco2-src
 	$(SIGNOFF_RUN) --record signoff/acq_lp_eco2.toml --out $(B)/signoff/acq_lp_eco2_record -D build=$(B)
 	python3 scripts/verdict.py $(B)/signoff/acq_lp_eco2_record/report.json
+
+record-lp-eco3: lp-eco3-src
+	$(SIGNOFF_RUN) --record signoff/acq_lp_eco3.toml --out $(B)/signoff/acq_lp_eco3_record -D build=$(B)
+	python3 scripts/verdict.py $(B)/signoff/acq_lp_eco3_record/report.json
 
 # The ECO revision against the revised outline of release 1.0, with the new registers held at 0
 # The equivalence check also proves it on a copy of the ECO's netlist with the three new registers taken out and

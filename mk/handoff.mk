@@ -5,7 +5,8 @@ HANDOFF_TIMER ?= $(RUN_LAYOUT)
 HANDOFF_CHECK_ARGS = --handoff $(B)/handoff --build $(B) --sram-lib $(SRAM_LIB_DIR) --sram-lef $(SRAM_LEF_DIR) \
   --timer "$(HANDOFF_TIMER)"
 HANDOFF_BAD_CASES := moved_pin moved_pin_lp overlap_rectangle overlap_missing reset_arc reset_arc_missing \
-  reset_arc_lp_eco2 reset_budget_lp_eco2 reset_setup_lp_eco2 min_period_lp_eco2 clear_arcs_lp_eco2 moved_pin_lp_eco2 moved_supply_lp_eco2
+  reset_arc_lp_eco2 reset_budget_lp_eco2 reset_setup_lp_eco2 min_period_lp_eco2 clear_arcs_lp_eco2 moved_pin_lp_eco2 moved_supply_lp_eco2 \
+  moved_spare_lp_eco3
 
 .PHONY: check-handoff check-handoff-selftest
 
