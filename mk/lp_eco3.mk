@@ -32,6 +32,9 @@ lp-eco3-src: $(LP_ECO3_DESIGN)
 SPARE_PITCH := 240
 SPARE_RADIUS := 40
 SPARE_REACH := 125
+
+# Groups that the grid gives in the revised outline, which the planner and the spares check hold it to
+SPARE_GROUPS := 49
 LP_ECO3_LAYOUT := $(B)/layout_lp_eco3
 LP_ECO3_START := $(B)/layout_lp_eco2/final
 LP_ECO3_CHAINS := $(B)/layout_lp_eco/eco_reset/scan_chains.txt
@@ -41,11 +44,11 @@ SPARE_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HO
   $(SRAM_LEFS)
 
 $(LP_ECO3_LAYOUT)/spare_plan/key: $(LP_ECO3_START)/final.def $(SRAM_LEFS) FORCE
-	$(call content_key,$(LP_ECO3_START)/final.def scripts/spare_sites.py $(SPARE_LEFS),$(SPARE_PITCH) $(SPARE_RADIUS) $(SPARE_REACH))
+	$(call content_key,$(LP_ECO3_START)/final.def scripts/spare_sites.py $(SPARE_LEFS),$(SPARE_PITCH) $(SPARE_RADIUS) $(SPARE_REACH) $(SPARE_GROUPS))
 
 $(SPARE_PLAN): $(LP_ECO3_LAYOUT)/spare_plan/key
 	python3 scripts/spare_sites.py --def $(LP_ECO3_START)/final.def $(SPARE_LEFS:%=--lef %) --pitch $(SPARE_PITCH) \
-	  --radius $(SPARE_RADIUS) --reach $(SPARE_REACH) --out $@.new > $(@D)/spare_sites.log 2>&1 || { cat $(@D)/spare_sites.log; exit 1; }
+	  --radius $(SPARE_RADIUS) --reach $(SPARE_REACH) --groups $(SPARE_GROUPS) --out $@.new > $(@D)/spare_sites.log 2>&1 || { cat $(@D)/spare_sites.log; exit 1; }
 	@cat $(@D)/spare_sites.log
 	@mv $@.new $@
 

@@ -305,6 +305,7 @@ def main():
     parser.add_argument("--radius", type=float, default=40.0)
     parser.add_argument("--halo", type=float, default=10.0)
     parser.add_argument("--reach", type=float, default=125.0, help="how far a group may move from its grid point")
+    parser.add_argument("--groups", type=int, help="the number of groups that the grid must give")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -347,6 +348,8 @@ def main():
                 continue
             points.append((x, y))
     print(f"spare_sites: {len(points)} grid points of {columns} x {lines} at {args.pitch} um")
+    if args.groups is not None and len(points) != args.groups:
+        fail(f"the grid gives {len(points)} groups, not the {args.groups} planned")
 
     # Candidate centres around each point, nearest first
     steps = [step * sign for step in range(0, int(args.reach) + 1, 10) for sign in (1, -1)]
