@@ -36,6 +36,7 @@ layout-eco                    $(THREADS)       8                  1.7   -     la
 layout-lp                     $(THREADS)       8                  3.7   -     layout-strip
 layout-lp-eco                 $(THREADS)       8                  2.5   -     layout-lp
 layout-lp-eco2                $(THREADS)       8                  1.9   -     layout-lp-eco
+layout-lp-eco3                $(THREADS)       8                  1.5   -     layout-lp-eco2
 outline                       1                1                  0.1   -     layout-base
 outline-selftest              1                1                  0.1   -     layout-base
 sources-base                  1                1                  0.1   -     layout-base
@@ -44,6 +45,7 @@ sources-eco                   1                1                  0.1   -     la
 sources-lp                    1                1                  0.1   -     layout-lp
 sources-lp-eco                1                1                  0.1   -     layout-lp-eco
 sources-lp-eco2               1                1                  0.1   -     layout-lp-eco2
+sources-lp-eco3               1                1                  0.1   -     layout-lp-eco3
 equiv-base                    $(THREADS)       4                  0.3   keys  layout-base
 equiv-strip                   4                4                  0.3   -     layout-strip
 equiv-strip-selftest          4                4                  0.3   -     layout-strip
@@ -58,12 +60,17 @@ floorplan-eco                 1                1                  0.35  -     la
 floorplan-lp                  1                1                  0.35  -     layout-lp
 floorplan-lp-eco              1                1                  0.35  -     layout-lp-eco
 floorplan-lp-eco2             1                1                  0.35  -     layout-lp-eco2
+floorplan-lp-eco3             1                1                  0.35  -     layout-lp-eco3
+spares-lp-eco3                1                1                  0.3   -     layout-lp-eco3
+spares-lp-eco3-selftest       1                1                  2     -     layout-lp-eco3
+metal-only-selftest           $(THREADS)       8                  9     -     layout-lp-eco3
 scan-base                     4                1                  0.1   -     layout-base
 scan-strip                    4                1                  0.1   -     layout-strip
 scan-eco                      4                1                  0.1   -     layout-eco
 scan-lp                       4                1                  0.1   -     layout-lp
 scan-lp-eco                   4                1                  0.1   -     layout-lp-eco
 scan-lp-eco2                  4                1                  0.1   -     layout-lp-eco2
+scan-lp-eco3                  4                1                  0.1   -     layout-lp-eco3
 xcheck-rtl                    4                1                  0.1   -     prepare
 xcheck-base                   4                1                  0.1   -     layout-base
 xcheck-strip                  4                1                  0.1   -     layout-strip
@@ -71,12 +78,14 @@ xcheck-eco                    4                1                  0.1   -     la
 xcheck-lp                     4                1                  0.1   -     layout-lp
 xcheck-lp-eco                 4                1                  0.1   -     layout-lp-eco
 xcheck-lp-eco2                4                1                  0.1   -     layout-lp-eco2
+xcheck-lp-eco3                4                1                  0.1   -     layout-lp-eco3
 clocks-base                   $(THREADS)       2                  0.25  -     layout-base
 clocks-strip                  $(THREADS)       2                  0.25  -     layout-strip
 clocks-eco                    $(THREADS)       2                  0.25  -     layout-eco
 clocks-lp                     $(THREADS)       2                  0.25  -     layout-lp
 clocks-lp-eco                 $(THREADS)       2                  0.25  -     layout-lp-eco
 clocks-lp-eco2                $(THREADS)       2                  0.25  -     layout-lp-eco2
+clocks-lp-eco3                $(THREADS)       2                  0.25  -     layout-lp-eco3
 clocks-selftest               $(THREADS)       2                  0.25  -     layout-base
 eco-trace-selftest            $(THREADS)       2                  0.3   -     layout-eco
 selftest                      4                1                  0.4   -     prepare
@@ -98,6 +107,8 @@ clock-pins-lp-eco             1                2                  0.3   -     la
 clock-pins-lp-eco-selftest    1                2                  0.3   -     layout-lp-eco
 clock-pins-lp-eco2            1                2                  0.3   -     layout-lp-eco2
 clock-pins-lp-eco2-selftest   1                2                  0.3   -     layout-lp-eco2
+clock-pins-lp-eco3            1                2                  0.3   -     layout-lp-eco3
+clock-pins-lp-eco3-selftest   1                2                  0.3   -     layout-lp-eco3
 reset-cases                   4                1                  0.7   -     prepare
 reset-cases-2.0               4                1                  0.7   -     prepare
 reset-start                   4                1                  0.1   -     prepare
@@ -112,9 +123,14 @@ reset-xinject-selftest        4                2                  0.15  -     re
 reset-exceptions              1                2                  0.2   -     reset-xinject
 reset-exceptions-check        1                2                  0.1   -     reset-xinject
 reset-exceptions-selftest     1                2                  0.3   -     reset-xinject
+reset-xinject-lp-eco3         $(THREADS)       3                  2.8   -     layout-lp-eco3
+reset-xinject-lp-eco3-selftest 4               2                  0.15  -     reset-xinject-lp-eco3
+reset-exceptions-lp-eco3      1                2                  0.2   -     reset-xinject-lp-eco3
+reset-exceptions-lp-eco3-check 1               2                  0.1   -     reset-xinject-lp-eco3
+reset-exceptions-lp-eco3-selftest 1            2                  0.3   -     reset-xinject-lp-eco3
 wake-energy-eco               4                6                  15    -     layout-eco
 wake-energy-lp                4                6                  15    -     layout-lp
-handoff                       $(THREADS)       3                  10    keys  layout-base layout-strip layout-eco layout-lp layout-lp-eco layout-lp-eco2
+handoff                       $(THREADS)       3                  12    keys  layout-base layout-strip layout-eco layout-lp layout-lp-eco layout-lp-eco2 layout-lp-eco3
 handoff-selftest              $(THREADS)       3                  5     -     handoff
 release-base                  $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-base
 release-strip                 $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-strip
@@ -122,6 +138,7 @@ release-eco                   $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     la
 release-lp                    $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp
 release-lp-eco                $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco
 release-lp-eco2               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco2 reset-xinject
+release-lp-eco3               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco3 reset-xinject-lp-eco3
 endef
 
 RELEASE_RUN = python3 scripts/release_run.py --table $(SO_TABLE) --out $(SO) --cores $(RELEASE_CORES) \
@@ -153,9 +170,10 @@ SO_STAGES = $(STAGES) eco_expiry eco_reset eco_clears eco_spares
 so_layout = $(foreach stage,$(SO_STAGES),$(addprefix $(1)/$(stage)/$(stage),.odb .def .v) $(1)/$(stage)/scan_chains.txt) \
   $(1)/final/final.png $(1)/gds/acq.gds
 SO_PROOF = $(B)/reset_proof/layout_lp_eco2
+SO_PROOF3 = $(B)/reset_proof/layout_lp_eco3
 
 SO_BUILT_prepare = $(SRAM_LIBS) $(SRAM_LEFS) $(ECO_DESIGN) $(LP_DESIGN) $(LP_ECO_DESIGN) $(LP_ECO_BEFORE_DESIGN) \
-  $(LP_ECO2_DESIGN)
+  $(LP_ECO2_DESIGN) $(LP_ECO3_DESIGN)
 SO_BUILT_layout-base = $(B)/synth/acq.v $(call so_layout,$(B)/layout)
 SO_BUILT_layout-strip = $(call so_layout,$(B)/layout_strip)
 SO_BUILT_layout-eco = $(ECO_SYNTH) $(ECO_CONES) $(call so_layout,$(B)/layout_eco)
@@ -165,14 +183,19 @@ SO_BUILT_layout-lp-eco2 = $(LP_ECO2_SDC_BARE) $(call so_layout,$(B)/layout_lp_ec
 SO_BUILT_reset-xinject = $(SO_PROOF)/constraints/acq_func.sdc $(SO_PROOF)/final.tt_025C_1v80.spef \
   $(SO_PROOF)/endpoints/key $(RESET_PROOF_CORNERS:%=$(SO_PROOF)/endpoints/%.tsv) $(SO_PROOF)/list/registers.txt \
   $(SO_PROOF)/xinject/key $(SO_PROOF)/xinject/rtl/verdict.txt $(SO_PROOF)/xinject/netlist/verdict.txt
-SO_BUILDERS := prepare layout-base layout-strip layout-eco layout-lp layout-lp-eco layout-lp-eco2 reset-xinject
+SO_BUILT_layout-lp-eco3 = $(SPARE_PLAN) $(LP_ECO3_LAYOUT)/eco_spares/spares.tsv $(call so_layout,$(B)/layout_lp_eco3)
+SO_BUILT_reset-xinject-lp-eco3 = $(SO_PROOF3)/constraints/acq_func.sdc $(SO_PROOF3)/final.tt_025C_1v80.spef \
+  $(SO_PROOF3)/endpoints/key $(RESET_PROOF_CORNERS:%=$(SO_PROOF3)/endpoints/%.tsv) $(SO_PROOF3)/list/registers.txt \
+  $(SO_PROOF3)/xinject/key $(SO_PROOF3)/xinject/rtl/verdict.txt $(SO_PROOF3)/xinject/netlist/verdict.txt
+SO_BUILDERS := prepare layout-base layout-strip layout-eco layout-lp layout-lp-eco layout-lp-eco2 reset-xinject \
+  layout-lp-eco3 reset-xinject-lp-eco3
 
 SO_BUILT = $(foreach step,$(SO_BUILDERS),$(SO_BUILT_$(step)))
 SO_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(filter-out $(SO_BUILT_$(@:so-%=%)),$(SO_BUILT)))
 
 # Views and copies of the sources, which many steps read
 so-prepare:
-	@$(SO_MAKE) views eco-src lp-src lp-eco-src $(LP_ECO_BEFORE_DESIGN) lp-eco2-src
+	@$(SO_MAKE) views eco-src lp-src lp-eco-src $(LP_ECO_BEFORE_DESIGN) lp-eco2-src lp-eco3-src
 
 # Layouts
 so-layout-base:
@@ -192,6 +215,9 @@ so-layout-lp-eco:
 
 so-layout-lp-eco2:
 	@$(SO_MAKE) layout OUTLINE=lp_eco2
+
+so-layout-lp-eco3:
+	@$(SO_MAKE) layout OUTLINE=lp_eco3
 
 # Outline
 so-outline:
@@ -218,6 +244,9 @@ so-sources-lp-eco:
 
 so-sources-lp-eco2:
 	@$(SO_MAKE) check-power-sources OUTLINE=lp_eco2
+
+so-sources-lp-eco3:
+	@$(SO_MAKE) check-power-sources OUTLINE=lp_eco3
 
 # Equivalence
 so-equiv-base:
@@ -263,6 +292,9 @@ so-floorplan-lp-eco:
 so-floorplan-lp-eco2:
 	@$(SO_MAKE) check-floorplan-final OUTLINE=lp_eco2
 
+so-floorplan-lp-eco3:
+	@$(SO_MAKE) check-floorplan-final OUTLINE=lp_eco3
+
 # Scan shift
 so-scan-base:
 	@$(SO_MAKE) scan-sim
@@ -281,6 +313,9 @@ so-scan-lp-eco:
 
 so-scan-lp-eco2:
 	@$(SO_MAKE) scan-sim OUTLINE=lp_eco2
+
+so-scan-lp-eco3:
+	@$(SO_MAKE) scan-sim OUTLINE=lp_eco3
 
 # Unknown outputs after reset
 so-xcheck-rtl:
@@ -304,6 +339,9 @@ so-xcheck-lp-eco:
 so-xcheck-lp-eco2:
 	@$(SO_MAKE) xcheck-final OUTLINE=lp_eco2
 
+so-xcheck-lp-eco3:
+	@$(SO_MAKE) xcheck-final OUTLINE=lp_eco3
+
 # Clock window
 so-clocks-base:
 	@$(SO_MAKE) clock-report
@@ -322,6 +360,9 @@ so-clocks-lp-eco:
 
 so-clocks-lp-eco2:
 	@$(SO_MAKE) clock-report OUTLINE=lp_eco2
+
+so-clocks-lp-eco3:
+	@$(SO_MAKE) clock-report OUTLINE=lp_eco3
 
 so-clocks-selftest:
 	@$(SO_MAKE) clock-report-selftest
@@ -385,8 +426,14 @@ so-clock-pins-lp-eco-selftest:
 so-clock-pins-lp-eco2:
 	@$(SO_MAKE) clock-pin-check OUTLINE=lp_eco2
 
+so-clock-pins-lp-eco3:
+	@$(SO_MAKE) clock-pin-check OUTLINE=lp_eco3
+
 so-clock-pins-lp-eco2-selftest:
 	@$(SO_MAKE) clock-pin-check-selftest OUTLINE=lp_eco2
+
+so-clock-pins-lp-eco3-selftest:
+	@$(SO_MAKE) clock-pin-check-selftest OUTLINE=lp_eco3
 
 # Reset cases, timing and SRAM models
 so-reset-cases:
@@ -433,6 +480,32 @@ so-reset-exceptions-check:
 so-reset-exceptions-selftest:
 	@$(SO_MAKE) reset-exceptions-selftest
 
+# Release 2.3's own reset exceptions, proved on its final netlist
+so-reset-xinject-lp-eco3:
+	@$(SO_MAKE) reset-xinject OUTLINE=lp_eco3
+
+so-reset-xinject-lp-eco3-selftest:
+	@$(SO_MAKE) reset-xinject-selftest OUTLINE=lp_eco3
+
+so-reset-exceptions-lp-eco3:
+	@$(SO_MAKE) reset-exceptions OUTLINE=lp_eco3
+
+so-reset-exceptions-lp-eco3-check:
+	@$(SO_MAKE) reset-exceptions-check OUTLINE=lp_eco3
+
+so-reset-exceptions-lp-eco3-selftest:
+	@$(SO_MAKE) reset-exceptions-selftest OUTLINE=lp_eco3
+
+# Release 2.3's spares and the metal-only check
+so-spares-lp-eco3:
+	@$(SO_MAKE) spares-check OUTLINE=lp_eco3
+
+so-spares-lp-eco3-selftest:
+	@$(SO_MAKE) spares-check-selftest OUTLINE=lp_eco3
+
+so-metal-only-selftest:
+	@$(SO_MAKE) metal-only-check-selftest OUTLINE=lp_eco3
+
 # Wake energy and hand-off
 # The bench's sources are named by their absolute path, so that its own make call checks no key of the copies.
 so-wake-energy-eco:
@@ -471,3 +544,6 @@ so-release-lp-eco:
 
 so-release-lp-eco2:
 	@$(call so_release,acq_lp_eco2)
+
+so-release-lp-eco3:
+	@$(call so_release,acq_lp_eco3)
