@@ -107,10 +107,11 @@ says = "spare_g0_nand2_0 input B has no net"
 needs = ["build/layout_lp_eco3/final/final.v", "build/layout_lp_eco3/final/final.def", "build/layout_lp_eco3/eco_spares/spares.tsv"]
 
 # The metal-only check must see one cell moved in a metal-only result. The result is release 2.3's own final DEF and
-# GDS, the smallest metal-only change there is, copied before one cell is moved in both.
+# GDS, the smallest metal-only change there is, copied once (make metal-only-fault-result) before one cell is moved
+# in both.
 [[fault]]
 name = "eco_cell_moved"
-build = "mkdir -p build/metal_only_fault && cp build/layout_lp_eco3/final/final.def build/layout_lp_eco3/gds/acq.gds build/metal_only_fault/ && python3 tests/faults/eco_cell_moved.py build/metal_only_fault/final.def build/metal_only_fault/acq.gds"
-command = "make metal-only-check METAL_DEF=build/metal_only_fault/final.def METAL_GDS=build/metal_only_fault/acq.gds"
+build = "make metal-only-fault-result && python3 tests/faults/eco_cell_moved.py build/metal_only_fault/final.def build/metal_only_fault/acq.gds"
+command = "make metal-only-fault-result && make metal-only-check METAL_DEF=build/metal_only_fault/final.def METAL_GDS=build/metal_only_fault/acq.gds"
 says = "moved in the DEF"
 needs = ["build/layout_lp_eco3/final/final.def", "build/layout_lp_eco3/gds/acq.gds"]
