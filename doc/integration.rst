@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block ``acq`` reaches the chip as a hard macro in six revisions. The base revision of
+The block ``acq`` reaches the chip as a hard macro in seven revisions. The base revision of
 release 1.0 goes to the early shuttle. The revised outline of release 1.0 cedes a strip
 along the south edge to the tracking channels. The ECO revision of release 1.1 is the
 revised outline with the peak expiry added as an engineering change. Release 2.0 is the
@@ -9,10 +9,14 @@ low-power product revision: the ECO revision's function with a clock gate on eve
 port, laid out afresh in the revised outline with its die, pins and pin order. Release 2.1
 is release 2.0 with the core reset fix, made as an engineering change on release 2.0's
 routed layout. Release 2.2 is release 2.1 judged with a stronger bench and with the assertion
-of ``rst_n`` timed in sign-off, with four buffers added to the core reset's tree on release
-2.1's routed layout, and it goes to the product tape-out in release 2.1's place. All six have
+of ``rst_n`` timed in sign-off, with five buffers and inverters added to the core reset's tree
+on release 2.1's routed layout. Release 2.3 is release 2.2's routed layout with 49 groups of
+spare cells, so that a later fix can be made in the metal layers alone (see `Spare cells and
+metal-only changes`_), and it goes to the product tape-out in release 2.2's place. All seven have
 the same ports, clocks and supplies. They have the same constraints too, except that releases
-2.1 and 2.2 also time the assertion of ``rst_n`` (see `Resets`_). This page therefore applies to each
+2.1 to 2.3 also time the assertion of ``rst_n`` (see `Resets`_). Release 2.3's ports, pins,
+pin order, timing models and constraints are release 2.2's, so where this page names release
+2.2 it holds for release 2.3 too. This page therefore applies to each
 of them unless a table gives a column for each or the text names a release. The base and the
 revised outline were signed off at release 1.0 (commit d50ed8c), at release 1.1 (commit
 ce10675) and at release 2.0 (commit c76aa06). The ECO revision and release 2.0 are not
@@ -147,8 +151,8 @@ lengths) were measured on the layouts of commit 23a079a in the earlier outline o
 Hand-off views
 --------------
 
-``make handoff`` writes the views of all six revisions, and
-``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``, ``lp_eco``, ``lp_eco2``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
+``make handoff`` writes the views of all seven revisions, and
+``make handoff-views OUTLINE=lp`` (or ``base``, ``strip``, ``eco``, ``lp_eco``, ``lp_eco2``, ``lp_eco3``) writes one. Add ``B=FOLDER`` to build elsewhere. Each
 folder holds:
 
 .. list-table::
@@ -188,6 +192,11 @@ folder holds:
    * - ``pin_order.csv``
      - Pin order
      - Edge, layer and centre of every signal pin
+   * - ``spares.tsv`` (release 2.3 only)
+     - Spare cells
+     - Name, function, master, place, orientation and group of each spare cell, written by
+       ``scripts/spare_list.py`` from the final DEF (see `Spare cells and metal-only
+       changes`_)
 
 The ``.log`` and ``.stdout`` files beside them are the logs of the runs that wrote the
 views.
