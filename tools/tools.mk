@@ -6,6 +6,10 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 # Synthesis: output folder, constraints, SRAM Liberty folder, RTL files
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# Synthesis onto chosen cell families alone, for a metal-only ECO: output folder, SRAM Liberty folder, families,
+# RTL files
+SYNTHESIZE_SPARES = gatesyn tools/eco_synth.tcl
+
 # Reference for the equivalence check: output file, RTL files
 define REFERENCE
 gatesyn ref --top acq --threads $(THREADS) \
