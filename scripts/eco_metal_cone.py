@@ -47,6 +47,8 @@ def parse_function(text):
 
     def take():
         nonlocal position
+        if position >= len(tokens):
+            raise EcoError(f"cannot read function '{text}'")
         position += 1
         return tokens[position - 1]
 

@@ -410,7 +410,8 @@ class Planner:
             seen = set()
             for instance, (master, pins) in self.netlist.cells.items():
                 cell = self.library[master]
-                if cell.register is None or cone.is_spare(instance) or not pins.get("CLK") or pins["CLK"] in seen:
+                if cell.register is None or cone.is_spare(instance) or not pins.get("CLK") or pins["CLK"] in seen \
+                        or pins["CLK"] not in self.netlist.drivers:
                     continue
                 seen.add(pins["CLK"])
                 leaves.setdefault(self.clock_source(pins["CLK"]), []).append(pins["CLK"])
