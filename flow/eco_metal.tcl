@@ -213,6 +213,25 @@ extract_corners final
 report_scenes eco_metal
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Report the worst setup and hold through the inputs of each used spare
+set spare_names [lsort -unique [lmap connection $eco_connections {
+  expr {[string match spare_g* [lindex $connection 0]] ? [lindex $connection 0] : [continue]}
+}]]
+foreach name $spare_names {
+  set setup 1e30
+  set hold 1e30
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+  }
+  if {$setup < 1e29} {
+    puts [format "ECO: %s setup %.3f ns, hold %.3f ns" $name $setup $hold]
+  }
+}
+
 if {$violations > 0 || $antennas > 0 || [llength $changed_cells] > 0 || $cells_after != [dict size $cells_before]} {
   error "the metal-only change left $violations router violations, $antennas antenna violations and\
     [llength $changed_cells] cells added, moved or changed"

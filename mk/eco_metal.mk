@@ -95,3 +95,126 @@ eco-metal: $(SRAM_LIBS) $(SRAM_LEFS)
 	  grep -h '^ECO:' $(ECO_METAL_OUT)/final/eco_metal.log; } > $(ECO_METAL_OUT)/final/eco_metal.txt
 	@echo "eco_metal: $(ECO_METAL_OUT) holds the result; used spares:"
 	@sed 's/^/eco_metal:   /' $(ECO_METAL_OUT)/final/used_spares.tsv
+
+# Test of the stage on a scratch copy of release 2.3
+# A planted change in propagation, two new registers and four gates, must pass every check of a metal-only ECO, and a
+# change that needs fifteen xor2 where four lie within reach must be refused with its reason. Release 2.3's own
+# files are compared before and after, so that it never carries the planted change.
+ECO_METAL_TEST := $(B)/eco_metal_test
+ECO_METAL_RELEASE := $(B)/layout_lp_eco3
+ECO_METAL_COPY := $(ECO_METAL_TEST)/start
+ECO_METAL_PLANTED := $(ECO_METAL_TEST)/planted
+ECO_METAL_CASES := tests/cases/eco_metal
+ECO_METAL_RELEASED := final/final.odb final/final.def final/final.v final/final.ss_100C_1v60.spef \
+  final/final.ff_n40C_1v95.spef eco_spares/spares.tsv eco_spares/scan_chains.txt gds/acq.gds
+ECO_METAL_CHECKS := start planted router equiv equiv-selftest metal-only spares scan timing refusal release
+ECO_METAL_TEST_STEPS := $(ECO_METAL_CHECKS:%=eco-metal-test-%)
+.PHONY: $(ECO_METAL_TEST_STEPS)
+
+eco-metal-test:
+	@mkdir -p $(ECO_METAL_TEST)/logs && rm -f $(ECO_METAL_TEST)/logs/*
+	@for step in $(ECO_METAL_CHECKS); do \
+	  echo "eco_metal_test: $$step started at $$(date +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory eco-metal-test-$$step > $(ECO_METAL_TEST)/logs/$$step.log 2>&1; then \
+	    touch $(ECO_METAL_TEST)/logs/$$step.pass; echo "eco_metal_test: $$step passed"; \
+	  else echo "eco_metal_test: $$step FAILED, last lines of $(ECO_METAL_TEST)/logs/$$step.log:"; \
+	    tail -15 $(ECO_METAL_TEST)/logs/$$step.log; fi; \
+	done
+	@passed=0; failed=0; for step in $(ECO_METAL_CHECKS); do \
+	  if [ -f $(ECO_METAL_TEST)/logs/$$step.pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); \
+	  echo "eco_metal_test: $$step FAILED"; fi; done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# Refuse a step whose result it needs is missing
+eco_metal_needs = test -f $(ECO_METAL_TEST)/logs/$(1).pass || { echo "eco_metal_test: needs step $(1), which failed"; exit 1; }
+
+# Copy release 2.3's layout, and note its files' hashes
+eco-metal-test-start:
+	@for file in $(ECO_METAL_RELEASED); do test -f $(ECO_METAL_RELEASE)/$$file \
+	  || { echo "eco_metal_test: FAILED, no $(ECO_METAL_RELEASE)/$$file"; exit 1; }; done
+	cd $(ECO_METAL_RELEASE) && sha256sum $(ECO_METAL_RELEASED) > $(abspath $(ECO_METAL_TEST))/released.sha256
+	rm -rf $(ECO_METAL_COPY) && mkdir -p $(ECO_METAL_COPY)/final $(ECO_METAL_COPY)/eco_spares $(ECO_METAL_COPY)/gds
+	for file in $(ECO_METAL_RELEASED); do cp $(ECO_METAL_RELEASE)/$$file $(ECO_METAL_COPY)/$$file || exit 1; done
+	@echo "eco_metal_test: copied release 2.3's layout into $(ECO_METAL_COPY)"
+
+eco-metal-test-planted:
+	@$(call eco_metal_needs,start)
+	$(MAKE) --no-print-directory eco-metal ECO_METAL_PATCH=$(ECO_METAL_CASES)/planted.patch \
+	  ECO_METAL_REASON="test of the metal-only ECO stage: a strobe pulse of one cycle at an odd count pair holds off the next strobe" \
+	  ECO_METAL_START=$(ECO_METAL_COPY) ECO_METAL_OUT=$(ECO_METAL_PLANTED)
+
+# No router violation, no antenna violation and no cell added, removed or moved, from the router's own report
+eco-metal-test-router:
+	@$(call eco_metal_needs,planted)
+	@test -f $(ECO_METAL_PLANTED)/final/eco_drc.rpt || { echo "eco_metal_test: FAILED, no router report"; exit 1; }
+	@count=$$(grep -c '^\s*violation type' $(ECO_METAL_PLANTED)/final/eco_drc.rpt); echo "eco_metal_test: $$count router violations in eco_drc.rpt"; \
+	  test "$$count" -eq 0
+	grep -x 'ECO: router violations 0, antenna violations 0' $(ECO_METAL_PLANTED)/final/eco_metal.log
+	grep -x 'ECO: 0 cells added, moved or changed, 0 removed' $(ECO_METAL_PLANTED)/final/eco_metal.log
+
+# Equivalence of the result's netlist with RTL, scan held off
+# $(1): folder, $(2): sources folder, $(3): exit status that the check must give
+define eco_metal_equiv
+	rm -rf $(1) && mkdir -p $(1)
+	$(REFERENCE) $(1)/ref.v $(call eco_metal_files,$(2)) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	$(EQUIVALENCE_JOB) --folder $(1) --netlist $(ECO_METAL_PLANTED)/final/final.v --reference $(1)/ref.v \
+	  --hints $(ECO_METAL_PLANTED)/eco_metal/changed/stages --lib $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS:%=--lib %)
+	cd $$(realpath $(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -1 run.log; \
+	  echo "equiv: exit $$status, $(3) expected"; test $$status -eq $(3)
+endef
+
+eco-metal-test-equiv: $(SRAM_LIBS)
+	@$(call eco_metal_needs,planted)
+	@echo "equiv: proving the result's netlist against the patched RTL"
+	$(call eco_metal_equiv,$(ECO_METAL_TEST)/equiv,$(ECO_METAL_PLANTED)/src,0)
+
+# The same netlist against release 2.2's RTL, which the planted change must make unequal
+eco-metal-test-equiv-selftest: $(SRAM_LIBS)
+	@$(call eco_metal_needs,planted)
+	@echo "equiv: selftest, the result's netlist against release 2.2's RTL without the change"
+	$(call eco_metal_equiv,$(ECO_METAL_TEST)/equiv_selftest,$(ECO_METAL_SRC),1)
+
+eco-metal-test-metal-only:
+	@$(call eco_metal_needs,planted)
+	$(MAKE) --no-print-directory metal-only-check METAL_START_DEF=$(ECO_METAL_COPY)/final/final.def \
+	  METAL_START_GDS=$(ECO_METAL_COPY)/gds/acq.gds METAL_DEF=$(ECO_METAL_PLANTED)/final/final.def \
+	  METAL_GDS=$(ECO_METAL_PLANTED)/gds/acq.gds METAL_ONLY_OUT=$(ECO_METAL_TEST)/metal_only
+
+eco-metal-test-spares:
+	@$(call eco_metal_needs,planted)
+	$(MAKE) --no-print-directory spares-check SPARES_NETLIST=$(ECO_METAL_PLANTED)/final/final.v \
+	  SPARES_DEF=$(ECO_METAL_PLANTED)/final/final.def SPARES_LIST=$(ECO_METAL_PLANTED)/eco_spares/spares.tsv \
+	  SPARES_USED=$(ECO_METAL_PLANTED)/final/used_spares.tsv SPARES_OUT=$(ECO_METAL_TEST)/spares
+
+# Shift through every chain of the new netlist, the new flops among them
+eco-metal-test-scan:
+	@$(call eco_metal_needs,planted)
+	@flops=$$(grep -c 'spare_g[0-9]*_sdfrtp' $(ECO_METAL_PLANTED)/final/scan_chains.txt); \
+	  echo "eco_metal_test: $$flops spare flops in the new chain list"; test "$$flops" -gt 0
+	python3 scripts/scan_shift_sim.py --netlist $(ECO_METAL_PLANTED)/final/final.v --chains $(ECO_METAL_PLANTED)/final/scan_chains.txt \
+	  $(patsubst %,--model %,$(wildcard $(ECO_METAL_PLANTED)/src/tb/models/*.v)) $(KIT_MODELS:%=--library %) \
+	  --out $(ECO_METAL_TEST)/scan --simulator "$(SIMULATE_FOUR_STATE)"
+
+# Setup, hold, recovery and removal at every corner in both modes, with the result's own reset exceptions
+eco-metal-test-timing:
+	@$(call eco_metal_needs,planted)
+	signoff run $(ECO_METAL_CASES)/signoff.toml --only slack --out $(ECO_METAL_TEST)/signoff_slack -D build=$(B) \
+	  -D result=$(ECO_METAL_PLANTED)
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); s = r["checks"]["slack"]; \
+	  [print("timing:", i["name"], i["status"], i.get("text", "")[:100]) for i in s["items"] if i["name"].startswith(("setup/", "hold/", "recovery/", "removal/"))]; \
+	  sys.exit(0 if s["status"] == "pass" and r["verdict"] == "PARTIAL" else 1)' $(ECO_METAL_TEST)/signoff_slack/report.json
+
+# A change beyond the spares within reach must stop before the layout, with the function and the counts
+eco-metal-test-refusal:
+	@$(call eco_metal_needs,start)
+	@if $(MAKE) --no-print-directory eco-metal ECO_METAL_PATCH=$(ECO_METAL_CASES)/too_large.patch \
+	  ECO_METAL_REASON="test of the stage's refusal" ECO_METAL_START=$(ECO_METAL_COPY) \
+	  ECO_METAL_OUT=$(ECO_METAL_TEST)/too_large > $(ECO_METAL_TEST)/too_large.log 2>&1; then \
+	  echo "eco_metal_test: FAILED, the stage took the change of too_large.patch"; exit 1; fi
+	grep -E 'REFUSED: the change needs [0-9]+ [a-z0-9]+ within $(ECO_METAL_REACH) um .* and [0-9]+ free [a-z0-9]+ spares lie within reach' \
+	  $(ECO_METAL_TEST)/too_large.log
+	@! test -e $(ECO_METAL_TEST)/too_large/final/final.odb || { echo "eco_metal_test: FAILED, the refused change wrote a layout"; exit 1; }
+
+# Release 2.3's files as they were before the test
+eco-metal-test-release:
+	@$(call eco_metal_needs,start)
+	cd $(ECO_METAL_RELEASE) && sha256sum -c $(abspath $(ECO_METAL_TEST))/released.sha256
