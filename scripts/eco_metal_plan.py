@@ -571,6 +571,17 @@ def main():
         print(f"eco_metal_plan: {name}: {'; '.join(texts)}")
     for note in planner.notes:
         print(f"eco_metal_plan: {note}")
+
+    # Tell how far each changed register lies from the nearest group's centre
+    centres = {group: (sum(s["centre"][0] for s in members) / len(members),
+                       sum(s["centre"][1] for s in members) / len(members))
+               for group, members in planner.groups.items()}
+    for entry in data["changed"]:
+        if entry["instance"] in planner.centres:
+            point = planner.centres[entry["instance"]]
+            group = min(centres, key=lambda g: distance(centres[g], point))
+            print(f"eco_metal_plan: {entry['instance']} lies {distance(centres[group], point):.0f} um from the centre of "
+                  f"group {group}, the nearest")
     planner.write(args.plan, args.used, args.chains_out, args.cone)
     print(f"eco_metal_plan: {len(planner.connections)} connections, {len(planner.used)} spares used")
     return 0
