@@ -25,6 +25,9 @@ Rows DR-33 to DR-40 come from the review of the release 2.2 plan, which judges r
 layout with a stronger bench and times the core reset's assertion in sign-off, as a revision
 of its own.
 
+Rows DR-41 to DR-46 come from the review of the release 2.3 plan, which adds spare cells to
+release 2.2's routed layout and a stage that makes a change in the metal layers alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 28 18
@@ -444,6 +447,80 @@ of its own.
        without them.
      - ``make reset-exceptions-selftest`` with an exception that has no clear pin, which
        must fail.
+   * - DR-41
+     - A spare placed on fill sites of the routed layout lands under release 2.2's met1
+       wires. ``sdfrtp_2`` carries met1 obstructions and a met1 clear pin across most of the
+       cell and ``xor2_2`` a met1 pin, so a wire over those sites shorts, and an input whose
+       access points all lie under met1 cannot be tied.
+     - serious
+     - A spare takes a window only where no routed met1 wire, via or patch of a signal net,
+       grown by that net's spacing, crosses the cell between its rails, with a free fill
+       site on each side. A group that finds no window moves.
+     - The spare ECO's trial, which is release 2.3's layout, routed the 49 tie nets with no
+       router violation and moved no other net (``runs/lp_eco3_layout.rst``). DRC and LVS of
+       ``acq-lp-eco3`` in its recording run (``runs/signoff_records_2.3.rst``).
+   * - DR-42
+     - A planted ``q <= a & b`` into a register without a clear synthesizes to ``and2`` and a
+       flop without a clear, neither a spare function, and forcing it onto a flop whose
+       clear is on the reset tree makes it clear on reset where the RTL does not.
+     - serious
+     - The stage synthesizes the changed cone onto the spare functions alone, drive
+       strengths free, and maps a register without a clear onto a spare flop whose clear is
+       tied to the group's high tie.
+     - ``make eco-metal-test``, whose planted change has a register with a clear and one
+       without, and the equivalence of its result with the patched RTL
+       (``runs/eco_metal_test.rst``).
+   * - DR-43
+     - The nearest branch of the reset tree beside the south pins is the synchronizer output
+       that clears the port registers, and in the capture unit it can be the core tree for a
+       sample-domain register. The path from the reset stage through a new clear is also in
+       no exception and can miss by up to 5 ns.
+     - serious
+     - A new clear comes from the net that clears the registers beside it in the same unit
+       and reset domain. The stage refuses a connection from another clock's or reset's
+       tree or from the port registers' clear, and it runs release 2.2's reset proof and
+       exception generator on the new netlist before timing.
+     - ``make eco-metal-test``, with timing at both corners in both modes with the reset's
+       assertion followed (``runs/eco_metal_test.rst``).
+   * - DR-44
+     - A spare with an input left unconnected passes every check of the plan. LVS matches a
+       floating input on both sides, equivalence has no compare point for an output that
+       drives nothing, and timing, power, scan and the four-state run never see it. In
+       silicon a floating gate can draw static current.
+     - serious
+     - The spares check reads the final netlist and DEF: every input of an unused spare on
+       its group's tie net, every input of a used spare on a driven net, no unused spare
+       output loaded, and the planned mix and count.
+     - The fault ``spare_input_open`` of ``acq-lp-eco3``, which the spares check must fail;
+       ``make spares-check`` and its selftest (five bad copies) in the release run's steps
+       and in the metal-only stage's test.
+   * - DR-45
+     - A spare ``dfrtp_2`` has no scan pins, so every register that a metal-only change adds
+       leaves full scan, and the stage's test never shifts.
+     - minor
+     - Spare flops are ``sdfrtp_2`` with scan data and enable tied low. The stage joins a
+       used one to the nearest chain of its clock and writes the chain list again.
+     - Scan shift through the changed chains in ``make eco-metal-test``
+       (``runs/eco_metal_test.rst``).
+   * - DR-46
+     - Every connection to an ``li1`` pin lands through a via whose definition carries a small
+       ``li1`` rectangle, so a shape-by-shape ``li1`` comparison fails every valid change, and
+       a check that lets met5 and ``via4`` change lets the chip's grid and the supply pins
+       move.
+     - minor
+     - The metal-only check compares the merged geometry of every layer up to and including
+       ``li1``, whose difference must be empty, and requires met5 and ``via4`` identical.
+     - ``make metal-only-check-selftest``: the start and a result with a via landing inside
+       a pin and a new met2 wire pass, and a moved cell, an added cell, an ``li1`` shape
+       outside the cells' own and a changed met5 shape each fail. The fault
+       ``eco_cell_moved`` of ``acq-lp-eco3``.
+
+The review of the release 2.3 plan put a group at about 134 µm². As laid, a group takes 146 µm²
+(7,173 µm² for the 49), which raises the sized utilization of the kept outline by 0.14 points to
+47.31%. The spares' power in the workload run is 2.6 nW at the typical corner, all leakage. The
+metal-only stage's test also found that its change, whose new register shares a clear net with
+the live peaks' clock gate, moved the worst setup path to that gate's enable (+0.132 ns against
++0.146 ns), so a later change on that net needs its timing run again.
 
 The review also read the 11 paths from ``smp_rst_n`` as crossings into the core domain. They
 end at the sample domain's packer count, which ``smp_rst_n`` itself clears, so they are

@@ -68,3 +68,4 @@ release-lp-2.2,5996db1,signoff,8,48089,11792,0.524,0,0.045,1/2/2,0,632359,make s
 release-lp-eco-2.2,5996db1,signoff,8,48164,11796,0.144,0,0.046,,0,633016,make signoff on a clean clone; whole run with --release; 30 checks pass; faults 4 of 4; record 18 of 18; mutants 25 of 30 (open) fail under the release bars,FAIL
 release-lp-eco2-2.2,5996db1,signoff,8,48169,11796,0.146,0,0.045,,0,633095,make signoff on a clean clone; whole run with --release; 31 checks pass; reset assertion timed; power 46.13 mW (goal 52.0); faults 7 of 7; ECO 5 cells (at most 24) 29 nets (at most 66); mutants 26 of 30 and 19 of 20; record 18 of 18,PASS
 layout-lp-eco3-trial,edaadbf,gds,8,48806,11894,0.206,0,0.053,,0,640270,spare ECO trial on release 2.2 routed layout; 49 groups 637 cells; 49 tie nets routed again; frozen placement pins pin order outline unchanged; registers include 98 spare flops,
+record-lp-eco3-2.3,8183df0,signoff,8,48806,11894,0.146,0,0.045,,0,640268,make record-lp-eco3 with 4 cores; whole run with --record; 31 checks pass; power 46.13 mW (goal 52.0) with 2.6 nW in the spares; faults 9 of 9; ECO 637 cells (at most 1274) 49 nets (at most 98); mutants 26 of 30 and 19 of 20,PASS

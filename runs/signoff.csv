@@ -63,6 +63,22 @@ acq-lp-eco2,setup_slack_ns,0.145979
 acq-lp-eco2,synth_cells,40349
 acq-lp-eco2,timed_endpoints,61784
 acq-lp-eco2,wire_length_um,3.07286e+06
+acq-lp-eco3,bench_epoch_latency,7
+acq-lp-eco3,bench_pass_cycles,2046
+acq-lp-eco3,bench_search_end_cycles,298
+acq-lp-eco3,cell_area_um2,640268
+acq-lp-eco3,core_area_um2,5.98764e+06
+acq-lp-eco3,die_area_um2,6.09164e+06
+acq-lp-eco3,excepted_endpoints,17984
+acq-lp-eco3,exceptions,31
+acq-lp-eco3,hold_slack_ns,0.044761
+acq-lp-eco3,max_delays_ns,13.333
+acq-lp-eco3,period_ns,13.333
+acq-lp-eco3,power_mw,46.1345
+acq-lp-eco3,setup_slack_ns,0.14556
+acq-lp-eco3,synth_cells,48097
+acq-lp-eco3,timed_endpoints,61784
+acq-lp-eco3,wire_length_um,3.0769e+06
 acq-strip,bench_epoch_latency,7
 acq-strip,bench_pass_cycles,2046
 acq-strip,bench_search_end_cycles,298
