@@ -789,6 +789,60 @@ compares the models with flat timing of the same layout.
 There is no model of ``shift``. Use its 5 ns budgets, or time ``acq.v`` flat with
 ``acq_shift.sdc`` and the parasitics of the corner.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 2.3 carries 49 groups of spare cells, 637 cells in all, spread over the standard-cell
+area of the L on a 240 µm grid. Each group holds two ``inv_2``, two ``nand2_2``, two
+``nor2_2``, one ``mux2_2``, one ``a21oi_2``, one ``o21ai_2``, one ``xor2_2``, two ``sdfrtp_2``
+and one ``conb_1``. Every input of a group is tied to its ``conb_1``'s low output, so a spare
+never toggles and a spare flop is held in clear. The spares drive nothing and are in no scan
+chain. ``spares.tsv`` in the hand-off lists them by name (``spare_g<group>_<function>_<index>``),
+function, master and place. The :doc:`specification` gives the reason for the mix.
+
+A fix after the masks are made is a metal-only change on release 2.3's routed database. Make
+it with the stage ``make eco-metal``::
+
+   make eco-metal ECO_METAL_PATCH=fix.patch ECO_METAL_REASON="what it fixes" \
+     ECO_METAL_START=build/layout_lp_eco3 ECO_METAL_OUT=build/eco_metal/fix
+
+The patch applies to release 2.2's sources, which are release 2.3's. The stage synthesizes the
+changed cone onto the spare functions alone, finds the changed registers by proof against
+the layout's netlist, and maps each new gate onto the nearest free spare of its function. A
+new register goes onto a spare flop. Its clock comes from the nearest leaf of the tree of its
+own clock, its clear from the net that clears the registers beside it in the same unit and
+reset domain, or from the group's high tie where the RTL register has no clear, and it joins
+the nearest scan chain of its clock. The stage then proves the reset exceptions again on the
+new netlist, routes the changed nets on met1 to met4, and writes the database, DEF, netlist,
+chain list, list of used spares and GDS under ``ECO_METAL_OUT``.
+
+The stage refuses a change, and says why, when:
+
+* it needs more spares of one function than lie free within 300 µm of the pins that the new
+  gate connects (``ECO_METAL_REACH``),
+* a new register would take its clock from another clock's tree, or its clear from another
+  reset's tree or from the synchronizer output that clears the port registers,
+* the router leaves a violation, or a cell would be added, removed or moved.
+
+Before such a result goes to the masks, each of these must pass on it, as
+``make eco-metal-test`` runs them on a planted change (``runs/eco_metal_test.rst``):
+
+* the equivalence of its netlist with the patched RTL, with scan held off,
+* ``make metal-only-check`` with ``METAL_DEF`` and ``METAL_GDS`` naming the result. Every
+  cell keeps its name, master, place and orientation, every layer up to and including
+  ``li1`` keeps its merged geometry, and met5 and ``via4`` are unchanged, so only ``mcon``,
+  met1 to met4 and their vias may differ,
+* ``make spares-check`` with ``SPARES_NETLIST``, ``SPARES_DEF`` and ``SPARES_USED`` naming the
+  result, so that every unused spare stays on its tie and every used input is driven,
+* scan shift through the chains that the change joined (``make scan-sim``),
+* timing at both corners in both modes with the reset's assertion followed, and then a whole
+  sign-off run of a configuration for the result.
+
+A change with many gates of one function, or one far from every group, may not fit; the
+groups stand about 240 µm apart. The stage's test found that a new register that shares a
+clear net with the live peaks' clock gate took the worst setup path to that gate's enable, so
+time every change with its exceptions generated again, as the stage does.
+
 Scan and test mode
 ------------------
 
