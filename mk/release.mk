@@ -17,17 +17,21 @@ RELEASE_CORES ?= 15
 RELEASE_MEMORY_GB ?= 44
 
 # Cores and estimated memory of each whole sign-off run
-# RELEASE_JOBS is each run's -j (SIGNOFF_JOBS). No run has measured its peak memory yet, so 12 GB is assumed until
-# steps.tsv of the first release run gives it. The estimate sets how many runs go side by side, and three of 12 GB
-# leave 8 GB of the 44 for the checks.
-RELEASE_JOBS ?= 4
-RELEASE_RUN_GB ?= 12
+# RELEASE_JOBS is each run's -j (SIGNOFF_JOBS). Release 2.3's recording runs used 6.7 to 7.4 core-hours each, so
+# seven runs need about 3.5 hours of all 15 cores, and three go side by side on five cores each. The machine's
+# memory in use peaked at 22 GB with one run on all cores and 17 GB with one on four cores, other work beside both,
+# and its largest process at 10 GB. Three runs are taken at 14 GB each. The machine has no swap: once the running
+# steps measure more than their estimates, the scheduler holds the next run back, but it cannot shrink one that
+# grows. steps.tsv of the release run gives each run's own peak.
+RELEASE_JOBS ?= 5
+RELEASE_RUN_GB ?= 14
 
 # Steps: cores, memory in GB, minutes, group, then the steps it needs
 # A step needs the steps whose files it reads, and prepare when it reads none of a layout's. Steps of one group never
 # run side by side (see SO_MAKE below). The minutes are those of release 2.2's release run, where each whole sign-off
-# run took 46 to 50 minutes alone on all 15 cores; here one is given 60 on four cores beside two others. A check of
-# a routed layout took under 2 GB on the base's (the clock report 1.7 GB, the floorplan check 0.9 GB).
+# run took 46 to 50 minutes alone on all 15 cores; here one is given 75 on five cores beside two others, since
+# release 2.3's recording run took 51 minutes on all cores and 99 on four beside other work. A check of a routed
+# layout took under 2 GB on the base's (the clock report 1.7 GB, the floorplan check 0.9 GB).
 define RELEASE_STEPS
 prepare                       1                2                  0.3   -
 layout-base                   $(THREADS)       8                  3.7   -     prepare
@@ -64,6 +68,7 @@ floorplan-lp-eco3             1                1                  0.35  -     la
 spares-lp-eco3                1                1                  0.3   -     layout-lp-eco3
 spares-lp-eco3-selftest       1                1                  2     -     layout-lp-eco3
 metal-only-selftest           $(THREADS)       8                  9     -     layout-lp-eco3
+eco-metal-test                4                8                  15    keys  layout-lp-eco3
 scan-base                     4                1                  0.1   -     layout-base
 scan-strip                    4                1                  0.1   -     layout-strip
 scan-eco                      4                1                  0.1   -     layout-eco
@@ -132,13 +137,13 @@ wake-energy-eco               4                6                  15    -     la
 wake-energy-lp                4                6                  15    -     layout-lp
 handoff                       $(THREADS)       3                  12    keys  layout-base layout-strip layout-eco layout-lp layout-lp-eco layout-lp-eco2 layout-lp-eco3
 handoff-selftest              $(THREADS)       3                  5     -     handoff
-release-base                  $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-base
-release-strip                 $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-strip
-release-eco                   $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-eco
-release-lp                    $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp
-release-lp-eco                $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco
-release-lp-eco2               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco2 reset-xinject
-release-lp-eco3               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  60    -     layout-lp-eco3 reset-xinject-lp-eco3
+release-base                  $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-base
+release-strip                 $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-strip
+release-eco                   $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-eco
+release-lp                    $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-lp
+release-lp-eco                $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-lp-eco
+release-lp-eco2               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-lp-eco2 reset-xinject
+release-lp-eco3               $(RELEASE_JOBS)  $(RELEASE_RUN_GB)  75    -     layout-lp-eco3 reset-xinject-lp-eco3
 endef
 
 RELEASE_RUN = python3 scripts/release_run.py --table $(SO_TABLE) --out $(SO) --cores $(RELEASE_CORES) \
@@ -505,6 +510,9 @@ so-spares-lp-eco3-selftest:
 
 so-metal-only-selftest:
 	@$(SO_MAKE) metal-only-check-selftest OUTLINE=lp_eco3
+
+so-eco-metal-test:
+	@$(SO_MAKE) eco-metal-test THREADS=4
 
 # Wake energy and hand-off
 # The bench's sources are named by their absolute path, so that its own make call checks no key of the copies.
