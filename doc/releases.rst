@@ -1,7 +1,7 @@
 Releases
 ========
 
-Bowfell-ACQ (block ``acq``) is delivered in six revisions over five releases. Every release
+Bowfell-ACQ (block ``acq``) is delivered in seven revisions over six releases. Every release
 keeps the revisions before it as they were released. Each later change is a patch that make
 applies to a copy of the sources, so every released revision rebuilds unchanged.
 
@@ -34,12 +34,15 @@ applies to a copy of the sources, so every released revision rebuilds unchanged.
      - Release 2.0's routed layout with the core reset fix added as an ECO, with the same pins, pin order, outline, placement and SRAM clock gates
    * - Timed reset
      - 2.2
-     - Product tape-out
+     - Superseded by release 2.3
      - Release 2.1 judged with a stronger bench and with the core reset's assertion timed in sign-off, with five buffers added to the reset tree of release 2.1's routed layout
+   * - Spare cells
+     - 2.3
+     - Product tape-out
+     - Release 2.2's routed layout with 49 groups of spare cells for metal-only changes, with the same pins, pin order, outline and placement
 
-Release 2.3, the product revision with spare cells, is being built to take release 2.2's
-place at the product tape-out. Only its limits are committed so far
-(``signoff/acq-lp-eco3.limits.toml``), so release 2.2 is the revision for the tape-out today.
+Release 2.3 is signed off in its recording run; its release run, ``make signoff`` over the
+seven revisions, is still to come.
 
 Figures of the six revisions
 ----------------------------
@@ -336,6 +339,37 @@ and is not signed off.
      - ``runs/release_2.1.rst``
      - ``runs/release_2.2.rst``
 
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's routed layout with spare cells, as a revision of its own, so that
+a fix after the masks are made needs the metal layers alone. Its RTL, bench and functional
+constraints are release 2.2's. Its configuration, ``signoff/acq_lp_eco3.toml``, includes the
+locked ``signoff/acq-lp-eco3.limits.toml``, holds placement, pins, pin order and outline to
+release 2.2's routed database, and reads its own reset exceptions, which release 2.2's proof
+generates again from release 2.3's final netlist (``make reset-exceptions-update
+OUTLINE=lp_eco3``): the same three exceptions to 2,234 endpoints.
+
+An ECO on release 2.2's routed database (``make layout OUTLINE=lp_eco3``,
+``flow/eco_spares.tcl``, ``runs/lp_eco3_layout.rst``) places 49 groups of 13 spare cells on
+a 240 µm grid, on fill sites that no routed met1 crosses, and routes their 49 tie nets: 637
+cells added (at most 1,274, twice its trial's), 49 nets routed again (at most 98), no cell
+moved or removed. The sized utilization of the kept outline is 47.31% (at most 48%). The
+spares check (``make spares-check``) holds each group's mix and every spare input on its tie.
+``make eco-metal`` makes a later change on the spares, and ``make metal-only-check`` compares
+a result with its start. The stage's test passes on a planted change and refuses one too
+large for the spares within reach (``runs/eco_metal_test.rst``).
+
+Release 2.3's whole recording run ends in ``SIGNOFF PASS`` with 31 checks
+(``runs/signoff_records_2.3.rst``). Timing and power equal release 2.2's (setup +0.146 ns,
+hold +0.045 ns, 46.13 mW with 2.6 nW in the spares, an estimate), the draw catches 26 of 30
+and 19 of 20, and its nine faults fail as they must, a spare input left unconnected and one
+cell moved in a metal-only result among them. The project's checks of release 2.2 pass on
+its layout, and its hand-off views, with a generated list of the spare cells, are read back
+(:doc:`integration`, *Spare cells and metal-only changes*). ``make signoff`` now runs
+independent steps side by side (``scripts/release_run.py``, ``mk/release.mk``), and its
+release run over the seven revisions has not been made yet.
+
 Release 2.2
 -----------
 
@@ -387,7 +421,7 @@ one run of ``make signoff``, from start to end on a clean clone with an empty ``
 of its 92 steps passed. Release 2.2 ends in ``SIGNOFF PASS`` with the release bars, 31
 checks, its figures those of its recording run. The base and the revised outline pass as
 before; the ECO revision, release 2.0 and release 2.1 fail on their mutant draws alone, as
-at release 2.1. Release 2.2 is the signed-off revision for the product tape-out.
+at release 2.1. Release 2.2 was the signed-off revision for the product tape-out until release 2.3.
 
 Release 2.1
 -----------
