@@ -56,8 +56,8 @@ Each release run's record check found its figures within 2% of ``runs/signoff.cs
 run (``runs/release_2.1.rst``), so the released revisions end as they did then.
 
 The clone lay in a folder with no locked copies of the specification's files beside it, so
-each run's ``lock`` check was not applicable (``there is no ../shared/lock, so nothing was
-compared``) and each verdict counts one check fewer than at release 2.1. The ``lock`` check
+each run's ``lock`` check was not applicable (the command found no locked copies, so nothing
+was compared) and each verdict counts one check fewer than at release 2.1. The ``lock`` check
 was then run alone, ``signoff run CONFIG --only lock`` with a folder of its own for each of
 the six configurations, in the project's working tree at ``cc271d9``, whose ``signoff/``
 folder equals that of ``5996db1``: it passed for all six (3, 2, 2, 3, 3 and 3 items).
