@@ -340,10 +340,10 @@ of each SRAM, whose ``vccd1`` and ``vssd1`` join ``VPWR`` and ``VGND``.
 each revision, the second for the revised outline, the ECO revision and releases 2.0 and
 2.1, whose straps lie at the same heights.
 
-The specification limits the block's static drop to 3% of the supply (54 mV) on each rail,
-at the power of the testbench's sustained workload run, with the supply held ideal at
-those feed points. Any drop in your grid up to the feed points comes on top, so your grid
-must keep its own share of the chip's budget. `Figures from the runs`_ gives the block's
+The specification limits the block's static drop to 3% of the slow corner's 1.60 V supply
+(48 mV) on each rail, at the power of the testbench's sustained workload run, with the supply
+held ideal at those feed points. Any drop in your grid up to the feed points comes on top, so
+your grid must keep its own share of the chip's budget. `Figures from the runs`_ gives the block's
 drop and power.
 
 Clocks
@@ -956,13 +956,13 @@ extraction, with setup at ss_100C_1v60 and hold at ff_n40C_1v95.
      - 209.6 µJ (``runs/wake_energy.rst``)
      - 209.75 µJ, run on the release run's layout after it (``runs/wake_energy.rst``)
      - 209.75 µJ, run on the release run's layout after it (``runs/wake_energy.rst``)
-   * - Static IR drop, worst rail (estimate)
-     - 0.21% (3.7 mV)
-     - 0.22% (3.9 mV)
-     - 0.22% (3.9 mV)
-     - 0.12% (2.2 mV)
-     - 0.12% (2.2 mV)
-     - 0.12% (2.2 mV)
+   * - Static IR drop, worst rail, limit 48 mV (estimate)
+     - 3.7 mV
+     - 3.9 mV
+     - 3.9 mV
+     - 2.2 mV
+     - 2.2 mV
+     - 2.2 mV
    * - DRC and LVS
      - 0 markers, 11 of 11
      - 0 markers, 11 of 11

@@ -200,13 +200,13 @@ and IR drop) are estimates.
      - exactly those cycles at all 14 ports, after the first cycle from power-up
      - exactly those cycles at all 14 ports, after the first cycle from power-up; every select against the specification in every run (select monitor)
    * - Static IR drop, worst rail (estimate)
-     - at most 3%
-     - 0.21% (3.7 mV)
-     - 0.22% (3.9 mV)
-     - 0.22% (3.9 mV)
-     - 0.12% (2.2 mV)
-     - 0.12% (2.2 mV)
-     - 0.12% (2.2 mV)
+     - at most 48 mV (3% of 1.60 V)
+     - 3.7 mV
+     - 3.9 mV
+     - 3.9 mV
+     - 2.2 mV
+     - 2.2 mV
+     - 2.2 mV
    * - Clock skew, port registers' skew, ss_100C_1v60
      - port skew at most 0.5 ns
      - 0.266 ns, 0.125 ns

@@ -356,12 +356,15 @@ the floorplan and stitched by location after the first global placement.
 Power
 -----
 
-The supplies are ``VPWR`` and ``VGND``, at 1.80 V at the typical corner. The static drop on
-each rail must stay within 3% of that supply, which is 54 mV, at the power of the sustained
-workload run of the testbench. The SRAMs count the power that their typical Liberty views
-give, with the limits' 4 mW for each, and in the whole sign-off run at 23a079a they drew
-54.6 mW of the block's 72.3 mW. Their views are typical only, so SRAM power and every drop
-figure are estimates.
+The supplies are ``VPWR`` and ``VGND``, at 1.60 V at the slow corner ss_100C_1v60, at which
+the targets stand, and at 1.80 V at the typical corner. The static drop on each rail must
+stay within 3% of the slow corner's 1.60 V, which is 48 mV, at the power of the sustained
+workload run of the testbench. The sign-off's IR check takes that power at the typical
+corner and judges the drop as a share of that corner's 1.80 V, so its bar of 3% lies at
+54 mV; every table of figures therefore gives the drop in millivolts against 48 mV. The SRAMs
+count the power that their typical Liberty views give, with the limits' 4 mW for each, and in
+the whole sign-off run at 23a079a they drew 54.6 mW of the block's 72.3 mW. Their views are
+typical only, so SRAM power and every drop figure are estimates.
 
 The block's met5 straps stand for the chip's grid, which runs across the block and on past its
 edges. Current therefore enters the block where each strap crosses the block's outline, and

@@ -52,6 +52,7 @@ for the six revisions of release 2.2 (`doc/releases.rst`, *Figures of the six re
 | Setup, `shift`, ss_100C_1v60 | slack ≥ 0 | +0.848 ns | +3.805 ns | +4.364 ns |
 | Hold, both modes, ff_n40C_1v95 | slack ≥ 0 | +0.033 ns | +0.073 ns | +0.045 ns |
 | Power of the workload run (estimate) | 2.0: at most 52.0 mW | 72.2 mW, 54.6 mW of it in the SRAMs | 72.0 mW | **46.13 mW**, 2.6 nW of it in the spares |
+| Static IR drop, worst rail (estimate) | at most 48 mV (3% of 1.60 V) | 3.7 mV | 3.9 mV | not recorded in its recording run; 2.2 mV in release 2.2's, on the same grid at the same 46.13 mW |
 | Die (bounding box of the L) | at most 6,766,000 µm²; 2.0 no larger than the revised outline's 6,091,643 µm² | 2,704.80 × 2,496.96 µm, 6,753,777 µm² | 2,704.80 × 2,252.16 µm, 6,091,642 µm² | as the revised outline |
 | Cells | about 39,000 | 39,806 synthesized, 47,212 placed | 46,660 placed | 40,349 synthesized (release 2.1's), 48,806 placed, 637 spares added (at most 1,274) and 49 tie nets routed (at most 98), none moved or removed |
 | Utilization of the L core | 42% base, 47% revised, sized from the netlist; 2.3: at most 48% | 41.99% sized, 43.11% routed | 47.15% sized, 48.40% routed | 47.31% sized with the spares (at most 48%), 48.62% routed |
