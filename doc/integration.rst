@@ -382,13 +382,21 @@ Keep ``smp_clk`` running while you need a search or its peaks. The block flags t
 clock as stopped when its count has not moved for 32 core cycles, and then drops the
 snapshot and all published peaks (:doc:`interface`, *Wake and capture*).
 
+Stopping ``clk`` puts two duties on the timekeeper in every revision (:doc:`interface`, the
+``clk`` row under *Clocks and resets*). Keep ``clk`` running from a wake until ``tk_wake_ack``
+rises or the capture ends with ``CAPTURE_ERROR``, because the block takes each sample word
+within eight sample periods. After ``clk`` restarts, sample ``tk_epoch`` high no sooner than
+the fifth edge after the restart, because the block's copy of the sample count is that of the
+stop for four edges.
+
 The ECO revision and releases 2.0 and 2.1 age their snapshot and their peaks by comparing the
 sample count on every ``clk`` cycle (:doc:`interface`, *Peak expiry*). While the block holds a
-snapshot or peaks, you may stop ``clk`` for at most 2^32 − 2^24 samples, which is 1,045.5 s
-at 4.092 Msps. After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts, which drops
-the snapshot and the peaks. Otherwise the age can pass 2^32 unseen, and a strobe can give
-``OK`` records propagated over the wrong interval. A pulse of ``rst_n`` during the stop does
-the same, because the synchronizer holds the core in reset until two edges after the restart.
+snapshot or peaks, and outside a capture, you may stop ``clk`` for at most 2^32 − 2^24
+samples, which is 1,045.5 s at 4.092 Msps. After a longer stop, hold ``rst_n`` asserted when
+``clk`` restarts, which drops the snapshot and the peaks. Otherwise the age can pass 2^32
+unseen, and a strobe can give ``OK`` records propagated over the wrong interval. A pulse of
+``rst_n`` during the stop does the same, because the synchronizer holds the core in reset
+until two edges after the restart.
 
 Resets
 ------
@@ -400,9 +408,9 @@ Inside, each release is bounded by one core period (13.333 ns) from its pin to i
 synchronizer, with the clock latency ignored and no hold check. ``smp_rst_n`` acts at once
 when asserted. Either reset may be asserted alone, and :doc:`interface` (*Resets*) gives the
 outcome of each. After every core reset, begin the hypothesis link with a ``NULL`` packet,
-because the decoder discards every word up to the first ``hyp_last``. In ``test_mode`` both
-synchronizers, and in release 2.1 the reset stage, are bypassed and the resets act straight
-from the ports.
+because the decoder discards, without a record, every word up to and including the first
+``hyp_last``. In ``test_mode`` both synchronizers, and in release 2.1 the reset stage, are
+bypassed and the resets act straight from the ports.
 
 Core reset of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,9 +429,9 @@ meet these duties:
 * Let the receiver of the south link apply the rules of :doc:`interface` under *Records cut
   by a core reset*, with the two-beat ``FLUSH`` of release 2.1. It then needs no view of
   ``rst_n``.
-* Offer link words only while ``hyp_ready`` is high. After the release it rises at the eighth
-  edge after ``rst_n`` rises (R7 in :doc:`interface`, *Resets*), once the block's copy of the
-  sample count is valid.
+* A word is taken only while ``hyp_ready`` is high, and after the release it rises at the
+  eighth edge after ``rst_n`` rises (R7 in :doc:`interface`, *Resets*), once the block's copy
+  of the sample count is valid.
 * Start strobing once ``hyp_ready`` is high. The block samples ``tk_epoch`` from the edge at
   which ``hyp_ready`` rises and ignores a strobe before it.
 

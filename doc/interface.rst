@@ -30,7 +30,11 @@ Clocks and resets
      - in
      - Core clock, 75 MHz (13.333 ns). Clocks all core logic and the seven SRAMs (in releases
        2.0 and 2.1 through a gate for each SRAM port). It may stop only as `Peak expiry`_ allows
-       while the block holds a snapshot or peaks.
+       while the block holds a snapshot or peaks. ``clk`` must run from a wake until
+       ``tk_wake_ack`` rises or the capture ends with ``CAPTURE_ERROR``, because the engine
+       takes each sample word within eight sample periods. After ``clk`` restarts, the
+       engine's copy of the sample count is that of the stop for four edges, so sample
+       ``tk_epoch`` high no sooner than the fifth edge after the restart.
    * - ``rst_n``
      - in
      - Core reset, asserted low, asynchronous assertion, released through a two-stage
@@ -158,7 +162,7 @@ The sample domain keeps a free-running 32-bit sample count. The sample registere
 n-th rising edge of ``smp_clk`` after ``smp_rst_n`` rises has count n − 3, because the
 reset synchronizer releases the domain at the second edge. The count wraps at 2^32.
 Counts are reported in capture and reseed records, and a snapshot's first sample defines
-its start count S.
+its start count S. While ``smp_rst_n`` is low, the count reads 2^32 − 1.
 
 Wake and capture
 ----------------
@@ -169,19 +173,24 @@ The wake handshake with the timekeeper is level-based.
    the engine drops the current snapshot and starts a capture. A wake that arrives during
    a search waits until the search ends, because capture and replay share the snapshot
    banks.
-#. The capture takes the next 16,368 samples (2,046 words) from the sample bus. When the
-   last word is written, the engine sends a capture record (status ``CAPTURE_DONE`` with
-   the start count) and raises ``tk_wake_ack``.
+#. The capture takes the next 16,368 samples (2,046 words) from the sample bus, with ``clk``
+   running as its row under `Clocks and resets`_ requires. When the last word is written,
+   the engine sends a capture record (status ``CAPTURE_DONE`` with the start count) and
+   raises ``tk_wake_ack``.
 #. ``tk_wake_ack`` stays high until ``tk_wake_req`` falls, and falls at most four cycles
    later. A new wake needs ``tk_wake_req`` to rise again after that.
 #. If ``tk_wake_req`` falls before ``tk_wake_ack`` has risen, the capture is aborted, the
-   snapshot is invalid and a ``CAPTURE_ERROR`` record is sent with cause 1.
+   snapshot is invalid and a ``CAPTURE_ERROR`` record is sent with cause 1. A wake withdrawn
+   while it waits for a search ends without a record and leaves the snapshot valid. A
+   request sampled low at the edge at which ``tk_wake_ack`` rises completes the capture, and
+   ``tk_wake_ack`` is then high for one cycle.
 
 A capture runs as a four-phase handshake with the sample domain. After a core reset or an
 aborted capture the engine ignores sample words, and starts no capture, until the sample
 domain reports that its packer is idle. The core's synchronizer of that report resets to
-busy. A capture can therefore start some microseconds after the request, and the capture
-record gives its exact start count.
+busy. A capture starts at most 16 samples (about 4 µs) after the wake, or after the end of
+the search or the sample clock stop that the wake waits for, and the capture record gives its
+exact start count.
 
 The sample domain packs eight samples into a word. Sample k (0 to 7) of word w is held in
 bits 4k+3 to 4k, with I in bits 4k+3 and 4k+2 and Q in bits 4k+1 and 4k. Word w is
@@ -197,8 +206,10 @@ when either of these happens:
   core cycles (about 18.3 are expected for each sample). No capture starts while the sample
   clock is flagged as stopped.
 
-Both events also invalidate all published peaks. A new capture leaves the published peaks
-valid, because they carry their own start count (see Epoch strobe and propagation).
+Both events also invalidate all published peaks. A search that commits its peaks in the
+cycles in which the core sees the event either ends with ``SEARCH_ABORTED`` or sends
+``SEARCH_DONE``, and its peaks are dropped either way. A new capture leaves the published
+peaks valid, because they carry their own start count (see Epoch strobe and propagation).
 
 Hypothesis link
 ---------------
@@ -229,7 +240,7 @@ payload).
      - Action
    * - 0
      - ``NULL``
-     - 0
+     - ignored
      - 0
      - None. Must be the first packet after every core reset.
    * - 1
@@ -249,18 +260,20 @@ payload).
      - Searches hypotheses 0 to H−1 of the table
    * - 4
      - ``RESULTS_DUMP``
-     - 0
+     - ignored
      - 0
      - Streams the results of the last completed search as diagnostic records
    * - 5
      - ``ABORT``
-     - 0
+     - ignored
      - 0
      - Ends a running search, which publishes no peaks, and a running dump
 
-Commands are carried out in the order of their packets. The decoder never waits for a
-command that it cannot carry out. Such a command is consumed and answered with a status
-record, as follows.
+Commands are carried out in the order of their packets. A search counts as running until it
+commits its peaks, two or more edges before its ``SEARCH_DONE`` record is first offered. A
+command that the decoder takes after that is carried out, even while ``SEARCH_DONE`` waits to
+be sent, and ``ABORT`` then has no effect. The decoder never waits for a command that it
+cannot carry out. Such a command is consumed and answered with a status record, as follows.
 
 .. list-table:: Commands that meet a busy engine or a bad packet
    :header-rows: 1
@@ -273,7 +286,8 @@ record, as follows.
      - Carried out. The dump reads the half of the last completed search, which the running
        search does not write.
    * - ``RESULTS_DUMP`` during a dump
-     - Consumed and ignored, rejection with code ``REJECT_BUSY``
+     - Consumed and ignored, rejection with code ``REJECT_BUSY``. A dump ends when the output
+       stage picks its last ``DIAG`` record.
    * - ``RESULTS_DUMP`` with no completed search since the last core reset
      - Status ``NO_RESULTS``
    * - ``ABORT`` with no search and no dump running
@@ -281,20 +295,25 @@ record, as follows.
    * - ``SEARCH_START`` with no valid snapshot, or while a capture runs
      - Consumed and ignored, rejection with code ``REJECT_BUSY``
    * - ``SEARCH_START`` whose new results half is being dumped
-     - Waits until the dump ends, then starts. The decoder goes on with later packets.
-   * - Unknown type, a slot above 11, H of 0 or above 128, A+N above 256, or N of 0
+     - Waits until the dump ends, then starts. The decoder goes on with later packets. The
+       search counts as running while it waits.
+   * - Unknown type, a slot above 11, H of 0 or above 128, A+N above 256, N of 0, or a length
+       other than the type's (0 for ``NULL``, ``SEARCH_START``, ``RESULTS_DUMP`` and ``ABORT``,
+       2 for ``SLOT_CONFIG``)
      - Packet consumed and ignored, rejection with code ``REJECT_FORMAT``
    * - ``hyp_last`` on another word than the one that ``length`` gives
      - Words discarded up to and including the next ``hyp_last``, rejection with code
        ``REJECT_FORMAT``. Words of a ``TABLE_WRITE`` that arrived before the error stay
        written.
 
-After a core reset the decoder discards every word up to and including the first word with
-``hyp_last``. The sender must therefore begin with a ``NULL`` packet after each reset, so
-that no command is lost. ``hyp_ready`` is low in core reset, while the decoder's input buffer
-is full and, in release 2.1, until the engine's copy of the sample count is valid after a
-reset. It is high at every other time. `Resets`_ gives the edge at which it rises after a
-reset.
+A malformed packet gets ``REJECT_FORMAT``, whatever the engine is doing.
+
+After a core reset the decoder discards, without a record, every word up to and including
+the first word with ``hyp_last``. The sender must therefore begin with a ``NULL`` packet
+after each reset, so that no command is lost. ``hyp_ready`` is low in core reset, while the
+decoder's input buffer is full and, in release 2.1, until the engine's copy of the sample
+count is valid after a reset. It is high at every other time. `Resets`_ gives the edge at
+which it rises after a reset.
 
 Reseed link
 -----------
@@ -441,9 +460,10 @@ record. `Records cut by a core reset`_ gives the receiver's rules in full.
 
 Rejections never make the decoder wait. The engine keeps one pending rejection record.
 The first rejection sets its code and packet type and a count of 1. Later rejections only
-add to the count, whatever their code, until the record has been sent. Each other status
-code has one pending record of its own. A newer event of the same code replaces the
-pending one.
+add to the count, whatever their code, until the output stage picks the record, which can be
+before ``rsd_ready`` lets it pass. A packet counts as one rejection, even when it also breaks
+its framing. Each other status code has one pending record of its own. A newer event of the
+same code replaces the pending one.
 
 .. list-table:: ``DIAG`` record
    :header-rows: 1
@@ -475,7 +495,9 @@ A dump sends one ``DIAG`` record for each hypothesis 0 to H−1, in order.
 Record order
 ~~~~~~~~~~~~
 
-Records never interleave. At each record boundary the output stage picks, in this order:
+Records never interleave. The output stage picks a record once the last beat of the record
+before it has reached the port, so while ``rsd_ready`` is low one picked record can wait in
+the south buffer behind the one at the port. The order below applies at the pick:
 
 #. ``FLUSH``, once after each core reset;
 #. ``RESEED`` records of the latest epoch strobe;
@@ -514,9 +536,10 @@ Epoch strobe and propagation
 ----------------------------
 
 ``tk_epoch`` is a strobe: the engine acts on each rising edge of its registered copy. At
-the edge that samples ``tk_epoch`` high, the engine takes the current synchronized sample
-count as the epoch E. The peaks of the last completed search carry their snapshot's start
-count S, and Δt = E − S modulo 2^32. Each slot with a valid peak gives one ``RESEED``
+the edge that samples ``tk_epoch`` high, the engine takes its synchronized copy of the sample
+count as the epoch E, which the ``clk`` row under `Clocks and resets`_ bounds after a restart
+of ``clk``. The peaks of the last completed search carry their snapshot's start count S, and
+Δt = E − S modulo 2^32. Each slot with a valid peak gives one ``RESEED``
 record, computed as *Propagation* in :doc:`specification` describes, and is also written to
 the state table.
 
@@ -571,7 +594,8 @@ while the job is sending its records does not change them, and the next strobe o
 peaks gives ``RANGE``. The flags add no cycle to the strobe's latency.
 
 The flags see the sample count only while ``clk`` runs. While the block holds a snapshot or
-peaks, you may stop ``clk`` for at most 2^32 − 2^24 samples (1,045.5 s at 4.092 Msps).
+peaks, and within the rules of the ``clk`` row under `Clocks and resets`_, you may stop
+``clk`` for at most 2^32 − 2^24 samples (1,045.5 s at 4.092 Msps).
 After a longer stop, hold ``rst_n`` asserted when ``clk`` restarts. A longer stop can
 carry the age past 2^32 unseen, and a strobe would then give ``OK`` records propagated over
 the elapsed samples less 2^32.
@@ -628,7 +652,8 @@ A hypothesis is two table words at addresses 2i and 2i+1.
      - Carrier frequency offset from the slot's Doppler centre, in cycles per sample × 2^32
        (two's complement)
 
-A hypothesis whose slot is above 11 is searched and stored, and takes part in no peak.
+A hypothesis whose slot is above 11 is searched and stored, its results entry is free, and
+it takes part in no peak.
 
 The results bank (``u_res``) has two halves of 256 words. Searches alternate between
 them: the first completed search after a core reset uses half 0. An aborted search does not
@@ -655,10 +680,11 @@ Each slot's peak is the hypothesis with the largest energy word among those that
 slot. Of equal energies the lowest index wins. When the last pass has been collected, the
 peaks are copied into propagation's registers with the snapshot's start count, their
 carrier phase offset θ is formed from the peak's I and Q, and then ``SEARCH_DONE`` is sent.
-The new peaks are published at the edge at which the ``SEARCH_DONE`` record is first
-offered on the link, whether or not ``rsd_ready`` lets it pass. A strobe sampled before that
-edge uses the earlier peaks, if any, and its records come before the ``SEARCH_DONE``
-record, so the link's order always tells which peaks a record used.
+The new peaks are published at the edge at which the output stage picks the ``SEARCH_DONE``
+record. That is the edge at which the record is first offered, unless ``rsd_ready`` holds the
+record before it at the port, when the pick comes earlier. A strobe sampled before that edge
+uses the earlier peaks, if any, and its records come before the ``SEARCH_DONE`` record, so
+the link's order always tells which peaks a record used.
 
 State table
 -----------
@@ -683,9 +709,10 @@ slot.
 
 The code rate is in chips per sample × 2^24 and must lie from 0.125 to 0.375 chips per
 sample (0x200000 to 0x5FFFFF), so that a word of eight samples spans one to three chips.
-The PRN index of the configuration is reported in reseed records. The lanes take the PRN
-of the hypothesis. A hypothesis's carrier frequency is the slot's Doppler centre plus its
-offset, modulo 2^32.
+A reseed record reports the PRN index, and is propagated with the code rate and Doppler
+centre, that the slot's configuration held when its search resolved the peaks. The lanes take
+the PRN of the hypothesis. A hypothesis's carrier frequency is the slot's Doppler centre plus
+its offset, modulo 2^32.
 
 The state table and the hypothesis table keep their contents through a sample reset and
 through a core reset. In release 2.1 a write that a core reset cuts leaves every word

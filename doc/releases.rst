@@ -579,7 +579,9 @@ good status. A search started on a snapshot that old does the same. The ECO revi
 release 2.0 give the single ``RANGE`` record there, and you must then keep ``clk`` stopped
 for no more than 2^32 − 2^24 samples (1,045.5 s) while the block holds a snapshot or peaks,
 or assert ``rst_n`` when it restarts (:doc:`interface`, *Peak expiry* and *Erratum of
-release 1.0*).
+release 1.0*). In every revision ``clk`` must also run through a capture, and a strobe must
+come no sooner than the fifth edge after ``clk`` restarts (:doc:`interface`, the ``clk`` row
+under *Clocks and resets*).
 
 Closed and open items
 ---------------------

@@ -276,8 +276,11 @@ behind wrappers.
 synthesis. At ten lanes the block came to 47,556 cells with 2,934 cells a lane, so ``LANES``
 is 8, which gives 41,878 cells nearest the planned 39,000 (see ``runs/synth_lanes.rst``).
 One pass serves one hypothesis a lane, so a search of H hypotheses takes ceil(H / LANES)
-passes of 2,046 cycles, plus the load of the first pass and the collection after the last.
-A full table of 128 hypotheses takes 16 passes, about 0.44 ms.
+passes of 2,046 cycles, plus at most 500 cycles for the load of the first pass and the
+collection after the last, from the packet's last word to the first offer of ``SEARCH_DONE``
+while ``rsd_ready`` is high and no reseed output runs. Reseed output holds ``SEARCH_DONE``
+back, and a search resolves its peaks only after the ``SEARCH_DONE`` record of the search
+before it has been picked. A full table of 128 hypotheses takes 16 passes, about 0.44 ms.
 
 Clocks and modes
 ----------------

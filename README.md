@@ -146,7 +146,7 @@ Documents
 | `doc/floorplan.rst` | Outline derivation, macros, pins, power grid, clock tree, routing, revised outline, the ECO, release 2.0's layout, the ECOs of releases 2.1 and 2.2, release 2.3's spare cells, the layouts |
 | `doc/design_review.rst` | Faults found in the plan and in the release 1.1, 2.0, 2.1, 2.2 and 2.3 plans, their fixes and the runs that cover them |
 | `doc/releases.rst` | Each release's history, the figures and verdicts of all six revisions, the errata, every closed and open item, and each release's commands |
-| `doc/integration.rst` | A guide to the hand-off of the seven revisions, and to metal-only changes on release 2.3's spares: views, supplies, clocks and the rule on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
+| `doc/integration.rst` | A guide to the hand-off of the seven revisions, and to metal-only changes on release 2.3's spares: views, supplies, clocks and the rules on stopping `clk`, resets, notch, strip, scan, budgets and timing models |
 | `tb/README.rst` | The testbench, its runs, coverage and mutants, the range simulation, the unit bench of the expiry, the SRAM clock-pin check, release 2.1's bench and release 2.2's bench with its select monitor |
 | `model/README.rst` | The reference model, with the expiry, and the generated test cases |
 | `tools/README.rst` | The synthesis, layout, simulation and equivalence tools, their versions and roles |
